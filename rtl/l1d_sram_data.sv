@@ -1,0 +1,19 @@
+module l1d_sram_data (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [6:0]  row,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 macro (
+    .clk    (clk),
+    .ce_in  (chip_enable),
+    .we_in  (write_enable),
+    .addr_in(row),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
