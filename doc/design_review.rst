@@ -1,0 +1,255 @@
+Weever-L1D design review
+========================
+
+The plan was reviewed against the requirements before design work, by reviewers who had
+no part in it and who reported only faults they could show with a concrete case. Each
+fault was checked against the plan and the kit's views, and the plan was changed as
+stated, with no requirement eased. A second reading of the plan and the requirements
+added six cases, SR-1 to SR-6. The fixes below are those now in the Weever-L1D
+specification and the Weever-L1D interface, so where a later fix replaced an earlier one
+the row gives the later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 31 30 24
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - serious
+     - A transactional store writes word 0 of a line, and a read snoop for word 5 passes
+       and takes all 16 words to the L2, the uncommitted word 0 among them. An abort
+       then leaves that word in memory. A passing invalidation of a read-set line also
+       dropped the L2's record of this L1, so a later conflicting write was never
+       snooped.
+     - A passing snoop takes no data from a line with ``tx_write``. A passing READ
+       leaves it S with tracking. Every answer carries the tracked flag and the L2
+       keeps snooping such lines. Lost written lines are regained before the commit is
+       answered.
+     - Message-level model (two L1s, invariants on uncommitted words, memory after
+       abort, one writer a word, deadlock). Testbench case: transactional store to
+       word 0, READ snoop on word 5 (no data, tracked), abort, word 0 in the L2 image.
+   * - DR-02
+     - serious
+     - A store to an E line reads the state in S2 while a WRITE snoop decides from the
+       old state, and both change the line at the same edge: the store is lost or two
+       cores own the line. A transactional load in S2 is likewise missed by a snoop
+       deciding in the same cycle.
+     - A snoop's change takes effect at its decision edge. An S3 access to the snooped
+       set in the decision cycle is cancelled and replayed, unless it is a plain load
+       hit. Accesses behind it decide in S3 from the live state. A snoop sees the flags
+       and mask writes of every access past S3.
+     - Pipeline model with one access and one snoop at every offset from -3 to +3;
+       the testbench's snoop offset run.
+   * - DR-03
+     - serious
+     - Two transactional loads to words 0-3 and 4-7 of a line with a stale read bit
+       both read ``tx_read`` = 0 in S2 and both replace the read field, leaving only
+       words 4-7. A WRITE snoop to word 1 then passes and the transaction commits on a
+       stale read.
+     - The first tracked access, flags and LRU are decided in S3 from the live flag
+       flops.
+     - Pipeline model. Testbench: back-to-back transactional loads to each pair of
+       beats of a line with stale mask bits, then a WRITE snoop to each word, each
+       rejected.
+   * - DR-04
+     - serious
+     - A load accepted in the cycle a fill starts meets four stolen cycles before S1 and
+       answers after 8 cycles against a bound of 5. Castout reads do the same.
+     - Every stolen cycle is announced by lowering ``lsu_req_ready`` early enough that
+       an accepted request meets at most one.
+     - Testbench cases with a load hit in the cycle a fill, a castout, a forced store
+       write and the tracker's tag read begin. Latency assertion in every run.
+   * - DR-05
+     - serious
+     - The store buffer drained only in free S1 cycles, so under a stream of hitting
+       loads a commit never answered. A castout or snoop data read of a line with a
+       buffered store sent stale data, and the store later drained into a refilled way.
+       Three stores and then loads need three entries.
+     - At least three entries, with one cycle of forwarding after each write. A commit
+       waits only until its stores pass S3 and then clears their mark. A line's
+       buffered stores are written in forced cycles before a castout, clean or snoop
+       data read and before a refill of its way.
+     - Testbench: transactional store, COMMIT, 200 hitting loads. Store then snoop and
+       store then eviction under continuous loads, against the L2 image. Three stores
+       then loads with ready high.
+   * - DR-06
+     - serious
+     - An abort at the reject limit leaves three transactional stores in S1 to S3 and
+       two in the skid buffer. They set ``tx_write`` and write the array with no
+       transaction open, and the next commit makes them permanent.
+     - An ABORTED state holds until the core acknowledges (now only by ACK, see SR-2).
+       Transactional requests in flight at the abort edge, and later ones, change
+       nothing, and loads answer TX_ABORTED.
+     - Testbench abort run at limit 0 and at a higher limit, by core ABORT and by
+       overflow, during transactional store streams, then plain loads and the L2
+       image. The pipeline model includes the skid buffer, S1 to S3 and the store
+       buffer.
+   * - DR-07
+     - serious
+     - ``rst_n`` falls in cycle k but the ready flops stay high until the control
+       registers reset two edges later, so transfers are taken and dropped. Fill credits
+       held by the L2 never return, and a castout counter reset to full overflows the
+       L2.
+     - The ready flops clear from the raw reset one edge early and release no earlier
+       than the logic. ``l2_reset_active`` tells the L2 to stop and drop this L1's lines.
+       All credit counts restart at zero and are granted afresh.
+     - Testbench reset runs, ``rst_n`` low for 1 and 3 cycles at random points with the
+       L2 model running: no handshake at a reset edge, credits consistent, an access in
+       the first cycle after release.
+   * - DR-08
+     - serious
+     - A second load to a beat merges into the miss entry one cycle after that beat has
+       answered the first load, and waits for it forever.
+     - Requests to a line with a busy entry do not merge. They wait in the replay queue
+       and are replayed after the fill is complete.
+     - Testbench case with beats spaced by the L2 model and a second load to each beat
+       one cycle after it passes.
+   * - DR-09
+     - serious
+     - A plain store makes a line M, the first transactional store casts it out but the
+       beats wait for credits, an abort invalidates the line and the retry reads the old
+       value from the L2.
+     - The transactional store waits until the clean has left the block. The L2 orders
+       a castout ahead of later misses and snoops of the line. A miss for a line still
+       in the castout buffer is held until it has left, and a snoop to it is answered
+       from the castout under way.
+     - Testbench case with castout credits held at zero through a transactional store
+       to an M line, then abort and retry. Message-level model.
+   * - DR-10
+     - serious
+     - With valid/ready on ``l2_miss`` and a registered ready, one request transferred
+       twice when the L2 held ready for two cycles. Driving the request registers from
+       the L2's ready puts logic behind an L2 input, which revision B cannot afford.
+     - ``l2_miss`` is credit-based. The block sends only on credit-based channels.
+     - L2 model expecting one request for each entry id. Revision B timing from every
+       ``l2_`` input.
+   * - DR-11
+     - serious
+     - The macros' Liberty charges 1.345 pJ an edge on each clock pin, about 2.8 mW a
+       macro, on top of the specified macro powers: about 170 mW of macros, not the
+       53 mW the grid assumed, and three times the estimated drop over the array.
+     - The grid is sized for about 300 mA at the typical corner, with dense M5 to M7
+       straps over the array and the mask macro.
+     - Power and drop checks on the first gridded, placed database, with macro power
+       and each rail's drop recorded in the runs.
+   * - DR-12
+     - serious
+     - After warm-up the lines are M, and each first transactional store to one needs a
+       four-beat clean, so the planned workload cannot reach 1000 lookups a kilocycle.
+     - One lookup a cycle is promised only for hits that need no L2 transfer. The clean
+       has a specified cost, and the workload's transactional stores hit lines not
+       dirty at BEGIN.
+     - Workload run (``FIGURE lookups_per_kcycle`` = 1000) and the clean run.
+   * - DR-13
+     - minor
+     - A miss request carried no way, so the L2 could not name a line this L1 fetched
+       in a snoop.
+     - ``l2_miss_way`` carries the victim way chosen when the miss is sent. Ways with a
+       fill outstanding leave later victim searches.
+     - Message-level model. Port table of the interface.
+   * - DR-14
+     - minor
+     - Revision B's 520 ps budgets placed after the locked limits would not bind, and an
+       SDC at 430 ps would pass.
+     - The 520 ps entries are in ``signoff/weever_l1d_revb.limits.toml``, included ahead
+       of the locked file.
+     - A verbose revision B sign-off shows the ``l2_`` budget at 0.520 ns.
+   * - DR-15
+     - minor
+     - Shift mode held ``scan_en`` by case analysis, so its tree and the change to
+       capture were timed in no mode, and chain hold through clock gates with test
+       enable held at 1 went unrepaired.
+     - ``scan_en`` is free in shift mode, with an input delay on the 10 ns clock. Only
+       func holds it at 0.
+     - Sign-off timing in shift mode.
+   * - DR-16
+     - minor
+     - A parity abort rebuilt its conflict address from the tag that failed parity.
+     - A parity abort reports the request's line address. Mode bit 0 writes inverted
+       parity so that the testbench can reach the case.
+     - Testbench case with mode bit 0 on a tracked line.
+   * - DR-17
+     - minor
+     - Chains sized as flops / 300 at first synthesis leave 6.7% growth before a chain
+       passes 320.
+     - N = flops / 256, rounded up, checked again at RTL freeze.
+     - The scan check of every chain's length in CI.
+   * - DR-18
+     - minor
+     - The north pins on half the edge had 1.65 slots a pin, not two.
+     - The north pins take the east two thirds of the north edge (2.11 slots a pin with
+       the miss mask of SR-6).
+     - The pin-side check in CI. Global-route overflow along the north edge.
+   * - SR-1
+     - serious
+     - Core A's transaction reads word 0 of a line. Core B's store to word 5 passes
+       A's snoop, B gets the line in M, and B's later store to word 0 hits silently, so A
+       is never snooped and commits on a stale read.
+     - While another L1 reports the line tracked, the L2 grants ONCE. The block serves
+       the waiting accesses, writes the line back if written, and drops it unless a
+       transactional access tracks it, so the next access causes a snoop with its own
+       mask.
+     - Message-level model with two L1s on a shared counter word. Testbench case: ONCE
+       grant, waiting accesses, ONCE_WRITEBACK, line dropped, next access misses.
+   * - SR-2
+     - serious
+     - A snoop aborts a depth-1 transaction, and a nested BEGIN sent before the notice
+       arrives is taken as the acknowledgement. The dead transaction's stores take effect
+       again and the core's restarted outer BEGIN counts as depth 2, so its commit
+       commits nothing.
+     - A fourth command, ACK, sent after the NOTICE, is the only way out of the ABORTED
+       state. BEGIN, COMMIT and ABORT in that state are answered with the abort code and
+       have no effect.
+     - Testbench notice crossing run with a nested BEGIN and a COMMIT between the abort
+       and the NOTICE.
+   * - SR-3
+     - serious
+     - A plain store to an E line is followed in the next cycle by the first
+       transactional store to it. The second store read E in S2 and, with only flags
+       taken live in S3, skips the clean. An abort then invalidates the line and loses
+       the committed first store.
+     - S3 takes the MESI state from the live flops too, and decides hit, upgrade and
+       clean from it. An access in S3 in a snoop's decision cycle on the same set is
+       cancelled and replayed, unless it is a plain load hit.
+     - Pipeline model. Testbench case with the two stores back to back, then abort and
+       a read of the L2 image. Snoop offset run.
+   * - SR-4
+     - serious
+     - A snoop names only set and way. Around a refill the block cannot tell a snoop
+       for the old line from one for the new line, and must answer within 4 cycles, so
+       it can leave two owners or invalidate the new line.
+     - For each set and way the L2 finishes earlier snoops before the first fill beat
+       and sends no snoop from the miss until the last fill beat. A snoop during a
+       pending fill refers to the old line, and one after the last beat to the new
+       line.
+     - Message-level model with snoops crossing a miss. L2 model assertion of the
+       ordering. Testbench cases with a snoop during a pending fill and one just after
+       its last beat.
+   * - SR-5
+     - serious
+     - Two committing transactions have written disjoint words of two lines. Each
+       regains the line it lacks with a non-conflicting request, which takes it from
+       the other, and this repeats without end and without a counted reject.
+     - At commit the written lines are secured in ascending line address, owned lines
+       included, and non-conflicting snoops to secured lines are rejected without
+       counting until the commit completes. True conflicts keep the counted limit.
+     - Message-level model with two committers on two lines and a progress check.
+       Testbench case of a non-conflicting snoop to a secured line during a commit.
+   * - SR-6
+     - serious
+     - The miss request carried no word mask, so the L2 could only snoop other L1s
+       with all 16 words, which meets their tracked words and aborts transactions that
+       share only the line.
+     - ``l2_miss_mask`` gives the words of the request that allocated the entry, or
+       every written word for REGAIN. Requests that wait on an entry send no further
+       request for words outside its mask.
+     - Port table of the interface. The L2 model builds its snoop masks from it and
+       checks the mask of each miss type.
+
+The S2 path (tag read, compare, hit to the far channel, way select, OR chain west) was
+noted without a fault. It is estimated at about 950 ps in LVT and 860 ps with SLVT, so
+it is the first path that placed timing must watch.

@@ -1,0 +1,1245 @@
+Weever-L1D interface
+====================
+
+Weever-L1D is the L1 data cache controller of one core. It holds 32 KB in 128-byte
+lines, takes one 32-byte load or store a cycle from the core's load-store unit, keeps
+transaction state for the core's completion unit, and talks to its slice of the
+inclusive L2 over a snoop channel and three credit-based channels. This document gives
+what is seen at the ports. The block's structure is in the Weever-L1D specification.
+
+Conventions
+-----------
+
+Every port is synchronous to the rising edge of ``clk``. Edge k is the rising edge
+numbered k, and cycle k lies between edge k and edge k+1. Every input goes straight to
+the D pin of a flop and every output comes straight from the Q pin of one, so an output
+"in cycle k" was loaded at edge k and is sampled by the receiver at edge k+1.
+
+A transfer on a valid/ready port happens at an edge at which valid and ready were both
+high in the cycle before it. The sender holds valid and every field stable until the
+transfer. Ready comes from a flop and does not depend on valid in the same cycle.
+
+A pulse input or output (credits) counts once for every cycle in which it is high.
+
+The line address is ``addr[51:7]``. A line holds 16 words of 64 bits (word number
+``addr[6:3]``) and moves in 4 beats of 32 bytes (beat number ``addr[6:5]``). Bit w of
+every 16-bit word mask stands for word w of the line.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - parameter
+     - values
+     - effect
+   * - ``WAYS``
+     - 8 (default), 4
+     - Associativity at the same 32 KB. 8 ways have 32 sets, set ``addr[11:7]`` and
+       tag ``addr[51:12]``. 4 ways have 64 sets, set ``addr[12:7]`` and tag
+       ``addr[51:13]``.
+   * - ``SCAN_CHAINS``
+     - N = 61
+     - Number of scan chains, the width of ``scan_in`` and ``scan_out``. Set from the
+       flop count of the first synthesis (15,504 / 256, rounded up) and checked again at
+       RTL freeze.
+
+``SET_BITS`` is log2(256/WAYS), so 5 or 6, and ``WAY_BITS`` is log2(WAYS), so 3 or 2.
+
+Ports
+-----
+
+Budgets are the external input or output delay allowed in func mode, counted from the
+mean clock arrival at the block's registers. The L2 budgets are 430 ps in revision A and
+520 ps in revision B.
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 47 24
+
+   * - name
+     - dir
+     - width
+     - meaning
+     - timing
+   * - ``clk``
+     - in
+     - 1
+     - Core clock (1.05 GHz, func mode) or scan shift clock (100 MHz, shift mode).
+     - 380 ps insertion in the block
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, sampled at every edge.
+     - 380 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, and test enable of every clock gate. Held low in func mode.
+     - shift mode budget
+   * - ``scan_in``
+     - in
+     - N
+     - Scan chain inputs.
+     - shift mode budget
+   * - ``scan_out``
+     - out
+     - N
+     - Scan chain outputs. Tied low in the RTL, driven by the chains after insertion.
+     - shift mode budget
+
+Load-store unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 47 24
+
+   * - name
+     - dir
+     - width
+     - meaning
+     - timing
+   * - ``lsu_req_valid``
+     - in
+     - 1
+     - A request is offered.
+     - 380 ps
+   * - ``lsu_req_ready``
+     - out
+     - 1
+     - The block takes a request at the next edge if valid is high.
+     - from a flop, 380 ps
+   * - ``lsu_req_store``
+     - in
+     - 1
+     - 1 store, 0 load.
+     - with valid
+   * - ``lsu_req_tx``
+     - in
+     - 1
+     - Transactional access.
+     - with valid
+   * - ``lsu_req_addr``
+     - in
+     - 52
+     - Physical byte address.
+     - with valid
+   * - ``lsu_req_be``
+     - in
+     - 32
+     - Store byte enables. Bit i enables byte i of the 32-byte block
+       ``{addr[51:5], 5'd0}``, carried in ``wdata[8i+7:8i]``. Ignored for loads.
+     - with valid
+   * - ``lsu_req_wdata``
+     - in
+     - 256
+     - Store data in memory position within the 32-byte block.
+     - with valid
+   * - ``lsu_req_tag``
+     - in
+     - 8
+     - Request tag, returned with the response and not otherwise used.
+     - with valid
+   * - ``lsu_rsp_valid``
+     - out
+     - 1
+     - One response for every accepted request, loads and stores alike. There is no
+       ready, the core takes every response.
+     - 380 ps
+   * - ``lsu_rsp_tag``
+     - out
+     - 8
+     - Tag of the request answered.
+     - with valid
+   * - ``lsu_rsp_rdata``
+     - out
+     - 256
+     - Load data: the 32-byte block ``{addr[51:5], 5'd0}`` rotated right by
+       ``addr[4:0]`` bytes, so the addressed byte is in ``rdata[7:0]``. Zero for
+       stores and for loads answered TX_ABORTED.
+     - with valid
+   * - ``lsu_rsp_status``
+     - out
+     - 2
+     - Status, see Encodings.
+     - with valid
+
+Completion unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 47 24
+
+   * - name
+     - dir
+     - width
+     - meaning
+     - timing
+   * - ``cmt_req_valid``
+     - in
+     - 1
+     - A transaction command is offered.
+     - 380 ps
+   * - ``cmt_req_ready``
+     - out
+     - 1
+     - The block takes a command at the next edge if valid is high.
+     - from a flop, 380 ps
+   * - ``cmt_req_op``
+     - in
+     - 2
+     - BEGIN, COMMIT, ABORT or ACK.
+     - with valid
+   * - ``cmt_rsp_valid``
+     - out
+     - 1
+     - An answer or an abort notice. No ready.
+     - 380 ps
+   * - ``cmt_rsp_kind``
+     - out
+     - 1
+     - ANSWER (one for each command) or NOTICE (abort notice, tied to no command).
+     - with valid
+   * - ``cmt_rsp_reason``
+     - out
+     - 8
+     - NOTICE: the abort code. ANSWER: 0 when the command was carried out, or the
+       pending abort code when the command was ignored in the ABORTED state.
+     - with valid
+   * - ``cmt_rsp_addr``
+     - out
+     - 52
+     - NOTICE: the conflict address (see Abort codes). ANSWER: 0.
+     - with valid
+
+L2 slice
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 9 45 24
+
+   * - name
+     - dir
+     - width
+     - meaning
+     - timing
+   * - ``l2_req_valid``
+     - in
+     - 1
+     - A snoop or a configuration packet is offered.
+     - 430 ps
+   * - ``l2_req_ready``
+     - out
+     - 1
+     - The block takes a packet at the next edge if valid is high.
+     - from a flop, 430 ps
+   * - ``l2_req_type``
+     - in
+     - 2
+     - READ, WRITE, EVICT or CONFIG.
+     - with valid
+   * - ``l2_req_set``
+     - in
+     - SET_BITS
+     - Snooped set.
+     - with valid
+   * - ``l2_req_way``
+     - in
+     - WAY_BITS
+     - Snooped way.
+     - with valid
+   * - ``l2_req_mask``
+     - in
+     - 16
+     - Words the other core accesses. Ignored for EVICT, which counts as all 16.
+     - with valid
+   * - ``l2_req_payload``
+     - in
+     - 32
+     - CONFIG only: register in ``[31:24]``, value in ``[15:0]``.
+     - with valid
+   * - ``l2_rsp_valid``
+     - out
+     - 1
+     - One answer for each accepted packet, CONFIG included, in cycle k+2 for a
+       packet accepted at edge k.
+     - 430 ps
+   * - ``l2_rsp_result``
+     - out
+     - 1
+     - ACCEPT or REJECT.
+     - with valid
+   * - ``l2_rsp_tracked``
+     - out
+     - 1
+     - The line is tracked by the open transaction after this snoop.
+     - with valid
+   * - ``l2_rsp_data``
+     - out
+     - 1
+     - Modified data of the line follows on ``l2_co``.
+     - with valid
+   * - ``l2_miss_valid``
+     - out
+     - 1
+     - A miss request. Each cycle high is one request and uses one miss credit.
+     - 430 ps
+   * - ``l2_miss_addr``
+     - out
+     - 45
+     - Line address.
+     - with valid
+   * - ``l2_miss_way``
+     - out
+     - WAY_BITS
+     - Way that the line will be filled into.
+     - with valid
+   * - ``l2_miss_type``
+     - out
+     - 2
+     - READ, OWN or REGAIN.
+     - with valid
+   * - ``l2_miss_id``
+     - out
+     - 4
+     - Miss entry, named again by the fill beats.
+     - with valid
+   * - ``l2_miss_mask``
+     - out
+     - 16
+     - Words accessed: the words of the request that allocated the entry, or every
+       written word of the line for REGAIN.
+     - with valid
+   * - ``l2_miss_credit``
+     - in
+     - 1
+     - Pulse, one more miss credit.
+     - 430 ps
+   * - ``l2_reset_active``
+     - out
+     - 1
+     - The block is in reset.
+     - from a flop, 430 ps
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - One fill beat. Uses one fill credit.
+     - 430 ps
+   * - ``l2_fill_id``
+     - in
+     - 4
+     - Miss entry.
+     - with valid
+   * - ``l2_fill_beat``
+     - in
+     - 2
+     - Beat number.
+     - with valid
+   * - ``l2_fill_data``
+     - in
+     - 256
+     - Bytes 32b to 32b+31 of the line for beat b, byte i in ``data[8i+7:8i]``.
+     - with valid
+   * - ``l2_fill_state``
+     - in
+     - 2
+     - Granted state, the same on all 4 beats of an entry.
+     - with valid
+   * - ``l2_fill_credit``
+     - out
+     - 1
+     - Pulse, one more fill credit for the L2.
+     - 430 ps
+   * - ``l2_co_valid``
+     - out
+     - 1
+     - One castout beat. Uses one castout credit.
+     - 430 ps
+   * - ``l2_co_beat``
+     - out
+     - 2
+     - Beat number.
+     - with valid
+   * - ``l2_co_data``
+     - out
+     - 256
+     - Line data, placed as on ``l2_fill_data``.
+     - with valid
+   * - ``l2_co_addr``
+     - out
+     - 45
+     - Line address.
+     - with valid
+   * - ``l2_co_kind``
+     - out
+     - 2
+     - CASTOUT, SNOOP_DATA, CLEAN or ONCE_WRITEBACK.
+     - with valid
+   * - ``l2_co_credit``
+     - in
+     - 1
+     - Pulse, one more castout credit.
+     - 430 ps
+
+Encodings
+---------
+
+.. list-table:: Load-store response status (``lsu_rsp_status``)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - OK
+     - The request was carried out.
+   * - 1
+     - TX_ABORTED
+     - A transactional request that was dropped because its transaction aborted. It
+       changed nothing and a load returns zero.
+   * - 2, 3
+     - none
+     - Never sent.
+
+.. list-table:: Transaction commands (``cmt_req_op``) and response kinds (``cmt_rsp_kind``)
+   :header-rows: 1
+   :widths: 20 10 20 50
+
+   * - field
+     - code
+     - name
+     - meaning
+   * - ``cmt_req_op``
+     - 0
+     - BEGIN
+     - Begin a transaction or a nested level.
+   * - ``cmt_req_op``
+     - 1
+     - COMMIT
+     - End a nested level, or commit the outermost one.
+   * - ``cmt_req_op``
+     - 2
+     - ABORT
+     - The core aborts the transaction.
+   * - ``cmt_req_op``
+     - 3
+     - ACK
+     - The core has received an abort notice.
+   * - ``cmt_rsp_kind``
+     - 0
+     - ANSWER
+     - Answer to one command, in command order.
+   * - ``cmt_rsp_kind``
+     - 1
+     - NOTICE
+     - Abort notice started by the block.
+
+.. list-table:: L2 request types (``l2_req_type``) and answers (``l2_rsp_result``)
+   :header-rows: 1
+   :widths: 20 10 20 50
+
+   * - field
+     - code
+     - name
+     - meaning
+   * - ``l2_req_type``
+     - 0
+     - READ
+     - Another core reads the masked words. The line is downgraded.
+   * - ``l2_req_type``
+     - 1
+     - WRITE
+     - Another core writes the masked words. The line is invalidated.
+   * - ``l2_req_type``
+     - 2
+     - EVICT
+     - The L2 evicts the line. Invalidates, all 16 words.
+   * - ``l2_req_type``
+     - 3
+     - CONFIG
+     - Configuration packet.
+   * - ``l2_rsp_result``
+     - 0
+     - ACCEPT
+     - The snoop was served.
+   * - ``l2_rsp_result``
+     - 1
+     - REJECT
+     - The snoop conflicts with the open transaction and changed nothing. The L2
+       retries it later.
+
+.. list-table:: Miss types (``l2_miss_type``), fill states (``l2_fill_state``) and castout kinds (``l2_co_kind``)
+   :header-rows: 1
+   :widths: 20 10 20 50
+
+   * - field
+     - code
+     - name
+     - meaning
+   * - ``l2_miss_type``
+     - 0
+     - READ
+     - A load missed.
+   * - ``l2_miss_type``
+     - 1
+     - OWN
+     - A store missed, or hit a line in S. Needs E.
+   * - ``l2_miss_type``
+     - 2
+     - REGAIN
+     - At commit, regain ownership of a written line that lost it.
+   * - ``l2_miss_type``
+     - 3
+     - none
+     - Never sent.
+   * - ``l2_fill_state``
+     - 0
+     - S
+     - Shared.
+   * - ``l2_fill_state``
+     - 1
+     - E
+     - Exclusive.
+   * - ``l2_fill_state``
+     - 2
+     - ONCE
+     - Granted for the accesses waiting on the entry only (see ONCE grants).
+   * - ``l2_fill_state``
+     - 3
+     - none
+     - Reserved, never sent by the L2.
+   * - ``l2_co_kind``
+     - 0
+     - CASTOUT
+     - A victim in M leaves the block.
+   * - ``l2_co_kind``
+     - 1
+     - SNOOP_DATA
+     - Data of a snoop answered with ``l2_rsp_data`` = 1.
+   * - ``l2_co_kind``
+     - 2
+     - CLEAN
+     - Committed data of an M line before its first transactional store. The line
+       stays and becomes E.
+   * - ``l2_co_kind``
+     - 3
+     - ONCE_WRITEBACK
+     - A line granted ONCE that was written. The line leaves the block.
+
+Abort codes
+~~~~~~~~~~~
+
+The codes follow the slide "Transaction Aborts" of "Transactional Memory Architecture
+and Implementation for IBM System z" (MICRO 2012).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 42 30
+
+   * - code
+     - name
+     - cause
+     - ``cmt_rsp_addr``
+   * - 7
+     - fetch overflow
+     - A load misses and every way of its set is tracked.
+     - ``{addr[51:7], 7'd0}`` of the request
+   * - 8
+     - store overflow
+     - A store misses and every way of its set is tracked.
+     - ``{addr[51:7], 7'd0}`` of the request
+   * - 9
+     - fetch conflict
+     - A READ or WRITE snoop at the reject limit met only the read set.
+     - ``{tag, set, 7'd0}`` of the snooped line
+   * - 10
+     - store conflict
+     - A READ or WRITE snoop at the reject limit met the write set.
+     - ``{tag, set, 7'd0}`` of the snooped line
+   * - 13
+     - nesting depth exceeded
+     - BEGIN at depth 16.
+     - 0
+   * - 14
+     - cache fetch-related
+     - Tag parity error on a tracked line, met by a load.
+     - ``{addr[51:7], 7'd0}`` of the request
+   * - 15
+     - cache store-related
+     - Tag parity error on a tracked line, met by a store.
+     - ``{addr[51:7], 7'd0}`` of the request
+   * - 16
+     - cache other
+     - An EVICT snoop at the reject limit met a tracked line.
+     - ``{tag, set, 7'd0}`` of the snooped line
+
+Configuration registers
+-----------------------
+
+A CONFIG packet on ``l2_req`` writes ``payload[15:0]`` into the register named by
+``payload[31:24]``. It is answered like a snoop, in cycle k+2 for a packet accepted at
+edge k, with ACCEPT, tracked 0 and data 0. Packets to other register numbers are
+answered the same way and change nothing. A register takes effect for every snoop
+accepted after the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - register
+     - name
+     - bits
+     - reset
+     - function
+   * - 0
+     - reject limit
+     - ``[7:0]``
+     - 4
+     - Conflicting snoops rejected by one transaction before it aborts. Bits
+       ``[15:8]`` are ignored.
+   * - 1
+     - modes
+     - ``[0]``
+     - 0
+     - Bit 0 set: every tag write stores inverted parity, so that the next lookup of
+       that line finds a parity error. Other bits are ignored.
+
+Handshakes and credits
+----------------------
+
+``lsu_req``, ``cmt_req`` and ``l2_req`` are valid/ready ports into the block.
+``lsu_req_ready`` is low in reset and whenever the block cannot take a request: a full
+skid buffer, replay queue or store buffer, the cycle of a read-merge-write, and the
+announcement of a stolen array cycle. ``cmt_req_ready`` and ``l2_req_ready`` are low in
+reset, and otherwise high only while the unit has room for two more transfers, because
+the ready flop cannot see the valid of the current cycle. Under a stream of commands or
+snoops they can therefore be low every few cycles. ``l2_req_ready`` is also low while
+the castout queue could not take the data of every snoop that may still arrive, and for
+a cycle or two while the snoop checker needs the mask read port for itself.
+``lsu_rsp``, ``cmt_rsp`` and ``l2_rsp`` have no ready.
+
+The block sends misses, fill credits and castout beats on credit-based channels and
+does not wait on a ready from the L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - channel
+     - credit
+     - rule
+   * - ``l2_miss``
+     - ``l2_miss_credit``
+     - The block sends a miss request only while it holds a miss credit, and uses one
+       credit for each request. The L2 pulses ``l2_miss_credit`` only while
+       ``l2_reset_active`` is low.
+   * - ``l2_fill``
+     - ``l2_fill_credit``
+     - The block has a fill buffer of 4 beats. After ``l2_reset_active`` falls it sends
+       4 credit pulses, one a cycle, and then one pulse each time a beat leaves the
+       buffer. The L2 sends a beat only while it holds a fill credit.
+   * - ``l2_co``
+     - ``l2_co_credit``
+     - The block sends a castout beat only while it holds a castout credit, and uses one
+       credit for each beat. The L2 pulses ``l2_co_credit`` only while
+       ``l2_reset_active`` is low.
+
+All credit counts are zero after reset on both sides. The block counts miss credits and
+castout credits in 5 bits, so the L2 must not have more than 31 unused credits of
+either kind granted. The 4 initial fill credits are pulsed in the 4 cycles that follow
+the first cycle with ``l2_reset_active`` low.
+
+Fill beats of one entry come in the order 0, 1, 2, 3 with the same state, and beats of
+different entries may interleave. Castout beats of one line leave in the order 0, 1, 2,
+3 and are not interleaved with another line's beats.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - design
+     - bound, asserted in every testbench run
+   * - load hit accepted at edge k
+     - ``lsu_rsp_valid`` in cycle k+3 (4 cycles)
+     - cycle k+4 (5 cycles), one stolen array cycle included
+   * - store hit accepted at edge k
+     - ``lsu_rsp_valid`` in cycle k+3
+     - none
+   * - snoop or CONFIG accepted at edge k
+     - ``l2_rsp_valid`` in cycle k+2 (3 cycles)
+     - cycle k+3 (4 cycles)
+   * - command accepted at edge c, none waiting before it, not an outermost COMMIT
+     - ``cmt_rsp_valid`` in cycle c+3
+     - cycle c+3
+   * - outermost COMMIT accepted at edge c, no written line lost ownership
+     - ANSWER in the later of cycle c+7 and the sixth cycle after the S3 cycle of the
+       last earlier transactional store
+     - the same
+
+A plain load that hits is not cancelled or replayed, so the load bound holds for
+every one of them. A transactional load that hits is cancelled and re-executed when a
+snoop or a ONCE check decides on its set in its S3 cycle (see Snoop and access on one
+set), and it is then answered like a replayed request, outside the bound. An outermost
+COMMIT that has to regain a line takes one tag read for each lost or secured line and
+the time of each REGAIN miss on top.
+
+The block sustains one request a cycle for loads and for full-word stores (every byte of
+each 64-bit word enabled, or none) that hit and need no transfer to the L2. A store
+with a partly enabled word costs one extra cycle for its read-merge-write. A stolen
+array cycle (a fill beat write, a tag or line read for a castout job, a forced
+store-buffer write, or a tag read of the tracker) costs one lookup slot. A castout job
+of any kind takes 5 array cycles (one tag read and 4 line reads), and a fill takes 4.
+
+Loads and stores
+----------------
+
+A load hits in S, E or M. A store hits in E or M, and E becomes M without a message. A
+store to a line in S is a miss of type OWN in the same way, which refetches the line.
+
+A store is answered with OK when it passes S3, even though its array write may come
+later from the store buffer. Loads take bytes from the store buffer, so a store is
+visible to every later load from the cycle it is answered.
+
+A request that misses, or that meets a line with a busy miss entry or with requests
+already waiting, goes to the replay queue (16 requests). When the entry's fill is
+complete, the waiting requests are replayed through the pipe in acceptance order.
+A replayed request that misses again allocates a new entry. A request is answered only
+when it passes S3 without going to the replay queue.
+
+A miss takes the lowest free entry of 16 and a way. If the line's tag is still held in
+an invalid way of the set (a tracked line that a snoop invalidated, for example), that
+way is reused, so that a tag does not sit in two ways of a set and tracking stays with its
+line. Otherwise the victim is chosen by tree pseudo-LRU over the ways that are not
+tracked and have no busy entry. The line in the victim way is given up when the entry is
+allocated. A victim in M is cast out (kind CASTOUT, 4 beats), and ``l2_miss`` is sent
+only after the last beat of every castout job of its set has left. The 4 fill beats
+are written in stolen array cycles, the last one installs the tag and state, and then
+the waiting requests are replayed. A fill into a line that holds transactional writes
+(REGAIN, or OWN for a line that lost ownership) leaves the written words in place, and
+such a line is installed as M. An install does not change the line's flags.
+
+A miss whose set has every way tracked aborts the transaction (code 7 or 8). A miss
+whose set has no free way only because of busy entries waits.
+
+Every request's outcome is as if all requests took effect one at a time in acceptance
+order. Requests to one line complete in acceptance order. Requests to different lines
+may complete out of order, and the core matches responses by tag.
+
+Transactions
+------------
+
+Nesting is flattened to a depth of 16, as on the slide "Transactions in System z" of
+"Transactional Memory Architecture and Implementation for IBM System z" (MICRO 2012).
+The block keeps a depth, a reject count, the line flags ``tx_read`` and ``tx_write`` and
+a word mask for every line, 16 read bits and 16 write bits.
+
+Commands are carried out one at a time in acceptance order, and each ANSWER leaves
+before the next command starts. A NOTICE leaves before any answer to a later command. A
+transactional request that arrives while the depth is 0 and the block is not ABORTED is
+executed as a plain request.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - command and state
+     - effect
+     - answer
+   * - BEGIN, depth 0
+     - Depth 1. A transaction starts with reject count 0 and no tracked line.
+     - ANSWER 0
+   * - BEGIN, depth 1 to 15
+     - Depth + 1.
+     - ANSWER 0
+   * - BEGIN, depth 16
+     - Aborts with code 13.
+     - NOTICE 13 only, no ANSWER
+   * - COMMIT, depth above 1
+     - Depth - 1.
+     - ANSWER 0 without waiting
+   * - COMMIT, depth 1
+     - Commits (see Commit).
+     - ANSWER 0 when done
+   * - COMMIT, depth 0
+     - None.
+     - ANSWER 0
+   * - ABORT, depth 1 to 16
+     - Rolls back. Depth 0, no ABORTED state.
+     - ANSWER 0
+   * - ABORT, depth 0
+     - None.
+     - ANSWER 0
+   * - ACK, not ABORTED
+     - None.
+     - ANSWER 0
+   * - BEGIN, COMMIT or ABORT, ABORTED
+     - None.
+     - ANSWER with the abort code
+   * - ACK, ABORTED
+     - Leaves the ABORTED state. Depth stays 0.
+     - ANSWER 0
+
+Tracking
+~~~~~~~~
+
+A transactional load sets the read bits of the 4 words of its beat (words
+``4*addr[6:5]`` to ``4*addr[6:5]+3``). A transactional store sets the write bits of the
+words in which any byte is enabled, and no read bits. A line is tracked while
+``tx_read`` or ``tx_write`` is set, and its mask bits count only then. The first tracked
+read of a line replaces its whole read field, and the first tracked write its whole
+write field, so that bits left from an earlier transaction do not count.
+Non-transactional requests set no tracking.
+
+Snoops
+~~~~~~
+
+A snoop conflicts with the open transaction as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - type
+     - conflicts when
+     - abort code at the limit
+   * - READ
+     - ``mask & write_set`` is not 0
+     - 10
+   * - WRITE
+     - ``mask & (read_set | write_set)`` is not 0
+     - 10 if it met the write set, else 9
+   * - EVICT
+     - the line is tracked
+     - 16
+
+A conflicting snoop is rejected, with tracked 1, while the reject count is below the
+limit (register 0), and the count goes up by one. A conflicting snoop that finds the
+count at or above the limit aborts the transaction and is answered ACCEPT, tracked 0,
+as served on the rolled-back state: a line with ``tx_write`` goes to I without data, and
+any other line follows the plain MESI rows below. With limit 0 the first conflict
+aborts. The count is 8 bits, saturates, and is held at 0 while no transaction is active.
+A reject changes nothing else. While no transaction is active no snoop conflicts.
+
+A snoop that does not conflict is served, and the line's tracking survives it.
+
+.. list-table:: Served snoops
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - line
+     - type
+     - new state
+     - ``l2_rsp_data``
+   * - ``tx_write`` set
+     - READ
+     - S, tracking and written words kept
+     - 0
+   * - ``tx_write`` set
+     - WRITE
+     - S with lost ownership, tracking and written words kept
+     - 0
+   * - M, no ``tx_write``
+     - READ
+     - S
+     - 1
+   * - M, no ``tx_write``
+     - WRITE, EVICT
+     - I
+     - 1
+   * - E
+     - READ
+     - S
+     - 0
+   * - E or S
+     - WRITE, EVICT
+     - I
+     - 0
+   * - I
+     - any
+     - I
+     - 0
+
+A tracked line that a WRITE invalidates keeps its tracking in its invalid way, and
+later snoops to that set and way are checked against it. ``l2_rsp_tracked`` is 1 when
+the line is tracked after the snoop. The data of a snoop answered with data 1 leaves
+on ``l2_co`` as kind SNOOP_DATA, in the order of the answers and not before the answer's
+cycle, unless a castout of the line is already under way (see Meeting cases).
+
+Commit
+~~~~~~
+
+The outermost COMMIT is answered when three things are done, in this order:
+
+1. Every transactional store accepted before the COMMIT has passed S3.
+2. The written lines are secured in ascending line address, those still owned included.
+   In each round the tracker finds the lowest written line that has lost ownership,
+   secures every owned written line below it, regains it by a REGAIN miss and secures
+   it when the fill is installed. REGAIN misses are therefore sent one at a time in
+   ascending line address. A REGAIN's mask is the line's write set, and its fill is
+   merged around the written words. When no written line is lost, all written lines
+   are secured at once.
+3. In one cycle every ``tx_read`` and ``tx_write`` flag clears and the depth becomes 0.
+   The ANSWER follows.
+
+While a commit is securing, a snoop to a secured written line that does not conflict is
+rejected, with tracked 1, without counting. Conflicting snoops count as usual, and an
+abort at the limit ends the commit (see Abort and transactional requests in flight).
+The transactional mark of the transaction's entries in the store buffer clears with the
+flags, so that their array writes are committed.
+
+Rollback and the ABORTED state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rollback invalidates every line with ``tx_write`` in one cycle, drops the buffered
+transactional stores, clears every flag and sets the depth to 0. Because the committed
+data of every such line is in the L2 (see Clean before the first transactional store),
+nothing has to be restored.
+
+An ABORT from the core rolls back and is answered with ANSWER 0. An abort that the
+block starts (codes 7, 8, 9, 10, 13, 14, 15, 16) rolls back, sends one NOTICE with the
+code and the conflict address, and enters the ABORTED state, which only ACK ends. In
+the ABORTED state transactional loads are answered TX_ABORTED with zero data and set no
+flags, and transactional stores are answered TX_ABORTED and change nothing.
+Non-transactional requests are served normally. When a request caused the abort (codes
+7, 8, 14 and 15), it is answered TX_ABORTED if it is transactional, and otherwise
+replayed and served on the rolled-back state.
+
+The rollback takes effect at the edge that ends the rollback cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - abort
+     - rollback cycle
+     - ABORTED state from
+   * - ABORT accepted at edge c, no command waiting
+     - c+2
+     - none
+   * - BEGIN at depth 16 accepted at edge c, no command waiting
+     - c+2
+     - edge c+2
+   * - snoop conflict at the limit, snoop accepted at edge s
+     - s+2
+     - edge s+2
+   * - overflow or parity found by a request in S3 in cycle t
+     - t+2
+     - edge t+2
+
+A REGAIN miss that is outstanding at the rollback is cancelled. If it was not yet sent
+it is dropped. If it was sent, the L2 still sends its 4 beats, which the block drops
+(returning their fill credits), and the line is not installed.
+
+The NOTICE of a snoop conflict waits for a tag read, which rebuilds the conflict
+address, so it has no fixed delay. Other NOTICEs are on ``cmt_rsp`` in the cycle after
+the rollback cycle.
+
+Tag parity
+~~~~~~~~~~
+
+Every tag read checks the 5 even-parity bits, one for each tag byte. A lookup checks
+the valid ways of its set, whichever line it looks for. If one of the ways with a parity
+error is tracked while a transaction is open, the transaction aborts with code 14 (load)
+or 15 (store) and the request's line address. Otherwise every valid way with a parity
+error is invalidated and the request is replayed, so it misses unless another way holds
+its line. If an invalidated line was M, its data is lost, because its address cannot be
+trusted. Invalid ways that keep tracking are not checked.
+
+Clean before the first transactional store
+------------------------------------------
+
+A transactional store that finds its line in M without ``tx_write`` does not write. The
+line is read out and sent as kind CLEAN (4 beats, 4 castout credits), the store waits in
+the replay queue, and the line becomes E when the last CLEAN beat has left the block.
+The store is then replayed, writes the line, and makes it M with ``tx_write``. The L2
+therefore holds the committed data of every line with transactional writes.
+
+.. list-table:: Cost of a clean
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - cost
+   * - array cycles stolen from the pipe
+     - 5 (one tag read and 4 line reads), plus one forced write for each buffered store
+       to the line
+   * - ``l2_co`` beats and castout credits
+     - 4
+   * - lookup slots lost (includes the replayed store)
+     - at most 10
+   * - store latency, acceptance to response, with 4 castout credits held and no
+       other transfer pending
+     - at most 24 cycles
+
+The testbench's clean run checks the last two rows.
+
+ONCE grants
+-----------
+
+A fill granted ONCE is installed as E. The requests that were waiting on the entry are
+replayed against it, and requests to the line that arrive after the install wait until
+the entry is free. When the last of the replayed requests has passed S3, the block checks
+the line in a decision cycle of the snoop checker, like a snoop. A line that a
+transactional access has tracked stays, like a line granted E. Any other line is
+dropped (state I), and if it is M its data leaves as ONCE_WRITEBACK (4 beats).
+
+Meeting cases
+-------------
+
+This section gives the outcome, or says that the order is free, wherever two requests
+meet on one address or resource. In every case the ports show the requests as if they
+had taken effect one at a time, in the order given here.
+
+Loads and stores to the same bytes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load returns the bytes of every store accepted before it and none of any store
+accepted after it, whether the store is in the store buffer, in the replay queue, or
+written. Two stores to one byte leave the later one's data. A transactional load reads
+the transaction's own stores. After a rollback, loads return the committed data, which a
+line with ``tx_write`` refetches from the L2.
+
+A non-transactional store to a line with ``tx_write`` changes the line like any store,
+so a rollback of the transaction loses it with the line.
+
+Requests to a line with a miss outstanding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request to a line with a busy entry, or with requests waiting for it, waits in the
+replay queue and is replayed in acceptance order after the fill is complete, so a
+request does not take data from a fill beat that passed before it arrived. A store
+replayed onto a line filled in S sends an OWN miss. Requests to other lines, including
+hits in the same set, are not held back.
+
+Snoop and access on one set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snoop accepted at edge s reads the mask in cycle s and decides in cycle s+1. Its state
+change takes effect at edge s+2. An access accepted at edge a is in S1 in cycle a, S2
+in cycle a+1 and S3 in cycle a+2, and its state and flag changes take effect at edge
+a+3. Stolen cycles and waiting requests can delay an access, so the rule is set by the
+access's S3 cycle:
+
+* An access whose S3 cycle is before the snoop's decision cycle takes effect first. The
+  snoop sees its flag changes in the flops and its mask writes through a bypass.
+* An access in S3 in the snoop's decision cycle, to any way of the snooped set, is
+  cancelled, goes to the replay queue and is re-executed after the snoop's change,
+  unless it is a plain load that hits. A plain load that hits completes and counts
+  before the snoop. Rejected snoops cancel too, and so does the block's ONCE check,
+  which decides like a snoop. CONFIG packets cancel nothing.
+* An access whose S3 cycle is after the decision cycle takes effect after the snoop. It
+  decides its hit, upgrade and clean in S3 from the live state and flags, so a load to a
+  line the snoop invalidated misses and a store to a line it downgraded sends OWN.
+
+With no stall, offset d = a - s gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 20 48
+
+   * - d
+     - access at the snoop's decision cycle
+     - order
+     - example: WRITE snoop whose mask meets word 0, line in E
+   * - -3
+     - answered, S3 two cycles before
+     - access, snoop
+     - A store to word 0 has made the line M. The snoop takes it to I with data 1.
+   * - -2
+     - in S4, S3 one cycle before (the mask read cycle)
+     - access, snoop
+     - As for -3. A transactional load of word 0 has set a read bit, so the snoop
+       conflicts and is rejected (or aborts at the limit).
+   * - -1
+     - in S3
+     - plain load hit: load, snoop. Other accesses: snoop, access
+     - A plain load returns the old data in 4 cycles. A store or a transactional access
+       is cancelled, the snoop takes the line to I with data 0, and the access is
+       replayed and misses (READ or OWN).
+   * - 0
+     - in S2
+     - snoop, access
+     - The access reaches S3 after the change and misses.
+   * - +1
+     - in S1
+     - snoop, access
+     - As for 0.
+   * - +2
+     - offered, accepted at the decision edge
+     - snoop, access
+     - As for 0.
+   * - +3
+     - not yet offered
+     - snoop, access
+     - As for 0.
+
+A snoop and an access never change one line at the same edge. Snoops take effect in
+acceptance order, at most one a cycle.
+
+Snoop and fill to the same way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a miss is allocated, the line in its way is given up at once (state I, and a
+castout job if it was M). The L2 sends no snoop to that set and way from the edge at
+which it samples the miss until it has sent the last fill beat, and it sends the first
+fill beat only after it has sampled the answer to every earlier snoop to that set and
+way. So:
+
+* A snoop that arrives while the fill is pending refers to the old line. It is answered
+  ACCEPT with data 0, or with data 1 when the old line's castout has not yet sent its
+  last beat (see Snoop and castout).
+* A snoop accepted after the edge of the last fill beat refers to the new line. It is
+  answered as if that line were already installed in its granted state, and the
+  requests waiting on the entry are replayed after it.
+* A fill beat is written into a way only after every castout job of that set and way
+  has read the line, so the old line's data is not overwritten before it has been
+  read out.
+
+Snoop and castout
+~~~~~~~~~~~~~~~~~
+
+Castout jobs (CASTOUT, CLEAN, SNOOP_DATA, ONCE_WRITEBACK) are queued and sent one line
+at a time in the order they were started. A snoop to a set and way whose line has been
+given up (a victim castout or ONCE writeback that has not sent its last beat) is
+answered ACCEPT with data 1, and the castout or writeback under way carries the data
+under its own kind. No SNOOP_DATA follows. Once the last beat has been sent, the snoop
+is answered with data 0.
+
+A line being cleaned stays M until its last CLEAN beat has left. A snoop in that time
+is served as for any M line (data 1, and a SNOOP_DATA job queued behind the CLEAN). The
+line ends in the state the snoop gives it and does not become E, and the waiting
+transactional store is then replayed against that state.
+
+A miss request is sent only after every castout job of its set has sent its last beat,
+so a miss does not overtake a castout of its line. The L2 must process a castout ahead
+of every later miss or snoop for the same line.
+
+Commit and stores in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transactional store accepted before the outermost COMMIT belongs to the transaction,
+whether it is in the skid buffer, the pipe, the replay queue or the store buffer. The
+COMMIT is not answered until it has passed S3. Non-transactional stores are not
+affected by a commit. The core sends no transactional request between an outermost
+COMMIT and its answer.
+
+Abort and transactional requests in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transactional request that is in the skid buffer, in S1 to S3 or in the replay queue
+during the rollback cycle, or that is accepted at the edge that ends it, is answered
+TX_ABORTED (load data zero) and changes nothing. Every transactional entry of the store
+buffer is dropped. A transactional store answered OK before the rollback cycle is
+rolled back with its line. For an abort found by a request in S3, transactional requests
+are answered TX_ABORTED from that S3 cycle on. The core sees the rollback cycle only
+through the table under Rollback and the ABORTED state, so a testbench that does not
+model it must accept OK or TX_ABORTED for a transactional request accepted shortly
+before an ABORT or a NOTICE, and find its effect rolled back in both cases.
+
+A transactional request accepted after the rollback of a core ABORT is executed as a
+plain request, because the depth is then 0. After a block abort it is answered
+TX_ABORTED until ACK.
+
+A COMMIT waiting for the outermost commit when the transaction aborts is answered after
+the NOTICE with the abort code, and nothing is committed. A BEGIN or COMMIT that the
+core sends before it has seen a NOTICE is answered with the abort code and has no
+effect, so a nested BEGIN that crosses a NOTICE cannot restart the transaction. Only
+ACK, sent after the NOTICE, ends the ABORTED state.
+
+Reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~
+
+See Reset of the block alone. Requests and commands accepted before the reset get no
+response, a snoop accepted at the edge before the reset gets no answer, and castout
+beats stop at the reset, possibly in the middle of a line.
+
+Reset of the block alone
+------------------------
+
+The block can be reset while the core and the L2 keep running. ``rst_n`` is sampled at
+every edge, and a low pulse of one cycle is a full reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - edge or cycle
+     - what happens
+   * - edge r, the first edge that samples ``rst_n`` low
+     - ``lsu_req_ready``, ``cmt_req_ready`` and ``l2_req_ready`` fall, and
+       ``l2_reset_active`` rises. No transfer is taken at this edge, although the
+       readys were high in the cycle before it.
+   * - cycle r
+     - The outputs may still show a response, answer, notice, snoop answer, miss
+       request, castout beat or credit pulse loaded at edge r. The core's reset logic
+       and the L2 ignore them.
+   * - edge r+1
+     - The control logic is reset. Every line becomes I, tracking, depth, reject count
+       and the ABORTED state clear, all credit counters become 0, and the replay queue,
+       miss entries, fill and castout buffers and store buffer empty. From this edge
+       no output is active until the logic has left reset.
+   * - edge h, the first edge that samples ``rst_n`` high
+     - The logic is reset once more at this edge.
+   * - edge h+1
+     - The logic runs. The readys rise and ``l2_reset_active`` falls.
+   * - cycles h+2 to h+5
+     - The 4 fill credits are pulsed. A miss is sent only after the L2 has granted a
+       miss credit.
+
+Requests and commands accepted before the reset get no response. Dirty lines are lost,
+and the L2's copies become the current data. The first request, accepted at edge h+2 at
+the earliest, is served normally (a miss, since every line is I). Configuration
+registers return to their reset values.
+
+L2 obligations
+--------------
+
+The L2 slice must keep the following rules. The testbench's L2 model checks them.
+
+1. Credits. It sends a fill beat only while it holds a fill credit. It pulses
+   ``l2_miss_credit`` and ``l2_co_credit`` only while ``l2_reset_active`` is low, does
+   not have more than 31 unused credits of either kind granted, and eventually returns every
+   castout credit used.
+2. Fills. It answers every miss with 4 beats, in the order 0 to 3, carrying the same
+   granted state, also for a REGAIN that the block has since cancelled by a rollback.
+   READ is granted S, E or ONCE, and OWN and REGAIN are granted E or ONCE. State 3 is
+   not sent.
+3. ONCE. While another L1 last answered a snoop for the line with tracked 1, it grants
+   this L1 ONCE and not E, so that the line is given up after the waiting accesses and
+   the next access snoops with its own word mask.
+4. Tracked flag. It keeps sending this L1 the snoops for a line whose last answer had
+   tracked 1, to the same set and way, until an answer has tracked 0 or this L1 sends a
+   miss naming that set and way.
+5. Snoop and fill ordering, for each set and way. It sends the first fill beat only
+   after it has sampled the answers of all earlier snoops to that set and way, and
+   sends no snoop to it from the miss request until the last fill beat has been sent.
+6. Castout ordering. It processes a castout ahead of every later miss or snoop for the
+   same line. A snoop answered with data 1 gets its data either as SNOOP_DATA after the
+   answer or, for a line this L1 has given up, as the CASTOUT or ONCE_WRITEBACK of that
+   line, whose beats may have started before the answer.
+7. Word masks. Snoop masks are the words of the other core's access. For a miss or
+   REGAIN of this L1 it snoops the other L1s with ``l2_miss_mask``.
+8. REGAIN. It serves a REGAIN like OWN, with all 4 beats of the line. The block keeps
+   its written words.
+9. Rejects. It retries a rejected snoop later. It may serve other requests in the
+   meantime.
+10. Reset. When it first samples ``l2_reset_active`` high it ignores everything else
+    sampled at that edge, drops every line of this L1 and every outstanding miss,
+    forgets every miss credit and castout credit it granted and every fill credit it
+    held, discards a partly received castout, and counts every snoop still without an
+    answer as ACCEPT, not tracked, without data. A snoop that it transferred at the
+    edge before was not taken. It sends no snoop or fill while ``l2_reset_active`` is high, and
+    grants miss and castout credits afresh after it falls.

@@ -1,0 +1,553 @@
+Weever-L1D specification
+========================
+
+Weever-L1D is the L1 data cache controller of one core of a 64-core server processor.
+It holds 32 KB in 256 lines of 128 bytes, 8 ways of 32 sets by default, and tracks the
+transactional reads and writes of its core word by word. It is built as one flat block
+in ASAP7 at 1.05 GHz (period 0.952 ns), with 41 SRAM macros and 58,667 standard cells
+at first synthesis (the plan estimated about 72,000). The transaction semantics follow "Transactional
+Memory Architecture and Implementation for IBM System z" (MICRO 2012), in particular the
+slides "Transactions in System z" (strong isolation, flattened nesting to depth 16),
+"Transaction Aborts" (reason codes) and "Transaction Cache Management" (read and dirty
+marks on lines, rejecting a conflicting request a bounded number of times before
+aborting).
+
+What is seen at the ports, and every rule that verification checks there, is in the
+Weever-L1D interface. This document describes how the block is built.
+
+Function
+--------
+
+The block serves one 32-byte load or store a cycle from the load-store unit. It looks
+up tags and data, selects the way, aligns bytes and merges partial words. Misses go to
+the L2 slice over credit-based channels of 256 bits, 4 beats a line, with 16 miss
+entries. The inclusive L2 snoops the block by set, way and a 16-bit word mask, and the
+block compares the mask with the line's transactional read and write sets, so that
+traffic to other words of a line passes. The transaction tracker takes BEGIN, COMMIT,
+ABORT and ACK from the completion unit, sets and clears the tracking, rolls back on an
+abort and returns the abort reason and the conflict address. Configuration packets on
+the L2 request channel set the reject limit and the modes.
+
+The parameter ``WAYS`` (8 or 4) sets the associativity at the same 32 KB and the same
+macros. With 4 ways there are 64 sets, each way owns two data macros a bank and two tag
+macros (set bit 5 picks one), and the tag shrinks to 39 bits. 4 ways remove about a third
+of the cells. The cell count of the first synthesis decides which value ships. At 8 ways
+it gave 58,667 cells, well within one sign-off run, so the default of 8 is kept.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - top
+     - ``weever_l1d``
+     - Boundary registers of the load-store ports, reset control,
+       ``l2_reset_active``, wiring of the units.
+   * - lookup pipe
+     - ``l1d_lookup_pipe``, ``l1d_skid_buffer``, ``l1d_replay_queue``,
+       ``l1d_store_buffer``, ``l1d_store_merge``, ``l1d_load_align``
+     - Skid buffer, S1 to S4, replay queue, store buffer, alignment, read-merge-write,
+       the schedule of the data and tag array ports.
+   * - tag array
+     - ``l1d_tag_array``
+     - 8 single-port 32x46 macros, one a way. 40-bit tag and 5 parity bits.
+   * - data array
+     - ``l1d_data_array``
+     - 32 single-port 128x64 macros, 8 ways by 4 word banks, with the way select
+       placed in the macro channels.
+   * - state array
+     - ``l1d_state_array``
+     - MESI state, tree pseudo-LRU (7 bits a set), ``tx_read`` and ``tx_write``, all in
+       flops. Victim choice.
+   * - mask array
+     - ``l1d_mask_array``
+     - The two-port 128x64 macro with bit mask. The read port serves snoops and the
+       write port the pipe.
+   * - miss engine
+     - ``l1d_miss_engine``, ``l1d_miss_entries``, ``l1d_fill_buffer``,
+       ``l1d_castout_buffer``
+     - 16 miss entries, miss requests, fill buffer and fill credits, castout jobs and
+       castout credits, boundary registers of ``l2_miss``, ``l2_fill`` and ``l2_co``.
+   * - snoop checker
+     - ``l1d_snoop_checker``
+     - Boundary registers of ``l2_req`` and ``l2_rsp``, mask read, word compare, reject
+       counter, snoop state change, the ONCE check and the mask queries of REGAIN
+       entries.
+   * - transaction tracker
+     - ``l1d_tx_tracker``
+     - Boundary registers of ``cmt_req`` and ``cmt_rsp``, command queue, depth, the
+       ABORTED state, abort reason and conflict address, REGAIN and securing at commit.
+   * - configuration
+     - ``l1d_config``, inside the snoop checker
+     - Reject limit and mode bits, written by CONFIG packets.
+
+Each unit is one module or a few, one module a file. SRAMs are instantiated only inside
+the wrappers ``l1d_sram_data``, ``l1d_sram_tag`` and ``l1d_sram_mask``, and clock gates
+only inside ``l1d_clock_gate``, which ``l1d_gated_register`` uses for wide registers.
+The shared codes are enumerations in the package ``l1d_pkg``.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - S1
+     - Input register behind a two-entry skid buffer, so that ``lsu_req_ready`` comes
+       from a flop. Bank and hazard checks. Address, enable and write data of the tag
+       and data macros.
+   * - S2
+     - Macros read. State flops of the set read. Tag compare, hit vector, way select in
+       the channels, result registered.
+   * - S3
+     - Byte alignment, forwarding from the store buffer, read-merge-write. Hit, upgrade,
+       clean, first tracked access, flag, LRU and mask updates decided from the live
+       state and flag flops.
+   * - S4
+     - Output register driving ``lsu_rsp``.
+
+Fill beats, castout and clean reads, forced store-buffer writes and the tracker's tag
+read take array cycles from the pipe. Each stolen cycle is announced by lowering
+``lsu_req_ready`` early enough that an accepted request meets at most one of them
+before S1. This keeps a load hit within its bound.
+
+Stores read the data macros only when a 64-bit word is partly enabled, which costs one
+more cycle. A store that hits is merged in S3 and waits in the store buffer (at least 3
+entries), which writes the array in a cycle that S1 leaves free. Up to three stores can
+be between S1 and the buffer while loads fill every other slot, which sets the minimum
+of 3. A written entry stays visible for forwarding one cycle longer, for the load that
+read the array before the write. A line's buffered stores are written in forced cycles
+before the line is read for a castout, a clean or snoop data, and before its way is
+refilled.
+
+A request that misses, or meets a line with a busy miss entry or waiting requests, is
+kept whole in the replay queue (16 requests) and replayed in acceptance order for its
+line once the entry's fill is complete. Requests to other lines pass it. Requests do not
+merge into a miss entry, so a request does not wait for a fill beat that has already
+passed.
+
+The pipe allocates a miss entry from S3 (the lowest free id), with its way: a way that
+still holds the line's tag while invalid, or else a pseudo-LRU victim among the ways
+that are neither tracked nor busy. The victim is set to I at the allocation edge. The
+tracker allocates its REGAIN entries only in cycles in which the pipe does not allocate.
+Each castout job (CASTOUT, CLEAN, SNOOP_DATA, ONCE_WRITEBACK) reads the tag for
+``l2_co_addr`` and then the 4 beats of the line, and the castout buffer sends one line
+at a time. Fill beats are written in arrival order, and a beat waits while a castout job
+of its set and way has not read its line. A miss request waits while a castout job of
+its set has not sent its last beat. Every REGAIN entry reads the line's write field from
+the mask macro through the snoop checker, sends it in ``l2_miss_mask``, and leaves the
+written words out of its fill. A ONCE entry stays busy after its fill until the
+requests replayed on it have passed S3, and then the snoop checker decides in one
+decision cycle whether the line stays (tracked) or is dropped and written back.
+
+The snoop checker and the pipe see each other's changes. A snoop's state change takes
+effect at its decision edge. An access in S3 to the snooped set in the snoop's decision
+cycle is cancelled and replayed, so that a snoop and an access never change one line at
+the same edge. The whole set is covered because a miss in S3 could pick the snooped way
+as its victim. A plain load that hits is exempt, because it changes only the LRU bits,
+and so keeps its latency. Accesses in S1 and S2 decide in S3 from the live state, so a
+load to a line the snoop invalidated misses and a store to a line it downgraded sends
+OWN. The MESI state, first tracked access, flag and LRU updates are all decided in S3
+from the live flops, so that back-to-back accesses to one line never both count as first
+and a transactional store that follows a plain store to an E line sees M and waits for
+the clean.
+
+An access sets ``tx_read`` and ``tx_write`` at the end of S3, and its mask write reaches
+the mask macro's write port one cycle later. The snoop checker therefore bypasses the
+mask writes presented in its mask read cycle and in its decision cycle, and sees the
+flags of every access that passed S3 before its decision edge in the flops.
+
+Snoops are captured at the first edge. In the next cycle the mask macro is read at the
+snooped set and way. In the cycle after that the way's bits are selected, compared with
+the snoop's mask, qualified by the line flags and the in-flight mask writes, and the
+decision is registered into ``l2_rsp``. The read and compare stay in one cycle (about
+770 ps in the plan's estimate), so the mask macro is placed beside the snoop logic. The
+ONCE checks and the mask queries of REGAIN entries use the same read and decision
+cycles, in slots in which no snoop arrives. ``l2_req_ready`` is lowered to make room for
+them, and whenever the castout queue could not take the data of every snoop that may
+still arrive.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - function
+     - macro
+     - count
+     - row and word
+   * - data
+     - ``fakeram7_128x64``
+     - 32
+     - Macro (way, bank) with bank = ``addr[4:3]``. Row = ``{set[4:0], addr[6:5]}``.
+       With 4 ways, ``set[5]`` picks one of the way's two macros in a bank.
+   * - tag
+     - ``fakeram_32x46``
+     - 8
+     - One macro a way (4 ways: two, ``set[5]`` picks), row = set. Bits ``[39:0]`` tag,
+       bit 40+i even parity of tag byte i, bit 45 written 0.
+   * - word mask
+     - ``fakeregfile_128x64``
+     - 1
+     - Row = ``{set, way[2:1]}`` (4 ways: ``{set, way[1]}``). Bits ``[31:0]`` hold the
+       even way of the pair and ``[63:32]`` the odd way. In each half, ``[15:0]`` are
+       the read bits and ``[31:16]`` the write bits of words 0 to 15.
+
+Every macro reads in one cycle and holds its read data until its next read. A read and
+a write of the mask macro to one row in one cycle return the old contents.
+
+Transaction tracking
+--------------------
+
+A line's word bits count only while its flag (``tx_read`` or ``tx_write``) is set. A
+commit therefore clears the 512 flags in one cycle and leaves the mask macro stale. The
+first tracked read of a line writes that way's whole read field through the bit mask,
+and the first tracked write does the same for the write field, so stale bits do not
+return. Later accesses only set bits.
+
+Before the first transactional store to a line in M, the line is sent to the L2 as kind
+CLEAN with its committed data and becomes E, and the store waits until the clean has
+left the block. The L2 so holds the committed value of every line with transactional
+writes, and an abort invalidates those lines in one cycle with nothing to restore.
+
+A passing snoop takes no data from a line with ``tx_write``. The line keeps its
+written words, stays S on a READ, and loses ownership on a WRITE. Every answer carries
+the tracked flag, and the L2 keeps snooping a line last answered tracked. While another
+L1 tracks a line, the L2 grants it ONCE, for the waiting accesses only.
+
+At the outermost commit the tracker first waits until no transactional store has been
+in flight for two cycles. It then works in rounds. Each round scans the written lines
+that have lost ownership, reading each one's tag to rebuild its line address, and takes
+the lowest. It secures every owned written line below that address, sends a REGAIN for
+the lowest line and secures it when the fill is installed. When no written line is
+lost, every written line is secured at once for one cycle, and if none was lost in that
+cycle the flags clear in the next and the answer follows. Secured written lines reject
+non-conflicting snoops without counting them. The ascending order keeps two commits that
+hold disjoint words of the same lines from taking the lines from each other without
+end.
+
+Abort codes 7 and 8 come from a victim search that finds every way tracked, 13 from a
+BEGIN at depth 16, 14 and 15 from tag parity on a tracked line, and 9, 10 and 16 from a
+snoop conflict at the reject limit. For a snoop conflict the conflict address is rebuilt
+from the tag, so the tracker takes one tag-read slot from the pipe before it sends the
+notice. The rollback pulse comes in the cycle after the abort is decided and takes
+effect at the end of that cycle. A REGAIN entry is cancelled by it, and the rest of its
+fill is dropped. After an abort that the block started, the tracker holds the ABORTED
+state until the core sends ACK. The tracker takes commands from a queue of four, one at
+a time, and a notice leaves before any later answer. The rules, with the L2's
+obligations, are given in the Weever-L1D interface.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock port, ``clk``, and one synchronous active-low reset, ``rst_n``, from
+the core's reset logic. The ASAP7 scan flops have no asynchronous reset, so every reset
+is synchronous, and only control registers are reset. The top registers ``rst_n`` once
+into the logic reset that every unit uses. Each ready flop is loaded with the raw
+``rst_n`` and the logic reset and its own condition, so it falls at the first edge that
+samples ``rst_n`` low, one edge ahead of the logic, and rises only once the logic has
+left reset. ``l2_reset_active`` is the flop of either reset being low. It tells the L2
+to stop snoops and fills and to drop this L1's lines. A transfer sampled at an edge with
+``rst_n`` low is dropped at capture. The miss and castout credit counters are 5 bits
+and restart at zero, and the fill credits are returned afresh after reset.
+
+The functional clock and the 100 MHz scan shift clock both arrive on ``clk`` and do
+not run together, so they are two modes of one constraint set, not two clocks behind a mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 14 48
+
+   * - mode
+     - constraints
+     - period
+     - case analysis
+   * - func
+     - ``constraints/func.sdc``
+     - 0.952 ns
+     - ``scan_en`` = 0
+   * - shift
+     - ``constraints/shift.sdc``
+     - 10 ns
+     - none. ``scan_en`` has an input delay, so that its tree and the change to capture
+       are timed.
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Port delays count from the
+mean clock arrival at the registers, because the neighbours' trees are balanced to the
+same insertion. The core and completion ports have 380 ps, the L2 ports 430 ps
+(revision B: 520 ps). Every port is registered at the boundary, which keeps these
+budgets independent of the logic and lets revision B move the L2 pins without touching
+logic. For the same reason the block only receives on valid/ready ports and sends on
+credit-based ones. SLVT is allowed on at most 32% of cells. The base Vt is LVT, flops
+and clock tree included.
+
+The critical path is in S2: tag macro read, compare, hit vector to the far channel,
+AND-OR and the three-hop OR chain west. The plan estimates it at about 950 ps in LVT and
+860 ps with SLVT on its roughly 2,300 cells, so it is the first path that placed timing
+must watch.
+
+Floorplan
+---------
+
+The core is a rectangle of width to height 1.6:1 at 56% starting utilization. Its area
+is the macro area plus the cell area, divided by 0.56.
+
+.. list-table:: Macro area (LEF sizes)
+   :header-rows: 1
+   :widths: 28 22 10 20 20
+
+   * - macro
+     - size (um)
+     - count
+     - each (um2)
+     - total (um2)
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 32
+     - 361.2
+     - 11,556.9
+   * - ``fakeram_32x46``
+     - 6.08 x 11.20
+     - 8
+     - 68.1
+     - 544.8
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 1
+     - 280.9
+     - 280.9
+   * - total
+     -
+     - 41
+     -
+     - 12,382.6
+
+The first synthesis gave 58,667 cells (15,504 of them flops) with a cell area of 9,015
+um2, about 0.15 um2 a cell. The plan had estimated 72,000 cells at 0.13 um2, or 9,360
+um2. The synthesis report counts the macros at their Liberty areas (11,777 um2), but the
+floorplan uses the LEF sizes above. The core area is then (12,383 + 9,015) / 0.56 =
+38,210 um2, so the core is sqrt(1.6 x 38,210) = 247.3 um wide and 154.5 um high, placed
+as 247.27 by 154.44 um on the site and row grid, inside a margin of 2.16 um. The macros
+take 32% of it and the cells then use 35% of the rest. Scan flops and timing repair add
+to the cell area, and the core is sized again from each synthesis.
+
+The data macros form 4 bank rows (bank 0 to the south) of 4 way pairs. In a pair the
+even way is mirrored (MY), so that both macros' pins, which are on the west edge of the
+unmirrored macro, face a shared vertical channel of about 12 um, and pairs abut back to
+back. Rows abut vertically. The array is 4 x (2 x 16.72 + 12) = 181.8 um wide and
+4 x 21.6 = 86.4 um high. It is flush with the south core edge and leaves a channel of
+about 10 um to the east core edge for revision B's pin routing and port buffers. The
+band west of the array is then 247.3 - 10 - 181.8 = 55.5 um wide.
+
+Each channel holds the 2:1 hit-gated AND-OR for its two ways in all four banks. The
+result of each bank row runs west along the row as an OR chain on M6 over the macros, so
+256 bits leave the array instead of 2,048. A bank row is 21.6 um high, which gives 337
+M6 tracks at 64 nm, and a balanced OR tree would need about 320 of them over the
+westmost pair, so the chain is kept. Write data (64 bits a row) runs east the same way.
+Channel rows must get taps in every segment, because the stock tap placement skips
+segments under 14 um.
+
+The 8 tag macros stand in one column 6.08 um wide and 89.6 um high at the west side of
+the array, pins facing west toward the compare logic, and the lookup pipe fills the
+remaining 49 um between them and the west pins. The miss engine, castout buffer, L2
+boundary registers and snoop checker fill the 68 um band north of the array, toward its
+east end. The mask macro stands in the north-east corner with its pins facing west to
+the snoop logic, near both the revision A north pins and the revision B east pins. The
+state flops sit between the pipe and the north band. Soft blockages keep the placer out
+of the mouths of the channels.
+
+Pins
+~~~~
+
+Pins are placed on M4 and M6 on the west and east edges and on M5 and M7 on the north
+and south edges, at least four tracks apart (0.192 um on M4 and M5, 0.256 um on M6 and
+M7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 14 16 14
+
+   * - edge
+     - ports
+     - pins
+     - slots
+     - slots a pin
+   * - west, 154.4 um
+     - ``clk``, ``rst_n``, ``lsu_req``, ``lsu_rsp``, ``cmt_req``, ``cmt_rsp``
+     - 687
+     - 804 + 603 = 1,407
+     - 2.05
+   * - north, east 164.8 um
+     - all ``l2_`` ports (revision A)
+     - 710
+     - 858 + 643 = 1,501
+     - 2.11
+   * - east, 154.4 um
+     - all ``l2_`` ports (revision B)
+     - 710
+     - 1,407
+     - 1.98
+   * - south, 247.3 um
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 123 at N = 61
+     - 1,287 + 965 = 2,252
+     - 18
+
+The west pins count 352 for ``lsu_req``, 267 for ``lsu_rsp``, 4 for ``cmt_req``, 62
+for ``cmt_rsp`` and 2 for clock and reset. The north pins count 60 for ``l2_req``, 4
+for ``l2_rsp``, 72 for ``l2_miss`` with its credit, 1 for ``l2_reset_active``, 266 for
+``l2_fill`` with its credit and 307 for ``l2_co`` with its credit (4 ways: one fewer).
+``clk`` is at the middle of the west edge. The north pins take the east two thirds of
+the north edge. The plan counted about 690 L2 pins at 1,421 slots an edge. The miss mask
+added 16 pins and the synthesized core is 1.6 um lower, so the east edge of revision B
+has 1.98 slots a pin, slightly under two. Global-route overflow along that edge is the
+figure to watch.
+
+Clock tree
+----------
+
+One tree from ``clk`` reaches the flops, the clock gates and the clock pin of every
+macro. The macros hang on the register tree, not on a tree of their own. The trunk runs
+east along the array on M6 and M7 with a double-width rule. The project's own script
+measures insertion (at most 380 ps) and skew (at most 60 ps) over all sinks, macros
+included, at the slow and fast corners, so that the block balances with the load-store
+unit and the L2 slice on the shared core spine. ICG cells, with ``scan_en`` on their test
+enable, gate every register of 16 bits or more that has an enable.
+
+Power
+-----
+
+The grid has M1 and M2 followpins, M5 straps that also cross the macros' M4 supply pins,
+M6 and M7 straps, and an M8 and M9 mesh that carries the current. The block's supply
+pins are its M9 straps. Signals use M2 to M7.
+
+.. list-table:: Macro power at 1.05 GHz (estimates)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - each
+     - total
+   * - data macros, specified power
+     - 1.4 mW
+     - 44.8 mW
+   * - tag macros, specified power
+     - 0.8 mW
+     - 6.4 mW
+   * - mask macro, specified power
+     - 1.6 mW
+     - 1.6 mW
+   * - clock energy from the macros' Liberty, 1.345 pJ an edge, 42 clock pins (the
+       mask macro has two)
+     - 2.82 mW
+     - 118.6 mW
+   * - all macros
+     -
+     - 171 mW
+
+Sign-off adds the specified macro powers to the clock energy that the macros' Liberty
+charges (1.345 pJ x 2 edges x 1.05 GHz = 2.82 mW a clock pin). With the standard cells
+the block draws about 300 mA at the typical corner (0.7 V), and the grid is sized for
+that, with dense M5 to M7 straps over the array and the mask macro. The static drop
+limit is 2% a rail, 14 mV on VDD and 14 mV on VSS at 0.7 V, at the workload's power.
+The macros have typical-only Liberty views, so every macro figure here, and the drop
+that rests on them, is an estimate.
+
+Test
+----
+
+Full scan uses SDFH flops, swapped in after the floorplan and stitched by location after
+global placement, in chains of at most 320 flops. The number of chains N is the flop
+count divided by 256, rounded up, which leaves 25% for growth before a chain passes 320.
+The first synthesis has 15,504 flops, so N = 61 (``SCAN_CHAINS``) and the chains hold
+254 or 255 flops. The placeholder of 48 would have given 323 flops a chain. N is checked
+again at RTL freeze. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
+The flow connects every scan flop's enable to ``scan_en``, stitches the chains and
+removes the ties. No register has an asynchronous reset, since such a flop has no scan
+version in the kit. A scan shift simulation runs through every chain.
+
+Levels and sign-off
+-------------------
+
+There is one level, ``weever_l1d``, signed off flat. One sign-off run takes up to about
+110,000 cells, and the design fits it. A partition was rejected, because the way select must
+sit in the macro channels, which a partition edge would cut, and because one tree is
+the simplest way to hold 60 ps of skew.
+
+Revision B moves the L2 ports to the east edge. It is an ECO on the routed revision A
+database, with its own configuration ``weever_l1d_revb``. That configuration includes
+``signoff/weever_l1d_revb.limits.toml``, with the 520 ps L2 budgets, ahead of the locked
+limits ``signoff/weever_l1d.limits.toml``, because sign-off merges limits files in the
+order included and the first matching entry binds. It has a ``[frozen]`` table. The ECO
+keeps the RTL, keeps the cells and placement of clock buffers, clock gates, flops and
+macros, keeps the west and south pins, holds the tree to its insertion and skew limits,
+and adds, resizes, swaps or moves at most 4% of standard cells, with the share
+reported.
+
+Verification
+------------
+
+The specification, the interface and a SystemVerilog reference model come before the
+RTL. Two Murphi models are checked before the RTL of the snoop checker, tracker and miss
+engine. One models the messages between this L1, the L2 and a second L1, and one models
+the lookup pipe and snoop checker cycle by cycle, with the skid buffer, S1 to S3 and the
+store buffer. They check ownership, data, order and deadlock, and each counterexample
+becomes a testbench case.
+
+The self-checking testbench is written from the interface by an author other than the
+RTL's. It plays the core and the L2, and its L2 model keeps an image of memory, checks
+the L2 obligations of the interface and expects one request for each entry id. Every
+run asserts the latency bounds. The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - checks
+   * - workload
+     - After a warm-up that fills the cache, a sustained stream of loads and full-word
+       stores that hit and need no transfer to the L2, in and out of transactions. The
+       window's transactional stores hit lines that were not dirty at BEGIN. Prints
+       ``FIGURE lookups_per_kcycle N``, which must be 1000. Gives the activity for
+       power.
+   * - clean
+     - Transactional stores to dirty lines, checked against the cost of a clean.
+   * - snoop offsets
+     - One access and one snoop to the same set and way at every offset from -3 to +3
+       cycles, for loads, stores, transactional loads and stores, and each snoop type.
+   * - stolen cycles
+     - A load hit accepted in the cycle a fill, a castout, a forced store write or the
+       tracker's tag read begins.
+   * - aborts
+     - Conflict at limit 0 and at a higher limit, core ABORT, overflow and nesting,
+       during transactional store streams, then memory read back by plain loads and
+       compared with the L2 image. Parity injection through mode bit 0 on a tracked
+       and on an untracked line.
+   * - notice crossing
+     - A nested BEGIN and a COMMIT sent after an abort but before its NOTICE.
+   * - reset
+     - ``rst_n`` low for 1 and for 3 cycles at random points of the workload with the
+       L2 model running: no transfer at a reset edge, credit counts consistent
+       afterwards, an access in the first cycle after release.
+   * - review cases
+     - One directed case for each finding of the Weever-L1D design review that names a
+       testbench case.
+
+Sign-off checks the testbench on the RTL and the netlists, coverage and mutants,
+equivalence, timing in both modes at both corners, electrical rules, placement,
+routing, the power grid and static drop, and DRC and LVS. The project's own scripts
+add a scan shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, and the targets that sign-off does not
+measure (insertion and skew over all sinks, SLVT share, chain lengths, pin sides).
