@@ -1,0 +1,20 @@
+THREADS ?= 8
+SYNTH_EFFORT ?= high
+
+SYNTHESIS = gatesyn
+SYNTHESIS_SCRIPT = tools/synth.tcl
+LAYOUT = laypnr -exit
+LAYOUT_THREADS = -threads $(THREADS)
+PICTURE = openroad -no_init -exit
+
+define synthesize
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+endef
+
+define layout
+	$(LAYOUT) $(LAYOUT_THREADS) $(1)
+endef
+
+define picture
+	QT_QPA_PLATFORM=offscreen $(PICTURE) $(1)
+endef
