@@ -1,0 +1,612 @@
+module l1d_miss_entries
+  import l1d_pkg::*;
+#(
+  parameter  int WAYS     = 8,
+  localparam int SETS     = 256 / WAYS,
+  localparam int SET_BITS = $clog2(SETS),
+  localparam int WAY_BITS = $clog2(WAYS),
+  localparam int TAG_BITS = 45 - SET_BITS,
+  localparam int ENTRIES  = 16
+) (
+  input  logic                              clk,
+  input  logic                              ready_rst_n,
+  input  logic                              capture_in_reset,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // allocation from the pipe
+  input  logic                              alloc_valid,
+  input  logic [3:0]                        alloc_id,
+  input  logic [44:0]                       alloc_line,
+  input  logic [WAY_BITS-1:0]               alloc_way,
+  input  logic [1:0]                        alloc_type,
+  input  logic [15:0]                       alloc_mask,
+  input  logic                              alloc_victim_dirty,
+
+  // allocation from the tracker
+  input  logic                              regain_request_valid,
+  input  logic [44:0]                       regain_request_line,
+  input  logic [WAY_BITS-1:0]               regain_request_way,
+  output logic                              regain_accept,
+  output logic [3:0]                        regain_accept_id,
+
+  // entries as the pipe sees them
+  output logic [ENTRIES-1:0]                entry_busy,
+  output logic [ENTRIES-1:0][44:0]          entry_line,
+  output logic [ENTRIES-1:0][SET_BITS-1:0]  entry_set,
+  output logic [ENTRIES-1:0][WAY_BITS-1:0]  entry_way,
+  output logic [ENTRIES-1:0]                entry_done,
+  output logic                              clean_done_valid,
+  output logic [SET_BITS-1:0]               clean_done_set,
+  output logic [WAY_BITS-1:0]               clean_done_way,
+  input  logic [ENTRIES-1:0]                replay_pending,
+  input  logic                              abort_rollback,
+
+  // miss requests
+  output logic                              l2_miss_valid,
+  output logic [44:0]                       l2_miss_addr,
+  output logic [WAY_BITS-1:0]               l2_miss_way,
+  output logic [1:0]                        l2_miss_type,
+  output logic [3:0]                        l2_miss_id,
+  output logic [15:0]                       l2_miss_mask,
+  input  logic                              l2_miss_credit,
+  input  logic [SETS-1:0]                   castout_set_busy,
+
+  // castout jobs
+  output logic [ENTRIES-1:0]                entry_job_request,
+  output logic [ENTRIES-1:0][1:0]           entry_job_kind,
+  input  logic                              job_start_valid,
+  input  logic [3:0]                        job_start_id,
+  input  logic                              job_read_done_valid,
+  input  logic [3:0]                        job_read_done_id,
+  input  logic                              job_sent_valid,
+  input  logic [3:0]                        job_sent_id,
+  input  logic [SET_BITS-1:0]               probe_set,
+  input  logic [WAY_BITS-1:0]               probe_way,
+  output logic                              entry_given_up,
+  output logic                              entry_clean_pending,
+  output logic                              entry_fill_pending,
+  output logic [1:0]                        entry_fill_state,
+  input  logic                              fill_override_valid,
+  input  logic [1:0]                        fill_override_state,
+
+  // mask query and once check through the snoop checker
+  output logic                              query_request_valid,
+  output logic [SET_BITS-1:0]               query_request_set,
+  output logic [WAY_BITS-1:0]               query_request_way,
+  input  logic                              query_accept,
+  input  logic                              query_result_valid,
+  input  logic [15:0]                       query_result_write_bits,
+  output logic                              once_check_valid,
+  output logic [SET_BITS-1:0]               once_check_set,
+  output logic [WAY_BITS-1:0]               once_check_way,
+  input  logic                              once_check_accept,
+  input  logic                              once_check_done,
+  input  logic                              once_check_writeback,
+
+  // fill beats
+  input  logic                              push_valid,
+  input  logic [3:0]                        push_id,
+  input  logic [1:0]                        push_state,
+  input  logic                              candidate_valid,
+  input  logic [3:0]                        candidate_id,
+  input  logic [1:0]                        candidate_beat,
+  input  logic                              candidate_alone,
+  output logic                              candidate_dropped,
+  output logic [SET_BITS-1:0]               fill_probe_set,
+  output logic [WAY_BITS-1:0]               fill_probe_way,
+  input  logic                              fill_read_pending,
+  output logic                              fill_request_valid,
+  output logic [SET_BITS-1:0]               fill_request_set,
+  output logic [WAY_BITS-1:0]               fill_request_way,
+  output logic [1:0]                        fill_request_beat,
+  output logic [3:0]                        fill_request_word_enable,
+  output logic                              fill_request_install,
+  output logic [TAG_BITS-1:0]               fill_request_tag,
+  output logic [1:0]                        fill_request_state,
+  output logic                              fill_request_regain,
+  input  logic                              fill_taken,
+  input  logic                              install_granted_valid,
+  input  logic [3:0]                        install_granted_id
+);
+
+  typedef enum logic [3:0] {
+    ENTRY_FREE       = 4'd0,
+    ENTRY_CO_REQUEST = 4'd1,
+    ENTRY_CO_READ    = 4'd2,
+    ENTRY_CLEAN      = 4'd3,
+    ENTRY_CLEAN_SEND = 4'd4,
+    ENTRY_QUERY      = 4'd5,
+    ENTRY_QUERY_WAIT = 4'd6,
+    ENTRY_SEND       = 4'd7,
+    ENTRY_FILL       = 4'd8,
+    ENTRY_ONCE_WAIT  = 4'd9,
+    ENTRY_ONCE_CHECK = 4'd10,
+    ENTRY_SETTLE     = 4'd11,
+    ENTRY_ONCE_WB    = 4'd12,
+    ENTRY_ONCE_SEND  = 4'd13
+  } entry_state_t;
+
+  entry_state_t [ENTRIES-1:0]       state;
+  logic [ENTRIES-1:0][2:0]          issued;
+  logic [ENTRIES-1:0]               once;
+  logic [ENTRIES-1:0]               cancelled;
+  logic [ENTRIES-1:0][1:0]          granted;
+  logic [ENTRIES-1:0]               snooped;
+  logic [ENTRIES-1:0][1:0]          snooped_state;
+  logic [ENTRIES-1:0][1:0]          install_state;
+  logic [ENTRIES-1:0][1:0]          entry_type;
+  logic [ENTRIES-1:0]               keeps_written;
+  logic [ENTRIES-1:0][15:0]         miss_mask;
+  logic [ENTRIES-1:0][15:0]         keep_mask;
+
+  // allocation by the tracker, only in a cycle in which the pipe does not allocate
+  logic [ENTRIES-1:0] free;
+  logic               free_any;
+  logic [3:0]         free_id;
+
+  always_comb begin
+    free_any = 1'b0;
+    free_id  = 4'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      free[i] = state[i] == ENTRY_FREE;
+      if (free[i]) begin
+        free_any = 1'b1;
+        free_id  = 4'(i);
+      end
+    end
+  end
+
+  assign regain_accept    = regain_request_valid & ~alloc_valid & free_any & rst_n;
+  assign regain_accept_id = free_id;
+
+  // given-up lines whose data has not left keep misses of their set waiting
+  logic [SETS-1:0] own_set_busy;
+
+  always_comb begin
+    own_set_busy        = '0;
+    entry_given_up      = 1'b0;
+    entry_clean_pending = 1'b0;
+    entry_fill_pending  = 1'b0;
+    entry_fill_state    = MESI_I;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if ((state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CO_READ) | (state[i] == ENTRY_ONCE_WB)
+          | (state[i] == ENTRY_ONCE_SEND)) begin
+        own_set_busy[entry_set[i]] = 1'b1;
+        if ((entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
+          entry_given_up = 1'b1;
+        end
+      end
+      if ((state[i] == ENTRY_FILL) & (entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
+        entry_fill_pending = 1'b1;
+        entry_fill_state   = install_state[i];
+      end
+      if ((state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_CLEAN_SEND)) begin
+        if ((entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
+          entry_clean_pending = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [SETS-1:0] castout_set_busy_all;
+
+  assign castout_set_busy_all = castout_set_busy | own_set_busy;
+
+  // misses of one set leave in allocation order, so that the miss naming a victim way reaches the l2 before a
+  // later miss that fetches the victim line again into another way
+  logic [ENTRIES-1:0]               unsent;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  older;
+  logic [SET_BITS-1:0]              new_set;
+
+  assign new_set = alloc_valid ? alloc_line[SET_BITS-1:0] : regain_request_line[SET_BITS-1:0];
+
+  // miss send, lowest ready entry first
+  logic       credit_pulse;
+  logic [4:0] credits;
+  logic       send;
+  logic [3:0] send_id;
+
+  always_comb begin
+    send    = 1'b0;
+    send_id = 4'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if ((state[i] == ENTRY_SEND) & ~castout_set_busy_all[entry_set[i]] & ~cancelled[i] & ~(|older[i])) begin
+        send    = 1'b1;
+        send_id = 4'(i);
+      end
+    end
+    send = send & (credits != 5'd0) & rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    credit_pulse <= l2_miss_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      credits       <= 5'd0;
+      l2_miss_valid <= 1'b0;
+    end else begin
+      credits       <= credits + {4'd0, credit_pulse & ~capture_in_reset} - {4'd0, send};
+      l2_miss_valid <= ready_rst_n & send;
+    end
+  end
+
+  logic miss_clk;
+
+  l1d_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    l2_miss_addr <= entry_line[send_id];
+    l2_miss_way  <= entry_way[send_id];
+    l2_miss_type <= entry_type[send_id];
+    l2_miss_id   <= send_id;
+    l2_miss_mask <= miss_mask[send_id];
+  end
+
+  // mask query for a regain, one at a time
+  logic       query_pick_valid;
+  logic [3:0] query_pick_id;
+  logic       query_waiting;
+
+  always_comb begin
+    query_pick_valid = 1'b0;
+    query_pick_id    = 4'd0;
+    query_waiting    = 1'b0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (state[i] == ENTRY_QUERY) begin
+        query_pick_valid = 1'b1;
+        query_pick_id    = 4'(i);
+      end
+      if (state[i] == ENTRY_QUERY_WAIT) begin
+        query_waiting = 1'b1;
+      end
+    end
+  end
+
+  assign query_request_valid = query_pick_valid & ~query_waiting & ~abort_rollback;
+  assign query_request_set   = entry_set[query_pick_id];
+  assign query_request_way   = entry_way[query_pick_id];
+
+  // once check after the released requests have replayed, one at a time
+  logic       once_pick_valid;
+  logic [3:0] once_pick_id;
+  logic       once_checking;
+
+  always_comb begin
+    once_pick_valid = 1'b0;
+    once_pick_id    = 4'd0;
+    once_checking   = 1'b0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if ((state[i] == ENTRY_ONCE_WAIT) & ~replay_pending[i]) begin
+        once_pick_valid = 1'b1;
+        once_pick_id    = 4'(i);
+      end
+      if (state[i] == ENTRY_ONCE_CHECK) begin
+        once_checking = 1'b1;
+      end
+    end
+  end
+
+  assign once_check_valid = once_pick_valid & ~once_checking;
+  assign once_check_set   = entry_set[once_pick_id];
+  assign once_check_way   = entry_way[once_pick_id];
+
+  // fill beat at the head of the fill buffer
+  logic       fill_live;
+  logic [2:0] fill_issued;
+  logic [1:0] grant_state;
+
+  assign fill_live   = (state[candidate_id] == ENTRY_FILL) & ~cancelled[candidate_id];
+  assign fill_issued = issued[candidate_id];
+
+  assign fill_probe_set = entry_set[candidate_id];
+  assign fill_probe_way = entry_way[candidate_id];
+
+  // an override that arrives in the cycle the install beat is taken goes with it
+  assign grant_state = (fill_override_valid & (fill_probe_set == probe_set) & (fill_probe_way == probe_way))
+                     ? fill_override_state : install_state[candidate_id];
+
+  assign candidate_dropped = candidate_valid & ~fill_live & candidate_alone & rst_n;
+
+  assign fill_request_valid       = candidate_valid & fill_live & ~fill_read_pending;
+  assign fill_request_set         = entry_set[candidate_id];
+  assign fill_request_way         = entry_way[candidate_id];
+  assign fill_request_beat        = candidate_beat;
+  assign fill_request_word_enable = ~keep_mask[candidate_id][{candidate_beat, 2'b00} +: 4];
+  assign fill_request_install     = fill_issued == 3'd3;
+  assign fill_request_tag         = entry_line[candidate_id][44:SET_BITS];
+  assign fill_request_state       = grant_state;
+  assign fill_request_regain      = keeps_written[candidate_id];
+
+  // per entry
+  logic [ENTRIES-1:0] done_next;
+  logic               clean_next;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        alloc_pipe;
+    logic        alloc_tracker;
+    logic        alloc_here;
+    logic        query_here;
+    logic        fields_clk;
+    logic        masks_clk;
+    logic        beat_here;
+    logic        last_beat;
+    logic        regain;
+    logic [44:0] line_q;
+    logic [WAY_BITS-1:0] way_q;
+    logic [1:0]  type_q;
+    logic        keep_q;
+    logic [15:0] miss_mask_q;
+    logic [15:0] keep_mask_q;
+
+    assign alloc_pipe    = alloc_valid & (alloc_id == i);
+    assign alloc_tracker = regain_accept & (regain_accept_id == i);
+    assign alloc_here    = alloc_pipe | alloc_tracker;
+    assign query_here    = query_result_valid & (state[i] == ENTRY_QUERY_WAIT);
+    assign beat_here     = (candidate_id == i) & ((fill_taken & ~fill_request_install) | candidate_dropped);
+    assign last_beat     = (candidate_id == i) & candidate_dropped & (issued[i] == 3'd3);
+    assign regain        = keep_q;
+
+    l1d_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (alloc_here),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    // a store to a lost line goes out as OWN with its own words and keeps the written words like a regain
+    always_ff @(posedge fields_clk) begin
+      line_q <= alloc_pipe ? alloc_line : regain_request_line;
+      way_q  <= alloc_pipe ? alloc_way : regain_request_way;
+      keep_q <= alloc_tracker | (alloc_type == MISS_REGAIN);
+      if (alloc_tracker) begin
+        type_q <= MISS_REGAIN;
+      end else if (alloc_type == MISS_REGAIN) begin
+        type_q <= MISS_OWN;
+      end else begin
+        type_q <= alloc_type;
+      end
+    end
+
+    assign entry_line[i] = line_q;
+    assign entry_type[i]    = type_q;
+    assign keeps_written[i] = keep_q;
+    assign entry_way[i]  = way_q;
+    assign entry_set[i]  = line_q[SET_BITS-1:0];
+
+    l1d_clock_gate u_masks_gate (
+      .clk         (clk),
+      .enable      (alloc_here | query_here),
+      .test_enable (scan_en),
+      .gated_clk   (masks_clk)
+    );
+
+    // the written words stay out of the fill and go into the request
+    always_ff @(posedge masks_clk) begin
+      if (alloc_here) begin
+        miss_mask_q <= alloc_pipe ? alloc_mask : 16'd0;
+        keep_mask_q <= 16'd0;
+      end else begin
+        miss_mask_q <= (type_q == MISS_REGAIN) ? query_result_write_bits : miss_mask_q;
+        keep_mask_q <= query_result_write_bits;
+      end
+    end
+
+    assign miss_mask[i] = miss_mask_q;
+    assign keep_mask[i] = keep_mask_q;
+
+    // the grant as it arrives, and what a snoop after the last beat left of it
+    logic push_here;
+    logic override_here;
+
+    assign push_here     = push_valid & (push_id == i);
+    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & (entry_set[i] == probe_set)
+                         & (entry_way[i] == probe_way);
+
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        if (regain) begin
+          granted[i] <= MESI_M;
+        end else if (push_state == FILL_S) begin
+          granted[i] <= MESI_S;
+        end else begin
+          granted[i] <= MESI_E;
+        end
+      end
+      if (override_here) begin
+        snooped_state[i] <= fill_override_state;
+      end
+    end
+
+    assign install_state[i] = snooped[i] ? snooped_state[i] : granted[i];
+
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        state[i]     <= ENTRY_FREE;
+        issued[i]    <= 3'd0;
+        once[i]      <= 1'b0;
+        cancelled[i] <= 1'b0;
+        snooped[i]   <= 1'b0;
+        done_next[i] <= 1'b0;
+      end else begin
+        done_next[i] <= 1'b0;
+        if (override_here) begin
+          snooped[i] <= 1'b1;
+        end
+        case (state[i])
+          ENTRY_FREE: begin
+            cancelled[i] <= 1'b0;
+            snooped[i]   <= 1'b0;
+            once[i]      <= 1'b0;
+            issued[i]    <= 3'd0;
+            if (alloc_pipe) begin
+              if (alloc_type == MISS_CLEAN) begin
+                state[i] <= ENTRY_CLEAN;
+              end else if (alloc_type == MISS_REGAIN) begin
+                state[i] <= ENTRY_QUERY;
+              end else if (alloc_victim_dirty) begin
+                state[i] <= ENTRY_CO_REQUEST;
+              end else begin
+                state[i] <= ENTRY_SEND;
+              end
+            end else if (alloc_tracker) begin
+              state[i] <= ENTRY_QUERY;
+            end
+          end
+          ENTRY_CO_REQUEST: begin
+            if (job_start_valid & (job_start_id == i)) begin
+              state[i] <= ENTRY_CO_READ;
+            end
+          end
+          ENTRY_CO_READ: begin
+            if (job_read_done_valid & (job_read_done_id == i)) begin
+              state[i] <= ENTRY_SEND;
+            end
+          end
+          ENTRY_CLEAN: begin
+            if (job_start_valid & (job_start_id == i)) begin
+              state[i] <= ENTRY_CLEAN_SEND;
+            end
+          end
+          ENTRY_CLEAN_SEND: begin
+            if (job_sent_valid & (job_sent_id == i)) begin
+              state[i]     <= ENTRY_FREE;
+              done_next[i] <= 1'b1;
+            end
+          end
+          ENTRY_QUERY: begin
+            if (abort_rollback) begin
+              state[i]     <= ENTRY_FREE;
+              done_next[i] <= 1'b1;
+            end else if (query_accept & (query_pick_id == i)) begin
+              state[i] <= ENTRY_QUERY_WAIT;
+            end
+          end
+          ENTRY_QUERY_WAIT: begin
+            if (abort_rollback) begin
+              state[i]     <= ENTRY_FREE;
+              done_next[i] <= 1'b1;
+            end else if (query_result_valid) begin
+              state[i] <= ENTRY_SEND;
+            end
+          end
+          ENTRY_SEND: begin
+            if (abort_rollback & regain) begin
+              state[i]     <= ENTRY_FREE;
+              done_next[i] <= 1'b1;
+            end else if (send & (send_id == i)) begin
+              state[i] <= ENTRY_FILL;
+            end
+          end
+          ENTRY_FILL: begin
+            if (abort_rollback & regain) begin
+              cancelled[i] <= 1'b1;
+            end
+            if (beat_here) begin
+              issued[i] <= issued[i] + 3'd1;
+            end
+            if (push_here) begin
+              once[i] <= push_state == FILL_ONCE;
+            end
+            if ((candidate_id == i) & fill_taken & fill_request_install) begin
+              issued[i] <= 3'd4;
+            end
+            if (last_beat) begin
+              state[i]     <= ENTRY_FREE;
+              done_next[i] <= 1'b1;
+            end
+            if (install_granted_valid & (install_granted_id == i)) begin
+              state[i]     <= (once[i] & ~cancelled[i] & ~abort_rollback) ? ENTRY_ONCE_WAIT : ENTRY_SETTLE;
+              issued[i]    <= 3'd0;
+              done_next[i] <= 1'b1;
+            end
+          end
+          // the access that read the tags before the install is still in S3 for two cycles
+          ENTRY_SETTLE: begin
+            issued[i] <= issued[i] + 3'd1;
+            if (issued[i] == 3'd1) begin
+              state[i] <= ENTRY_FREE;
+            end
+          end
+          ENTRY_ONCE_WAIT: begin
+            if (once_check_accept & (once_pick_id == i)) begin
+              state[i] <= ENTRY_ONCE_CHECK;
+            end
+          end
+          ENTRY_ONCE_CHECK: begin
+            if (once_check_done) begin
+              state[i] <= once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;
+            end
+          end
+          ENTRY_ONCE_WB: begin
+            if (job_start_valid & (job_start_id == i)) begin
+              state[i] <= ENTRY_ONCE_SEND;
+            end
+          end
+          ENTRY_ONCE_SEND: begin
+            if (job_sent_valid & (job_sent_id == i)) begin
+              state[i] <= ENTRY_FREE;
+            end
+          end
+          default: begin
+            state[i] <= ENTRY_FREE;
+          end
+        endcase
+      end
+    end
+
+    assign unsent[i] = (state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CO_READ) | (state[i] == ENTRY_QUERY)
+                     | (state[i] == ENTRY_QUERY_WAIT) | (state[i] == ENTRY_SEND);
+
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_older
+      always_ff @(posedge clk) begin
+        if (~rst_n) begin
+          older[i][j] <= 1'b0;
+        end else if (alloc_here) begin
+          older[i][j] <= unsent[j] & (entry_set[j] == new_set);
+        end else begin
+          older[i][j] <= older[i][j] & unsent[j];
+        end
+      end
+    end
+
+    assign entry_busy[i]        = state[i] != ENTRY_FREE;
+    assign entry_job_request[i] = (state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_ONCE_WB);
+
+    always_comb begin
+      if (state[i] == ENTRY_CLEAN) begin
+        entry_job_kind[i] = CO_CLEAN;
+      end else if (state[i] == ENTRY_ONCE_WB) begin
+        entry_job_kind[i] = CO_ONCE_WRITEBACK;
+      end else begin
+        entry_job_kind[i] = CO_CASTOUT;
+      end
+    end
+  end
+
+  assign entry_done = done_next;
+
+  // clean finished: the pipe makes the line E
+  assign clean_next = job_sent_valid & (state[job_sent_id] == ENTRY_CLEAN_SEND);
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      clean_done_valid <= 1'b0;
+    end else begin
+      clean_done_valid <= clean_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clean_done_set <= entry_set[job_sent_id];
+    clean_done_way <= entry_way[job_sent_id];
+  end
+
+endmodule
