@@ -1,78 +1,96 @@
 package l1d_pkg;
 
   // line state
-  localparam logic [1:0] MESI_I = 2'd0;
-  localparam logic [1:0] MESI_S = 2'd1;
-  localparam logic [1:0] MESI_E = 2'd2;
-  localparam logic [1:0] MESI_M = 2'd3;
+  typedef enum logic [1:0] {
+    MESI_I = 2'd0,
+    MESI_S = 2'd1,
+    MESI_E = 2'd2,
+    MESI_M = 2'd3
+  } mesi_t;
 
-  // allocation and l2_miss types
-  localparam logic [1:0] MISS_READ   = 2'd0;
-  localparam logic [1:0] MISS_OWN    = 2'd1;
-  localparam logic [1:0] MISS_REGAIN = 2'd2;
-  // internal only: reads the line out as a castout of kind CLEAN, sends no l2_miss
-  localparam logic [1:0] MISS_CLEAN  = 2'd3;
+  // allocation types, the first three as sent on l2_miss_type
+  typedef enum logic [1:0] {
+    MISS_READ   = 2'd0,
+    MISS_OWN    = 2'd1,
+    MISS_REGAIN = 2'd2,
+    MISS_CLEAN  = 2'd3
+  } miss_type_t;
 
-  // granted fill state
-  localparam logic [1:0] FILL_S    = 2'd0;
-  localparam logic [1:0] FILL_E    = 2'd1;
-  localparam logic [1:0] FILL_ONCE = 2'd2;
+  typedef enum logic [1:0] {
+    FILL_S    = 2'd0,
+    FILL_E    = 2'd1,
+    FILL_ONCE = 2'd2
+  } fill_state_t;
 
-  // castout kinds
-  localparam logic [1:0] CO_CASTOUT        = 2'd0;
-  localparam logic [1:0] CO_SNOOP_DATA     = 2'd1;
-  localparam logic [1:0] CO_CLEAN          = 2'd2;
-  localparam logic [1:0] CO_ONCE_WRITEBACK = 2'd3;
+  typedef enum logic [1:0] {
+    CO_CASTOUT        = 2'd0,
+    CO_SNOOP_DATA     = 2'd1,
+    CO_CLEAN          = 2'd2,
+    CO_ONCE_WRITEBACK = 2'd3
+  } castout_kind_t;
 
-  // l2_req types
-  localparam logic [1:0] SNOOP_READ   = 2'd0;
-  localparam logic [1:0] SNOOP_WRITE  = 2'd1;
-  localparam logic [1:0] SNOOP_EVICT  = 2'd2;
-  localparam logic [1:0] SNOOP_CONFIG = 2'd3;
+  typedef enum logic [1:0] {
+    SNOOP_READ   = 2'd0,
+    SNOOP_WRITE  = 2'd1,
+    SNOOP_EVICT  = 2'd2,
+    SNOOP_CONFIG = 2'd3
+  } snoop_type_t;
 
-  // snoop result
-  localparam logic RESULT_ACCEPT = 1'b0;
-  localparam logic RESULT_REJECT = 1'b1;
+  typedef enum logic {
+    RESULT_ACCEPT = 1'b0,
+    RESULT_REJECT = 1'b1
+  } snoop_result_t;
 
-  // commit channel
-  localparam logic [1:0] CMT_BEGIN  = 2'd0;
-  localparam logic [1:0] CMT_COMMIT = 2'd1;
-  localparam logic [1:0] CMT_ABORT  = 2'd2;
-  localparam logic [1:0] CMT_ACK    = 2'd3;
+  typedef enum logic [1:0] {
+    CMT_BEGIN  = 2'd0,
+    CMT_COMMIT = 2'd1,
+    CMT_ABORT  = 2'd2,
+    CMT_ACK    = 2'd3
+  } cmt_op_t;
 
-  localparam logic RSP_ANSWER = 1'b0;
-  localparam logic RSP_NOTICE = 1'b1;
+  typedef enum logic {
+    RSP_ANSWER = 1'b0,
+    RSP_NOTICE = 1'b1
+  } cmt_kind_t;
 
-  // lsu response status
-  localparam logic [1:0] STATUS_OK         = 2'd0;
-  localparam logic [1:0] STATUS_TX_ABORTED = 2'd1;
+  typedef enum logic [1:0] {
+    STATUS_OK         = 2'd0,
+    STATUS_TX_ABORTED = 2'd1
+  } lsu_status_t;
 
-  // abort reasons
-  localparam logic [7:0] ABORT_NONE             = 8'd0;
-  localparam logic [7:0] ABORT_FETCH_OVERFLOW   = 8'd7;
-  localparam logic [7:0] ABORT_STORE_OVERFLOW   = 8'd8;
-  localparam logic [7:0] ABORT_FETCH_CONFLICT   = 8'd9;
-  localparam logic [7:0] ABORT_STORE_CONFLICT   = 8'd10;
-  localparam logic [7:0] ABORT_NESTING          = 8'd13;
-  localparam logic [7:0] ABORT_CACHE_FETCH      = 8'd14;
-  localparam logic [7:0] ABORT_CACHE_STORE      = 8'd15;
-  localparam logic [7:0] ABORT_CACHE_OTHER      = 8'd16;
+  typedef enum logic [7:0] {
+    ABORT_NONE           = 8'd0,
+    ABORT_FETCH_OVERFLOW = 8'd7,
+    ABORT_STORE_OVERFLOW = 8'd8,
+    ABORT_FETCH_CONFLICT = 8'd9,
+    ABORT_STORE_CONFLICT = 8'd10,
+    ABORT_NESTING        = 8'd13,
+    ABORT_CACHE_FETCH    = 8'd14,
+    ABORT_CACHE_STORE    = 8'd15,
+    ABORT_CACHE_OTHER    = 8'd16
+  } abort_code_t;
 
-  // array requests of the miss engine and tracker
-  localparam logic [1:0] ARRAY_FILL_WRITE   = 2'd0;
-  localparam logic [1:0] ARRAY_CASTOUT_READ = 2'd1;
-  localparam logic [1:0] ARRAY_TAG_READ     = 2'd2;
+  // array requests of the miss engine and the tracker
+  typedef enum logic [1:0] {
+    ARRAY_FILL_WRITE   = 2'd0,
+    ARRAY_CASTOUT_READ = 2'd1,
+    ARRAY_TAG_READ     = 2'd2
+  } array_kind_t;
 
-  // configuration registers
-  localparam logic [7:0] CONFIG_REJECT_LIMIT = 8'd0;
-  localparam logic [7:0] CONFIG_MODES        = 8'd1;
-  localparam logic [7:0] REJECT_LIMIT_RESET  = 8'd4;
+  typedef enum logic [7:0] {
+    CONFIG_REJECT_LIMIT = 8'd0,
+    CONFIG_MODES        = 8'd1
+  } config_register_t;
 
-  localparam int ADDR_BITS = 52;
-  localparam int LINE_BITS = 45;
-  localparam int ENTRIES   = 16;
+  // what a request in the replay queue waits for
+  typedef enum logic [1:0] {
+    WAIT_NONE = 2'd0,
+    WAIT_DONE = 2'd1,
+    WAIT_FREE = 2'd2,
+    WAIT_ANY  = 2'd3
+  } wait_kind_t;
 
-  // load or store request as accepted from the core
+  // load or store request as taken from the core
   typedef struct packed {
     logic         store;
     logic         tx;
