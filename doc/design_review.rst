@@ -7,7 +7,8 @@ fault was checked against the plan and the kit's views, and the plan was changed
 stated, with no requirement eased. A second reading of the plan and the requirements
 added six cases, SR-1 to SR-6. The fixes below are those now in the Weever-L1D
 specification and the Weever-L1D interface, so where a later fix replaced an earlier one
-the row gives the later.
+the row gives the later. Testbench runs are named as in the Verification section of the
+Weever-L1D specification.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +29,25 @@ the row gives the later.
      - A passing snoop takes no data from a line with ``tx_write``. A passing READ
        leaves it S with tracking. Every answer carries the tracked flag and the L2
        keeps snooping such lines. Lost written lines are regained before the commit is
-       answered.
+       answered, and every miss that regains a lost line, the OWN of a later store
+       included, carries all its written words in ``l2_miss_mask``.
      - Message-level model (two L1s, invariants on uncommitted words, memory after
-       abort, one writer a word, deadlock). Testbench case: transactional store to
-       word 0, READ snoop on word 5 (no data, tracked), abort, word 0 in the L2 image.
+       abort, one writer a word, deadlock). Review run: transactional store to word 0,
+       READ snoop on word 5 (no data, tracked), abort, word 0 in the L2 image, and the
+       miss mask of a later store to the lost line.
    * - DR-02
      - serious
      - A store to an E line reads the state in S2 while a WRITE snoop decides from the
        old state, and both change the line at the same edge: the store is lost or two
        cores own the line. A transactional load in S2 is likewise missed by a snoop
        deciding in the same cycle.
-     - A snoop's change takes effect at its decision edge. An S3 access to the snooped
-       set in the decision cycle is cancelled and replayed, unless it is a plain load
-       hit. Accesses behind it decide in S3 from the live state. A snoop sees the flags
+     - A snoop's change takes effect at its decision edge. The access in S3 in the
+       decision cycle is cancelled and replayed if it hits the snooped way, misses or
+       found a tag parity error, loads included. A hit to another way of the set goes
+       on. Accesses behind it decide in S3 from the live state. A snoop sees the flags
        and mask writes of every access past S3.
-     - Pipeline model with one access and one snoop at every offset from -3 to +3;
-       the testbench's snoop offset run.
+     - Pipeline model with one access and one snoop at every offset from -3 to +3.
+       Offsets run.
    * - DR-03
      - serious
      - Two transactional loads to words 0-3 and 4-7 of a line with a stale read bit
@@ -52,30 +56,32 @@ the row gives the later.
        stale read.
      - The first tracked access, flags and LRU are decided in S3 from the live flag
        flops.
-     - Pipeline model. Testbench: back-to-back transactional loads to each pair of
+     - Pipeline model. Review run: back-to-back transactional loads to each pair of
        beats of a line with stale mask bits, then a WRITE snoop to each word, each
        rejected.
    * - DR-04
      - serious
      - A load accepted in the cycle a fill starts meets four stolen cycles before S1 and
        answers after 8 cycles against a bound of 5. Castout reads do the same.
-     - Every stolen cycle is announced by lowering ``lsu_req_ready`` early enough that
-       an accepted request meets at most one.
-     - Testbench cases with a load hit in the cycle a fill, a castout, a forced store
-       write and the tracker's tag read begin. Latency assertion in every run.
+     - A cycle is stolen only while the hold entry of the skid buffer is empty, and the
+       request it displaces keeps ``lsu_req_ready`` low until the hold entry has
+       drained, so an accepted request meets at most one stolen cycle.
+     - Stolen run: load hits while a fill, a castout, a forced store write and the
+       tracker's tag read begin at every offset. Latency assertion in every run.
    * - DR-05
      - serious
      - The store buffer drained only in free S1 cycles, so under a stream of hitting
        loads a commit never answered. A castout or snoop data read of a line with a
        buffered store sent stale data, and the store later drained into a refilled way.
        Three stores and then loads need three entries.
-     - At least three entries, with one cycle of forwarding after each write. A commit
-       waits only until its stores pass S3 and then clears their mark. A line's
-       buffered stores are written in forced cycles before a castout, clean or snoop
-       data read and before a refill of its way.
-     - Testbench: transactional store, COMMIT, 200 hitting loads. Store then snoop and
-       store then eviction under continuous loads, against the L2 image. Three stores
-       then loads with ready high.
+     - Four entries, with one cycle of forwarding after each write. A commit waits only
+       until its stores pass S3 and then clears their mark. Without a lost line it is
+       answered in the later of 7 cycles after the COMMIT and 6 cycles after the S3
+       cycle of its last store. A line's buffered stores are written in forced cycles
+       before a castout, clean or snoop data read and before a refill of its way.
+     - Stolen run: transactional store, COMMIT, 200 hitting loads. Store then snoop
+       data and store then eviction under continuous loads, against the L2 image.
+       Three stores then loads with ready high.
    * - DR-06
      - serious
      - An abort at the reject limit leaves three transactional stores in S1 to S3 and
@@ -84,10 +90,9 @@ the row gives the later.
      - An ABORTED state holds until the core acknowledges (now only by ACK, see SR-2).
        Transactional requests in flight at the abort edge, and later ones, change
        nothing, and loads answer TX_ABORTED.
-     - Testbench abort run at limit 0 and at a higher limit, by core ABORT and by
-       overflow, during transactional store streams, then plain loads and the L2
-       image. The pipeline model includes the skid buffer, S1 to S3 and the store
-       buffer.
+     - Aborts run at limit 0 and at a higher limit, by core ABORT and by overflow,
+       during transactional store streams, then plain loads and the L2 image. The
+       pipeline model includes the skid buffer, S1 to S3 and the store buffer.
    * - DR-07
      - serious
      - ``rst_n`` falls in cycle k but the ready flops stay high until the control
@@ -95,18 +100,21 @@ the row gives the later.
        held by the L2 never return, and a castout counter reset to full overflows the
        L2.
      - The ready flops clear from the raw reset one edge early and release no earlier
-       than the logic. ``l2_reset_active`` tells the L2 to stop and drop this L1's lines.
-       All credit counts restart at zero and are granted afresh.
-     - Testbench reset runs, ``rst_n`` low for 1 and 3 cycles at random points with the
-       L2 model running: no handshake at a reset edge, credits consistent, an access in
-       the first cycle after release.
+       than the logic, and the valids and credit pulses of the outputs clear from it
+       too. ``l2_reset_active`` tells the L2 to stop and drop this L1's lines, and fill
+       beats and credit pulses driven while it is high are dropped. All credit counts
+       restart at zero and are granted afresh.
+     - Reset run, twice, with ``rst_n`` low for 1 and for 3 cycles at random points with
+       the L2 model running: no handshake at a reset edge, credits consistent, an access
+       in the first cycle after release.
    * - DR-08
      - serious
      - A second load to a beat merges into the miss entry one cycle after that beat has
        answered the first load, and waits for it forever.
      - Requests to a line with a busy entry do not merge. They wait in the replay queue
-       and are replayed after the fill is complete.
-     - Testbench case with beats spaced by the L2 model and a second load to each beat
+       and are replayed after the fill is installed, and a load miss is answered by its
+       replay, not from its fill beat.
+     - Stolen run: beats spaced by the L2 model and a second load or store to each beat
        one cycle after it passes.
    * - DR-09
      - serious
@@ -117,16 +125,16 @@ the row gives the later.
        a castout ahead of later misses and snoops of the line. A miss for a line still
        in the castout buffer is held until it has left, and a snoop to it is answered
        from the castout under way.
-     - Testbench case with castout credits held at zero through a transactional store
-       to an M line, then abort and retry. Message-level model.
+     - Clean run: castout credits held at zero through a transactional store to an M
+       line, then abort and retry. Message-level model.
    * - DR-10
      - serious
      - With valid/ready on ``l2_miss`` and a registered ready, one request transferred
        twice when the L2 held ready for two cycles. Driving the request registers from
        the L2's ready puts logic behind an L2 input, which revision B cannot afford.
      - ``l2_miss`` is credit-based. The block sends only on credit-based channels.
-     - L2 model expecting one request for each entry id. Revision B timing from every
-       ``l2_`` input.
+     - The L2 model expects one request for each entry id in every run. Revision B
+       timing from every ``l2_`` input.
    * - DR-11
      - serious
      - The macros' Liberty charges 1.345 pJ an edge on each clock pin, about 2.8 mW a
@@ -143,14 +151,16 @@ the row gives the later.
      - One lookup a cycle is promised only for hits that need no L2 transfer. The clean
        has a specified cost, and the workload's transactional stores hit lines not
        dirty at BEGIN.
-     - Workload run (``FIGURE lookups_per_kcycle`` = 1000) and the clean run.
+     - Workload run (``FIGURE lookups_per_kcycle`` = 1000). Clean run.
    * - DR-13
      - minor
      - A miss request carried no way, so the L2 could not name a line this L1 fetched
        in a snoop.
-     - ``l2_miss_way`` carries the victim way chosen when the miss is sent. Ways with a
-       fill outstanding leave later victim searches.
-     - Message-level model. Port table of the interface.
+     - ``l2_miss_way`` carries the victim way chosen when the miss entry is allocated,
+       and the miss requests of one set leave in allocation order. Ways with a fill
+       outstanding leave later victim searches.
+     - Message-level model. Review run: snoops to every way of a set while a miss to it
+       waits for its credit. The L2 model checks the way of every miss in every run.
    * - DR-14
      - minor
      - Revision B's 520 ps budgets placed after the locked limits would not bind, and an
@@ -193,8 +203,9 @@ the row gives the later.
        the waiting accesses, writes the line back if written, and drops it unless a
        transactional access tracks it, so the next access causes a snoop with its own
        mask.
-     - Message-level model with two L1s on a shared counter word. Testbench case: ONCE
-       grant, waiting accesses, ONCE_WRITEBACK, line dropped, next access misses.
+     - Message-level model with two L1s on a shared counter word. Review run: ONCE
+       grant, waiting accesses, ONCE_WRITEBACK, line dropped, next access misses, and a
+       tracked line kept. Clean run: a ONCE grant whose waiting stores need a clean.
    * - SR-2
      - serious
      - A snoop aborts a depth-1 transaction, and a nested BEGIN sent before the notice
@@ -204,8 +215,7 @@ the row gives the later.
      - A fourth command, ACK, sent after the NOTICE, is the only way out of the ABORTED
        state. BEGIN, COMMIT and ABORT in that state are answered with the abort code and
        have no effect.
-     - Testbench notice crossing run with a nested BEGIN and a COMMIT between the abort
-       and the NOTICE.
+     - Crossing run with a nested BEGIN and a COMMIT between the abort and the NOTICE.
    * - SR-3
      - serious
      - A plain store to an E line is followed in the next cycle by the first
@@ -213,22 +223,23 @@ the row gives the later.
        taken live in S3, skips the clean. An abort then invalidates the line and loses
        the committed first store.
      - S3 takes the MESI state from the live flops too, and decides hit, upgrade and
-       clean from it. An access in S3 in a snoop's decision cycle on the same set is
-       cancelled and replayed, unless it is a plain load hit.
-     - Pipeline model. Testbench case with the two stores back to back, then abort and
-       a read of the L2 image. Snoop offset run.
+       clean from it. An access in S3 in a snoop's decision cycle is cancelled and
+       replayed if it hits the snooped way, misses or found a tag parity error.
+     - Pipeline model. Clean run: the two stores 1 to 3 cycles apart, then abort and a
+       read of the L2 image. Offsets run.
    * - SR-4
      - serious
      - A snoop names only set and way. Around a refill the block cannot tell a snoop
        for the old line from one for the new line, and must answer within 4 cycles, so
        it can leave two owners or invalidate the new line.
      - For each set and way the L2 finishes earlier snoops before the first fill beat
-       and sends no snoop from the miss until the last fill beat. A snoop during a
-       pending fill refers to the old line, and one after the last beat to the new
-       line.
+       and transfers no snoop between the edge at which it samples the miss and the
+       edge of the last fill beat. A snoop accepted up to the first of these edges
+       refers to the old line. One accepted at the second or later refers to the new
+       line and, until the install, is decided against the granted line.
      - Message-level model with snoops crossing a miss. L2 model assertion of the
-       ordering. Testbench cases with a snoop during a pending fill and one just after
-       its last beat.
+       ordering. Review run: snoops to every way of a set while a miss to it waits for
+       its credit, and snoops of each type 2 to 9 edges after the last fill beat.
    * - SR-5
      - serious
      - Two committing transactions have written disjoint words of two lines. Each
@@ -236,19 +247,24 @@ the row gives the later.
        the other, and this repeats without end and without a counted reject.
      - At commit the written lines are secured in ascending line address, owned lines
        included, and non-conflicting snoops to secured lines are rejected without
-       counting until the commit completes. True conflicts keep the counted limit.
+       counting until the commit completes. The line of a REGAIN counts as secured from
+       its last fill beat. True conflicts keep the counted limit.
      - Message-level model with two committers on two lines and a progress check.
-       Testbench case of a non-conflicting snoop to a secured line during a commit.
+       Review run: two lost lines regained in ascending order under a stream of
+       non-conflicting snoops, each line regained once.
    * - SR-6
      - serious
      - The miss request carried no word mask, so the L2 could only snoop other L1s
        with all 16 words, which meets their tracked words and aborts transactions that
        share only the line.
-     - ``l2_miss_mask`` gives the words of the request that allocated the entry, or
-       every written word for REGAIN. Requests that wait on an entry send no further
-       request for words outside its mask.
+     - ``l2_miss_mask`` gives the words of the request that allocated the entry, and
+       every written word for REGAIN and for a store to a lost written line. Requests
+       that wait on an entry send no further request for words outside its mask, so
+       the finding is closed only for the request that allocates the entry. The
+       Weever-L1D interface lists the rest as a limitation.
      - Port table of the interface. The L2 model builds its snoop masks from it and
-       checks the mask of each miss type.
+       checks the mask of each miss type in every run, most often in the misses and
+       random runs.
 
 The S2 path (tag read, compare, hit to the far channel, way select, OR chain west) was
 noted without a fault. It is estimated at about 950 ps in LVT and 860 ps with SLVT, so

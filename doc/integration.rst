@@ -61,10 +61,12 @@ Reset
 core and the L2 run. A single low cycle is a full reset. The readys fall at the first
 edge that samples ``rst_n`` low, and ``l2_reset_active`` rises at the same edge. Both
 return at the second edge that samples ``rst_n`` high, when the logic has left reset.
-Requests and commands in flight get no response, and the core's reset logic must drop
-them. The L2 must drop this L1's lines, its outstanding snoops and its credits when it
-sees ``l2_reset_active``, and grant credits afresh after it falls. Dirty lines are lost,
-and the L2's copies become current.
+No response, answer or L2 transfer leaves from the first edge that samples ``rst_n``
+low. Requests and commands in flight get no response, and the core's reset logic must
+drop them. The L2 must drop this L1's lines, its outstanding snoops and its credits when
+it sees ``l2_reset_active``, and grant credits afresh after it falls. Fill beats and
+credit pulses that the L2 drives while ``l2_reset_active`` is high are dropped. Dirty
+lines are lost, and the L2's copies become current.
 
 L2 obligations
 --------------
@@ -73,9 +75,10 @@ The L2 slice must follow the rules listed under L2 obligations in the Weever-L1D
 interface. In short, it keeps the credits, answers each miss with four ordered beats,
 grants ONCE while another L1 tracks the line, keeps snooping lines last answered
 tracked, finishes earlier snoops to a set and way before filling it and sends none
-during the fill, orders a castout ahead of later requests for its line, forms snoop
-masks from ``l2_miss_mask``, serves REGAIN like OWN, retries rejected snoops, and
-follows ``l2_reset_active``.
+during the fill, orders a castout ahead of later requests for its line, takes the data
+of a snoop answered with data 1 from a castout, clean or ONCE writeback of the line when
+one is under way, forms snoop masks from ``l2_miss_mask``, serves REGAIN like OWN,
+retries rejected snoops, and follows ``l2_reset_active``.
 
 Power
 -----

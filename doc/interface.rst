@@ -300,7 +300,8 @@ L2 slice
    * - ``l2_miss_way``
      - out
      - WAY_BITS
-     - Way that the line will be filled into.
+     - Way that the line will be filled into, chosen when the miss entry was
+       allocated.
      - with valid
    * - ``l2_miss_type``
      - out
@@ -315,8 +316,9 @@ L2 slice
    * - ``l2_miss_mask``
      - out
      - 16
-     - Words accessed: the words of the request that allocated the entry, or every
-       written word of the line for REGAIN.
+     - Words accessed. READ and OWN: the words of the request that allocated the
+       entry, and for a store to a written line that lost ownership every written word
+       of the line as well. REGAIN: every written word of the line.
      - with valid
    * - ``l2_miss_credit``
      - in
@@ -492,11 +494,13 @@ Encodings
    * - ``l2_miss_type``
      - 1
      - OWN
-     - A store missed, or hit a line in S. Needs E.
+     - A store missed, or hit a line in S (a written line that lost ownership
+       included). Needs E.
    * - ``l2_miss_type``
      - 2
      - REGAIN
-     - At commit, regain ownership of a written line that lost it.
+     - At commit, regain ownership of a written line that lost it. Sent only by the
+       commit.
    * - ``l2_miss_type``
      - 3
      - none
@@ -617,15 +621,21 @@ Handshakes and credits
 ----------------------
 
 ``lsu_req``, ``cmt_req`` and ``l2_req`` are valid/ready ports into the block.
-``lsu_req_ready`` is low in reset and whenever the block cannot take a request: a full
-skid buffer, replay queue or store buffer, the cycle of a read-merge-write, and the
-announcement of a stolen array cycle. ``cmt_req_ready`` and ``l2_req_ready`` are low in
-reset, and otherwise high only while the unit has room for two more transfers, because
-the ready flop cannot see the valid of the current cycle. Under a stream of commands or
-snoops they can therefore be low every few cycles. ``l2_req_ready`` is also low while
-the castout queue could not take the data of every snoop that may still arrive, and for
-a cycle or two while the snoop checker needs the mask read port for itself.
-``lsu_rsp``, ``cmt_rsp`` and ``l2_rsp`` have no ready.
+``lsu_req_ready`` is low in reset, while the hold entry of the two-entry skid buffer is
+full, and while fewer than 6 of the 16 replay queue slots are free. A request moves into
+the hold entry when S1 cannot take it, which happens in a stolen array cycle and when a
+store finds the store buffer full. Under a stream of one request a cycle, each stolen
+cycle keeps ``lsu_req_ready`` low for two cycles while the hold entry drains, and so
+costs two lookup slots.
+
+``cmt_req_ready`` and ``l2_req_ready`` are low in reset, and otherwise high only while
+the unit can take two more transfers, because the ready flop cannot see the valid of the
+current cycle. The command queue holds 4 commands, so ``cmt_req_ready`` is low while 3
+or more are queued or being captured. ``l2_req_ready`` is low while 3 or more snoop-data
+jobs may be outstanding, counting the queued jobs and the snoops in flight, and while a
+mask query or a ONCE check waits for a free mask read cycle. Under a stream of commands
+or snoops both can therefore be low every few cycles. ``lsu_rsp``, ``cmt_rsp`` and
+``l2_rsp`` have no ready.
 
 The block sends misses, fill credits and castout beats on credit-based channels and
 does not wait on a ready from the L2.
@@ -656,7 +666,9 @@ does not wait on a ready from the L2.
 All credit counts are zero after reset on both sides. The block counts miss credits and
 castout credits in 5 bits, so the L2 must not have more than 31 unused credits of
 either kind granted. The 4 initial fill credits are pulsed in the 4 cycles that follow
-the first cycle with ``l2_reset_active`` low.
+the first cycle with ``l2_reset_active`` low, one a cycle. A fill beat or a credit pulse
+that the L2 drives in a cycle in which ``l2_reset_active`` is high is dropped, and so is
+one transferred at an edge that samples ``rst_n`` low.
 
 Fill beats of one entry come in the order 0, 1, 2, 3 with the same state, and beats of
 different entries may interleave. Castout beats of one line leave in the order 0, 1, 2,
@@ -689,19 +701,23 @@ Latency and throughput
        last earlier transactional store
      - the same
 
-A plain load that hits is not cancelled or replayed, so the load bound holds for
-every one of them. A transactional load that hits is cancelled and re-executed when a
-snoop or a ONCE check decides on its set in its S3 cycle (see Snoop and access on one
-set), and it is then answered like a replayed request, outside the bound. An outermost
-COMMIT that has to regain a line takes one tag read for each lost or secured line and
-the time of each REGAIN miss on top.
+The load bound holds for every load that hits, plain or transactional, with one
+exception. A load that is in S3 in the decision cycle of a snoop or a ONCE check naming
+its set and way is cancelled and replayed after the snoop (see Snoop and access on one
+set). It is answered like a replayed request, after the bound, and is not counted as a
+hit. A load that hits another way of the snooped set is not affected. The commit with
+lost lines, and the ONCE writeback, are bounded under Commit and under ONCE grants.
 
 The block sustains one request a cycle for loads and for full-word stores (every byte of
 each 64-bit word enabled, or none) that hit and need no transfer to the L2. A store
-with a partly enabled word costs one extra cycle for its read-merge-write. A stolen
-array cycle (a fill beat write, a tag or line read for a castout job, a forced
-store-buffer write, or a tag read of the tracker) costs one lookup slot. A castout job
-of any kind takes 5 array cycles (one tag read and 4 line reads), and a fill takes 4.
+with a partly enabled word costs one extra cycle for its read-merge-write. The stolen
+array cycles are fill beat writes, tag reads (for CASTOUT and SNOOP_DATA jobs and for
+the tracker), line reads of castout jobs, forced store-buffer writes and the replays of
+waiting requests. A cycle is stolen only while the hold entry of the skid buffer is
+empty, so an accepted request meets at most one stolen cycle before S1. Under a full
+request stream each stolen cycle costs two lookup slots (see Handshakes and credits).
+CASTOUT and SNOOP_DATA jobs take 5 array cycles (one tag read and 4 line reads), CLEAN
+and ONCE_WRITEBACK jobs take 4 (their address is the miss entry's), and a fill takes 4.
 
 Loads and stores
 ----------------
@@ -715,24 +731,45 @@ visible to every later load from the cycle it is answered.
 
 A request that misses, or that meets a line with a busy miss entry or with requests
 already waiting, goes to the replay queue (16 requests). When the entry's fill is
-complete, the waiting requests are replayed through the pipe in acceptance order.
-A replayed request that misses again allocates a new entry. A request is answered only
-when it passes S3 without going to the replay queue.
+installed, every request waiting for the line is released and replayed through the pipe
+in acceptance order. A request whose first pass through S3 comes after the install
+waits until the entry is free, which for an S or E grant is two cycles after the
+install (for ONCE see ONCE grants). A load miss is answered when its replay hits the
+installed line, not from a fill beat. A replayed request that misses again allocates a
+new entry. A request is answered only when it passes S3 without going to the replay
+queue.
 
-A miss takes the lowest free entry of 16 and a way. If the line's tag is still held in
-an invalid way of the set (a tracked line that a snoop invalidated, for example), that
-way is reused, so that a tag does not sit in two ways of a set and tracking stays with its
-line. Otherwise the victim is chosen by tree pseudo-LRU over the ways that are not
-tracked and have no busy entry. The line in the victim way is given up when the entry is
-allocated. A victim in M is cast out (kind CASTOUT, 4 beats), and ``l2_miss`` is sent
-only after the last beat of every castout job of its set has left. The 4 fill beats
+A miss takes the lowest free entry of 16 and a way in its S3 cycle. If the line's tag is
+still held in an invalid way of the set (a tracked line that a snoop invalidated, for
+example), that way is reused, so that a tag does not sit in two ways of a set and
+tracking stays with its line. Otherwise the victim is chosen by tree pseudo-LRU over the
+ways that are not tracked, have no busy entry, and are not held for the requests that a
+fill of the set has released (until they have passed S3). Invalid ways are not
+preferred. The tree's bits alone pick among the allowed ways, so a valid line can be
+replaced while another way of the set is invalid. The installed way becomes the most
+recently used.
+
+The line in the victim way is given up at the allocation edge, and ``l2_miss_way`` names
+that way. A victim in M is cast out (kind CASTOUT, 4 beats). A miss request is held
+while a castout, snoop-data or ONCE writeback job of its set has not sent its last beat,
+and the miss requests of one set leave in allocation order, REGAIN included, so that the
+miss that gave up a line reaches the L2 before a later miss that fetches that line into
+another way. Miss requests of different sets may leave in any order. The 4 fill beats
 are written in stolen array cycles, the last one installs the tag and state, and then
-the waiting requests are replayed. A fill into a line that holds transactional writes
-(REGAIN, or OWN for a line that lost ownership) leaves the written words in place, and
-such a line is installed as M. An install does not change the line's flags.
+the waiting requests are replayed. An install does not change the line's flags.
 
-A miss whose set has every way tracked aborts the transaction (code 7 or 8). A miss
-whose set has no free way only because of busy entries waits.
+A store to a written line that has lost ownership (``tx_write`` set, state S) is sent
+as OWN. The block first reads the line's write bits from the mask macro.
+``l2_miss_mask`` then holds the store's words and every written word, the fill leaves
+the written words in place, and the line is installed as M, as for a REGAIN. The
+written words must be in the mask because another L1 may have read them from its own
+copy after the line lost ownership, and the commit sends no REGAIN for a line that is
+owned again.
+
+A miss whose set has every way tracked while a transaction is active aborts the
+transaction (code 7 for a load, 8 for a store). A miss that finds no victim for another
+reason waits, and is looked up again after a fill, a free entry, the end of a hold, a
+commit or a rollback.
 
 Every request's outcome is as if all requests took effect one at a time in acceptance
 order. Requests to one line complete in acceptance order. Requests to different lines
@@ -748,8 +785,11 @@ a word mask for every line, 16 read bits and 16 write bits.
 
 Commands are carried out one at a time in acceptance order, and each ANSWER leaves
 before the next command starts. A NOTICE leaves before any answer to a later command. A
-transactional request that arrives while the depth is 0 and the block is not ABORTED is
-executed as a plain request.
+transactional request that passes S3 while no transaction is open (depth 0) and the
+block is not ABORTED is executed as a plain request. It sets no tracking, and a store
+to an M line needs no clean. COMMIT and ABORT with no transaction open, and ACK outside
+the ABORTED state, are answered 0 in cycle c+3 (c the accepting edge, no command
+waiting) and change nothing. In particular such an ABORT has no rollback cycle.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -780,7 +820,7 @@ executed as a plain request.
      - Rolls back. Depth 0, no ABORTED state.
      - ANSWER 0
    * - ABORT, depth 0
-     - None.
+     - None, no rollback.
      - ANSWER 0
    * - ACK, not ABORTED
      - None.
@@ -876,7 +916,8 @@ A tracked line that a WRITE invalidates keeps its tracking in its invalid way, a
 later snoops to that set and way are checked against it. ``l2_rsp_tracked`` is 1 when
 the line is tracked after the snoop. The data of a snoop answered with data 1 leaves
 on ``l2_co`` as kind SNOOP_DATA, in the order of the answers and not before the answer's
-cycle, unless a castout of the line is already under way (see Meeting cases).
+cycle, unless a CASTOUT, CLEAN or ONCE_WRITEBACK of the line is pending or under way and
+carries the data (see Snoop and castout).
 
 Commit
 ~~~~~~
@@ -886,19 +927,31 @@ The outermost COMMIT is answered when three things are done, in this order:
 1. Every transactional store accepted before the COMMIT has passed S3.
 2. The written lines are secured in ascending line address, those still owned included.
    In each round the tracker finds the lowest written line that has lost ownership,
-   secures every owned written line below it, regains it by a REGAIN miss and secures
-   it when the fill is installed. REGAIN misses are therefore sent one at a time in
-   ascending line address. A REGAIN's mask is the line's write set, and its fill is
-   merged around the written words. When no written line is lost, all written lines
-   are secured at once.
+   secures every owned written line below it, and regains it by a REGAIN miss. REGAIN
+   misses are therefore sent one at a time in ascending line address. A REGAIN's mask
+   is the line's write set, and its fill is merged around the written words. When no
+   written line is lost, all written lines are secured at once.
 3. In one cycle every ``tx_read`` and ``tx_write`` flag clears and the depth becomes 0.
    The ANSWER follows.
 
 While a commit is securing, a snoop to a secured written line that does not conflict is
-rejected, with tracked 1, without counting. Conflicting snoops count as usual, and an
-abort at the limit ends the commit (see Abort and transactional requests in flight).
-The transactional mark of the transaction's entries in the store buffer clears with the
+rejected, with tracked 1, without counting. The line of a REGAIN counts as secured from
+the edge of its last fill beat, so that a snoop accepted between that beat and the
+install, which is decided against the granted line (see Snoop and fill to the same
+way), cannot take the line again. Conflicting snoops count as usual, and an abort at
+the limit ends the commit (see Abort and transactional requests in flight). The
+transactional mark of the transaction's entries in the store buffer clears with the
 flags, so that their array writes are committed.
+
+Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
+c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
+(see Latency and throughput). With k lost lines and w owned written lines the commit
+takes k rounds. Each round reads the tag of every lost line left and of every owned
+written line not yet secured, one stolen array cycle each, then sends one REGAIN and
+waits for its install. That is at most k(k+1)/2 + k x w tag reads in all. The remaining
+time is the L2's answer to the k REGAIN misses, which are sent one after the other, so
+the commit has no bound of its own beyond the L2's miss latency. A line that is lost
+again during the commit adds a round.
 
 Rollback and the ABORTED state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,9 +992,11 @@ The rollback takes effect at the edge that ends the rollback cycle.
      - t+2
      - edge t+2
 
-A REGAIN miss that is outstanding at the rollback is cancelled. If it was not yet sent
+A miss that keeps written words (a REGAIN, or the OWN of a store to a written line that
+lost ownership) and is outstanding at the rollback is cancelled. If it was not yet sent
 it is dropped. If it was sent, the L2 still sends its 4 beats, which the block drops
-(returning their fill credits), and the line is not installed.
+(returning their fill credits), and the line is not installed. A plain store that waited
+on such an OWN is replayed and misses.
 
 The NOTICE of a snoop conflict waits for a tag read, which rebuilds the conflict
 address, so it has no fixed delay. Other NOTICEs are on ``cmt_rsp`` in the cycle after
@@ -974,12 +1029,14 @@ therefore holds the committed data of every line with transactional writes.
    * - item
      - cost
    * - array cycles stolen from the pipe
-     - 5 (one tag read and 4 line reads), plus one forced write for each buffered store
-       to the line
+     - 5 (4 line reads and the replay of the store), plus one forced write for each
+       buffered store to the line. A clean reads no tag, since its address is the miss
+       entry's.
    * - ``l2_co`` beats and castout credits
      - 4
-   * - lookup slots lost (includes the replayed store)
-     - at most 10
+   * - lookup slots lost under a stream of one request a cycle, with no buffered store
+       to the line
+     - at most 10, two for each stolen cycle
    * - store latency, acceptance to response, with 4 castout credits held and no
        other transfer pending
      - at most 24 cycles
@@ -989,12 +1046,27 @@ The testbench's clean run checks the last two rows.
 ONCE grants
 -----------
 
-A fill granted ONCE is installed as E. The requests that were waiting on the entry are
-replayed against it, and requests to the line that arrive after the install wait until
-the entry is free. When the last of the replayed requests has passed S3, the block checks
-the line in a decision cycle of the snoop checker, like a snoop. A line that a
-transactional access has tracked stays, like a line granted E. Any other line is
-dropped (state I), and if it is M its data leaves as ONCE_WRITEBACK (4 beats).
+A fill granted ONCE is installed as E, or as M when it keeps written words. Every request
+that waited for the line is released and replayed against it. A request whose first pass
+through S3 comes after the install waits until the entry is free, which is after the
+check below and any writeback. A released request that needs a clean of the line, or an
+OWN miss because a snoop has made the line S, keeps its release. The clean or the miss
+is done first, and the check waits until the request has passed S3. So a transactional
+store that waited behind a plain store to the line cleans the line, writes it, and
+leaves it tracked.
+
+When every released request has passed S3, the block checks the line in a decision
+cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's
+does. A line that a transactional access has tracked stays, like a line granted E. Any
+other line is dropped (state I). If it is M, its data leaves as ONCE_WRITEBACK (4 beats,
+no tag read) from the same miss entry, which stays busy until the last beat has left. A
+snoop to the line between the drop and that beat is answered with data 1, and the
+writeback carries the data.
+
+The check waits for the snoops, mask queries and earlier ONCE checks that use the mask
+read cycle, and the writeback waits for earlier castout jobs and for castout credits.
+With none of these, no other request and 4 castout credits held, the last ONCE_WRITEBACK
+beat is on ``l2_co`` at most 12 cycles after the response to the last released request.
 
 Meeting cases
 -------------
@@ -1012,17 +1084,19 @@ written. Two stores to one byte leave the later one's data. A transactional load
 the transaction's own stores. After a rollback, loads return the committed data, which a
 line with ``tx_write`` refetches from the L2.
 
-A non-transactional store to a line with ``tx_write`` changes the line like any store,
-so a rollback of the transaction loses it with the line.
+A non-transactional store to a line with ``tx_write`` changes the line like any store
+and is lost if the transaction rolls back (see Limitations).
 
 Requests to a line with a miss outstanding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every request to a line with a busy entry, or with requests waiting for it, waits in the
-replay queue and is replayed in acceptance order after the fill is complete, so a
-request does not take data from a fill beat that passed before it arrived. A store
-replayed onto a line filled in S sends an OWN miss. Requests to other lines, including
-hits in the same set, are not held back.
+replay queue and is replayed in acceptance order after the fill is installed, so a
+request does not take data from a fill beat that passed before it arrived. A request
+that reaches S3 after the install waits until the entry is free. A store replayed onto
+a line filled in S sends an OWN miss. A request that joins an entry sends no miss
+request of its own (see Limitations). Requests to other lines, including hits in the
+same set, are not held back.
 
 Snoop and access on one set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,11 +1109,14 @@ access's S3 cycle:
 
 * An access whose S3 cycle is before the snoop's decision cycle takes effect first. The
   snoop sees its flag changes in the flops and its mask writes through a bypass.
-* An access in S3 in the snoop's decision cycle, to any way of the snooped set, is
-  cancelled, goes to the replay queue and is re-executed after the snoop's change,
-  unless it is a plain load that hits. A plain load that hits completes and counts
-  before the snoop. Rejected snoops cancel too, and so does the block's ONCE check,
-  which decides like a snoop. CONFIG packets cancel nothing.
+* An access in S3 in the snoop's decision cycle is cancelled, goes to the replay queue
+  and is re-executed after the snoop's change, if it hits the snooped way, if it
+  misses, or if it found a tag parity error. This holds for loads, plain ones
+  included, and for stores. A miss or a parity drop could change any way of the set,
+  so for those the snoop may name any way of the set. An access that hits another way
+  of the set is not affected and completes in its S3 cycle. Rejected snoops cancel
+  too, and so does the block's ONCE check, which decides like a snoop. CONFIG packets
+  and the mask queries of miss entries cancel nothing.
 * An access whose S3 cycle is after the decision cycle takes effect after the snoop. It
   decides its hit, upgrade and clean in S3 from the live state and flags, so a load to a
   line the snoop invalidated misses and a store to a line it downgraded sends OWN.
@@ -1065,10 +1142,11 @@ With no stall, offset d = a - s gives the following.
        conflicts and is rejected (or aborts at the limit).
    * - -1
      - in S3
-     - plain load hit: load, snoop. Other accesses: snoop, access
-     - A plain load returns the old data in 4 cycles. A store or a transactional access
-       is cancelled, the snoop takes the line to I with data 0, and the access is
-       replayed and misses (READ or OWN).
+     - snoop, access
+     - The access is cancelled, the snoop takes the line to I with data 0, and the
+       access is replayed and misses (READ or OWN). A load, plain or transactional, is
+       answered after the load bound. An access to another way of the set in S3 is not
+       cancelled.
    * - 0
      - in S2
      - snoop, access
@@ -1093,17 +1171,20 @@ Snoop and fill to the same way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a miss is allocated, the line in its way is given up at once (state I, and a
-castout job if it was M). The L2 sends no snoop to that set and way from the edge at
-which it samples the miss until it has sent the last fill beat, and it sends the first
-fill beat only after it has sampled the answer to every earlier snoop to that set and
-way. So:
+castout job if it was M). The L2 transfers no snoop to that set and way after the edge
+at which it samples the miss and before the edge that transfers the last fill beat, and
+it sends the first fill beat only after it has sampled the answer to every earlier snoop
+to that set and way. For a miss request in cycle m, sampled by the L2 at edge m+1:
 
-* A snoop that arrives while the fill is pending refers to the old line. It is answered
-  ACCEPT with data 0, or with data 1 when the old line's castout has not yet sent its
-  last beat (see Snoop and castout).
-* A snoop accepted after the edge of the last fill beat refers to the new line. It is
-  answered as if that line were already installed in its granted state, and the
-  requests waiting on the entry are replayed after it.
+* A snoop accepted at edge m+1 or earlier refers to the old line. If the line has been
+  given up, it is answered ACCEPT with data 0, or with data 1 when the old line's
+  castout has not yet sent its last beat (see Snoop and castout).
+* A snoop accepted at the edge that transfers the last fill beat, or later, refers to
+  the new line. Until the line is installed, such a snoop is decided against the
+  granted line (S or E, or M for a line that keeps written words, with the way's
+  flags). Its outcome becomes the state that the line is installed in, and the install
+  waits until the snoop's decision cycle has passed. The requests released by the
+  fill then meet the snoop as in Snoop and access on one set.
 * A fill beat is written into a way only after every castout job of that set and way
   has read the line, so the old line's data is not overwritten before it has been
   read out.
@@ -1111,21 +1192,26 @@ way. So:
 Snoop and castout
 ~~~~~~~~~~~~~~~~~
 
-Castout jobs (CASTOUT, CLEAN, SNOOP_DATA, ONCE_WRITEBACK) are queued and sent one line
-at a time in the order they were started. A snoop to a set and way whose line has been
-given up (a victim castout or ONCE writeback that has not sent its last beat) is
-answered ACCEPT with data 1, and the castout or writeback under way carries the data
-under its own kind. No SNOOP_DATA follows. Once the last beat has been sent, the snoop
-is answered with data 0.
+The castout buffer holds one line. A castout job (CASTOUT, CLEAN, SNOOP_DATA,
+ONCE_WRITEBACK) starts only after the previous line's last beat has left. Snoop-data
+jobs wait in a queue of 4 and start ahead of the jobs of miss entries. A snoop to a set
+and way whose line has been given up (a victim castout or ONCE writeback that has not
+sent its last beat) is answered ACCEPT with data 1, and the castout or writeback carries
+the data under its own kind. No SNOOP_DATA follows. Once the last beat has been sent,
+the snoop is answered with data 0.
 
-A line being cleaned stays M until its last CLEAN beat has left. A snoop in that time
-is served as for any M line (data 1, and a SNOOP_DATA job queued behind the CLEAN). The
-line ends in the state the snoop gives it and does not become E, and the waiting
-transactional store is then replayed against that state.
+A line whose clean is pending or under way stays M until its last CLEAN beat has left.
+A snoop in that time is served as for an M line with data 1, and the CLEAN carries the
+data. No SNOOP_DATA follows. The line ends in the state the snoop gives it and does not
+become E, and the waiting transactional store is then replayed against that state.
 
-A miss request is sent only after every castout job of its set has sent its last beat,
-so a miss does not overtake a castout of its line. The L2 must process a castout ahead
-of every later miss or snoop for the same line.
+No ``l2_co`` beat leaves in the decision cycle of a snoop to the same set and way, so an
+answer with data 1 reaches the L2 before the last beat of the castout that carries the
+data. Earlier beats of that castout may have left before the answer.
+
+A miss request is held while a castout, snoop-data or ONCE writeback job of its set has
+not sent its last beat, so a miss does not overtake a castout of its line. The L2 must
+process a castout ahead of every later miss or snoop for the same line.
 
 Commit and stores in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1163,7 +1249,7 @@ Reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~
 
 See Reset of the block alone. Requests and commands accepted before the reset get no
-response, a snoop accepted at the edge before the reset gets no answer, and castout
+response, snoops accepted at the two edges before the reset get no answer, and castout
 beats stop at the reset, possibly in the middle of a line.
 
 Reset of the block alone
@@ -1183,14 +1269,15 @@ every edge, and a low pulse of one cycle is a full reset.
        ``l2_reset_active`` rises. No transfer is taken at this edge, although the
        readys were high in the cycle before it.
    * - cycle r
-     - The outputs may still show a response, answer, notice, snoop answer, miss
-       request, castout beat or credit pulse loaded at edge r. The core's reset logic
-       and the L2 ignore them.
+     - No response, answer, notice, snoop answer, miss request, castout beat or fill
+       credit is on the ports. These valids and pulses are loaded with the raw
+       ``rst_n``, so they are low from this cycle. A fill beat or credit pulse that the
+       L2 drives from this cycle on, while ``l2_reset_active`` is high, is dropped.
    * - edge r+1
      - The control logic is reset. Every line becomes I, tracking, depth, reject count
        and the ABORTED state clear, all credit counters become 0, and the replay queue,
-       miss entries, fill and castout buffers and store buffer empty. From this edge
-       no output is active until the logic has left reset.
+       miss entries, fill and castout buffers and store buffer empty. No valid, ready
+       or credit output is high until the logic has left reset.
    * - edge h, the first edge that samples ``rst_n`` high
      - The logic is reset once more at this edge.
    * - edge h+1
@@ -1214,7 +1301,7 @@ The L2 slice must keep the following rules. The testbench's L2 model checks them
    not have more than 31 unused credits of either kind granted, and eventually returns every
    castout credit used.
 2. Fills. It answers every miss with 4 beats, in the order 0 to 3, carrying the same
-   granted state, also for a REGAIN that the block has since cancelled by a rollback.
+   granted state, also for a miss that the block has since cancelled by a rollback.
    READ is granted S, E or ONCE, and OWN and REGAIN are granted E or ONCE. State 3 is
    not sent.
 3. ONCE. While another L1 last answered a snoop for the line with tracked 1, it grants
@@ -1224,16 +1311,19 @@ The L2 slice must keep the following rules. The testbench's L2 model checks them
    tracked 1, to the same set and way, until an answer has tracked 0 or this L1 sends a
    miss naming that set and way.
 5. Snoop and fill ordering, for each set and way. It sends the first fill beat only
-   after it has sampled the answers of all earlier snoops to that set and way, and
-   sends no snoop to it from the miss request until the last fill beat has been sent.
+   after it has sampled the answers of all earlier snoops to that set and way. It
+   transfers no snoop to it after the edge at which it samples the miss request and
+   before the edge that transfers the last fill beat. A snoop transferred at that edge
+   or later refers to the new line.
 6. Castout ordering. It processes a castout ahead of every later miss or snoop for the
    same line. A snoop answered with data 1 gets its data either as SNOOP_DATA after the
-   answer or, for a line this L1 has given up, as the CASTOUT or ONCE_WRITEBACK of that
-   line, whose beats may have started before the answer.
+   answer, or as the CASTOUT or ONCE_WRITEBACK of a line this L1 has given up, or as the
+   CLEAN of a line being cleaned. The beats of such a castout may have started before
+   the answer, and its last beat comes after it.
 7. Word masks. Snoop masks are the words of the other core's access. For a miss or
    REGAIN of this L1 it snoops the other L1s with ``l2_miss_mask``.
 8. REGAIN. It serves a REGAIN like OWN, with all 4 beats of the line. The block keeps
-   its written words.
+   its written words, as it does for an OWN whose mask holds written words.
 9. Rejects. It retries a rejected snoop later. It may serve other requests in the
    meantime.
 10. Reset. When it first samples ``l2_reset_active`` high it ignores everything else
@@ -1243,3 +1333,20 @@ The L2 slice must keep the following rules. The testbench's L2 model checks them
     answer as ACCEPT, not tracked, without data. A snoop that it transferred at the
     edge before was not taken. It sends no snoop or fill while ``l2_reset_active`` is high, and
     grants miss and castout credits afresh after it falls.
+
+Limitations
+-----------
+
+The following weaknesses are known and are not built around.
+
+* A plain store to a line with ``tx_write`` during a transaction writes the line like any
+  store. If the transaction aborts, the rollback invalidates the line and the plain store
+  is lost with it.
+* A request that waits on a busy miss entry of its line sends no miss request of its
+  own, so the words it accesses outside the mask of the request that allocated the
+  entry are not sent in ``l2_miss_mask``, and the L2 does not snoop the other L1s with
+  them. Finding SR-6 of
+  the Weever-L1D design review is closed only for the request that allocates the entry.
+* A load miss is answered when its replay hits the installed line, after all 4 fill
+  beats, and not from its own fill beat. A load that joins the entry after its beat has
+  passed is served by the same replay.

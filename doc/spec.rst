@@ -76,8 +76,8 @@ Units
    * - snoop checker
      - ``l1d_snoop_checker``
      - Boundary registers of ``l2_req`` and ``l2_rsp``, mask read, word compare, reject
-       counter, snoop state change, the ONCE check and the mask queries of REGAIN
-       entries.
+       counter, snoop state change, the ONCE check and the mask queries of the
+       entries that keep written words.
    * - transaction tracker
      - ``l1d_tx_tracker``
      - Boundary registers of ``cmt_req`` and ``cmt_rsp``, command queue, depth, the
@@ -114,51 +114,90 @@ Pipeline
    * - S4
      - Output register driving ``lsu_rsp``.
 
-Fill beats, castout and clean reads, forced store-buffer writes and the tracker's tag
-read take array cycles from the pipe. Each stolen cycle is announced by lowering
-``lsu_req_ready`` early enough that an accepted request meets at most one of them
-before S1. This keeps a load hit within its bound.
+Fill beat writes, the tag and line reads of castout jobs, forced store-buffer writes,
+the tracker's tag reads and the replays of waiting requests take array cycles from the
+pipe. A cycle is stolen only while the hold entry of the skid buffer is empty. The
+request that it displaces moves into the hold entry, and ``lsu_req_ready``, which is
+registered from the hold entry's next state, stays low until the entry has drained. An
+accepted request therefore meets at most one stolen cycle before S1, which keeps a load
+hit within its bound. Under a full request stream each stolen cycle costs two lookup
+slots. ``lsu_req_ready`` is also low while fewer than 6 replay queue slots are free, so
+that every request already accepted finds a slot.
 
 Stores read the data macros only when a 64-bit word is partly enabled, which costs one
-more cycle. A store that hits is merged in S3 and waits in the store buffer (at least 3
-entries), which writes the array in a cycle that S1 leaves free. Up to three stores can
-be between S1 and the buffer while loads fill every other slot, which sets the minimum
-of 3. A written entry stays visible for forwarding one cycle longer, for the load that
-read the array before the write. A line's buffered stores are written in forced cycles
-before the line is read for a castout, a clean or snoop data, and before its way is
-refilled.
+more cycle. A store that hits is merged in S3 and waits in the store buffer, which
+writes the array in a cycle in which S1 does not use the data macros. Up to three stores
+can be between S1 and the buffer while loads fill every other slot, which sets a minimum
+of 3 entries, and the buffer has 4. A written entry stays visible for forwarding one
+cycle longer, for the load that read the array before the write. Writes are forced only
+before a fill beat write or a castout read of a set and way with buffered stores, and
+when a store at the head of the skid buffer finds the buffer full. A commit does not wait
+for the store buffer, only for its stores to pass S3.
 
 A request that misses, or meets a line with a busy miss entry or waiting requests, is
-kept whole in the replay queue (16 requests) and replayed in acceptance order for its
-line once the entry's fill is complete. Requests to other lines pass it. Requests do not
-merge into a miss entry, so a request does not wait for a fill beat that has already
-passed.
+kept whole in the replay queue (16 requests). The fill of the line releases every
+waiting request of the line, and each stays counted for the entry until it has passed
+S3. Meanwhile the filled way is left out of victim searches, so that a fill is used by
+its requests before another miss of the set can evict it, and a set with more missing
+lines than ways cannot livelock. Replays are chosen round robin over the slots, in
+acceptance order for each line. Requests to other lines pass them. A request that
+reaches the line after the install waits until the entry is free. Requests do not merge
+into a miss entry, so a request does not wait for a fill beat that has already passed,
+a load miss is answered by its replay after the install, and a request that waits on an
+entry adds no words to its miss request. The last two are listed as limitations in the
+Weever-L1D interface.
 
 The pipe allocates a miss entry from S3 (the lowest free id), with its way: a way that
 still holds the line's tag while invalid, or else a pseudo-LRU victim among the ways
-that are neither tracked nor busy. The victim is set to I at the allocation edge. The
-tracker allocates its REGAIN entries only in cycles in which the pipe does not allocate.
-Each castout job (CASTOUT, CLEAN, SNOOP_DATA, ONCE_WRITEBACK) reads the tag for
-``l2_co_addr`` and then the 4 beats of the line, and the castout buffer sends one line
-at a time. Fill beats are written in arrival order, and a beat waits while a castout job
-of its set and way has not read its line. A miss request waits while a castout job of
-its set has not sent its last beat. Every REGAIN entry reads the line's write field from
-the mask macro through the snoop checker, sends it in ``l2_miss_mask``, and leaves the
-written words out of its fill. A ONCE entry stays busy after its fill until the
-requests replayed on it have passed S3, and then the snoop checker decides in one
-decision cycle whether the line stays (tracked) or is dropped and written back.
+that are not tracked, not busy and not held for the requests released by a fill. The
+victim is picked in S2 from the LRU bits and checked against the live flags in S3, and
+if it was taken meanwhile the access is replayed. Invalid ways are not preferred. The
+victim is set to I at the allocation edge, so the way sent in ``l2_miss_way`` is the one
+chosen at allocation. The tracker allocates its REGAIN entries only in cycles in which
+the pipe does not allocate, and an access in S3 at the edge after such an allocation is
+replayed once, because it was not compared with that entry. An entry stays busy for two
+cycles after its install, while the access that read the tags before the install is
+still in S3, so that the line is not allocated into a second way.
+
+CASTOUT and SNOOP_DATA jobs read the tag for ``l2_co_addr`` and then the 4 beats of the
+line. CLEAN and ONCE_WRITEBACK jobs take the address from their miss entry and read only
+the beats. The castout buffer holds one line and starts a job only after the previous
+line's last beat has left, and snoop-data jobs wait in a queue of 4 ahead of the
+entries' jobs. Fill beats are written in arrival order, and a beat waits while a castout
+job of its set and way has not read its line. A miss request waits while a castout job
+of its set has not sent its last beat, and an order matrix over the 16 entries sends the
+miss requests of one set in allocation order. Without it, a victim given up by an older
+miss held behind a castout could be fetched into another way by a newer miss that
+overtook it, and the L2 would see the line in two ways.
+
+An entry that keeps written words, a REGAIN of the commit or the OWN of a store to a
+written line that has lost ownership, first reads the line's write field from the mask
+macro through the snoop checker. It sends the written words in ``l2_miss_mask`` (with
+the store's words for the OWN), leaves them out of its fill, and installs the line as M.
+A snoop to a set and way whose last fill beat has arrived but whose line is not yet
+installed is decided against the entry's granted state. Its outcome replaces the state
+that the entry will install, and the state flops, which still hold the old line, are
+left alone. The install request is withheld in that snoop's decision cycle.
+
+A ONCE entry stays busy after its fill until every request released by it has passed
+S3. A released request that needs a clean or an OWN miss on the way keeps its release,
+so the check waits for it. Then the snoop checker decides in one decision cycle whether
+the line stays (tracked) or is dropped. A dropped line in M is read out by the entry
+itself as ONCE_WRITEBACK, and the entry is free after the last beat has left.
 
 The snoop checker and the pipe see each other's changes. A snoop's state change takes
-effect at its decision edge. An access in S3 to the snooped set in the snoop's decision
-cycle is cancelled and replayed, so that a snoop and an access never change one line at
-the same edge. The whole set is covered because a miss in S3 could pick the snooped way
-as its victim. A plain load that hits is exempt, because it changes only the LRU bits,
-and so keeps its latency. Accesses in S1 and S2 decide in S3 from the live state, so a
-load to a line the snoop invalidated misses and a store to a line it downgraded sends
-OWN. The MESI state, first tracked access, flag and LRU updates are all decided in S3
-from the live flops, so that back-to-back accesses to one line never both count as first
-and a transactional store that follows a plain store to an E line sees M and waits for
-the clean.
+effect at its decision edge. The snoop checker presents the set and way of every snoop
+and ONCE check in its decision cycle, and the access in S3 in that cycle is cancelled
+and replayed if it hits that way, if it misses, or if it found a tag parity error, so
+that a snoop and an access never change one line at the same edge. Loads are cancelled
+like stores, which orders every access to the snooped line after the snoop. A miss or a
+parity drop may change any way of the set, so for those the whole set counts. An access
+that hits another way of the set goes on. Accesses in S1 and S2 decide in S3 from the
+live state, so a load to a line the snoop invalidated misses and a store to a line it
+downgraded sends OWN. The MESI state, first tracked access, flag and LRU updates are all
+decided in S3 from the live flops, so that back-to-back accesses to one line never both
+count as first and a transactional store that follows a plain store to an E line sees M
+and waits for the clean.
 
 An access sets ``tx_read`` and ``tx_write`` at the end of S3, and its mask write reaches
 the mask macro's write port one cycle later. The snoop checker therefore bypasses the
@@ -170,7 +209,7 @@ snooped set and way. In the cycle after that the way's bits are selected, compar
 the snoop's mask, qualified by the line flags and the in-flight mask writes, and the
 decision is registered into ``l2_rsp``. The read and compare stay in one cycle (about
 770 ps in the plan's estimate), so the mask macro is placed beside the snoop logic. The
-ONCE checks and the mask queries of REGAIN entries use the same read and decision
+ONCE checks and the mask queries of miss entries use the same read and decision
 cycles, in slots in which no snoop arrives. ``l2_req_ready`` is lowered to make room for
 them, and whenever the castout queue could not take the data of every snoop that may
 still arrive.
@@ -223,29 +262,36 @@ writes, and an abort invalidates those lines in one cycle with nothing to restor
 A passing snoop takes no data from a line with ``tx_write``. The line keeps its
 written words, stays S on a READ, and loses ownership on a WRITE. Every answer carries
 the tracked flag, and the L2 keeps snooping a line last answered tracked. While another
-L1 tracks a line, the L2 grants it ONCE, for the waiting accesses only.
+L1 tracks a line, the L2 grants it ONCE, for the waiting accesses only. Once a written
+line has lost ownership, another L1 can read its committed words from its own copy
+without a snoop, so every miss that regains such a line carries all its written words
+in ``l2_miss_mask``. This holds for the commit's REGAIN and for the OWN of a later
+store to the line, after which the commit sees the line as owned.
 
 At the outermost commit the tracker first waits until no transactional store has been
 in flight for two cycles. It then works in rounds. Each round scans the written lines
 that have lost ownership, reading each one's tag to rebuild its line address, and takes
-the lowest. It secures every owned written line below that address, sends a REGAIN for
-the lowest line and secures it when the fill is installed. When no written line is
-lost, every written line is secured at once for one cycle, and if none was lost in that
-cycle the flags clear in the next and the answer follows. Secured written lines reject
-non-conflicting snoops without counting them. The ascending order keeps two commits that
-hold disjoint words of the same lines from taking the lines from each other without
-end.
+the lowest. It then reads the tag of every owned written line not yet secured and
+secures those below that address, sends a REGAIN for the lowest lost line, and secures
+it when the fill is installed. With k lost lines this takes k rounds, and each tag read
+is one stolen array cycle. When no written line is lost, every written line is secured
+at once for one cycle, and if none was lost in that cycle the flags clear in the next
+and the answer follows. Secured written lines reject non-conflicting snoops without
+counting them, and the line of a REGAIN counts as secured from its last fill beat,
+because a snoop between that beat and the install is decided against the granted line.
+The ascending order keeps two commits that hold disjoint words of the same lines from
+taking the lines from each other without end.
 
 Abort codes 7 and 8 come from a victim search that finds every way tracked, 13 from a
 BEGIN at depth 16, 14 and 15 from tag parity on a tracked line, and 9, 10 and 16 from a
 snoop conflict at the reject limit. For a snoop conflict the conflict address is rebuilt
 from the tag, so the tracker takes one tag-read slot from the pipe before it sends the
 notice. The rollback pulse comes in the cycle after the abort is decided and takes
-effect at the end of that cycle. A REGAIN entry is cancelled by it, and the rest of its
-fill is dropped. After an abort that the block started, the tracker holds the ABORTED
-state until the core sends ACK. The tracker takes commands from a queue of four, one at
-a time, and a notice leaves before any later answer. The rules, with the L2's
-obligations, are given in the Weever-L1D interface.
+effect at the end of that cycle. It cancels every entry that keeps written words, and
+the rest of such an entry's fill is dropped. After an abort that the block started, the
+tracker holds the ABORTED state until the core sends ACK. The tracker takes commands
+from a queue of four, one at a time, and a notice leaves before any later answer. The
+rules, with the L2's obligations, are given in the Weever-L1D interface.
 
 Clocks, resets and modes
 ------------------------
@@ -505,14 +551,14 @@ the lookup pipe and snoop checker cycle by cycle, with the skid buffer, S1 to S3
 store buffer. They check ownership, data, order and deadlock, and each counterexample
 becomes a testbench case.
 
-The self-checking testbench is written from the interface by an author other than the
-RTL's. It plays the core and the L2, and its L2 model keeps an image of memory, checks
+The self-checking testbench is written from the interface, independently of the RTL.
+It plays the core and the L2, and its L2 model keeps an image of memory, checks
 the L2 obligations of the interface and expects one request for each entry id. Every
 run asserts the latency bounds. The runs are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 16 84
 
    * - run
      - checks
@@ -523,27 +569,49 @@ run asserts the latency bounds. The runs are:
        ``FIGURE lookups_per_kcycle N``, which must be 1000. Gives the activity for
        power.
    * - clean
-     - Transactional stores to dirty lines, checked against the cost of a clean.
-   * - snoop offsets
+     - Transactional stores to dirty lines. Castout credits held at zero through a
+       transactional store to an M line, then abort and retry. A ONCE grant whose
+       waiting stores need a clean. A plain store and the first transactional store
+       back to back, then abort. Store latency and lost lookup slots checked against the
+       cost of a clean.
+   * - offsets
      - One access and one snoop to the same set and way at every offset from -3 to +3
-       cycles, for loads, stores, transactional loads and stores, and each snoop type.
-   * - stolen cycles
-     - A load hit accepted in the cycle a fill, a castout, a forced store write or the
-       tracker's tag read begins.
+       cycles, for plain and transactional loads and stores and each snoop type, and
+       loads that hit another way of the snooped set, which must keep the load bound.
+   * - stolen
+     - Load hits while a fill, a castout, a forced store write or the tracker's tag read
+       begins at every offset of a load stream. Fill beats spaced apart, with a second
+       request to each beat one cycle after it passed. A transactional store and COMMIT
+       under 200 hitting loads. Snoop data and an eviction of a line with a buffered
+       store. Three stores, then loads, with ready high throughout.
    * - aborts
      - Conflict at limit 0 and at a higher limit, core ABORT, overflow and nesting,
        during transactional store streams, then memory read back by plain loads and
-       compared with the L2 image. Parity injection through mode bit 0 on a tracked
-       and on an untracked line.
-   * - notice crossing
-     - A nested BEGIN and a COMMIT sent after an abort but before its NOTICE.
-   * - reset
-     - ``rst_n`` low for 1 and for 3 cycles at random points of the workload with the
-       L2 model running: no transfer at a reset edge, credit counts consistent
-       afterwards, an access in the first cycle after release.
-   * - review cases
+       compared with the L2 image. Commands in the ABORTED state. Parity injection
+       through mode bit 0 on a tracked and on an untracked line.
+   * - crossing
+     - A nested BEGIN and a COMMIT sent after an abort but before its NOTICE, and a
+       COMMIT that waits for its store when the transaction aborts.
+   * - review
      - One directed case for each finding of the Weever-L1D design review that names a
-       testbench case.
+       testbench case, among them snoops around a refill and after the last fill beat,
+       ONCE grants, the miss mask of a store to a lost written line, and lost lines
+       regained in ascending order under non-conflicting snoops.
+   * - misses
+     - Random requests on 6 sets and 24 tags with few transactions, fills granted S, E
+       and ONCE, and miss and castout credits held low, so that misses, castouts,
+       cleans and ONCE writebacks come in quantity.
+   * - random
+     - Random requests over every set, with transactions, random snoops and a random
+       reject limit from 0 to 6, in four rounds.
+   * - reset
+     - ``rst_n`` low at random points of random traffic with the L2 model running, at
+       least 6 times a run. Run twice with different seeds, once with low pulses of 1
+       cycle and once of 3 cycles. No transfer at a reset edge, credit counts
+       consistent afterwards, an access in the first cycle after release.
+
+The runs use the default of 8 ways. The testbench does not yet build the block with 4
+ways.
 
 Sign-off checks the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, timing in both modes at both corners, electrical rules, placement,
