@@ -1,0 +1,31 @@
+# checks beside sign-off: scan shift, known outputs after reset, clock tree and cell mix, equivalence
+
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
+CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE).odb
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/$(CHECK_STAGE).v) $(BUILD_DIR)/$(CHECK_STAGE).def)
+
+define need_stage
+	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
+endef
+
+.PHONY: checks scan-sim x-check clock-report eqcheck
+checks: scan-sim x-check clock-report eqcheck
+
+scan-sim:
+	$(need_stage)
+	tools/scan_sim.sh $(CHECK_NETLIST)
+
+x-check:
+	tools/x_check.sh
+
+clock-report:
+	$(need_stage)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECK_DB) SYNTH_NETLIST=$(BUILD_DIR)/1_synth.v $(call layout,scripts/clock_report.tcl) \
+	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep -E '^(clock|SLVT|starting|slow|fast)|^Error' $(CHECKS_DIR)/clock_report.log; exit $$status
+
+eqcheck:
+	$(need_stage)
+	tools/eqcheck.sh $(CHECK_NETLIST)
