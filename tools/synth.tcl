@@ -43,7 +43,7 @@ link_design $::env(TOP)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/1_synth_stages
 
 write_netlist $out/1_synth.v
 report_results
