@@ -62,3 +62,4 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
 include scripts/checks.mk
 include flow/backend.mk
+include scripts/ci.mk
