@@ -64,33 +64,55 @@ module l1d_castout_buffer
   output logic [SETS-1:0]                   set_busy
 );
 
+  // a pushed job is registered before it enters the queue, off the snoop's decision path; job_count
+  // covers both
+  logic                push_valid;
+  logic [SET_BITS-1:0] push_set;
+  logic [WAY_BITS-1:0] push_way;
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= job_push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_set <= job_push_set;
+    push_way <= job_push_way;
+  end
+
   // queued jobs
   logic [3:0][SET_BITS-1:0] queue_set;
   logic [3:0][WAY_BITS-1:0] queue_way;
   logic [1:0]               queue_write;
   logic [1:0]               queue_read;
+  logic [2:0]               queue_count;
   logic                     queue_pop;
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       queue_write <= 2'd0;
       queue_read  <= 2'd0;
-      job_count   <= 3'd0;
+      queue_count <= 3'd0;
     end else begin
-      if (job_push_valid) begin
+      if (push_valid) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
-      job_count <= job_count + {2'd0, job_push_valid} - {2'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, push_valid} - {2'd0, queue_pop};
     end
   end
 
+  assign job_count = queue_count + {2'd0, push_valid};
+
   always_ff @(posedge clk) begin
-    if (job_push_valid) begin
-      queue_set[queue_write]  <= job_push_set;
-      queue_way[queue_write]  <= job_push_way;
+    if (push_valid) begin
+      queue_set[queue_write]  <= push_set;
+      queue_way[queue_write]  <= push_way;
     end
   end
 
@@ -98,7 +120,7 @@ module l1d_castout_buffer
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      queue_live[i] = ({1'b0, 2'(i - int'(queue_read))} < job_count);
+      queue_live[i] = ({1'b0, 2'(i - int'(queue_read))} < queue_count);
     end
   end
 
@@ -133,7 +155,7 @@ module l1d_castout_buffer
   logic                send;
   logic                last_send;
 
-  assign queue_pop       = ~job_active & rst_n & (job_count != 3'd0);
+  assign queue_pop       = ~job_active & rst_n & (queue_count != 3'd0);
   assign job_start       = ~job_active & rst_n & (job_count == 3'd0) & entry_pick_valid;
   assign job_start_valid = job_start;
   assign job_start_id    = entry_pick_id;
@@ -298,6 +320,12 @@ module l1d_castout_buffer
     if (job_active) begin
       set_busy[job_set] = 1'b1;
     end
+    if (push_valid) begin
+      set_busy[push_set] = 1'b1;
+      if ((push_set == fill_probe_set) & (push_way == fill_probe_way)) begin
+        read_pending = 1'b1;
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       if (queue_live[i]) begin
         if ((queue_set[i] == fill_probe_set) & (queue_way[i] == fill_probe_way)) begin
@@ -309,7 +337,7 @@ module l1d_castout_buffer
   end
 
   // the snoop checker only pushes a job that has room
-  assert property (@(posedge clk) disable iff (!rst_n) !(job_push_valid && (job_count == 3'd4)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && (queue_count == 3'd4)));
 
   // beats leave only after they were read
   assert property (@(posedge clk) disable iff (!rst_n) send |-> (job_sent < job_arrived));

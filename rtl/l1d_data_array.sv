@@ -1,13 +1,14 @@
 module l1d_data_array #(
-  parameter  int WAYS     = 8,
-  localparam int SET_BITS = $clog2(256 / WAYS)
+  parameter  int WAYS           = 8,
+  parameter  int SELECT_COPIES  = 1,
+  localparam int SET_BITS       = $clog2(256 / WAYS)
 ) (
   input  logic                  clk,
   input  logic [WAYS-1:0][3:0]  macro_enable,
   input  logic [WAYS-1:0][3:0]  macro_write,
   input  logic [SET_BITS+1:0]   row,
   input  logic [3:0][63:0]      write_data,
-  input  logic [WAYS-1:0]       way_select,
+  input  logic [SELECT_COPIES-1:0][WAYS-1:0] way_select,
   output logic [255:0]          read_data
 );
 
@@ -16,6 +17,13 @@ module l1d_data_array #(
   logic [7:0][3:0]       column_write;
   logic [7:0][3:0][63:0] column_data;
   logic [6:0]            macro_row;
+
+  // the way select of bank b; with 4 copies each bank row has its own driver
+  logic [3:0][WAYS-1:0]  bank_select;
+
+  for (genvar b = 0; b < 4; b++) begin : select
+    assign bank_select[b] = way_select[SELECT_COPIES == 4 ? b : 0];
+  end
 
   // kept so that synthesis leaves the select in the channels and the or chain over the macros
   (* keep *) logic [3:0][3:0][63:0] pair_data;
@@ -31,7 +39,8 @@ module l1d_data_array #(
     // per-pair way select
     for (genvar p = 0; p < 4; p++) begin : pair
       for (genvar b = 0; b < 4; b++) begin : bank
-        assign pair_data[p][b] = (column_data[2*p][b] & {64{way_select[2*p]}}) | (column_data[2*p+1][b] & {64{way_select[2*p+1]}});
+        assign pair_data[p][b] = (column_data[2*p][b] & {64{bank_select[b][2*p]}})
+                                 | (column_data[2*p+1][b] & {64{bank_select[b][2*p+1]}});
       end
     end
 
@@ -86,7 +95,7 @@ module l1d_data_array #(
           end
         end
 
-        assign pair_data[w][b] = {64{way_select[w]}} & (half_read[w][b] ? column_data[2*w+1][b] : column_data[2*w][b]);
+        assign pair_data[w][b] = {64{bank_select[b][w]}} & (half_read[w][b] ? column_data[2*w+1][b] : column_data[2*w][b]);
       end
     end
 

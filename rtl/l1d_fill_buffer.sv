@@ -16,6 +16,7 @@ module l1d_fill_buffer (
   // beat entering the buffer
   output logic         push_valid,
   output logic [3:0]   push_id,
+  output logic [1:0]   push_beat,
   output logic [1:0]   push_state,
 
   // oldest beat not yet issued
@@ -60,6 +61,7 @@ module l1d_fill_buffer (
 
   assign push_valid = push;
   assign push_id    = capture_id;
+  assign push_beat  = capture_beat;
   assign push_state = capture_state;
   assign leave = written | candidate_dropped;
 
@@ -112,10 +114,43 @@ module l1d_fill_buffer (
     assign slot_beat[slot]  = beat;
   end
 
+  // id and beat of the slot at the issue pointer, kept in flops; the choice between staying and moving on
+  // is made last, because candidate_taken comes late
+  logic [1:0] issue_following;
+  logic [3:0] stay_id;
+  logic [3:0] following_id;
+  logic [1:0] stay_beat;
+  logic [1:0] following_beat;
+
+  assign issue_following = issue_pointer + 2'd1;
+
+  always_comb begin
+    stay_id        = slot_id[issue_pointer];
+    stay_beat      = slot_beat[issue_pointer];
+    following_id   = slot_id[issue_following];
+    following_beat = slot_beat[issue_following];
+    if (push & (write_pointer == issue_pointer)) begin
+      stay_id   = capture_id;
+      stay_beat = capture_beat;
+    end
+    if (push & (write_pointer == issue_following)) begin
+      following_id   = capture_id;
+      following_beat = capture_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_taken | candidate_dropped) begin
+      candidate_id   <= following_id;
+      candidate_beat <= following_beat;
+    end else begin
+      candidate_id   <= stay_id;
+      candidate_beat <= stay_beat;
+    end
+  end
+
   assign candidate_valid = unissued != 3'd0;
   assign candidate_slot  = issue_pointer;
-  assign candidate_id    = slot_id[issue_pointer];
-  assign candidate_beat  = slot_beat[issue_pointer];
   assign candidate_alone = issue_pointer == leave_pointer;
 
   assign select_data = slot_data[data_select];

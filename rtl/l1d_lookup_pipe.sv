@@ -39,7 +39,7 @@ module l1d_lookup_pipe
   output logic [WAYS-1:0][3:0]               data_macro_write,
   output logic [SET_BITS+1:0]                data_row,
   output logic [3:0][63:0]                   data_write_data,
-  output logic [WAYS-1:0]                    data_way_select,
+  output logic [3:0][WAYS-1:0]               data_way_select,
   input  logic [255:0]                       data_read_data,
 
   // mask array write port, also bypassed by the snoop checker
@@ -52,6 +52,10 @@ module l1d_lookup_pipe
   output logic                               mask_write_replace_write,
 
   // state array
+  output logic [SET_BITS-1:0]                state_issue_head_set,
+  input  logic [WAYS-1:0]                    state_issue_head_valid,
+  output logic [SET_BITS-1:0]                state_issue_replay_set,
+  input  logic [WAYS-1:0]                    state_issue_replay_valid,
   output logic [SET_BITS-1:0]                state_lookup_set,
   input  logic [WAYS-1:0]                    state_lookup_valid,
   input  logic [WAYS-1:0]                    state_lookup_tracked,
@@ -63,7 +67,7 @@ module l1d_lookup_pipe
   input  logic [WAYS-1:0]                    state_decide_tx_write,
   output logic                               access_write_state,
   output logic                               access_touch,
-  output logic [SET_BITS-1:0]                access_set,
+  output logic [SETS-1:0]                    access_select,
   output logic [WAY_BITS-1:0]                access_way,
   output logic [1:0]                         access_state,
   output logic                               access_set_read,
@@ -105,10 +109,10 @@ module l1d_lookup_pipe
   output logic                               tag_read_valid,
   output logic [TAG_BITS-1:0]                tag_read_result,
 
-  // snoop in its decision cycle
-  input  logic                               snoop_compare_valid,
-  input  logic [SET_BITS-1:0]                snoop_compare_set,
-  input  logic [WAY_BITS-1:0]                snoop_compare_way,
+  // snoop in its mask read cycle; it decides in the next cycle (snoop_compare_* of the snoop checker)
+  input  logic                               snoop_next_valid,
+  input  logic [SET_BITS-1:0]                snoop_next_set,
+  input  logic [WAY_BITS-1:0]                snoop_next_way,
 
   // transaction tracker
   input  logic                               tx_active,
@@ -204,6 +208,7 @@ module l1d_lookup_pipe
   logic                        s2_castout;
   logic                        s2_tag_read;
   logic [WAY_BITS-1:0]         s2_array_way;
+  logic [3:0][WAYS-1:0]        s2_select;
 
   logic                        s3_valid;
   lsu_request_t                s3_request;
@@ -220,6 +225,15 @@ module l1d_lookup_pipe
   logic [15:0]                 previous_alloc;
   logic [15:0]                 busy_before;
   logic [WAYS-1:0]             s3_hit;
+  logic [WAY_BITS-1:0]         s3_hit_way;
+  logic                        s3_same_set_as_previous;
+  logic [15:0]                 s3_entry_same_set;
+  logic [15:0]                 s3_done_same_set;
+  logic [WAYS-1:0]             s3_protected;
+  logic                        s3_snoop_same_set;
+  logic [WAY_BITS-1:0]         s3_snoop_way;
+  logic [SETS-1:0]             s3_access_select;
+  logic                        s3_castout;
   logic [WAYS-1:0]             s3_tag_match;
   logic [WAYS-1:0]             s3_parity;
   logic [255:0]                s3_data;
@@ -352,9 +366,22 @@ module l1d_lookup_pipe
   assign head_store_blocked = head_valid && head_request.store && !(head_partial ? room_partial_q : room_full_q);
 
   // the fill data goes to the macros whenever a fill may be granted, so the write data does not
-  // wait for the rest of the arbitration; no store-buffer write can take that cycle
+  // wait for the rest of the arbitration; no store-buffer write can take that cycle. A cycle is
+  // stolen only with the hold entry empty, so only a store in the input register can block it.
+  logic input_partial;
+  logic input_store_blocked;
+
+  always_comb begin
+    input_partial = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (|in_request.be[8*w +: 8] && !(&in_request.be[8*w +: 8])) input_partial = 1'b1;
+    end
+  end
+
+  assign input_store_blocked = in_fresh && in_valid && in_request.store
+                               && !(input_partial ? room_partial_q : room_full_q);
   assign fill_selected = steal_ok && array_request_valid && array_request_kind == ARRAY_FILL_WRITE
-                         && !array_conflict && !head_store_blocked;
+                         && !array_conflict && !input_store_blocked;
 
   assign array_grant = steal_ok && array_request_valid && !array_blocked && !(array_data_op && head_store_blocked);
   assign forced_drain = rst_n && drain_valid && (head_store_blocked || (steal_ok && array_drain));
@@ -448,6 +475,24 @@ module l1d_lookup_pipe
     end
   end
 
+  // way select of the next cycle: ways valid now, a superset of those valid in S2, because no line
+  // becomes valid at this edge (an install takes the array cycle); the castout way alone for a read-out.
+  // One copy a bank row, so that each row's select has its own driver.
+  assign state_issue_head_set = head_request.addr[7 +: SET_BITS];
+  assign state_issue_replay_set = candidate_row[SET_BITS+1:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_select <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        s2_select[b] <= '0;
+        if (lookup_reads) s2_select[b] <= take_replay ? state_issue_replay_valid : state_issue_head_valid;
+        if (array_castout) s2_select[b][array_request_way] <= 1'b1;
+      end
+    end
+  end
+
   assign install_valid = array_install;
   assign install_set = array_request_set;
   assign install_way = array_request_way;
@@ -487,24 +532,42 @@ module l1d_lookup_pipe
   logic [TAG_BITS-1:0] s2_tag;
   logic [WAYS-1:0]     tag_match;
   logic [WAYS-1:0]     hit_vector;
-  logic [WAYS-1:0]     castout_select;
   logic                stale_now;
 
   assign s2_set = s2_request.addr[7 +: SET_BITS];
-  assign s2_tag = s2_request.addr[51 -: TAG_BITS];
-  assign state_lookup_set = s2_set;
+
+  // copies of the set for the state array reads and for the victim search, which start long paths
+  logic [SET_BITS-1:0] s2_state_set;
+  logic [SET_BITS-1:0] s2_victim_set;
+
+  always_ff @(posedge clk) begin
+    if (lookup_go) begin
+      s2_state_set <= lookup_set;
+      s2_victim_set <= lookup_set;
+    end
+  end
+
+  assign state_lookup_set = s2_state_set;
+  assign state_decide_set = s2_state_set;
+
+  // the compare takes its own copy of the tag, so that the other line checks of S2 do not load it
+  always_ff @(posedge clk) begin
+    if (lookup_go) s2_tag <= lookup_request.addr[51 -: TAG_BITS];
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) tag_match[w] = tag_read_tag[w] == s2_tag;
-    castout_select = '0;
-    castout_select[s2_array_way] = s2_castout;
   end
 
+  // the select takes the compare as it is; the hit of S3 is qualified by the state of S2 apart from it
+  always_comb begin
+    for (int b = 0; b < 4; b++) data_way_select[b] = s2_select[b] & (tag_match | {WAYS{s2_castout}});
+  end
   assign hit_vector = tag_match & state_lookup_valid;
-  assign data_way_select = (hit_vector & {WAYS{s2_valid && s2_reads_data}}) | castout_select;
 
-  assign castout_data_valid = s2_castout;
-  assign castout_data = data_read_data;
+  // read-out data leaves from the S3 data register, so the way select has one load
+  assign castout_data_valid = s3_castout;
+  assign castout_data = s3_data;
   assign tag_read_valid = s2_tag_read;
   assign tag_read_result = tag_read_tag[s2_array_way];
 
@@ -524,8 +587,8 @@ module l1d_lookup_pipe
     s2_busy_ways = '0;
     s2_protected_ways = '0;
     for (int e = 0; e < 16; e++) begin
-      if (entry_busy[e] && entry_set[e] == s2_set) s2_busy_ways[entry_way[e]] = 1'b1;
-      if (replay_pending[e] && filled_set[e] == s2_set) s2_protected_ways[filled_way[e]] = 1'b1;
+      if (entry_busy[e] && entry_set[e] == s2_victim_set) s2_busy_ways[entry_way[e]] = 1'b1;
+      if (replay_pending[e] && filled_set[e] == s2_victim_set) s2_protected_ways[filled_way[e]] = 1'b1;
     end
   end
 
@@ -536,10 +599,12 @@ module l1d_lookup_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_castout <= 1'b0;
       previous_alloc <= '0;
       busy_before <= '0;
     end else begin
       s3_valid <= s2_valid;
+      s3_castout <= s2_castout;
       previous_alloc <= alloc_valid ? 16'(1) << alloc_id : '0;
       busy_before <= entry_busy;
     end
@@ -552,10 +617,23 @@ module l1d_lookup_pipe
     s3_stale <= stale_now;
     s3_busy_lines <= s2_busy_lines;
     s3_same_line_as_previous <= s2_line == s3_line;
+    s3_same_set_as_previous <= s2_set == s3_set;
+    for (int e = 0; e < 16; e++) begin
+      s3_entry_same_set[e] <= entry_set[e] == s2_set;
+      s3_done_same_set[e] <= entry_done[e] && entry_set[e] == s2_set;
+    end
+    s3_protected <= s2_protected_ways;
+    s3_snoop_same_set <= snoop_next_valid && snoop_next_set == s2_set;
+    s3_snoop_way <= snoop_next_way;
     s3_victim <= victim_way;
     s3_hit <= hit_vector;
+    s3_hit_way <= way_index(hit_vector);
+    for (int s = 0; s < SETS; s++) begin
+      s3_access_select[s] <= s2_set == SET_BITS'(s);
+    end
     s3_tag_match <= tag_match;
-    s3_parity <= tag_parity_error;
+    // a way filled while the access sat in S2 was read with its old tag, so its parity does not count
+    s3_parity <= tag_parity_error & state_lookup_valid;
   end
 
   l1d_gated_register #(.WIDTH($bits(lsu_request_t))) u_s3_request (
@@ -569,7 +647,7 @@ module l1d_lookup_pipe
   l1d_gated_register #(.WIDTH(256)) u_s3_data (
     .clk        (clk),
     .test_enable(test_enable),
-    .enable     (s2_valid && s2_reads_data),
+    .enable     ((s2_valid && s2_reads_data) || s2_castout),
     .d          (data_read_data),
     .q          (s3_data)
   );
@@ -586,8 +664,7 @@ module l1d_lookup_pipe
   assign s3_set = s3_request.addr[7 +: SET_BITS];
   assign s3_line = s3_request.addr[51:7];
   assign s3_beat = s3_request.addr[6:5];
-  assign hit_way = way_index(s3_hit);
-  assign state_decide_set = s3_set;
+  assign hit_way = s3_hit_way;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -639,18 +716,27 @@ module l1d_lookup_pipe
   logic [WAYS-1:0]     victims_now;
   logic                other_new_entry;
 
+  // ways of the set with a busy entry: the set compare is made in S2; an entry that became busy at the
+  // last edge is the access ahead's (same set as registered) or the tracker's, which replays the access
+  logic [15:0] busy_here;
+
   always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      busy_here[e] = entry_busy[e] && (busy_before[e] ? s3_entry_same_set[e]
+                                                       : previous_alloc[e] && s3_same_set_as_previous);
+    end
     for (int w = 0; w < WAYS; w++) begin
       valid_ways[w] = state_decide_state[w] != MESI_I;
       busy_ways[w] = 1'b0;
       for (int e = 0; e < 16; e++) begin
-        if (entry_busy[e] && entry_set[e] == s3_set && entry_way[e] == WAY_BITS'(w)) busy_ways[w] = 1'b1;
+        if (busy_here[e] && entry_way[e] == WAY_BITS'(w)) busy_ways[w] = 1'b1;
       end
     end
-    // a way just filled stays until the requests released by its fill have used it
-    protected_ways = '0;
+    // a way just filled stays until the requests released by its fill have used it; taken from S2,
+    // with a fill done at the last edge added, so that a protection may outlast its requests by a cycle
+    protected_ways = s3_protected;
     for (int e = 0; e < 16; e++) begin
-      if (replay_pending[e] && filled_set[e] == s3_set) protected_ways[filled_way[e]] = 1'b1;
+      if (s3_done_same_set[e]) protected_ways[filled_way[e]] = 1'b1;
     end
     tracked_ways = state_decide_tx_read | state_decide_tx_write;
     reuse_ways = s3_tag_match & ~valid_ways & ~busy_ways;
@@ -681,17 +767,21 @@ module l1d_lookup_pipe
   end
 
   assign order_wait = s3_from_slot ? slot_pred_valid : queue_line_match;
-  assign way_state = state_decide_state[hit_way];
-  assign present = |s3_hit && way_state != MESI_I;
-  assign line_read = state_decide_tx_read[hit_way];
-  assign line_write = state_decide_tx_write[hit_way];
+  // the hit is one-hot, so the hit way's state is an and-or
+  always_comb begin
+    way_state = '0;
+    for (int w = 0; w < WAYS; w++) way_state = way_state | (state_decide_state[w] & {2{s3_hit[w]}});
+  end
+
+  assign present = |(s3_hit & valid_ways);
+  assign line_read = |(s3_hit & state_decide_tx_read);
+  assign line_write = |(s3_hit & state_decide_tx_write);
   assign aborted = s3_request.tx && (s3_killed || tx_aborted || abort_pending || abort_rollback);
   assign tx_mode = s3_request.tx && tx_active && !aborted;
 
   // the access to the line a snoop decides on now is replayed after the snoop; a miss or a parity
-  // drop may change any way of the set
-  assign cancel = snoop_compare_valid && snoop_compare_set == s3_set
-                  && (!present || |parity_ways || snoop_compare_way == hit_way);
+  // drop may change any way of the set. The snoop's set was compared in S2, in its mask read cycle.
+  assign cancel = s3_snoop_same_set && (!present || |parity_ways || s3_snoop_way == hit_way);
 
   logic               respond;
   logic [1:0]         respond_status;
@@ -849,12 +939,16 @@ module l1d_lookup_pipe
     end
   end
 
-  assign access_set = s3_set;
+  assign access_select = s3_access_select;
 
   assign rsp_valid = respond;
   assign rsp_tag = s3_request.tag;
   assign rsp_status = respond_status;
-  assign rsp_rdata = (respond && respond_status == STATUS_OK && !s3_request.store) ? aligned : '0;
+  // a load that responds while not aborted, present and free of parity errors is a hit with status OK
+  logic load_data;
+
+  assign load_data = !s3_request.store && !aborted && present && !(|parity_ways);
+  assign rsp_rdata = load_data ? aligned : '0;
 
   assign sb_insert_data = merged;
   assign sb_insert_banks = store_banks;
@@ -941,13 +1035,28 @@ module l1d_lookup_pipe
                                || (s2_valid && s2_request.tx && s2_request.store && !s2_killed)
                                || (s3_valid && s3_request.tx && s3_request.store && !s3_killed);
 
-  // at most one source owns the data array in S1
+  // the busy ways as the live entries give them
+  logic [WAYS-1:0] busy_ways_live;
+
+  always_comb begin
+    busy_ways_live = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (entry_busy[e] && entry_set[e] == s3_set) busy_ways_live[entry_way[e]] = 1'b1;
+    end
+  end
+
+  // invariants: one owner of the data array in S1, one-hot hits and selects, early terms equal to late ones
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(lookup_reads && (array_fill || array_castout)));
       assert (!(drain_enable && (lookup_reads || array_fill || array_castout)));
       assert (!(sb_insert && s3_valid && s3_request.store && !present));
+      assert (!steal_ok || input_store_blocked == head_store_blocked);
       assert (!s3_valid || (s3_hit & (s3_hit - WAYS'(1))) == '0);
+      assert (!s2_valid || !s2_reads_data || (hit_vector & ~s2_select[0]) == '0);
+      assert (!s3_valid || other_new_entry || busy_ways == busy_ways_live);
+      assert ((data_way_select[0] & (data_way_select[0] - WAYS'(1))) == '0);
+      assert (!respond || s3_request.store || (load_data == (respond_status == STATUS_OK)));
     end
   end
 

@@ -80,6 +80,9 @@ module l1d_miss_engine
   input  logic                              snoop_compare_valid,
   input  logic [SET_BITS-1:0]               snoop_compare_set,
   input  logic [WAY_BITS-1:0]               snoop_compare_way,
+  input  logic                              snoop_next_valid,
+  input  logic [SET_BITS-1:0]               snoop_next_set,
+  input  logic [WAY_BITS-1:0]               snoop_next_way,
   output logic                              snoop_given_up,
   output logic                              snoop_clean_pending,
   output logic                              snoop_fill_pending,
@@ -141,16 +144,12 @@ module l1d_miss_engine
   logic                request_tracker;
 
   // an install waits out the decision cycle of a snoop to its line, whose result it then takes over
-  logic request_presented;
   logic install_held;
-
-  assign install_held      = request_install & snoop_compare_valid & (request_set == snoop_compare_set)
-                           & (request_way == snoop_compare_way);
-  assign request_presented = request_valid & ~install_held;
 
   // fill buffer
   logic         push_valid;
   logic [3:0]   push_id;
+  logic [1:0]   push_beat;
   logic [1:0]   push_state;
   logic         candidate_valid;
   logic [1:0]   candidate_slot;
@@ -161,7 +160,7 @@ module l1d_miss_engine
   logic         fill_taken;
   logic         fill_written;
 
-  assign fill_written = array_grant & request_presented & (request_kind == ARRAY_FILL_WRITE);
+  assign fill_written = array_grant & array_request_valid & (request_kind == ARRAY_FILL_WRITE);
 
   l1d_fill_buffer u_fill_buffer (
     .clk               (clk),
@@ -177,6 +176,7 @@ module l1d_miss_engine
     .l2_fill_credit    (l2_fill_credit),
     .push_valid        (push_valid),
     .push_id           (push_id),
+    .push_beat         (push_beat),
     .push_state        (push_state),
     .candidate_valid   (candidate_valid),
     .candidate_slot    (candidate_slot),
@@ -264,7 +264,13 @@ module l1d_miss_engine
 
   assign snoop_given_up = buffer_given_up | entry_given_up;
 
-  // miss entries
+  // miss entries; the once check may start a cycle late, so replay_pending is taken from a flop
+  logic [ENTRIES-1:0]  replay_pending_q;
+
+  always_ff @(posedge clk) begin
+    replay_pending_q <= replay_pending;
+  end
+
   logic                fill_request_valid;
   logic [SET_BITS-1:0] fill_request_set;
   logic [WAY_BITS-1:0] fill_request_way;
@@ -306,7 +312,7 @@ module l1d_miss_engine
     .clean_done_valid         (clean_done_valid),
     .clean_done_set           (clean_done_set),
     .clean_done_way           (clean_done_way),
-    .replay_pending           (replay_pending),
+    .replay_pending           (replay_pending_q),
     .abort_rollback           (abort_rollback),
     .l2_miss_valid            (l2_miss_valid),
     .l2_miss_addr             (l2_miss_addr),
@@ -324,6 +330,8 @@ module l1d_miss_engine
     .job_read_done_id         (job_read_done_id),
     .job_sent_valid           (job_sent_valid),
     .job_sent_id              (job_sent_id),
+    .snoop_next_set           (snoop_next_set),
+    .snoop_next_way           (snoop_next_way),
     .probe_set                (snoop_compare_set),
     .probe_way                (snoop_compare_way),
     .entry_given_up           (entry_given_up),
@@ -346,6 +354,7 @@ module l1d_miss_engine
     .once_check_writeback     (once_check_writeback),
     .push_valid               (push_valid),
     .push_id                  (push_id),
+    .push_beat                (push_beat),
     .push_state               (push_state),
     .candidate_valid          (candidate_valid),
     .candidate_id             (candidate_id),
@@ -380,7 +389,7 @@ module l1d_miss_engine
 
   logic granted;
 
-  assign granted      = array_grant & request_presented;
+  assign granted      = array_grant & array_request_valid;
   assign tag_busy     = tag_outstanding | (request_valid & (request_kind == ARRAY_TAG_READ));
   assign request_free = ~request_valid | granted;
 
@@ -394,16 +403,34 @@ module l1d_miss_engine
   assign read_request_taken         = load_castout;
   assign fill_taken                 = load_fill;
 
+  // the hold is decided a cycle ahead from the snoop in its mask read cycle, so that array_request_valid
+  // comes from a flop
+  logic load_any;
+  logic request_valid_next;
+  logic hold_fill;
+  logic hold_kept;
+  logic install_held_next;
+
+  assign load_any           = load_tracker | load_castout | load_fill;
+  assign request_valid_next = load_any | (request_valid & ~granted);
+  assign hold_fill          = fill_request_install & (fill_request_set == snoop_next_set)
+                            & (fill_request_way == snoop_next_way);
+  assign hold_kept          = request_install & (request_set == snoop_next_set) & (request_way == snoop_next_way);
+  assign install_held_next  = snoop_next_valid & (load_fill ? hold_fill : (~load_any & hold_kept));
+
   always_ff @(posedge clk) begin
     if (~rst_n) begin
-      request_valid   <= 1'b0;
-      request_install <= 1'b0;
+      request_valid       <= 1'b0;
+      request_install     <= 1'b0;
+      install_held        <= 1'b0;
+      array_request_valid <= 1'b0;
     end else begin
-      if (load_tracker | load_castout | load_fill) begin
-        request_valid   <= 1'b1;
+      request_valid       <= request_valid_next;
+      install_held        <= install_held_next;
+      array_request_valid <= request_valid_next & ~install_held_next;
+      if (load_any) begin
         request_install <= load_fill & fill_request_install;
       end else if (granted) begin
-        request_valid   <= 1'b0;
         request_install <= 1'b0;
       end else if (abort_rollback & request_regain) begin
         request_install <= 1'b0;
@@ -415,10 +442,17 @@ module l1d_miss_engine
 
   l1d_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (load_tracker | load_castout | load_fill | (install_held & fill_override_valid)),
+    .enable      (load_any | (install_held & fill_override_valid)),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
+
+  // the pipe gets its own copy of the kind, away from the engine's uses
+  always_ff @(posedge request_clk) begin
+    if (load_any) begin
+      array_request_kind <= load_tracker ? ARRAY_TAG_READ : (load_castout ? read_request_kind : ARRAY_FILL_WRITE);
+    end
+  end
 
   always_ff @(posedge request_clk) begin
     if (load_tracker) begin
@@ -471,8 +505,6 @@ module l1d_miss_engine
   assign castout_tag_done = tag_read_valid & tag_outstanding & ~tag_owner_tracker;
 
   // a regain install is withheld from the rollback cycle on
-  assign array_request_valid       = request_presented;
-  assign array_request_kind        = request_kind;
   assign array_request_set         = request_set;
   assign array_request_way         = request_way;
   assign array_request_beat        = request_beat;

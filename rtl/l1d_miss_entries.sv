@@ -61,6 +61,8 @@ module l1d_miss_entries
   input  logic [3:0]                        job_read_done_id,
   input  logic                              job_sent_valid,
   input  logic [3:0]                        job_sent_id,
+  input  logic [SET_BITS-1:0]               snoop_next_set,
+  input  logic [WAY_BITS-1:0]               snoop_next_way,
   input  logic [SET_BITS-1:0]               probe_set,
   input  logic [WAY_BITS-1:0]               probe_way,
   output logic                              entry_given_up,
@@ -87,6 +89,7 @@ module l1d_miss_entries
   // fill beats
   input  logic                              push_valid,
   input  logic [3:0]                        push_id,
+  input  logic [1:0]                        push_beat,
   input  logic [1:0]                        push_state,
   input  logic                              candidate_valid,
   input  logic [3:0]                        candidate_id,
@@ -131,6 +134,7 @@ module l1d_miss_entries
   logic [ENTRIES-1:0][2:0]          issued;
   logic [ENTRIES-1:0]               once;
   logic [ENTRIES-1:0]               cancelled;
+  logic [ENTRIES-1:0]               arrived;
   logic [ENTRIES-1:0][1:0]          granted;
   logic [ENTRIES-1:0]               snooped;
   logic [ENTRIES-1:0][1:0]          snooped_state;
@@ -160,46 +164,80 @@ module l1d_miss_entries
   assign regain_accept    = regain_request_valid & ~alloc_valid & free_any & rst_n;
   assign regain_accept_id = free_id;
 
-  // given-up lines whose data has not left keep misses of their set waiting
+  // entries that hold the line of the snoop in its decision cycle, compared a cycle ahead; the entry the
+  // pipe allocates at that edge, which arrives late, is compared in the decision cycle instead
+  logic [ENTRIES-1:0]  probe_match;
+  logic                fresh_given_up;
+  logic                fresh_clean;
+  logic [SET_BITS-1:0] fresh_set;
+  logic [WAY_BITS-1:0] fresh_way;
+  logic                fresh_match;
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      fresh_given_up <= 1'b0;
+      fresh_clean    <= 1'b0;
+    end else begin
+      fresh_given_up <= alloc_valid & alloc_victim_dirty & (alloc_type != MISS_CLEAN) & (alloc_type != MISS_REGAIN);
+      fresh_clean    <= alloc_valid & (alloc_type == MISS_CLEAN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_set <= alloc_line[SET_BITS-1:0];
+    fresh_way <= alloc_way;
+  end
+
+  assign fresh_match = (fresh_set == probe_set) & (fresh_way == probe_way);
+
+  // given-up lines whose data has not left keep misses of their set waiting; a snoop meets the granted
+  // line only once its last beat has arrived, before that it refers to the line given up
   logic [SETS-1:0] own_set_busy;
 
   always_comb begin
     own_set_busy        = '0;
-    entry_given_up      = 1'b0;
-    entry_clean_pending = 1'b0;
+    entry_given_up      = fresh_given_up & fresh_match;
+    entry_clean_pending = fresh_clean & fresh_match;
     entry_fill_pending  = 1'b0;
     entry_fill_state    = MESI_I;
     for (int i = 0; i < ENTRIES; i++) begin
       if ((state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CO_READ) | (state[i] == ENTRY_ONCE_WB)
           | (state[i] == ENTRY_ONCE_SEND)) begin
         own_set_busy[entry_set[i]] = 1'b1;
-        if ((entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
-          entry_given_up = 1'b1;
-        end
+        entry_given_up             = entry_given_up | probe_match[i];
       end
-      if ((state[i] == ENTRY_FILL) & (entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
+      if ((state[i] == ENTRY_FILL) & arrived[i] & probe_match[i]) begin
         entry_fill_pending = 1'b1;
-        entry_fill_state   = install_state[i];
+        entry_fill_state   = entry_fill_state | install_state[i];
       end
       if ((state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_CLEAN_SEND)) begin
-        if ((entry_set[i] == probe_set) & (entry_way[i] == probe_way)) begin
-          entry_clean_pending = 1'b1;
-        end
+        entry_clean_pending = entry_clean_pending | probe_match[i];
       end
     end
   end
 
+  // taken from a flop: a job that appears in the last cycle belongs to another line of the set, so a miss
+  // sent next to it cannot overtake a castout of its own line
   logic [SETS-1:0] castout_set_busy_all;
 
-  assign castout_set_busy_all = castout_set_busy | own_set_busy;
+  always_ff @(posedge clk) begin
+    castout_set_busy_all <= castout_set_busy | own_set_busy;
+  end
 
   // misses of one set leave in allocation order, so that the miss naming a victim way reaches the l2 before a
   // later miss that fetches the victim line again into another way
   logic [ENTRIES-1:0]               unsent;
   logic [ENTRIES-1:0][ENTRIES-1:0]  older;
-  logic [SET_BITS-1:0]              new_set;
+  logic [ENTRIES-1:0]               older_than_pipe;
+  logic [ENTRIES-1:0]               older_than_regain;
 
-  assign new_set = alloc_valid ? alloc_line[SET_BITS-1:0] : regain_request_line[SET_BITS-1:0];
+  // both candidates are compared before alloc_valid, which comes late, picks one
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      older_than_pipe[j]   = unsent[j] & (entry_set[j] == alloc_line[SET_BITS-1:0]);
+      older_than_regain[j] = unsent[j] & (entry_set[j] == regain_request_line[SET_BITS-1:0]);
+    end
+  end
 
   // miss send, lowest ready entry first
   logic       credit_pulse;
@@ -310,8 +348,8 @@ module l1d_miss_entries
   assign fill_probe_way = entry_way[candidate_id];
 
   // an override that arrives in the cycle the install beat is taken goes with it
-  assign grant_state = (fill_override_valid & (fill_probe_set == probe_set) & (fill_probe_way == probe_way))
-                     ? fill_override_state : install_state[candidate_id];
+  assign grant_state = (fill_override_valid & probe_match[candidate_id]) ? fill_override_state
+                                                                       : install_state[candidate_id];
 
   assign candidate_dropped = candidate_valid & ~fill_live & candidate_alone & rst_n;
 
@@ -381,6 +419,10 @@ module l1d_miss_entries
     assign entry_way[i]  = way_q;
     assign entry_set[i]  = line_q[SET_BITS-1:0];
 
+    always_ff @(posedge clk) begin
+      probe_match[i] <= ~alloc_here & (line_q[SET_BITS-1:0] == snoop_next_set) & (way_q == snoop_next_way);
+    end
+
     l1d_clock_gate u_masks_gate (
       .clk         (clk),
       .enable      (alloc_here | query_here),
@@ -407,8 +449,7 @@ module l1d_miss_entries
     logic override_here;
 
     assign push_here     = push_valid & (push_id == i);
-    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & (entry_set[i] == probe_set)
-                         & (entry_way[i] == probe_way);
+    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & arrived[i] & probe_match[i];
 
     always_ff @(posedge clk) begin
       if (push_here) begin
@@ -427,12 +468,17 @@ module l1d_miss_entries
 
     assign install_state[i] = snooped[i] ? snooped_state[i] : granted[i];
 
+    // entry_busy comes from its own flop, loaded with the next state
     always_ff @(posedge clk) begin
+      entry_state_t state_next;
+
+      state_next = state[i];
       if (~rst_n) begin
-        state[i]     <= ENTRY_FREE;
+        state_next   = ENTRY_FREE;
         issued[i]    <= 3'd0;
         once[i]      <= 1'b0;
         cancelled[i] <= 1'b0;
+        arrived[i]   <= 1'b0;
         snooped[i]   <= 1'b0;
         done_next[i] <= 1'b0;
       end else begin
@@ -443,66 +489,67 @@ module l1d_miss_entries
         case (state[i])
           ENTRY_FREE: begin
             cancelled[i] <= 1'b0;
+            arrived[i]   <= 1'b0;
             snooped[i]   <= 1'b0;
             once[i]      <= 1'b0;
             issued[i]    <= 3'd0;
             if (alloc_pipe) begin
               if (alloc_type == MISS_CLEAN) begin
-                state[i] <= ENTRY_CLEAN;
+                state_next = ENTRY_CLEAN;
               end else if (alloc_type == MISS_REGAIN) begin
-                state[i] <= ENTRY_QUERY;
+                state_next = ENTRY_QUERY;
               end else if (alloc_victim_dirty) begin
-                state[i] <= ENTRY_CO_REQUEST;
+                state_next = ENTRY_CO_REQUEST;
               end else begin
-                state[i] <= ENTRY_SEND;
+                state_next = ENTRY_SEND;
               end
             end else if (alloc_tracker) begin
-              state[i] <= ENTRY_QUERY;
+              state_next = ENTRY_QUERY;
             end
           end
           ENTRY_CO_REQUEST: begin
             if (job_start_valid & (job_start_id == i)) begin
-              state[i] <= ENTRY_CO_READ;
+              state_next = ENTRY_CO_READ;
             end
           end
           ENTRY_CO_READ: begin
             if (job_read_done_valid & (job_read_done_id == i)) begin
-              state[i] <= ENTRY_SEND;
+              state_next = ENTRY_SEND;
             end
           end
           ENTRY_CLEAN: begin
             if (job_start_valid & (job_start_id == i)) begin
-              state[i] <= ENTRY_CLEAN_SEND;
+              state_next = ENTRY_CLEAN_SEND;
             end
           end
           ENTRY_CLEAN_SEND: begin
             if (job_sent_valid & (job_sent_id == i)) begin
-              state[i]     <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
               done_next[i] <= 1'b1;
             end
           end
           ENTRY_QUERY: begin
             if (abort_rollback) begin
-              state[i]     <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
               done_next[i] <= 1'b1;
             end else if (query_accept & (query_pick_id == i)) begin
-              state[i] <= ENTRY_QUERY_WAIT;
+              state_next = ENTRY_QUERY_WAIT;
             end
           end
           ENTRY_QUERY_WAIT: begin
             if (abort_rollback) begin
-              state[i]     <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
               done_next[i] <= 1'b1;
             end else if (query_result_valid) begin
-              state[i] <= ENTRY_SEND;
+              state_next = ENTRY_SEND;
             end
           end
           ENTRY_SEND: begin
             if (abort_rollback & regain) begin
-              state[i]     <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
               done_next[i] <= 1'b1;
             end else if (send & (send_id == i)) begin
-              state[i] <= ENTRY_FILL;
+              state_next = ENTRY_FILL;
             end
           end
           ENTRY_FILL: begin
@@ -515,15 +562,18 @@ module l1d_miss_entries
             if (push_here) begin
               once[i] <= push_state == FILL_ONCE;
             end
+            if (push_here & (push_beat == 2'd3)) begin
+              arrived[i] <= 1'b1;
+            end
             if ((candidate_id == i) & fill_taken & fill_request_install) begin
               issued[i] <= 3'd4;
             end
             if (last_beat) begin
-              state[i]     <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
               done_next[i] <= 1'b1;
             end
             if (install_granted_valid & (install_granted_id == i)) begin
-              state[i]     <= (once[i] & ~cancelled[i] & ~abort_rollback) ? ENTRY_ONCE_WAIT : ENTRY_SETTLE;
+              state_next = (once[i] & ~cancelled[i] & ~abort_rollback) ? ENTRY_ONCE_WAIT : ENTRY_SETTLE;
               issued[i]    <= 3'd0;
               done_next[i] <= 1'b1;
             end
@@ -532,34 +582,36 @@ module l1d_miss_entries
           ENTRY_SETTLE: begin
             issued[i] <= issued[i] + 3'd1;
             if (issued[i] == 3'd1) begin
-              state[i] <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
             end
           end
           ENTRY_ONCE_WAIT: begin
             if (once_check_accept & (once_pick_id == i)) begin
-              state[i] <= ENTRY_ONCE_CHECK;
+              state_next = ENTRY_ONCE_CHECK;
             end
           end
           ENTRY_ONCE_CHECK: begin
             if (once_check_done) begin
-              state[i] <= once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;
+              state_next = once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;
             end
           end
           ENTRY_ONCE_WB: begin
             if (job_start_valid & (job_start_id == i)) begin
-              state[i] <= ENTRY_ONCE_SEND;
+              state_next = ENTRY_ONCE_SEND;
             end
           end
           ENTRY_ONCE_SEND: begin
             if (job_sent_valid & (job_sent_id == i)) begin
-              state[i] <= ENTRY_FREE;
+              state_next = ENTRY_FREE;
             end
           end
           default: begin
-            state[i] <= ENTRY_FREE;
+            state_next = ENTRY_FREE;
           end
         endcase
       end
+      state[i]      <= state_next;
+      entry_busy[i] <= state_next != ENTRY_FREE;
     end
 
     assign unsent[i] = (state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CO_READ) | (state[i] == ENTRY_QUERY)
@@ -569,15 +621,16 @@ module l1d_miss_entries
       always_ff @(posedge clk) begin
         if (~rst_n) begin
           older[i][j] <= 1'b0;
-        end else if (alloc_here) begin
-          older[i][j] <= unsent[j] & (entry_set[j] == new_set);
+        end else if (alloc_pipe) begin
+          older[i][j] <= older_than_pipe[j];
+        end else if (alloc_tracker) begin
+          older[i][j] <= older_than_regain[j];
         end else begin
           older[i][j] <= older[i][j] & unsent[j];
         end
       end
     end
 
-    assign entry_busy[i]        = state[i] != ENTRY_FREE;
     assign entry_job_request[i] = (state[i] == ENTRY_CO_REQUEST) | (state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_ONCE_WB);
 
     always_comb begin

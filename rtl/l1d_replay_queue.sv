@@ -65,11 +65,13 @@ module l1d_replay_queue
   logic         [SLOTS-1:0]                release_valid_q;
   logic         [SLOTS-1:0][3:0]           release_id_q;
   logic         [SLOTS-1:0]                killed_q;
+  logic         [SLOTS-1:0]                partial_q;
   lsu_request_t [SLOTS-1:0]                request_q;
   logic         [15:0]                     busy_q;
   logic         [15:0]                     pending_q;
   logic                                    candidate_valid_q;
   logic         [SLOT_BITS-1:0]            candidate_slot_q;
+  logic         [SLOTS-1:0]                candidate_onehot_q;
   logic         [ROW_BITS-1:0]             candidate_row_q;
   logic                                    candidate_store_q;
   logic                                    candidate_partial_q;
@@ -86,6 +88,7 @@ module l1d_replay_queue
   logic             insert;
   logic             revoke;
   logic             release_any;
+  logic             release_any_q;
   logic             done_any;
   logic [3:0]       done_id;
   logic [3:0]       done_next_id;
@@ -137,9 +140,16 @@ module l1d_replay_queue
 
   assign insert = s3_valid && !s3_from_slot && s3_wait;
   assign revoke = s3_valid && s3_from_slot && s3_wait && s3_wait_kind != WAIT_NONE && !s3_keep_release;
-  // anything that can free a victim way: a fill, a free entry, a protected way given up, cleared flags
+  // anything that can free a victim way: a fill, a free entry, a protected way given up, cleared flags.
+  // It wakes the waiting requests a cycle later, which also wakes a request that began to wait at the
+  // same edge.
   assign release_any = |entry_done || |(busy_q & ~entry_busy) || |(pending_q & ~replay_pending)
                        || abort_rollback || commit_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) release_any_q <= 1'b0;
+    else release_any_q <= release_any;
+  end
 
   // one fill a cycle releases by line, a cycle after its entry_done; others release by their own wait
   always_comb begin
@@ -166,7 +176,7 @@ module l1d_replay_queue
       eligible[i] = slot_state_q[i] == SLOT_READY
                     && (killed_q[i] || !pred_valid_q[i] || slot_state_q[pred_slot_q[i]] == SLOT_INFLIGHT);
     end
-    if (candidate_valid_q) eligible[candidate_slot_q] = 1'b0;
+    if (candidate_valid_q) eligible = eligible & ~candidate_onehot_q;
 
     // round robin from the slot after the last choice, so that no line starves another
     for (int i = 0; i < SLOTS; i++) eligible_after[i] = eligible[i] && SLOT_BITS'(i) > candidate_slot_q;
@@ -189,11 +199,18 @@ module l1d_replay_queue
 
   assign candidate_valid = candidate_valid_q;
   assign candidate_slot = candidate_slot_q;
-  assign candidate_request = request_q[candidate_slot_q];
+  // the request is selected by the one-hot copy of the choice, an and-or rather than a binary mux
+  always_comb begin
+    candidate_request = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (candidate_onehot_q[i]) candidate_request = candidate_request | request_q[i];
+    end
+  end
+
   assign candidate_row = candidate_row_q;
   assign candidate_store = candidate_store_q;
   assign candidate_partial = candidate_partial_q;
-  assign candidate_killed = killed_q[candidate_slot_q];
+  assign candidate_killed = |(killed_q & candidate_onehot_q);
 
   always_comb begin
     replay_pending = '0;
@@ -220,6 +237,7 @@ module l1d_replay_queue
       pending_q <= '0;
       candidate_valid_q <= 1'b0;
       candidate_slot_q <= '0;
+      candidate_onehot_q <= '0;
     end else begin
       busy_q <= entry_busy;
       pending_q <= replay_pending;
@@ -240,7 +258,7 @@ module l1d_replay_queue
               end
             end
             WAIT_FREE: if (!entry_busy[wait_id_q[i]]) slot_state_q[i] <= SLOT_READY;
-            WAIT_ANY: if (release_any) slot_state_q[i] <= SLOT_READY;
+            WAIT_ANY: if (release_any_q) slot_state_q[i] <= SLOT_READY;
             default: slot_state_q[i] <= SLOT_READY;
           endcase
         end
@@ -317,6 +335,7 @@ module l1d_replay_queue
       if (!candidate_valid_q || issue_take) begin
         candidate_valid_q <= candidate_found;
         candidate_slot_q <= candidate_next;
+        candidate_onehot_q <= candidate_pick;
       end
     end
   end
@@ -326,20 +345,43 @@ module l1d_replay_queue
     inserted_q <= insert ? insert_slot : '0;
   end
 
-  // fields that S1 needs early, taken from the slot when it is chosen
+  // fields that S1 needs early, taken from the slot when it is chosen; the partial word flag is
+  // found once, when the request enters its slot
+  logic s3_partial;
+
   always_comb begin
-    candidate_next_partial = 1'b0;
+    s3_partial = 1'b0;
     for (int w = 0; w < 4; w++) begin
-      if (|request_q[candidate_next].be[8*w +: 8] && !(&request_q[candidate_next].be[8*w +: 8])) begin
-        candidate_next_partial = 1'b1;
-      end
+      if (|s3_request.be[8*w +: 8] && !(&s3_request.be[8*w +: 8])) s3_partial = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (insert && insert_slot[i]) partial_q[i] <= s3_partial;
+    end
+  end
+
+  logic [ROW_BITS-1:0] candidate_next_row;
+  logic                candidate_next_store;
+
+  always_comb begin
+    candidate_next_row = '0;
+    candidate_next_store = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (candidate_pick[i]) begin
+        candidate_next_row = candidate_next_row | request_q[i].addr[ROW_BITS+4:5];
+        candidate_next_store = candidate_next_store | request_q[i].store;
+      end
+    end
+  end
+
+  assign candidate_next_partial = |(partial_q & candidate_pick);
+
+  always_ff @(posedge clk) begin
     if (!candidate_valid_q || issue_take) begin
-      candidate_row_q <= request_q[candidate_next].addr[ROW_BITS+4:5];
-      candidate_store_q <= request_q[candidate_next].store;
+      candidate_row_q <= candidate_next_row;
+      candidate_store_q <= candidate_next_store;
       candidate_partial_q <= candidate_next_partial;
     end
   end
@@ -358,6 +400,7 @@ module l1d_replay_queue
   // admission keeps a slot for every new request in flight
   always_ff @(posedge clk) begin
     if (rst_n && insert) assert (|insert_slot);
+    if (rst_n) assert (candidate_onehot_q == (candidate_valid_q ? SLOTS'(1) << candidate_slot_q : '0));
   end
 
 endmodule

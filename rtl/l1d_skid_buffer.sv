@@ -28,6 +28,7 @@ module l1d_skid_buffer
   logic         input_killed_q;
   logic         abort_edge_q;
   logic         hold_valid_q;
+  logic         hold_busy_q;
   logic         hold_killed_q;
   logic         hold_partial_q;
   logic         input_partial;
@@ -58,7 +59,8 @@ module l1d_skid_buffer
   // that is not taken moves to the hold entry
   assign hold_load = input_present && (hold_valid_q ? take : !take);
   assign hold_valid_next = (hold_valid_q && !take) || hold_load;
-  assign hold_valid = hold_valid_q;
+  // a copy of hold_valid_q for the arbitration, so that the request select alone loads the first
+  assign hold_valid = hold_busy_q;
 
   assign tx_store_waiting = (hold_valid_q && hold_request_q.tx && hold_request_q.store && !hold_killed_q)
                             || (input_present && in_request.tx && in_request.store && !input_killed);
@@ -69,12 +71,14 @@ module l1d_skid_buffer
       input_killed_q <= 1'b0;
       abort_edge_q <= 1'b0;
       hold_valid_q <= 1'b0;
+      hold_busy_q <= 1'b0;
       hold_killed_q <= 1'b0;
     end else begin
       abort_edge_q <= abort_rollback;
       input_pending_q <= input_present && hold_valid_q && !take;
       input_killed_q <= input_killed || abort_rollback;
       hold_valid_q <= hold_valid_next;
+      hold_busy_q <= hold_valid_next;
       if (hold_load) hold_killed_q <= input_killed || abort_rollback;
       else hold_killed_q <= hold_killed_q || abort_rollback;
     end

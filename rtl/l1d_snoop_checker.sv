@@ -55,6 +55,9 @@ module l1d_snoop_checker
   output logic                             snoop_compare_valid,
   output logic [SET_BITS-1:0]              snoop_compare_set,
   output logic [WAY_BITS-1:0]              snoop_compare_way,
+  output logic                             snoop_next_valid,
+  output logic [SET_BITS-1:0]              snoop_next_set,
+  output logic [WAY_BITS-1:0]              snoop_next_way,
 
   // transaction tracker
   input  logic                             tx_active,
@@ -142,6 +145,11 @@ module l1d_snoop_checker
 
   assign b_load = {a_valid, inject_query, inject_once};
 
+  // the snoop or once check that decides in the next cycle
+  assign snoop_next_valid = a_snoop | inject_once;
+  assign snoop_next_set   = a_valid ? capture_set : once_check_set;
+  assign snoop_next_way   = a_valid ? capture_way : once_check_way;
+
   // decision cycle registers
   logic [1:0]          b_op;
   logic [1:0]          b_type;
@@ -150,6 +158,7 @@ module l1d_snoop_checker
   logic [15:0]         b_mask;
   logic [7:0]          b_register;
   logic [7:0]          b_value;
+  logic [SETS-1:0][WAYS-1:0] b_line;
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
@@ -181,6 +190,22 @@ module l1d_snoop_checker
         b_way <= once_check_way;
       end
     endcase
+  end
+
+  // the line flags are picked by a registered one-hot select, which keeps the wide set and way fanout out
+  // of the decision cycle
+  logic [SET_BITS-1:0] line_set_next;
+  logic [WAY_BITS-1:0] line_way_next;
+
+  assign line_set_next = a_valid ? capture_set : (inject_query ? query_request_set : once_check_set);
+  assign line_way_next = a_valid ? capture_way : (inject_query ? query_request_way : once_check_way);
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        b_line[set][way] <= (line_set_next == SET_BITS'(set)) & (line_way_next == WAY_BITS'(way));
+      end
+    end
   end
 
   // mask writes of the last two cycles
@@ -240,10 +265,20 @@ module l1d_snoop_checker
   logic [1:0] flag_state;
   logic       flag_secured;
 
-  assign flag_read    = line_tx_read[b_set][b_way];
-  assign flag_write   = line_tx_write[b_set][b_way];
-  assign flag_state   = line_state[b_set][b_way];
-  assign flag_secured = line_secured[b_set][b_way] | secure_all;
+  always_comb begin
+    flag_read    = 1'b0;
+    flag_write   = 1'b0;
+    flag_state   = MESI_I;
+    flag_secured = secure_all;
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        flag_read    = flag_read | (b_line[set][way] & line_tx_read[set][way]);
+        flag_write   = flag_write | (b_line[set][way] & line_tx_write[set][way]);
+        flag_state   = flag_state | ({2{b_line[set][way]}} & line_state[set][way]);
+        flag_secured = flag_secured | (b_line[set][way] & line_secured[set][way]);
+      end
+    end
+  end
 
   // word compare
   logic       doomed;
@@ -284,7 +319,7 @@ module l1d_snoop_checker
   assign conflict_write = tracked_write & meets_write;
   assign conflict_read  = tracked_read & meets_read & (b_type != SNOOP_READ);
   assign conflict       = conflict_write | conflict_read;
-  assign secured_hit    = flag_secured & tracked_write & ~conflict;
+  assign secured_hit    = flag_secured & tracked_write & ~conflict & state_now[1];
   assign at_limit       = reject_count >= reject_limit;
 
   // outcome of a snoop

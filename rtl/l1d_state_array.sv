@@ -10,10 +10,10 @@ module l1d_state_array
   input  logic                                clk,
   input  logic                                rst_n,
 
-  // access in S3
+  // access in S3; the set comes decoded from S2
   input  logic                                access_write_state,
   input  logic                                access_touch,
-  input  logic [SET_BITS-1:0]                 access_set,
+  input  logic [SETS-1:0]                     access_select,
   input  logic [WAY_BITS-1:0]                 access_way,
   input  logic [1:0]                          access_state,
   input  logic                                access_set_read,
@@ -40,6 +40,12 @@ module l1d_state_array
   input  logic                                commit_clear,
   input  logic                                abort_rollback,
 
+  // S1 read for the way select of the next cycle, head of the skid buffer and replay candidate
+  input  logic [SET_BITS-1:0]                 issue_head_set,
+  output logic [WAYS-1:0]                     issue_head_valid,
+  input  logic [SET_BITS-1:0]                 issue_replay_set,
+  output logic [WAYS-1:0]                     issue_replay_valid,
+
   // S2 read and victim search
   input  logic [SET_BITS-1:0]                 lookup_set,
   output logic [WAYS-1:0]                     lookup_valid,
@@ -47,7 +53,7 @@ module l1d_state_array
   input  logic [WAYS-1:0]                     victim_allowed,
   output logic [WAY_BITS-1:0]                 victim_way,
 
-  // S3 read
+  // S3 read: the lines of the set in S2 as they stand after this edge, registered
   input  logic [SET_BITS-1:0]                 decide_set,
   output logic [WAYS-1:0][1:0]                decide_state,
   output logic [WAYS-1:0]                     decide_tx_read,
@@ -108,55 +114,94 @@ module l1d_state_array
     return WAY_BITS'(low);
   endfunction
 
-  // next state; the access in S3 decides late, so its select sits next to the flops. Accesses,
-  // snoops and installs never meet on one line, except a clean whose line an access has evicted.
+  // next state of one line: state in [3:2], tx_read in [1], tx_write in [0]. Accesses, snoops and
+  // installs never meet on one line, except a clean whose line an access has evicted.
+  function automatic logic [3:0] line_next(input logic [1:0] state,
+                                           input logic       read,
+                                           input logic       write,
+                                           input logic       access_line,
+                                           input logic       drop,
+                                           input logic       set_read,
+                                           input logic       set_write,
+                                           input logic       clean_line,
+                                           input logic       snoop_line,
+                                           input logic       install_line);
+    logic [1:0] other_state;
+    logic       read_keep;
+    logic       write_keep;
+    logic [3:0] result;
+
+    other_state = state;
+    read_keep = read;
+    write_keep = write;
+    if (clean_line && state == MESI_M) other_state = MESI_E;
+    if (snoop_line) begin
+      other_state = snoop_update_state;
+      if (!snoop_update_keep_tracking) begin
+        read_keep = 1'b0;
+        write_keep = 1'b0;
+      end
+    end
+    if (install_line) other_state = install_state;
+
+    if (abort_rollback && write) result[3:2] = MESI_I;
+    else if (access_line) result[3:2] = drop ? MESI_I : access_state;
+    else result[3:2] = other_state;
+
+    if (abort_rollback || commit_clear) begin
+      result[1:0] = 2'b00;
+    end else begin
+      result[1] = read_keep || set_read;
+      result[0] = write_keep || set_write;
+    end
+    return result;
+  endfunction
+
+  // the access in S3, the snoop and the install decide late, so their way enables are formed once a
+  // way and meet the set selects, which come from flops, next to the state flops
+  logic [WAYS-1:0] access_way_write;
+  logic [WAYS-1:0] access_way_read;
+  logic [WAYS-1:0] access_way_written;
+  logic [WAYS-1:0] snoop_way_update;
+  logic [WAYS-1:0] install_way_update;
+  logic [WAYS-1:0] clean_way_update;
+  logic [SETS-1:0] snoop_set_match;
+  logic [SETS-1:0] install_set_match;
+  logic [SETS-1:0] clean_set_match;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      access_way_write[w] = (access_write_state && access_way == WAY_BITS'(w)) || access_drop[w];
+      access_way_read[w] = access_set_read && access_way == WAY_BITS'(w);
+      access_way_written[w] = access_set_write && access_way == WAY_BITS'(w);
+      snoop_way_update[w] = snoop_update_valid && snoop_update_way == WAY_BITS'(w);
+      install_way_update[w] = install_valid && install_way == WAY_BITS'(w);
+      clean_way_update[w] = clean_done_valid && clean_done_way == WAY_BITS'(w);
+    end
+    for (int s = 0; s < SETS; s++) begin
+      snoop_set_match[s] = snoop_update_set == SET_BITS'(s);
+      install_set_match[s] = install_set == SET_BITS'(s);
+      clean_set_match[s] = clean_done_set == SET_BITS'(s);
+    end
+  end
+
   always_comb begin
     lru_d = lru_q;
 
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < WAYS; w++) begin
-        logic access_line;
-        logic [1:0] other_state;
-        logic read_keep;
-        logic write_keep;
-
-        access_line = access_set == SET_BITS'(s)
-                      && ((access_write_state && access_way == WAY_BITS'(w)) || access_drop[w]);
-
-        other_state = state_q[s][w];
-        read_keep = read_q[s][w];
-        write_keep = write_q[s][w];
-        if (clean_done_valid && clean_done_set == SET_BITS'(s) && clean_done_way == WAY_BITS'(w)
-            && state_q[s][w] == MESI_M) begin
-          other_state = MESI_E;
-        end
-        if (snoop_update_valid && snoop_update_set == SET_BITS'(s) && snoop_update_way == WAY_BITS'(w)) begin
-          other_state = snoop_update_state;
-          if (!snoop_update_keep_tracking) begin
-            read_keep = 1'b0;
-            write_keep = 1'b0;
-          end
-        end
-        if (install_valid && install_set == SET_BITS'(s) && install_way == WAY_BITS'(w)) begin
-          other_state = install_state;
-        end
-
-        if (abort_rollback && write_q[s][w]) state_d[s][w] = MESI_I;
-        else if (access_line) state_d[s][w] = access_drop[w] ? MESI_I : access_state;
-        else state_d[s][w] = other_state;
-
-        if (abort_rollback || commit_clear) begin
-          read_d[s][w] = 1'b0;
-          write_d[s][w] = 1'b0;
-        end else begin
-          read_d[s][w] = read_keep || (access_set_read && access_set == SET_BITS'(s) && access_way == WAY_BITS'(w));
-          write_d[s][w] = write_keep || (access_set_write && access_set == SET_BITS'(s) && access_way == WAY_BITS'(w));
-        end
+        {state_d[s][w], read_d[s][w], write_d[s][w]} = line_next(
+          state_q[s][w], read_q[s][w], write_q[s][w],
+          access_select[s] && access_way_write[w], access_drop[w],
+          access_select[s] && access_way_read[w], access_select[s] && access_way_written[w],
+          clean_set_match[s] && clean_way_update[w],
+          snoop_set_match[s] && snoop_way_update[w],
+          install_set_match[s] && install_way_update[w]);
       end
 
       // a new line becomes the most recent, so that it stays until its waiting requests have used it
       if (install_valid && install_set == SET_BITS'(s)) lru_d[s] = plru_touch(lru_d[s], install_way);
-      if (access_touch && access_set == SET_BITS'(s)) lru_d[s] = plru_touch(lru_d[s], access_way);
+      if (access_touch && access_select[s]) lru_d[s] = plru_touch(lru_d[s], access_way);
     end
   end
 
@@ -176,15 +221,60 @@ module l1d_state_array
 
   // reads
   always_comb begin
-    for (int w = 0; w < WAYS; w++) lookup_valid[w] = state_q[lookup_set][w] != MESI_I;
+    for (int w = 0; w < WAYS; w++) begin
+      lookup_valid[w] = state_q[lookup_set][w] != MESI_I;
+      issue_head_valid[w] = state_q[issue_head_set][w] != MESI_I;
+      issue_replay_valid[w] = state_q[issue_replay_set][w] != MESI_I;
+    end
   end
 
   assign lookup_tracked = read_q[lookup_set] | write_q[lookup_set];
   assign victim_way = plru_pick(lru_q[lookup_set], victim_allowed);
 
-  assign decide_state = state_q[decide_set];
-  assign decide_tx_read = read_q[decide_set];
-  assign decide_tx_write = write_q[decide_set];
+  // lines of the set in S2 after this edge, so that S3 reads flops: the same next state as above, with
+  // the set compares made against the S2 set
+  logic [WAYS-1:0][1:0] decide_state_d;
+  logic [WAYS-1:0]      decide_read_d;
+  logic [WAYS-1:0]      decide_write_d;
+  logic                 decide_access;
+
+  assign decide_access = access_select[decide_set];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      {decide_state_d[w], decide_read_d[w], decide_write_d[w]} = line_next(
+        state_q[decide_set][w], read_q[decide_set][w], write_q[decide_set][w],
+        decide_access && access_way_write[w], access_drop[w],
+        decide_access && access_way_read[w], decide_access && access_way_written[w],
+        clean_set_match[decide_set] && clean_way_update[w],
+        snoop_set_match[decide_set] && snoop_way_update[w],
+        install_set_match[decide_set] && install_way_update[w]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_state <= '0;
+      decide_tx_read <= '0;
+      decide_tx_write <= '0;
+    end else begin
+      decide_state <= decide_state_d;
+      decide_tx_read <= decide_read_d;
+      decide_tx_write <= decide_write_d;
+    end
+  end
+
+  // the registered lines are those of the flops
+  logic [SET_BITS-1:0] decide_set_q;
+
+  always_ff @(posedge clk) begin
+    decide_set_q <= decide_set;
+    if (rst_n && !$isunknown(decide_set_q)) begin
+      assert (decide_state == state_q[decide_set_q]);
+      assert (decide_tx_read == read_q[decide_set_q]);
+      assert (decide_tx_write == write_q[decide_set_q]);
+    end
+  end
 
   assign line_state = state_q;
   assign line_tx_read = read_q;

@@ -63,8 +63,12 @@ module l1d_store_buffer #(
   entry_t [DEPTH-1:0]          entry_q;
 
   logic [DEPTH-1:0]            insert_slot;
-  logic [DEPTH-1:0]            drain_slot;
+  logic [DEPTH-1:0]            drain_slot_q;
   logic [DEPTH-1:0]            visible;
+  logic [DEPTH-1:0]            pending_d;
+  logic [DEPTH-1:0]            written_d;
+  logic [DEPTH-1:0]            tx_d;
+  logic [DEPTH-1:0][DEPTH-1:0] older_d;
 
   assign visible = pending_q | written_q;
 
@@ -76,18 +80,20 @@ module l1d_store_buffer #(
     end
   end
 
-  // oldest pending entry
-  always_comb begin
-    drain_slot = '0;
+  // oldest pending entry, found a cycle ahead so that the write data select comes from flops
+  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] pending,
+                                              input logic [DEPTH-1:0][DEPTH-1:0] older);
+    logic [DEPTH-1:0] result;
     for (int i = 0; i < DEPTH; i++) begin
       logic older_pending;
       older_pending = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && pending_q[j] && older_q[j][i]) older_pending = 1'b1;
+        if (j != i && pending[j] && older[j][i]) older_pending = 1'b1;
       end
-      drain_slot[i] = pending_q[i] && !older_pending;
+      result[i] = pending[i] && !older_pending;
     end
-  end
+    return result;
+  endfunction
 
   assign drain_valid = |pending_q;
 
@@ -98,7 +104,7 @@ module l1d_store_buffer #(
     drain_bank_enable = '0;
     drain_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (drain_slot[i]) begin
+      if (drain_slot_q[i]) begin
         drain_set = drain_set | entry_q[i].set;
         drain_way = drain_way | entry_q[i].way;
         drain_beat = drain_beat | entry_q[i].beat;
@@ -147,40 +153,54 @@ module l1d_store_buffer #(
 
 
   // control
+  always_comb begin
+    pending_d = pending_q;
+    written_d = written_q;
+    tx_d = tx_q;
+    older_d = older_q;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_valid && insert_slot[i]) begin
+        pending_d[i] = 1'b1;
+        written_d[i] = 1'b0;
+        tx_d[i] = insert_tx;
+        for (int j = 0; j < DEPTH; j++) begin
+          older_d[i][j] = 1'b0;
+          if (j != i) older_d[j][i] = 1'b1;
+        end
+      end else if (drain_enable && drain_slot_q[i]) begin
+        pending_d[i] = 1'b0;
+        written_d[i] = !(abort_rollback && tx_q[i]);
+      end else begin
+        written_d[i] = 1'b0;
+        if (abort_rollback && tx_q[i]) pending_d[i] = 1'b0;
+      end
+
+      if (abort_rollback || commit_clear) begin
+        if (!(insert_valid && insert_slot[i])) tx_d[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
       written_q <= '0;
       tx_q <= '0;
       older_q <= '0;
+      drain_slot_q <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (insert_valid && insert_slot[i]) begin
-          pending_q[i] <= 1'b1;
-          written_q[i] <= 1'b0;
-          tx_q[i] <= insert_tx;
-          for (int j = 0; j < DEPTH; j++) begin
-            older_q[i][j] <= 1'b0;
-            if (j != i) older_q[j][i] <= 1'b1;
-          end
-        end else if (drain_enable && drain_slot[i]) begin
-          pending_q[i] <= 1'b0;
-          written_q[i] <= !(abort_rollback && tx_q[i]);
-        end else begin
-          written_q[i] <= 1'b0;
-          if (abort_rollback && tx_q[i]) pending_q[i] <= 1'b0;
-        end
-
-        if (abort_rollback || commit_clear) begin
-          if (!(insert_valid && insert_slot[i])) tx_q[i] <= 1'b0;
-        end
-      end
+      pending_q <= pending_d;
+      written_q <= written_d;
+      tx_q <= tx_d;
+      older_q <= older_d;
+      drain_slot_q <= oldest(pending_d, older_d);
     end
   end
 
   // S1 admits a store only with room for it
   always_ff @(posedge clk) begin
     if (rst_n && insert_valid) assert (|insert_slot);
+    if (rst_n) assert (drain_slot_q == oldest(pending_q, older_q));
   end
 
   // entry contents

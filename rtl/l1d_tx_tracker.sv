@@ -112,15 +112,16 @@ module l1d_tx_tracker
   end
 
   // commit steps
-  typedef enum logic [2:0] {
-    COMMIT_IDLE   = 3'd0,
-    COMMIT_DRAIN  = 3'd1,
-    COMMIT_SCAN   = 3'd2,
-    COMMIT_TAG    = 3'd3,
-    COMMIT_REGAIN = 3'd4,
-    COMMIT_WAIT   = 3'd5,
-    COMMIT_CHECK  = 3'd6,
-    COMMIT_ORDER  = 3'd7
+  typedef enum logic [3:0] {
+    COMMIT_IDLE    = 4'd0,
+    COMMIT_DRAIN   = 4'd1,
+    COMMIT_SCAN    = 4'd2,
+    COMMIT_TAG     = 4'd3,
+    COMMIT_REGAIN  = 4'd4,
+    COMMIT_WAIT    = 4'd5,
+    COMMIT_CHECK   = 4'd6,
+    COMMIT_ORDER   = 4'd7,
+    COMMIT_COMPARE = 4'd8
   } commit_state_t;
 
   commit_state_t commit_state;
@@ -134,14 +135,12 @@ module l1d_tx_tracker
   // block aborts, the snoop conflict first
   logic        abort_event;
   logic [7:0]  abort_event_code;
-  logic [51:0] abort_event_address;
   logic        abort_event_tag;
 
   always_comb begin
-    abort_event         = 1'b0;
-    abort_event_code    = pipe_abort_code;
-    abort_event_address = pipe_abort_address;
-    abort_event_tag     = 1'b0;
+    abort_event      = 1'b0;
+    abort_event_code = pipe_abort_code;
+    abort_event_tag  = 1'b0;
     if (tx_active & conflict_abort_valid) begin
       abort_event      = 1'b1;
       abort_event_code = conflict_abort_code;
@@ -273,26 +272,37 @@ module l1d_tx_tracker
     end
   end
 
-  logic notice_load;
-  logic notice_clk;
+  always_ff @(posedge clk) begin
+    if (abort_event | nesting_abort) begin
+      notice_code <= abort_event ? abort_event_code : ABORT_NESTING;
+      notice_set  <= conflict_abort_set;
+      notice_way  <= conflict_abort_way;
+    end
+  end
 
-  assign notice_load = abort_event | nesting_abort | (notice_tag_asked & tracker_tag_done);
+  // the address does not wait for the snoop's decision: a pipe abort's address is taken whenever no notice
+  // is pending, and a conflict later replaces it by the tag it reads
+  logic notice_tag_taken;
+  logic address_load;
+  logic address_clk;
 
-  l1d_clock_gate u_notice_gate (
+  assign notice_tag_taken = notice_tag_asked & tracker_tag_done;
+  assign address_load     = (pipe_abort_valid & ~notice_pending) | nesting_abort | notice_tag_taken;
+
+  l1d_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (notice_load),
+    .enable      (address_load),
     .test_enable (scan_en),
-    .gated_clk   (notice_clk)
+    .gated_clk   (address_clk)
   );
 
-  always_ff @(posedge notice_clk) begin
-    if (abort_event | nesting_abort) begin
-      notice_code    <= abort_event ? abort_event_code : ABORT_NESTING;
-      notice_address <= abort_event ? abort_event_address : 52'd0;
-      notice_set     <= conflict_abort_set;
-      notice_way     <= conflict_abort_way;
-    end else begin
+  always_ff @(posedge address_clk) begin
+    if (notice_tag_taken) begin
       notice_address <= {tag_read_tag, notice_set, 7'd0};
+    end else if (nesting_abort) begin
+      notice_address <= 52'd0;
+    end else begin
+      notice_address <= pipe_abort_address;
     end
   end
 
@@ -315,12 +325,13 @@ module l1d_tx_tracker
   logic [LINES-1:0] written;
   logic [LINES-1:0] owned;
   logic [LINES-1:0] secured;
-  logic             scan_lost;
+  logic [15:0]      scan_lost;
   logic [LINES-1:0] scan_candidates;
-  logic [8:0]       cursor;
+  logic [15:0]      scan_from_zero;
   logic             found;
   logic [7:0]       found_index;
   logic             any_lost;
+  logic [7:0]       line_index;
 
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
@@ -329,28 +340,63 @@ module l1d_tx_tracker
     end
   end
 
-  assign any_lost        = |(written & ~owned);
-  assign scan_candidates = (scan_lost ? (written & ~owned) : (written & owned & ~secured))
-                         & ({LINES{1'b1}} << cursor);
+  // the scan resumes above the last line found; that bound is decoded from line_index into groups of 16
+  // lines a cycle ahead, because line_index holds still from the tag read until the next scan, and
+  // scan_lost and scan_from_zero keep one copy a group to limit their fanout
+  logic [8:0]  resume;
+  logic [15:0] resume_above;
+  logic [15:0] resume_group;
+  logic [15:0] resume_within;
+
+  assign resume = {1'b0, line_index} + 9'd1;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      resume_above[group]  <= 5'(group) > resume[8:4];
+      resume_group[group]  <= 5'(group) == resume[8:4];
+      resume_within[group] <= 4'(group) >= resume[3:0];
+    end
+  end
+
+  assign any_lost = |(written & ~owned);
 
   always_comb begin
-    found       = 1'b0;
-    found_index = 8'd0;
-    for (int i = LINES - 1; i >= 0; i--) begin
-      if (scan_candidates[i]) begin
-        found       = 1'b1;
-        found_index = 8'(i);
+    for (int i = 0; i < LINES; i++) begin
+      scan_candidates[i] = (scan_lost[i / 16] ? (written[i] & ~owned[i]) : (written[i] & owned[i] & ~secured[i]))
+                         & (scan_from_zero[i / 16] | resume_above[i / 16] | (resume_group[i / 16] & resume_within[i % 16]));
+    end
+  end
+
+  // lowest candidate, as a tree over pairs
+  for (genvar level = 1; level <= 8; level++) begin : g_level
+    localparam int NODES = LINES >> level;
+
+    logic [NODES-1:0]            any;
+    logic [NODES-1:0][level-1:0] index;
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 1) begin : g_leaf
+        assign any[node]   = scan_candidates[2 * node] | scan_candidates[2 * node + 1];
+        assign index[node] = ~scan_candidates[2 * node];
+      end else begin : g_pair
+        assign any[node]   = g_level[level - 1].any[2 * node] | g_level[level - 1].any[2 * node + 1];
+        assign index[node] = g_level[level - 1].any[2 * node] ? {1'b0, g_level[level - 1].index[2 * node]}
+                                                               : {1'b1, g_level[level - 1].index[2 * node + 1]};
       end
     end
   end
 
-  logic [7:0]  line_index;
+  assign found       = g_level[8].any[0];
+  assign found_index = g_level[8].index[0];
+
   logic [44:0] lowest_line;
   logic [7:0]  lowest_index;
   logic        lowest_valid;
   logic [3:0]  regain_id;
   logic [44:0] read_line;
   logic [TAG_BITS-1:0] read_tag;
+  logic        read_below;
+  logic        regain_taken;
   logic        drain_seen;
   logic        secure_one;
   logic [7:0]  secure_index;
@@ -362,7 +408,12 @@ module l1d_tx_tracker
 
   assign read_line   = {read_tag, line_index[7:WAY_BITS]};
   assign take_tag    = (commit_state == COMMIT_TAG) & commit_tag_asked & tracker_tag_done;
-  assign take_lowest = (commit_state == COMMIT_ORDER) & scan_lost & (~lowest_valid | (read_line < lowest_line));
+  assign take_lowest = (commit_state == COMMIT_ORDER) & scan_lost[0] & (~lowest_valid | read_below);
+
+  // the line address compare gets a cycle of its own
+  always_ff @(posedge clk) begin
+    read_below <= read_line < lowest_line;
+  end
 
   l1d_clock_gate u_read_tag_gate (
     .clk         (clk),
@@ -405,10 +456,10 @@ module l1d_tx_tracker
         COMMIT_DRAIN: begin
           drain_seen <= ~tx_stores_in_flight;
           if (drain_seen & ~tx_stores_in_flight) begin
-            commit_state <= COMMIT_SCAN;
-            scan_lost    <= 1'b1;
-            cursor       <= 9'd0;
-            lowest_valid <= 1'b0;
+            commit_state   <= COMMIT_SCAN;
+            scan_lost      <= '1;
+            scan_from_zero <= '1;
+            lowest_valid   <= 1'b0;
           end
         end
         COMMIT_SCAN: begin
@@ -417,10 +468,10 @@ module l1d_tx_tracker
               line_index   <= found_index;
               commit_state <= COMMIT_TAG;
             end
-          end else if (scan_lost & lowest_valid) begin
-            scan_lost <= 1'b0;
-            cursor    <= 9'd0;
-          end else if (scan_lost) begin
+          end else if (scan_lost[0] & lowest_valid) begin
+            scan_lost      <= '0;
+            scan_from_zero <= '1;
+          end else if (scan_lost[0]) begin
             commit_state <= COMMIT_CHECK;
             secure_all   <= 1'b1;
           end else begin
@@ -433,12 +484,15 @@ module l1d_tx_tracker
           end
           if (take_tag) begin
             commit_tag_asked <= 1'b0;
-            commit_state     <= COMMIT_ORDER;
+            commit_state     <= COMMIT_COMPARE;
           end
         end
+        COMMIT_COMPARE: begin
+          commit_state <= COMMIT_ORDER;
+        end
         COMMIT_ORDER: begin
-          commit_state <= COMMIT_SCAN;
-          cursor       <= {1'b0, line_index} + 9'd1;
+          commit_state   <= COMMIT_SCAN;
+          scan_from_zero <= '0;
           if (take_lowest) begin
             lowest_valid <= 1'b1;
           end
@@ -451,19 +505,19 @@ module l1d_tx_tracker
         end
         COMMIT_WAIT: begin
           if (entry_done[regain_id]) begin
-            commit_state <= COMMIT_SCAN;
-            scan_lost    <= 1'b1;
-            cursor       <= 9'd0;
-            lowest_valid <= 1'b0;
+            commit_state   <= COMMIT_SCAN;
+            scan_lost      <= '1;
+            scan_from_zero <= '1;
+            lowest_valid   <= 1'b0;
           end
         end
         COMMIT_CHECK: begin
           secure_all <= 1'b0;
           if (any_lost) begin
-            commit_state <= COMMIT_SCAN;
-            scan_lost    <= 1'b1;
-            cursor       <= 9'd0;
-            lowest_valid <= 1'b0;
+            commit_state   <= COMMIT_SCAN;
+            scan_lost      <= '1;
+            scan_from_zero <= '1;
+            lowest_valid   <= 1'b0;
           end else begin
             commit_state <= COMMIT_IDLE;
           end
@@ -483,15 +537,25 @@ module l1d_tx_tracker
   assign regain_request_line  = lowest_line;
   assign regain_request_way   = lowest_index[WAY_BITS-1:0];
 
-  // owned lines below the line to regain are secured, and the regained line once installed
+  // owned lines below the line to regain are secured, and the regained line once its entry is taken.
+  // The snoop checker honours a secured bit only while the line is owned, which for the regained line
+  // starts with its last fill beat, so no snoop can take it between the install and entry_done.
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      regain_taken <= 1'b0;
+    end else begin
+      regain_taken <= (commit_state == COMMIT_REGAIN) & regain_accept;
+    end
+  end
+
   always_comb begin
     secure_one   = 1'b0;
     secure_index = line_index;
-    if ((commit_state == COMMIT_ORDER) & ~scan_lost) begin
-      secure_one = (read_line < lowest_line) & owned[line_index];
+    if ((commit_state == COMMIT_ORDER) & ~scan_lost[0]) begin
+      secure_one = read_below & owned[line_index];
     end
-    if ((commit_state == COMMIT_WAIT) & entry_done[regain_id]) begin
-      secure_one   = owned[lowest_index];
+    if (regain_taken) begin
+      secure_one   = 1'b1;
       secure_index = lowest_index;
     end
   end
@@ -500,7 +564,8 @@ module l1d_tx_tracker
   logic secured_clear;
   logic secured_clk;
 
-  assign secured_clear  = ~rst_n | abort_event | commit_finish;
+  // cleared a cycle after the commit or abort, when tx_active is already low and no snoop sees the bits
+  assign secured_clear  = ~rst_n | abort_rollback | commit_clear;
   assign secured_change = secured_clear | secure_one;
 
   l1d_clock_gate u_secured_gate (

@@ -124,17 +124,20 @@ module weever_l1d
   logic [255:0] pipe_rsp_rdata;
   logic [1:0]   pipe_rsp_status;
 
-  // no response leaves after the first edge that samples rst_n low
+  // no response leaves after the first edge that samples rst_n low; the status is reset so that the
+  // port is never unknown
   always_ff @(posedge clk) begin
     lsu_rsp_valid <= rst_n && logic_rst_n && pipe_rsp_valid;
+    if (!logic_rst_n) lsu_rsp_status <= STATUS_OK;
+    else if (pipe_rsp_valid) lsu_rsp_status <= pipe_rsp_status;
   end
 
-  l1d_gated_register #(.WIDTH(8 + 256 + 2)) u_lsu_response (
+  l1d_gated_register #(.WIDTH(8 + 256)) u_lsu_response (
     .clk        (clk),
     .test_enable(scan_en),
     .enable     (pipe_rsp_valid),
-    .d          ({pipe_rsp_tag, pipe_rsp_rdata, pipe_rsp_status}),
-    .q          ({lsu_rsp_tag, lsu_rsp_rdata, lsu_rsp_status})
+    .d          ({pipe_rsp_tag, pipe_rsp_rdata}),
+    .q          ({lsu_rsp_tag, lsu_rsp_rdata})
   );
 
   // scan chains are stitched after placement
@@ -152,7 +155,7 @@ module weever_l1d
   logic [WAYS-1:0][3:0]           data_macro_write;
   logic [SET_BITS+1:0]            data_row;
   logic [3:0][63:0]               data_write_data;
-  logic [WAYS-1:0]                data_way_select;
+  logic [3:0][WAYS-1:0]           data_way_select;
   logic [255:0]                   data_read_data;
   logic                           mask_read_enable;
   logic [SET_BITS-1:0]            mask_read_set;
@@ -178,7 +181,10 @@ module weever_l1d
     .parity_error (tag_parity_error)
   );
 
-  l1d_data_array #(.WAYS(WAYS)) u_data_array (
+  l1d_data_array #(
+    .WAYS         (WAYS),
+    .SELECT_COPIES(4)
+  ) u_data_array (
     .clk         (clk),
     .macro_enable(data_macro_enable),
     .macro_write (data_macro_write),
@@ -205,6 +211,10 @@ module weever_l1d
   );
 
   // line state
+  logic [SET_BITS-1:0]              state_issue_head_set;
+  logic [WAYS-1:0]                  state_issue_head_valid;
+  logic [SET_BITS-1:0]              state_issue_replay_set;
+  logic [WAYS-1:0]                  state_issue_replay_valid;
   logic [SET_BITS-1:0]              state_lookup_set;
   logic [WAYS-1:0]                  state_lookup_valid;
   logic [WAYS-1:0]                  state_lookup_tracked;
@@ -216,7 +226,7 @@ module weever_l1d
   logic [WAY_BITS-1:0]              victim_way;
   logic                             access_write_state;
   logic                             access_touch;
-  logic [SET_BITS-1:0]              access_set;
+  logic [SETS-1:0]                  access_select;
   logic [WAY_BITS-1:0]              access_way;
   logic [1:0]                       access_state;
   logic                             access_set_read;
@@ -239,6 +249,9 @@ module weever_l1d
   logic                             snoop_compare_valid;
   logic [SET_BITS-1:0]              snoop_compare_set;
   logic [WAY_BITS-1:0]              snoop_compare_way;
+  logic                             snoop_next_valid;
+  logic [SET_BITS-1:0]              snoop_next_set;
+  logic [WAY_BITS-1:0]              snoop_next_way;
   logic                             conflict_abort_valid;
   logic [7:0]                       conflict_abort_code;
   logic [SET_BITS-1:0]              conflict_abort_set;
@@ -326,7 +339,7 @@ module weever_l1d
     .rst_n                     (logic_rst_n),
     .access_write_state        (access_write_state),
     .access_touch              (access_touch),
-    .access_set                (access_set),
+    .access_select             (access_select),
     .access_way                (access_way),
     .access_state              (access_state),
     .access_set_read           (access_set_read),
@@ -346,6 +359,10 @@ module weever_l1d
     .clean_done_way            (clean_done_way),
     .commit_clear              (commit_clear),
     .abort_rollback            (abort_rollback),
+    .issue_head_set            (state_issue_head_set),
+    .issue_head_valid          (state_issue_head_valid),
+    .issue_replay_set          (state_issue_replay_set),
+    .issue_replay_valid        (state_issue_replay_valid),
     .lookup_set                (state_lookup_set),
     .lookup_valid              (state_lookup_valid),
     .lookup_tracked            (state_lookup_tracked),
@@ -391,6 +408,10 @@ module weever_l1d
     .mask_write_write_bits    (mask_write_write_bits),
     .mask_write_replace_read  (mask_write_replace_read),
     .mask_write_replace_write (mask_write_replace_write),
+    .state_issue_head_set     (state_issue_head_set),
+    .state_issue_head_valid   (state_issue_head_valid),
+    .state_issue_replay_set   (state_issue_replay_set),
+    .state_issue_replay_valid (state_issue_replay_valid),
     .state_lookup_set         (state_lookup_set),
     .state_lookup_valid       (state_lookup_valid),
     .state_lookup_tracked     (state_lookup_tracked),
@@ -402,7 +423,7 @@ module weever_l1d
     .state_decide_tx_write    (state_decide_tx_write),
     .access_write_state       (access_write_state),
     .access_touch             (access_touch),
-    .access_set               (access_set),
+    .access_select            (access_select),
     .access_way               (access_way),
     .access_state             (access_state),
     .access_set_read          (access_set_read),
@@ -440,9 +461,9 @@ module weever_l1d
     .castout_data             (castout_data),
     .tag_read_valid           (tag_read_valid),
     .tag_read_result          (tag_read_result),
-    .snoop_compare_valid      (snoop_compare_valid),
-    .snoop_compare_set        (snoop_compare_set),
-    .snoop_compare_way        (snoop_compare_way),
+    .snoop_next_valid         (snoop_next_valid),
+    .snoop_next_set           (snoop_next_set),
+    .snoop_next_way           (snoop_next_way),
     .tx_active                (tx_active),
     .tx_aborted               (tx_aborted),
     .commit_clear             (commit_clear),
@@ -512,6 +533,9 @@ module weever_l1d
     .snoop_compare_valid       (snoop_compare_valid),
     .snoop_compare_set         (snoop_compare_set),
     .snoop_compare_way         (snoop_compare_way),
+    .snoop_next_valid          (snoop_next_valid),
+    .snoop_next_set            (snoop_next_set),
+    .snoop_next_way            (snoop_next_way),
     .snoop_given_up            (snoop_given_up),
     .snoop_clean_pending       (snoop_clean_pending),
     .snoop_fill_pending        (snoop_fill_pending),
@@ -584,6 +608,9 @@ module weever_l1d
     .snoop_compare_valid       (snoop_compare_valid),
     .snoop_compare_set         (snoop_compare_set),
     .snoop_compare_way         (snoop_compare_way),
+    .snoop_next_valid          (snoop_next_valid),
+    .snoop_next_set            (snoop_next_set),
+    .snoop_next_way            (snoop_next_way),
     .tx_active                 (tx_active),
     .abort_rollback            (abort_rollback),
     .line_secured              (line_secured),
@@ -658,5 +685,10 @@ module weever_l1d
     .regain_accept_id          (regain_accept_id),
     .entry_done                (entry_done)
   );
+
+  // the pipe compares the snoop's set and way in the cycle before its decision
+  assert property (@(posedge clk) disable iff (!logic_rst_n)
+    snoop_compare_valid == $past(snoop_next_valid)
+    && (!snoop_compare_valid || {snoop_compare_set, snoop_compare_way} == $past({snoop_next_set, snoop_next_way})));
 
 endmodule
