@@ -23,7 +23,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/backend_reports.tcl
 source $::env(LAYOUT_HOOKS)
 
-# the register whose SI an input reaches, straight or through buffers
+# the register whose SI an input reaches, straight or through the buffers and inverter pairs
+# that timing repair put on the functional net
 proc scan_successor {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "SI"} {
@@ -33,7 +34,7 @@ proc scan_successor {net depth} {
   if {$depth > 0} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
         if {$found ne ""} {
           return $found
@@ -126,22 +127,29 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
     set old [$si getNet]
     $si disconnect
     $si connect $previous
-    if {$old ne $previous} {
+    if {$old ne "" && $old ne "NULL" && $old ne $previous} {
       lappend freed $old
     }
     set previous [[$flop findITerm QN] getNet]
   }
 }
 
-# buffers that only fed a scan input before
+# buffers and inverters that only fed a scan input before, back to the net that still has loads
 set removed 0
-foreach net [lsort -unique $freed] {
+set freed [lsort -unique $freed]
+while {[llength $freed]} {
+  set net [lindex $freed 0]
+  set freed [lrange $freed 1 end]
   if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
   set driver [[lindex [$net getITerms] 0] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   incr removed
+  if {$input ne "NULL" && [lsearch -exact $freed $input] < 0} {
+    lappend freed $input
+  }
 }
 puts "cts: $chain scan chains regrouped by leaf into $runs runs, $removed buffers removed"
 

@@ -74,7 +74,8 @@ set data_width [microns [$data_master getWidth]]
 set data_height [microns [$data_master getHeight]]
 set pair_width [expr {2 * $data_width + $data_channel}]
 set array_width [expr {4 * $pair_width}]
-set array_height [expr {4 * $data_height}]
+set data_pitch [expr {$data_height + $data_row_gap}]
+set array_height [expr {4 * $data_pitch}]
 set array_lx [expr {$core_lx + floor(($core_ux - $east_channel - $array_width - $core_lx) / $site_width) * $site_width}]
 set array_ly $core_ly
 set array_ux [expr {$array_lx + $array_width}]
@@ -93,7 +94,7 @@ foreach inst $data_macros {
   set column [expr {$half eq "" ? $way : 2 * $way + $half}]
   set pair [expr {$column / 2}]
   set pair_lx [expr {$array_lx + $pair * $pair_width}]
-  set y [expr {$array_ly + $bank * $data_height}]
+  set y [expr {$array_ly + $bank * $data_pitch}]
   if {$column % 2 == 0} {
     place_macro -macro_name $name -location [list $pair_lx $y] -orientation MY
   } else {
@@ -105,7 +106,7 @@ foreach inst $data_macros {
 # tag column west of the array, pins facing west
 set tag_master [[lindex $tag_macros 0] getMaster]
 set tag_width [microns [$tag_master getWidth]]
-set tag_pitch [expr {ceil([microns [$tag_master getHeight]] / 0.048) * 0.048}]
+set tag_pitch [expr {ceil([microns [$tag_master getHeight]] / 0.048) * 0.048 + $tag_row_gap}]
 set tag_lx [expr {$array_lx - $tag_gap - $tag_width}]
 foreach inst $tag_macros {
   set name [$inst getName]

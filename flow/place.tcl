@@ -1,5 +1,8 @@
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 set_thread_count $threads
 
 foreach lef $lefs {
@@ -115,6 +118,14 @@ puts "place: $chain_count chains stitched, $cleared tie or buffer cells removed 
 
 estimate_parasitics -placement
 repair_design
+
+# slack before timing repair
+report_worst_slack -max
+report_tns
+
+# the margin covers the wires still to come; SLVT cells may be swapped in
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -43,6 +43,11 @@ set core_margin 2.16
 set data_channel 12.0
 set east_channel 10.0
 set tag_gap 0.0
+
+# stacked macros: the lowest M4 pin of the upper macro would sit 0.048 um (data) or 0.032 um (tag)
+# from the lower one's M4 obstruction, and the spacing rule wants 0.072 um
+set data_row_gap 0.048
+set tag_row_gap 0.096
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 set mouth_depth 4.32
