@@ -269,10 +269,13 @@ module l1d_state_array
 
   always_ff @(posedge clk) begin
     decide_set_q <= decide_set;
-    if (rst_n && !$isunknown(decide_set_q)) begin
-      assert (decide_state == state_q[decide_set_q]);
-      assert (decide_tx_read == read_q[decide_set_q]);
-      assert (decide_tx_write == write_q[decide_set_q]);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ($isunknown(decide_set_q) || decide_state == state_q[decide_set_q]);
+      assert ($isunknown(decide_set_q) || decide_tx_read == read_q[decide_set_q]);
+      assert ($isunknown(decide_set_q) || decide_tx_write == write_q[decide_set_q]);
     end
   end
 
