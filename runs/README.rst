@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner for setup and
+the fast corner for hold, with 5% derates, 10% on the SRAM macros and the specification's
+uncertainty, as the flow measured it at the last stage reached. Before the clock tree the
+clocks are ideal. Area is standard cells and macros. A record of each run that decided
+something is listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+   * - first-synthesis
+     - uncommitted
+     - placement, no timing repair
+     - -182
+     - -203
+     - -7
+     - not routed
+     - not routed
+     - 20,793 (synthesis)
+   * - effort-high
+     - uncommitted
+     - placement, no timing repair
+     - -224
+     - -318
+     - -7
+     - not routed
+     - not routed
+     - 21,347 (synthesis)
+   * - first-route
+     - uncommitted (placement of effort-high)
+     - GDS
+     - +24
+     - 0
+     - +10
+     - 0
+     - 31
+     - 24,565
+   * - ways-8
+     - ``5b7f731``
+     - placement, no timing repair
+     - -65
+     - -17.3
+     - -7
+     - not routed
+     - not routed
+     - 24,004
+   * - ways-4
+     - ``5b7f731`` with WAYS = 4
+     - placement, no timing repair
+     - -149
+     - -69.1
+     - -7
+     - not routed
+     - not routed
+     - 24,120
+   * - rev-a-1
+     - ``f6900f1``, flow ``c2ef7d5``
+     - GDS
+     - +17
+     - 0
+     - +10
+     - 0
+     - 42
+     - 24,838
+
+Records
+-------
+
+- ``first-synthesis.rst``: the first netlist at full size, the scan chain count and the
+  paths that placement showed first.
+- ``ways-choice.rst``: cell counts at 8 and 4 ways and the choice.
+- ``timing-closure.rst``: the RTL changes and the placement repair that took the placed
+  slack from -224 ps to 0.
+- ``first-route.rst``: the first clock tree, routing and GDS, and the router markers at
+  abutting macros.
+- ``rev-a-1.rst``: the layout of revision A that had the whole sign-off run, and that
+  run's result.
