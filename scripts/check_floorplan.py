@@ -169,6 +169,7 @@ def check_macros(design, sizes, values):
         return
     width = round(sizes[DATA_MACRO][0] * units)
     height = round(sizes[DATA_MACRO][1] * units)
+    pitch = height + round(float(values["data_row_gap"]) * units)
 
     columns = {}
     for name, x, y, orient in data:
@@ -181,7 +182,7 @@ def check_macros(design, sizes, values):
         expected = "FN" if column % 2 == 0 else "N"
         if orient != expected:
             fail(f"macros: {name} is {orient}, column {column} must be {expected} to face its channel")
-        if y != ly + int(bank) * height:
+        if y != ly + int(bank) * pitch:
             fail(f"macros: {name} at y {y / units:.3f}, bank {bank} belongs in bank row {bank} from the south edge")
         columns.setdefault(column, set()).add(x)
     if any(len(xs) != 1 for xs in columns.values()):
@@ -216,7 +217,7 @@ def check_macros(design, sizes, values):
 
     # keep-outs
     mouths = [(xs[2 * pair] + width, xs[2 * pair + 1]) for pair in range(4)]
-    array_top = ly + 4 * height
+    array_top = ly + 4 * pitch
     soft = [box for box in design["blockages"] if box[0]]
     for left, right in mouths:
         if not any(b[1] <= left and b[3] >= right and b[2] <= array_top < b[4] for b in soft):

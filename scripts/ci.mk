@@ -32,3 +32,8 @@ signoff:
 	$(MAKE) finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks CHECK_STAGE=6_final
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
