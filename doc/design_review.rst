@@ -269,3 +269,51 @@ Weever-L1D specification.
 The S2 path (tag read, compare, hit to the far channel, way select, OR chain west) was
 noted without a fault. It is estimated at about 950 ps in LVT and 860 ps with SLVT, so
 it is the first path that placed timing must watch.
+
+Findings of the protocol models
+-------------------------------
+
+The protocol models found the cases below after the RTL was written. Each has a directed
+case in ``tests/cases`` and a rule in the Weever-L1D protocol models document. The RTL
+does not yet follow them, and the bench does not yet run their cases, so each stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - #
+     - severity
+     - failing case
+     - status
+   * - M-1
+     - minor
+     - The RTL cancels and replays a load that hits the snooped way in the snoop's
+       decision cycle, so such a load can exceed the 5-cycle bound. The pipeline model
+       closes the case without the cancel, by counting the words of the access in S3 in
+       the snoop's compare.
+     - Open. The interface states the exception to the load-hit bound.
+   * - M-2
+     - serious
+     - A snoop to a way that is refetching its own tracked line is answered as for a line
+       given up, which misses a conflict with its tracking.
+     - Open.
+   * - M-3
+     - serious
+     - A line granted ONCE that a transactional access left in E or M stays in the
+       block, which reopens SR-1 for the next plain write of another core.
+     - Open. The model never keeps a ONCE line in E or M.
+   * - M-4
+     - serious
+     - Granting a stolen cycle whenever the skid buffer's hold entry is empty lets one
+       load meet three stolen cycles and answer in 7 cycles.
+     - Open. The grant must also require that no waiting request has met one already.
+   * - M-5
+     - minor
+     - Obligation 5 of the L2, taken as written, deadlocks a refetch; obligation 4 must
+       name a miss for another line.
+     - Open in the interface.
+   * - M-6
+     - minor
+     - The order of a transactional request accepted in the same cycle as a COMMIT is not
+       specified; the models assume the core never sends both.
+     - Open in the interface.
