@@ -111,6 +111,7 @@ package l1d_l2_model_pkg;
     int fill_spacing = 0;
     bit remote_tracked[line_addr_t];
     bit [1:0] forced_grant[line_addr_t];
+    bit held_lines[line_addr_t];
     bit silent_drops_possible = 0;
 
     // snoops
@@ -260,7 +261,7 @@ package l1d_l2_model_pkg;
       if (snoop_queue.size() != 0 || presenting || outstanding.size() != 0 || data_expects.size() != 0 || co_active)
         return 1'b0;
       foreach (entries[i])
-        if (entries[i].valid)
+        if (entries[i].valid && !held_lines.exists(entries[i].line))
           return 1'b0;
       return 1'b1;
     endfunction
@@ -640,7 +641,7 @@ package l1d_l2_model_pkg;
     function bit fill_ready(int id, longint at_edge);
       miss_entry_t entry;
       entry = entries[id];
-      if (!entry.valid || entry.next_edge > at_edge)
+      if (!entry.valid || entry.next_edge > at_edge || held_lines.exists(entry.line))
         return 1'b0;
       if (presenting && presented.snoop_type != SNOOP_CONFIG && presented.set == entry.set && presented.way == entry.way)
         return 1'b0;

@@ -209,6 +209,16 @@ module weever_l1d_tb;
       lsu_out.rsp_rdata = lsu_rsp_rdata;
       lsu_out.rsp_status = lsu_rsp_status;
 
+      // an outermost COMMIT is answered only after every earlier transactional store has passed S3
+      if (cmt_out.rsp_valid && cmt_out.rsp_kind == KIND_ANSWER && cmt_out.rsp_reason == 0 &&
+          cmt.outstanding_op.size() > 0 && cmt.outstanding_op[0] == OP_COMMIT && model.depth == 1 &&
+          model.aborted_code == 0)
+        foreach (lsu.outstanding[tag])
+          if (lsu.outstanding[tag].expect_record.request.tx && lsu.outstanding[tag].expect_record.request.store &&
+              lsu.outstanding[tag].expect_record.accept_edge < cmt.results[cmt.outstanding_serial[0]].accept_edge)
+            tb_error($sformatf("COMMIT answered before transactional store %0d passed S3",
+                               lsu.outstanding[tag].expect_record.serial));
+
       l2.step(l2_out, edge_count);
       cmt.step(cmt_out, edge_count);
       lsu.step(lsu_out, edge_count);
@@ -436,6 +446,45 @@ module weever_l1d_tb;
       @(negedge clk);
       waited++;
     end
+  endtask
+
+  // Miss entries kept busy by fills that the L2 holds back. The loads that took them are
+  // transactional and dropped by an ABORT, so that no request waits in the replay queue.
+  line_addr_t blocker_lines[$];
+  int blocker_count = 0;
+
+  task automatic occupy_entries(int count, int avoid_set);
+    int misses_before, waited;
+    do_command(OP_BEGIN);
+    misses_before = l2.misses_seen;
+    for (int i = 0; i < count; i++) begin
+      line_addr_t line;
+      int set;
+      set = (avoid_set + 1 + blocker_lines.size()) % SETS;
+      if (set == avoid_set)
+        set = (set + 1) % SETS;
+      line = make_line(600 + blocker_count, set);
+      blocker_count++;
+      l2.held_lines[line] = 1;
+      blocker_lines.push_back(line);
+      void'(load(line_base(line), 1'b1));
+    end
+    waited = 0;
+    while (l2.misses_seen < misses_before + count && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      tb_error("bench: the loads that keep miss entries busy sent no miss");
+    do_command(OP_ABORT);
+    wait_lsu_idle();
+  endtask
+
+  task automatic release_entries();
+    foreach (blocker_lines[i])
+      l2.held_lines.delete(blocker_lines[i]);
+    blocker_lines.delete();
+    wait_l2_idle();
   endtask
 
   // Every set holds tags first_tag to first_tag + count - 1. A set takes one line at a time,
@@ -1214,6 +1263,59 @@ module weever_l1d_tb;
       tb_error($sformatf("200 hitting loads took %0d cycles to accept",
                          lsu.results[last].accept_edge - lsu.results[first].accept_edge + 1));
 
+    // a transactional store that a fill moves into the hold entry, then COMMIT at once
+    begin
+      int held;
+      held = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        longint store_serial, bound;
+        line = make_line(delay % 6, 27 + delay / 6);
+        if (!l2.holds(line)) begin
+          void'(load(line_base(line)));
+          quiesce();
+        end
+        do_command(OP_BEGIN);
+        l2.fill_start_delay = delay;
+        void'(load(make_addr(400 + delay, 30, 0)));
+        for (int k = 0; k < 10; k++)
+          void'(load(random_addr_in(make_line(random_range(0, 5), random_range(8, 19)))));
+        store_serial = store_word(line_base(line) + 52'd8, random64(), 1'b1);
+        wait_request(store_serial);
+        commit_serial = command(OP_COMMIT);
+        wait_command(commit_serial);
+        bound = cmt.results[commit_serial].accept_edge + 8;
+        if (lsu.results[store_serial].answer_edge + 5 > bound)
+          bound = lsu.results[store_serial].answer_edge + 5;
+        if (cmt.results[commit_serial].done && cmt.results[commit_serial].answer_edge > bound)
+          tb_error($sformatf("COMMIT after a store that waited in the hold entry answered at edge %0d, bound %0d",
+                             cmt.results[commit_serial].answer_edge, bound));
+        if (lsu.results[store_serial].answer_edge - lsu.results[store_serial].accept_edge > 4)
+          held++;
+        quiesce();
+      end
+      l2.fill_start_delay = 1;
+      if (held == 0)
+        tb_error("bench: no transactional store met a stolen cycle before COMMIT");
+    end
+
+    // transactional stores with partly enabled words back to back fill the store buffer and wait in
+    // the hold entry, and belong to the transaction all the same
+    line = make_line(1, 28);
+    if (!l2.holds(line)) begin
+      void'(load(line_base(line)));
+      quiesce();
+    end
+    do_command(OP_BEGIN);
+    void'(store_word(line_base(line), random64(), 1'b1));
+    wait_lsu_idle();
+    for (int k = 0; k < 40; k++)
+      void'(store(line_base(line) + 52'(32 * (k % 4)), partial_enables(), random256(), 1'b1));
+    wait_lsu_idle();
+    do_command(OP_COMMIT);
+    for (int beat = 0; beat < 4; beat++)
+      void'(load(line_base(line) + 52'(32 * beat)));
+    quiesce();
+
     // three stores, then loads of the same words, with ready high throughout
     first = lsu.serial_counter + 1;
     for (int k = 0; k < 3; k++)
@@ -1407,6 +1509,128 @@ module weever_l1d_tb;
     l2.fill_start_delay = 1;
     quiesce();
 
+    // parity error on a tracked line met by a plain load or store: abort, then the request is
+    // served on the rolled-back state
+    for (int variant = 0; variant < 2; variant++) begin
+      line = make_line(96 + variant, 9 + variant);
+      if (variant == 1)
+        l2.forced_grant[line] = GRANT_S;
+      void'(load(line_base(line)));
+      quiesce();
+      l2.forced_grant.delete(line);
+      do_command(OP_BEGIN);
+      void'(load(line_base(line), 1'b1));
+      wait_lsu_idle();
+      if (variant == 0)
+        snoop_and_wait(SNOOP_WRITE, line, 16'h0100, RESULT_ACCEPT, 1, 0);
+      configure(1, 1);
+      notices = cmt.notices.size();
+      model.expect_notice(variant == 1 ? 8'd15 : 8'd14, line_base(line));
+      if (variant == 1)
+        serial = store_word(line_base(line) + 52'd8, 64'h9292);
+      else
+        serial = load(line_base(line) + 52'd32);
+      wait_notice(notices, 4000);
+      l2.hold_fills = 1;
+      configure(1, 0);
+      l2.hold_fills = 0;
+      wait_request(serial);
+      if (lsu.results[serial].done && lsu.results[serial].status != STATUS_OK)
+        tb_error($sformatf("plain %s that met the parity error answered status %0d", variant == 1 ? "store" : "load",
+                           lsu.results[serial].status));
+      do_command(OP_ACK);
+      void'(load(line_base(line) + 52'd8));
+      quiesce();
+    end
+
+    // parity error on an untracked line inside a transaction drops the line and aborts nothing
+    for (int variant = 0; variant < 2; variant++) begin
+      line = make_line(98 + variant, 7);
+      do_command(OP_BEGIN);
+      void'(load(make_addr(0, 11, 0), 1'b1));
+      wait_lsu_idle();
+      configure(1, 1);
+      serial = load(line_base(line) + 52'd40, variant == 1);
+      while (!(l2.miss_count.exists(line) && l2.miss_count[line] >= 2) && !lsu.results[serial].done)
+        @(negedge clk);
+      l2.hold_fills = 1;
+      configure(1, 0);
+      l2.hold_fills = 0;
+      wait_request(serial);
+      wait_lsu_idle();
+      if (l2.miss_count[line] != 2)
+        tb_error($sformatf("parity error on an untracked line in a transaction gave %0d misses, expected 2",
+                           l2.miss_count[line]));
+      do_command(OP_COMMIT);
+      quiesce();
+    end
+
+    // a core ABORT while transactional requests wait for their fills answers them TX_ABORTED
+    begin
+      longint load_serial;
+      line = make_line(94, 13);
+      other = make_line(95, 13);
+      do_command(OP_BEGIN);
+      l2.held_lines[line] = 1;
+      l2.held_lines[other] = 1;
+      serial = store_word(line_base(line) + 52'd16, 64'h9191, 1'b1);
+      load_serial = load(line_base(other) + 52'd64, 1'b1);
+      wait_edges(30);
+      do_command(OP_ABORT);
+      wait_request(serial);
+      wait_request(load_serial);
+      if (lsu.results[serial].status != STATUS_TX_ABORTED || lsu.results[load_serial].status != STATUS_TX_ABORTED)
+        tb_error("transactional requests in the replay queue at a core ABORT were not answered TX_ABORTED");
+      l2.held_lines.delete(line);
+      l2.held_lines.delete(other);
+      quiesce();
+      void'(load(line_base(line) + 52'd16));
+      void'(load(line_base(other) + 52'd64));
+      quiesce();
+    end
+
+    // A core ABORT with the replay queue nearly full of transactional requests waiting for fills.
+    // Fourteen requests are all taken before lsu_req_ready falls, so none is left offered.
+    begin
+      longint first_serial;
+      for (int k = 0; k < 4; k++)
+        l2.held_lines[make_line(110 + k, 14 + k)] = 1;
+      do_command(OP_BEGIN);
+      first_serial = lsu.serial_counter + 1;
+      for (int k = 0; k < 14; k++) begin
+        if (k % 3 == 2)
+          void'(store_word(make_addr(110 + k % 4, 14 + k % 4, k % 16), random64(), 1'b1));
+        else
+          void'(load(make_addr(110 + k % 4, 14 + k % 4, k % 16), 1'b1));
+      end
+      wait_edges(60);
+      if (lsu.valid || lsu.queue.size() != 0)
+        tb_error("bench: the transactional requests before the ABORT were not all taken");
+      do_command(OP_ABORT);
+      wait_lsu_idle();
+      for (longint serial_number = first_serial; serial_number <= lsu.serial_counter; serial_number++)
+        if (lsu.results[serial_number].done && lsu.results[serial_number].status != STATUS_TX_ABORTED)
+          tb_error($sformatf("transactional request %0d waiting at a core ABORT answered status %0d", serial_number,
+                             lsu.results[serial_number].status));
+      l2.held_lines.delete();
+      quiesce();
+    end
+
+    // a core ABORT during a stream of transactional stores with partly enabled words
+    do_command(OP_BEGIN);
+    for (int k = 0; k < 30; k++)
+      void'(store(line_base(make_line(k % 3, 12)) + 52'(32 * (k % 4)), partial_enables(), random256(), 1'b1));
+    wait_edges(14);
+    lsu.drop_queued();
+    while (lsu.valid)
+      @(negedge clk);
+    do_command(OP_ABORT);
+    wait_lsu_idle();
+    for (int tag = 0; tag < 3; tag++)
+      for (int beat = 0; beat < 4; beat++)
+        void'(load(make_addr(tag, 12, 4 * beat)));
+    quiesce();
+
     // bits 15:8 of the limit and other registers are ignored
     configure(0, 16'h0102);
     configure(7, 0);
@@ -1518,6 +1742,54 @@ module weever_l1d_tb;
     drain_and_compare("crossing");
   endtask
 
+  // A snoop to a line whose last fill beat has arrived, with a store waiting for the fill. With
+  // stream set, stores to other lines of the set follow, which keep the beats from being written
+  // until after the snoop.
+  task automatic snoop_after_fill(bit [1:0] snoop_type, int offset, line_addr_t line, bit stream = 0);
+    longint last_beat, serial;
+    snoop_t answer;
+    bit store_first;
+    int id, misses_before;
+    l2.forced_grant[line] = GRANT_E;
+    if (stream) begin
+      for (int k = 0; k < 3; k++)
+        void'(load(make_addr(k, set_of_line(line), 0)));
+      wait_lsu_idle();
+    end
+    misses_before = l2.miss_count.exists(line) ? l2.miss_count[line] : 0;
+    serial = store_word(line_base(line) + 52'd24, 64'h5555_0000 + 64'(offset));
+    if (stream) begin
+      for (int waited = 0; waited < 400 && !(l2.miss_count.exists(line) && l2.miss_count[line] > misses_before); waited++)
+        @(negedge clk);
+      for (int k = 0; k < 48; k++)
+        void'(store_word(make_addr(k % 3, set_of_line(line), k % 16), random64()));
+    end
+    last_beat = -1;
+    for (int waited = 0; waited < 400 && last_beat < 0; waited++) begin
+      foreach (l2.fill_log[i])
+        if (l2.fill_log[i].line == line && l2.fill_log[i].beat == 3)
+          last_beat = l2.fill_log[i].at_edge;
+      if (last_beat < 0)
+        @(negedge clk);
+    end
+    id = l2.queue_snoop(snoop_type, set_of_line(line), l2.find_way(line), 16'h0008, CHECK_LOOSE, 1'b0,
+                        last_beat + 1 + offset);
+    wait_snoop(id);
+    wait_request(serial);
+    quiesce();
+    answer = l2.answered[id];
+    store_first = lsu.results[serial].answer_edge <= answer.accept_edge + 2;
+    if (answer.data != store_first)
+      tb_error($sformatf("%s snoop %0d edges after the last beat answered data %0d, the store %s",
+                         snoop_name(snoop_type), answer.accept_edge - last_beat - 1, answer.data,
+                         store_first ? "came first" : "came after"));
+    if (!store_first && (l2.miss_count[line] != 2 || l2.last_miss_type[line] != MISS_OWN))
+      tb_error($sformatf("%s snoop %0d edges after the last beat: the waiting store wrote the line without a new OWN miss",
+                         snoop_name(snoop_type), answer.accept_edge - last_beat - 1));
+    void'(load(line_base(line) + 52'd24));
+    quiesce();
+  endtask
+
   // review cases
   task automatic test_review();
     line_addr_t line, line_x, line_y, victim;
@@ -1614,6 +1886,44 @@ module weever_l1d_tb;
         do_command(OP_ABORT);
         quiesce();
       end
+
+    // every bit of both halves of a mask row: a first tracked access sets its field, a second
+    // access to another beat adds its bits and keeps the first ones
+    for (int odd = 0; odd < 2; odd++) begin
+      line = 0;
+      for (int tag = 0; tag < WAYS; tag++)
+        if (l2.holds(make_line(tag, 10)) && l2.find_way(make_line(tag, 10)) % 2 == odd)
+          line = make_line(tag, 10);
+      if (line == 0)
+        tb_error($sformatf("bench: set 10 holds no line in an %s way", odd == 1 ? "odd" : "even"));
+      for (int word = 0; word < 16; word++) begin
+        int other;
+        other = (word + 5) % 16;
+        do_command(OP_BEGIN);
+        void'(store_word(line_base(line) + 52'(8 * word), random64(), 1'b1));
+        void'(store_word(line_base(line) + 52'(8 * other), random64(), 1'b1));
+        wait_lsu_idle();
+        snoop_and_wait(SNOOP_READ, line, 16'h1 << word, RESULT_REJECT, 1, 0);
+        snoop_and_wait(SNOOP_READ, line, 16'h1 << other, RESULT_REJECT, 1, 0);
+        snoop_and_wait(SNOOP_READ, line, ~((16'h1 << word) | (16'h1 << other)), RESULT_ACCEPT, 1, 0);
+        do_command(OP_ABORT);
+        quiesce();
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        int other;
+        other = (beat + 1) % 4;
+        do_command(OP_BEGIN);
+        void'(load(line_base(line) + 52'(32 * beat), 1'b1));
+        void'(load(line_base(line) + 52'(32 * other), 1'b1));
+        wait_lsu_idle();
+        for (int word = 4 * beat; word < 4 * beat + 4; word++)
+          snoop_and_wait(SNOOP_WRITE, line, 16'h1 << word, RESULT_REJECT, 1, 0);
+        snoop_and_wait(SNOOP_WRITE, line, 16'h1 << (4 * other + 3), RESULT_REJECT, 1, 0);
+        snoop_and_wait(SNOOP_WRITE, line, ~((16'hf << (4 * beat)) | (16'hf << (4 * other))), RESULT_ACCEPT, 1, 0);
+        do_command(OP_COMMIT);
+        quiesce();
+      end
+    end
     configure(0, 4);
 
     // a line granted ONCE leaves after the waiting accesses unless it is tracked
@@ -1743,37 +2053,18 @@ module weever_l1d_tb;
     // comes first only if it passed S3 before the snoop's decision cycle.
     l2.fill_start_delay = 6;
     for (int snoop_type = 0; snoop_type < 3; snoop_type++)
-      for (int offset = 1; offset <= 8; offset++) begin
-        longint last_beat;
-        snoop_t answer;
-        bit store_first;
-        line = make_line(160 + 8 * snoop_type + offset, 14);
-        l2.forced_grant[line] = GRANT_E;
-        serial = store_word(line_base(line) + 52'd24, 64'h5555_0000 + 64'(offset));
-        last_beat = -1;
-        for (int waited = 0; waited < 400 && last_beat < 0; waited++) begin
-          foreach (l2.fill_log[i])
-            if (l2.fill_log[i].line == line && l2.fill_log[i].beat == 3)
-              last_beat = l2.fill_log[i].at_edge;
-          if (last_beat < 0)
-            @(negedge clk);
-        end
-        id = l2.queue_snoop(2'(snoop_type), 14, l2.find_way(line), 16'h0008, CHECK_LOOSE, 1'b0, last_beat + 1 + offset);
-        wait_snoop(id);
-        wait_request(serial);
-        quiesce();
-        answer = l2.answered[id];
-        store_first = lsu.results[serial].answer_edge <= answer.accept_edge + 2;
-        if (answer.data != store_first)
-          tb_error($sformatf("%s snoop %0d edges after the last beat answered data %0d, the store %s", 
-                             snoop_name(2'(snoop_type)), answer.accept_edge - last_beat - 1, answer.data,
-                             store_first ? "came first" : "came after"));
-        if (!store_first && (l2.miss_count[line] != 2 || l2.last_miss_type[line] != MISS_OWN))
-          tb_error($sformatf("%s snoop %0d edges after the last beat: the waiting store wrote the line without a new OWN miss",
-                             snoop_name(2'(snoop_type)), answer.accept_edge - last_beat - 1));
-        void'(load(line_base(line) + 52'd24));
-        quiesce();
-      end
+      for (int offset = 1; offset <= 8; offset++)
+        snoop_after_fill(2'(snoop_type), offset, make_line(160 + 8 * snoop_type + offset, 14));
+
+    // the same while stores to the set hold the beats back, with the store's miss in every entry in
+    // turn and the lower entries kept busy
+    for (int busy = 0; busy < 16; busy++) begin
+      if (busy > 0)
+        occupy_entries(1, 15);
+      snoop_after_fill(SNOOP_READ, 1, make_line(200 + 2 * busy, 15), 1'b1);
+      snoop_after_fill(SNOOP_WRITE, 1, make_line(201 + 2 * busy, 15), 1'b1);
+    end
+    release_entries();
     l2.fill_start_delay = 1;
 
     // lost lines regained in ascending order at commit, disjoint snoops rejected uncounted
@@ -1811,6 +2102,65 @@ module weever_l1d_tb;
       void'(load(line_base(line_y) + 52'(8 * word)));
     end
     configure(0, 4);
+    quiesce();
+
+    // a REGAIN takes a free miss entry whichever lower ones are busy, and waits while all are
+    for (int busy = 0; busy <= 16; busy++) begin
+      int misses_before;
+      line = make_line(320 + busy, 18);
+      void'(load(line_base(line)));
+      wait_lsu_idle();
+      if (busy > 0)
+        occupy_entries(1, 18);
+      do_command(OP_BEGIN);
+      void'(store_word(line_base(line) + 52'd8, 64'h7e00 + 64'(busy), 1'b1));
+      wait_lsu_idle();
+      snoop_and_wait(SNOOP_WRITE, line, 16'h0100, RESULT_ACCEPT, 1, 0);
+      misses_before = l2.miss_count.exists(line) ? l2.miss_count[line] : 0;
+      serial = command(OP_COMMIT);
+      if (busy == 16) begin
+        wait_edges(60);
+        release_entries();
+      end
+      wait_command(serial);
+      if (cmt.results[serial].done && cmt.results[serial].reason != 0)
+        tb_error($sformatf("COMMIT with %0d miss entries busy answered %0d", busy, cmt.results[serial].reason));
+      if (!l2.miss_count.exists(line) || l2.miss_count[line] != misses_before + 1 || l2.last_miss_type[line] != MISS_REGAIN)
+        tb_error($sformatf("with %0d miss entries busy the commit sent no single REGAIN for its lost line", busy));
+    end
+    quiesce();
+
+    // a clean, a lost line and its REGAIN at every set and way
+    warm_up(300, WAYS);
+    for (int set = 0; set < SETS; set++) begin
+      line_addr_t lines[$];
+      int cleans;
+      for (int w = 0; w < WAYS; w++)
+        if (l2.directory[l2.index_of(set, w)].held)
+          lines.push_back(l2.directory[l2.index_of(set, w)].line);
+      if (lines.size() != WAYS)
+        tb_error($sformatf("bench: set %0d holds %0d lines after the warm-up", set, lines.size()));
+      foreach (lines[i])
+        void'(store_word(line_base(lines[i]) + 52'(8 * i), random64()));
+      wait_lsu_idle();
+      cleans = l2.castouts_by_kind[CO_CLEAN];
+      do_command(OP_BEGIN);
+      foreach (lines[i])
+        void'(store_word(line_base(lines[i]) + 52'(8 * i + 64), random64(), 1'b1));
+      wait_lsu_idle();
+      foreach (lines[i])
+        snoop_and_wait(SNOOP_WRITE, lines[i], 16'h1 << i, RESULT_ACCEPT, 1, 0);
+      l2.regains.delete();
+      serial = command(OP_COMMIT);
+      wait_command(serial);
+      if (cmt.results[serial].done && cmt.results[serial].reason != 0)
+        tb_error($sformatf("COMMIT of set %0d answered %0d", set, cmt.results[serial].reason));
+      if (l2.castouts_by_kind[CO_CLEAN] - cleans != lines.size())
+        tb_error($sformatf("set %0d: %0d CLEANs for %0d dirty lines", set, l2.castouts_by_kind[CO_CLEAN] - cleans,
+                           lines.size()));
+      if (l2.regains.size() != lines.size())
+        tb_error($sformatf("set %0d: %0d REGAIN misses for %0d lost lines", set, l2.regains.size(), lines.size()));
+    end
     quiesce();
 
     // snoops of every type against untracked, read-tracked and write-tracked lines, limit 2
@@ -1852,6 +2202,29 @@ module weever_l1d_tb;
       else
         void'(load(random_addr_in(line)));
     end
+    quiesce();
+
+    // stores with one partly enabled word, missing and replayed while loads of other lines pass,
+    // then hitting
+    l2.fill_start_delay = 8;
+    for (int word = 0; word < 4; word++)
+      for (int beat = 0; beat < 4; beat += 3) begin
+        bit [31:0] be;
+        be = '0;
+        for (int other = 0; other < 4; other++)
+          be[8*other +: 8] = other == word ? 8'h3c : (other % 2 == beat % 2 ? 8'hff : 8'h00);
+        line = make_line(250 + 2 * word + beat / 3, 29);
+        void'(store(line_base(line) + 52'(32 * beat), be, random256()));
+        for (int k = 0; k < 24; k++)
+          void'(load(random_addr_in(make_line(random_range(0, 7), random_range(0, 27)))));
+        void'(load(line_base(line) + 52'(32 * beat)));
+        wait_lsu_idle();
+        void'(store(line_base(line) + 52'(32 * beat), be, random256()));
+        void'(load(random_addr_in(make_line(random_range(0, 7), random_range(0, 27)))));
+        void'(load(line_base(line) + 52'(32 * beat)));
+        wait_lsu_idle();
+      end
+    l2.fill_start_delay = 1;
     quiesce();
     drain_and_compare("review");
   endtask
