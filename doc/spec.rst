@@ -549,7 +549,9 @@ RTL. Two Murphi models are checked before the RTL of the snoop checker, tracker 
 engine. One models the messages between this L1, the L2 and a second L1, and one models
 the lookup pipe and snoop checker cycle by cycle, with the skid buffer, S1 to S3 and the
 store buffer. They check ownership, data, order and deadlock, and each counterexample
-becomes a testbench case.
+becomes a directed case in ``tests/cases``. The Weever-L1D protocol models document gives
+their contents, what they leave out, their results and the rules that they forced; six of
+those rules are not yet in the RTL and stand open in the Weever-L1D design review.
 
 The self-checking testbench is written from the interface, independently of the RTL.
 It plays the core and the L2, and its L2 model keeps an image of memory, checks
