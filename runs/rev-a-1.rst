@@ -54,7 +54,8 @@ corners      pass    11 of 11 items
 macros       pass    15 of 15 items
 power        pass    3 of 3 items
 routing      pass    6 of 6 items (the router's own 42 markers are not violations here)
-ir           open    VDD: worst drop 6.57 mV, 0.94% against 2%; VSS still running
+ir           pass    2 of 2 items; VDD worst drop 6.57 mV, 0.94% against 2%
+gatesim      fail    0 of 22 items: the bench judges outputs at edge 1, before reset
 structure    fail    16 unread inputs, l2_req_payload bits 8 to 23, not listed
 design       fail    rtl/l1d_state_array.sv:272 ``$isunknown`` outside an assertion
 rtl          error   the RTL reader stopped on the same line
@@ -62,7 +63,10 @@ bench        fail    run test=aborts: a directed case then being written hung
 coverage     error   the same run
 ===========  ======  ==================================================================
 
-drc, clocks, gatesim, mutants, sdc, constrained and exceptions had not reported by then.
+drc, clocks, mutants, sdc, constrained and exceptions had not reported by then. The gate
+simulation failure is the bench's: it reads l2_rsp and the castout channel at the first
+edge, while the netlist's flops still hold their random start values, and it stands in
+signoff/pending.
 
 The design, rtl and structure failures were mended without a change of logic in
 ``4761cfd``: the self-check moved inside its assertions, and the reserved payload bits

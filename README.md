@@ -35,12 +35,13 @@ commit `c2ef7d5`; the bench figures are from commit `3cc84c7`.
 | cells | about 72,000 | 77,660 placed cells beside 5,974 taps; 24,838 um2 with macros | rev-a-1 |
 | routing | no violation | sign-off's routing check passes; the flow's router still reports 42 M4 spacing markers at stacked macro edges | rev-a-1 |
 | LVS, equivalence | clean, proved | sign-off lvs and equiv pass; the routed netlist is proved equal to the RTL | rev-a-1 |
-| IR drop | 2% per rail | VDD 0.94% (6.57 mV); VSS still running when recorded | rev-a-1 |
+| IR drop | 2% per rail | sign-off ir passes; VDD 0.94% (6.57 mV) | rev-a-1 |
 
 **Not signed off.** The whole sign-off run on rev-a-1 had passed slack in both modes at
 all corners, lvs, equivalence, routing, power and the electrical limits when it was
-recorded, with drc, clocks, gate simulation, mutants and the VSS drop still running; its
-three failures (design, rtl and structure) were mended without a change of logic. The
+recorded, with drc, clocks and mutants still running; three of its failures (design, rtl
+and structure) were mended without a change of logic, and gate simulation fails on a
+bench fault that is listed. The
 clock tree misses its insertion and skew limits after routing. Every miss stands in
 `signoff/pending` with its figure and cause, and [runs/](runs/README.rst) has the run
 records. The RTL is not frozen yet: the scan chain count is to be set again from the
