@@ -4,22 +4,43 @@ SIGNOFF_CONFIG = signoff/weever_l1d.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-LAYOUT_CHECKS = placement,macros,grid,routing,slack,constrained,sdc,exceptions
+LAYOUT_CHECKS = macros,grid,routing,slack
+PENDING = signoff/pending
 
-.PHONY: ci ci-function ci-flow signoff
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-route-drc ci-eqcheck signoff
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
 
-# the flow through detailed routing, its early constraint check, the floorplan and scan
-# targets, the routed layout's checks and the proof of the routed netlist
-ci-flow: finish
+# the placed layout's constraints, taps and placement
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
+
+ci-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
+
+# macros, supplies, unrouted nets and slack of the routed layout
+ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_layout
+
+# the router's own markers on the finished layout; sign-off reads the GDS with its own deck, so
+# these are counted here, and stand only under a pending row route_drc
+ci-route-drc:
+	@test -f $(BUILD_DIR)/6_final_drc.rpt || { echo "route drc: FAIL, no report $(BUILD_DIR)/6_final_drc.rpt"; exit 1; }
+	@markers=$$(grep -c '^violation type' $(BUILD_DIR)/6_final_drc.rpt); \
+	  if [ $$markers -eq 0 ]; then echo "route drc: PASS, no router markers"; \
+	  elif grep -q '^route_drc ' $(PENDING); then echo "route drc: OPEN, $$markers markers, listed in $(PENDING)"; \
+	  else echo "route drc: FAIL, $$markers router markers"; grep -m5 -A2 '^violation type' $(BUILD_DIR)/6_final_drc.rpt; exit 1; fi
+
+ci-eqcheck:
 	$(MAKE) eqcheck CHECK_STAGE=6_final
 
+# the flow through detailed routing, then its checks side by side
+ci-flow: finish
+	$(MAKE) -k -j 5 ci-early ci-floorplan ci-layout ci-route-drc ci-eqcheck
+
 ci:
+	@mkdir -p build
 	$(MAKE) ci-function > build/ci_function.log 2>&1 & function=$$!; \
 	  $(MAKE) ci-flow; flow=$$?; \
 	  wait $$function; status=$$?; \
