@@ -35,7 +35,9 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/weever_l1d.toml -j 4``) started at 20:51 on this
-layout. Its results as they stood 70 minutes later, when this record was written:
+layout and ended after 155 minutes (wall clock; drc took 95 minutes and the constraint
+checks on the extracted layout most of the rest). Its verdict was SIGNOFF FAIL, with 21
+checks passed:
 
 ===========  ======  ==================================================================
 check        result  lines from the report
@@ -55,15 +57,27 @@ macros       pass    15 of 15 items
 power        pass    3 of 3 items
 routing      pass    6 of 6 items (the router's own 42 markers are not violations here)
 ir           pass    2 of 2 items; VDD worst drop 6.57 mV, 0.94% against 2%
+drc          pass    3 of 3 items; 162,478 markers in 14 rules that stock blocks break too,
+                     not judged; the deck ran on 89 of the die's 442 windows
+clocks       pass    10 of 10 items; flop skew 57.1 ps at SS, mean arrival 310 ps, port
+                     skew 31.4 ps, clock slew 39.6 ps
+sdc          pass    20 of 20 items
+constrained  pass    19 of 19 items
+exceptions   pass    3 of 3 items
+goals        pass    bench_lookups_per_kcycle = 1000
 gatesim      fail    0 of 22 items: the bench judges outputs at edge 1, before reset
 structure    fail    16 unread inputs, l2_req_payload bits 8 to 23, not listed
 design       fail    rtl/l1d_state_array.sv:272 ``$isunknown`` outside an assertion
 rtl          error   the RTL reader stopped on the same line
 bench        fail    run test=aborts: a directed case then being written hung
 coverage     error   the same run
+mutants      error   with no mutant on, run test=review failed on the RTL as Yosys reads it
+record       error   runs/signoff.csv has no row: the run was not made with --record
 ===========  ======  ==================================================================
 
-drc, clocks, mutants, sdc, constrained and exceptions had not reported by then. The gate
+Sign-off's clocks check passes, since it measures the registers' skew and the port
+registers' skew against its own bars; the own clock report, which adds the macro clock
+pins and holds the specification's 380 ps and 60 ps, fails (see above). The gate
 simulation failure is the bench's: it reads l2_rsp and the castout channel at the first
 edge, while the netlist's flops still hold their random start values, and it stands in
 signoff/pending.
