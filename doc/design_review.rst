@@ -41,11 +41,13 @@ Weever-L1D specification.
        old state, and both change the line at the same edge: the store is lost or two
        cores own the line. A transactional load in S2 is likewise missed by a snoop
        deciding in the same cycle.
-     - A snoop's change takes effect at its decision edge. The access in S3 in the
-       decision cycle is cancelled and replayed if it hits the snooped way, misses or
-       found a tag parity error, loads included. A hit to another way of the set goes
-       on. Accesses behind it decide in S3 from the live state. A snoop sees the flags
-       and mask writes of every access past S3.
+     - A snoop's change takes effect at its decision edge. A store in S3 in the
+       decision cycle that hits the snooped way is cancelled and replayed, as is an
+       access that misses or found a tag parity error. A load that hits goes on ahead of
+       the snoop, and the words of a transactional access in S3 count in the snoop's
+       compare (M-1). A hit to another way of the set goes on. Accesses behind it decide
+       in S3 from the live state. A snoop sees the flags and mask writes of every access
+       past S3.
      - Pipeline model with one access and one snoop at every offset from -3 to +3.
        Offsets run.
    * - DR-03
@@ -200,9 +202,11 @@ Weever-L1D specification.
        A's snoop, B gets the line in M, and B's later store to word 0 hits silently, so A
        is never snooped and commits on a stale read.
      - While another L1 reports the line tracked, the L2 grants ONCE. The block serves
-       the waiting accesses, writes the line back if written, and drops it unless a
-       transactional access tracks it, so the next access causes a snoop with its own
-       mask.
+       the waiting accesses and never keeps the line in E or M (M-3). A line with
+       transactional writes stays in S as a lost written line, a line only read by the
+       transaction stays in S, a line written by a plain store is written back and
+       dropped, and any other line is dropped, so the next write causes a snoop with its
+       own mask.
      - Message-level model with two L1s on a shared counter word. Review run: ONCE
        grant, waiting accesses, ONCE_WRITEBACK, line dropped, next access misses, and a
        tracked line kept. Clean run: a ONCE grant whose waiting stores need a clean.
@@ -223,8 +227,9 @@ Weever-L1D specification.
        taken live in S3, skips the clean. An abort then invalidates the line and loses
        the committed first store.
      - S3 takes the MESI state from the live flops too, and decides hit, upgrade and
-       clean from it. An access in S3 in a snoop's decision cycle is cancelled and
-       replayed if it hits the snooped way, misses or found a tag parity error.
+       clean from it. A store in S3 in a snoop's decision cycle is cancelled and
+       replayed if it hits the snooped way, and any access if it misses or found a tag
+       parity error.
      - Pipeline model. Clean run: the two stores 1 to 3 cycles apart, then abort and a
        read of the L2 image. Offsets run.
    * - SR-4
@@ -274,8 +279,8 @@ Findings of the protocol models
 -------------------------------
 
 The protocol models found the cases below after the RTL was written. Each has a directed
-case in ``tests/cases`` and a rule in the Weever-L1D protocol models document. The RTL
-does not yet follow them, and the bench does not yet run their cases, so each stays open.
+case in ``tests/cases`` and a rule in the Weever-L1D protocol models document. The status
+says how each was closed and whether the bench runs its case.
 
 .. list-table::
    :header-rows: 1
@@ -291,29 +296,52 @@ does not yet follow them, and the bench does not yet run their cases, so each st
        decision cycle, so such a load can exceed the 5-cycle bound. The pipeline model
        closes the case without the cancel, by counting the words of the access in S3 in
        the snoop's compare.
-     - Open. The interface states the exception to the load-hit bound.
+     - Fixed in the RTL; directed case ``pipe_s3_words_in_snoop`` in the bench. A load
+       that hits goes on ahead of the snoop, and the snoop counts the words of a
+       transactional access in S3, a store's too, so the interface has no exception to
+       the load-hit bound. The offsets run checks the new order at offset -1.
    * - M-2
      - serious
      - A snoop to a way that is refetching its own tracked line is answered as for a line
        given up, which misses a conflict with its tracking.
-     - Open.
+     - The RTL already follows the rule: the refetch keeps the way's flags, and the
+       snoop checker decides every snoop to the way against them, before and after the
+       L2 samples the miss and after the last fill beat. The interface, which described
+       such a snoop as one for a line given up, now states the rule. Directed case
+       ``msg_snoop_refill_tracked`` in the bench.
    * - M-3
      - serious
      - A line granted ONCE that a transactional access left in E or M stays in the
        block, which reopens SR-1 for the next plain write of another core.
-     - Open. The model never keeps a ONCE line in E or M.
+     - Fixed in the RTL; directed cases ``msg_once_tracked_line``,
+       ``msg_once_requester_tracked`` and ``msg_once_regain`` in the bench. The ONCE
+       check keeps a line with ``tx_write`` in S as a lost written line and a line only
+       read by the transaction in S, writes back a line that a plain store made M, and
+       drops any other line. A dropped line keeps its tracking in its way, and a request
+       of the line that misses while the ONCE entry is still busy waits for it, so that
+       the line comes back into that way. A REGAIN granted ONCE is kept until its commit
+       is over and then written back.
    * - M-4
      - serious
      - Granting a stolen cycle whenever the skid buffer's hold entry is empty lets one
        load meet three stolen cycles and answer in 7 cycles.
-     - Open. The grant must also require that no waiting request has met one already.
+     - The RTL already follows the rule. In the model a displaced request stays at the
+       head of the skid buffer, where an empty hold entry does not show it. In the RTL it
+       moves into the hold entry, and a request waits in the input register only behind
+       a full hold entry, so an empty hold entry means that no waiting request has met a
+       stolen cycle. An assertion in the skid buffer now checks this. Directed case
+       ``pipe_stolen_cycles`` in the bench.
    * - M-5
      - minor
      - Obligation 5 of the L2, taken as written, deadlocks a refetch; obligation 4 must
        name a miss for another line.
-     - Open in the interface.
+     - Fixed in the interface. Obligation 4 ends the tracked mark only at a miss for
+       another line, and obligation 5 lets the L2 keep snooping a way whose miss fetches
+       the line it counts as tracked there, which the block decides against the
+       tracking. Directed case ``msg_l2_refetch_snoop`` in the bench.
    * - M-6
      - minor
      - The order of a transactional request accepted in the same cycle as a COMMIT is not
        specified; the models assume the core never sends both.
-     - Open in the interface.
+     - Fixed in the interface. Such a request counts as accepted before the COMMIT, as
+       the RTL does, so the COMMIT waits for such a store.

@@ -75,7 +75,8 @@ The L2 slice must follow the rules listed under L2 obligations in the Weever-L1D
 interface. In short, it keeps the credits, answers each miss with four ordered beats,
 grants ONCE while another L1 tracks the line, keeps snooping lines last answered
 tracked, finishes earlier snoops to a set and way before filling it and sends none
-during the fill, orders a castout ahead of later requests for its line, takes the data
+during the fill unless the fill brings back a line that it counts as tracked there,
+orders a castout ahead of later requests for its line, takes the data
 of a snoop answered with data 1 from a castout, clean or ONCE writeback of the line when
 one is under way, forms snoop masks from ``l2_miss_mask``, serves REGAIN like OWN,
 retries rejected snoops, and follows ``l2_reset_active``.

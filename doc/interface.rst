@@ -537,7 +537,8 @@ Encodings
    * - ``l2_co_kind``
      - 3
      - ONCE_WRITEBACK
-     - A line granted ONCE that was written. The line leaves the block.
+     - A line granted ONCE that a plain store wrote, or a line that a commit regained
+       under a ONCE grant, after the commit. The line leaves the block.
 
 Abort codes
 ~~~~~~~~~~~
@@ -701,12 +702,10 @@ Latency and throughput
        last earlier transactional store
      - the same
 
-The load bound holds for every load that hits, plain or transactional, with one
-exception. A load that is in S3 in the decision cycle of a snoop or a ONCE check naming
-its set and way is cancelled and replayed after the snoop (see Snoop and access on one
-set). It is answered like a replayed request, after the bound, and is not counted as a
-hit. A load that hits another way of the snooped set is not affected. The commit with
-lost lines, and the ONCE writeback, are bounded under Commit and under ONCE grants.
+The load bound holds for every load that hits, plain or transactional, also when it is
+in S3 in the decision cycle of a snoop or a ONCE check to its line (see Snoop and access
+on one set). The commit with lost lines, and the ONCE writeback, are bounded under
+Commit and under ONCE grants.
 
 The block sustains one request a cycle for loads and for full-word stores (every byte of
 each 64-bit word enabled, or none) that hit and need no transfer to the L2. A store
@@ -714,8 +713,11 @@ with a partly enabled word costs one extra cycle for its read-merge-write. The s
 array cycles are fill beat writes, tag reads (for CASTOUT and SNOOP_DATA jobs and for
 the tracker), line reads of castout jobs, forced store-buffer writes and the replays of
 waiting requests. A cycle is stolen only while the hold entry of the skid buffer is
-empty, so an accepted request meets at most one stolen cycle before S1. Under a full
-request stream each stolen cycle costs two lookup slots (see Handshakes and credits).
+empty. The request that a stolen cycle displaces moves into the hold entry, and a
+request waits in the input register only behind a full hold entry, so a cycle is stolen
+only while no waiting request has met a stolen cycle already. An accepted request
+therefore meets at most one stolen cycle before S1. Under a full request stream each
+stolen cycle costs two lookup slots (see Handshakes and credits).
 CASTOUT and SNOOP_DATA jobs take 5 array cycles (one tag read and 4 line reads), CLEAN
 and ONCE_WRITEBACK jobs take 4 (their address is the miss entry's), and a fill takes 4.
 
@@ -913,7 +915,8 @@ A snoop that does not conflict is served, and the line's tracking survives it.
      - 0
 
 A tracked line that a WRITE invalidates keeps its tracking in its invalid way, and
-later snoops to that set and way are checked against it. ``l2_rsp_tracked`` is 1 when
+later snoops to that set and way are checked against it, also while the way fetches the
+line again (see Snoop and fill to the same way). ``l2_rsp_tracked`` is 1 when
 the line is tracked after the snoop. The data of a snoop answered with data 1 leaves
 on ``l2_co`` as kind SNOOP_DATA, in the order of the answers and not before the answer's
 cycle, unless a CASTOUT, CLEAN or ONCE_WRITEBACK of the line is pending or under way and
@@ -941,7 +944,8 @@ install, which is decided against the granted line (see Snoop and fill to the sa
 way), cannot take the line again. Conflicting snoops count as usual, and an abort at
 the limit ends the commit (see Abort and transactional requests in flight). The
 transactional mark of the transaction's entries in the store buffer clears with the
-flags, so that their array writes are committed.
+flags, so that their array writes are committed. A REGAIN granted ONCE keeps its line
+until the commit has completed and then writes it back (see ONCE grants).
 
 Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
 c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
@@ -1057,11 +1061,36 @@ leaves it tracked.
 
 When every released request has passed S3, the block checks the line in a decision
 cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's
-does. A line that a transactional access has tracked stays, like a line granted E. Any
-other line is dropped (state I). If it is M, its data leaves as ONCE_WRITEBACK (4 beats,
-no tag read) from the same miss entry, which stays busy until the last beat has left. A
-snoop to the line between the drop and that beat is answered with data 1, and the
-writeback carries the data.
+does. A line granted ONCE never stays in E or M after the check, so that another core
+that tracks the line is snooped before this core writes it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line at the check
+     - outcome
+   * - ``tx_write`` set
+     - Kept in S with its tracking, as a written line that lost ownership. No data
+       leaves. A later store sends OWN, and the commit regains the line.
+   * - M without ``tx_write`` (written by a plain store)
+     - Dropped (state I) and written back as ONCE_WRITEBACK. A ``tx_read`` flag stays
+       with the invalid way.
+   * - ``tx_read`` set, E or S
+     - Kept in S with its tracking.
+   * - any other
+     - Dropped (state I) without a message.
+
+A transactional load in S3 in the check's decision cycle counts as tracking the line. The
+ONCE_WRITEBACK (4 beats, no tag read) leaves from the same miss entry, which stays busy
+until the last beat has left. A snoop to the line between the drop and that beat is
+answered with data 1, and the writeback carries the data.
+
+A REGAIN of the commit that is granted ONCE is installed as M and kept, secured, until
+the commit has completed or the transaction has aborted. Its check comes after that.
+After a commit the line is M and no longer tracked, so it is written back and dropped.
+After an abort it has been invalidated and is dropped. The miss entry stays busy until
+then, so the core's requests to the line wait.
 
 The check waits for the snoops, mask queries and earlier ONCE checks that use the mask
 read cycle, and the writeback waits for earlier castout jobs and for castout credits.
@@ -1109,14 +1138,22 @@ access's S3 cycle:
 
 * An access whose S3 cycle is before the snoop's decision cycle takes effect first. The
   snoop sees its flag changes in the flops and its mask writes through a bypass.
-* An access in S3 in the snoop's decision cycle is cancelled, goes to the replay queue
-  and is re-executed after the snoop's change, if it hits the snooped way, if it
-  misses, or if it found a tag parity error. This holds for loads, plain ones
-  included, and for stores. A miss or a parity drop could change any way of the set,
-  so for those the snoop may name any way of the set. An access that hits another way
-  of the set is not affected and completes in its S3 cycle. Rejected snoops cancel
-  too, and so does the block's ONCE check, which decides like a snoop. CONFIG packets
-  and the mask queries of miss entries cancel nothing.
+* A load that hits in S3 in the snoop's decision cycle completes in that cycle and
+  takes effect first. It returns the data from before the snoop's change, and the
+  words of a transactional load count in the snoop's compare and in
+  ``l2_rsp_tracked`` as if its read bits were already set. A transactional load in S3
+  that hit the snooped way in S2 but is replayed from S3 for another reason (an older
+  waiting request of its line, for example) may count as well.
+* A store in S3 in the decision cycle that hits the snooped way is cancelled, goes to
+  the replay queue and is re-executed after the snoop's change. The words of a
+  transactional store count in the snoop's compare and in ``l2_rsp_tracked`` as if it
+  had written first, so a snoop that it makes conflict is rejected (or aborts the
+  transaction at the limit), and the replayed store then writes the unchanged line. An
+  access that misses or found a tag parity error is cancelled for a snoop to any way of
+  the set, because a miss or a parity drop could change any way of the set. An access
+  that hits another way of the set is not affected. Rejected snoops cancel too, and so
+  does the block's ONCE check, which decides like a snoop. CONFIG packets and the mask
+  queries of miss entries cancel nothing.
 * An access whose S3 cycle is after the decision cycle takes effect after the snoop. It
   decides its hit, upgrade and clean in S3 from the live state and flags, so a load to a
   line the snoop invalidated misses and a store to a line it downgraded sends OWN.
@@ -1142,11 +1179,13 @@ With no stall, offset d = a - s gives the following.
        conflicts and is rejected (or aborts at the limit).
    * - -1
      - in S3
-     - snoop, access
-     - The access is cancelled, the snoop takes the line to I with data 0, and the
-       access is replayed and misses (READ or OWN). A load, plain or transactional, is
-       answered after the load bound. An access to another way of the set in S3 is not
-       cancelled.
+     - load, snoop; snoop, store
+     - A load hits and is answered in 4 cycles. After a plain load the snoop takes the
+       line to I with data 0. A transactional load of word 0 makes the snoop conflict,
+       as for -2. A store is cancelled and replayed. After a plain store the snoop takes
+       the line to I with data 0 and the store misses (OWN). A transactional store to
+       word 0 makes the snoop conflict, and its replay writes the line. An access to
+       another way of the set in S3 is not cancelled.
    * - 0
      - in S2
      - snoop, access
@@ -1164,8 +1203,9 @@ With no stall, offset d = a - s gives the following.
      - snoop, access
      - As for 0.
 
-A snoop and an access never change one line at the same edge. Snoops take effect in
-acceptance order, at most one a cycle.
+A snoop and a store never change one line at the same edge. A load in S3 in the
+decision cycle changes only the line's read flag and the LRU bits at that edge, and the
+snoop has counted it. Snoops take effect in acceptance order, at most one a cycle.
 
 Snoop and fill to the same way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1188,6 +1228,15 @@ to that set and way. For a miss request in cycle m, sampled by the L2 at edge m+
 * A fill beat is written into a way only after every castout job of that set and way
   has read the line, so the old line's data is not overwritten before it has been
   read out.
+
+A miss that fetches the line that its way still tracks keeps the way's tracking. This is
+the case for a tracked line that a WRITE invalidated and that the core accesses again,
+for a tracked line in S that a store upgrades with OWN, and for a written line that lost
+ownership and is fetched by the OWN of a store or by the commit's REGAIN.
+Every snoop to that set and way until the install is decided against the way's flags and
+mask bits, as before the miss. It is rejected, aborts the transaction at the limit, or is
+accepted with tracked 1, and it is never answered as for a line given up. The L2 may send
+such snoops also after it has sampled the miss (L2 obligation 5).
 
 Snoop and castout
 ~~~~~~~~~~~~~~~~~
@@ -1218,9 +1267,12 @@ Commit and stores in flight
 
 A transactional store accepted before the outermost COMMIT belongs to the transaction,
 whether it is in the skid buffer, the pipe, the replay queue or the store buffer. The
-COMMIT is not answered until it has passed S3. Non-transactional stores are not
-affected by a commit. The core sends no transactional request between an outermost
-COMMIT and its answer.
+COMMIT is not answered until it has passed S3. A transactional request accepted at the
+same edge as the outermost COMMIT counts as accepted before it, so the COMMIT waits for
+such a store too. The COMMIT does not wait for transactional loads, and a load that
+passes S3 after the flags have cleared runs as a plain load. Non-transactional stores
+are not affected by a commit. The core sends no transactional request after an
+outermost COMMIT until its answer.
 
 Abort and transactional requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1305,16 +1357,23 @@ The L2 slice must keep the following rules. The testbench's L2 model checks them
    READ is granted S, E or ONCE, and OWN and REGAIN are granted E or ONCE. State 3 is
    not sent.
 3. ONCE. While another L1 last answered a snoop for the line with tracked 1, it grants
-   this L1 ONCE and not E, so that the line is given up after the waiting accesses and
-   the next access snoops with its own word mask.
+   this L1 ONCE and not E. The block keeps the line in E or M only for the waiting
+   accesses, and then keeps it in S or drops it (see ONCE grants), so that the next
+   write to it needs a miss and snoops with its own word mask. After a ONCE grant the L2
+   counts this L1 as holding the line in S and as tracking it, until an answer from
+   this L1 says otherwise. A ONCE_WRITEBACK ends the holding but not the tracking.
 4. Tracked flag. It keeps sending this L1 the snoops for a line whose last answer had
    tracked 1, to the same set and way, until an answer has tracked 0 or this L1 sends a
-   miss naming that set and way.
+   miss naming that set and way for another line.
 5. Snoop and fill ordering, for each set and way. It sends the first fill beat only
    after it has sampled the answers of all earlier snoops to that set and way. It
    transfers no snoop to it after the edge at which it samples the miss request and
-   before the edge that transfers the last fill beat. A snoop transferred at that edge
-   or later refers to the new line.
+   before the edge that transfers the last fill beat, unless the miss fetches the line
+   that it counts as tracked in that set and way. Snoops for such a line it keeps
+   sending as rule 4 requires, and the block decides them against the tracking (see
+   Snoop and fill to the same way), so that a refetch does not wait behind another
+   core's request that needs the snoop. A snoop transferred at the edge of the last
+   fill beat or later refers to the new line.
 6. Castout ordering. It processes a castout ahead of every later miss or snoop for the
    same line. A snoop answered with data 1 gets its data either as SNOOP_DATA after the
    answer, or as the CASTOUT or ONCE_WRITEBACK of a line this L1 has given up, or as the

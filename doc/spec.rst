@@ -118,11 +118,13 @@ Fill beat writes, the tag and line reads of castout jobs, forced store-buffer wr
 the tracker's tag reads and the replays of waiting requests take array cycles from the
 pipe. A cycle is stolen only while the hold entry of the skid buffer is empty. The
 request that it displaces moves into the hold entry, and ``lsu_req_ready``, which is
-registered from the hold entry's next state, stays low until the entry has drained. An
-accepted request therefore meets at most one stolen cycle before S1, which keeps a load
-hit within its bound. Under a full request stream each stolen cycle costs two lookup
-slots. ``lsu_req_ready`` is also low while fewer than 6 replay queue slots are free, so
-that every request already accepted finds a slot.
+registered from the hold entry's next state, stays low until the entry has drained. A
+request waits in the input register only behind a full hold entry, so an empty hold
+entry means that no waiting request has met a stolen cycle, which is the rule that the
+pipeline model requires. An accepted request therefore meets at most one stolen cycle
+before S1, which keeps a load hit within its bound. Under a full request stream each
+stolen cycle costs two lookup slots. ``lsu_req_ready`` is also low while fewer than 6
+replay queue slots are free, so that every request already accepted finds a slot.
 
 Stores read the data macros only when a 64-bit word is partly enabled, which costs one
 more cycle. A store that hits is merged in S3 and waits in the store buffer, which
@@ -179,40 +181,61 @@ installed is decided against the entry's granted state. Its outcome replaces the
 that the entry will install, and the state flops, which still hold the old line, are
 left alone. The install request is withheld in that snoop's decision cycle.
 
-A ONCE entry stays busy after its fill until every request released by it has passed
-S3. A released request that needs a clean or an OWN miss on the way keeps its release,
-so the check waits for it. Then the snoop checker decides in one decision cycle whether
-the line stays (tracked) or is dropped. A dropped line in M is read out by the entry
-itself as ONCE_WRITEBACK, and the entry is free after the last beat has left.
+A ONCE entry stays busy after its fill until every request released by it has passed S3.
+A released request that needs a clean or an OWN miss on the way keeps its release, so
+the check waits for it. Then the snoop checker decides the line in one decision cycle,
+and the line never stays E or M. A line with ``tx_write`` goes to S and keeps its
+tracking, like a written line that lost ownership, so the commit regains it. A line with
+only ``tx_read`` goes to S. A line that a plain store made M is dropped and read out by
+the entry itself as ONCE_WRITEBACK, and the entry is free after the last beat has left.
+Any other line is dropped. A dropped line keeps its flags in the invalid way, so a
+request of the line that misses while the entry is still busy waits until it is free and
+then fetches the line into that way again. A REGAIN of the commit that is granted ONCE
+installs M and is kept, secured, until the commit clears the flags or a rollback ends
+the transaction, and is checked only then, which writes it back. Checked at once, it
+would go to S, count as lost again and be regained without end while the other core
+tracks the line.
 
 The snoop checker and the pipe see each other's changes. A snoop's state change takes
 effect at its decision edge. The snoop checker presents the set and way of every snoop
-and ONCE check in its decision cycle, and the access in S3 in that cycle is cancelled
-and replayed if it hits that way, if it misses, or if it found a tag parity error, so
-that a snoop and an access never change one line at the same edge. Loads are cancelled
-like stores, which orders every access to the snooped line after the snoop. A miss or a
-parity drop may change any way of the set, so for those the whole set counts. An access
-that hits another way of the set goes on. Accesses in S1 and S2 decide in S3 from the
-live state, so a load to a line the snoop invalidated misses and a store to a line it
-downgraded sends OWN. The MESI state, first tracked access, flag and LRU updates are all
-decided in S3 from the live flops, so that back-to-back accesses to one line never both
-count as first and a transactional store that follows a plain store to an E line sees M
-and waits for the clean.
+and ONCE check in its mask read cycle, and the pipe compares them with its S2 access and
+registers the result for S3. In the decision cycle a store in S3 is cancelled and
+replayed if it hits that way, and any access if it misses or found a tag parity error,
+so that a snoop and a store never change one line at the same edge. A miss or a parity
+drop may change any way of the set, so for those the whole set counts. An access that
+hits another way of the set goes on. A load that hits the snooped way goes on as well
+and is ordered before the snoop, so that a load hit keeps its bound at every offset. The
+pipe hands the words of a transactional access in S3 on the snooped way to the snoop
+checker (``snoop_access_valid``, ``snoop_access_store``, ``snoop_access_words``), which
+counts them in the compare and the tracked flag: a load's as read bits, since it sets
+its flag at the decision edge, and a store's as write bits, so that a snoop rejected for
+the store still holds when the store is replayed and writes. The access's words and its
+match with the snoop's set are registered in S2, and only the way compare is made in S3,
+so the term joins the compare early. It also counts an access that hit in S2 and that S3
+then replays for another reason, which can add a reject but never misses a tracked word.
+Accesses in S1 and S2 decide in S3 from the live state, so a load to a line the snoop
+invalidated misses and a store to a line it downgraded sends OWN. The MESI state, first
+tracked access, flag and LRU updates are all decided in S3 from the live flops, so that
+back-to-back accesses to one line never both count as first and a transactional store
+that follows a plain store to an E line sees M and waits for the clean.
 
 An access sets ``tx_read`` and ``tx_write`` at the end of S3, and its mask write reaches
 the mask macro's write port one cycle later. The snoop checker therefore bypasses the
 mask writes presented in its mask read cycle and in its decision cycle, and sees the
-flags of every access that passed S3 before its decision edge in the flops.
+flags of every access that passed S3 before its decision edge in the flops. The set and
+way compares of both bypasses are made in the mask read cycle, against the pipe's
+current and next mask write target, and registered, so that the decision cycle starts
+from the match.
 
 Snoops are captured at the first edge. In the next cycle the mask macro is read at the
 snooped set and way. In the cycle after that the way's bits are selected, compared with
-the snoop's mask, qualified by the line flags and the in-flight mask writes, and the
-decision is registered into ``l2_rsp``. The read and compare stay in one cycle (about
-770 ps in the plan's estimate), so the mask macro is placed beside the snoop logic. The
-ONCE checks and the mask queries of miss entries use the same read and decision
-cycles, in slots in which no snoop arrives. ``l2_req_ready`` is lowered to make room for
-them, and whenever the castout queue could not take the data of every snoop that may
-still arrive.
+the snoop's mask, qualified by the line flags, the in-flight mask writes and the access
+in S3, and the decision is registered into ``l2_rsp``. The read and compare stay in one
+cycle (about 770 ps in the plan's estimate), so the mask macro is placed beside the
+snoop logic. The ONCE checks and the mask queries of miss entries use the same read and
+decision cycles, in slots in which no snoop arrives. ``l2_req_ready`` is lowered to make
+room for them, and whenever the castout queue could not take the data of every snoop
+that may still arrive.
 
 Memories
 --------
@@ -550,8 +573,9 @@ engine. One models the messages between this L1, the L2 and a second L1, and one
 the lookup pipe and snoop checker cycle by cycle, with the skid buffer, S1 to S3 and the
 store buffer. They check ownership, data, order and deadlock, and each counterexample
 becomes a directed case in ``tests/cases``. The Weever-L1D protocol models document gives
-their contents, what they leave out, their results and the rules that they forced; six of
-those rules are not yet in the RTL and stand open in the Weever-L1D design review.
+their contents, what they leave out, their results and the rules that they forced. The
+findings that the models made after the RTL was written, and how each was closed, are
+listed in the Weever-L1D design review.
 
 The self-checking testbench is written from the interface, independently of the RTL.
 It plays the core and the L2, and its L2 model keeps an image of memory, checks

@@ -50,6 +50,8 @@ module l1d_lookup_pipe
   output logic [15:0]                        mask_write_write_bits,
   output logic                               mask_write_replace_read,
   output logic                               mask_write_replace_write,
+  output logic [SET_BITS-1:0]                mask_write_next_set,
+  output logic [WAY_BITS-1:0]                mask_write_next_way,
 
   // state array
   output logic [SET_BITS-1:0]                state_issue_head_set,
@@ -113,6 +115,10 @@ module l1d_lookup_pipe
   input  logic                               snoop_next_valid,
   input  logic [SET_BITS-1:0]                snoop_next_set,
   input  logic [WAY_BITS-1:0]                snoop_next_way,
+  // transactional access in S3 on the way of the deciding snoop, and its words
+  output logic                               snoop_access_valid,
+  output logic                               snoop_access_store,
+  output logic [15:0]                        snoop_access_words,
 
   // transaction tracker
   input  logic                               tx_active,
@@ -232,6 +238,8 @@ module l1d_lookup_pipe
   logic [WAYS-1:0]             s3_protected;
   logic                        s3_snoop_same_set;
   logic [WAY_BITS-1:0]         s3_snoop_way;
+  logic                        s3_snoop_tx;
+  logic [15:0]                 s3_words;
   logic [SETS-1:0]             s3_access_select;
   logic                        s3_castout;
   logic [WAYS-1:0]             s3_tag_match;
@@ -595,19 +603,34 @@ module l1d_lookup_pipe
   // victim for a miss, checked again in S3 against the live flags
   assign victim_allowed = ~state_lookup_tracked & ~s2_busy_ways & ~s2_protected_ways;
 
+  // words of the access, and whether it is a live transactional access to the set of the snoop that decides
+  // while it is in S3; both are registered for the snoop's compare
+  logic [3:0] s2_store_banks;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) s2_store_banks[w] = |s2_request.be[8*w +: 8];
+  end
+
   // S2 to S3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s3_castout <= 1'b0;
+      s3_snoop_tx <= 1'b0;
       previous_alloc <= '0;
       busy_before <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_castout <= s2_castout;
+      s3_snoop_tx <= s2_valid && s2_request.tx && !(s2_killed || abort_rollback) && snoop_next_valid
+                     && snoop_next_set == s2_set;
       previous_alloc <= alloc_valid ? 16'(1) << alloc_id : '0;
       busy_before <= entry_busy;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_words <= beat_words(s2_request.addr[6:5], s2_request.store ? s2_store_banks : 4'hF);
   end
 
   always_ff @(posedge clk) begin
@@ -699,6 +722,7 @@ module l1d_lookup_pipe
   logic [WAYS-1:0]     protected_ways;
   logic [15:0]         busy_lines;
   logic                busy_match;
+  logic [15:0]         passed_lines;
   logic [3:0]          busy_id;
   logic                order_wait;
   logic [1:0]          way_state;
@@ -752,6 +776,7 @@ module l1d_lookup_pipe
     for (int e = 0; e < 16; e++) begin
       busy_lines[e] = entry_busy[e] && (s3_busy_lines[e] || (previous_alloc[e] && s3_same_line_as_previous))
                       && !(s3_from_slot && done_seen[e]);
+      passed_lines[e] = entry_busy[e] && s3_busy_lines[e] && s3_from_slot && done_seen[e];
       if (busy_lines[e]) busy_id = 4'(e);
     end
     busy_match = |busy_lines;
@@ -779,9 +804,15 @@ module l1d_lookup_pipe
   assign aborted = s3_request.tx && (s3_killed || tx_aborted || abort_pending || abort_rollback);
   assign tx_mode = s3_request.tx && tx_active && !aborted;
 
-  // the access to the line a snoop decides on now is replayed after the snoop; a miss or a parity
-  // drop may change any way of the set. The snoop's set was compared in S2, in its mask read cycle.
-  assign cancel = s3_snoop_same_set && (!present || |parity_ways || s3_snoop_way == hit_way);
+  // a store to the line a snoop decides on now is replayed after the snoop, and so is a miss or a parity
+  // drop, which may change any way of the set. A load that hits goes on ahead of the snoop. The snoop counts
+  // the words of a transactional access to its way either way. The snoop's set was compared in S2, in its
+  // mask read cycle.
+  assign cancel = s3_snoop_same_set && (!present || |parity_ways || (s3_request.store && s3_snoop_way == hit_way));
+
+  assign snoop_access_valid = s3_snoop_tx && |s3_hit && s3_snoop_way == hit_way;
+  assign snoop_access_store = s3_request.store;
+  assign snoop_access_words = s3_words;
 
   logic               respond;
   logic [1:0]         respond_status;
@@ -903,9 +934,10 @@ module l1d_lookup_pipe
           mask_replace_write = !line_write;
         end
       end else begin
-        // miss
+        // miss; a request that passed a done entry of its line waits until that entry is free, because
+        // the entry's way may still hold the line's tracking and the line must be fetched into it
         queue_wait = 1'b1;
-        if (!id_found) begin
+        if (!id_found || |passed_lines) begin
           queue_wait_kind = WAIT_ANY;
         end else if (|reuse_ways) begin
           alloc_valid = 1'b1;
@@ -1017,6 +1049,10 @@ module l1d_lookup_pipe
       end
     end
   end
+
+  // the target of the next cycle's mask write, which the snoop checker compares a cycle ahead
+  assign mask_write_next_set = s3_set;
+  assign mask_write_next_way = hit_way;
 
   always_ff @(posedge clk) begin
     mask_write_set <= s3_set;

@@ -57,6 +57,7 @@ module l1d_miss_engine
   output logic [SET_BITS-1:0]               clean_done_set,
   output logic [WAY_BITS-1:0]               clean_done_way,
   input  logic [ENTRIES-1:0]                replay_pending,
+  input  logic                              commit_clear,
   input  logic                              abort_rollback,
 
   // array slot taken from the pipe
@@ -313,6 +314,7 @@ module l1d_miss_engine
     .clean_done_set           (clean_done_set),
     .clean_done_way           (clean_done_way),
     .replay_pending           (replay_pending_q),
+    .commit_clear             (commit_clear),
     .abort_rollback           (abort_rollback),
     .l2_miss_valid            (l2_miss_valid),
     .l2_miss_addr             (l2_miss_addr),

@@ -40,6 +40,7 @@ module l1d_miss_entries
   output logic [SET_BITS-1:0]               clean_done_set,
   output logic [WAY_BITS-1:0]               clean_done_way,
   input  logic [ENTRIES-1:0]                replay_pending,
+  input  logic                              commit_clear,
   input  logic                              abort_rollback,
 
   // miss requests
@@ -143,6 +144,7 @@ module l1d_miss_entries
   logic [ENTRIES-1:0]               keeps_written;
   logic [ENTRIES-1:0][15:0]         miss_mask;
   logic [ENTRIES-1:0][15:0]         keep_mask;
+  logic [ENTRIES-1:0]               commit_hold;
 
   // allocation by the tracker, only in a cycle in which the pipe does not allocate
   logic [ENTRIES-1:0] free;
@@ -322,7 +324,7 @@ module l1d_miss_entries
     once_pick_id    = 4'd0;
     once_checking   = 1'b0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if ((state[i] == ENTRY_ONCE_WAIT) & ~replay_pending[i]) begin
+      if ((state[i] == ENTRY_ONCE_WAIT) & ~replay_pending[i] & ~commit_hold[i]) begin
         once_pick_valid = 1'b1;
         once_pick_id    = 4'(i);
       end
@@ -443,6 +445,18 @@ module l1d_miss_entries
 
     assign miss_mask[i] = miss_mask_q;
     assign keep_mask[i] = keep_mask_q;
+
+    // a REGAIN granted once stays, secured, until its commit is over and is then checked like any line
+    // granted once, which writes it back. Checked before, it would be lost again and regained without end.
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        commit_hold[i] <= 1'b0;
+      end else if (alloc_here) begin
+        commit_hold[i] <= alloc_tracker;
+      end else if (commit_clear | abort_rollback) begin
+        commit_hold[i] <= 1'b0;
+      end
+    end
 
     // the grant as it arrives, and what a snoop after the last beat left of it
     logic push_here;

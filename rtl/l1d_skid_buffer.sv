@@ -101,4 +101,11 @@ module l1d_skid_buffer
     if (rst_n && in_fresh && in_valid) assert (!input_pending_q);
   end
 
+  // a request stays in the input register only behind a full hold entry, and the request that a stolen
+  // cycle displaces moves into the hold entry, so while the hold entry is empty no waiting request has
+  // met a stolen cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) assert (!input_pending_q || hold_valid_q);
+  end
+
 endmodule

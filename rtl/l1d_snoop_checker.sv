@@ -40,6 +40,13 @@ module l1d_snoop_checker
   input  logic [15:0]                      mask_write_write_bits,
   input  logic                             mask_write_replace_read,
   input  logic                             mask_write_replace_write,
+  input  logic [SET_BITS-1:0]              mask_write_next_set,
+  input  logic [WAY_BITS-1:0]              mask_write_next_way,
+
+  // transactional access in S3 on the decided way in the decision cycle
+  input  logic                             snoop_access_valid,
+  input  logic                             snoop_access_store,
+  input  logic [15:0]                      snoop_access_words,
 
   // line state flops
   input  logic [SETS-1:0][WAYS-1:0][1:0]   line_state,
@@ -208,10 +215,11 @@ module l1d_snoop_checker
     end
   end
 
-  // mask writes of the last two cycles
+  // mask writes of the last two cycles; their line compares are made a cycle ahead, against the operation
+  // that decides next
   logic                held_write_valid;
-  logic [SET_BITS-1:0] held_write_set;
-  logic [WAY_BITS-1:0] held_write_way;
+  logic                held_target;
+  logic                live_target;
   logic [15:0]         held_write_read_bits;
   logic [15:0]         held_write_write_bits;
   logic                held_write_replace_read;
@@ -226,8 +234,8 @@ module l1d_snoop_checker
   end
 
   always_ff @(posedge clk) begin
-    held_write_set           <= mask_write_set;
-    held_write_way           <= mask_write_way;
+    held_target              <= (mask_write_set == line_set_next) & (mask_write_way == line_way_next);
+    live_target              <= (mask_write_next_set == line_set_next) & (mask_write_next_way == line_way_next);
     held_write_read_bits     <= mask_write_read_bits;
     held_write_write_bits    <= mask_write_write_bits;
     held_write_replace_read  <= mask_write_replace_read;
@@ -241,8 +249,8 @@ module l1d_snoop_checker
   logic [15:0] read_set_bits;
   logic [15:0] write_set_bits;
 
-  assign held_match = held_write_valid & (held_write_set == b_set) & (held_write_way == b_way);
-  assign live_match = mask_write_valid & (mask_write_set == b_set) & (mask_write_way == b_way);
+  assign held_match = held_write_valid & held_target;
+  assign live_match = mask_write_valid & live_target;
 
   always_comb begin
     read_held  = mask_array_read_bits;
@@ -286,7 +294,10 @@ module l1d_snoop_checker
   logic       tracked_read;
   logic       tracked_write;
   logic       evict;
+  logic       access_read;
+  logic       access_write;
   logic       meets_read;
+  logic       meets_access;
   logic       meets_write;
   logic       conflict_write;
   logic       conflict_read;
@@ -310,14 +321,21 @@ module l1d_snoop_checker
     end
   end
 
-  assign tracked_read  = flag_read & tx_active;
+  // a load in S3 sets its read bits at the decision edge. A store there is replayed after the snoop,
+  // which counts its words as if it had written, so that a rejected snoop holds for the store's retry. When
+  // the access is the first tracked one of its kind the mask bits are stale and only its own words count.
+  assign access_read   = snoop_access_valid & ~snoop_access_store;
+  assign access_write  = snoop_access_valid & snoop_access_store;
+  assign tracked_read  = (flag_read | access_read) & tx_active;
   assign tracked_write = flag_write & tx_active;
 
   assign evict          = b_type == SNOOP_EVICT;
   assign meets_read     = evict | (|(b_mask & read_set_bits));
+  assign meets_access   = evict | (|(b_mask & snoop_access_words));
   assign meets_write    = evict | (|(b_mask & write_set_bits));
-  assign conflict_write = tracked_write & meets_write;
-  assign conflict_read  = tracked_read & meets_read & (b_type != SNOOP_READ);
+  assign conflict_write = tx_active & ((flag_write & meets_write) | (access_write & meets_access));
+  assign conflict_read  = tx_active & ((flag_read & meets_read) | (access_read & meets_access))
+                        & (b_type != SNOOP_READ);
   assign conflict       = conflict_write | conflict_read;
   assign secured_hit    = flag_secured & tracked_write & ~conflict & state_now[1];
   assign at_limit       = reject_count >= reject_limit;
@@ -351,24 +369,26 @@ module l1d_snoop_checker
     end
   end
 
-  // internal drop of a line granted once
-  logic is_once;
-  logic once_tracked;
-  logic once_drop;
+  // a line granted once never stays E or M. A written line stays S with its tracking and is regained at
+  // commit, and a line only read by the transaction stays S. A line that a plain store made M is written
+  // back, and any other line is dropped; a dropped line keeps its flags in the invalid way.
+  logic       is_once;
+  logic       once_keep;
+  logic [1:0] once_state;
 
-  assign is_once      = b_valid & (b_op == OP_ONCE);
-  assign once_tracked = tracked_read | tracked_write;
-  assign once_drop    = is_once & ~once_tracked;
+  assign is_once    = b_valid & (b_op == OP_ONCE);
+  assign once_keep  = tracked_write | (tracked_read & (state_now != MESI_M));
+  assign once_state = (once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I;
 
   // state change
   assign snoop_compare_valid = is_snoop | is_once;
   assign snoop_compare_set   = b_set;
   assign snoop_compare_way   = b_way;
 
-  assign snoop_update_valid         = (is_snoop & ~reject & ~snoop_fill_pending) | once_drop;
+  assign snoop_update_valid         = (is_snoop & ~reject & ~snoop_fill_pending) | is_once;
   assign snoop_update_set           = b_set;
   assign snoop_update_way           = b_way;
-  assign snoop_update_state         = is_once ? MESI_I : served_state;
+  assign snoop_update_state         = is_once ? once_state : served_state;
   assign snoop_update_keep_tracking = is_once | ~abort_now;
 
   // the entry installs what the snoop left of the line, the state flops stay as they are until then
@@ -395,7 +415,7 @@ module l1d_snoop_checker
   assign job_push_way   = b_way;
 
   assign once_check_done      = is_once;
-  assign once_check_writeback = once_drop & (state_now == MESI_M);
+  assign once_check_writeback = is_once & ~once_keep & (state_now == MESI_M);
 
   assign query_result_valid      = b_valid & (b_op == OP_QUERY);
   assign query_result_write_bits = write_set_bits;
@@ -424,7 +444,7 @@ module l1d_snoop_checker
 
   always_ff @(posedge clk) begin
     l2_rsp_result  <= is_snoop & reject;
-    l2_rsp_tracked <= is_snoop & (tracked_read | tracked_write) & ~abort_now;
+    l2_rsp_tracked <= is_snoop & (tracked_read | tracked_write | (access_write & tx_active)) & ~abort_now;
     l2_rsp_data    <= is_snoop & ~reject & served_data;
   end
 

@@ -2,7 +2,7 @@ module weever_l1d
   import l1d_pkg::*;
 #(
   parameter int WAYS = 8,
-  parameter int SCAN_CHAINS = 61,
+  parameter int SCAN_CHAINS = 66,
   localparam int SET_BITS = $clog2(256 / WAYS),
   localparam int WAY_BITS = $clog2(WAYS)
 ) (
@@ -169,6 +169,8 @@ module weever_l1d
   logic [15:0]                    mask_write_write_bits;
   logic                           mask_write_replace_read;
   logic                           mask_write_replace_write;
+  logic [SET_BITS-1:0]            mask_write_next_set;
+  logic [WAY_BITS-1:0]            mask_write_next_way;
 
   l1d_tag_array #(.WAYS(WAYS)) u_tag_array (
     .clk          (clk),
@@ -278,6 +280,9 @@ module weever_l1d
   logic [1:0]                       fill_override_state;
   logic [2:0]                       job_count;
   logic                             snoop_given_up;
+  logic                             snoop_access_valid;
+  logic                             snoop_access_store;
+  logic [15:0]                      snoop_access_words;
 
   // miss engine
   logic                             alloc_valid;
@@ -408,6 +413,8 @@ module weever_l1d
     .mask_write_write_bits    (mask_write_write_bits),
     .mask_write_replace_read  (mask_write_replace_read),
     .mask_write_replace_write (mask_write_replace_write),
+    .mask_write_next_set      (mask_write_next_set),
+    .mask_write_next_way      (mask_write_next_way),
     .state_issue_head_set     (state_issue_head_set),
     .state_issue_head_valid   (state_issue_head_valid),
     .state_issue_replay_set   (state_issue_replay_set),
@@ -464,6 +471,9 @@ module weever_l1d
     .snoop_next_valid         (snoop_next_valid),
     .snoop_next_set           (snoop_next_set),
     .snoop_next_way           (snoop_next_way),
+    .snoop_access_valid       (snoop_access_valid),
+    .snoop_access_store       (snoop_access_store),
+    .snoop_access_words       (snoop_access_words),
     .tx_active                (tx_active),
     .tx_aborted               (tx_aborted),
     .commit_clear             (commit_clear),
@@ -514,6 +524,7 @@ module weever_l1d
     .clean_done_set            (clean_done_set),
     .clean_done_way            (clean_done_way),
     .replay_pending            (replay_pending),
+    .commit_clear              (commit_clear),
     .abort_rollback            (abort_rollback),
     .array_request_valid       (array_request_valid),
     .array_request_kind        (array_request_kind),
@@ -597,6 +608,11 @@ module weever_l1d
     .mask_write_write_bits     (mask_write_write_bits),
     .mask_write_replace_read   (mask_write_replace_read),
     .mask_write_replace_write  (mask_write_replace_write),
+    .mask_write_next_set       (mask_write_next_set),
+    .mask_write_next_way       (mask_write_next_way),
+    .snoop_access_valid        (snoop_access_valid),
+    .snoop_access_store        (snoop_access_store),
+    .snoop_access_words        (snoop_access_words),
     .line_state                (line_state),
     .line_tx_read              (line_tx_read),
     .line_tx_write             (line_tx_write),
