@@ -41,10 +41,9 @@ Parameters
        tag ``addr[51:12]``. 4 ways have 64 sets, set ``addr[12:7]`` and tag
        ``addr[51:13]``.
    * - ``SCAN_CHAINS``
-     - N = 61
+     - N = 66
      - Number of scan chains, the width of ``scan_in`` and ``scan_out``. Set from the
-       flop count of the first synthesis (15,504 / 256, rounded up) and checked again at
-       RTL freeze.
+       flop count at RTL freeze (16,859 / 256, rounded up).
 
 ``SET_BITS`` is log2(256/WAYS), so 5 or 6, and ``WAY_BITS`` is log2(WAYS), so 3 or 2.
 

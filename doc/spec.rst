@@ -469,7 +469,7 @@ M7).
      - 1.98
    * - south, 247.3 um
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 123 at N = 61
+     - 133 at N = 66
      - 1,287 + 965 = 2,252
      - 18
 
@@ -539,12 +539,20 @@ Test
 Full scan uses SDFH flops, swapped in after the floorplan and stitched by location after
 global placement, in chains of at most 320 flops. The number of chains N is the flop
 count divided by 256, rounded up, which leaves 25% for growth before a chain passes 320.
-The first synthesis has 15,504 flops, so N = 61 (``SCAN_CHAINS``) and the chains hold
-254 or 255 flops. The placeholder of 48 would have given 323 flops a chain. N is checked
-again at RTL freeze. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
+The first synthesis had 15,504 flops, which gave N = 61. The RTL at freeze has 16,859
+flops, so N = 66 (``SCAN_CHAINS``) and the chains hold 255 or 256 flops. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
 The flow connects every scan flop's enable to ``scan_en``, stitches the chains and
 removes the ties. No register has an asynchronous reset, since such a flop has no scan
 version in the kit. A scan shift simulation runs through every chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``edc8499``. Its synthesis gives 64,170 cells, 16,859 of
+them flops, with a cell area of 9,834 um2 as the floorplan counts it. At the 56% starting
+utilization the core is 251.96 um wide and 157.41 um high (39,661 um2), and the die,
+with its margin of 2.16 um, is 256.28 by 161.73 um (41,449 um2). A later change to the
+RTL needs a reason from a report, a review or a failing test, named in its commit.
 
 Levels and sign-off
 -------------------
