@@ -69,7 +69,8 @@
    "+test=misses +seed=3",
    "+test=random +seed=4",
    "+test=reset +seed=5 +reset_cycles=1",
-   "+test=reset +seed=6 +reset_cycles=3"
+   "+test=reset +seed=6 +reset_cycles=3",
+   "+test=cases"
   ]
  },
  "spec": "doc/spec.rst",

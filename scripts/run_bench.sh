@@ -38,6 +38,7 @@ runs() {
 +test=random +seed=4
 +test=reset +seed=5 +reset_cycles=1
 +test=reset +seed=6 +reset_cycles=3
++test=cases
 LIST
   fi
 }

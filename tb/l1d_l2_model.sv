@@ -124,6 +124,14 @@ package l1d_l2_model_pkg;
     int random_snoop_percent = 0;
     int answers_at_bound = 0;
 
+    // another core's store behind an accepted WRITE, applied when the snoop is accepted
+    bit [15:0] remote_words[int];
+    bit [63:0] remote_value[int];
+
+    // Snoops of a way that refetches its own tracked line may also go after the miss, before the
+    // first fill beat, as another core's request that the refetch waits behind would send them.
+    bit snoop_refetch = 0;
+
     // castout intake
     bit co_active = 0;
     line_addr_t co_line;
@@ -371,6 +379,8 @@ package l1d_l2_model_pkg;
         presented.accept_edge = at_edge;
         if (presented.snoop_type != SNOOP_CONFIG)
           directory[index_of(presented.set, presented.way)].last_snoop_edge = at_edge;
+        if (remote_words.exists(presented.id))
+          remote_write(presented.target_line, remote_words[presented.id], remote_value[presented.id]);
         outstanding.push_back(presented);
         presenting = 0;
       end
@@ -549,7 +559,7 @@ package l1d_l2_model_pkg;
       if (outputs.miss_type == MISS_READ && !(outputs.miss_mask inside {16'h000f, 16'h00f0, 16'h0f00, 16'hf000}))
         tb_error($sformatf("%s: a load's mask is the 4 words of its beat", what));
       if (outputs.miss_type inside {MISS_READ, MISS_OWN} &&
-          !model.request_words(line, outputs.miss_mask, outputs.miss_type == MISS_OWN))
+          !model.request_words(line, outputs.miss_mask, outputs.miss_type == MISS_OWN, model.write_set(line)))
         tb_error($sformatf("%s: the mask is not the words of a %s waiting for the line", what,
                            outputs.miss_type == MISS_OWN ? "store" : "load"));
       if (outputs.miss_type == MISS_REGAIN) begin
@@ -679,7 +689,8 @@ package l1d_l2_model_pkg;
         int index;
         snoop = snoop_queue[0];
         index = index_of(snoop.set, snoop.way);
-        if (snoop.snoop_type == SNOOP_CONFIG || !directory[index].fill_pending) begin
+        if (snoop.snoop_type == SNOOP_CONFIG || !directory[index].fill_pending ||
+            (snoop_refetch && directory[index].tracked && entries[directory[index].entry].beats_sent == 0)) begin
           void'(snoop_queue.pop_front());
           if (snoop.snoop_type != SNOOP_CONFIG) begin
             snoop.target_valid = directory[index].valid;
@@ -725,6 +736,10 @@ package l1d_l2_model_pkg;
             directory[index].held = 1;
             directory[index].state = entries[pick].grant;
             directory[index].fill_done_edge = at_edge + 1;
+            // The requester of a ONCE grant counts as tracking the line until an answer says
+            // otherwise, so its snoops go on after the line is written back or dropped.
+            if (entries[pick].grant == GRANT_ONCE)
+              directory[index].tracked = 1;
             entries[pick].valid = 0;
           end
         end

@@ -665,11 +665,16 @@ package l1d_ref_model_pkg;
       image[line] = current;
     endfunction
 
-    // the words of a request still waiting, as a miss mask must give them
-    function bit request_words(line_addr_t line, bit [15:0] mask, bit store);
+    // The words of a request still waiting, as a miss mask must give them. A store to a written
+    // line that lost ownership adds the line's written words.
+    function bit request_words(line_addr_t line, bit [15:0] mask, bit store, bit [15:0] written);
       foreach (waiting[serial])
-        if (waiting[serial].line == line && (store ? waiting[serial].write_words : waiting[serial].read_words) == mask)
-          return 1'b1;
+        if (waiting[serial].line == line) begin
+          bit [15:0] words;
+          words = store ? waiting[serial].write_words : waiting[serial].read_words;
+          if (words == mask || (store && (words | written) == mask))
+            return 1'b1;
+        end
       return 1'b0;
     endfunction
 

@@ -159,6 +159,7 @@ module weever_l1d_tb;
   int reset_cycles_left = 0;
   longint reset_start_edge = -100;
   bit last_rst_sampled = 0;
+  bit reset_acted = 0;
   int resets_done = 0;
 
   // clock
@@ -176,7 +177,9 @@ module weever_l1d_tb;
     edge_count++;
     now_edge = edge_count;
 
-    if (agents_running) begin
+    // Outputs sampled at the first edge that samples rst_n low still come from the flops'
+    // start values, so the agents judge nothing before the edge after it.
+    if (agents_running && reset_acted) begin
       l2_out.rst_n = rst_n;
       l2_out.req_ready = l2_req_ready === 1'b1;
       l2_out.rsp_valid = l2_rsp_valid === 1'b1;
@@ -241,6 +244,8 @@ module weever_l1d_tb;
       cmt.watchdog(edge_count, watchdog_edges);
     end
     last_rst_sampled = rst_n;
+    if (!rst_n)
+      reset_acted = 1;
 
     if (reset_cycles_left > 0) begin
       rst_n <= 1'b0;
@@ -1039,8 +1044,10 @@ module weever_l1d_tb;
           else
             serial = load(addr, tx, 0, snoop_edge + offset);
 
-          // expected answer for the planned order
-          access_first = offset <= -2;
+          // Expected answer for the planned order. An access in S3 in the snoop's decision cycle
+          // (offset -1) takes effect first, except a plain store, which an accepted snoop cancels.
+          // The words of a transactional access there count in the snoop's compare.
+          access_first = offset <= -2 || (offset == -1 && kind != 1);
           exp_result = RESULT_ACCEPT;
           exp_tracked = 0;
           exp_data = 0;
@@ -1079,6 +1086,10 @@ module weever_l1d_tb;
                                snoop_name(2'(snoop_type)), actual, offset));
           if (kind >= 4 && lsu.results[serial].answer_edge - lsu.results[serial].accept_edge > LOAD_HIT_BOUND)
             tb_error($sformatf("offset %0d %s: a load hit to another way of the set took %0d cycles", offset,
+                               snoop_name(2'(snoop_type)), lsu.results[serial].answer_edge - lsu.results[serial].accept_edge));
+          if ((kind == 0 || kind == 2) && access_first &&
+              lsu.results[serial].answer_edge - lsu.results[serial].accept_edge > LOAD_HIT_BOUND)
+            tb_error($sformatf("offset %0d kind %0d %s: a load hit ahead of the snoop took %0d cycles", offset, kind,
                                snoop_name(2'(snoop_type)), lsu.results[serial].answer_edge - lsu.results[serial].accept_edge));
           if ((l2.miss_count[line] - misses_before != 0) != expect_miss)
             tb_error($sformatf("offset %0d kind %0d %s: %0d misses, expected %0d", offset, kind,
@@ -2283,6 +2294,1419 @@ module weever_l1d_tb;
     drain_and_compare("reset");
   endtask
 
+  // directed cases of the protocol models, one task a case
+
+  string case_name = "";
+  int case_tag = 1000;
+  int case_checks = 0;
+
+  function automatic void check_case(bit ok, string message);
+    case_checks++;
+    if (!ok)
+      tb_error({case_name, ": ", message});
+  endfunction
+
+  // each call gives a line not used before, above every earlier one of its set
+  function automatic line_addr_t fresh_line(int set = 3);
+    case_tag++;
+    return make_line(case_tag, set);
+  endfunction
+
+  function automatic int misses_of(line_addr_t line);
+    return l2.miss_count.exists(line) ? l2.miss_count[line] : 0;
+  endfunction
+
+  function automatic bit [63:0] l2_word(line_addr_t line, int word);
+    line_t data;
+    data = l2.read_memory(line);
+    return data[64*word +: 64];
+  endfunction
+
+  function automatic bit answered_ok(longint serial);
+    return lsu.results[serial].done && lsu.results[serial].status == STATUS_OK;
+  endfunction
+
+  function automatic bit [63:0] first_word(longint serial);
+    return lsu.results[serial].rdata[63:0];
+  endfunction
+
+  function automatic longint latency_of(longint serial);
+    return lsu.results[serial].answer_edge - lsu.results[serial].accept_edge;
+  endfunction
+
+  function automatic bit castout_of(line_addr_t line, bit [1:0] kind);
+    return l2.last_castout_kind.exists(line) && l2.last_castout_kind[line] == kind;
+  endfunction
+
+  function automatic bit answer_is(int id, bit result, bit tracked);
+    return l2.answered.exists(id) && l2.answered[id].result == result && l2.answered[id].tracked == tracked;
+  endfunction
+
+  // -1 leaves a field unchecked
+  function automatic void check_answer(int id, int result, int tracked, int data, string what);
+    snoop_t answer;
+    if (!l2.answered.exists(id)) begin
+      check_case(0, {what, ": no answer"});
+      return;
+    end
+    answer = l2.answered[id];
+    check_case(result < 0 || int'(answer.result) == result,
+               $sformatf("%s answered %s, expected %s", what, answer.result ? "REJECT" : "ACCEPT",
+                         result == 1 ? "REJECT" : "ACCEPT"));
+    check_case(tracked < 0 || int'(answer.tracked) == tracked,
+               $sformatf("%s answered tracked %0d, expected %0d", what, answer.tracked, tracked));
+    check_case(data < 0 || int'(answer.data) == data,
+               $sformatf("%s answered data %0d, expected %0d", what, answer.data, data));
+  endfunction
+
+  function automatic void check_accept_edge(longint actual, longint planned, string what);
+    check_case(actual == planned, $sformatf("bench: %s accepted at edge %0d, planned %0d", what, actual, planned));
+  endfunction
+
+  function automatic bit new_notice(int notices_before, int reason, line_addr_t line);
+    if (cmt.notices.size() <= notices_before)
+      return 1'b0;
+    return cmt.notices[notices_before].reason == 8'(reason) && cmt.notices[notices_before].addr == line_base(line);
+  endfunction
+
+  task automatic bring_line(line_addr_t line, bit [1:0] grant = GRANT_E);
+    l2.forced_grant[line] = grant;
+    void'(load(line_base(line) + 52'd120));
+    quiesce();
+  endtask
+
+  task automatic wait_castout(line_addr_t line, bit [1:0] kind, int limit = 400);
+    for (int waited = 0; waited < limit && !castout_of(line, kind); waited++)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_misses(line_addr_t line, int count, int limit = 400);
+    for (int waited = 0; waited < limit && misses_of(line) < count; waited++)
+      @(negedge clk);
+  endtask
+
+  // edge at which the L2 model transferred the given beat of a line, -1 if none since the edge
+  function automatic longint beat_edge(line_addr_t line, int beat, longint since);
+    for (int i = l2.fill_log.size() - 1; i >= 0; i--)
+      if (l2.fill_log[i].line == line && l2.fill_log[i].beat == beat && l2.fill_log[i].at_edge + 1 > since)
+        return l2.fill_log[i].at_edge + 1;
+    return -1;
+  endfunction
+
+  task automatic wait_beat(line_addr_t line, int beat, longint since, int limit = 400);
+    for (int waited = 0; waited < limit && beat_edge(line, beat, since) < 0; waited++)
+      @(negedge clk);
+  endtask
+
+  // The L2 grants no more miss credits, and loads of other lines use up those the block holds,
+  // so that the next miss waits in the block.
+  task automatic drain_miss_credits(int set);
+    l2.hold_miss_credits = 1;
+    wait_edges(3);
+    while (l2.miss_granted - l2.miss_used > 0) begin
+      void'(load(line_base(fresh_line(set))));
+      wait_lsu_idle();
+    end
+  endtask
+
+  // Every case starts from a reset, so that it finds every line invalid, reject limit 1, and the
+  // L2 model with its default settings.
+  task automatic start_case(string name, bit hold_castout_credits = 0, int miss_credits = 6);
+    case_name = name;
+    lsu.drop_queued();
+    l2.forced_grant.delete();
+    l2.remote_tracked.delete();
+    l2.held_lines.delete();
+    l2.hold_miss_credits = 0;
+    l2.hold_fills = 0;
+    l2.hold_co_credits = hold_castout_credits;
+    l2.miss_target = miss_credits;
+    l2.co_target = 8;
+    l2.fill_start_delay = 1;
+    l2.fill_spacing = 0;
+    l2.fill_gap_max = 0;
+    l2.snoop_refetch = 0;
+    reset_cycles_left = 2;
+    while (rst_n)
+      @(negedge clk);
+
+    // A request that a failed case left offered is withdrawn while rst_n is low, when the block
+    // can take no transfer.
+    if (lsu.valid) begin
+      lsu.results[lsu.current_serial].dropped = 1;
+      lsu.valid = 0;
+    end
+    while (!rst_n || l2_reset_active !== 1'b0 || lsu_req_ready !== 1'b1)
+      @(negedge clk);
+    wait_edges(8);
+    configure(0, 1);
+  endtask
+
+  task automatic case_dr01();
+    line_addr_t x;
+    bit [63:0] old_word, new_word;
+    longint serial;
+    int id, misses;
+
+    start_case("dr01_no_data_from_tx_write");
+    x = fresh_line();
+    bring_line(x);
+    old_word = l2_word(x, 0);
+    new_word = ~old_word;
+    do_command(OP_BEGIN);
+    serial = store_word(line_base(x), new_word, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), "transactional store to an E line not answered OK");
+    check_case(!l2.last_castout_kind.exists(x), "a castout left for a line that was E");
+
+    id = snoop_line(SNOOP_READ, x, 16'h0020, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 1, 0, "READ on word 5 of a line with a transactional write");
+    wait_edges(20);
+    check_case(!l2.last_castout_kind.exists(x), "an l2_co beat left for the line with a transactional write");
+
+    serial = load(line_base(x), 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == new_word,
+               $sformatf("transactional load returned %h, its own store wrote %h", first_word(serial), new_word));
+    do_command(OP_ABORT, 0);
+
+    misses = misses_of(x);
+    serial = load(line_base(x));
+    wait_request(serial);
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "load after the abort sent no READ miss");
+    check_case(first_word(serial) == old_word,
+               $sformatf("load after the abort returned %h, the committed word is %h", first_word(serial), old_word));
+    check_case(l2_word(x, 0) == old_word, "the L2 image lost the committed word 0");
+    check_case(!l2.last_castout_kind.exists(x), "an l2_co beat left for the line");
+  endtask
+
+  // One access and one snoop at offsets d = s - a from -3 to +3. An accepted WRITE that the
+  // access follows stands for another core's store to the snooped word.
+  task automatic case_dr02();
+    start_case("dr02_snoop_offset");
+    for (int kind = 0; kind < 4; kind++)
+      for (int snoop_type = 0; snoop_type < 2; snoop_type++)
+        for (int word = 0; word <= 8; word += 8)
+          for (int d = -3; d <= 3; d++) begin
+            line_addr_t x;
+            bit store, tx, snoop_first, meets, accepted, expect_miss;
+            bit [15:0] mask, words;
+            longint a, s, serial;
+            int id, misses;
+            string what, access;
+
+            store = kind[0];
+            tx = kind[1];
+            mask = 16'h1 << word;
+            words = store ? 16'h0001 : 16'h000f;
+            snoop_first = d <= 0;
+            meets = snoop_type == SNOOP_WRITE ? (mask & words) != 0 : store && (mask & words) != 0;
+            if (tx)
+              access = "transactional";
+            else
+              access = "plain";
+            if (store)
+              access = {access, " store"};
+            else
+              access = {access, " load"};
+            what = $sformatf("%s, %s on word %0d, d = %0d", access, snoop_name(2'(snoop_type)), word, d);
+
+            x = fresh_line();
+            bring_line(x);
+            if (tx)
+              do_command(OP_BEGIN);
+            s = now_edge + 10;
+            a = s - d;
+            misses = misses_of(x);
+            id = snoop_line(2'(snoop_type), x, mask, CHECK_LOOSE, s);
+            if (snoop_type == SNOOP_WRITE && snoop_first) begin
+              l2.remote_words[id] = mask;
+              l2.remote_value[id] = random64();
+            end
+            if (store)
+              serial = store_word(line_base(x), random64(), tx, 0, a);
+            else
+              serial = load(line_base(x), tx, 0, a);
+            wait_snoop(id);
+            wait_request(serial);
+            check_accept_edge(l2.answered[id].accept_edge, s, {what, ": snoop"});
+            check_accept_edge(lsu.results[serial].accept_edge, a, {what, ": access"});
+            check_case(l2.answered[id].answer_edge - l2.answered[id].accept_edge == SNOOP_ANSWER_EDGES,
+                       $sformatf("%s: snoop answered after %0d cycles", what,
+                                 l2.answered[id].answer_edge - l2.answered[id].accept_edge));
+
+            accepted = !(tx && !snoop_first && meets);
+            if (!accepted)
+              check_answer(id, RESULT_REJECT, 1, 0, what);
+            else if (tx)
+              check_answer(id, RESULT_ACCEPT, !snoop_first, 0, what);
+            else
+              check_answer(id, RESULT_ACCEPT, 0, store && d >= 2, what);
+
+            if (store)
+              expect_miss = accepted && d <= 1;
+            else
+              expect_miss = snoop_type == SNOOP_WRITE && snoop_first;
+            check_case(misses_of(x) - misses == int'(expect_miss),
+                       $sformatf("%s: %0d misses before the answer, expected %0d", what, misses_of(x) - misses,
+                                 expect_miss));
+            if (expect_miss && misses_of(x) > misses)
+              check_case(l2.last_miss_type[x] == (store ? MISS_OWN : MISS_READ),
+                         $sformatf("%s: miss of type %0d", what, l2.last_miss_type[x]));
+            check_case(answered_ok(serial), {what, ": access not answered OK"});
+            if (!store && !expect_miss)
+              check_case(latency_of(serial) <= LOAD_HIT_BOUND,
+                         $sformatf("%s: load hit answered after %0d cycles", what, latency_of(serial)));
+            if (store && accepted && d == 1)
+              check_case(latency_of(serial) > 4, $sformatf("%s: store in S3 in the decision cycle was not replayed", what));
+
+            if (tx)
+              do_command(OP_COMMIT, 0);
+            for (int beat = 0; beat < 4; beat++)
+              void'(load(line_base(x) + 52'(32 * beat)));
+            quiesce();
+          end
+  endtask
+
+  task automatic case_dr03();
+    line_addr_t x;
+    longint first, second, base;
+    int id, cleans;
+
+    start_case("dr03_stale_mask_bits");
+    x = fresh_line();
+    bring_line(x);
+    do_command(OP_BEGIN);
+    void'(load(line_base(x) + 52'd64, 1'b1));
+    void'(load(line_base(x) + 52'd96, 1'b1));
+    for (int word = 8; word < 16; word++)
+      void'(store_word(line_base(x) + 52'(8 * word), random64(), 1'b1));
+    wait_lsu_idle();
+    do_command(OP_COMMIT, 0);
+    id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 0, 1, "READ of the committed line");
+    l2.forced_grant[x] = GRANT_S;
+
+    for (int word = 0; word < 8; word++) begin
+      if (!l2.holds(x)) begin
+        void'(load(line_base(x)));
+        quiesce();
+      end
+      do_command(OP_BEGIN);
+      base = now_edge + 6;
+      first = load(line_base(x), 1'b1, 0, base);
+      second = load(line_base(x) + 52'd32, 1'b1, 0, base + 1);
+      wait_request(first);
+      wait_request(second);
+      check_accept_edge(lsu.results[first].accept_edge, base, "first transactional load");
+      check_accept_edge(lsu.results[second].accept_edge, base + 1, "second transactional load");
+      id = snoop_line(SNOOP_WRITE, x, 16'h1 << word, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_REJECT, 1, -1, $sformatf("WRITE on word %0d after loads of words 0 to 7", word));
+      id = snoop_line(SNOOP_WRITE, x, 16'h0200, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 9, whose bits are stale");
+      do_command(OP_COMMIT, 0);
+      quiesce();
+    end
+
+    // back-to-back first transactional stores to an E line, one snoop a transaction
+    for (int word = 0; word < 2; word++) begin
+      x = fresh_line();
+      bring_line(x);
+      cleans = l2.castouts_by_kind[CO_CLEAN];
+      do_command(OP_BEGIN);
+      base = now_edge + 6;
+      first = store_word(line_base(x), random64(), 1'b1, 0, base);
+      second = store_word(line_base(x) + 52'd8, random64(), 1'b1, 0, base + 1);
+      wait_request(first);
+      wait_request(second);
+      check_accept_edge(lsu.results[first].accept_edge, base, "first transactional store");
+      check_accept_edge(lsu.results[second].accept_edge, base + 1, "second transactional store");
+      check_case(answered_ok(first) && answered_ok(second), "back-to-back transactional stores not answered OK");
+      check_case(l2.castouts_by_kind[CO_CLEAN] == cleans, "a CLEAN left for a line that was E");
+      id = snoop_line(SNOOP_READ, x, 16'h1 << word, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_REJECT, 1, 0, $sformatf("READ on written word %0d", word));
+      do_command(OP_COMMIT, 0);
+      quiesce();
+    end
+  endtask
+
+  task automatic case_dr05();
+    start_case("dr05_commit_waits_for_stores");
+    for (int stream = 0; stream < 2; stream++) begin
+      line_addr_t x, hit;
+      longint base, store_serial, commit_serial, first_load, last_load, release_edge;
+      int misses;
+
+      hit = fresh_line(7);
+      if (stream)
+        bring_line(hit);
+      x = fresh_line();
+      l2.held_lines[x] = 1;
+      misses = misses_of(x);
+      do_command(OP_BEGIN);
+      base = now_edge + 6;
+      store_serial = store_word(line_base(x), random64(), 1'b1, 0, base);
+      commit_serial = command(OP_COMMIT, base + 1);
+      first_load = lsu.serial_counter + 1;
+      if (stream)
+        for (int k = 0; k < 300; k++)
+          void'(load(line_base(hit) + 52'(32 * (k % 4)), 1'b0, 0, k == 0 ? base + 2 : 0));
+      last_load = lsu.serial_counter;
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN, "the transactional store sent no OWN miss");
+      wait_edges(10);
+      check_case(!lsu.results[store_serial].done, "the missing store answered before its fill");
+      check_case(!cmt.results[commit_serial].done, "COMMIT answered before its store's fill");
+      release_edge = now_edge;
+      l2.held_lines.delete(x);
+      wait_request(store_serial);
+      wait_command(commit_serial);
+      check_accept_edge(lsu.results[store_serial].accept_edge, base, "transactional store");
+      check_accept_edge(cmt.results[commit_serial].accept_edge, base + 1, "COMMIT");
+      check_case(answered_ok(store_serial) && lsu.results[store_serial].answer_edge > release_edge,
+                 "the store was not answered OK after its fill");
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+      check_case(cmt.results[commit_serial].answer_edge > lsu.results[store_serial].answer_edge,
+                 $sformatf("COMMIT answered at edge %0d, its store at edge %0d", cmt.results[commit_serial].answer_edge,
+                           lsu.results[store_serial].answer_edge));
+      check_case(cmt.results[commit_serial].answer_edge <=
+                 (cmt.results[commit_serial].accept_edge + 8 > lsu.results[store_serial].answer_edge + 5 ?
+                  cmt.results[commit_serial].accept_edge + 8 : lsu.results[store_serial].answer_edge + 5),
+                 $sformatf("COMMIT answered at edge %0d, later than its bound", cmt.results[commit_serial].answer_edge));
+      wait_lsu_idle();
+      if (stream) begin
+        check_case(cmt.results[commit_serial].answer_edge < lsu.results[last_load].accept_edge,
+                   "COMMIT not answered while hitting loads ran");
+        for (longint serial = first_load; serial <= last_load; serial++)
+          check_case(answered_ok(serial), "a hitting load of the stream was not answered OK");
+      end
+    end
+  endtask
+
+  task automatic case_dr06();
+    start_case("dr06_abort_in_flight");
+    configure(0, 0);
+    for (int core_abort = 0; core_abort < 2; core_abort++) begin
+      line_addr_t x;
+      longint base, rollback_cycle, serials[4], abort_serial;
+      int id, notices, misses;
+      longint loads[4];
+
+      x = fresh_line();
+      bring_line(x);
+      do_command(OP_BEGIN);
+      notices = cmt.notices.size();
+      base = now_edge + 8;
+      for (int k = 0; k < 3; k++)
+        serials[k] = store_word(line_base(x) + 52'(8 * k), random64(), 1'b1, 0, base + k);
+      serials[3] = load(line_base(x) + 52'd24, 1'b1, 0, base + 3);
+      if (core_abort) begin
+        abort_serial = command(OP_ABORT, base + 2);
+        rollback_cycle = base + 4;
+      end else begin
+        id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE, base + 1);
+        rollback_cycle = base + 3;
+      end
+      foreach (serials[k])
+        wait_request(serials[k]);
+      if (core_abort) begin
+        wait_command(abort_serial);
+        check_accept_edge(cmt.results[abort_serial].accept_edge, base + 2, "ABORT");
+        check_case(cmt.results[abort_serial].done && cmt.results[abort_serial].reason == 0, "ABORT not answered 0");
+      end else begin
+        wait_snoop(id);
+        wait_edges(40);
+        check_accept_edge(l2.answered[id].accept_edge, base + 1, "WRITE snoop");
+        check_answer(id, RESULT_ACCEPT, 0, 0, "WRITE on word 0 at the limit");
+        check_case(new_notice(notices, 10, x), "no NOTICE 10 with the line's address");
+        if (cmt.notices.size() > notices)
+          do_command(OP_ACK, 0);
+        else
+          do_command(OP_ABORT, 0);
+      end
+      foreach (serials[k]) begin
+        check_accept_edge(lsu.results[serials[k]].accept_edge, base + k, $sformatf("transactional request %0d", k));
+        check_case(lsu.results[serials[k]].done, $sformatf("transactional request %0d not answered", k));
+        if (lsu.results[serials[k]].status == STATUS_OK && (core_abort || cmt.notices.size() > notices))
+          check_case(lsu.results[serials[k]].answer_edge - 2 < rollback_cycle,
+                     $sformatf("transactional request %0d in S3 in cycle %0d answered OK, the rollback cycle is %0d", k,
+                               lsu.results[serials[k]].answer_edge - 2, rollback_cycle));
+      end
+
+      misses = misses_of(x);
+      for (int word = 0; word < 4; word++)
+        loads[word] = load(line_base(x) + 52'(8 * word));
+      wait_lsu_idle();
+      check_case(misses_of(x) > misses && l2.last_miss_type[x] == MISS_READ, "plain loads after the abort sent no READ miss");
+      foreach (loads[word])
+        check_case(answered_ok(loads[word]) && first_word(loads[word]) == l2_word(x, word),
+                   $sformatf("plain load of word %0d returned %h, the L2 holds %h", word, first_word(loads[word]),
+                             l2_word(x, word)));
+    end
+  endtask
+
+  task automatic case_dr09();
+    for (int snooped = 0; snooped < 2; snooped++) begin
+      line_addr_t x;
+      bit [63:0] plain_word;
+      longint serial, tx_store;
+      int id, cleans, snoop_data, misses;
+      longint co_used;
+
+      start_case("dr09_clean_before_retry", 1'b1);
+      x = fresh_line();
+      bring_line(x);
+      plain_word = random64();
+      serial = store_word(line_base(x), plain_word);
+      wait_request(serial);
+      check_case(answered_ok(serial), "plain store to an E line not answered OK");
+      do_command(OP_BEGIN);
+      cleans = l2.castouts_by_kind[CO_CLEAN];
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      co_used = l2.co_used;
+      tx_store = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      wait_edges(20);
+      check_case(!lsu.results[tx_store].done, "the transactional store to an M line answered before its CLEAN");
+      check_case(l2.co_used == co_used, "an l2_co beat left without a castout credit");
+      misses = misses_of(x);
+      if (snooped) begin
+        id = snoop_line(SNOOP_READ, x, 16'h0004, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 0, 1, "READ while the CLEAN waits");
+      end
+      l2.co_target = 4;
+      l2.hold_co_credits = 0;
+      wait_request(tx_store);
+      check_case(l2.castouts_by_kind[CO_CLEAN] == cleans + 1 && castout_of(x, CO_CLEAN), "no CLEAN of the line");
+      check_case(l2_word(x, 0) == plain_word, "the CLEAN did not carry the plain store");
+      check_case(answered_ok(tx_store), "the transactional store not answered OK");
+      check_case(l2.last_castout_edge.exists(x) && lsu.results[tx_store].answer_edge > l2.last_castout_edge[x],
+                 "the transactional store answered before the CLEAN left");
+      if (snooped) begin
+        check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, "SNOOP_DATA sent although the CLEAN carries the data");
+        check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN,
+                   "the waiting store sent no OWN miss for the line the READ left in S");
+      end
+      do_command(OP_ABORT, 0);
+      misses = misses_of(x);
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "load after the abort sent no READ miss");
+      check_case(l2.last_miss_edge.exists(x) && l2.last_castout_edge.exists(x) && l2.last_miss_edge[x] > l2.last_castout_edge[x],
+                 "the READ miss left before the last CLEAN beat");
+      check_case(first_word(serial) == plain_word,
+                 $sformatf("load after the abort returned %h, the plain store wrote %h", first_word(serial), plain_word));
+    end
+  endtask
+
+  // The L2 either snoops the refetching way while the refetch waits behind another core's
+  // request, or serves the refetch first.
+  task automatic case_msg_l2_refetch_snoop();
+    start_case("msg_l2_refetch_snoop");
+    for (int snoop_first = 0; snoop_first < 2; snoop_first++) begin
+      line_addr_t x;
+      longint serial;
+      int id, way, misses;
+
+      x = fresh_line();
+      bring_line(x, GRANT_S);
+      l2.forced_grant.delete(x);
+      do_command(OP_BEGIN);
+      serial = load(line_base(x), 1'b1);
+      wait_request(serial);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 8 of a read line");
+      way = l2.find_way(x);
+      misses = misses_of(x);
+      if (snoop_first) begin
+        l2.held_lines[x] = 1;
+        l2.snoop_refetch = 1;
+      end
+      serial = load(line_base(x) + 52'd64);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "the load sent no READ miss");
+      check_case(way >= 0 && l2.directory[l2.index_of(set_of_line(x), way)].line == x,
+                 "the refetch did not go to the way that keeps the line's tracking");
+
+      // another core's store to word 12 needs a snoop of this way
+      id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h1000, CHECK_LOOSE);
+      if (snoop_first) begin
+        wait_snoop(id);
+        check_case(!lsu.results[serial].done, "bench: the refetch was served before the snoop");
+        l2.held_lines.delete(x);
+        l2.snoop_refetch = 0;
+      end
+      wait_request(serial);
+      wait_snoop(id);
+      check_case(answered_ok(serial), "the refetching load not answered OK");
+      check_answer(id, RESULT_ACCEPT, 1, -1, $sformatf("WRITE on word 12, snoop first %0d", snoop_first));
+      do_command(OP_COMMIT, 0);
+    end
+  endtask
+
+  task automatic case_msg_once_regain();
+    line_addr_t x;
+    bit [63:0] value;
+    longint serial, commit_serial, last_beat;
+    int id, misses;
+
+    start_case("msg_once_regain");
+    x = fresh_line();
+    bring_line(x);
+    value = random64();
+    do_command(OP_BEGIN);
+    serial = store_word(line_base(x), value, 1'b1);
+    wait_request(serial);
+    id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 5 of the written line");
+
+    l2.forced_grant.delete(x);
+    l2.remote_tracked[x] = 1;
+    misses = misses_of(x);
+    commit_serial = command(OP_COMMIT);
+    wait_misses(x, misses + 1);
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_REGAIN, "the COMMIT sent no REGAIN");
+    wait_beat(x, 3, cmt.results[commit_serial].accept_edge);
+    last_beat = beat_edge(x, 3, cmt.results[commit_serial].accept_edge);
+    id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), l2.find_way(x) < 0 ? 0 : l2.find_way(x), 16'h0020, CHECK_LOOSE);
+    wait_snoop(id);
+    wait_command(commit_serial);
+    check_case(last_beat > 0, "the REGAIN was not filled");
+    check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+    if (l2.answered.exists(id) && l2.answered[id].answer_edge <= cmt.results[commit_serial].answer_edge)
+      check_answer(id, RESULT_REJECT, 1, 0, "WRITE on word 5 between the REGAIN's last beat and the ANSWER");
+    else
+      check_case(0, "bench: the snoop after the REGAIN's last beat was not answered before the COMMIT");
+
+    wait_castout(x, CO_ONCE_WRITEBACK);
+    check_case(castout_of(x, CO_ONCE_WRITEBACK), "no ONCE_WRITEBACK of the regained line");
+    check_case(!l2.last_castout_edge.exists(x) || l2.last_castout_edge[x] >= cmt.results[commit_serial].answer_edge,
+               "the ONCE_WRITEBACK left before the COMMIT was answered");
+    check_case(l2_word(x, 0) == value, "the ONCE_WRITEBACK did not carry the committed word");
+    l2.remote_tracked.delete(x);
+    quiesce();
+    misses = misses_of(x);
+    serial = load(line_base(x));
+    wait_request(serial);
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "the line granted ONCE was kept");
+  endtask
+
+  task automatic case_msg_once_requester_tracked();
+    line_addr_t x;
+    bit [63:0] value;
+    longint serial;
+    int id, misses;
+
+    start_case("msg_once_requester_tracked");
+    x = fresh_line();
+    bring_line(x, GRANT_S);
+    l2.forced_grant.delete(x);
+    do_command(OP_BEGIN);
+    misses = misses_of(x);
+    serial = load(line_base(x) + 52'd64, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && misses_of(x) == misses, "the transactional load of an S line did not hit");
+
+    l2.remote_tracked[x] = 1;
+    value = random64();
+    serial = store_word(line_base(x) + 52'd64, value);
+    wait_request(serial);
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0100,
+               "the plain store sent no OWN miss with mask 0100");
+    check_case(answered_ok(serial), "the plain store not answered OK");
+    wait_castout(x, CO_ONCE_WRITEBACK);
+    check_case(castout_of(x, CO_ONCE_WRITEBACK), "no ONCE_WRITEBACK of the line written by a plain store");
+    check_case(l2_word(x, 8) == value, "the L2 lacks the stored word");
+
+    id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), l2.find_way(x) < 0 ? 0 : l2.find_way(x), 16'h0200, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_REJECT, 1, -1, "WRITE on word 9 of the read line after its ONCE writeback");
+    do_command(OP_COMMIT, 0);
+    l2.remote_tracked.delete(x);
+    misses = misses_of(x);
+    serial = load(line_base(x));
+    wait_request(serial);
+    check_case(misses_of(x) == misses + 1, "the line granted ONCE and written back was kept");
+  endtask
+
+  task automatic case_msg_once_tracked_line();
+    line_addr_t x;
+    longint serial, commit_serial;
+    bit owned;
+    int misses;
+
+    start_case("msg_once_tracked_line");
+
+    // a transactional store under ONCE
+    x = fresh_line();
+    l2.remote_tracked[x] = 1;
+    do_command(OP_BEGIN);
+    serial = store_word(line_base(x) + 52'd40, random64(), 1'b1);
+    wait_request(serial);
+    check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0020,
+               "the transactional store sent no OWN miss with mask 0020");
+    check_case(answered_ok(serial), "the transactional store not answered OK");
+    wait_edges(40);
+    check_case(!castout_of(x, CO_ONCE_WRITEBACK), "ONCE_WRITEBACK of a line with a transactional write");
+    l2.remote_tracked.delete(x);
+    serial = store_word(line_base(x), random64(), 1'b1);
+    wait_request(serial);
+    check_case(misses_of(x) == 2 && l2.last_miss_type[x] inside {MISS_OWN, MISS_REGAIN} && l2.last_miss_mask[x][0],
+               "the second transactional store hit a line granted ONCE without a miss for word 0");
+    // the second miss regains the line unless it was granted ONCE as well
+    owned = l2.line_owned(x) && l2.directory[l2.index_of(set_of_line(x), l2.find_way(x))].state == GRANT_E;
+    misses = misses_of(x);
+    commit_serial = command(OP_COMMIT);
+    wait_command(commit_serial);
+    check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+    if (!owned)
+      check_case(misses_of(x) > misses && l2.last_miss_type[x] == MISS_REGAIN &&
+                 l2.last_miss_edge[x] < cmt.results[commit_serial].answer_edge,
+                 "the line granted ONCE was not regained before the ANSWER");
+    quiesce();
+
+    // a transactional load under ONCE
+    x = fresh_line();
+    l2.remote_tracked[x] = 1;
+    do_command(OP_BEGIN);
+    serial = load(line_base(x) + 52'd40, 1'b1);
+    wait_request(serial);
+    check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_READ, "the transactional load sent no READ miss");
+    check_case(answered_ok(serial), "the transactional load not answered OK");
+    wait_edges(20);
+    l2.remote_tracked.delete(x);
+    serial = store_word(line_base(x), random64(), 1'b1);
+    wait_request(serial);
+    check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0001,
+               "a transactional store to the read line granted ONCE sent no OWN miss with mask 0001");
+    do_command(OP_COMMIT, 0);
+  endtask
+
+  // The refetch waits in the block for a miss credit. The snoop to its way comes before the credit,
+  // up to 6 edges after it, so that it is transferred before the L2 samples the miss or, held back
+  // by the L2 model, after the last fill beat, or between the miss and its first fill beat.
+  task automatic case_msg_snoop_refill_tracked();
+    start_case("msg_snoop_refill_tracked", 1'b0, 1);
+    for (int delay = -1; delay <= 7; delay++) begin
+      line_addr_t x;
+      longint serial;
+      int id, way, misses, notices;
+      string when;
+
+      x = fresh_line();
+      bring_line(x, GRANT_S);
+      l2.forced_grant.delete(x);
+      do_command(OP_BEGIN);
+      serial = load(line_base(x), 1'b1);
+      wait_request(serial);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 8 of a read line");
+      way = l2.find_way(x);
+
+      drain_miss_credits(set_of_line(x) + 1);
+      misses = misses_of(x);
+      serial = load(line_base(x) + 52'd64);
+      wait_edges(12);
+      if (delay < 0) begin
+        id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0001, CHECK_LOOSE);
+        wait_snoop(id);
+        l2.hold_miss_credits = 0;
+      end else if (delay < 7) begin
+        id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0001, CHECK_LOOSE, 1'b0,
+                            now_edge + 2 + delay);
+        l2.hold_miss_credits = 0;
+      end else begin
+        l2.held_lines[x] = 1;
+        l2.snoop_refetch = 1;
+        l2.hold_miss_credits = 0;
+        wait_misses(x, misses + 1);
+        id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0001, CHECK_LOOSE);
+        wait_snoop(id);
+        l2.held_lines.delete(x);
+        l2.snoop_refetch = 0;
+      end
+      wait_request(serial);
+      wait_snoop(id);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "the load sent no READ miss");
+      check_case(way >= 0 && l2.find_way(x) == way, "the refetch did not go to the way that keeps the line's tracking");
+      check_case(answered_ok(serial), "the refetching load not answered OK");
+      if (l2.answered.exists(id) && l2.last_miss_edge.exists(x) && l2.answered[id].accept_edge <= l2.last_miss_edge[x])
+        when = "transferred before the L2 sampled the miss";
+      else if (delay == 7)
+        when = "transferred before the first fill beat";
+      else
+        when = "transferred after the last fill beat";
+      check_answer(id, RESULT_REJECT, 1, -1,
+                   $sformatf("WRITE on read word 0 to the way refetching its tracked line, %s", when));
+
+      notices = cmt.notices.size();
+      id = snoop_line(SNOOP_WRITE, x, 16'h0002, CHECK_LOOSE);
+      wait_snoop(id);
+      wait_edges(40);
+      check_case(answer_is(id, RESULT_REJECT, 1) || (answer_is(id, RESULT_ACCEPT, 0) && new_notice(notices, 9, x)),
+                 "WRITE on read word 1 after the refill was neither rejected nor the NOTICE 9 at the limit");
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK, 0);
+      else
+        do_command(OP_COMMIT, 0);
+    end
+  endtask
+
+  task automatic case_pipe_abort_snoop_same_edge();
+    start_case("pipe_abort_snoop_same_edge");
+    for (int offset = -2; offset <= 2; offset++) begin
+      line_addr_t x;
+      bit [63:0] old_word;
+      longint serial, abort_serial, s;
+      int id, misses;
+
+      x = fresh_line();
+      bring_line(x);
+      old_word = l2_word(x, 0);
+      do_command(OP_BEGIN);
+      serial = store_word(line_base(x), ~old_word, 1'b1);
+      wait_request(serial);
+      s = now_edge + 10;
+      id = snoop_line(SNOOP_READ, x, 16'h0100, CHECK_LOOSE, s);
+      abort_serial = command(OP_ABORT, s - 1 + offset);
+      wait_snoop(id);
+      wait_command(abort_serial);
+      check_accept_edge(l2.answered[id].accept_edge, s, "READ snoop");
+      check_accept_edge(cmt.results[abort_serial].accept_edge, s - 1 + offset, "ABORT");
+      check_answer(id, RESULT_ACCEPT, -1, 0, $sformatf("READ with the rollback %0d edges after its change", offset));
+      check_case(cmt.results[abort_serial].done && cmt.results[abort_serial].reason == 0, "ABORT not answered 0");
+      misses = misses_of(x);
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ,
+                 $sformatf("rollback %0d edges after the READ's change left the line valid", offset));
+      check_case(first_word(serial) == old_word,
+                 $sformatf("load after the abort returned %h, the L2 holds %h", first_word(serial), old_word));
+    end
+  endtask
+
+  // The COMMIT is swept so that with nothing in flight its answer, in cycle c+7, falls from
+  // three cycles before the snoop's decision cycle to three after it.
+  task automatic case_pipe_commit_snoop_same_cycle();
+    start_case("pipe_commit_snoop_same_cycle");
+    for (int offset = -3; offset <= 3; offset++) begin
+      line_addr_t x;
+      bit [63:0] value;
+      longint serial, commit_serial, s, c;
+      int id, misses;
+
+      x = fresh_line();
+      bring_line(x);
+      value = random64();
+      do_command(OP_BEGIN);
+      serial = store_word(line_base(x), value, 1'b1);
+      wait_request(serial);
+      s = now_edge + 14;
+      c = s + 1 - 7 + offset;
+      misses = misses_of(x);
+      id = snoop_line(SNOOP_READ, x, 16'h0100, CHECK_LOOSE, s);
+      commit_serial = command(OP_COMMIT, c);
+      wait_snoop(id);
+      wait_command(commit_serial);
+      check_accept_edge(l2.answered[id].accept_edge, s, "READ snoop");
+      check_accept_edge(cmt.results[commit_serial].accept_edge, c, "COMMIT");
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+      // a line that the commit has secured rejects the READ, and one it took must be regained
+      if (answer_is(id, RESULT_ACCEPT, 1)) begin
+        check_answer(id, RESULT_ACCEPT, 1, 0, "READ that met the written line before the commit");
+        check_case(misses_of(x) > misses && l2.last_miss_type[x] == MISS_REGAIN &&
+                   l2.last_miss_edge[x] < cmt.results[commit_serial].answer_edge,
+                   $sformatf("COMMIT %0d cycles from the READ answered without a REGAIN of the line it took", offset));
+      end else if (answer_is(id, RESULT_REJECT, 1))
+        check_answer(id, RESULT_REJECT, 1, 0, "READ that met the secured line");
+      else
+        check_answer(id, RESULT_ACCEPT, 0, 1, "READ that met the committed line");
+      quiesce();
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      quiesce();
+      check_case(l2_word(x, 0) == value,
+                 $sformatf("COMMIT %0d cycles from the READ: the L2 holds %h for the committed word %h", offset,
+                           l2_word(x, 0), value));
+    end
+  endtask
+
+  task automatic case_pipe_forward_after_write();
+    start_case("pipe_forward_after_write");
+    for (int bubble = 2; bubble <= 5; bubble++) begin
+      line_addr_t x;
+      bit [63:0] value;
+      longint base, store_serial, loads[$];
+      int edges[$];
+
+      x = fresh_line();
+      bring_line(x);
+      value = ~l2_word(x, 0);
+      base = now_edge + 8;
+      store_serial = store_word(line_base(x), value, 1'b0, 0, base);
+      for (int k = 1; k <= 6; k++)
+        if (k != bubble) begin
+          loads.push_back(load(line_base(x), 1'b0, 0, base + k));
+          edges.push_back(k);
+        end
+      wait_lsu_idle();
+      check_accept_edge(lsu.results[store_serial].accept_edge, base, "store");
+      foreach (loads[i]) begin
+        check_accept_edge(lsu.results[loads[i]].accept_edge, base + edges[i], "load");
+        check_case(answered_ok(loads[i]) && first_word(loads[i]) == value,
+                   $sformatf("load %0d cycles after the store (bubble at %0d) returned %h, the store wrote %h", edges[i],
+                             bubble, first_word(loads[i]), value));
+      end
+    end
+  endtask
+
+  task automatic case_pipe_load_after_refill();
+    start_case("pipe_load_after_refill");
+    for (int delay = 0; delay <= 10; delay++) begin
+      line_addr_t x;
+      bit [63:0] remote;
+      longint base, first, second;
+      int id, misses;
+
+      x = fresh_line();
+      bring_line(x);
+      remote = ~l2_word(x, 0);
+      l2.fill_start_delay = delay;
+      do_command(OP_BEGIN);
+      base = now_edge + 8;
+      misses = misses_of(x);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE, base);
+      l2.remote_words[id] = 16'h0001;
+      l2.remote_value[id] = remote;
+      first = load(line_base(x), 1'b1, 0, base);
+      second = load(line_base(x), 1'b0, 0, base + 5);
+      wait_snoop(id);
+      wait_request(first);
+      wait_request(second);
+      check_accept_edge(l2.answered[id].accept_edge, base, "WRITE snoop");
+      check_accept_edge(lsu.results[first].accept_edge, base, "transactional load");
+      check_accept_edge(lsu.results[second].accept_edge, base + 5, "plain load");
+      check_answer(id, RESULT_ACCEPT, 0, 0, "WRITE ahead of the transactional load");
+      check_case(misses_of(x) > misses && l2.last_miss_type[x] == MISS_READ, "the transactional load sent no READ miss");
+      check_case(answered_ok(first) && first_word(first) == remote,
+                 $sformatf("fill delay %0d: transactional load returned %h, the other core wrote %h", delay,
+                           first_word(first), remote));
+      check_case(answered_ok(second) && first_word(second) == remote,
+                 $sformatf("fill delay %0d: plain load returned %h, the other core wrote %h", delay,
+                           first_word(second), remote));
+      do_command(OP_COMMIT, 0);
+      l2.fill_start_delay = 1;
+      quiesce();
+    end
+  endtask
+
+  task automatic case_pipe_mask_write_bypass();
+    line_addr_t x;
+    start_case("pipe_mask_write_bypass");
+    x = fresh_line();
+    bring_line(x);
+    for (int offset = 2; offset <= 4; offset++) begin
+      longint base, serial;
+      int id;
+
+      // a committed load of words 0 to 3 leaves the way's read bits of words 8 to 11 clear
+      do_command(OP_BEGIN);
+      serial = load(line_base(x), 1'b1);
+      wait_request(serial);
+      do_command(OP_COMMIT, 0);
+
+      do_command(OP_BEGIN);
+      base = now_edge + 8;
+      serial = load(line_base(x) + 52'd64, 1'b1, 0, base);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0200, CHECK_LOOSE, base + offset);
+      wait_request(serial);
+      wait_snoop(id);
+      check_accept_edge(lsu.results[serial].accept_edge, base, "transactional load");
+      check_accept_edge(l2.answered[id].accept_edge, base + offset, "WRITE snoop");
+      check_answer(id, RESULT_REJECT, 1, -1, $sformatf("WRITE on word 9, %0d edges after the load of words 8 to 11", offset));
+      do_command(OP_COMMIT, 0);
+    end
+  endtask
+
+  task automatic case_pipe_replay_order();
+    line_addr_t x;
+    bit [63:0] value;
+    longint base, store_serial, load_serial;
+    int id, misses;
+
+    start_case("pipe_replay_order");
+    x = fresh_line();
+    bring_line(x);
+    value = ~l2_word(x, 0);
+    misses = misses_of(x);
+    base = now_edge + 8;
+    store_serial = store_word(line_base(x), value, 1'b0, 0, base);
+    load_serial = load(line_base(x), 1'b0, 0, base + 1);
+    id = snoop_line(SNOOP_READ, x, 16'h0100, CHECK_LOOSE, base + 1);
+    wait_request(store_serial);
+    wait_request(load_serial);
+    wait_snoop(id);
+    check_accept_edge(lsu.results[store_serial].accept_edge, base, "store");
+    check_accept_edge(lsu.results[load_serial].accept_edge, base + 1, "load");
+    check_accept_edge(l2.answered[id].accept_edge, base + 1, "READ snoop");
+    check_answer(id, RESULT_ACCEPT, 0, 0, "READ deciding in the store's S3 cycle");
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN, "the replayed store sent no OWN miss");
+    check_case(answered_ok(store_serial), "the store not answered OK");
+    check_case(answered_ok(load_serial) && first_word(load_serial) == value,
+               $sformatf("the load returned %h, the older store wrote %h", first_word(load_serial), value));
+  endtask
+
+  task automatic case_pipe_s3_words_in_snoop();
+    start_case("pipe_s3_words_in_snoop");
+    for (int word = 0; word <= 8; word += 8) begin
+      line_addr_t x;
+      longint base, serial;
+      int id, notices;
+
+      x = fresh_line();
+      bring_line(x, GRANT_S);
+      do_command(OP_BEGIN);
+      notices = cmt.notices.size();
+      base = now_edge + 8;
+      serial = load(line_base(x), 1'b1, 0, base);
+      id = snoop_line(SNOOP_WRITE, x, 16'h1 << word, CHECK_LOOSE, base + 1);
+      wait_request(serial);
+      wait_snoop(id);
+      wait_edges(40);
+      check_accept_edge(lsu.results[serial].accept_edge, base, "transactional load");
+      check_accept_edge(l2.answered[id].accept_edge, base + 1, "WRITE snoop");
+      check_case(answered_ok(serial) && latency_of(serial) == 4,
+                 $sformatf("transactional load in S3 in the decision cycle of a WRITE on word %0d answered after %0d cycles",
+                           word, latency_of(serial)));
+      if (word == 0)
+        check_case(answer_is(id, RESULT_REJECT, 1) || (answer_is(id, RESULT_ACCEPT, 0) && new_notice(notices, 9, x)),
+                   "WRITE on the word of the load in S3 was neither rejected nor the NOTICE 9 at the limit");
+      else
+        check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 8 with a load of words 0 to 3 in S3");
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK, 0);
+      else
+        do_command(OP_COMMIT, 0);
+    end
+  endtask
+
+  // Loads of a line that hits from edge first on, back to back or with a bubble after every
+  // second one. The serials follow on.
+  function automatic longint queue_hits(line_addr_t line, longint first, int count, bit bubbles = 0);
+    longint first_serial;
+    first_serial = lsu.serial_counter + 1;
+    for (int k = 0; k < count; k++)
+      void'(load(line_base(line) + 52'(32 * (k % 4) + 8 * (k % 3)), 1'b0, bubbles && k % 2 == 1 ? 1 : 0,
+                 k == 0 ? first : 0));
+    return first_serial;
+  endfunction
+
+  function automatic void check_hits(longint serials[$], string what);
+    foreach (serials[i])
+      check_case(answered_ok(serials[i]) && latency_of(serials[i]) <= LOAD_HIT_BOUND,
+                 $sformatf("%s: load hit accepted at edge %0d answered after %0d cycles", what,
+                           lsu.results[serials[i]].accept_edge, latency_of(serials[i])));
+  endfunction
+
+  task automatic case_pipe_stolen_cycles();
+    line_addr_t x, y, z, v, t;
+    line_addr_t dirty[$];
+    longint serials[$], first, first_serial;
+    int misses, castouts, notices, id;
+
+    start_case("pipe_stolen_cycles");
+
+    // Fill beats of one or two lines, each with two waiting loads, back to back or 1 to 3 cycles
+    // apart, the first 0 to 4 cycles after the first hit of a stream with or without bubbles.
+    y = fresh_line();
+    bring_line(y, GRANT_S);
+    for (int run = 0; run < 80; run++) begin
+      line_addr_t waiting[$];
+      longint waiting_loads[$], first_beat;
+      int offset;
+      offset = run % 5;
+      l2.fill_spacing = (run / 5) % 4;
+      for (int k = 0; k <= (run / 20) % 2; k++) begin
+        x = fresh_line();
+        waiting.push_back(x);
+        l2.held_lines[x] = 1;
+        misses = misses_of(x);
+        waiting_loads.push_back(load(line_base(x) + 52'd8));
+        waiting_loads.push_back(load(line_base(x) + 52'd72));
+        wait_misses(x, misses + 1);
+      end
+      wait_edges(4);
+      first = now_edge + 6;
+      first_serial = queue_hits(y, first, 32, run >= 40);
+      while (now_edge < first + offset - 2)
+        @(negedge clk);
+      foreach (waiting[k])
+        l2.held_lines.delete(waiting[k]);
+      wait_lsu_idle();
+      first_beat = beat_edge(waiting[0], 0, first - 1);
+      foreach (waiting[k])
+        if (beat_edge(waiting[k], 0, first - 1) > 0 && beat_edge(waiting[k], 0, first - 1) < first_beat)
+          first_beat = beat_edge(waiting[k], 0, first - 1);
+      check_case(first_beat == first + offset, $sformatf("bench: first beat at edge %0d, planned %0d", first_beat,
+                                                         first + offset));
+      serials.delete();
+      for (longint serial = first_serial; serial < first_serial + 32; serial++)
+        serials.push_back(serial);
+      check_hits(serials, $sformatf("%0d fills, beats %0d cycles apart from %0d cycles after the first hit, bubbles %0d",
+                                    waiting.size(), l2.fill_spacing + 1, offset, run >= 40));
+      foreach (waiting_loads[k])
+        check_case(answered_ok(waiting_loads[k]), "a load waiting for a fill not answered OK");
+      quiesce();
+    end
+    l2.fill_spacing = 0;
+
+    // castouts of dirty victims inside the stream
+    for (int k = 0; k < WAYS - 1; k++) begin
+      dirty.push_back(fresh_line(5));
+      bring_line(dirty[k]);
+      void'(store_word(line_base(dirty[k]), random64()));
+    end
+    y = fresh_line(5);
+    bring_line(y, GRANT_S);
+    for (int position = 0; position <= 4; position++) begin
+      castouts = l2.castouts_by_kind[CO_CASTOUT];
+      z = fresh_line(5);
+      first = now_edge + 6;
+      serials.delete();
+      for (int k = 0; k < 24; k++)
+        if (k == position)
+          void'(load(line_base(z), 1'b0, 0, k == 0 ? first : 0));
+        else
+          serials.push_back(load(line_base(y) + 52'(32 * (k % 4)), 1'b0, 0, k == 0 ? first : 0));
+      wait_lsu_idle();
+      check_case(l2.castouts_by_kind[CO_CASTOUT] > castouts, "bench: no castout inside the stream");
+      check_hits(serials, $sformatf("castout of a victim of a load at position %0d", position));
+      void'(store_word(line_base(z), random64()));
+      quiesce();
+    end
+
+    // snoop data of a line with a buffered store: forced store write, tag read and line reads
+    y = fresh_line(6);
+    bring_line(y, GRANT_S);
+    v = fresh_line(6);
+    bring_line(v);
+    for (int position = 0; position <= 4; position++) begin
+      int snoop_data;
+      if (!l2.line_owned(v)) begin
+        void'(store_word(line_base(v) + 52'd120, random64()));
+        quiesce();
+      end
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      first = now_edge + 6;
+      serials.delete();
+      for (int k = 0; k < 24; k++)
+        if (k == position)
+          void'(store_word(line_base(v) + 52'(8 * position), random64(), 1'b0, 0, k == 0 ? first : 0));
+        else
+          serials.push_back(load(line_base(y) + 52'(32 * (k % 4)), 1'b0, 0, k == 0 ? first : 0));
+      id = snoop_line(SNOOP_READ, v, 16'h0001, CHECK_LOOSE, first + position + 3);
+      wait_lsu_idle();
+      wait_snoop(id);
+      quiesce();
+      check_case(l2.castouts_by_kind[CO_SNOOP_DATA] > snoop_data, "bench: no snoop data inside the stream");
+      check_hits(serials, $sformatf("snoop data of a line stored at position %0d", position));
+    end
+
+    // the tracker's tag read for a conflict abort at limit 0
+    configure(0, 0);
+    y = fresh_line(7);
+    bring_line(y, GRANT_S);
+    for (int position = 0; position <= 4; position++) begin
+      t = fresh_line(7);
+      bring_line(t);
+      do_command(OP_BEGIN);
+      serials.delete();
+      void'(load(line_base(t), 1'b1));
+      wait_lsu_idle();
+      notices = cmt.notices.size();
+      first = now_edge + 6;
+      first_serial = queue_hits(y, first, 24);
+      id = snoop_line(SNOOP_WRITE, t, 16'h0001, CHECK_LOOSE, first + position);
+      wait_lsu_idle();
+      wait_snoop(id);
+      wait_notice(notices);
+      check_case(new_notice(notices, 9, t), "bench: no NOTICE 9 for the conflict at limit 0");
+      for (longint serial = first_serial; serial < first_serial + 24; serial++)
+        serials.push_back(serial);
+      check_hits(serials, $sformatf("tracker's tag read for a snoop at position %0d", position));
+      do_command(OP_ACK, 0);
+      quiesce();
+    end
+    configure(0, 1);
+  endtask
+
+  task automatic case_sr1_once_grant();
+    line_addr_t x;
+    longint serial;
+    int id, notices;
+
+    start_case("sr1_once_grant");
+    x = fresh_line();
+    bring_line(x, GRANT_S);
+    do_command(OP_BEGIN);
+    serial = load(line_base(x), 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), "the transactional load not answered OK");
+    id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 5");
+    id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_REJECT, 1, -1, "first WRITE on read word 0");
+    notices = cmt.notices.size();
+    id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE);
+    wait_snoop(id);
+    wait_notice(notices);
+    check_answer(id, RESULT_ACCEPT, 0, 0, "second WRITE on read word 0");
+    check_case(new_notice(notices, 9, x), "no NOTICE 9 with the line's address");
+    do_command(OP_ACK, 0);
+    do_command(OP_COMMIT, 0);
+  endtask
+
+  task automatic case_sr3_store_then_tx_store();
+    start_case("sr3_store_then_tx_store");
+    for (int gap = 1; gap <= 3; gap++) begin
+      line_addr_t x;
+      bit [63:0] plain_word, old_word_1;
+      longint base, plain_store, tx_store, serial;
+      int misses;
+
+      x = fresh_line();
+      bring_line(x);
+      plain_word = random64();
+      old_word_1 = l2_word(x, 1);
+      do_command(OP_BEGIN);
+      base = now_edge + 8;
+      plain_store = store_word(line_base(x), plain_word, 1'b0, 0, base);
+      tx_store = store_word(line_base(x) + 52'd8, random64(), 1'b1, 0, base + gap);
+      wait_request(plain_store);
+      wait_request(tx_store);
+      check_accept_edge(lsu.results[plain_store].accept_edge, base, "plain store");
+      check_accept_edge(lsu.results[tx_store].accept_edge, base + gap, "transactional store");
+      check_case(castout_of(x, CO_CLEAN) && l2.last_castout_edge[x] < lsu.results[tx_store].answer_edge,
+                 $sformatf("no CLEAN before the transactional store %0d cycles after the plain store", gap));
+      check_case(l2_word(x, 0) == plain_word, "the CLEAN did not carry the plain store");
+      do_command(OP_ABORT, 0);
+      misses = misses_of(x);
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ, "load after the abort sent no READ miss");
+      check_case(first_word(serial) == plain_word,
+                 $sformatf("load after the abort returned %h, the plain store wrote %h", first_word(serial), plain_word));
+      check_case(l2_word(x, 0) == plain_word && l2_word(x, 1) == old_word_1,
+                 "the L2 does not hold the plain store and the old word 1");
+    end
+  endtask
+
+  task automatic case_sr4_snoop_around_refill();
+    for (int dirty = 0; dirty < 2; dirty++) begin
+      line_addr_t x, z;
+      line_addr_t others[$];
+      bit [63:0] value;
+      longint serial;
+      int id, way, snoop_data;
+
+      start_case("sr4_snoop_around_refill", dirty == 1, 1);
+      x = fresh_line();
+      bring_line(x);
+      value = random64();
+      if (dirty) begin
+        serial = store_word(line_base(x), value);
+        wait_request(serial);
+      end
+      for (int k = 0; k < WAYS - 1; k++) begin
+        others.push_back(fresh_line());
+        bring_line(others[k]);
+      end
+      foreach (others[k])
+        void'(load(line_base(others[k])));
+      wait_lsu_idle();
+      way = l2.find_way(x);
+      check_case(way >= 0 && l2.holds(x), "bench: the set does not hold the line");
+      if (!dirty)
+        drain_miss_credits(set_of_line(x) + 1);
+
+      // the load takes the line's way; its miss waits for a credit or behind the castout
+      z = fresh_line();
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      serial = load(line_base(z));
+      wait_edges(12);
+      check_case(misses_of(z) == 0, "bench: the miss left before the snoop");
+      id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 0, dirty, "WRITE to the given-up way before the L2 sampled the miss");
+      l2.hold_miss_credits = 0;
+      l2.hold_co_credits = 0;
+      wait_request(serial);
+      check_case(answered_ok(serial), "the load of the new line not answered OK");
+      check_case(misses_of(z) == 1 && l2.find_way(z) == way, "the new line was not fetched into the old line's way");
+      if (dirty) begin
+        check_case(castout_of(x, CO_CASTOUT) && l2.last_castout_edge[x] < l2.last_miss_edge[z],
+                   "the dirty victim was not cast out before the miss");
+        check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, "SNOOP_DATA sent although the CASTOUT carries the data");
+        check_case(l2_word(x, 0) == value, "the CASTOUT did not carry the stored word");
+      end else
+        check_case(!l2.last_castout_kind.exists(x), "a castout of the clean victim");
+
+      id = snoop_line(SNOOP_READ, z, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 0, 0, "READ to the way after the last fill beat");
+      serial = store_word(line_base(z), random64());
+      wait_request(serial);
+      check_case(misses_of(z) == 2 && l2.last_miss_type[z] == MISS_OWN, "the READ after the fill did not leave the new line S");
+    end
+  endtask
+
+  task automatic case_sr5_commit_secure_order();
+    for (int count_probe = 0; count_probe < 2; count_probe++) begin
+      line_addr_t x, y;
+      bit [63:0] value_x;
+      longint commit_serial, last_beat;
+      int id, notices;
+
+      start_case("sr5_commit_secure_order");
+      x = fresh_line();
+      y = fresh_line();
+      bring_line(x);
+      bring_line(y);
+      value_x = random64();
+      do_command(OP_BEGIN);
+      void'(store_word(line_base(y), random64(), 1'b1));
+      void'(store_word(line_base(x), value_x, 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, y, 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 5 of the upper written line");
+      id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 5 of the lower written line");
+
+      l2.held_lines[y] = 1;
+      l2.regains.delete();
+      notices = cmt.notices.size();
+      commit_serial = command(OP_COMMIT);
+      wait_beat(x, 3, now_edge);
+      last_beat = beat_edge(x, 3, cmt.results[commit_serial].accept_edge);
+      check_case(last_beat > 0 && l2.last_miss_type[x] == MISS_REGAIN && l2.last_miss_mask[x] == 16'h0001,
+                 "no REGAIN with mask 0001 for the lower line");
+      check_case(l2.regains.size() > 0 && l2.regains[0] == x, "the first REGAIN was not for the lower line");
+      id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), l2.find_way(x) < 0 ? 0 : l2.find_way(x), 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_case(!cmt.results[commit_serial].done, "bench: COMMIT answered before the upper line's REGAIN was filled");
+      check_answer(id, RESULT_REJECT, 1, 0, "WRITE on word 5 of the secured lower line");
+
+      if (count_probe) begin
+        id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_REJECT, 1, 0, "first WRITE on written word 0 after the uncounted reject");
+        id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE);
+        wait_snoop(id);
+        wait_notice(notices);
+        check_answer(id, RESULT_ACCEPT, 0, -1, "second WRITE on written word 0");
+        check_case(new_notice(notices, 10, x), "no NOTICE 10 with the lower line's address");
+        l2.held_lines.delete(y);
+        wait_command(commit_serial);
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 10,
+                   "the waiting COMMIT not answered with code 10");
+        do_command(OP_ACK, 0);
+      end else begin
+        l2.held_lines.delete(y);
+        wait_command(commit_serial);
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+        check_case(l2.regains.size() == 2 && l2.regains[0] == x && l2.regains[1] == y,
+                   $sformatf("%0d REGAIN misses, not one for each line in ascending order", l2.regains.size()));
+        quiesce();
+        id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+        wait_snoop(id);
+        quiesce();
+        check_answer(id, RESULT_ACCEPT, 0, 1, "READ on the committed word 0");
+        check_case(castout_of(x, CO_SNOOP_DATA) && l2_word(x, 0) == value_x, "SNOOP_DATA did not carry the committed word");
+      end
+    end
+  endtask
+
+  task automatic play_case(string name);
+    case (name)
+      "dr01_no_data_from_tx_write": case_dr01();
+      "dr02_snoop_offset": case_dr02();
+      "dr03_stale_mask_bits": case_dr03();
+      "dr05_commit_waits_for_stores": case_dr05();
+      "dr06_abort_in_flight": case_dr06();
+      "dr09_clean_before_retry": case_dr09();
+      "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
+      "msg_once_regain": case_msg_once_regain();
+      "msg_once_requester_tracked": case_msg_once_requester_tracked();
+      "msg_once_tracked_line": case_msg_once_tracked_line();
+      "msg_snoop_refill_tracked": case_msg_snoop_refill_tracked();
+      "pipe_abort_snoop_same_edge": case_pipe_abort_snoop_same_edge();
+      "pipe_commit_snoop_same_cycle": case_pipe_commit_snoop_same_cycle();
+      "pipe_forward_after_write": case_pipe_forward_after_write();
+      "pipe_load_after_refill": case_pipe_load_after_refill();
+      "pipe_mask_write_bypass": case_pipe_mask_write_bypass();
+      "pipe_replay_order": case_pipe_replay_order();
+      "pipe_s3_words_in_snoop": case_pipe_s3_words_in_snoop();
+      "pipe_stolen_cycles": case_pipe_stolen_cycles();
+      "sr1_once_grant": case_sr1_once_grant();
+      "sr3_store_then_tx_store": case_sr3_store_then_tx_store();
+      "sr4_snoop_around_refill": case_sr4_snoop_around_refill();
+      "sr5_commit_secure_order": case_sr5_commit_secure_order();
+      default: tb_error($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
+  // every case of tests/cases, or the one named by +case=NAME; a summary names the failing ones
+  task automatic test_cases();
+    string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
+                        "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
+                        "msg_l2_refetch_snoop", "msg_once_regain", "msg_once_requester_tracked",
+                        "msg_once_tracked_line", "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
+                        "pipe_commit_snoop_same_cycle", "pipe_forward_after_write", "pipe_load_after_refill",
+                        "pipe_mask_write_bypass", "pipe_replay_order", "pipe_s3_words_in_snoop",
+                        "pipe_stolen_cycles", "sr1_once_grant", "sr3_store_then_tx_store",
+                        "sr4_snoop_around_refill", "sr5_commit_secure_order"};
+    string only, failed;
+    int played;
+
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    error_print_limit = 400;
+    failed = "";
+    played = 0;
+    foreach (names[i])
+      if (only == "" || only == names[i]) begin
+        int errors_before, checks_before;
+        errors_before = error_count;
+        checks_before = case_checks;
+        play_case(names[i]);
+        quiesce();
+        drain_and_compare(names[i]);
+        model.final_check();
+        l2.final_check();
+        played++;
+        if (error_count == errors_before)
+          $display("case %s: pass, %0d checks", names[i], case_checks - checks_before);
+        else begin
+          $display("case %s: FAIL, %0d errors", names[i], error_count - errors_before);
+          failed = {failed, " ", names[i]};
+        end
+      end
+    if (played == 0)
+      tb_error($sformatf("no case named %s", only));
+    $display("cases: %0d played, failed:%s", played, failed == "" ? " none" : failed);
+  endtask
 
   function automatic void finish_run();
     model.final_check();
@@ -2339,6 +3763,7 @@ module weever_l1d_tb;
       "misses": test_misses();
       "random": test_random();
       "reset": test_reset();
+      "cases": test_cases();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
