@@ -643,6 +643,13 @@ run asserts the latency bounds. The runs are:
        least 6 times a run. Run twice with different seeds, once with low pulses of 1
        cycle and once of 3 cycles. No transfer at a reset edge, credit counts
        consistent afterwards, an access in the first cycle after release.
+   * - cases
+     - The directed cases of the protocol models and of the design review, one after
+       another with a reset before each (``+case=NAME`` plays one). Each case prints its
+       result, and the run lists the cases that failed.
+
+No output is judged before the first edge at which the reset has acted, because until
+then the netlists' flops hold their start values.
 
 The runs use the default of 8 ways. The testbench does not yet build the block with 4
 ways.
