@@ -414,8 +414,9 @@ to the cell area, and the core is sized again from each synthesis.
 The data macros form 4 bank rows (bank 0 to the south) of 4 way pairs. In a pair the
 even way is mirrored (MY), so that both macros' pins, which are on the west edge of the
 unmirrored macro, face a shared vertical channel of about 12 um, and pairs abut back to
-back. Rows abut vertically. The array is 4 x (2 x 16.72 + 12) = 181.8 um wide and
-4 x 21.6 = 86.4 um high. It is flush with the south core edge and leaves a channel of
+back. The bank rows stand 0.096 um apart, two M4 pitches, because each macro's M4
+obstruction covers its whole outline and shapes that wide need 0.072 um of spacing. The
+array is 4 x (2 x 16.72 + 12) = 181.8 um wide and 4 x 21.6 + 3 x 0.096 = 86.7 um high. It is flush with the south core edge and leaves a channel of
 about 10 um to the east core edge for revision B's pin routing and port buffers. The
 band west of the array is then 247.3 - 10 - 181.8 = 55.5 um wide.
 
@@ -488,7 +489,11 @@ Clock tree
 
 One tree from ``clk`` reaches the flops, the clock gates and the clock pin of every
 macro. The macros hang on the register tree, not on a tree of their own. The trunk runs
-east along the array on M6 and M7 with a double-width rule. The project's own script
+east along the array on M6 and M7 with a double-spacing rule at normal width, because M6
+and M7 have no legal width between 0.032 and 0.16 um and the router draws a wider rule at
+the least width, which the tree and the timing repair had priced at double width. The
+clock buffers are SLVT, which takes about a sixth off the insertion delay for about 1,100
+cells. The project's own script
 measures insertion (at most 380 ps) and skew (at most 60 ps) over all sinks, macros
 included, at the slow and fast corners, so that the block balances with the load-store
 unit and the L2 slice on the shared core spine. ICG cells, with ``scan_en`` on their test

@@ -49,9 +49,12 @@ proc scan_successor {net depth} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   {*}[clock_tree_options $clock_max_skew]
 
-# the trunk: nets from the port that drive tree buffers alone, ahead of the clock gates
+# the trunk: nets from the port that drive tree buffers alone, ahead of the clock gates.
+# M6 and M7 take no width between 0.032 and 0.16 um, so the router draws a double-width rule
+# at the least width while the estimates price it at double width. The trunk gets double
+# spacing alone.
 set block [ord::get_db_block]
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 set trunks 0
 set nets [list [[$block findBTerm $clock_port] getNet]]
 while {[llength $nets]} {
@@ -77,7 +80,7 @@ while {[llength $nets]} {
     }
   }
 }
-puts "cts: $trunks trunk nets at double width on $trunk_layers"
+puts "cts: $trunks trunk nets at double spacing on $trunk_layers"
 
 # the leaves too keep to the clock layers, whose resistance the tree was built for
 set leaves 0

@@ -72,6 +72,9 @@ detailed_route -output_drc $build/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
 repair_routed_design $platform/rcx_patterns.rules $setup_margin $hold_margin
+
+# the repair routes again without writing the router's report, so the markers are counted anew
+count_route_violations $build/5_route_drc.rpt
 write_db $build/5_route.odb
 
 # timing on extracted wires

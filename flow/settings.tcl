@@ -44,9 +44,9 @@ set data_channel 12.0
 set east_channel 10.0
 set tag_gap 0.0
 
-# stacked macros: the lowest M4 pin of the upper macro would sit 0.048 um (data) or 0.032 um (tag)
-# from the lower one's M4 obstruction, and the spacing rule wants 0.072 um
-set data_row_gap 0.048
+# stacked macros: each macro's M4 obstruction covers its whole outline, and M4 shapes that wide
+# need 0.072 um of spacing. The gaps are whole M4 pitches, so the pins stay on the tracks.
+set data_row_gap 0.096
 set tag_row_gap 0.096
 set macro_halo_x 1.0
 set macro_halo_y 0.54
