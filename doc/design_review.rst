@@ -345,3 +345,43 @@ says how each was closed and whether the bench runs its case.
        specified; the models assume the core never sends both.
      - Fixed in the interface. Such a request counts as accepted before the COMMIT, as
        the RTL does, so the COMMIT waits for such a store.
+
+Findings after RTL freeze
+-------------------------
+
+A reading of the RTL against the interface, after the protocol-model fixes, found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - #
+     - severity
+     - failing case
+     - status
+   * - F-1
+     - serious
+     - The OWN of a store to a written line that has lost ownership carried only the
+       store's words in ``l2_miss_mask``, not every written word, so another L1 that
+       had read a written word after the line lost ownership was not snooped for it.
+       The review run expected the store's words alone, and the L2 model accepts
+       either mask in the random runs.
+     - Fixed in the RTL after freeze: the miss entry adds the write bits that it reads
+       from the mask macro to the request's words. The review run's case now expects
+       the store's words and every written word (mask 0005), and fails on the RTL of
+       the freeze, which sends 0004.
+   * - F-2
+     - serious
+     - The protocol models keep only the written words of a lost written line valid. In
+       the RTL a load of any word of an S line with ``tx_write`` hits, so it can return
+       a word that another core has written since the line lost ownership.
+     - Open. Listed in the interface's limitations. No directed case yet.
+   * - F-3
+     - minor
+     - The specification says that a released request that needs a clean or an OWN miss
+       keeps its release, so the ONCE check waits for it. A second request of the line
+       that waits on the clean entry withdraws all the line's releases, so the check
+       can run first. The RTL then writes the line back and fetches it again, which is
+       correct, but the sentence overstates the rule.
+     - Open in the specification.

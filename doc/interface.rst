@@ -1405,6 +1405,10 @@ The following weaknesses are known and are not built around.
   entry are not sent in ``l2_miss_mask``, and the L2 does not snoop the other L1s with
   them. Finding SR-6 of
   the Weever-L1D design review is closed only for the request that allocates the entry.
+* A load of any word of an S line with ``tx_write`` (a written line that has lost
+  ownership) hits, although only the written words of such a line are known to be
+  current. It can return a word that another core has written since the line lost
+  ownership (finding F-2 of the Weever-L1D design review).
 * A load miss is answered when its replay hits the installed line, after all 4 fill
   beats, and not from its own fill beat. A load that joins the entry after its beat has
   passed is served by the same replay.

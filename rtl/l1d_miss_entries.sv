@@ -438,7 +438,7 @@ module l1d_miss_entries
         miss_mask_q <= alloc_pipe ? alloc_mask : 16'd0;
         keep_mask_q <= 16'd0;
       end else begin
-        miss_mask_q <= (type_q == MISS_REGAIN) ? query_result_write_bits : miss_mask_q;
+        miss_mask_q <= (type_q == MISS_REGAIN) ? query_result_write_bits : miss_mask_q | query_result_write_bits;
         keep_mask_q <= query_result_write_bits;
       end
     end

@@ -1828,7 +1828,8 @@ module weever_l1d_tb;
       quiesce();
     end
 
-    // a transactional store to a written line that a passing READ left in S sends OWN with its own words
+    // a transactional store to a written line that a passing READ left in S sends OWN with its own
+    // words and every written word
     line = make_line(4, 2);
     do_command(OP_BEGIN);
     void'(store_word(line_base(line), 64'h0404, 1'b1));
@@ -1836,8 +1837,8 @@ module weever_l1d_tb;
     snoop_and_wait(SNOOP_READ, line, 16'h0020, RESULT_ACCEPT, 1, 0);
     void'(store_word(line_base(line) + 52'd16, 64'h0505, 1'b1));
     wait_lsu_idle();
-    if (l2.last_miss_type[line] != MISS_OWN || l2.last_miss_mask[line] != 16'h0004)
-      tb_error($sformatf("store to a written line in S sent miss type %0d mask %h, expected OWN with mask 0004",
+    if (l2.last_miss_type[line] != MISS_OWN || l2.last_miss_mask[line] != 16'h0005)
+      tb_error($sformatf("store to a written line in S sent miss type %0d mask %h, expected OWN with mask 0005",
                          l2.last_miss_type[line], l2.last_miss_mask[line]));
     do_command(OP_COMMIT);
     void'(load(line_base(line)));
