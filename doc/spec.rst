@@ -553,7 +553,7 @@ version in the kit. A scan shift simulation runs through every chain.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``edc8499``. Its synthesis gives 64,170 cells, 16,859 of
+The RTL is frozen at commit ``edc8499``. Its synthesis gives 63,722 cells, 16,859 of
 them flops, with a cell area of 9,834 um2 as the floorplan counts it. At the 56% starting
 utilization the core is 251.96 um wide and 157.41 um high (39,661 um2), and the die,
 with its margin of 2.16 um, is 256.28 by 161.73 um (41,449 um2). A later change to the

@@ -73,6 +73,15 @@ something is listed below the table.
      - 0
      - 42
      - 24,838
+   * - rev-a-2
+     - ``edc8499``, flow ``0475149``
+     - GDS
+     - +50
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,850
 
 Records
 -------
@@ -86,3 +95,5 @@ Records
   abutting macros.
 - ``rev-a-1.rst``: the layout of revision A that had the whole sign-off run, and that
   run's result.
+- ``rev-a-2.rst``: the clock trunk's rule and the macro row gaps, the layout of the frozen
+  RTL, and its whole sign-off run.

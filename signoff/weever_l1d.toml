@@ -2,10 +2,14 @@ include = "signoff/weever_l1d.limits.toml"
 design = "design.json"
 patience = 3
 
+# the build folder of the layout under judgement
+[vars]
+build = "build/weever_l1d"
+
 [files]
-synth = "build/weever_l1d/1_synth.v"
-def = "build/weever_l1d/6_final.def"
-gds = "build/weever_l1d/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # func first: it is the main mode
 [[mode]]
