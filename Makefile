@@ -63,3 +63,5 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 include scripts/checks.mk
 include flow/backend.mk
 include scripts/ci.mk
+include flow/eco.mk
+include flow/handoff.mk
