@@ -47,12 +47,17 @@ ci:
 	  cat build/ci_function.log; \
 	  test $$flow -eq 0 -a $$status -eq 0
 
-# every level from a clean build to GDS, the whole sign-off and the own checks
+# both revisions from a clean build to GDS and hand-off views, the whole sign-off of each and
+# the own checks
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(REVB_DIR)
 	$(MAKE) finish
+	$(MAKE) revb
+	$(MAKE) handoff handoff-revb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run signoff/weever_l1d_revb.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks CHECK_STAGE=6_final
+	$(MAKE) revb-checks
 
 # protocol models, outside CI
 .PHONY: model
