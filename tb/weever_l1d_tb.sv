@@ -3639,6 +3639,122 @@ module weever_l1d_tb;
     end
   endtask
 
+  task automatic case_msg_notice_in_commit_tag();
+    start_case("msg_notice_in_commit_tag");
+    configure(0, 0);
+    for (int offset = 0; offset <= 16; offset++) begin
+      line_addr_t x, lost;
+      longint base, commit_serial;
+      int id, notices;
+
+      x = fresh_line();
+      lost = fresh_line(4);
+      bring_line(x);
+      bring_line(lost);
+      do_command(OP_BEGIN);
+      void'(load(line_base(x), 1'b1));
+      void'(store_word(line_base(lost), random64(), 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, lost, 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on word 5 of the written line");
+
+      notices = cmt.notices.size();
+      base = now_edge + 8;
+      commit_serial = command(OP_COMMIT, base);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE, base + offset);
+      wait_command(commit_serial);
+      wait_snoop(id);
+      quiesce();
+      check_accept_edge(cmt.results[commit_serial].accept_edge, base, "COMMIT");
+      check_accept_edge(l2.answered[id].accept_edge, base + offset, "WRITE snoop");
+      if (cmt.notices.size() > notices) begin
+        check_case(new_notice(notices, 9, x),
+                   $sformatf("WRITE %0d edges after the COMMIT: NOTICE %0d with address %h, expected 9 with %h", offset,
+                             cmt.notices[notices].reason, cmt.notices[notices].addr, line_base(x)));
+        check_case(cmt.results[commit_serial].reason == 8'd9,
+                   $sformatf("WRITE %0d edges after the COMMIT: the COMMIT answered %0d, not 9", offset,
+                             cmt.results[commit_serial].reason));
+        do_command(OP_ACK, 0);
+      end else begin
+        check_case(cmt.results[commit_serial].reason == 8'd0,
+                   $sformatf("WRITE %0d edges after the COMMIT: the COMMIT answered %0d with no NOTICE", offset,
+                             cmt.results[commit_serial].reason));
+      end
+      quiesce();
+    end
+  endtask
+
+  function automatic int beats_of(line_addr_t line, longint since);
+    int count;
+    count = 0;
+    foreach (l2.fill_log[i])
+      if (l2.fill_log[i].line == line && l2.fill_log[i].at_edge + 1 > since)
+        count++;
+    return count;
+  endfunction
+
+  // The L2 sends the beats of two lines in turn while loads of a third line take most array
+  // cycles, so that the first line's last beat still waits in the fill buffer when READs of the
+  // second line are decided against its granted state.
+  task automatic case_msg_install_beside_snoop();
+    start_case("msg_install_beside_snoop");
+    for (int reads = 1; reads <= 4; reads++) begin
+      line_addr_t p, q, r;
+      longint base, serial_p, serial_q, store_serial;
+      int ids[$];
+
+      p = fresh_line(3);
+      q = fresh_line(4);
+      r = fresh_line(5);
+      bring_line(r);
+      l2.forced_grant[p] = GRANT_E;
+      l2.forced_grant[q] = GRANT_E;
+      l2.held_lines[p] = 1;
+      l2.held_lines[q] = 1;
+      base = now_edge + 8;
+      serial_p = load(line_base(p) + 52'd8, 1'b0, 0, base);
+      serial_q = load(line_base(q) + 52'd8, 1'b0, 0, base + 1);
+      for (int k = 0; k < 60; k++)
+        void'(load(line_base(r) + 52'(8 * (k % 16)), 1'b0, 0, base + 2));
+      wait_misses(p, 1);
+      wait_misses(q, 1);
+      for (int k = 0; k < reads; k++)
+        ids.push_back(snoop_line(SNOOP_READ, q, 16'h0100, CHECK_LOOSE));
+      for (int waited = 0; waited < 400 && beats_of(q, base) < 4; waited++) begin
+        if (beats_of(p, base) <= beats_of(q, base)) begin
+          l2.held_lines.delete(p);
+          l2.held_lines[q] = 1;
+        end else begin
+          l2.held_lines.delete(q);
+          l2.held_lines[p] = 1;
+        end
+        @(negedge clk);
+      end
+      l2.held_lines.delete(p);
+      l2.held_lines.delete(q);
+      wait_request(serial_p);
+      wait_request(serial_q);
+      foreach (ids[i]) begin
+        wait_snoop(ids[i]);
+        check_answer(ids[i], RESULT_ACCEPT, 0, 0, $sformatf("READ %0d of %0d around the install", i, reads));
+      end
+      wait_lsu_idle();
+      check_case(answered_ok(serial_p) && first_word(serial_p) == l2_word(p, 1), "the load of the E line not answered");
+      check_case(beats_of(p, base) == 4 && beats_of(q, base) == 4, "bench: the beats of the two lines did not come");
+
+      // the line granted E takes a store without a miss
+      store_serial = store_word(line_base(p) + 52'd16, random64());
+      wait_request(store_serial);
+      check_case(answered_ok(store_serial) && misses_of(p) == 1,
+                 $sformatf("%0d READs of the other line: the store to the line granted E sent %0d misses, expected 1",
+                           reads, misses_of(p)));
+      l2.forced_grant.delete(p);
+      l2.forced_grant.delete(q);
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -3647,7 +3763,9 @@ module weever_l1d_tb;
       "dr05_commit_waits_for_stores": case_dr05();
       "dr06_abort_in_flight": case_dr06();
       "dr09_clean_before_retry": case_dr09();
+      "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
+      "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
       "msg_once_regain": case_msg_once_regain();
       "msg_once_requester_tracked": case_msg_once_requester_tracked();
       "msg_once_tracked_line": case_msg_once_tracked_line();
@@ -3672,8 +3790,9 @@ module weever_l1d_tb;
   task automatic test_cases();
     string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
-                        "msg_l2_refetch_snoop", "msg_once_regain", "msg_once_requester_tracked",
-                        "msg_once_tracked_line", "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
+                        "msg_install_beside_snoop", "msg_l2_refetch_snoop", "msg_notice_in_commit_tag",
+                        "msg_once_regain", "msg_once_requester_tracked", "msg_once_tracked_line",
+                        "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
                         "pipe_commit_snoop_same_cycle", "pipe_forward_after_write", "pipe_load_after_refill",
                         "pipe_mask_write_bypass", "pipe_replay_order", "pipe_s3_words_in_snoop",
                         "pipe_stolen_cycles", "sr1_once_grant", "sr3_store_then_tx_store",
