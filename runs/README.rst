@@ -82,6 +82,24 @@ something is listed below the table.
      - 0
      - 0
      - 24,850
+   * - rev-a-3
+     - ``843c6c7``
+     - GDS
+     - +33
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,897
+   * - rev-b-1
+     - ECO of ``fca74d8`` on rev-a-3
+     - GDS
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,971
 
 Records
 -------
@@ -97,3 +115,5 @@ Records
   run's result.
 - ``rev-a-2.rst``: the clock trunk's rule and the macro row gaps, the layout of the frozen
   RTL, and its whole sign-off run.
+- ``rev-a-3.rst``: the layout after the fix of finding F-1, and its sign-off checks.
+- ``rev-b-1.rst``: the revision B ECO on rev-a-3, and its sign-off checks.

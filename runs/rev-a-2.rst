@@ -48,3 +48,52 @@ Insertion and skew after routing are the own clock report's (``make clock-report
 16,859 flops and 41 macro clock pins. The RTL grew from 62,812 to 63,722 cells at
 synthesis with the protocol-model fixes, and scan went to 66 chains of 255 and 256
 flops. The starting utilization was 56.0% of a core of 251.96 by 157.41 um.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/weever_l1d.toml -j 6 --record``) started at 05:48 on
+this layout. At 07:40, while two more sign-off runs and hand-off sessions ran beside it,
+the kernel's out-of-memory killer stopped it (exit 137), so it wrote no report and no
+figures file. The checks that had reported by then:
+
+===========  ======  ==================================================================
+check        result  lines from the log
+===========  ======  ==================================================================
+lock         pass    2 of 2 items
+size         pass    2 of 2 items
+design       pass    14 of 14 items
+structure    pass    7 of 7 items
+placement    pass    4 of 4 items
+grid         pass    7 of 7 items
+crossings    pass    4 of 4 items
+equiv        pass    6 of 6 items
+bench        pass    15 of 15 items
+lvs          pass    7 of 7 items
+coverage     pass    3 of 3 items
+rtl          pass    6 of 6 items
+power        pass    3 of 3 items
+electrical   pass    13 of 13 items
+parasitics   pass    3 of 3 items
+corners      pass    11 of 11 items
+slack        pass    36 of 36 items, func and shift at SS, TT and FF
+macros       pass    15 of 15 items
+ir           pass    2 of 2 items; worst drop 6.43 mV (0.92%) on VDD, 5.95 mV (0.85%)
+                     on VSS, against 2%
+routing      pass    6 of 6 items
+drc          pass    3 of 3 items; 159,070 markers in 13 rules that stock blocks break
+                     too, not judged; 89 of 442 windows
+mutants      pass    2 of 2 items; survivors in the miss engine's load tracker and fill
+                     hold, the replay queue's release id and kill flag, and the regain
+                     acceptance at reset
+gatesim      fail    17 of 24 items; every run passed on the synthesized netlist, and 7
+                     runs failed on the routed netlist with "the mask is not the words
+                     of a store waiting for the line"
+===========  ======  ==================================================================
+
+exceptions, constrained, sdc and clocks had not reported, and goals and record did not
+run. The gate simulation failures are not the netlist's: the routed netlist's bench was
+compiled at 06:18, after the bench's mask check had been made stricter in the working
+tree (since withdrawn, see finding F-1), while the synthesized netlist's bench was
+compiled at 05:58 from the committed bench. Run rev-a-3 then passed gatesim in all 24
+items.

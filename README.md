@@ -11,47 +11,55 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed revision A layout](doc/images/layout_rev_a.png)
 
-The picture shows the routed revision A layout: the data macros in four bank rows of way
-pairs at the south, the tag column at their west end, the mask macro in the north-east
-corner, the core pins on the west edge and the L2 pins on the north edge.
+The picture shows the routed revision A layout of run rev-a-3: the data macros in four
+bank rows of way pairs at the south, the tag column at their west end, the mask macro in
+the north-east corner, the core pins on the west edge and the L2 pins on the north edge.
+Revision B, an ECO on that database, moves the L2 pins to the east edge
+([picture](doc/images/layout_rev_b.png)).
 
 ## Targets and results
 
-Figures come from the run named in the last column. Run rev-a-1 is the layout made from
-commit `c2ef7d5`; the bench figures are from commit `3cc84c7`.
+The RTL was frozen at `edc8499` (core 251.96 x 157.41 um, die 256.28 x 161.73 um at 56%
+starting utilization). One later fix, `843c6c7`, sends every written word in the OWN of a
+store to a lost written line (finding F-1 of the design review). Run rev-a-2 is the
+layout of the frozen RTL, run rev-a-3 that of the fixed RTL, and rev-b-1 the revision B
+ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are in
+[runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | sign-off slack passes in func and shift at SS, TT and FF; the flow read +17.4 ps after detailed routing | rev-a-1 |
-| hold at the fast corner | slack at least 0 | +10.1 ps (flow, extracted); sign-off slack passes | rev-a-1 |
-| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | bench at `3cc84c7` |
-| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | bench at `3cc84c7` |
-| throughput | 1000 lookups a kilocycle | 1000 (`FIGURE lookups_per_kcycle`) | bench workload at `3cc84c7` |
-| clock insertion delay | at most 380 ps | 382.8 ps at SS, 241.7 ps at FF (miss) | rev-a-1, own clock report |
-| clock skew | at most 60 ps | 72.4 ps at SS, 57.0 ps at FF (miss) | rev-a-1, own clock report |
-| SLVT share | at most 32% of cells | 2.0% | rev-a-1 |
-| scan chains | at most 320 flops | 61 chains of 275 and 276 flops, 16,832 flops | rev-a-1 |
-| floorplan | 1.6:1 at 56% | core 251.42 x 157.14 um at 56.0%; 63% after routing | rev-a-1 |
-| cells | about 72,000 | 77,660 placed cells beside 5,974 taps; 24,838 um2 with macros | rev-a-1 |
-| routing | no violation | sign-off's routing check passes; the flow's router still reports 42 M4 spacing markers at stacked macro edges | rev-a-1 |
-| LVS, equivalence | clean, proved | sign-off lvs and equiv pass; the routed netlist is proved equal to the RTL | rev-a-1 |
-| IR drop | 2% per rail | sign-off ir passes; VDD 0.94% (6.57 mV) | rev-a-1 |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | sign-off slack passes in func and shift at SS, TT and FF; the flow read +32.7 ps after detailed routing | rev-a-3 (also rev-a-2) |
+| hold at the fast corner | slack at least 0 | +10.4 ps (flow, extracted); sign-off slack passes | rev-a-3 (also rev-a-2) |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | bench |
+| throughput | 1000 lookups a kilocycle | 1000 (`FIGURE lookups_per_kcycle`) | bench workload |
+| clock insertion delay | at most 380 ps | 315.4 ps at SS, 209.2 ps at FF | rev-a-3, own clock report |
+| clock skew | at most 60 ps | 36.4 ps at SS, 31.5 ps at FF | rev-a-3, own clock report |
+| SLVT share | at most 32% of cells | 3.6% | rev-a-3 |
+| scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | rev-a-3 |
+| floorplan | 1.6:1 at 56% | 56.0% at the start, 63% after routing | rev-a-3 |
+| cells | about 72,000 | 78,443 placed cells beside the taps, 64,323 at synthesis | rev-a-3 |
+| routing | no violation | 0 router markers and no global-route overflow | rev-a-3 |
+| DRC, LVS | no class beyond a stock block's | sign-off drc and lvs pass | rev-a-2 |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | rev-a-2 |
+| equivalence | proved | sign-off equiv passes, and the routed netlist is proved equal to the RTL | rev-a-3 |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; coverage 3 of 3; mutants 2 of 2 | rev-a-3 (coverage rev-a-2) |
+| revision B budgets | 520 ps on the L2 channels | sign-off slack passes with the 520 ps budgets; flow setup +15.1 ps, hold +10.4 ps | rev-b-1 |
+| revision B change | at most 4% of cells | 2.07% (1,620 of 78,443); no register, clock gate or clock buffer changed | rev-b-1 |
+| revision B clock tree | 380 ps, 60 ps | 316.8 ps and 37.4 ps at SS | rev-b-1, own clock report |
 
-**Not signed off.** The whole sign-off run on rev-a-1 had passed slack in both modes at
-all corners, lvs, equivalence, routing, power and the electrical limits when it was
-recorded, with drc, clocks and mutants still running; three of its failures (design, rtl
-and structure) were mended without a change of logic, and gate simulation fails on a
-bench fault that is listed. The
-clock tree misses its insertion and skew limits after routing. Every miss stands in
-`signoff/pending` with its figure and cause, and [runs/](runs/README.rst) has the run
-records. The RTL is not frozen yet: the scan chain count is to be set again from the
-final flop count (16,832 / 256, rounded up, is 66) before the freeze.
+**Not signed off.** No single run has yet given SIGNOFF PASS. The whole run of rev-a-2
+was stopped by the out-of-memory killer after 22 of its checks had passed, with gate
+simulation failing on a bench changed during the run, and with exceptions, constrained,
+sdc, clocks and record unreported. Run rev-a-3 passed every check it ran
+except routing, whose tool was killed for memory. Runs/ lists what each run passed and
+what it left out. Every open miss stands in `signoff/pending`.
 
 Two choices depart from a stated rule. 8 ways ship although 4 ways came nearer the
-planned 72,000 cells at synthesis ([runs/ways-choice.rst](runs/ways-choice.rst)), and a
-load that hits the snooped way in a snoop's decision cycle is replayed, so it can take
-longer than 5 cycles (the interface states this exception; the protocol models show a
-fix, listed in the review table).
+planned 72,000 cells at synthesis ([runs/ways-choice.rst](runs/ways-choice.rst)), and the
+outline that RTL freeze set is recorded in the specification but not in the locked
+limits, which have no entry for it. Known weaknesses of the design are listed in the
+interface's limitations and the design review (F-2, F-3).
 
 ## Building and testing
 
@@ -62,13 +70,17 @@ which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the flow at full size through detailed routing and GDS; the early constraint check on the placed layout; the floorplan and scan check; sign-off's placement, macro, grid, routing and timing checks on the routed layout; equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the flow at full size through detailed routing and GDS; then side by side the early check of the placed layout (constraints, taps, placement), the floorplan and scan check, sign-off's macro, grid, routing and slack checks on the routed layout, a count of the router's DRC markers, and equivalence of the routed netlist with the RTL |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, fill, GDS and picture in `build/weever_l1d/` |
-| `make checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, equivalence |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the own checks |
+| `make revb` | the revision B ECO on the routed revision A database, in `build/weever_l1d_revb/` |
+| `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, with a read-back of their pins |
+| `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, equivalence |
+| `make signoff` | both revisions from a clean build, their hand-off views, the whole sign-off run of each and the own checks (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
-Each make stage reruns when the content of its inputs changes. `build/` is a scratch
+The design has one level, so there is no flat timing across a hierarchy to check: the
+block's own sign-off timing is its whole timing. Each make stage reruns when the content
+of its inputs changes. `build/` is a scratch
 folder; nothing in it is committed.
 
 ## Layout of the repository
@@ -76,7 +88,7 @@ folder; nothing in it is committed.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; SRAMs and clock gates behind wrappers |
-| `tb/` | reference model, testbench, macro and clock-gate models, `tb/pending` |
+| `tb/` | reference model, testbench, macro and clock-gate models |
 | `tests/` | own benches for the scan and reset checks; `tests/cases/` directed cases from the protocol models |
 | `model/` | the Murphi models of the messages and of the pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
