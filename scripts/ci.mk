@@ -35,9 +35,11 @@ ci-route-drc:
 ci-eqcheck:
 	$(MAKE) eqcheck CHECK_STAGE=6_final
 
-# the flow through detailed routing, then its checks side by side
+# the flow through detailed routing, then its checks, the short ones first and the two long
+# ones side by side; more at once ran the machine out of memory beside the function checks
 ci-flow: finish
-	$(MAKE) -k -j 5 ci-early ci-floorplan ci-layout ci-route-drc ci-eqcheck
+	$(MAKE) -k -j 3 ci-early ci-floorplan ci-route-drc
+	$(MAKE) -k -j 2 ci-layout ci-eqcheck
 
 ci:
 	@mkdir -p build
