@@ -49,9 +49,9 @@ equiv        pass    6 of 6 items
 grid         pass    7 of 7 items
 electrical   pass    13 of 13 items
 slack        pass    36 of 36 items, with the 520 ps L2 budgets
-routing      none    had not reported when this record was written
-macros       none    had not reported
-clocks       none    had not reported
+routing      pass    6 of 6 items
+macros       pass    15 of 15 items
+clocks       none    had not reported when this record was written
 ===========  ======  ==================================================================
 
 ``make revb-checks`` passed: the clock report above, and eqcheck proved the revision B

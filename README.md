@@ -44,7 +44,7 @@ ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are i
 | IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | rev-a-2 |
 | equivalence | proved | sign-off equiv passes, and the routed netlist is proved equal to the RTL | rev-a-3 |
 | gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; coverage 3 of 3; mutants 2 of 2 | rev-a-3 (coverage rev-a-2) |
-| revision B budgets | 520 ps on the L2 channels | sign-off slack passes with the 520 ps budgets; flow setup +15.1 ps, hold +10.4 ps | rev-b-1 |
+| revision B budgets | 520 ps on the L2 channels | sign-off slack passes with the 520 ps budgets, and its frozen, routing, macros and equiv checks pass; flow setup +15.1 ps, hold +10.4 ps | rev-b-1 |
 | revision B change | at most 4% of cells | 2.07% (1,620 of 78,443); no register, clock gate or clock buffer changed | rev-b-1 |
 | revision B clock tree | 380 ps, 60 ps | 316.8 ps and 37.4 ps at SS | rev-b-1, own clock report |
 
