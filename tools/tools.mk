@@ -6,6 +6,7 @@ SYNTHESIS_SCRIPT = tools/synth.tcl
 LAYOUT = laypnr -exit
 LAYOUT_THREADS = -threads $(THREADS)
 PICTURE = openroad -no_init -exit
+PROVE_EQUAL = tools/eqcheck.sh
 
 define synthesize
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT)
