@@ -32,4 +32,4 @@ endif
 
 # clock tree, cell mix and equivalence of the revision B layout
 revb-checks: $(REVB_DIR)/6_final.odb $(REVB_DIR)/1_synth.v
-	$(MAKE) -k clock-report eqcheck BUILD_DIR=$(REVB_DIR) CHECK_STAGE=6_final
+	$(MAKE) -k clock-report equivalence BUILD_DIR=$(REVB_DIR) CHECK_STAGE=6_final

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD_DIR)
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
@@ -139,7 +140,7 @@ report_checks -path_delay min -group_path_count 3
 report_wns
 report_tns
 report_wns -min
-report_failing_paths -format tsv -max_count 40 -file $build/3_place_failing.tsv
+write_failing_paths $build/3_place_failing.tsv
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -12,13 +12,9 @@ Run rev-a-1 met the tree's limits at the tree stage (316.3 ps, 26.8 ps) and miss
 after routing (382.8 ps, 72.4 ps at SS). Per-leaf arrivals at global route and after
 extraction, split by tree level, differed by about 2 ps at every level but the trunk.
 The trunk's second level came out 10 ps later on average, and 23 ps on the path to the
-latest sink. The route log gave the cause:
-
-::
-
-   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and
-   are written as taper, without the rule's spacing...
-   [INFO DRT-9922] 1655 um of the wire of nets with a non-default rule are written as TAPER.
+latest sink. The router's log gave the cause (excerpt in the tools README, under Log
+excerpts): wires of wide rules keep the least width, and 1,655 um of the wire of nets
+with a non-default rule were written as taper.
 
 M6 and M7 have no legal width between 0.032 and 0.16 um, so the router drew the trunk's
 double-width rule at the least width, while the tree builder and the repairs priced it

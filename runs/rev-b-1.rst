@@ -54,7 +54,7 @@ macros       pass    15 of 15 items
 clocks       none    had not reported when this record was written
 ===========  ======  ==================================================================
 
-``make revb-checks`` passed: the clock report above, and eqcheck proved the revision B
+``make revb-checks`` passed: the clock report above, and the equivalence check proved the revision B
 netlist equal to the RTL. ``make handoff-revb`` wrote the views and read them back:
 1,530 pins in the netlist, the LEF and both Liberty models. The sdc, constrained and
 exceptions checks were left out of this run, since they took most of the 182 minutes of

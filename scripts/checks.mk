@@ -9,8 +9,8 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: checks scan-sim x-check clock-report eqcheck
-checks: scan-sim x-check clock-report eqcheck
+.PHONY: checks scan-sim x-check clock-report equivalence
+checks: scan-sim x-check clock-report equivalence
 
 scan-sim:
 	$(need_stage)
@@ -26,6 +26,6 @@ clock-report:
 	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
 	  grep -E '^(clock|SLVT|starting|slow|fast)|^Error' $(CHECKS_DIR)/clock_report.log; exit $$status
 
-eqcheck:
+equivalence:
 	$(need_stage)
-	tools/eqcheck.sh $(CHECK_NETLIST)
+	$(PROVE_EQUAL) $(CHECK_NETLIST)

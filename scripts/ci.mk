@@ -7,7 +7,7 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_CHECKS = macros,grid,routing,slack
 PENDING = signoff/pending
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-route-drc ci-eqcheck signoff
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-layout ci-route-drc ci-equivalence signoff
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
@@ -32,14 +32,14 @@ ci-route-drc:
 	  elif grep -q '^route_drc ' $(PENDING); then echo "route drc: OPEN, $$markers markers, listed in $(PENDING)"; \
 	  else echo "route drc: FAIL, $$markers router markers"; grep -m5 -A2 '^violation type' $(BUILD_DIR)/6_final_drc.rpt; exit 1; fi
 
-ci-eqcheck:
-	$(MAKE) eqcheck CHECK_STAGE=6_final
+ci-equivalence:
+	$(MAKE) equivalence CHECK_STAGE=6_final
 
 # the flow through detailed routing, then its checks, the short ones first and the two long
 # ones side by side; more at once ran the machine out of memory beside the function checks
 ci-flow: finish
 	$(MAKE) -k -j 3 ci-early ci-floorplan ci-route-drc
-	$(MAKE) -k -j 2 ci-layout ci-eqcheck
+	$(MAKE) -k -j 2 ci-layout ci-equivalence
 
 ci:
 	@mkdir -p build
