@@ -58,7 +58,8 @@ routing      error   5 of 6 items; one tile of the rule check was killed for mem
 clocks       none    had not reported when this record was written
 ===========  ======  ==================================================================
 
-A second run of the routing check alone (``--only routing -j 2``) was started on the same layout; its result is given below if it ended before this record was committed.
+A second run of the routing check alone (``--only routing -j 2``), with no other
+sign-off run beside it, passed 6 of 6 items on the same layout.
 
 The mutants that survived are the tracker's tag read during a COMMIT's tag read
 (``l1d_miss_engine.sv:399``), a release id bit of the replay queue

@@ -39,7 +39,7 @@ ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are i
 | scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | rev-a-3 |
 | floorplan | 1.6:1 at 56% | 56.0% at the start, 63% after routing | rev-a-3 |
 | cells | about 72,000 | 78,443 placed cells beside the taps, 64,323 at synthesis | rev-a-3 |
-| routing | no violation | 0 router markers and no global-route overflow | rev-a-3 |
+| routing | no violation | 0 router markers and no global-route overflow; sign-off routing passes | rev-a-3 |
 | DRC, LVS | no class beyond a stock block's | sign-off drc and lvs pass | rev-a-2 |
 | IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | rev-a-2 |
 | equivalence | proved | sign-off equiv passes, and the routed netlist is proved equal to the RTL | rev-a-3 |
@@ -51,9 +51,9 @@ ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are i
 **Not signed off.** No single run has yet given SIGNOFF PASS. The whole run of rev-a-2
 was stopped by the out-of-memory killer after 22 of its checks had passed, with gate
 simulation failing on a bench changed during the run, and with exceptions, constrained,
-sdc, clocks and record unreported. Run rev-a-3 passed every check it ran
-except routing, whose tool was killed for memory. Runs/ lists what each run passed and
-what it left out. Every open miss stands in `signoff/pending`.
+sdc, clocks and record unreported. Run rev-a-3 passed every check it ran (routing on a
+second try, after its first was killed for memory); its clocks check had not reported.
+[runs/](runs/README.rst) lists what each run passed and what it left out. Every open miss stands in `signoff/pending`.
 
 Two choices depart from a stated rule. 8 ways ship although 4 ways came nearer the
 planned 72,000 cells at synthesis ([runs/ways-choice.rst](runs/ways-choice.rst)), and the
