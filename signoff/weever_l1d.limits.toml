@@ -53,3 +53,14 @@ load_ff = 5
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 56% starting utilization of the frozen netlist, width to height 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 41449
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.568
+max = 1.632
