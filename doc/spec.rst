@@ -369,8 +369,11 @@ must watch.
 Floorplan
 ---------
 
-The core is a rectangle of width to height 1.6:1 at 56% starting utilization. Its area
-is the macro area plus the cell area, divided by 0.56.
+The core is a rectangle of width to height 1.6:1, sized at RTL freeze for 56% starting
+utilization: its area was the macro area plus the cell area, divided by 0.56. Since the
+freeze the outline is fixed (see RTL freeze), so revision A, revision B and the abstract
+keep one outline, and the starting utilization is measured at each floorplan. The
+floorplan check holds it within one point of 56% and reports it.
 
 .. list-table:: Macro area (LEF sizes)
    :header-rows: 1
@@ -556,8 +559,10 @@ RTL freeze
 The RTL is frozen at commit ``edc8499``. Its synthesis gives 63,722 cells, 16,859 of
 them flops, with a cell area of 9,834 um2 as the floorplan counts it. At the 56% starting
 utilization the core is 251.96 um wide and 157.41 um high (39,661 um2), and the die,
-with its margin of 2.16 um, is 256.28 by 161.73 um (41,449 um2). A later change to the
-RTL needs a reason from a report, a review or a failing test, named in its commit.
+with its margin of 2.16 um, is 256.28 by 161.73 um (41,449 um2, width to height 1.585).
+The floorplan settings hold this outline as fixed figures (4,666 sites by 583 rows), and
+the limits hold the die area and aspect as goals. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Levels and sign-off
 -------------------

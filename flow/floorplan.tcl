@@ -20,18 +20,7 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# core outline from the synthesized area
-set macro_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+# fixed outline, snapped to the site grid; the start utilization is measured, not set
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -40,10 +29,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" $macro_area $cell_area $core_width $core_height]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "floorplan: core %.3f x %.2f um, start utilization %.3f" $core_width $core_height \
+  [expr {$used_area / ($core_width * $core_height)}]]
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -36,9 +36,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_pin_layer M9
 
-# floorplan
-set utilization 0.56
-set aspect 1.6
+# floorplan, the outline of RTL freeze (4,666 sites by 583 rows), kept for both revisions
+set core_width 251.964
+set core_height 157.41
 set core_margin 2.16
 set data_channel 12.0
 set east_channel 10.0

@@ -9,6 +9,9 @@ import sys
 
 TARGET_UTILIZATION = 0.56
 TARGET_ASPECT = 1.6
+CORE_WIDTH = 251.964
+CORE_HEIGHT = 157.41
+CORE_MARGIN = 2.16
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_LIMIT = 320
 EDGE_BY_PREFIX = [("clk", "west"), ("rst_n", "west"), ("lsu_", "west"), ("cmt_", "west"),
@@ -112,10 +115,9 @@ def core_box(design):
 
 
 def check_settings(values):
-    if abs(float(values["utilization"]) - TARGET_UTILIZATION) > 1e-6:
-        fail(f"settings: utilization {values['utilization']}, the target is {TARGET_UTILIZATION}")
-    if abs(float(values["aspect"]) - TARGET_ASPECT) > 1e-6:
-        fail(f"settings: aspect {values['aspect']}, the target is {TARGET_ASPECT}")
+    for key, frozen in (("core_width", CORE_WIDTH), ("core_height", CORE_HEIGHT), ("core_margin", CORE_MARGIN)):
+        if abs(float(values[key]) - frozen) > 1e-6:
+            fail(f"settings: {key} {values[key]}, the outline of RTL freeze has {frozen}")
     for key in ("signal_layers", "clock_layers"):
         low, high = values[key].split("-")
         if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
@@ -141,16 +143,19 @@ def check_outline(design, floorplan, sizes, values):
     for master, *_ in floorplan["components"].values():
         if master.startswith("TAPCELL"):
             continue
-        # the core was sized on the synthesized netlist, before the scan flops came in
+        # counted as synthesized, before the scan flops came in
         master = re.sub(r"^SDF([HL])x(\d)_", r"DFF\1QNx\2_", master)
         if master not in sizes:
             fail(f"outline: no LEF size for {master}")
             return
         used += sizes[master][0] * sizes[master][1]
     utilization = used / core
-    print(f"outline: core {(ux - lx) / units:.2f} x {(uy - ly) / units:.2f} um, start utilization {utilization:.3f}")
-    if abs(utilization - float(values["utilization"])) > 0.01:
-        fail(f"outline: start utilization {utilization:.3f}, the floorplan was sized for {values['utilization']}")
+    print(f"outline: core {(ux - lx) / units:.3f} x {(uy - ly) / units:.2f} um, start utilization {utilization:.3f}")
+    if abs((ux - lx) / units - CORE_WIDTH) > 0.001 or abs((uy - ly) / units - CORE_HEIGHT) > 0.001:
+        fail(f"outline: core {(ux - lx) / units:.3f} x {(uy - ly) / units:.2f} um, "
+             f"the outline of RTL freeze is {CORE_WIDTH} x {CORE_HEIGHT} um")
+    if abs(utilization - TARGET_UTILIZATION) > 0.01:
+        fail(f"outline: start utilization {utilization:.3f}, more than one point from {TARGET_UTILIZATION}")
 
 
 def check_macros(design, sizes, values):

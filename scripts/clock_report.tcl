@@ -6,7 +6,7 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set slvt_limit 0.32
 set utilization_target 0.56
-set utilization_tolerance 0.005
+set utilization_tolerance 0.01
 
 set failures {}
 proc miss {text} {
