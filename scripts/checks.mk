@@ -1,4 +1,5 @@
-# checks beside sign-off: scan shift, known outputs after reset, clock tree and cell mix, equivalence
+# checks beside sign-off: scan shift, known outputs after reset, clock tree and cell mix, clock gating,
+# equivalence
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
@@ -9,8 +10,8 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: checks scan-sim x-check clock-report equivalence
-checks: scan-sim x-check clock-report equivalence
+.PHONY: checks scan-sim x-check clock-report clock-gating equivalence
+checks: scan-sim x-check clock-report clock-gating equivalence
 
 scan-sim:
 	$(need_stage)
@@ -25,6 +26,15 @@ clock-report:
 	CHECK_DB=$(CHECK_DB) SYNTH_NETLIST=$(BUILD_DIR)/1_synth.v $(call layout,scripts/clock_report.tcl) \
 	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
 	  grep -E '^(clock|SLVT|starting|slow|fast)|^Error' $(CHECKS_DIR)/clock_report.log; exit $$status
+
+UNGATED_REGISTERS ?= scripts/ungated_registers.txt
+
+clock-gating:
+	$(need_stage)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECK_DB) GATING_REASONS=$(UNGATED_REGISTERS) GATING_REPORT=$(CHECKS_DIR)/clock_gating.rpt \
+	  $(call layout,scripts/clock_gating.tcl) > $(CHECKS_DIR)/clock_gating.log 2>&1; status=$$?; \
+	  grep -E '^clock gating|^Error' $(CHECKS_DIR)/clock_gating.log; exit $$status
 
 equivalence:
 	$(need_stage)
