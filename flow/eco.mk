@@ -30,6 +30,6 @@ $(REVB_DIR)/6_final.png: $(REVB_DIR)/6_final.odb flow/final_picture.tcl
 	PICTURE_DEF=$(REVB_DIR)/6_final.def PICTURE_PNG=$@ $(call picture,flow/final_picture.tcl) > $(REVB_LOGS)/6_final_picture.log 2>&1
 endif
 
-# clock tree, cell mix and equivalence of the revision B layout
+# clock tree, cell mix, clock gating and equivalence of the revision B layout
 revb-checks: $(REVB_DIR)/6_final.odb $(REVB_DIR)/1_synth.v
-	$(MAKE) -k clock-report equivalence BUILD_DIR=$(REVB_DIR) CHECK_STAGE=6_final
+	$(MAKE) -k clock-report clock-gating equivalence BUILD_DIR=$(REVB_DIR) CHECK_STAGE=6_final
