@@ -385,3 +385,14 @@ cases below.
        can run first. The RTL then writes the line back and fetches it again, which is
        correct, but the sentence overstates the rule.
      - Open in the specification.
+   * - F-4
+     - minor
+     - Four registers of 16 bits or more that have an enable are not behind a clock
+       gate, against the rule in the Clock tree section of the Weever-L1D
+       specification. ``s2_tag`` of the lookup pipe (40 bits) loads under
+       ``lookup_go`` like the gated S2 request, and ``candidate_onehot_q`` of the
+       replay queue (16 bits) loads whenever no candidate is held. ``scan_lost`` and
+       ``scan_from_zero`` of the transaction tracker are 16 copies each of one flag of
+       the commit scan. All four hold through a mux and are clocked every cycle.
+     - Open. Found by the clock gating report on run rev-a-3, which lists them with
+       this finding as their reason. ``s2_tag`` could share the gate of the S2 request.

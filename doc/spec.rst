@@ -500,7 +500,17 @@ cells. The project's own script
 measures insertion (at most 380 ps) and skew (at most 60 ps) over all sinks, macros
 included, at the slow and fast corners, so that the block balances with the load-store
 unit and the L2 slice on the shared core spine. ICG cells, with ``scan_en`` on their test
-enable, gate every register of 16 bits or more that has an enable.
+enable, gate the registers of 16 bits or more that have an enable.
+
+The project's clock gating report follows the clock pin of every flop back through the
+tree to a clock gate or to ``clk``, and groups the flops into registers by name. On the
+routed layout of run rev-a-3, 12,890 of the 16,859 flops (76.5%) are behind the 74 clock
+gates. Each of the 84 ungated registers of 8 bits or more has its reason in
+``scripts/ungated_registers.txt``, and the report fails on a register without one, or on
+a listed register that is gone or gated. Most load every cycle (pipeline stages, boundary
+registers, copies of flags). The others are arrays of small fields, one a slot, entry, set
+or line, each with its own enable, and registers of 8 bits with an enable. Four break the
+rule above and are listed as finding F-4 in the Weever-L1D design review.
 
 Power
 -----
@@ -669,4 +679,5 @@ equivalence, timing in both modes at both corners, electrical rules, placement,
 routing, the power grid and static drop, and DRC and LVS. The project's own scripts
 add a scan shift simulation through every chain, a short four-state simulation in which
 no control output is unknown after reset, and the targets that sign-off does not
-measure (insertion and skew over all sinks, SLVT share, chain lengths, pin sides).
+measure (insertion and skew over all sinks, SLVT share, chain lengths, pin sides, flops
+behind clock gates).

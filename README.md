@@ -36,6 +36,7 @@ ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are i
 | clock insertion delay | at most 380 ps | 315.4 ps at SS, 209.2 ps at FF | rev-a-3, own clock report |
 | clock skew | at most 60 ps | 36.4 ps at SS, 31.5 ps at FF | rev-a-3, own clock report |
 | SLVT share | at most 32% of cells | 3.6% | rev-a-3 |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.5% (12,890 of 16,859 flops, 74 gates); 4 such registers ungated (F-4) | rev-a-3, own clock gating report |
 | scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | rev-a-3 |
 | floorplan | 1.6:1 at 56% | 56.0% at the start, 63% after routing | rev-a-3 |
 | cells | about 72,000 | 78,443 placed cells beside the taps, 64,323 at synthesis | rev-a-3 |
@@ -74,7 +75,7 @@ which also says which tool runs each step.
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, fill, GDS and picture in `build/weever_l1d/` |
 | `make revb` | the revision B ECO on the routed revision A database, in `build/weever_l1d_revb/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, with a read-back of their pins |
-| `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, equivalence |
+| `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, equivalence |
 | `make signoff` | both revisions from a clean build, their hand-off views, the whole sign-off run of each and the own checks (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
