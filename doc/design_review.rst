@@ -385,7 +385,7 @@ cases below.
        can run first. The RTL then writes the line back and fetches it again, which is
        correct, but the sentence overstates the rule.
      - Open in the specification.
-   * - F-4
+   * - F-5
      - minor
      - Four registers of 16 bits or more that have an enable are not behind a clock
        gate, against the rule in the Clock tree section of the Weever-L1D

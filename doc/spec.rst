@@ -510,7 +510,7 @@ gates. Each of the 84 ungated registers of 8 bits or more has its reason in
 a listed register that is gone or gated. Most load every cycle (pipeline stages, boundary
 registers, copies of flags). The others are arrays of small fields, one a slot, entry, set
 or line, each with its own enable, and registers of 8 bits with an enable. Four break the
-rule above and are listed as finding F-4 in the Weever-L1D design review.
+rule above and are listed as finding F-5 in the Weever-L1D design review.
 
 Power
 -----
