@@ -9,13 +9,22 @@ credit-based miss, fill and castout channels. It is one flat block in ASAP7 at 1
 (0.952 ns) with 41 SRAM macros. The specification is in [doc/spec.rst](doc/spec.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![Routed revision A layout](doc/images/layout_rev_a.png)
+![Revision A layout, cells coloured by unit](doc/images/layout_rev_a.png)
 
-The picture shows the routed revision A layout of run rev-a-3: the data macros in four
-bank rows of way pairs at the south, the tag column at their west end, the mask macro in
-the north-east corner, the core pins on the west edge and the L2 pins on the north edge.
-Revision B, an ECO on that database, moves the L2 pins to the east edge
-([picture](doc/images/layout_rev_b.png)).
+The picture shows the revision A layout of run rev-a-3 without its wiring, with every
+standard cell coloured by its unit. The data macros stand in four bank rows of way pairs
+at the south, with the way select in the channel of each pair, the tag column at
+their west end and the mask macro in the north-east corner. The core pins are on the west
+edge and the L2 pins on the north edge. The miss engine fills the middle of the north
+band, the load align and the store buffer sit just north of the array, and the state
+array and transaction tracker are in the north-west. Synthesis keeps the unit names on
+the registers only, so every other cell takes the unit of the nearest register in its
+fanout. Revision B, an ECO on that database (run rev-b-1), moves the L2 pins to the east
+edge ([picture](doc/images/layout_rev_b.png)). The routed layouts are shown in
+[layout_rev_a_routed.png](doc/images/layout_rev_a_routed.png) and
+[layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The four pictures are
+generated: `make finish` and `make revb` draw them in the build folders, and
+`make pictures` copies them into `doc/images/`.
 
 ## Targets and results
 
@@ -72,8 +81,9 @@ which also says which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the flow at full size through detailed routing and GDS; then side by side the early check of the placed layout (constraints, taps, placement), the floorplan and scan check, sign-off's macro, grid, routing and slack checks on the routed layout, a count of the router's DRC markers, and equivalence of the routed netlist with the RTL |
-| `make finish` | synthesis, floorplan, placement, clock tree, routing, fill, GDS and picture in `build/weever_l1d/` |
+| `make finish` | synthesis, floorplan, placement, clock tree, routing, fill, GDS and the two pictures in `build/weever_l1d/` |
 | `make revb` | the revision B ECO on the routed revision A database, in `build/weever_l1d_revb/` |
+| `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, with a read-back of their pins |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, equivalence |
 | `make signoff` | both revisions from a clean build, their hand-off views, the whole sign-off run of each and the own checks (outside CI) |
