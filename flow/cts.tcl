@@ -92,16 +92,20 @@ foreach net [$block getNets] {
 }
 puts "cts: $leaves further clock nets on $clock_layers"
 
-# scan chains regrouped leaf by leaf: a link between two registers on one leaf of the tree
+# scan chains regrouped leaf by leaf (placement repair can put up to four inverters on a link):
+# a link between two registers on one leaf of the tree
 # sees no skew, so hold repair leaves it alone
 set runs 0
 set freed {}
 for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
   set flops {}
-  set flop [scan_successor [$port getNet] 3]
+  set flop [scan_successor [$port getNet] 8]
   while {$flop ne ""} {
     lappend flops $flop
-    set flop [scan_successor [[$flop findITerm QN] getNet] 3]
+    set flop [scan_successor [[$flop findITerm QN] getNet] 8]
+  }
+  if {![llength $flops]} {
+    error "cts: no scan flop found behind [$port getName]"
   }
   set head [[[lindex $flops 0] findITerm SI] getNet]
 
