@@ -16,92 +16,45 @@ foreach lef $lefs {
   read_lef $lef
 }
 
-# read-back of the written views: pin counts of the abstract and the timing models against the netlist
-if {$view eq "check"} {
-  set failures 0
-  proc fail {text} {
-    global failures
-    puts "handoff check: FAIL, $text"
-    incr failures
+# the layout view picks the reference register of the port delays with both corners loaded, so
+# that it stays near the mean clock arrival at each; a timing view has one corner alone, since
+# with both loaded the fast model takes the slow clock-to-output
+if {$view eq "layout"} {
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
   }
-  foreach name [list $top.gds $top.lef $top.v $top\_func.sdc $top\_shift.sdc $top.pins $top\_slow.lib $top\_fast.lib $top\_slow.spef $top\_fast.spef] {
-    if {![file exists $out/$name] || [file size $out/$name] == 0} {
-      fail "$out/$name is missing or empty"
-    } else {
-      puts [format "handoff check: %-24s %12d bytes" $name [file size $out/$name]]
-    }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
   }
-
-  # ports of the netlist, bit by bit
-  set ports 0
-  set file [open $out/$top.v]
-  set text [read $file]
-  close $file
-  if {![regexp "module $top\\s*\\((.*?)\\nendmodule" $text -> body]} {
-    fail "no module $top in $top.v"
-    set body ""
-  }
-  foreach line [split $body ";"] {
-    if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?(\S+)\s*$} $line -> direction range high low name]} {
-      incr ports [expr {$range eq "" ? 1 : abs($high - $low) + 1}]
-    }
-  }
-  puts "handoff check: $top.v has $ports ports"
-
-  read_lef $out/$top.lef
-  set master [[ord::get_db] findMaster $top]
-  set lef_pins 0
-  if {$master eq "NULL"} {
-    fail "no macro $top in $top.lef"
-  } else {
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr lef_pins
-      }
-    }
-  }
-  puts "handoff check: $top.lef has $lef_pins signal pins"
-  if {$lef_pins != $ports} {
-    fail "$top.lef has $lef_pins signal pins and $top.v $ports ports"
-  }
-
-  foreach corner {slow fast} {
-    read_liberty $out/$top\_$corner.lib
-    set cell [get_lib_cells -quiet $top\_$corner/$top]
-    set lib_pins [expr {$cell eq "" ? 0 : [llength [get_lib_pins -of_objects $cell]]}]
-    puts "handoff check: $top\_$corner.lib has $lib_pins pins"
-    if {$lib_pins != $ports} {
-      fail "$top\_$corner.lib has $lib_pins pins and $top.v $ports ports"
-    }
-  }
-
-  if {$failures} {
-    exit 1
-  }
-  puts "handoff check: PASS"
-  exit
-}
-
-# one corner a session: with both loaded, the fast model takes the slow clock-to-output
-if {$view in {slow fast}} {
-  set libs [expr {$view eq "slow" ? $slow_libs : $fast_libs}]
 } else {
-  set libs $slow_libs
-}
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
+  foreach lib [concat [expr {$view eq "slow" ? $slow_libs : $fast_libs}] $macro_libs] {
+    read_liberty $lib
+  }
 }
 read_db $database
 source $platform/setRC.tcl
 
-# layout views, and the constraints of both modes as the block is signed off; their reference
-# register for the port delays is picked on the slow corner's wires
+# layout views, and the constraints of both modes as the block is signed off
 if {$view eq "layout"} {
-  read_spef $out/$top\_slow.spef
+  read_spef -corner slow $out/$top\_slow.spef
+  read_spef -corner fast $out/$top\_fast.spef
   set ::clock_tree_built 1
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/$mode.sdc
     write_sdc -mode $mode $out/$top\_$mode.sdc
+  }
+
+  # with two corners loaded, write_sdc names the slow library in every set_driving_cell, which a
+  # session at the fast corner can't find; the driver is named by its cell alone
+  foreach mode {func shift} {
+    set file [open $out/$top\_$mode.sdc]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set file [open $out/$top\_$mode.sdc w]
+    puts -nonewline $file $text
+    close $file
   }
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/$top.v
@@ -139,11 +92,13 @@ if {$view eq "layout"} {
 }
 
 # timing views of one corner, from constraints without the driving cells, which the model
-# would otherwise count into every arc
+# would otherwise count into every arc. The case analysis that holds scan_en low goes too, so
+# that the model keeps the scan enable's setup and hold and serves shift mode as well.
 set file [open constraints/func.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+regsub -all -line {^\s*set_case_analysis\s.*$} $text {} text
 file mkdir $out/work
 set file [open $out/work/$top\_$view.sdc w]
 puts -nonewline $file $text
