@@ -8,8 +8,10 @@ HANDOFF_CHECKS = views abstract model_slow timing_slow model_fast timing_fast \
 # the views are the product, and the read-back logs its record, not steps on the way to the summary
 .PRECIOUS: $(addprefix %/handoff/,$(HANDOFF_VIEWS)) $(addprefix %/handoff/work/,$(addsuffix .log,$(HANDOFF_CHECKS)))
 
-# revision B times the L2 channels at their own budget
+# revision B times the L2 channels at their own budget, and places them in the L2 slice's order
 $(REVB_DIR)/handoff/%: HANDOFF_L2_BUDGET = 520
+$(REVB_DIR)/handoff/%: HANDOFF_PIN_ORDER = eco/revb_pin_order.txt
+$(REVB_DIR)/handoff/work/abstract.log: eco/revb_pin_order.txt
 
 define handoff_session
 	@mkdir -p $(1)/handoff/work
@@ -60,9 +62,9 @@ handoff-revb: $(REVB_DIR)/handoff/work/check.log
 %/handoff/work/views.log: $(addprefix %/handoff/,$(HANDOFF_VIEWS)) scripts/check_handoff.tcl
 	$(call check_session,$(call read_back,$*,views))
 
-%/handoff/work/abstract.log: %/handoff/$(TOP).lef %/handoff/$(TOP).gds scripts/check_abstract.py
-	$(call check_session,$(MERGE_PYTHON) scripts/check_abstract.py --lef $*/handoff/$(TOP).lef \
-	  --gds $*/handoff/$(TOP).gds --top $(TOP))
+%/handoff/work/abstract.log: %/handoff/$(TOP).lef %/handoff/$(TOP).gds %/handoff/$(TOP).pins scripts/check_abstract.py
+	$(call check_session,$(MERGE_PYTHON) scripts/check_abstract.py --top $(TOP) --lef $*/handoff/$(TOP).lef \
+	  --gds $*/handoff/$(TOP).gds --pins $*/handoff/$(TOP).pins $(if $(HANDOFF_PIN_ORDER),--order $(HANDOFF_PIN_ORDER)))
 
 define corner_checks
 %/handoff/work/model_$(1).log: %/handoff/$(TOP)_$(1).lib %/handoff/$(TOP).v scripts/check_handoff.tcl

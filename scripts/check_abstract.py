@@ -1,4 +1,5 @@
-"""Read a block's abstract LEF against its GDS: outline, pin shapes and layers, and obstructions over the drawn metal."""
+"""Read a block's abstract LEF against its GDS (outline, pin shapes and layers, obstructions over the drawn
+metal), and its pin list against the LEF and an edge's pin order."""
 
 import argparse
 import sys
@@ -18,6 +19,8 @@ def arguments():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--pins", help="pin list: edge, position, layer, x, y, direction and port a line")
+    parser.add_argument("--order", help="ports of one edge in order, north to south or west to east")
     return parser.parse_args()
 
 
@@ -168,6 +171,46 @@ def main():
         if not outside.is_empty():
             failures.append(f"{layer_name} has {area:.4f} um2 of drawn metal outside its obstructions and pins, "
                             f"first at {outside.bbox().to_dtype(dbu)} um")
+
+    # pin list: each port once, at the centre of its LEF rectangle and on its layer
+    if args.pins:
+        listed = []
+        with open(args.pins) as pins_file:
+            for line in pins_file:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                edge, position, layer, x, y, direction, name = words
+                listed.append((edge, float(position), name))
+                centre = (round(float(x) * 1000), round(float(y) * 1000))
+                matches = [box for shape_layer, box in lef_pins.get(name, set()) if shape_layer == layer and
+                           abs((box[0] + box[2]) / 2 - centre[0]) <= 1 and abs((box[1] + box[3]) / 2 - centre[1]) <= 1]
+                if not matches:
+                    failures.append(f"pin list: {name} on {layer} at {x}, {y} um is no LEF rectangle")
+        signal_pins = {name for name, shapes in lef_pins.items() if not {layer for layer, _ in shapes} <= {"M9"}}
+        names = [name for _, _, name in listed]
+        if sorted(names) != sorted(signal_pins):
+            failures.append(f"pin list: {len(names)} entries for {len(signal_pins)} signal pins of the LEF")
+        print(f"check_abstract: pin list of {len(listed)} pins")
+
+        # pin order of one edge, from the end that the order file starts at
+        if args.order:
+            with open(args.order) as order_file:
+                order = [line.strip() for line in order_file if line.strip() and not line.startswith("#")]
+            edges = {edge for edge, _, name in listed if name in set(order)}
+            if len(edges) != 1:
+                failures.append(f"pin order: the ports of {args.order} lie on {' '.join(sorted(edges)) or 'no edge'}")
+            else:
+                edge = edges.pop()
+                placed = sorted((position, name) for pin_edge, position, name in listed if pin_edge == edge)
+                placed = [name for _, name in placed]
+                if edge in ("east", "west"):
+                    placed.reverse()
+                if placed != order:
+                    first = next((index for index, (pin, entry) in enumerate(zip(placed, order)) if pin != entry),
+                                 min(len(placed), len(order)))
+                    failures.append(f"pin order: the {edge} edge differs from {args.order} at entry {first + 1}")
+                print(f"check_abstract: {len(placed)} pins of the {edge} edge against the {len(order)} of the pin order")
 
     for failure in failures[:40]:
         print(f"check_abstract: FAIL, {failure}")

@@ -412,8 +412,9 @@ if {$check eq "sdc"} {
   # the reference register against the mean arrival of every flop
   set total 0.0
   set flops 0
+  set macro_masters {fakeram7_128x64 fakeram_32x46 fakeregfile_128x64}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
     set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
     incr flops
   }
