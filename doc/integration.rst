@@ -3,70 +3,433 @@ Weever-L1D integration notes
 
 Weever-L1D is placed once for each core, between the core's load-store and completion
 units on the west and the core's L2 slice on the north (revision A) or the east
-(revision B). It is a hard block with a core of 247.3 by 154.4 um, sized from the first
-synthesis and sized again from each later one. Port meanings, timing and protocol rules are given in the
-Weever-L1D interface.
+(revision B). It is a hard block of one clock domain. The outline is fixed at a core of
+251.96 by 157.41 um inside a margin of 2.16 um, which gives a die of 256.28 by 161.73 um
+(41,449 um2). Port meanings, timing and protocol rules are given in the Weever-L1D
+interface, and the block's structure in the Weever-L1D specification.
 
-Pins and edges
---------------
+Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
+the same ports, so a top level takes one revision or the other. Figures below name the
+run they were measured on: rev-a-3 for revision A and rev-b-1 for revision B, the ECO on
+rev-a-3. The views of these two runs still have the outline of their own floorplan, a
+die of 256.554 by 162.000 um (core 252.23 by 157.68 um), since rev-a-3 sized its core
+from its own synthesis. The final layout takes the fixed outline, and its views replace
+these figures.
+
+Views
+-----
+
+``make handoff`` writes the views of revision A into ``build/weever_l1d/handoff/``, and
+``make handoff-revb`` those of revision B into ``build/weever_l1d_revb/handoff/``. Each
+reads its routed database and then reads every view back (see Read-back below). The file
+names are the same in both folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 16 36
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``weever_l1d.gds``
+     - Layout with the standard cells merged. The 41 SRAM macros are empty cells, drawn
+       by their own views.
+   * - ``weever_l1d.lef``
+     - Abstract: outline, pins, supply straps and obstructions.
+   * - ``weever_l1d_slow.lib``, ``weever_l1d_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session with its
+       corner alone.
+   * - ``weever_l1d.v``
+     - Routed netlist with the stitched scan chains, without tap and filler cells.
+   * - ``weever_l1d_slow.spef``, ``weever_l1d_fast.spef``
+     - Parasitics of the routed block. The kit has one set of extraction rules, so both
+       files hold the same values.
+   * - ``weever_l1d_func.sdc``, ``weever_l1d_shift.sdc``
+     - Constraints of each mode as the block is signed off, written out in full.
+   * - ``weever_l1d.pins``
+     - Every signal pin with its edge, position, layer and direction, along each edge in
+       order.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 14 32
 
    * - ports
      - edge
      - layers
-     - budget in func mode
-   * - ``clk``, ``rst_n``
-     - west, middle
+     - pins
+   * - ``clk``, ``rst_n``, ``lsu_``, ``cmt_``
+     - west, 17.6 to 157.9 um
      - M4, M6
-     - 380 ps (``rst_n``)
-   * - ``lsu_req``, ``lsu_rsp``, ``cmt_req``, ``cmt_rsp``
-     - west
-     - M4, M6
-     - 380 ps
-   * - all ``l2_`` ports, revision A
-     - north, east two thirds
+     - 687
+   * - ``l2_``, revision A
+     - north, 85.6 to 255.7 um
      - M5, M7
-     - 430 ps
-   * - all ``l2_`` ports, revision B
-     - east
+     - 710
+   * - ``l2_``, revision B
+     - east, 34.26 to 125.00 um
      - M4, M6
-     - 520 ps
+     - 710
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south
+     - south, 0.7 to 56.4 um
      - M5, M7
-     - 4 ns of the 10 ns shift period
+     - 133
 
-Budgets are external input and output delays, counted from the mean clock arrival at
-the registers. Every input drives only the D pin of a flop through its port buffer, and
-every output comes from a flop. Port models assume a ``BUFx4_ASAP7_75t_R`` driver and a
-5 fF load. The block's supply pins are its M9 straps. Signals inside the block use M2 to M7,
-and M8 and M9 carry power.
+Pins stand at least four tracks apart on their layer. ``clk`` is near the middle of the
+west edge, at 76.19 um. Positions count from the lower left corner of the die.
 
-Clocks and modes
-----------------
+Clock
+-----
 
-``clk`` carries the 1.05 GHz core clock in func mode and the 100 MHz shift clock in
-shift mode, never both. The block's tree has at most 380 ps insertion and 60 ps skew
-over all sinks, macros included, to balance with the load-store unit and the L2 slice on
-the core spine. ``scan_en`` must be held low in func mode. In shift mode it is timed as
-an input. The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+``clk`` is the one clock port. It carries the 1.05 GHz core clock (952 ps) in func mode
+and the 100 MHz shift clock in shift mode, never both. One tree inside the block reaches
+every flop, clock gate and macro clock pin. The core's spine must deliver the clock to
+the neighbours' port registers at the block's mean clock arrival, because the port
+budgets count from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - run
+     - corner
+     - insertion, latest sink
+     - skew, flops and macros
+     - mean arrival at the flops
+   * - rev-a-3
+     - SS
+     - 315.4 ps
+     - 36.4 ps
+     - 275.0 ps
+   * - rev-a-3
+     - FF
+     - 209.2 ps
+     - 31.5 ps
+     - 179.9 ps
+   * - rev-b-1
+     - SS
+     - 316.8 ps
+     - 37.4 ps
+     - 276.5 ps
+   * - rev-b-1
+     - FF
+     - 209.7 ps
+     - 30.9 ps
+     - 180.7 ps
+
+Insertion and skew are the late arrivals with the 5% derate, over 16,859 flops and 41
+macro clock pins, against limits of 380 ps and 60 ps. The mean arrival is midway between
+the early and late arrival, averaged over the flops.
+
+Port budgets
+------------
+
+A budget is the external input or output delay that the neighbour may use, counted from
+the mean clock arrival at the block's flops. Minimum delays are 0 ps. The block takes
+the rest of the period less the uncertainty (30 ps setup, 8 ps hold) and its derates (5%
+on cells and nets, 10% on the macros). The budgets assume a ``BUFx4_ASAP7_75t_R`` driver
+on every input and a 5 fF load on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - func, revision A
+     - func, revision B
+     - shift
+   * - ``lsu_``, ``cmt_``, ``rst_n``
+     - 380 ps
+     - 380 ps
+     - 4,000 ps
+   * - ``l2_``
+     - 430 ps
+     - 520 ps
+     - 4,000 ps
+   * - ``scan_in``, ``scan_out``
+     - 380 ps
+     - 380 ps
+     - 4,000 ps
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - 4,000 ps
+
+The SDC views give each delay with ``-reference_pin`` on one flop's clock pin. That flop
+is chosen with both corners loaded, and its arrival is within 0.1 ps of the mean at SS
+and FF in both runs. A top level therefore reads the budgets as the block was signed
+off, with no procedure of the block's flow. The SDC names the driver by its cell alone,
+so it reads at either corner.
 
 Reset
 -----
 
-``rst_n`` is synchronous, active low, and may be asserted for the block alone while the
-core and the L2 run. A single low cycle is a full reset. The readys fall at the first
-edge that samples ``rst_n`` low, and ``l2_reset_active`` rises at the same edge. Both
-return at the second edge that samples ``rst_n`` high, when the logic has left reset.
-No response, answer or L2 transfer leaves from the first edge that samples ``rst_n``
-low. Requests and commands in flight get no response, and the core's reset logic must
-drop them. The L2 must drop this L1's lines, its outstanding snoops and its credits when
-it sees ``l2_reset_active``, and grant credits afresh after it falls. Fill beats and
-credit pulses that the L2 drives while ``l2_reset_active`` is high are dropped. Dirty
-lines are lost, and the L2's copies become current.
+``rst_n`` is synchronous and active low, and is timed like any input. It may be asserted
+for the block alone while the core and the L2 run, and a single low cycle is a full
+reset. The readys fall at the first edge that samples ``rst_n`` low, and
+``l2_reset_active`` rises at the same edge. Both return at the second edge that samples
+``rst_n`` high, when the logic has left reset. No response, answer or L2 transfer leaves
+from the first edge that samples ``rst_n`` low. Requests and commands in flight get no
+response, and the core's reset logic must drop them. The L2 must drop this L1's lines,
+its outstanding snoops and its credits when it sees ``l2_reset_active``, and grant
+credits afresh after it falls. Fill beats and credit pulses that the L2 drives while
+``l2_reset_active`` is high are dropped. Dirty lines are lost, and the L2's copies become
+current.
+
+Scan
+----
+
+The block has 66 scan chains of 255 or 256 flops, 16,859 flops in all. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and its order is given by the routed netlist. In shift
+mode ``scan_en`` is high and ``clk`` runs at 100 MHz, so 256 shift cycles load every
+chain. ``scan_en`` is also the test enable of every clock gate, so gated registers shift
+too. ``scan_en`` must be held low in func mode, which the func SDC states as case
+analysis. In shift mode it is timed as an input, so that its tree and the change from
+shift to capture are timed. The block has no compression and no test clock of its own.
+
+Abstract
+--------
+
+The LEF macro is of class ``BLOCK`` with its origin at the lower left corner of the die.
+Each signal pin is one rectangle at the die edge: 0.024 by 0.084 um on M4 and M5, and
+0.032 by about 0.07 um on M6 and M7. The supply pins are the M9 straps of the grid, 1.6 um
+wide and 157.7 um long, 24 of ``VDD`` and 23 of ``VSS``, each net at a 10.8 um pitch
+with the two nets 5.4 um apart. The top joins them with its own M9 straps over them.
+
+Obstructions cover the whole outline on M1 to M9 and on the threshold-voltage layers,
+so the top routes nothing over the block and reaches every signal pin from outside the
+edge. Signals inside the block use M2 to M7, and M8 and M9 carry the supply.
+
+Timing models
+-------------
+
+Each model is written from the func constraints without ``set_driving_cell``, so that no
+driver delay enters its arcs, and without the case analysis on ``scan_en``, so that it
+also holds the checks of ``scan_en`` and serves shift mode. A model written with the
+driver kept differed by at most 0.5 ps at SS on rev-a-3. The clock-to-output arcs carry
+no derate, and the top derates the block's instance as it derates any cell. The setup
+and hold arcs already hold the block's internal derates, which a cell-delay derate does
+not change. No port arc passes through a macro, since every port is registered at the
+boundary.
+
+The read-back times every port of each model in a wrapper and compares it with the
+routed netlist and its SPEF at the same corner, under the same clock, a 20 ps input slew
+and a 5 fF load. Setup and hold are given from the clock edge at the ``clk`` pin. Some
+of the rows of rev-a-3 (revision B gives the same worst differences to 0.1 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 16 16 14
+
+   * - port
+     - figure
+     - corner
+     - routed block
+     - model
+     - difference
+   * - ``lsu_req_wdata[41]``
+     - setup
+     - SS
+     - -63.77 ps
+     - -65.76 ps
+     - -1.99 ps
+   * - ``rst_n``
+     - setup
+     - SS
+     - 101.36 ps
+     - 101.34 ps
+     - -0.02 ps
+   * - ``rst_n``
+     - hold
+     - SS
+     - 150.82 ps
+     - 150.82 ps
+     - 0.00 ps
+   * - ``scan_en``
+     - setup
+     - SS
+     - 169.63 ps
+     - 169.12 ps
+     - -0.51 ps
+   * - ``lsu_rsp_rdata[25]``
+     - clock to output, late
+     - SS
+     - 529.44 ps
+     - 528.19 ps
+     - -1.24 ps
+   * - ``l2_miss_addr[40]``
+     - clock to output, early
+     - SS
+     - 376.92 ps
+     - 376.15 ps
+     - -0.77 ps
+   * - ``lsu_req_wdata[48]``
+     - setup
+     - FF
+     - -44.24 ps
+     - -46.23 ps
+     - -1.99 ps
+   * - ``lsu_rsp_rdata[46]``
+     - clock to output, late
+     - FF
+     - 353.92 ps
+     - 353.24 ps
+     - -0.68 ps
+
+Over all 3,026 figures of each corner, the model's setup is at most 2.0 ps smaller
+than the routed block's, its hold within 0.01 ps and its clock to output at most 1.3 ps
+earlier, so the model is slightly optimistic for setup at the top. The setup difference
+comes with the input slew. At the 0 ps slew at which the model is written it is under
+0.02 ps (rev-a-3, SS), and at 20 ps the model gives up to 2 ps less setup than the
+routed input nets do. The read-back allows 3 ps.
+
+With the ``BUFx4_ASAP7_75t_R`` driver on every input, the differences grow, because the
+model gives each input one lumped pin capacitance that holds the port net, and the
+driver then sees no wire resistance. The driver's output becomes slower than on the
+routed net, so the model's setup is pessimistic and its hold optimistic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 8 20 16 20
+
+   * - port
+     - figure
+     - corner
+     - routed block
+     - model
+     - difference
+   * - ``lsu_req_wdata[136]``
+     - setup
+     - SS
+     - 42.02 ps
+     - 59.29 ps
+     - +17.27 ps
+   * - ``lsu_req_wdata[116]``
+     - hold
+     - SS
+     - 114.12 ps
+     - 100.30 ps
+     - -13.82 ps
+   * - ``lsu_req_wdata[121]``
+     - setup
+     - FF
+     - -32.61 ps
+     - -24.06 ps
+     - +8.55 ps
+   * - ``lsu_req_wdata[121]``
+     - hold
+     - FF
+     - 87.04 ps
+     - 79.19 ps
+     - -7.86 ps
+
+Hold at the block's inputs must therefore be timed at the top with at least 15 ps of
+margin, or with the netlist and SPEF in place of the model.
+
+Power and IR drop
+-----------------
+
+The static drop limit is 2% of the supply on each rail, shared between the block and
+the levels above it, since their drops add. The block's own drop at sign-off of run
+rev-a-2 is 6.43 mV (0.92%) on ``VDD`` and 5.95 mV (0.85%) on ``VSS`` at the workload's
+power, measured with every M9 strap held at the supply. That leaves 1.08% (7.6 mV) on
+``VDD`` and 1.15% (8.0 mV) on ``VSS`` for the top grid, the package and everything else
+between the supply and the block's straps. The block draws about 300 mA at the typical
+corner (0.7 V), of which about 171 mW is the macros' (see the Weever-L1D specification,
+section Power).
+
+Typical-only SRAM views
+-----------------------
+
+The 41 macros have typical Liberty views only, used at SS and FF with twice the cells'
+derate. The following rest on them and are estimates: the block's internal timing to and
+from the macros, the macros' power, the block's current and the IR drop figures above.
+The port timing of the models does not rest on them, since no port arc passes through a
+macro. The macros' clock pins count in the insertion and skew figures through their pin
+capacitance only.
+
+Revision B
+----------
+
+Revision B is an ECO on the routed revision A database with the same RTL. It moves the
+710 ``l2_`` pins from the north edge to the east edge and meets 520 ps on them. Clock
+buffers, clock gates, flops and macros keep their cells and placement, and the west and
+south pins do not move.
+
+The pin order is ``eco/revb_pin_order.txt``, one port bit a line from north to south.
+The channels follow the port list, so the snoop request channel lies at the north end,
+next to the mask macro and the snoop checker, and the castout channel at the south end.
+Within a channel the fields keep their port order, and each bus runs from bit 0
+southward. The pins alternate between M4 and M6 at a 0.128 um step, from 125.00 um down
+to 34.26 um. The L2 slice lists its facing pins in the same north-to-south order, so the
+wires between the two run straight across without crossing. A change to the order
+needs a new ECO run and new views.
+
+The ECO is delivered with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - item
+     - contents
+   * - ``flow/eco_revb.tcl``
+     - The ECO script, run by ``make revb`` on ``build/weever_l1d/6_final.odb``.
+   * - ``eco/revb_pin_order.txt``
+     - The pin order above.
+   * - ``build/weever_l1d_revb/6_final_changes.rpt``
+     - The change report. For rev-b-1: 1,620 of 78,443 standard cells changed (2.07%,
+       limit 4%), 906 added, 487 resized, 185 swapped in Vt and 42 moved, and none of
+       the 18,203 registers, clock gates and clock buffers changed.
+   * - ``make revb-checks``
+     - The clock report of the revision B layout and the equivalence proof of its
+       routed netlist against the RTL, which passed for rev-b-1 (equivalent, with
+       ``scan_en`` held at 0 and the 41 macros compared at their pins).
+
+Read-back
+---------
+
+Each make target ends by reading every view back as a top level would, one session at a
+time, and fails on the first view that does not hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - what is held
+   * - views
+     - Every file present, and the pin counts of the LEF and both models equal to the
+       netlist's 1,530 ports.
+   * - abstract
+     - The LEF's size against the GDS die area, each pin's rectangles and layers against
+       the GDS pin shapes named by their labels, a label on every pin, no drawn metal
+       on M1 to M9 outside the obstructions and pins of its layer, every entry of the pin
+       list on its LEF rectangle, and for revision B the east edge in the order of
+       ``eco/revb_pin_order.txt``.
+   * - model, timing
+     - Each corner's SPEF read with the netlist without a message, parasitics on every
+       net that has a load, and the model's setup, hold and clock to output of every
+       port within 3 ps of the routed block's.
+   * - sdc
+     - Each mode's SDC read alone at each corner without a message, ``clk`` as the one
+       propagated clock at the mode's period, every port delay at its budget from the
+       reference flop, and that flop within 2 ps of the mean clock arrival.
+
+Both runs pass every check. In each SPEF, the 145 nets without parasitics are driver
+outputs with no load (the unused inverted carry outputs of 137 full adders and the
+unused bit 45 of each tag macro), which have no wire.
+
+Each check fails on a wrong view. The revision A abstract against the revision B layout
+fails on all 710 ``l2_`` pins, and an abstract without its M5 obstruction leaves
+7,575 um2 of M5 uncovered. Two neighbouring entries swapped in the pin order fail at
+entry 152. Revision A's SPEF on the revision B netlist leaves 1,603 loaded nets without
+parasitics, and the slow model read as the fast one misses by up to 302 ps. The first
+views of rev-a-3, written before these checks, failed them twice: their models had no
+arc for ``scan_en``, and their SDC's reference flop was 5.20 ps from the mean arrival
+at FF.
 
 L2 obligations
 --------------
@@ -76,57 +439,17 @@ interface. In short, it keeps the credits, answers each miss with four ordered b
 grants ONCE while another L1 tracks the line, keeps snooping lines last answered
 tracked, finishes earlier snoops to a set and way before filling it and sends none
 during the fill unless the fill brings back a line that it counts as tracked there,
-orders a castout ahead of later requests for its line, takes the data
-of a snoop answered with data 1 from a castout, clean or ONCE writeback of the line when
-one is under way, forms snoop masks from ``l2_miss_mask``, serves REGAIN like OWN,
-retries rejected snoops, and follows ``l2_reset_active``.
+orders a castout ahead of later requests for its line, takes the data of a snoop
+answered with data 1 from a castout, clean or ONCE writeback of the line when one is
+under way, forms snoop masks from ``l2_miss_mask``, serves REGAIN like OWN, retries
+rejected snoops, and follows ``l2_reset_active``.
 
-Power
------
+Limitations
+-----------
 
-The block draws about 300 mA at the typical corner (0.7 V) at the workload's activity,
-of which the 41 macros take about 171 mW. These are estimates, because the macros have
-typical-only Liberty views. The static drop inside the block is held to 2% a rail. A top
-level that adds its own drop must share the limit out with the block, since the drops
-add.
-
-Revision B
-----------
-
-Revision B moves every ``l2_`` port from the north edge to the east edge, in a pin order
-written to match the L2 slice, and meets 520 ps on them. It is an ECO on the routed
-revision A database with the same RTL. Clock buffers, clock gates, flops and macros keep
-their cells and placement, the west and south pins do not move, and at most 4% of
-standard cells change. The 10 um channel left east of the data array carries the moved
-pins' routing and port buffers. The L2 logic already sits toward the north-east, so the
-paths to the east pins stay short.
-
-Hand-off views
---------------
-
-Both revisions are delivered with the same set of views, built by the Makefile from a
-clean checkout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - view
-     - contents
-   * - GDS
-     - Merged layout of the block with the macros.
-   * - LEF abstract
-     - Outline, pins, obstructions and supply straps.
-   * - Liberty timing model
-     - Port timing at the slow and fast corners.
-   * - netlist
-     - Routed Verilog netlist with scan chains.
-   * - SPEF
-     - Extracted parasitics of the routed block.
-   * - SDC
-     - The func and shift constraints.
-   * - pin order
-     - Pin names, edges, layers and positions.
-
-Revision B adds its ECO script and the equivalence proof of its netlist against revision
-A.
+* The views of rev-a-3 and rev-b-1 have a die of 256.554 by 162.000 um, not the fixed
+  outline, and neither run has passed the whole sign-off run.
+* With a real driver, the models' hold at the inputs is optimistic by up to 14 ps at SS
+  and 8 ps at FF (see Timing models).
+* The two SPEF files are the same, since the kit has one set of extraction rules, so
+  the views carry no spread of wire parasitics between the corners.
