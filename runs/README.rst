@@ -117,3 +117,5 @@ Records
   RTL, and its whole sign-off run.
 - ``rev-a-3.rst``: the layout after the fix of finding F-1, and its sign-off checks.
 - ``rev-b-1.rst``: the revision B ECO on rev-a-3, and its sign-off checks.
+- ``handoff-1.rst``: the hand-off views of rev-a-3 and rev-b-1, what their read-back
+  found, and each check seen to fail on a wrong view.
