@@ -56,6 +56,7 @@ if {$view eq "layout"} {
     puts -nonewline $file $text
     close $file
   }
+
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/$top.v
 
