@@ -50,16 +50,27 @@ ci:
 	  test $$flow -eq 0 -a $$status -eq 0
 
 # both revisions from a clean build to GDS and hand-off views, the whole sign-off of each and
-# the own checks
+# the own checks. The two sign-off runs go side by side, since each spends most of its time in
+# one timing session a mode; each records its wall time and peak memory.
+SIGNOFF_RECORD ?=
+LEVEL_JOBS = 6
+
 signoff:
-	rm -rf $(BUILD_DIR) $(REVB_DIR)
+	rm -rf $(BUILD_DIR) $(REVB_DIR) $(SIGNOFF_OUT)/weever_l1d $(SIGNOFF_OUT)/weever_l1d_revb
 	$(MAKE) finish
 	$(MAKE) revb
 	$(MAKE) handoff handoff-revb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	signoff run signoff/weever_l1d_revb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks CHECK_STAGE=6_final
-	$(MAKE) revb-checks
+	@mkdir -p $(SIGNOFF_OUT)
+	python3 scripts/measure.py --out $(SIGNOFF_OUT)/weever_l1d.measure -- \
+	  signoff run $(SIGNOFF_CONFIG) -j $(LEVEL_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/weever_l1d.log 2>&1 & level_a=$$!; \
+	  python3 scripts/measure.py --out $(SIGNOFF_OUT)/weever_l1d_revb.measure -- \
+	  signoff run signoff/weever_l1d_revb.toml -j $(LEVEL_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/weever_l1d_revb.log 2>&1 & level_b=$$!; \
+	  wait $$level_a; echo $$? > $(SIGNOFF_OUT)/weever_l1d.status; \
+	  wait $$level_b; echo $$? > $(SIGNOFF_OUT)/weever_l1d_revb.status
+	$(MAKE) -k checks revb-checks CHECK_STAGE=6_final; echo $$? > $(SIGNOFF_OUT)/checks.status
+	@tail -n 1 $(SIGNOFF_OUT)/weever_l1d.log $(SIGNOFF_OUT)/weever_l1d_revb.log
+	@cat $(SIGNOFF_OUT)/weever_l1d.measure $(SIGNOFF_OUT)/weever_l1d_revb.measure
+	@test "$$(cat $(SIGNOFF_OUT)/weever_l1d.status $(SIGNOFF_OUT)/weever_l1d_revb.status $(SIGNOFF_OUT)/checks.status)" = "$$(printf '0\n0\n0')"
 
 # protocol models, outside CI
 .PHONY: model
