@@ -376,7 +376,13 @@ cases below.
      - The protocol models keep only the written words of a lost written line valid. In
        the RTL a load of any word of an S line with ``tx_write`` hits, so it can return
        a word that another core has written since the line lost ownership.
-     - Open. Listed in the interface's limitations. No directed case yet.
+     - Fixed in the RTL after freeze ("Regain a lost written line before a load of it
+       is served (F-2, after freeze)"), directed case ``f2_lost_line_load``. A load of a
+       written line that has lost ownership misses and sends OWN with its own words and
+       every written word, the fill keeps the written words, and the load is replayed on
+       the line in M. The case fails on the RTL before the fix, where the load hits and
+       returns the word from before the other core's write. The message model sends the
+       same OWN.
    * - F-3
      - minor
      - The specification says that a released request that needs a clean or an OWN miss

@@ -316,8 +316,8 @@ L2 slice
      - out
      - 16
      - Words accessed. READ and OWN: the words of the request that allocated the
-       entry, and for a store to a written line that lost ownership every written word
-       of the line as well. REGAIN: every written word of the line.
+       entry, and for a load or a store to a written line that lost ownership every
+       written word of the line as well. REGAIN: every written word of the line.
      - with valid
    * - ``l2_miss_credit``
      - in
@@ -494,7 +494,7 @@ Encodings
      - 1
      - OWN
      - A store missed, or hit a line in S (a written line that lost ownership
-       included). Needs E.
+       included), or a load met a written line that lost ownership. Needs E.
    * - ``l2_miss_type``
      - 2
      - REGAIN
@@ -723,8 +723,9 @@ and ONCE_WRITEBACK jobs take 4 (their address is the miss entry's), and a fill t
 Loads and stores
 ----------------
 
-A load hits in S, E or M. A store hits in E or M, and E becomes M without a message. A
-store to a line in S is a miss of type OWN in the same way, which refetches the line.
+A load hits in S, E or M, unless the line is a written line that has lost ownership. A
+store hits in E or M, and E becomes M without a message. A store to a line in S is a miss
+of type OWN in the same way, which refetches the line.
 
 A store is answered with OK when it passes S3, even though its array write may come
 later from the store buffer. Loads take bytes from the store buffer, so a store is
@@ -759,13 +760,15 @@ another way. Miss requests of different sets may leave in any order. The 4 fill 
 are written in stolen array cycles, the last one installs the tag and state, and then
 the waiting requests are replayed. An install does not change the line's flags.
 
-A store to a written line that has lost ownership (``tx_write`` set, state S) is sent
-as OWN. The block first reads the line's write bits from the mask macro.
-``l2_miss_mask`` then holds the store's words and every written word, the fill leaves
+A load or a store to a written line that has lost ownership (``tx_write`` set, state S)
+is sent as OWN. Only the written words of such a line are current, because another core
+may have written the others since the line lost ownership, so a load misses whichever
+words it reads. The block first reads the line's write bits from the mask macro.
+``l2_miss_mask`` then holds the request's words and every written word, the fill leaves
 the written words in place, and the line is installed as M, as for a REGAIN. The
-written words must be in the mask because another L1 may have read them from its own
-copy after the line lost ownership, and the commit sends no REGAIN for a line that is
-owned again.
+request is then replayed and hits. The written words must be in the mask because another
+L1 may have read them from its own copy after the line lost ownership, and the commit
+sends no REGAIN for a line that is owned again.
 
 A miss whose set has every way tracked while a transaction is active aborts the
 transaction (code 7 for a load, 8 for a store). A miss that finds no victim for another
@@ -931,8 +934,11 @@ The outermost COMMIT is answered when three things are done, in this order:
    In each round the tracker finds the lowest written line that has lost ownership,
    secures every owned written line below it, and regains it by a REGAIN miss. REGAIN
    misses are therefore sent one at a time in ascending line address. A REGAIN's mask
-   is the line's write set, and its fill is merged around the written words. When no
-   written line is lost, all written lines are secured at once.
+   is the line's write set, and its fill is merged around the written words. While the
+   OWN of a load or a store to a lost written line is outstanding, no REGAIN is sent.
+   The tracker waits until that miss is over and then starts the round again, because
+   the line may be owned by then. When no written line is lost, all written lines are
+   secured at once.
 3. In one cycle every ``tx_read`` and ``tx_write`` flag clears and the depth becomes 0.
    The ANSWER follows.
 
@@ -995,11 +1001,11 @@ The rollback takes effect at the edge that ends the rollback cycle.
      - t+2
      - edge t+2
 
-A miss that keeps written words (a REGAIN, or the OWN of a store to a written line that
-lost ownership) and is outstanding at the rollback is cancelled. If it was not yet sent
-it is dropped. If it was sent, the L2 still sends its 4 beats, which the block drops
-(returning their fill credits), and the line is not installed. A plain store that waited
-on such an OWN is replayed and misses.
+A miss that keeps written words (a REGAIN, or the OWN of a load or a store to a written
+line that lost ownership) and is outstanding at the rollback is cancelled. If it was not
+yet sent it is dropped. If it was sent, the L2 still sends its 4 beats, which the block
+drops (returning their fill credits), and the line is not installed. A plain load or
+store that waited on such an OWN is replayed and misses.
 
 The NOTICE of a snoop conflict waits for a tag read, which rebuilds the conflict
 address, so it has no fixed delay. Other NOTICEs are on ``cmt_rsp`` in the cycle after
@@ -1071,7 +1077,7 @@ that tracks the line is snooped before this core writes it again.
      - outcome
    * - ``tx_write`` set
      - Kept in S with its tracking, as a written line that lost ownership. No data
-       leaves. A later store sends OWN, and the commit regains the line.
+       leaves. A later load or store sends OWN, and the commit regains the line.
    * - M without ``tx_write`` (written by a plain store)
      - Dropped (state I) and written back as ONCE_WRITEBACK. A ``tx_read`` flag stays
        with the invalid way.
@@ -1231,7 +1237,7 @@ to that set and way. For a miss request in cycle m, sampled by the L2 at edge m+
 A miss that fetches the line that its way still tracks keeps the way's tracking. This is
 the case for a tracked line that a WRITE invalidated and that the core accesses again,
 for a tracked line in S that a store upgrades with OWN, and for a written line that lost
-ownership and is fetched by the OWN of a store or by the commit's REGAIN.
+ownership and is fetched by the OWN of a load or a store or by the commit's REGAIN.
 Every snoop to that set and way until the install is decided against the way's flags and
 mask bits, as before the miss. It is rejected, aborts the transaction at the limit, or is
 accepted with tracked 1, and it is never answered as for a line given up. The L2 may send
@@ -1405,10 +1411,6 @@ The following weaknesses are known and are not built around.
   entry are not sent in ``l2_miss_mask``, and the L2 does not snoop the other L1s with
   them. Finding SR-6 of
   the Weever-L1D design review is closed only for the request that allocates the entry.
-* A load of any word of an S line with ``tx_write`` (a written line that has lost
-  ownership) hits, although only the written words of such a line are known to be
-  current. It can return a word that another core has written since the line lost
-  ownership (finding F-2 of the Weever-L1D design review).
 * A load miss is answered when its replay hits the installed line, after all 4 fill
   beats, and not from its own fill beat. A load that joins the entry after its beat has
   passed is served by the same replay.

@@ -46,7 +46,10 @@ Contents
      - A word's value relative to the last committed value: CURRENT, OLD (replaced since)
        or UNCOMMITTED (written by an open transaction).
 
-Reject limit 1, two words a line. A transactional load tracks its one word.
+Reject limit 1, two words a line. A transactional load tracks its one word. A load of an
+unwritten word of a written line that has lost ownership misses and sends OWN with its
+word and every written word (finding F-2 of the Weever-L1D design review). The RTL sends
+the same OWN for a load of any word of such a line.
 
 The model is run at two sizes. The first, as the file stands, has two lines in one set,
 two ways in each L1, and at most two accesses or evictions per L1 (BEGIN, COMMIT, ABORT
@@ -392,6 +395,11 @@ threads a run, on a machine shared with other work (load average 12 to 18 during
 runs). Times are those the verifier reports. Generating and compiling each verifier takes
 about a minute more, and the whole of ``make -C model`` took 5 minutes.
 
+The two message runs were repeated after the fix of finding F-2, which changed the message
+model, with ``make -C model messages messages-one-line THREADS=2`` started at 09:56 UTC on
+2026-12-21, 2 threads a run, on the same shared machine. Their rows below are from that
+run. The pipeline model did not change.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 12 24
@@ -402,14 +410,14 @@ about a minute more, and the whole of ``make -C model`` took 5 minutes.
      - time
      - result
    * - messages
-     - 575,453
-     - 1,706,909
-     - 36 s
+     - 562,226
+     - 1,668,381
+     - 55 s
      - no error
    * - messages-one-line
-     - 353,026
-     - 1,441,419
-     - 23 s
+     - 310,216
+     - 1,273,976
+     - 29 s
      - no error
    * - pipeline
      - 6,257,350

@@ -172,10 +172,12 @@ miss requests of one set in allocation order. Without it, a victim given up by a
 miss held behind a castout could be fetched into another way by a newer miss that
 overtook it, and the L2 would see the line in two ways.
 
-An entry that keeps written words, a REGAIN of the commit or the OWN of a store to a
-written line that has lost ownership, first reads the line's write field from the mask
-macro through the snoop checker. It sends the written words in ``l2_miss_mask`` (with
-the store's words for the OWN), leaves them out of its fill, and installs the line as M.
+An entry that keeps written words, a REGAIN of the commit or the OWN of a load or a store
+to a written line that has lost ownership, first reads the line's write field from the
+mask macro through the snoop checker. It sends the written words in ``l2_miss_mask``
+(with the request's words for the OWN), leaves them out of its fill, and installs the
+line as M. A load of such a line takes this miss because only its written words are
+current, whichever words the load reads.
 A snoop to a set and way whose last fill beat has arrived but whose line is not yet
 installed is decided against the entry's granted state. Its outcome replaces the state
 that the entry will install, and the state flops, which still hold the old line, are
@@ -289,15 +291,17 @@ L1 tracks a line, the L2 grants it ONCE, for the waiting accesses only. Once a w
 line has lost ownership, another L1 can read its committed words from its own copy
 without a snoop, so every miss that regains such a line carries all its written words
 in ``l2_miss_mask``. This holds for the commit's REGAIN and for the OWN of a later
-store to the line, after which the commit sees the line as owned.
+load or store to the line, after which the commit sees the line as owned.
 
 At the outermost commit the tracker first waits until no transactional store has been
 in flight for two cycles. It then works in rounds. Each round scans the written lines
 that have lost ownership, reading each one's tag to rebuild its line address, and takes
 the lowest. It then reads the tag of every owned written line not yet secured and
 secures those below that address, sends a REGAIN for the lowest lost line, and secures
-it when the fill is installed. With k lost lines this takes k rounds, and each tag read
-is one stolen array cycle. When no written line is lost, every written line is secured
+it when the fill is installed. While the OWN of a load or a store to a lost line is
+outstanding, the tracker sends no REGAIN. It waits for that entry to be free and then
+starts the round again, since the line it chose may be owned by then. With k lost lines
+this takes k rounds, and each tag read is one stolen array cycle. When no written line is lost, every written line is secured
 at once for one cycle, and if none was lost in that cycle the flags clear in the next
 and the answer follows. Secured written lines reject non-conflicting snoops without
 counting them, and the line of a REGAIN counts as secured from its last fill beat,

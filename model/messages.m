@@ -732,6 +732,7 @@ end;
 procedure execute(p: proc_t);
 var h: way_search_t;
     tx: boolean;
+    m: mask_t;
 begin
   alias c: l1[p] do
   alias o: l1[p].op do
@@ -782,6 +783,12 @@ begin
       end;
       if o.store then
         send_miss(p, h, MISS_OWN, single_word(o.word));
+      elsif c.way[h].tx_write & c.way[h].lost then
+        -- only the written words of a lost written line are current, so a load regains the line
+        -- with its own word and every written word, as the RTL does
+        m := c.way[h].write_bits;
+        m[o.word] := true;
+        send_miss(p, h, MISS_OWN, m);
       else
         send_miss(p, h, MISS_READ, single_word(o.word));
       end;

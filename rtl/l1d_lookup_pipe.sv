@@ -729,6 +729,7 @@ module l1d_lookup_pipe
   logic                present;
   logic                line_read;
   logic                line_write;
+  logic                line_lost;
   logic                aborted;
   logic                tx_mode;
   logic                cancel;
@@ -801,6 +802,16 @@ module l1d_lookup_pipe
   assign present = |(s3_hit & valid_ways);
   assign line_read = |(s3_hit & state_decide_tx_read);
   assign line_write = |(s3_hit & state_decide_tx_write);
+
+  // only the written words of a written line that lost ownership are current, so a load of it
+  // regains the line first
+  logic [WAYS-1:0] lost_ways;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) lost_ways[w] = state_decide_state[w] == MESI_S && state_decide_tx_write[w];
+  end
+
+  assign line_lost = |(s3_hit & lost_ways);
   assign aborted = s3_request.tx && (s3_killed || tx_aborted || abort_pending || abort_rollback);
   assign tx_mode = s3_request.tx && tx_active && !aborted;
 
@@ -889,7 +900,7 @@ module l1d_lookup_pipe
         end
       end else if (order_wait || (s3_stale && !present) || other_new_entry) begin
         queue_wait = 1'b1;
-      end else if (!s3_request.store && present) begin
+      end else if (!s3_request.store && present && !line_lost) begin
         // load hit
         respond = 1'b1;
         access_touch = 1'b1;
@@ -899,9 +910,10 @@ module l1d_lookup_pipe
           mask_read_bits = load_words;
           mask_replace_read = !line_read;
         end
-      end else if (s3_request.store && present && (way_state == MESI_S
+      end else if (present && (!s3_request.store || way_state == MESI_S
                    || (way_state == MESI_M && tx_mode && !line_write))) begin
-        // upgrade, regain of a line that lost ownership, or clean before the first transactional store
+        // upgrade, regain of a line that lost ownership (for a load or a store), or clean before the
+        // first transactional store
         queue_wait = 1'b1;
         queue_keep_release = 1'b1;
         if (!id_found) begin

@@ -117,7 +117,8 @@ module l1d_miss_engine
   input  logic [44:0]                       regain_request_line,
   input  logic [WAY_BITS-1:0]               regain_request_way,
   output logic                              regain_accept,
-  output logic [3:0]                        regain_accept_id
+  output logic [3:0]                        regain_accept_id,
+  output logic                              pipe_regain_busy
 );
 
   // beats and credit pulses that the l2 sent before it saw l2_reset_active are dropped
@@ -305,6 +306,7 @@ module l1d_miss_engine
     .regain_request_way       (regain_request_way),
     .regain_accept            (regain_accept),
     .regain_accept_id         (regain_accept_id),
+    .pipe_regain_busy         (pipe_regain_busy),
     .entry_busy               (entry_busy),
     .entry_line               (entry_line),
     .entry_set                (entry_set),

@@ -29,6 +29,7 @@ module l1d_miss_entries
   input  logic [WAY_BITS-1:0]               regain_request_way,
   output logic                              regain_accept,
   output logic [3:0]                        regain_accept_id,
+  output logic                              pipe_regain_busy,
 
   // entries as the pipe sees them
   output logic [ENTRIES-1:0]                entry_busy,
@@ -659,6 +660,14 @@ module l1d_miss_entries
   end
 
   assign entry_done = done_next;
+
+  // a miss of the pipe that keeps written words; the commit waits for it before it sends a REGAIN
+  always_comb begin
+    pipe_regain_busy = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if ((state[i] != ENTRY_FREE) & keeps_written[i] & (entry_type[i] != MISS_REGAIN)) pipe_regain_busy = 1'b1;
+    end
+  end
 
   // clean finished: the pipe makes the line E
   assign clean_next = job_sent_valid & (state[job_sent_id] == ENTRY_CLEAN_SEND);

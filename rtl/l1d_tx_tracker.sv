@@ -56,6 +56,7 @@ module l1d_tx_tracker
   output logic [WAY_BITS-1:0]              regain_request_way,
   input  logic                             regain_accept,
   input  logic [3:0]                       regain_accept_id,
+  input  logic                             pipe_regain_busy,
   input  logic [ENTRIES-1:0]               entry_done
 );
 
@@ -121,7 +122,8 @@ module l1d_tx_tracker
     COMMIT_WAIT    = 4'd5,
     COMMIT_CHECK   = 4'd6,
     COMMIT_ORDER   = 4'd7,
-    COMMIT_COMPARE = 4'd8
+    COMMIT_COMPARE = 4'd8,
+    COMMIT_YIELD   = 4'd9
   } commit_state_t;
 
   commit_state_t commit_state;
@@ -501,6 +503,17 @@ module l1d_tx_tracker
           if (regain_accept) begin
             regain_id    <= regain_accept_id;
             commit_state <= COMMIT_WAIT;
+          end else if (pipe_regain_busy) begin
+            commit_state <= COMMIT_YIELD;
+          end
+        end
+        // a load or store of the pipe is regaining a lost line, which may be the chosen one
+        COMMIT_YIELD: begin
+          if (~pipe_regain_busy) begin
+            commit_state   <= COMMIT_SCAN;
+            scan_lost      <= '1;
+            scan_from_zero <= '1;
+            lowest_valid   <= 1'b0;
           end
         end
         COMMIT_WAIT: begin
@@ -533,7 +546,7 @@ module l1d_tx_tracker
   assign tracker_tag_request_set   = notice_tag_request ? notice_set : line_index[7:WAY_BITS];
   assign tracker_tag_request_way   = notice_tag_request ? notice_way : line_index[WAY_BITS-1:0];
 
-  assign regain_request_valid = commit_state == COMMIT_REGAIN;
+  assign regain_request_valid = (commit_state == COMMIT_REGAIN) & ~pipe_regain_busy;
   assign regain_request_line  = lowest_line;
   assign regain_request_way   = lowest_index[WAY_BITS-1:0];
 

@@ -338,6 +338,7 @@ module weever_l1d
   logic [WAY_BITS-1:0]              regain_request_way;
   logic                             regain_accept;
   logic [3:0]                       regain_accept_id;
+  logic                             pipe_regain_busy;
 
   l1d_state_array #(.WAYS(WAYS)) u_state_array (
     .clk                       (clk),
@@ -578,7 +579,8 @@ module weever_l1d
     .regain_request_line       (regain_request_line),
     .regain_request_way        (regain_request_way),
     .regain_accept             (regain_accept),
-    .regain_accept_id          (regain_accept_id)
+    .regain_accept_id          (regain_accept_id),
+    .pipe_regain_busy          (pipe_regain_busy)
   );
 
   l1d_snoop_checker #(.WAYS(WAYS)) u_snoop_checker (
@@ -699,6 +701,7 @@ module weever_l1d
     .regain_request_way        (regain_request_way),
     .regain_accept             (regain_accept),
     .regain_accept_id          (regain_accept_id),
+    .pipe_regain_busy          (pipe_regain_busy),
     .entry_done                (entry_done)
   );
 

@@ -561,7 +561,7 @@ package l1d_l2_model_pkg;
       if (outputs.miss_type inside {MISS_READ, MISS_OWN} &&
           !model.request_words(line, outputs.miss_mask, outputs.miss_type == MISS_OWN, model.write_set(line)))
         tb_error($sformatf("%s: the mask is not the words of a %s waiting for the line", what,
-                           outputs.miss_type == MISS_OWN ? "store" : "load"));
+                           outputs.miss_type == MISS_OWN ? "load or store" : "load"));
       if (outputs.miss_type == MISS_REGAIN) begin
         bit [15:0] written;
         written = model.write_set(line);

@@ -93,6 +93,7 @@ package l1d_ref_model_pkg;
     track_update_t recent[$];
     track_update_t pending[longint];
     track_update_t waiting[longint];
+    bit [15:0] written_before[longint];
 
     // snoop checking
     int reject_limit = 4;
@@ -174,6 +175,11 @@ package l1d_ref_model_pkg;
       update.read_words = request.store ? 16'h0 : load_words(request.addr);
       update.write_words = request.store ? store_words(request.addr, request.be) : 16'h0;
       waiting[serial] = update;
+      begin
+        bit [15:0] read_words, write_words, read_any, write_any;
+        tracking_at(line, at_edge, read_words, write_words, read_any, write_any);
+        written_before[serial] = write_words;
+      end
 
       if (request.tx && !expect_record.must_abort) begin
         update.at_edge = at_edge;
@@ -193,8 +199,10 @@ package l1d_ref_model_pkg;
                        expect_record.request.addr, expect_record.accept_edge);
 
       // a dropped request may have allocated a miss entry whose request still leaves
-      if (status != STATUS_TX_ABORTED)
+      if (status != STATUS_TX_ABORTED) begin
         waiting.delete(expect_record.serial);
+        written_before.delete(expect_record.serial);
+      end
       if (pending.exists(expect_record.serial)) begin
         update = pending[expect_record.serial];
         pending.delete(expect_record.serial);
@@ -665,14 +673,21 @@ package l1d_ref_model_pkg;
       image[line] = current;
     endfunction
 
-    // The words of a request still waiting, as a miss mask must give them. A store to a written
-    // line that lost ownership adds the line's written words.
-    function bit request_words(line_addr_t line, bit [15:0] mask, bit store, bit [15:0] written);
+    // The words of a request still waiting, as a miss mask must give them. A load or a store to a
+    // written line that lost ownership sends OWN with the line's written words added: at least those
+    // written before the request was accepted, and none outside the write set with the transaction's
+    // stores in flight.
+    function bit request_words(line_addr_t line, bit [15:0] mask, bit own, bit [15:0] written);
       foreach (waiting[serial])
         if (waiting[serial].line == line) begin
-          bit [15:0] words;
-          words = store ? waiting[serial].write_words : waiting[serial].read_words;
-          if (words == mask || (store && (words | written) == mask))
+          bit [15:0] words, earlier;
+          words = waiting[serial].read_words | waiting[serial].write_words;
+          earlier = written_before.exists(serial) ? written_before[serial] : 16'h0;
+          if (!own && waiting[serial].write_words == 0 && words == mask)
+            return 1'b1;
+          if (own && waiting[serial].write_words != 0 && words == mask)
+            return 1'b1;
+          if (own && written != 0 && ((words | earlier) & ~mask) == 0 && (mask & ~(words | written)) == 0)
             return 1'b1;
         end
       return 1'b0;
@@ -680,6 +695,7 @@ package l1d_ref_model_pkg;
 
     function void block_reset(ref line_t l2_memory[line_addr_t]);
       waiting.delete();
+      written_before.delete();
       image.delete();
       foreach (l2_memory[line])
         image[line] = l2_memory[line];

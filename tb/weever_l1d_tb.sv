@@ -3755,6 +3755,41 @@ module weever_l1d_tb;
     end
   endtask
 
+  task automatic case_f2_lost_line_load();
+    line_addr_t x;
+    bit [63:0] new_word;
+    longint serial;
+    int misses;
+
+    start_case("f2_lost_line_load");
+    x = fresh_line();
+    bring_line(x);
+    new_word = ~l2_word(x, 0);
+    do_command(OP_BEGIN);
+    serial = store_word(line_base(x), new_word, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), "transactional store to word 0 not answered OK");
+    snoop_and_wait(SNOOP_WRITE, x, 16'h0020, RESULT_ACCEPT, 1, 0);
+    l2.remote_write(x, 16'h0020, random64());
+    misses = misses_of(x);
+    serial = load(line_base(x) + 52'd40, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == l2_word(x, 5),
+               $sformatf("load of word 5 of the lost line returned %h, another core wrote %h", first_word(serial),
+                         l2_word(x, 5)));
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00f1,
+               $sformatf("load of word 5 of the lost line sent %0d misses, last type %0d mask %h, expected OWN 00f1",
+                         misses_of(x) - misses, l2.last_miss_type.exists(x) ? l2.last_miss_type[x] : 0,
+                         l2.last_miss_mask.exists(x) ? l2.last_miss_mask[x] : 16'h0));
+    serial = load(line_base(x), 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == new_word, "the regain lost the written word 0");
+    check_case(misses_of(x) == misses + 1, "load of the written word after the regain missed");
+    l2.regains.delete();
+    do_command(OP_COMMIT, 0);
+    check_case(l2.regains.size() == 0, "the commit regained a line that the load had regained");
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -3763,6 +3798,7 @@ module weever_l1d_tb;
       "dr05_commit_waits_for_stores": case_dr05();
       "dr06_abort_in_flight": case_dr06();
       "dr09_clean_before_retry": case_dr09();
+      "f2_lost_line_load": case_f2_lost_line_load();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -3790,6 +3826,7 @@ module weever_l1d_tb;
   task automatic test_cases();
     string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
+                        "f2_lost_line_load",
                         "msg_install_beside_snoop", "msg_l2_refetch_snoop", "msg_notice_in_commit_tag",
                         "msg_once_regain", "msg_once_requester_tracked", "msg_once_tracked_line",
                         "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
