@@ -263,13 +263,17 @@ Weever-L1D specification.
        with all 16 words, which meets their tracked words and aborts transactions that
        share only the line.
      - ``l2_miss_mask`` gives the words of the request that allocated the entry, and
-       every written word for REGAIN and for a store to a lost written line. Requests
-       that wait on an entry send no further request for words outside its mask, so
-       the finding is closed only for the request that allocates the entry. The
-       Weever-L1D interface lists the rest as a limitation.
+       every written word for REGAIN and for a load or store to a lost written line. A
+       request that waited on the entry is served from its fill only if the grant covers
+       its words (E all, S a load's, ONCE those in the mask, a store's only for OWN or
+       REGAIN), and otherwise waits until the entry is free and misses or upgrades with
+       its own words. Fixed in the RTL after freeze ("Serve a waiting request from a fill
+       only where the grant covers its words (SR-6, after freeze)"), directed case
+       ``sr6_waiting_outside_mask``.
      - Port table of the interface. The L2 model builds its snoop masks from it and
        checks the mask of each miss type in every run, most often in the misses and
-       random runs.
+       random runs. The reference model fails a store served under a ONCE grant that
+       does not cover it.
 
 The S2 path (tag read, compare, hit to the far channel, way select, OR chain west) was
 noted without a fault. It is estimated at about 950 ps in LVT and 860 ps with SLVT, so

@@ -741,6 +741,24 @@ installed line, not from a fill beat. A replayed request that misses again alloc
 new entry. A request is answered only when it passes S3 without going to the replay
 queue.
 
+A request released by a fill is served from it only if the grant covers the request's
+words, so that the L2 has snooped the other L1s with every word that the access could
+conflict on. The grants cover words as follows:
+
+* E covers every word, because the L2 grants E only while no other L1 tracks the line
+  (L2 obligation 3).
+* S covers every word of a load. A load can conflict only with words that another L1's
+  transaction has written, and such an L1 answers the snoop for this miss with tracked
+  1, so the L2 grants ONCE instead. A store to a line in S sends its own OWN.
+* ONCE covers the words in the entry's ``l2_miss_mask``, for a store only if the miss
+  was OWN or REGAIN, because the snoops for a READ do not look for readers.
+
+A released request with a word outside its grant is not served from the fill. It waits
+until the entry is free, after the ONCE check and any writeback, and is then replayed
+like a new request. It misses or upgrades with its own words, or, if it is a load, hits
+a line that the check kept in S. The requests of its line that come after it wait as
+well.
+
 A miss takes the lowest free entry of 16 and a way in its S3 cycle. If the line's tag is
 still held in an invalid way of the set (a tracked line that a snoop invalidated, for
 example), that way is reused, so that a tag does not sit in two ways of a set and
@@ -1056,13 +1074,14 @@ ONCE grants
 -----------
 
 A fill granted ONCE is installed as E, or as M when it keeps written words. Every request
-that waited for the line is released and replayed against it. A request whose first pass
+that waited for the line is released and replayed against it, and is served from the fill
+only if the grant covers its words (see Loads and stores). A request whose first pass
 through S3 comes after the install waits until the entry is free, which is after the
-check below and any writeback. A released request that needs a clean of the line, or an
-OWN miss because a snoop has made the line S, keeps its release. The clean or the miss
-is done first, and the check waits until the request has passed S3. So a transactional
-store that waited behind a plain store to the line cleans the line, writes it, and
-leaves it tracked.
+check below and any writeback. A released request that the grant covers but that needs a
+clean of the line, or an OWN miss because a snoop has made the line S, keeps its
+release. The clean or the miss is done first, and the check waits until the request has
+passed S3. So a transactional store that waited behind a plain store to the same word,
+whose OWN the L2 granted ONCE, cleans the line, writes it, and leaves it tracked.
 
 When every released request has passed S3, the block checks the line in a decision
 cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's
@@ -1128,9 +1147,10 @@ Every request to a line with a busy entry, or with requests waiting for it, wait
 replay queue and is replayed in acceptance order after the fill is installed, so a
 request does not take data from a fill beat that passed before it arrived. A request
 that reaches S3 after the install waits until the entry is free. A store replayed onto
-a line filled in S sends an OWN miss. A request that joins an entry sends no miss
-request of its own (see Limitations). Requests to other lines, including hits in the
-same set, are not held back.
+a line filled in S sends an OWN miss. A request that joins an entry adds no words to
+its miss request, and a request whose words the grant does not cover waits until the
+entry is free and then sends its own (see Loads and stores). Requests to other lines,
+including hits in the same set, are not held back.
 
 Snoop and access on one set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1406,11 +1426,6 @@ The following weaknesses are known and are not built around.
 * A plain store to a line with ``tx_write`` during a transaction writes the line like any
   store. If the transaction aborts, the rollback invalidates the line and the plain store
   is lost with it.
-* A request that waits on a busy miss entry of its line sends no miss request of its
-  own, so the words it accesses outside the mask of the request that allocated the
-  entry are not sent in ``l2_miss_mask``, and the L2 does not snoop the other L1s with
-  them. Finding SR-6 of
-  the Weever-L1D design review is closed only for the request that allocates the entry.
 * A load miss is answered when its replay hits the installed line, after all 4 fill
   beats, and not from its own fill beat. A load that joins the entry after its beat has
   passed is served by the same replay.

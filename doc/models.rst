@@ -104,8 +104,9 @@ What it leaves out
 Lines of 16 words and loads of 4 words, more than two lines and ways, nesting depth,
 reason codes and conflict addresses, tag parity, overflow of the ways, configuration
 packets, reset and credits are not modelled. The castout buffer's wait stands in for the
-castout credit. Each L1 has one miss at a time, so no request merges into an entry (the
-open part of SR-6). Messages take no time on their way to the L2, only on the way back.
+castout credit. Each L1 has one miss at a time, so no request waits on another's entry,
+and the rule of SR-6 for waiting requests is left to the testbench. Messages take no
+time on their way to the L2, only on the way back.
 At two lines each L1 is limited to two accesses or evictions and the L2 does not evict,
 so long histories and L2 evictions are checked only at one line.
 

@@ -146,8 +146,14 @@ acceptance order for each line. Requests to other lines pass them. A request tha
 reaches the line after the install waits until the entry is free. Requests do not merge
 into a miss entry, so a request does not wait for a fill beat that has already passed,
 a load miss is answered by its replay after the install, and a request that waits on an
-entry adds no words to its miss request. The last two are listed as limitations in the
-Weever-L1D interface.
+entry adds no words to its miss request. The load miss answered by its replay is listed
+as a limitation in the Weever-L1D interface. A released request is served from the fill
+only if its grant covers its words: E covers every word, S every word of a load, and
+ONCE only the words in the miss mask, for a store only those of an OWN or REGAIN. Each
+miss entry gives the pipe the words that it covers for a load and for a store, and S2
+compares the request's words with them for every entry of its line. In S3 a request
+that passed a filled entry that does not cover it waits until the entry is free and is
+replayed then, which drops the releases of its line, so the ONCE check goes on.
 
 The pipe allocates a miss entry from S3 (the lowest free id), with its way: a way that
 still holds the line's tag while invalid, or else a pseudo-LRU victim among the ways
@@ -184,8 +190,8 @@ that the entry will install, and the state flops, which still hold the old line,
 left alone. The install request is withheld in that snoop's decision cycle.
 
 A ONCE entry stays busy after its fill until every request released by it has passed S3.
-A released request that needs a clean or an OWN miss on the way keeps its release, so
-the check waits for it. Then the snoop checker decides the line in one decision cycle,
+A released request that its grant covers and that needs a clean or an OWN miss on the
+way keeps its release, so the check waits for it. Then the snoop checker decides the line in one decision cycle,
 and the line never stays E or M. A line with ``tx_write`` goes to S and keeps its
 tracking, like a written line that lost ownership, so the commit regains it. A line with
 only ``tx_read`` goes to S. A line that a plain store made M is dropped and read out by

@@ -93,6 +93,8 @@ module l1d_lookup_pipe
   input  logic [15:0][SET_BITS-1:0]          entry_set,
   input  logic [15:0][WAY_BITS-1:0]          entry_way,
   input  logic [15:0]                        entry_done,
+  input  logic [15:0][15:0]                  entry_load_cover,
+  input  logic [15:0][15:0]                  entry_store_cover,
   output logic [15:0]                        replay_pending,
 
   input  logic                               array_request_valid,
@@ -240,6 +242,7 @@ module l1d_lookup_pipe
   logic [WAY_BITS-1:0]         s3_snoop_way;
   logic                        s3_snoop_tx;
   logic [15:0]                 s3_words;
+  logic [15:0]                 s3_uncovered;
   logic [SETS-1:0]             s3_access_select;
   logic                        s3_castout;
   logic [WAYS-1:0]             s3_tag_match;
@@ -605,10 +608,23 @@ module l1d_lookup_pipe
 
   // words of the access, and whether it is a live transactional access to the set of the snoop that decides
   // while it is in S3; both are registered for the snoop's compare
-  logic [3:0] s2_store_banks;
+  logic [3:0]  s2_store_banks;
+  logic [15:0] s2_words;
 
   always_comb begin
     for (int w = 0; w < 4; w++) s2_store_banks[w] = |s2_request.be[8*w +: 8];
+  end
+
+  assign s2_words = beat_words(s2_request.addr[6:5], s2_request.store ? s2_store_banks : 4'hF);
+
+  // a replayed request that passes a filled entry of its line with words outside its grant
+  logic [15:0] s2_uncovered;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      s2_uncovered[e] = s2_from_slot && s2_busy_lines[e]
+                        && |(s2_words & ~(s2_request.store ? entry_store_cover[e] : entry_load_cover[e]));
+    end
   end
 
   // S2 to S3
@@ -630,7 +646,8 @@ module l1d_lookup_pipe
   end
 
   always_ff @(posedge clk) begin
-    s3_words <= beat_words(s2_request.addr[6:5], s2_request.store ? s2_store_banks : 4'hF);
+    s3_words <= s2_words;
+    s3_uncovered <= s2_uncovered;
   end
 
   always_ff @(posedge clk) begin
@@ -723,6 +740,8 @@ module l1d_lookup_pipe
   logic [15:0]         busy_lines;
   logic                busy_match;
   logic [15:0]         passed_lines;
+  logic [15:0]         uncovered_lines;
+  logic [3:0]          uncovered_id;
   logic [3:0]          busy_id;
   logic                order_wait;
   logic [1:0]          way_state;
@@ -781,6 +800,12 @@ module l1d_lookup_pipe
       if (busy_lines[e]) busy_id = 4'(e);
     end
     busy_match = |busy_lines;
+
+    uncovered_id = '0;
+    for (int e = 0; e < 16; e++) begin
+      uncovered_lines[e] = s3_uncovered[e] && entry_busy[e] && done_seen[e];
+      if (uncovered_lines[e]) uncovered_id = 4'(e);
+    end
 
     // an entry the tracker took at the last edge was not compared; the access looks again
     other_new_entry = |(entry_busy & ~busy_before & ~previous_alloc);
@@ -900,6 +925,12 @@ module l1d_lookup_pipe
         end
       end else if (order_wait || (s3_stale && !present) || other_new_entry) begin
         queue_wait = 1'b1;
+      end else if (|uncovered_lines) begin
+        // the grant does not cover the request's words: it waits until the entry is free and then
+        // misses or upgrades with its own words. Its release lapses, so the ONCE check can go on.
+        queue_wait = 1'b1;
+        queue_wait_kind = WAIT_FREE;
+        queue_wait_id = uncovered_id;
       end else if (!s3_request.store && present && !line_lost) begin
         // load hit
         respond = 1'b1;

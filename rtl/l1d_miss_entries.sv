@@ -37,6 +37,8 @@ module l1d_miss_entries
   output logic [ENTRIES-1:0][SET_BITS-1:0]  entry_set,
   output logic [ENTRIES-1:0][WAY_BITS-1:0]  entry_way,
   output logic [ENTRIES-1:0]                entry_done,
+  output logic [ENTRIES-1:0][15:0]          entry_load_cover,
+  output logic [ENTRIES-1:0][15:0]          entry_store_cover,
   output logic                              clean_done_valid,
   output logic [SET_BITS-1:0]               clean_done_set,
   output logic [WAY_BITS-1:0]               clean_done_way,
@@ -446,6 +448,12 @@ module l1d_miss_entries
 
     assign miss_mask[i] = miss_mask_q;
     assign keep_mask[i] = keep_mask_q;
+
+    // words that a request released by the fill may access under its grant. S and E cover every
+    // word (a store to S sends OWN), ONCE only the words the L2 snooped with, for a store only
+    // those of an OWN or REGAIN, whose snoops were writes.
+    assign entry_load_cover[i]  = once[i] ? miss_mask_q : 16'hffff;
+    assign entry_store_cover[i] = once[i] ? ((type_q == MISS_READ) ? 16'h0000 : miss_mask_q) : 16'hffff;
 
     // a REGAIN granted once stays, secured, until its commit is over and is then checked like any line
     // granted once, which writes it back. Checked before, it would be lost again and regained without end.

@@ -297,6 +297,8 @@ module weever_l1d
   logic [15:0][SET_BITS-1:0]        entry_set;
   logic [15:0][WAY_BITS-1:0]        entry_way;
   logic [15:0]                      entry_done;
+  logic [15:0][15:0]                entry_load_cover;
+  logic [15:0][15:0]                entry_store_cover;
   logic [15:0]                      replay_pending;
   logic                             clean_done_valid;
   logic [SET_BITS-1:0]              clean_done_set;
@@ -453,6 +455,8 @@ module weever_l1d
     .entry_set                (entry_set),
     .entry_way                (entry_way),
     .entry_done               (entry_done),
+    .entry_load_cover         (entry_load_cover),
+    .entry_store_cover        (entry_store_cover),
     .replay_pending           (replay_pending),
     .array_request_valid      (array_request_valid),
     .array_request_kind       (array_request_kind),
@@ -521,6 +525,8 @@ module weever_l1d
     .entry_set                 (entry_set),
     .entry_way                 (entry_way),
     .entry_done                (entry_done),
+    .entry_load_cover          (entry_load_cover),
+    .entry_store_cover         (entry_store_cover),
     .clean_done_valid          (clean_done_valid),
     .clean_done_set            (clean_done_set),
     .clean_done_way            (clean_done_way),

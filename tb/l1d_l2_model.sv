@@ -628,6 +628,7 @@ package l1d_l2_model_pkg;
       entry.request_edge = at_edge;
       entries[outputs.miss_id] = entry;
 
+      model.once_words.delete(line);
       last_miss_edge[line] = at_edge;
       last_miss_type[line] = outputs.miss_type;
       last_miss_mask[line] = outputs.miss_mask;
@@ -711,6 +712,8 @@ package l1d_l2_model_pkg;
           if (entries[pick].beats_sent == 0) begin
             entries[pick].grant = choose_grant(entries[pick]);
             entries[pick].data = read_memory(entries[pick].line);
+            if (entries[pick].grant == GRANT_ONCE)
+              model.once_words[entries[pick].line] = entries[pick].miss_type == MISS_READ ? 16'h0 : entries[pick].mask;
           end
           trace($sformatf("fill beat %0d entry %0d line %h state %0d", entries[pick].beats_sent, pick,
                           line_base(entries[pick].line), entries[pick].grant));

@@ -106,6 +106,10 @@ package l1d_ref_model_pkg;
     notice_expect_t notice_expects[$];
     line_addr_t rolled_back[$];
 
+    // words of the last ONCE grant of a line that a store may write without a miss of its own:
+    // those of an OWN or REGAIN miss, none for a READ
+    bit [15:0] once_words[line_addr_t];
+
     // deliberate wrong expectation, to show that the bench fails
     longint flip_serial = -1;
 
@@ -239,6 +243,11 @@ package l1d_ref_model_pkg;
       end
       if (rdata != expect_record.rdata)
         tb_error($sformatf("%s returned %h, expected %h", what, rdata, expect_record.rdata));
+      if (expect_record.request.store && once_words.exists(line_of(expect_record.request.addr)) &&
+          (store_words(expect_record.request.addr, expect_record.request.be) &
+           ~once_words[line_of(expect_record.request.addr)]) != 0)
+        tb_error($sformatf("%s was served from a ONCE grant that covers only words %h", what,
+                           once_words[line_of(expect_record.request.addr)]));
     endfunction
 
     // tracking as the snoop checker must see it at a decision edge
@@ -696,6 +705,7 @@ package l1d_ref_model_pkg;
     function void block_reset(ref line_t l2_memory[line_addr_t]);
       waiting.delete();
       written_before.delete();
+      once_words.delete();
       image.delete();
       foreach (l2_memory[line])
         image[line] = l2_memory[line];

@@ -916,13 +916,14 @@ module weever_l1d_tb;
     do_command(OP_ABORT);
     wait_request(serial_store);
 
-    // a ONCE grant whose waiting stores need a clean, while castout credits are still held
+    // a ONCE grant whose waiting stores need a clean, while castout credits are still held; the
+    // transactional store writes the word of the plain store's OWN, which the grant covers
     line_w = make_addr(21, 4, 0);
     l2.remote_tracked[line_of(line_w)] = 1;
     l2.fill_start_delay = 10;
     do_command(OP_BEGIN);
     void'(store_word(line_w, 64'h77));
-    serial = store_word(line_w + 52'd8, 64'h78, 1'b1);
+    serial = store_word(line_w, 64'h78, 1'b1);
     wait_edges(150);
     l2.hold_co_credits = 0;
     wait_request(serial);
@@ -1938,7 +1939,8 @@ module weever_l1d_tb;
     end
     configure(0, 4);
 
-    // a line granted ONCE leaves after the waiting accesses unless it is tracked
+    // a line granted ONCE leaves after the waiting accesses unless it is tracked. The loads of
+    // words 5 and 12 are outside the mask of the first and wait for misses of their own.
     line = make_line(110, 3);
     l2.remote_tracked[line] = 1;
     l2.fill_start_delay = 10;
@@ -1948,8 +1950,9 @@ module weever_l1d_tb;
     quiesce();
     void'(load(line_base(line) + 52'd8));
     quiesce();
-    if (l2.miss_count[line] != 2)
-      tb_error($sformatf("a line granted ONCE was kept: %0d misses", l2.miss_count[line]));
+    if (l2.miss_count[line] != 4)
+      tb_error($sformatf("a line granted ONCE was kept, or a load outside its mask was served from it: %0d misses",
+                         l2.miss_count[line]));
     line = make_line(111, 3);
     l2.remote_tracked[line] = 1;
     void'(store_word(line_base(line) + 52'd16, 64'h0e0e));
@@ -3790,6 +3793,51 @@ module weever_l1d_tb;
     check_case(l2.regains.size() == 0, "the commit regained a line that the load had regained");
   endtask
 
+  task automatic case_sr6_waiting_outside_mask();
+    line_addr_t x;
+    bit [63:0] value;
+    longint first, store_serial, load_serial;
+
+    start_case("sr6_waiting_outside_mask");
+    x = fresh_line();
+    l2.forced_grant[x] = GRANT_E;
+    l2.hold_fills = 1;
+    first = load(line_base(x));
+    store_serial = store_word(line_base(x) + 52'd64, random64());
+    wait_misses(x, 1);
+    wait_edges(8);
+    l2.hold_fills = 0;
+    wait_request(first);
+    wait_request(store_serial);
+    check_case(answered_ok(first) && answered_ok(store_serial), "E grant: a request not answered OK");
+    check_case(misses_of(x) == 1 && l2.last_miss_mask[x] == 16'h000f,
+               $sformatf("E grant: %0d misses for the line, expected the load's alone", misses_of(x)));
+    quiesce();
+
+    x = fresh_line();
+    l2.forced_grant[x] = GRANT_ONCE;
+    l2.hold_fills = 1;
+    value = random64();
+    first = load(line_base(x));
+    store_serial = store_word(line_base(x) + 52'd16, value);
+    load_serial = load(line_base(x) + 52'd96);
+    wait_misses(x, 1);
+    wait_edges(8);
+    l2.hold_fills = 0;
+    wait_request(first);
+    wait_request(store_serial);
+    wait_request(load_serial);
+    check_case(answered_ok(first) && answered_ok(store_serial) && answered_ok(load_serial),
+               "ONCE grant: a request not answered OK");
+    check_case(misses_of(x) == 3 && l2.last_miss_type[x] == MISS_READ && l2.last_miss_mask[x] == 16'hf000,
+               $sformatf("ONCE grant: %0d misses for the line, last mask %h, expected 3 ending with READ f000",
+                         misses_of(x), l2.last_miss_mask[x]));
+    quiesce();
+    check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2_word(x, 2) == value,
+               "ONCE grant: the stored word 2 did not leave as ONCE_WRITEBACK");
+    l2.forced_grant.delete(x);
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -3818,6 +3866,7 @@ module weever_l1d_tb;
       "sr3_store_then_tx_store": case_sr3_store_then_tx_store();
       "sr4_snoop_around_refill": case_sr4_snoop_around_refill();
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
+      "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -3833,7 +3882,7 @@ module weever_l1d_tb;
                         "pipe_commit_snoop_same_cycle", "pipe_forward_after_write", "pipe_load_after_refill",
                         "pipe_mask_write_bypass", "pipe_replay_order", "pipe_s3_words_in_snoop",
                         "pipe_stolen_cycles", "sr1_once_grant", "sr3_store_then_tx_store",
-                        "sr4_snoop_around_refill", "sr5_commit_secure_order"};
+                        "sr4_snoop_around_refill", "sr5_commit_secure_order", "sr6_waiting_outside_mask"};
     string only, failed;
     int played;
 
