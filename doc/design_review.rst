@@ -394,7 +394,10 @@ cases below.
        that waits on the clean entry withdraws all the line's releases, so the check
        can run first. The RTL then writes the line back and fetches it again, which is
        correct, but the sentence overstates the rule.
-     - Open in the specification.
+     - Fixed in the specification and the interface, with no RTL change. Both now say
+       that a release is kept only while no other request of the line waits again, and
+       that the check can otherwise come first, write the line back and make the
+       waiting request miss.
    * - F-5
      - minor
      - Four registers of 16 bits or more that have an enable are not behind a clock

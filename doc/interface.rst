@@ -1077,11 +1077,15 @@ A fill granted ONCE is installed as E, or as M when it keeps written words. Ever
 that waited for the line is released and replayed against it, and is served from the fill
 only if the grant covers its words (see Loads and stores). A request whose first pass
 through S3 comes after the install waits until the entry is free, which is after the
-check below and any writeback. A released request that the grant covers but that needs a
-clean of the line, or an OWN miss because a snoop has made the line S, keeps its
-release. The clean or the miss is done first, and the check waits until the request has
-passed S3. So a transactional store that waited behind a plain store to the same word,
-whose OWN the L2 granted ONCE, cleans the line, writes it, and leaves it tracked.
+check below and any writeback. A released request that the grant covers but that needs a clean of the line, or an
+OWN miss because a snoop has made the line S, keeps its release, and the check waits
+until it has passed S3. This holds only while no other request of the line has to wait
+again. A request of the line that is replayed and waits once more (for the entry of that
+clean, for example) withdraws the releases of every request of the line, and the check
+can then come first. So a transactional store that waited alone behind a plain store to
+the line cleans the line, writes it, and leaves it tracked. With a second request of the
+line behind it, the check can write the line back and drop it first, and the store then
+misses and fetches the line again.
 
 When every released request has passed S3, the block checks the line in a decision
 cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's

@@ -190,9 +190,15 @@ that the entry will install, and the state flops, which still hold the old line,
 left alone. The install request is withheld in that snoop's decision cycle.
 
 A ONCE entry stays busy after its fill until every request released by it has passed S3.
-A released request that its grant covers and that needs a clean or an OWN miss on the
-way keeps its release, so the check waits for it. Then the snoop checker decides the line in one decision cycle,
-and the line never stays E or M. A line with ``tx_write`` goes to S and keeps its
+A released request that its grant covers and that needs a clean or an OWN miss on the way keeps its release, so
+the check waits for it, as long as no other request of the line has to wait again. A
+request of the line that is replayed from the queue and waits once more (for the entry
+of that clean, for example) withdraws the releases of every request of the line, so the
+check can come before the clean or the miss is done. A line that a plain store made M is
+then written back and dropped, and the transactional store that waited for the clean
+misses and fetches the line again, which keeps the data correct at the cost of a second
+miss. The check is one decision cycle of the snoop checker, and the line never stays E
+or M. A line with ``tx_write`` goes to S and keeps its
 tracking, like a written line that lost ownership, so the commit regains it. A line with
 only ``tx_read`` goes to S. A line that a plain store made M is dropped and read out by
 the entry itself as ONCE_WRITEBACK, and the entry is free after the last beat has left.
