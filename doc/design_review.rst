@@ -398,7 +398,35 @@ cases below.
        that a release is kept only while no other request of the line waits again, and
        that the check can otherwise come first, write the line back and make the
        waiting request miss.
+   * - F-4
+     - serious
+     - A plain store during a transaction to a line with ``tx_write`` wrote the line like
+       any store. An abort then invalidated the line, and the committed store was lost
+       with it. The interface listed this as a limitation, and the message model made
+       such a store join the transaction, so neither found a fault.
+     - Fixed in the RTL after freeze (Abort the transaction before a plain store to a
+       written line (F-4)), directed case ``f4_plain_store_written_line``. The store
+       aborts the transaction with code 10 and is served on the rolled-back line. The
+       message model checks the rule (PLAIN_STORE_ABORTS), and the random and misses
+       runs now send plain stores to written lines. On the RTL of the freeze the case
+       finds no NOTICE and, after a core ABORT, the old word in place of the store's.
    * - F-5
+     - minor
+     - An access in S3 at the edge after the tracker allocates a REGAIN entry is replayed
+       once, because it was not compared with that entry. A load hit in that cycle then
+       answers after 9 cycles against the bound of 5. The random run with seed 4 meets
+       the case since it sends plain stores to written lines (load 2927 at edge 15282,
+       during a commit that regains a lost line).
+     - Open. The random run with seed 4 fails on it.
+   * - F-6
+     - serious
+     - In the random run with seed 10, not one of the bench's runs, the L2 image of one
+       line differs from the reference model in beat 0 after the drain. A plain store
+       had sent OWN for the line, the grant was ONCE, and a transactional store waiting
+       behind it cleaned the line, wrote beat 0 and was committed without a REGAIN. The
+       line later left as SNOOP_DATA, and the L2 image lacks that write.
+     - Open, cause not yet found. No directed case.
+   * - F-7
      - minor
      - Four registers of 16 bits or more that have an enable are not behind a clock
        gate, against the rule in the Clock tree section of the Weever-L1D

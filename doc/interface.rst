@@ -567,8 +567,9 @@ and Implementation for IBM System z" (MICRO 2012).
      - ``{tag, set, 7'd0}`` of the snooped line
    * - 10
      - store conflict
-     - A READ or WRITE snoop at the reject limit met the write set.
-     - ``{tag, set, 7'd0}`` of the snooped line
+     - A READ or WRITE snoop at the reject limit met the write set, or a plain store
+       met a line with ``tx_write``.
+     - ``{tag, set, 7'd0}`` of the snooped line, or ``{addr[51:7], 7'd0}`` of the store
    * - 13
      - nesting depth exceeded
      - BEGIN at depth 16.
@@ -778,7 +779,7 @@ another way. Miss requests of different sets may leave in any order. The 4 fill 
 are written in stolen array cycles, the last one installs the tag and state, and then
 the waiting requests are replayed. An install does not change the line's flags.
 
-A load or a store to a written line that has lost ownership (``tx_write`` set, state S)
+A load or a transactional store to a written line that has lost ownership (``tx_write`` set, state S)
 is sent as OWN. Only the written words of such a line are current, because another core
 may have written the others since the line lost ownership, so a load misses whichever
 words it reads. The block first reads the line's write bits from the mask macro.
@@ -786,7 +787,8 @@ words it reads. The block first reads the line's write bits from the mask macro.
 the written words in place, and the line is installed as M, as for a REGAIN. The
 request is then replayed and hits. The written words must be in the mask because another
 L1 may have read them from its own copy after the line lost ownership, and the commit
-sends no REGAIN for a line that is owned again.
+sends no REGAIN for a line that is owned again. A plain store to such a line aborts the transaction instead (see Plain
+stores to written lines).
 
 A miss whose set has every way tracked while a transaction is active aborts the
 transaction (code 7 for a load, 8 for a store). A miss that finds no victim for another
@@ -994,8 +996,8 @@ code and the conflict address, and enters the ABORTED state, which only ACK ends
 the ABORTED state transactional loads are answered TX_ABORTED with zero data and set no
 flags, and transactional stores are answered TX_ABORTED and change nothing.
 Non-transactional requests are served normally. When a request caused the abort (codes
-7, 8, 14 and 15), it is answered TX_ABORTED if it is transactional, and otherwise
-replayed and served on the rolled-back state.
+7, 8, 14 and 15, and 10 for a plain store), it is answered TX_ABORTED if it is
+transactional, and otherwise replayed and served on the rolled-back state.
 
 The rollback takes effect at the edge that ends the rollback cycle.
 
@@ -1015,7 +1017,8 @@ The rollback takes effect at the edge that ends the rollback cycle.
    * - snoop conflict at the limit, snoop accepted at edge s
      - s+2
      - edge s+2
-   * - overflow or parity found by a request in S3 in cycle t
+   * - overflow, parity or a plain store to a written line, found by a request in S3
+       in cycle t
      - t+2
      - edge t+2
 
@@ -1028,6 +1031,39 @@ store that waited on such an OWN is replayed and misses.
 The NOTICE of a snoop conflict waits for a tag read, which rebuilds the conflict
 address, so it has no fixed delay. Other NOTICEs are on ``cmt_rsp`` in the cycle after
 the rollback cycle.
+
+Plain stores to written lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rollback invalidates a line with ``tx_write`` whole, so a plain store must not write
+such a line while the transaction can still abort. A plain (non-transactional) store
+that finds its line with ``tx_write`` in S3, while a transaction is active, aborts the
+transaction with code 10 and the store's line address, as a block abort (NOTICE, then
+the ABORTED state until ACK). The store does not write. It is replayed, finds the line
+invalid after the rollback, sends OWN with its own words, and is answered OK when its
+replay writes the refetched line. Its response therefore follows the NOTICE, and every
+committed store survives the abort. This holds for an owned written line (E or M) and
+for a written line that has lost ownership (S), which the store does not regain. A plain
+store during an outermost COMMIT that meets a written line ends the commit the same
+way, and the COMMIT is answered with code 10 after the NOTICE.
+
+A plain store to a line that the transaction has only read (``tx_read`` without
+``tx_write``) is served normally, because a rollback leaves such a line valid. A plain
+store that meets its line in the rollback cycle of another abort does not write either.
+It is replayed on the rolled-back line without a second NOTICE, and the same holds while
+an abort found in S3 waits for its rollback. A store that meets the line in the cycle in
+which the commit decides to clear the flags is replayed without an abort, because the
+commit is taken first, and writes the line after it. In the cycle in which the flags
+clear the store writes the line normally. Store buffer entries are not merged, and each
+keeps its own transactional mark, so a plain store never shares an entry with a
+transactional one.
+
+A plain store in S3 in the decision cycle of a snoop to its set and way is cancelled
+and replayed as usual, and meets the written line again after the snoop. When a snoop
+to another line aborts the transaction at the limit close to the store's S3 cycle, the
+block still sends one NOTICE. The store's abort counts from the cycle after its S3
+cycle, the snoop's from its decision cycle, and the earlier one is taken, the snoop's
+when both fall in one cycle. The store is served after the rollback in either case.
 
 Tag parity
 ~~~~~~~~~~
@@ -1141,8 +1177,8 @@ written. Two stores to one byte leave the later one's data. A transactional load
 the transaction's own stores. After a rollback, loads return the committed data, which a
 line with ``tx_write`` refetches from the L2.
 
-A non-transactional store to a line with ``tx_write`` changes the line like any store
-and is lost if the transaction rolls back (see Limitations).
+A non-transactional store to a line with ``tx_write`` aborts the transaction and writes
+the line after the rollback (see Plain stores to written lines), so it is never lost.
 
 Requests to a line with a miss outstanding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1299,8 +1335,9 @@ whether it is in the skid buffer, the pipe, the replay queue or the store buffer
 COMMIT is not answered until it has passed S3. A transactional request accepted at the
 same edge as the outermost COMMIT counts as accepted before it, so the COMMIT waits for
 such a store too. The COMMIT does not wait for transactional loads, and a load that
-passes S3 after the flags have cleared runs as a plain load. Non-transactional stores
-are not affected by a commit. The core sends no transactional request after an
+passes S3 after the flags have cleared runs as a plain load. A non-transactional store
+waits for nothing at a commit, but one that meets a written line aborts the transaction
+(see Plain stores to written lines). The core sends no transactional request after an
 outermost COMMIT until its answer.
 
 Abort and transactional requests in flight
@@ -1427,9 +1464,6 @@ Limitations
 
 The following weaknesses are known and are not built around.
 
-* A plain store to a line with ``tx_write`` during a transaction writes the line like any
-  store. If the transaction aborts, the rollback invalidates the line and the plain store
-  is lost with it.
 * A load miss is answered when its replay hits the installed line, after all 4 fill
   beats, and not from its own fill beat. A load that joins the entry after its beat has
   passed is served by the same replay.

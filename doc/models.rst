@@ -33,8 +33,8 @@ Contents
        lost mark of a written line and the data. One castout buffer of one line (CASTOUT,
        CLEAN, ONCE_WRITEBACK), one miss entry, and one core access at a time. The
        transaction has BEGIN, transactional loads and stores tracked by word, COMMIT with
-       securing and REGAIN, ABORT from the core, abort by a snoop at the reject limit,
-       and the ABORTED state until ACK.
+       securing and REGAIN, ABORT from the core, abort by a snoop at the reject limit
+       or by a plain store to a written line, and the ABORTED state until ACK.
    * - L2
      - Inclusive. For each line its data, and for each L1 the directory entry (none,
        shared or owner), the way and the tracked mark. It serves one request a line at a
@@ -232,7 +232,10 @@ decision meet a written line at one edge, the line ends invalid. Transactional r
 accepted up to the abort edge answer TX_ABORTED without effect, and a transactional load
 that reaches S3 after the commit edge runs as a plain load. The models assume that the
 core does not send COMMIT in the same cycle as a transactional request. A plain store to
-a line with ``tx_write`` is undone by an abort, as the interface's limitation states.
+a line with ``tx_write`` aborts the transaction first and is then carried out on the
+rolled-back state, so a rollback never takes a committed store with the line. The
+message model checks this. The pipeline model still lets such a store go with the
+transaction on an abort, so it does not cover the rule's timing in S3.
 
 Lost and ONCE lines. A written line that a passing WRITE took keeps only its written
 words valid. A load of another word and every store miss, and each grant is merged except
@@ -381,6 +384,11 @@ cases are those of the Weever-L1D design review.
      - A core ABORT and a READ on a written line at one edge leave it S with the aborted
        word.
      - ``pipe_abort_snoop_same_edge``
+   * - plain store on a written line
+     - messages, PLAIN_STORE_ABORTS
+     - A plain store writes a line with ``tx_write``. The L2's copy is then old, and the
+       line does not count as dirty, because a rollback will invalidate it.
+     - ``f4_plain_store_written_line``
 
 Other counterexamples during development came from the models themselves and were fixed
 there: a CLEAN already sent counted as stale data, a request copied into S1 before the
@@ -396,10 +404,13 @@ threads a run, on a machine shared with other work (load average 12 to 18 during
 runs). Times are those the verifier reports. Generating and compiling each verifier takes
 about a minute more, and the whole of ``make -C model`` took 5 minutes.
 
-The two message runs were repeated after the fix of finding F-2, which changed the message
-model, with ``make -C model messages messages-one-line THREADS=2`` started at 09:56 UTC on
-2026-12-21, 2 threads a run, on the same shared machine. Their rows below are from that
-run. The pipeline model did not change.
+The two message runs were repeated with the rules of findings F-2 and F-4 (a load of a
+lost written line regains it, and a plain store to a written line aborts the
+transaction), with ``make -C model THREADS=2 messages messages-one-line`` started at
+11:08 UTC on 2026-12-21, 2 threads a run, on the same shared machine. Their rows below
+are from that run. The pipeline model did not change and was not run again. The
+one-line run explores fewer states than before, because a plain store to a written
+line ends the transaction instead of joining it.
 
 .. list-table::
    :header-rows: 1
@@ -411,14 +422,14 @@ run. The pipeline model did not change.
      - time
      - result
    * - messages
-     - 562,226
-     - 1,668,381
-     - 55 s
+     - 570,924
+     - 1,704,330
+     - 50 s
      - no error
    * - messages-one-line
-     - 310,216
-     - 1,273,976
-     - 29 s
+     - 281,965
+     - 1,205,229
+     - 24 s
      - no error
    * - pipeline
      - 6,257,350
@@ -466,6 +477,9 @@ explored when it was found, which vary a little from run to run with 4 threads.
    * - L2_SNOOPS_REFETCH
      - deadlock
      - 51,658
+   * - PLAIN_STORE_ABORTS
+     - L2 holds the committed value unless a line is dirty
+     - 363
    * - LIVE_STATE_IN_S3
      - load returned a value other than the last store in order
      - 12,519

@@ -233,6 +233,20 @@ tracked access, flag and LRU updates are all decided in S3 from the live flops, 
 back-to-back accesses to one line never both count as first and a transactional store
 that follows a plain store to an E line sees M and waits for the clean.
 
+A plain store in S3 whose tag matches a way with ``tx_write``, valid or not, while a
+transaction is active or in its rollback cycle, neither writes nor allocates. It raises
+abort code 10 with its line address through the same registered path as an overflow or
+parity abort, unless such an abort is already pending or the rollback is under way, and
+goes back to the replay queue. After the rollback the line is invalid and the replayed
+store misses and sends OWN. The term is an AND-OR of the registered tag match with the
+live ``tx_write`` flops of the S3 set, ahead of the hit and miss decisions, and it adds
+nothing to S2. In the cycle of ``commit_clear`` the transaction is no longer active, so
+the store writes the line as the commit makes it permanent. One cycle earlier, when the
+tracker finishes the commit, the raised abort arrives after the depth has gone to 0 and
+is not taken. The pending-abort flag therefore marks transactional requests in S3 as
+aborted only while ``tx_active`` is high, so that a transactional load after that commit
+is not answered TX_ABORTED.
+
 An access sets ``tx_read`` and ``tx_write`` at the end of S3, and its mask write reaches
 the mask macro's write port one cycle later. The snoop checker therefore bypasses the
 mask writes presented in its mask read cycle and in its decision cycle, and sees the
@@ -526,7 +540,7 @@ gates. Each of the 84 ungated registers of 8 bits or more has its reason in
 a listed register that is gone or gated. Most load every cycle (pipeline stages, boundary
 registers, copies of flags). The others are arrays of small fields, one a slot, entry, set
 or line, each with its own enable, and registers of 8 bits with an enable. Four break the
-rule above and are listed as finding F-5 in the Weever-L1D design review.
+rule above and are listed as finding F-7 in the Weever-L1D design review.
 
 Power
 -----

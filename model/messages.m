@@ -21,6 +21,7 @@ const
   L2_DROPS_REUSED_WAY: true;
   ONCE_MARKS_TRACKED: true;
   L2_SNOOPS_REFETCH: true;
+  PLAIN_STORE_ABORTS: true;
 
 type
   proc_t: scalarset(2);
@@ -646,20 +647,11 @@ begin
   end;
 end;
 
-function effective_tx(p: proc_t): boolean;
-var h: way_search_t;
-begin
-  h := find_way(p, l1[p].op.line);
-  if l1[p].op.tx then return true; end;
-  -- a plain store to a line this transaction has written joins the transaction
-  return l1[p].op.store & h != NO_WAY & l1[p].way[h].tx_write & l1[p].tx = TX_ACTIVE;
-end;
-
 function needs_clean(p: proc_t): boolean;
 var h: way_search_t;
 begin
   h := find_way(p, l1[p].op.line);
-  return l1[p].op.store & h != NO_WAY & effective_tx(p)
+  return l1[p].op.store & h != NO_WAY & l1[p].op.tx
          & owned(l1[p].way[h]) & l1[p].way[h].state = M & !l1[p].way[h].tx_write;
 end;
 
@@ -737,7 +729,16 @@ begin
   alias c: l1[p] do
   alias o: l1[p].op do
     h := find_way(p, o.line);
-    tx := effective_tx(p);
+    tx := o.tx;
+
+    -- a plain store to a line the transaction has written aborts it first, so that the rollback
+    -- does not take the store with the line; the store is then retried on the rolled-back state
+    if PLAIN_STORE_ABORTS & o.store & !o.tx & h != NO_WAY & c.tx = TX_ACTIVE then
+      if c.way[h].tx_write then
+        rollback(p, true);
+        return;
+      end;
+    end;
 
     if op_hits(p) then
       if !o.store then

@@ -759,6 +759,7 @@ module l1d_lookup_pipe
   logic [WAY_BITS-1:0] reuse_way;
   logic [WAYS-1:0]     victims_now;
   logic                other_new_entry;
+  logic                plain_store_written;
 
   // ways of the set with a busy entry: the set compare is made in S2; an entry that became busy at the
   // last edge is the access ahead's (same set as registered) or the tracker's, which replays the access
@@ -837,8 +838,15 @@ module l1d_lookup_pipe
   end
 
   assign line_lost = |(s3_hit & lost_ways);
-  assign aborted = s3_request.tx && (s3_killed || tx_aborted || abort_pending || abort_rollback);
+  // an abort raised in the cycle a commit finishes is not taken, so a pending abort counts only while the
+  // transaction is still active
+  assign aborted = s3_request.tx && (s3_killed || tx_aborted || (abort_pending && tx_active) || abort_rollback);
   assign tx_mode = s3_request.tx && tx_active && !aborted;
+
+  // a plain store must not write a line that a rollback would invalidate, including in the rollback
+  // cycle itself; it aborts the transaction and is replayed on the rolled-back line
+  assign plain_store_written = s3_request.store && !s3_request.tx && (tx_active || abort_rollback)
+                               && |(s3_tag_match & state_decide_tx_write);
 
   // a store to the line a snoop decides on now is replayed after the snoop, and so is a miss or a parity
   // drop, which may change any way of the set. A load that hits goes on ahead of the snoop. The snoop counts
@@ -931,6 +939,10 @@ module l1d_lookup_pipe
         queue_wait = 1'b1;
         queue_wait_kind = WAIT_FREE;
         queue_wait_id = uncovered_id;
+      end else if (plain_store_written) begin
+        abort_raise = tx_active && !abort_pending;
+        abort_code = ABORT_STORE_CONFLICT;
+        queue_wait = 1'b1;
       end else if (!s3_request.store && present && !line_lost) begin
         // load hit
         respond = 1'b1;

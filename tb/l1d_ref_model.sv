@@ -73,6 +73,7 @@ package l1d_ref_model_pkg;
     line_t image[line_addr_t];
     line_t undo[line_addr_t];
     bit [127:0] tx_bytes[line_addr_t];
+    bit [127:0] plain_bytes[line_addr_t];
 
     // transaction state after the last answer or notice
     int depth = 0;
@@ -170,6 +171,21 @@ package l1d_ref_model_pkg;
           for (int i = 0; i < 32; i++)
             if (request.be[i])
               tx_bytes[line][32 * request.addr[6:5] + i] = 1'b1;
+        end else if (undo.exists(line)) begin
+          // a plain store to a written line aborts the transaction (code 10) and outlives the rollback
+          abort_candidate_t candidate;
+          undo[line] = merge_store(undo[line], request.addr, request.be, request.wdata);
+          if (!plain_bytes.exists(line))
+            plain_bytes[line] = '0;
+          for (int i = 0; i < 32; i++)
+            if (request.be[i])
+              plain_bytes[line][32 * request.addr[6:5] + i] = 1'b1;
+          candidate.at_edge = at_edge;
+          candidate.line = line;
+          candidate.read_conflict = 1'b0;
+          candidate.write_conflict = 1'b1;
+          candidate.evict = 1'b0;
+          candidates.push_back(candidate);
         end
         image[line] = merge_store(data, request.addr, request.be, request.wdata);
       end
@@ -330,6 +346,7 @@ package l1d_ref_model_pkg;
       count_known = 1'b1;
       undo.delete();
       tx_bytes.delete();
+      plain_bytes.delete();
       clear_tracking();
     endfunction
 
@@ -347,6 +364,7 @@ package l1d_ref_model_pkg;
       end
       undo.delete();
       tx_bytes.delete();
+      plain_bytes.delete();
       if (epoch != 0 && epoch_state[epoch] == EPOCH_OPEN)
         epoch_state[epoch] = EPOCH_ABORTED;
       depth = 0;
@@ -363,6 +381,7 @@ package l1d_ref_model_pkg;
       commit_required.delete();
       undo.delete();
       tx_bytes.delete();
+      plain_bytes.delete();
       depth = 0;
       clear_tracking();
       end_resolutions();
@@ -662,8 +681,10 @@ package l1d_ref_model_pkg;
     function void check_castout(bit [1:0] kind, line_addr_t line, line_t data);
       if (!undo.exists(line) || !in_transaction() || committing())
         return;
+      // a byte of a plain store still waiting behind the transaction may hold its older value
       for (int i = 0; i < 128; i++)
-        if (tx_bytes[line][i] && data[8*i +: 8] != undo[line][8*i +: 8]) begin
+        if (tx_bytes[line][i] && !(plain_bytes.exists(line) && plain_bytes[line][i])
+            && data[8*i +: 8] != undo[line][8*i +: 8]) begin
           tb_error($sformatf("castout kind %0d of line %h carries uncommitted byte %0d", kind, line_base(line), i));
           return;
         end
@@ -711,6 +732,7 @@ package l1d_ref_model_pkg;
         image[line] = l2_memory[line];
       undo.delete();
       tx_bytes.delete();
+      plain_bytes.delete();
       if (epoch != 0 && epoch_state[epoch] == EPOCH_OPEN)
         epoch_state[epoch] = EPOCH_RESET;
       depth = 0;

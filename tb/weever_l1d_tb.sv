@@ -552,6 +552,7 @@ module weever_l1d_tb;
   int gen_partial_percent = 20;
   int gen_abort_percent = 20;
   int gen_tx_lines_max = 5;
+  int gen_plain_written_percent = 0;
   int gen_outstanding_max = 20;
   int gen_gap_percent = 20;
   longint gen_command_serial = 0;
@@ -609,6 +610,13 @@ module weever_l1d_tb;
         line = gen_pool_line();
     end
     store = chance(gen_store_percent);
+    if (!tx && store && gen_plain_written_percent > 0 && gen_tx_written.size() > 0
+        && chance(gen_plain_written_percent)) begin
+      line_addr_t written[$];
+      foreach (gen_tx_written[written_line])
+        written.push_back(written_line);
+      line = written[random_range(0, written.size() - 1)];
+    end
     addr = random_addr_in(line);
     if (store) begin
       be = chance(gen_partial_percent) ? partial_enables() : random_full_enables();
@@ -2249,6 +2257,7 @@ module weever_l1d_tb;
     gen_sets = 6;
     gen_tx_percent = 2;
     gen_store_percent = 45;
+    gen_plain_written_percent = 10;
     gen_partial_percent = 30;
     l2.grant_s_percent = 25;
     l2.grant_once_percent = 8;
@@ -2267,6 +2276,7 @@ module weever_l1d_tb;
     gen_sets = SETS;
     gen_tx_percent = 4;
     gen_store_percent = 35;
+    gen_plain_written_percent = 10;
     gen_partial_percent = 15;
     l2.grant_s_percent = 15;
     l2.grant_once_percent = 3;
@@ -3838,6 +3848,112 @@ module weever_l1d_tb;
     l2.forced_grant.delete(x);
   endtask
 
+  // A plain store to a line that the open transaction has written aborts the transaction with code
+  // 10 and is carried out on the rolled-back line. Kind 0 finds the line owned, kind 1 lost, kinds 2
+  // to 4 meet a snoop that aborts at the limit at d = kind - 3 from the store's S3 cycle, and kind 5
+  // comes while the commit waits for the REGAIN of a lost line above it.
+  task automatic case_f4_plain_store_written_line();
+    start_case("f4_plain_store_written_line");
+    for (int kind = 0; kind < 6; kind++) begin
+      line_addr_t x, y;
+      bit [63:0] plain_word, old_word_1;
+      longint serial, plain_serial, commit_serial, base;
+      longint loads[2];
+      int id, notices, misses;
+      bit snooped;
+      string what;
+
+      snooped = kind >= 2 && kind <= 4;
+      what = kind == 0 ? "owned written line" : kind == 1 ? "lost written line"
+             : kind == 5 ? "line secured by the commit" : $sformatf("snoop abort at d = %0d", kind - 3);
+      configure(0, snooped ? 0 : 1);
+      x = fresh_line();
+      bring_line(x);
+      if (kind >= 2) begin
+        y = fresh_line();
+        bring_line(y);
+      end
+      plain_word = random64();
+      old_word_1 = l2_word(x, 1);
+      do_command(OP_BEGIN);
+      serial = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      wait_request(serial);
+      check_case(answered_ok(serial), {what, ": transactional store not answered OK"});
+      if (kind >= 2) begin
+        serial = store_word(line_base(y) + 52'd8, random64(), 1'b1);
+        wait_request(serial);
+      end
+      if (kind == 1) begin
+        id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the written line"});
+      end
+      if (kind == 5) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0020, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the line above"});
+      end
+
+      notices = cmt.notices.size();
+      misses = misses_of(x);
+      if (kind == 5) begin
+        int regains;
+        regains = misses_of(y);
+        l2.held_lines[y] = 1;
+        commit_serial = command(OP_COMMIT);
+        wait_misses(y, regains + 1);
+        check_case(misses_of(y) == regains + 1 && l2.last_miss_type[y] == MISS_REGAIN,
+                   {what, ": the COMMIT sent no REGAIN for the line above"});
+        plain_serial = store_word(line_base(x), plain_word);
+        wait_request(plain_serial);
+        l2.held_lines.delete(y);
+        wait_command(commit_serial);
+      end else if (snooped) begin
+        base = now_edge + 8;
+        plain_serial = store_word(line_base(x), plain_word, 1'b0, 0, base);
+        id = snoop_line(SNOOP_READ, y, 16'h0002, CHECK_LOOSE, base + kind - 2);
+      end else
+        plain_serial = store_word(line_base(x), plain_word);
+      wait_request(plain_serial);
+      if (snooped) begin
+        wait_snoop(id);
+        check_accept_edge(lsu.results[plain_serial].accept_edge, base, "plain store");
+        if (l2.answered.exists(id))
+          check_accept_edge(l2.answered[id].accept_edge, base + kind - 2, "READ snoop");
+      end
+      wait_edges(20);
+
+      check_case(answered_ok(plain_serial), {what, ": plain store not answered OK"});
+      if (snooped)
+        check_case(cmt.notices.size() == notices + 1 && (new_notice(notices, 10, x) || new_notice(notices, 10, y)),
+                   $sformatf("%s: %0d NOTICEs, expected one with reason 10", what, cmt.notices.size() - notices));
+      else begin
+        check_case(cmt.notices.size() == notices + 1 && new_notice(notices, 10, x),
+                   $sformatf("%s: %0d NOTICEs, expected one with reason 10 at the line", what, cmt.notices.size() - notices));
+        check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0001,
+                   {what, ": the plain store sent no OWN with mask 0001 after the rollback"});
+      end
+      if (kind == 5)
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 10,
+                   {what, ": COMMIT not answered 10"});
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK, 0);
+      else
+        do_command(OP_ABORT, 0);
+
+      loads[0] = load(line_base(x));
+      loads[1] = load(line_base(x) + 52'd8);
+      wait_lsu_idle();
+      check_case(answered_ok(loads[0]) && first_word(loads[0]) == plain_word,
+                 $sformatf("%s: load of word 0 returned %h, the plain store wrote %h", what, first_word(loads[0]),
+                           plain_word));
+      check_case(answered_ok(loads[1]) && first_word(loads[1]) == old_word_1,
+                 $sformatf("%s: load of word 1 returned %h, the committed word is %h", what, first_word(loads[1]),
+                           old_word_1));
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -3847,6 +3963,7 @@ module weever_l1d_tb;
       "dr06_abort_in_flight": case_dr06();
       "dr09_clean_before_retry": case_dr09();
       "f2_lost_line_load": case_f2_lost_line_load();
+      "f4_plain_store_written_line": case_f4_plain_store_written_line();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -3876,6 +3993,7 @@ module weever_l1d_tb;
     string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
                         "f2_lost_line_load",
+                        "f4_plain_store_written_line",
                         "msg_install_beside_snoop", "msg_l2_refetch_snoop", "msg_notice_in_commit_tag",
                         "msg_once_regain", "msg_once_requester_tracked", "msg_once_tracked_line",
                         "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",

@@ -45,7 +45,7 @@ ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are i
 | clock insertion delay | at most 380 ps | 315.4 ps at SS, 209.2 ps at FF | rev-a-3, own clock report |
 | clock skew | at most 60 ps | 36.4 ps at SS, 31.5 ps at FF | rev-a-3, own clock report |
 | SLVT share | at most 32% of cells | 3.6% | rev-a-3 |
-| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.5% (12,890 of 16,859 flops, 74 gates); 4 such registers ungated (F-5) | rev-a-3, own clock gating report |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.5% (12,890 of 16,859 flops, 74 gates); 4 such registers ungated (F-7) | rev-a-3, own clock gating report |
 | scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | rev-a-3 |
 | floorplan | 1.6:1 at 56% | 56.0% at the start, 63% after routing | rev-a-3 |
 | cells | about 72,000 | 78,443 placed cells beside the taps, 64,323 at synthesis | rev-a-3 |
