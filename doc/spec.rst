@@ -30,9 +30,11 @@ the L2 request channel set the reject limit and the modes.
 
 The parameter ``WAYS`` (8 or 4) sets the associativity at the same 32 KB and the same
 macros. With 4 ways there are 64 sets, each way owns two data macros a bank and two tag
-macros (set bit 5 picks one), and the tag shrinks to 39 bits. 4 ways remove about a third
-of the cells. The cell count of the first synthesis decides which value ships. At 8 ways
-it gave 58,667 cells, well within one sign-off run, so the default of 8 is kept.
+macros (set bit 5 picks one), and the tag shrinks to 39 bits. 4 ways do not make the block
+smaller. Synthesized from the same RTL with the same flow, 8 ways gave 62,331 cells and 4
+ways 64,171, because at 4 ways the way select gains a half select and its registers for
+every way and bank. The default of 8 is kept, and 4 ways is not verified (see
+Verification).
 
 Units
 -----
@@ -701,8 +703,29 @@ run asserts the latency bounds. The runs are:
 No output is judged before the first edge at which the reset has acted, because until
 then the netlists' flops hold their start values.
 
-The runs use the default of 8 ways. The testbench does not yet build the block with 4
-ways.
+The runs use the default of 8 ways, and 4 ways is not verified. The testbench takes the
+way count from the define ``L1D_WAYS``. Built with that define at 4 and the top's ``WAYS``
+default set to 4, 8 of the 12 runs pass (the cases run with all its cases), and 4 fail with
+these first errors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - first error
+   * - workload
+     - ``ERROR edge 11089: workload gave 220 lookups a kilocycle, 1000 required``
+   * - clean
+     - ``ERROR edge 3100: a clean cost 10 lookup slots, at most 8 allowed``
+   * - stolen
+     - ``ERROR edge 6502: unexpected overflow abort 7 at 002468a00a080``
+   * - review
+     - ``ERROR edge 5623: bench: set 10 holds no line in an even way``
+
+The workload's warm-up loads 8 lines into every set, so at 4 ways its window misses, which
+is a fault of the testbench. The other three failures have not been analyzed, so an RTL
+fault at 4 ways is not excluded.
 
 Sign-off checks the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, timing in both modes at both corners, electrical rules, placement,
