@@ -734,3 +734,37 @@ add a scan shift simulation through every chain, a short four-state simulation i
 no control output is unknown after reset, and the targets that sign-off does not
 measure (insertion and skew over all sinks, SLVT share, chain lengths, pin sides, flops
 behind clock gates).
+
+The mutants check of sign-off left four survivors on the frozen RTL. Each is answered by a
+directed case, a proof or an argument, and the design was not changed for any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``l1d_miss_engine.sv:399``, the tracker's tag read not held back by a busy tag read
+     - Caught by ``msg_notice_in_commit_tag``.
+   * - ``l1d_replay_queue.sv:168``, bit 1 of the release id stuck at 0
+     - Caught by ``pipe_once_release_by_line``. A request that the fill releases by its
+       line, not by its entry, then counts for the wrong entry, so the ONCE check of entry
+       2 no longer waits for the request's clean.
+   * - ``l1d_replay_queue.sv:290``, the kill flag of replay slot 15 updated by the other
+       slots' accesses
+     - Equivalent, proved. An induction proof over the whole block, with the macros'
+       outputs free and the clock-gated registers taken as registers with an enable, shows
+       that slot 15 is never taken after a reset. The taken slots and the new requests
+       that S3, S2, the skid buffer, the input register and the ready flop may still
+       bring in never exceed 15, because ready needs 6 free slots. The flag is read only
+       through the slot's state, so no output changes. ``tests/formal/slot_bound.py``
+       repeats the proof, and with ``--reserve 5`` it finds a trace that takes slot 15.
+   * - ``l1d_miss_entries.sv:166``, the regain acceptance without its reset term
+     - Not proved, so it stays a known weakness of the testbench. The mutant accepts a
+       pending REGAIN at the edge that samples the reset, where the reset keeps the entry
+       free. It writes only the entry's address, way, type and masks, which also change
+       the entry's snoop match flag. Every reader qualifies these with the entry's
+       state, its busy flag or its done pulse, and the next allocation writes them all
+       again, so no output changes. A proof needs this argument as an invariant over each
+       entry's history since the reset, because the fields of the two designs differ for
+       as long as the entry stays free.
