@@ -696,16 +696,16 @@ run asserts the latency bounds. The runs are:
        cycle and once of 3 cycles. No transfer at a reset edge, credit counts
        consistent afterwards, an access in the first cycle after release.
    * - cases
-     - The directed cases of the protocol models and of the design review, one after
-       another with a reset before each (``+case=NAME`` plays one). Each case prints its
-       result, and the run lists the cases that failed.
+     - The directed cases of the protocol models, of the design review and of surviving
+       mutants, one after another with a reset before each (``+case=NAME`` plays one).
+       Each case prints its result, and the run lists the cases that failed.
 
 No output is judged before the first edge at which the reset has acted, because until
 then the netlists' flops hold their start values.
 
 The runs use the default of 8 ways, and 4 ways is not verified. The testbench takes the
 way count from the define ``L1D_WAYS``. Built with that define at 4 and the top's ``WAYS``
-default set to 4, 8 of the 12 runs pass (the cases run with all its cases), and 4 fail with
+default set to 4, 9 of the 12 runs pass (the cases run with all its cases), and 3 fail with
 these first errors:
 
 .. list-table::
@@ -714,8 +714,6 @@ these first errors:
 
    * - run
      - first error
-   * - workload
-     - ``ERROR edge 11089: workload gave 220 lookups a kilocycle, 1000 required``
    * - clean
      - ``ERROR edge 3100: a clean cost 10 lookup slots, at most 8 allowed``
    * - stolen
@@ -723,9 +721,9 @@ these first errors:
    * - review
      - ``ERROR edge 5623: bench: set 10 holds no line in an even way``
 
-The workload's warm-up loads 8 lines into every set, so at 4 ways its window misses, which
-is a fault of the testbench. The other three failures have not been analyzed, so an RTL
-fault at 4 ways is not excluded.
+These failures have not been analyzed, so an RTL fault at 4 ways is not excluded. The
+workload run sizes its warm-up and its lines by the way count and gives 1000 lookups a
+kilocycle at 4 ways as well.
 
 Sign-off checks the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, timing in both modes at both corners, electrical rules, placement,

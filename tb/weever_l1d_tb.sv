@@ -802,8 +802,8 @@ module weever_l1d_tb;
 
     l2.grant_s_percent = 0;
     l2.grant_once_percent = 0;
-    warm_up(0, 8);
-    for (int tag = 0; tag < 4; tag++)
+    warm_up(0, WAYS);
+    for (int tag = 0; tag < WAYS / 2; tag++)
       for (int set = 0; set < SETS; set++)
         void'(store_word(make_addr(tag, set, random_range(0, 15)), random64()));
     wait_lsu_idle();
@@ -812,7 +812,7 @@ module weever_l1d_tb;
 
     phase = 0;
     plain_left = random_range(8, 16);
-    fresh_tag = 4;
+    fresh_tag = WAYS / 2;
     fresh_set = 0;
     transactions = 0;
     stream_start = now_edge;
@@ -837,7 +837,7 @@ module weever_l1d_tb;
             fresh_set = 0;
             fresh_tag++;
           end
-          if (fresh_tag > 7)
+          if (fresh_tag > WAYS - 1)
             tb_error("workload ran out of clean lines for transactional stores");
           tx_left = random_range(18, 28);
           phase = 2;
@@ -870,17 +870,17 @@ module weever_l1d_tb;
           request.addr[4:3] = 0;
           tx_left--;
         end else if (phase == 2 && choice < 50) begin
-          line = make_line(random_range(0, 7), random_range(0, SETS - 1));
+          line = make_line(random_range(0, WAYS - 1), random_range(0, SETS - 1));
           request = make_request(1'b0, 1'b1, random_addr_in(line), 32'h0, 256'h0, 0);
           tx_left--;
         end else if (choice < 75) begin
-          line = make_line(random_range(0, 3), random_range(0, SETS - 1));
+          line = make_line(random_range(0, WAYS / 2 - 1), random_range(0, SETS - 1));
           request = make_request(1'b1, 1'b0, line_base(line) + 52'(32 * random_range(0, 3)), 32'h0, random256(), 0);
           request.be = random_full_enables();
         end else begin
-          line = make_line(random_range(0, 7), random_range(0, SETS - 1));
+          line = make_line(random_range(0, WAYS - 1), random_range(0, SETS - 1));
           if (phase >= 2 && line == tx_line)
-            line = make_line(random_range(0, 3), random_range(0, SETS - 1));
+            line = make_line(random_range(0, WAYS / 2 - 1), random_range(0, SETS - 1));
           request = make_request(1'b0, 1'b0, random_addr_in(line), 32'h0, 256'h0, 0);
         end
         void'(lsu.push(request));
