@@ -721,9 +721,13 @@ these first errors:
    * - review
      - ``ERROR edge 5623: bench: set 10 holds no line in an even way``
 
-These failures have not been analyzed, so an RTL fault at 4 ways is not excluded. The
-workload run sizes its warm-up and its lines by the way count and gives 1000 lookups a
-kilocycle at 4 ways as well.
+The stolen run's transactions read up to 7 lines of one set, so at 4 ways they meet the
+overflow abort that the interface requires, which the run does not expect. The review run
+stops first on a precondition of the testbench (a line of set 10 in an even way). Both
+are faults of the testbench, but their later errors and the clean run's failure have not
+been analyzed, so an RTL fault at 4 ways is not excluded. The workload run sizes its
+warm-up and its lines by the way count and gives 1000 lookups a kilocycle at 4 ways as
+well.
 
 Sign-off checks the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, timing in both modes at both corners, electrical rules, placement,
