@@ -3768,10 +3768,251 @@ module weever_l1d_tb;
     end
   endtask
 
-                        "pipe_mask_write_bypass", "pipe_once_release_by_line", "pipe_replay_order",
-                        "pipe_s3_words_in_snoop", "pipe_stolen_cycles", "sr1_once_grant",
-                        "sr3_store_then_tx_store", "sr4_snoop_around_refill", "sr5_commit_secure_order",
-                        "sr6_waiting_outside_mask"};
+  task automatic case_f2_lost_line_load();
+    line_addr_t x;
+    bit [63:0] new_word;
+    longint serial;
+    int misses;
+
+    start_case("f2_lost_line_load");
+    x = fresh_line();
+    bring_line(x);
+    new_word = ~l2_word(x, 0);
+    do_command(OP_BEGIN);
+    serial = store_word(line_base(x), new_word, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), "transactional store to word 0 not answered OK");
+    snoop_and_wait(SNOOP_WRITE, x, 16'h0020, RESULT_ACCEPT, 1, 0);
+    l2.remote_write(x, 16'h0020, random64());
+    misses = misses_of(x);
+    serial = load(line_base(x) + 52'd40, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == l2_word(x, 5),
+               $sformatf("load of word 5 of the lost line returned %h, another core wrote %h", first_word(serial),
+                         l2_word(x, 5)));
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00f1,
+               $sformatf("load of word 5 of the lost line sent %0d misses, last type %0d mask %h, expected OWN 00f1",
+                         misses_of(x) - misses, l2.last_miss_type.exists(x) ? l2.last_miss_type[x] : 0,
+                         l2.last_miss_mask.exists(x) ? l2.last_miss_mask[x] : 16'h0));
+    serial = load(line_base(x), 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == new_word, "the regain lost the written word 0");
+    check_case(misses_of(x) == misses + 1, "load of the written word after the regain missed");
+    l2.regains.delete();
+    do_command(OP_COMMIT, 0);
+    check_case(l2.regains.size() == 0, "the commit regained a line that the load had regained");
+  endtask
+
+  task automatic case_sr6_waiting_outside_mask();
+    line_addr_t x;
+    bit [63:0] value;
+    longint first, store_serial, load_serial;
+
+    start_case("sr6_waiting_outside_mask");
+    x = fresh_line();
+    l2.forced_grant[x] = GRANT_E;
+    l2.hold_fills = 1;
+    first = load(line_base(x));
+    store_serial = store_word(line_base(x) + 52'd64, random64());
+    wait_misses(x, 1);
+    wait_edges(8);
+    l2.hold_fills = 0;
+    wait_request(first);
+    wait_request(store_serial);
+    check_case(answered_ok(first) && answered_ok(store_serial), "E grant: a request not answered OK");
+    check_case(misses_of(x) == 1 && l2.last_miss_mask[x] == 16'h000f,
+               $sformatf("E grant: %0d misses for the line, expected the load's alone", misses_of(x)));
+    quiesce();
+
+    x = fresh_line();
+    l2.forced_grant[x] = GRANT_ONCE;
+    l2.hold_fills = 1;
+    value = random64();
+    first = load(line_base(x));
+    store_serial = store_word(line_base(x) + 52'd16, value);
+    load_serial = load(line_base(x) + 52'd96);
+    wait_misses(x, 1);
+    wait_edges(8);
+    l2.hold_fills = 0;
+    wait_request(first);
+    wait_request(store_serial);
+    wait_request(load_serial);
+    check_case(answered_ok(first) && answered_ok(store_serial) && answered_ok(load_serial),
+               "ONCE grant: a request not answered OK");
+    check_case(misses_of(x) == 3 && l2.last_miss_type[x] == MISS_READ && l2.last_miss_mask[x] == 16'hf000,
+               $sformatf("ONCE grant: %0d misses for the line, last mask %h, expected 3 ending with READ f000",
+                         misses_of(x), l2.last_miss_mask[x]));
+    quiesce();
+    check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2_word(x, 2) == value,
+               "ONCE grant: the stored word 2 did not leave as ONCE_WRITEBACK");
+    l2.forced_grant.delete(x);
+  endtask
+
+  // A plain store to a line that the open transaction has written aborts the transaction with code
+  // 10 and is carried out on the rolled-back line. Kind 0 finds the line owned, kind 1 lost, kinds 2
+  // to 4 meet a snoop that aborts at the limit at d = kind - 3 from the store's S3 cycle, and kind 5
+  // comes while the commit waits for the REGAIN of a lost line above it.
+  task automatic case_f4_plain_store_written_line();
+    start_case("f4_plain_store_written_line");
+    for (int kind = 0; kind < 6; kind++) begin
+      line_addr_t x, y;
+      bit [63:0] plain_word, old_word_1;
+      longint serial, plain_serial, commit_serial, base;
+      longint loads[2];
+      int id, notices, misses;
+      bit snooped;
+      string what;
+
+      snooped = kind >= 2 && kind <= 4;
+      what = kind == 0 ? "owned written line" : kind == 1 ? "lost written line"
+             : kind == 5 ? "line secured by the commit" : $sformatf("snoop abort at d = %0d", kind - 3);
+      configure(0, snooped ? 0 : 1);
+      x = fresh_line();
+      bring_line(x);
+      if (kind >= 2) begin
+        y = fresh_line();
+        bring_line(y);
+      end
+      plain_word = random64();
+      old_word_1 = l2_word(x, 1);
+      do_command(OP_BEGIN);
+      serial = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      wait_request(serial);
+      check_case(answered_ok(serial), {what, ": transactional store not answered OK"});
+      if (kind >= 2) begin
+        serial = store_word(line_base(y) + 52'd8, random64(), 1'b1);
+        wait_request(serial);
+      end
+      if (kind == 1) begin
+        id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the written line"});
+      end
+      if (kind == 5) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0020, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the line above"});
+      end
+
+      notices = cmt.notices.size();
+      misses = misses_of(x);
+      if (kind == 5) begin
+        int regains;
+        regains = misses_of(y);
+        l2.held_lines[y] = 1;
+        commit_serial = command(OP_COMMIT);
+        wait_misses(y, regains + 1);
+        check_case(misses_of(y) == regains + 1 && l2.last_miss_type[y] == MISS_REGAIN,
+                   {what, ": the COMMIT sent no REGAIN for the line above"});
+        plain_serial = store_word(line_base(x), plain_word);
+        wait_request(plain_serial);
+        l2.held_lines.delete(y);
+        wait_command(commit_serial);
+      end else if (snooped) begin
+        base = now_edge + 8;
+        plain_serial = store_word(line_base(x), plain_word, 1'b0, 0, base);
+        id = snoop_line(SNOOP_READ, y, 16'h0002, CHECK_LOOSE, base + kind - 2);
+      end else
+        plain_serial = store_word(line_base(x), plain_word);
+      wait_request(plain_serial);
+      if (snooped) begin
+        wait_snoop(id);
+        check_accept_edge(lsu.results[plain_serial].accept_edge, base, "plain store");
+        if (l2.answered.exists(id))
+          check_accept_edge(l2.answered[id].accept_edge, base + kind - 2, "READ snoop");
+      end
+      wait_edges(20);
+
+      check_case(answered_ok(plain_serial), {what, ": plain store not answered OK"});
+      if (snooped)
+        check_case(cmt.notices.size() == notices + 1 && (new_notice(notices, 10, x) || new_notice(notices, 10, y)),
+                   $sformatf("%s: %0d NOTICEs, expected one with reason 10", what, cmt.notices.size() - notices));
+      else begin
+        check_case(cmt.notices.size() == notices + 1 && new_notice(notices, 10, x),
+                   $sformatf("%s: %0d NOTICEs, expected one with reason 10 at the line", what, cmt.notices.size() - notices));
+        check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0001,
+                   {what, ": the plain store sent no OWN with mask 0001 after the rollback"});
+      end
+      if (kind == 5)
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 10,
+                   {what, ": COMMIT not answered 10"});
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK, 0);
+      else
+        do_command(OP_ABORT, 0);
+
+      loads[0] = load(line_base(x));
+      loads[1] = load(line_base(x) + 52'd8);
+      wait_lsu_idle();
+      check_case(answered_ok(loads[0]) && first_word(loads[0]) == plain_word,
+                 $sformatf("%s: load of word 0 returned %h, the plain store wrote %h", what, first_word(loads[0]),
+                           plain_word));
+      check_case(answered_ok(loads[1]) && first_word(loads[1]) == old_word_1,
+                 $sformatf("%s: load of word 1 returned %h, the committed word is %h", what, first_word(loads[1]),
+                           old_word_1));
+      quiesce();
+    end
+  endtask
+
+  // The transactional store is cancelled in S3 by a snoop of its set while the plain store ahead
+  // waits on the entry, so the fill releases it by its line. Two blocker misses put the line in
+  // entry 2. The castout credits are held, so the store's clean keeps the ONCE entry waiting.
+  task automatic case_pipe_once_release_by_line();
+    line_addr_t x;
+    longint base, plain_serial, tx_serial, commit_serial;
+    bit [63:0] plain_value, tx_value;
+    int id, entry, misses, cleans, writebacks;
+
+    start_case("pipe_once_release_by_line", 1'b1);
+    occupy_entries(2, 3);
+    x = fresh_line(3);
+    l2.remote_tracked[x] = 1;
+    cleans = l2.castouts_by_kind[CO_CLEAN];
+    writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+    plain_value = random64();
+    tx_value = random64();
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    plain_serial = store_word(line_base(x), plain_value, 1'b0, 0, base - 1);
+    tx_serial = store_word(line_base(x) + 52'd8, tx_value, 1'b1, 0, base);
+    id = l2.queue_snoop(SNOOP_READ, set_of_line(x), WAYS - 1, 16'h0001, CHECK_LOOSE, 1'b0, base + 1);
+    wait_misses(x, 1);
+    wait_snoop(id);
+    check_accept_edge(lsu.results[plain_serial].accept_edge, base - 1, "plain store");
+    check_accept_edge(lsu.results[tx_serial].accept_edge, base, "transactional store");
+    check_accept_edge(l2.answered[id].accept_edge, base + 1, "READ snoop");
+    check_answer(id, RESULT_ACCEPT, 0, 0, "READ on an empty way of the set");
+    check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN, "the plain store sent no OWN miss");
+    check_case(l2.find_way(x) != WAYS - 1, "bench: the miss took the snooped way");
+    release_entries();
+
+    entry = -1;
+    foreach (l2.fill_log[i])
+      if (l2.fill_log[i].line == x)
+        entry = l2.fill_log[i].entry;
+    check_case(entry == 2, $sformatf("bench: the line was filled through entry %0d, not 2", entry));
+    wait_request(plain_serial);
+    check_case(answered_ok(plain_serial), "the plain store not answered OK");
+    wait_edges(60);
+    check_case(!lsu.results[tx_serial].done, "the transactional store answered although its CLEAN cannot leave");
+    check_case(misses_of(x) == 1, "the line granted ONCE was missed again while the transactional store waited");
+
+    l2.hold_co_credits = 0;
+    wait_request(tx_serial);
+    wait_edges(40);
+    check_case(answered_ok(tx_serial), "the transactional store not answered OK");
+    check_case(l2.castouts_by_kind[CO_CLEAN] == cleans + 1, "no CLEAN before the transactional store");
+    check_case(l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks,
+               "ONCE_WRITEBACK while a store released by the line's fill still waited for its CLEAN");
+    check_case(misses_of(x) == 1, "the line granted ONCE was missed again before the transactional store used it");
+
+    l2.remote_tracked.delete(x);
+    misses = misses_of(x);
+    commit_serial = command(OP_COMMIT);
+    wait_command(commit_serial);
+    check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_REGAIN && l2.last_miss_mask[x] == 16'h0002,
+               "the COMMIT sent no REGAIN with mask 0002 for the line that the ONCE check left in S");
   endtask
 
   task automatic play_case(string name);
