@@ -417,7 +417,14 @@ cases below.
        answers after 9 cycles against the bound of 5. The random run with seed 4 meets
        the case since it sends plain stores to written lines (load 2927 at edge 15282,
        during a commit that regains a lost line).
-     - Open. The random run with seed 4 fails on it.
+     - Fixed in the RTL after freeze (Compare an access with the line of a REGAIN taken at
+       the last edge (F-5)), directed case ``f5_access_after_regain_alloc``. S3 compares the
+       access's line and set with the tracker's register of the line to regain, and only an
+       access to that line waits for the entry. Before the fix the case finds 31 of 40 load
+       hits of another line answered after 8 cycles, for a line of the same set and of
+       another set alike. A snoop meets no such race, because a REGAIN entry starts with
+       its mask query and the snoop's registered compare with the entries only counts
+       castout, clean and filled entries.
    * - F-6
      - serious
      - In the random run with seed 10, not one of the bench's runs, the L2 image of one

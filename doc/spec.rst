@@ -164,8 +164,11 @@ victim is picked in S2 from the LRU bits and checked against the live flags in S
 if it was taken meanwhile the access is replayed. Invalid ways are not preferred. The
 victim is set to I at the allocation edge, so the way sent in ``l2_miss_way`` is the one
 chosen at allocation. The tracker allocates its REGAIN entries only in cycles in which
-the pipe does not allocate, and an access in S3 at the edge after such an allocation is
-replayed once, because it was not compared with that entry. An entry stays busy for two
+the pipe does not allocate. An access in S3 at the edge after such an allocation was
+compared in S2 before the entry was taken, so S3 compares its line with the tracker's
+register of the line to regain, which holds that address until the entry is done. The
+access then waits for the REGAIN like any access to a busy line, and accesses to other
+lines go on. An entry stays busy for two
 cycles after its install, while the access that read the tags before the install is
 still in S3, so that the line is not allocated into a second way.
 

@@ -95,6 +95,7 @@ module l1d_lookup_pipe
   input  logic [15:0]                        entry_done,
   input  logic [15:0][15:0]                  entry_load_cover,
   input  logic [15:0][15:0]                  entry_store_cover,
+  input  logic [44:0]                        regain_line,
   output logic [15:0]                        replay_pending,
 
   input  logic                               array_request_valid,
@@ -758,17 +759,26 @@ module l1d_lookup_pipe
   logic [3:0]          free_id;
   logic [WAY_BITS-1:0] reuse_way;
   logic [WAYS-1:0]     victims_now;
-  logic                other_new_entry;
   logic                plain_store_written;
+  logic [15:0]         tracker_new;
+  logic                regain_same_set;
+  logic                regain_same_line;
 
-  // ways of the set with a busy entry: the set compare is made in S2; an entry that became busy at the
-  // last edge is the access ahead's (same set as registered) or the tracker's, which replays the access
+  // an entry that became busy at the last edge is the access ahead's or the tracker's REGAIN. The
+  // tracker holds the line of its REGAIN in flops until that entry is done, so the access compares
+  // its own line with them here rather than in S2.
+  assign tracker_new = entry_busy & ~busy_before & ~previous_alloc;
+  assign regain_same_set = s3_set == regain_line[SET_BITS-1:0];
+  assign regain_same_line = s3_line == regain_line;
+
+  // ways of the set with a busy entry: the set compare is made in S2, and for an entry taken at the
+  // last edge in S3
   logic [15:0] busy_here;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       busy_here[e] = entry_busy[e] && (busy_before[e] ? s3_entry_same_set[e]
-                                                       : previous_alloc[e] && s3_same_set_as_previous);
+                                       : previous_alloc[e] ? s3_same_set_as_previous : regain_same_set);
     end
     for (int w = 0; w < WAYS; w++) begin
       valid_ways[w] = state_decide_state[w] != MESI_I;
@@ -795,7 +805,8 @@ module l1d_lookup_pipe
     // requests younger than every waiting one wait for such an entry to be free
     busy_id = '0;
     for (int e = 0; e < 16; e++) begin
-      busy_lines[e] = entry_busy[e] && (s3_busy_lines[e] || (previous_alloc[e] && s3_same_line_as_previous))
+      busy_lines[e] = entry_busy[e] && (s3_busy_lines[e] || (previous_alloc[e] && s3_same_line_as_previous)
+                                        || (tracker_new[e] && regain_same_line))
                       && !(s3_from_slot && done_seen[e]);
       passed_lines[e] = entry_busy[e] && s3_busy_lines[e] && s3_from_slot && done_seen[e];
       if (busy_lines[e]) busy_id = 4'(e);
@@ -807,9 +818,6 @@ module l1d_lookup_pipe
       uncovered_lines[e] = s3_uncovered[e] && entry_busy[e] && done_seen[e];
       if (uncovered_lines[e]) uncovered_id = 4'(e);
     end
-
-    // an entry the tracker took at the last edge was not compared; the access looks again
-    other_new_entry = |(entry_busy & ~busy_before & ~previous_alloc);
 
     free_id = '0;
     for (int e = 15; e >= 0; e--) begin
@@ -931,7 +939,7 @@ module l1d_lookup_pipe
           queue_wait_kind = done_seen[busy_id] ? WAIT_FREE : WAIT_DONE;
           queue_wait_id = busy_id;
         end
-      end else if (order_wait || (s3_stale && !present) || other_new_entry) begin
+      end else if (order_wait || (s3_stale && !present)) begin
         queue_wait = 1'b1;
       end else if (|uncovered_lines) begin
         // the grant does not cover the request's words: it waits until the entry is free and then
@@ -1145,7 +1153,8 @@ module l1d_lookup_pipe
       assert (!steal_ok || input_store_blocked == head_store_blocked);
       assert (!s3_valid || (s3_hit & (s3_hit - WAYS'(1))) == '0);
       assert (!s2_valid || !s2_reads_data || (hit_vector & ~s2_select[0]) == '0);
-      assert (!s3_valid || other_new_entry || busy_ways == busy_ways_live);
+      assert (!s3_valid || busy_ways == busy_ways_live);
+      for (int e = 0; e < 16; e++) assert (!tracker_new[e] || entry_line[e] == regain_line);
       assert ((data_way_select[0] & (data_way_select[0] - WAYS'(1))) == '0);
       assert (!respond || s3_request.store || (load_data == (respond_status == STATUS_OK)));
     end

@@ -457,6 +457,7 @@ module weever_l1d
     .entry_done               (entry_done),
     .entry_load_cover         (entry_load_cover),
     .entry_store_cover        (entry_store_cover),
+    .regain_line              (regain_request_line),
     .replay_pending           (replay_pending),
     .array_request_valid      (array_request_valid),
     .array_request_kind       (array_request_kind),

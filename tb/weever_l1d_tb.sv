@@ -4015,6 +4015,51 @@ module weever_l1d_tb;
                "the COMMIT sent no REGAIN with mask 0002 for the line that the ONCE check left in S");
   endtask
 
+  // a stream of load hits to another line around the REGAIN allocation of a commit
+  task automatic case_f5_access_after_regain_alloc();
+    start_case("f5_access_after_regain_alloc");
+    for (int variant = 0; variant < 2; variant++) begin
+      line_addr_t x, z;
+      longint commit_serial, start, serial;
+      longint loads[$];
+      int id, regains, slow;
+      string what;
+
+      what = variant == 0 ? "line of the same set" : "line of another set";
+      x = fresh_line();
+      bring_line(x);
+      z = variant == 0 ? fresh_line() : fresh_line(5);
+      bring_line(z);
+      do_command(OP_BEGIN);
+      serial = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      wait_request(serial);
+      check_case(answered_ok(serial), {what, ": transactional store not answered OK"});
+      id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the written line"});
+
+      regains = misses_of(x);
+      start = now_edge + 8;
+      commit_serial = command(OP_COMMIT, start);
+      loads.delete();
+      for (int k = 0; k < 40; k++)
+        loads.push_back(load(line_base(z) + 52'(8 * (k % 16)), 1'b0, 0, start));
+      wait_command(commit_serial);
+      wait_lsu_idle();
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 {what, ": COMMIT not answered 0"});
+      check_case(misses_of(x) == regains + 1 && l2.last_miss_type[x] == MISS_REGAIN && l2.last_miss_mask[x] == 16'h0002,
+                 {what, ": the COMMIT sent no REGAIN with mask 0002"});
+      slow = 0;
+      foreach (loads[k])
+        if (!answered_ok(loads[k]) || latency_of(loads[k]) > LOAD_HIT_BOUND)
+          slow++;
+      check_case(slow == 0, $sformatf("%s: %0d of 40 load hits not answered OK within %0d cycles", what, slow,
+                                      LOAD_HIT_BOUND));
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4025,6 +4070,7 @@ module weever_l1d_tb;
       "dr09_clean_before_retry": case_dr09();
       "f2_lost_line_load": case_f2_lost_line_load();
       "f4_plain_store_written_line": case_f4_plain_store_written_line();
+      "f5_access_after_regain_alloc": case_f5_access_after_regain_alloc();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4055,7 +4101,7 @@ module weever_l1d_tb;
     string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
                         "f2_lost_line_load",
-                        "f4_plain_store_written_line",
+                        "f4_plain_store_written_line", "f5_access_after_regain_alloc",
                         "msg_install_beside_snoop", "msg_l2_refetch_snoop", "msg_notice_in_commit_tag",
                         "msg_once_regain", "msg_once_requester_tracked", "msg_once_tracked_line",
                         "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
