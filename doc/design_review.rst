@@ -432,7 +432,18 @@ cases below.
        had sent OWN for the line, the grant was ONCE, and a transactional store waiting
        behind it cleaned the line, wrote beat 0 and was committed without a REGAIN. The
        line later left as SNOOP_DATA, and the L2 image lacks that write.
-     - Open, cause not yet found. No directed case.
+     - Fixed in the RTL after freeze (Hold the commit's last check while a ONCE check
+       decides (F-6)), directed case ``f6_once_check_at_commit``. The ONCE check of the line
+       decided in the cycle after the tracker's last look for lost lines. It kept the line
+       in S with ``tx_write``, as the ONCE grants rule says, and the clear of the next cycle
+       committed the line in S, so its data was never regained or written back. The commit
+       now holds its last check while a ONCE check is injected or decides, sees the lost
+       line and regains it. Before the fix the case loses the transactional store's word
+       in the L2 at one snoop position for each of its three snoop bursts. The fault lies
+       in the tracker and the ONCE check, which the plain-store rule of F-4 did not touch,
+       so the RTL of the freeze has it too. The pipeline model checks the same race for a
+       snoop (COMMIT_SEES_SNOOP) but does not model the ONCE check, so it could not find
+       this case.
    * - F-7
      - minor
      - Four registers of 16 bits or more that have an enable are not behind a clock

@@ -974,7 +974,9 @@ until the commit has completed and then writes it back (see ONCE grants).
 
 Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
 c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
-(see Latency and throughput). With k lost lines and w owned written lines the commit
+(see Latency and throughput). A ONCE check (see ONCE grants) that starts or decides in
+the cycle in which the flags would clear delays the clear by a cycle, and a check that
+keeps a written line in S makes the commit regain that line first. With k lost lines and w owned written lines the commit
 takes k rounds. Each round reads the tag of every lost line left and of every owned
 written line not yet secured, one stolen array cycle each, then sends one REGAIN and
 waits for its install. That is at most k(k+1)/2 + k x w tag reads in all. The remaining

@@ -334,7 +334,10 @@ outstanding, the tracker sends no REGAIN. It waits for that entry to be free and
 starts the round again, since the line it chose may be owned by then. With k lost lines
 this takes k rounds, and each tag read is one stolen array cycle. When no written line is lost, every written line is secured
 at once for one cycle, and if none was lost in that cycle the flags clear in the next
-and the answer follows. Secured written lines reject non-conflicting snoops without
+and the answer follows. That cycle is extended while a ONCE check is injected or decides,
+because a check that keeps a written line in S lands after the tracker has looked for
+lost lines, and the clear would then commit the line without a REGAIN. The extended
+cycle sees the line as lost and starts another round. Secured written lines reject non-conflicting snoops without
 counting them, and the line of a REGAIN counts as secured from its last fill beat,
 because a snoop between that beat and the install is decided against the granted line.
 The ascending order keeps two commits that hold disjoint words of the same lines from

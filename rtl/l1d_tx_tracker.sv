@@ -43,6 +43,8 @@ module l1d_tx_tracker
   input  logic [WAY_BITS-1:0]              conflict_abort_way,
   output logic [SETS-1:0][WAYS-1:0]        line_secured,
   output logic                             secure_all,
+  input  logic                             once_check_accept,
+  input  logic                             once_check_done,
 
   // miss engine
   output logic                             tracker_tag_request_valid,
@@ -440,7 +442,12 @@ module l1d_tx_tracker
     lowest_index <= line_index;
   end
 
-  assign commit_finish = (commit_state == COMMIT_CHECK) & ~any_lost & ~abort_event;
+  // a ONCE check that decides in this cycle or the next can leave a written line in S after any_lost
+  // was read, and the clear would then commit it without a regain; the last check waits for it
+  logic once_in_flight;
+
+  assign once_in_flight = once_check_accept | once_check_done;
+  assign commit_finish  = (commit_state == COMMIT_CHECK) & ~any_lost & ~once_in_flight & ~abort_event;
 
   always_ff @(posedge clk) begin
     if (~rst_n | abort_event) begin
@@ -525,13 +532,14 @@ module l1d_tx_tracker
           end
         end
         COMMIT_CHECK: begin
-          secure_all <= 1'b0;
           if (any_lost) begin
+            secure_all     <= 1'b0;
             commit_state   <= COMMIT_SCAN;
             scan_lost      <= '1;
             scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
-          end else begin
+          end else if (~once_in_flight) begin
+            secure_all   <= 1'b0;
             commit_state <= COMMIT_IDLE;
           end
         end

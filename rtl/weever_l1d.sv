@@ -697,6 +697,8 @@ module weever_l1d
     .conflict_abort_way        (conflict_abort_way),
     .line_secured              (line_secured),
     .secure_all                (secure_all),
+    .once_check_accept         (once_check_accept),
+    .once_check_done           (once_check_done),
     .tracker_tag_request_valid (tracker_tag_request_valid),
     .tracker_tag_request_set   (tracker_tag_request_set),
     .tracker_tag_request_way   (tracker_tag_request_way),

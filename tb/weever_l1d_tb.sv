@@ -4060,6 +4060,60 @@ module weever_l1d_tb;
     end
   endtask
 
+  // the ONCE check of a line that a transactional store wrote, moved against the commit's last check
+  // by READ snoops to another line, which take the mask read cycle that the check waits for
+  task automatic case_f6_once_check_at_commit();
+    line_addr_t y;
+
+    start_case("f6_once_check_at_commit");
+    y = fresh_line(5);
+    bring_line(y);
+    for (int burst = 1; burst <= 3; burst++)
+      for (int offset = 0; offset < 14; offset++) begin
+        line_addr_t x;
+        bit [63:0] plain_word, tx_word;
+        longint plain_serial, tx_serial, commit_serial, base;
+        int id;
+        string what;
+
+        what = $sformatf("%0d snoops at +%0d", burst, offset);
+        x = fresh_line();
+        plain_word = random64();
+        tx_word = random64();
+        l2.remote_tracked[x] = 1;
+        l2.held_lines[x] = 1;
+        do_command(OP_BEGIN);
+        plain_serial = store_word(line_base(x) + 52'd64, plain_word);
+        wait_misses(x, 1);
+        tx_serial = store_word(line_base(x), tx_word, 1'b1);
+        wait_edges(6);
+        check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0100,
+                   {what, ": the plain store sent no OWN with mask 0100"});
+        l2.held_lines.delete(x);
+        commit_serial = command(OP_COMMIT);
+        wait_castout(x, CO_CLEAN);
+        base = now_edge + offset;
+        for (int k = 0; k < burst; k++)
+          id = snoop_line(SNOOP_READ, y, 16'h0001, CHECK_LOOSE, base + k);
+        wait_request(plain_serial);
+        wait_request(tx_serial);
+        wait_command(commit_serial);
+        check_case(answered_ok(plain_serial) && answered_ok(tx_serial), {what, ": the stores not answered OK"});
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                   {what, ": COMMIT not answered 0"});
+        quiesce();
+        l2.remote_tracked.delete(x);
+        if (l2.find_way(x) >= 0) begin
+          id = snoop_line(SNOOP_EVICT, x, 16'hffff, CHECK_LOOSE);
+          wait_snoop(id);
+          quiesce();
+        end
+        check_case(l2_word(x, 0) == tx_word && l2_word(x, 8) == plain_word,
+                   $sformatf("%s: L2 image words 0 and 8 are %h and %h, committed %h and %h", what,
+                             l2_word(x, 0), l2_word(x, 8), tx_word, plain_word));
+      end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4071,6 +4125,7 @@ module weever_l1d_tb;
       "f2_lost_line_load": case_f2_lost_line_load();
       "f4_plain_store_written_line": case_f4_plain_store_written_line();
       "f5_access_after_regain_alloc": case_f5_access_after_regain_alloc();
+      "f6_once_check_at_commit": case_f6_once_check_at_commit();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4102,6 +4157,7 @@ module weever_l1d_tb;
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
                         "f2_lost_line_load",
                         "f4_plain_store_written_line", "f5_access_after_regain_alloc",
+                        "f6_once_check_at_commit",
                         "msg_install_beside_snoop", "msg_l2_refetch_snoop", "msg_notice_in_commit_tag",
                         "msg_once_regain", "msg_once_requester_tracked", "msg_once_tracked_line",
                         "msg_snoop_refill_tracked", "pipe_abort_snoop_same_edge",
