@@ -51,9 +51,10 @@ ci:
 
 # both revisions from a clean build to GDS and hand-off views, the whole sign-off of each and
 # the own checks. The two sign-off runs go side by side, since each spends most of its time in
-# one timing session a mode; each records its wall time and peak memory.
+# one timing session a mode; each records its wall time and peak memory. A whole run at 6 jobs
+# peaked at 22.7 GB, so two take 4 jobs each on this 47 GB machine.
 SIGNOFF_RECORD ?=
-LEVEL_JOBS = 6
+LEVEL_JOBS = 4
 
 signoff:
 	rm -rf $(BUILD_DIR) $(REVB_DIR) $(SIGNOFF_OUT)/weever_l1d $(SIGNOFF_OUT)/weever_l1d_revb
