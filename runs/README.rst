@@ -100,6 +100,42 @@ something is listed below the table.
      - 0
      - 0
      - 24,971
+   * - rev-a-4
+     - ``843c6c7``, fixed outline (``40b7867``)
+     - GDS, whole sign-off run
+     - +32
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,913
+   * - rev-b-4
+     - ECO of ``40b7867`` on rev-a-4
+     - GDS
+     - +25
+     - 0
+     - +10
+     - 0
+     - 0
+     - not read
+   * - rev-a-5
+     - fixes of F-2, SR-6 and F-4 (``13b713b``)
+     - GDS
+     - +49
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,787
+   * - rev-a-6
+     - fixes of F-5 and F-6 (``37915d0``)
+     - GDS
+     - +41
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,902
 
 Records
 -------
@@ -119,3 +155,5 @@ Records
 - ``rev-b-1.rst``: the revision B ECO on rev-a-3, and its sign-off checks.
 - ``handoff-1.rst``: the hand-off views of rev-a-3 and rev-b-1, what their read-back
   found, and each check seen to fail on a wrong view.
+- ``rev-a-4.rst``: the first layout on the fixed outline, the first whole sign-off run to
+  reach its verdict with every check reported, and where a whole run spends its time.
