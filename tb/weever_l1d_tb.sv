@@ -3974,7 +3974,8 @@ module weever_l1d_tb;
     do_command(OP_BEGIN);
     base = now_edge + 8;
     plain_serial = store_word(line_base(x), plain_value, 1'b0, 0, base - 1);
-    tx_serial = store_word(line_base(x) + 52'd8, tx_value, 1'b1, 0, base);
+    // word 0, so that the ONCE grant of the plain store's OWN covers the transactional store too
+    tx_serial = store_word(line_base(x), tx_value, 1'b1, 0, base);
     id = l2.queue_snoop(SNOOP_READ, set_of_line(x), WAYS - 1, 16'h0001, CHECK_LOOSE, 1'b0, base + 1);
     wait_misses(x, 1);
     wait_snoop(id);
@@ -4011,8 +4012,8 @@ module weever_l1d_tb;
     commit_serial = command(OP_COMMIT);
     wait_command(commit_serial);
     check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0, "COMMIT not answered 0");
-    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_REGAIN && l2.last_miss_mask[x] == 16'h0002,
-               "the COMMIT sent no REGAIN with mask 0002 for the line that the ONCE check left in S");
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_REGAIN && l2.last_miss_mask[x] == 16'h0001,
+               "the COMMIT sent no REGAIN with mask 0001 for the line that the ONCE check left in S");
   endtask
 
   // a stream of load hits to another line around the REGAIN allocation of a commit
