@@ -612,6 +612,39 @@ The floorplan settings hold this outline as fixed figures (4,666 sites by 583 ro
 the limits hold the die area and aspect as goals. A later change to the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
 
+The changes after freeze are the fixes of findings of the Weever-L1D design review
+("Findings after RTL freeze"). Each has a directed case that fails on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - finding
+     - commit
+     - change
+   * - F-1
+     - ``843c6c7``
+     - The OWN of a store to a lost written line carries every written word.
+   * - F-2
+     - ``df59416``
+     - A load of a lost written line regains the line (OWN) before it is served.
+   * - SR-6
+     - ``dd42fdd``
+     - A request waiting on a miss entry is served from its fill only where the grant
+       covers its words.
+   * - F-4
+     - ``13b713b``
+     - A plain store to a line with ``tx_write`` aborts the transaction first.
+   * - F-5
+     - ``effa123``
+     - An access in S3 compares its line with a REGAIN taken at the last edge.
+   * - F-6
+     - ``37915d0``
+     - The commit's last check waits while a ONCE check decides.
+
+With them the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
+outline stays that of the freeze, at 56.1% starting utilization.
+
 Levels and sign-off
 -------------------
 

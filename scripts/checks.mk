@@ -1,5 +1,5 @@
 # checks beside sign-off: scan shift, known outputs after reset, clock tree and cell mix, clock gating,
-# equivalence
+# floorplan, equivalence
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
@@ -10,8 +10,8 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: checks scan-sim x-check clock-report clock-gating equivalence
-checks: scan-sim x-check clock-report clock-gating equivalence
+.PHONY: checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
+checks: scan-sim x-check clock-report clock-gating floorplan-check equivalence
 
 scan-sim:
 	$(need_stage)
@@ -26,6 +26,10 @@ clock-report:
 	CHECK_DB=$(CHECK_DB) SYNTH_NETLIST=$(BUILD_DIR)/1_synth.v $(call layout,scripts/clock_report.tcl) \
 	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
 	  grep -E '^(clock|SLVT|starting|slow|fast)|^Error' $(CHECKS_DIR)/clock_report.log; exit $$status
+
+floorplan-check:
+	@test -f $(BUILD_DIR)/3_place.def || { echo "$@: FAIL, no placed layout in $(BUILD_DIR)"; exit 1; }
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
 
 UNGATED_REGISTERS ?= scripts/ungated_registers.txt
 

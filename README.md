@@ -85,7 +85,7 @@ which also says which tool runs each step.
 | `make revb` | the revision B ECO on the routed revision A database, in `build/weever_l1d_revb/` |
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them (the abstract and pin list against the GDS, the models against the routed netlist and SPEF, each mode's SDC alone); see [doc/integration.rst](doc/integration.rst) |
-| `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, equivalence |
+| `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
 | `make signoff` | both revisions from a clean build, their hand-off views, the whole sign-off run of each and the own checks (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
