@@ -455,3 +455,51 @@ cases below.
        the commit scan. All four hold through a mux and are clocked every cycle.
      - Open. Found by the clock gating report on run rev-a-3, which lists them with
        this finding as their reason. ``s2_tag`` could share the gate of the S2 request.
+   * - F-8
+     - serious
+     - A ONCE check that decides on a secured written line of a committing transaction
+       keeps the line in S, as the ONCE grants rule says, so the commit must regain it
+       again after lines of higher address are secured. The REGAIN order of SR-5 is then
+       broken: two committing L1s can each hold, secured, a line that the other needs,
+       and each rejects the other's non-conflicting REGAIN snoop without counting, so
+       neither commit ends.
+     - Open. Found by an independent reading of the interface and the RTL after the
+       fixes above; no directed case or model run shows it yet, since the message model
+       does not model the ONCE check. A fix would not demote a secured line in the check,
+       or restart the securing order from the lowest line.
+   * - F-9
+     - serious
+     - A plain store that the core issues after an outermost COMMIT, and that reaches S3
+       while that COMMIT is still securing, meets a written line and ends the commit with
+       code 10 (the rule of F-4). The core then runs the transaction again, and its
+       re-executed stores can overwrite the plain store that came after it in program
+       order.
+     - Open. Found by the same reading; no case shows it yet. The rule of F-4 is correct
+       for a plain store inside a transaction; one after the COMMIT would have to wait
+       for the commit's answer instead.
+   * - F-10
+     - minor
+     - The OWN that the F-2 fix sends for a load of a lost written line carries the load's
+       words in ``l2_miss_mask`` beside the written words. The L2 treats them all as words
+       to be written, so its WRITE snoops abort other L1s' transactions that have only
+       read those words. No data is wrong; other transactions abort without need.
+     - Open. Found by the same reading. A fix would need a read-word mask in the request,
+       which is a change of the L2 interface.
+   * - F-11
+     - minor
+     - The same reading argued that a stream of plain loads can hold off a commit's tag
+       reads, so that a commit with lost lines does not end while the stream lasts.
+     - Open and not confirmed: the argument was not kept in full, and no case or model
+       run has checked it. The interface states that a stolen cycle is taken whenever the
+       hold entry is empty, which bounds the delay of each tag read; a case under a full
+       load stream is needed to decide it.
+   * - F-12
+     - minor
+     - Text faults in the interface found by the same reading: since F-6 the commit's
+       clear waits while a ONCE check is injected or decides (up to two cycles a check),
+       not one cycle, which the commit latency row did not say; a released load that
+       waits for its entry hits a line that the check kept in S only if the transaction
+       has not written the line (F-2); and a transaction that makes a plain store to a
+       line that it has written aborts on every retry, so it never commits.
+     - Fixed in the interface text (Commit, ONCE grants, Latency and throughput,
+       Limitations); no RTL change.

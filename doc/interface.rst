@@ -699,7 +699,8 @@ Latency and throughput
      - cycle c+3
    * - outermost COMMIT accepted at edge c, no written line lost ownership
      - ANSWER in the later of cycle c+7 and the sixth cycle after the S3 cycle of the
-       last earlier transactional store
+       last earlier transactional store, plus up to two cycles for each ONCE check that
+       is injected or decides at the clear (see Commit)
      - the same
 
 The load bound holds for every load that hits, plain or transactional, also when it is
@@ -757,7 +758,9 @@ conflict on. The grants cover words as follows:
 A released request with a word outside its grant is not served from the fill. It waits
 until the entry is free, after the ONCE check and any writeback, and is then replayed
 like a new request. It misses or upgrades with its own words, or, if it is a load, hits
-a line that the check kept in S. The requests of its line that come after it wait as
+a line that the check kept in S, provided the transaction has not written that line; a
+load of a kept line with ``tx_write`` misses and regains it, as any load of a written
+line that has lost ownership does. The requests of its line that come after it wait as
 well.
 
 A miss takes the lowest free entry of 16 and a way in its S3 cycle. If the line's tag is
@@ -975,7 +978,8 @@ until the commit has completed and then writes it back (see ONCE grants).
 Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
 c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
 (see Latency and throughput). A ONCE check (see ONCE grants) that starts or decides in
-the cycle in which the flags would clear delays the clear by a cycle, and a check that
+the cycle in which the flags would clear holds the clear while the check is injected
+and while it decides, up to two cycles for each such check, and a check that
 keeps a written line in S makes the commit regain that line first. With k lost lines and w owned written lines the commit
 takes k rounds. Each round reads the tag of every lost line left and of every owned
 written line not yet secured, one stolen array cycle each, then sends one REGAIN and
@@ -1469,3 +1473,14 @@ The following weaknesses are known and are not built around.
 * A load miss is answered when its replay hits the installed line, after all 4 fill
   beats, and not from its own fill beat. A load that joins the entry after its beat has
   passed is served by the same replay.
+* A transaction that makes a plain store to a line that it has written aborts with code
+  10 each time (see Plain stores to written lines), so run again unchanged it never
+  commits; the core must take its fallback path.
+* Open findings of the Weever-L1D design review, found by reading after the fixes and
+  not yet shown by a case: a ONCE check can keep a secured written line in S during a
+  commit, which breaks the ascending REGAIN order and can leave two commits waiting on
+  each other (F-8); a plain store issued after an outermost COMMIT that reaches S3 while
+  the commit secures ends it, and the re-executed transaction can overwrite that store
+  (F-9); the OWN of a load of a lost written line names the load's words as words to be
+  written, so the L2 aborts other L1s' read-only transactions on them (F-10); a stream of
+  plain loads may hold off a commit's tag reads (F-11, not confirmed).
