@@ -9,12 +9,12 @@ units on the west and the core's L2 slice on the north (revision A) or the east
 interface, and the block's structure in the Weever-L1D specification.
 
 Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
-the same ports, so a top level takes one revision or the other. Figures below name the
-run they were measured on: rev-a-3 for revision A and rev-b-1 for revision B, the ECO on
-rev-a-3. The views of these two runs still have the outline of their own floorplan, a
-die of 256.554 by 162.000 um (core 252.23 by 157.68 um), since rev-a-3 sized its core
-from its own synthesis. The final layout takes the fixed outline, and its views replace
-these figures.
+the same ports, so a top level takes one revision or the other. The figures below come
+from release-1 (commit f4dd9d4), the sign-off run from a clean clone, in which revision B
+is the ECO on the routed revision A of the same run. Its views of both revisions have the
+fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that release-1 did not
+measure again keeps the name of its earlier run, rev-a-3 for revision A or rev-b-1 for
+revision B, and is marked as not remeasured.
 
 Views
 -----
@@ -61,11 +61,11 @@ Pins
      - layers
      - pins
    * - ``clk``, ``rst_n``, ``lsu_``, ``cmt_``
-     - west, 17.6 to 157.9 um
+     - west, 16.6 to 133.0 um
      - M4, M6
      - 687
    * - ``l2_``, revision A
-     - north, 85.6 to 255.7 um
+     - north, 85.5 to 255.5 um
      - M5, M7
      - 710
    * - ``l2_``, revision B
@@ -73,12 +73,13 @@ Pins
      - M4, M6
      - 710
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, 0.7 to 56.4 um
+     - south, 0.7 to 56.2 um
      - M5, M7
      - 133
 
-Pins stand at least four tracks apart on their layer. ``clk`` is near the middle of the
-west edge, at 76.19 um. Positions count from the lower left corner of the die.
+Positions are those of release-1 and count from the lower left corner of the die. Pins
+stand at least four tracks apart on their layer. ``clk`` is near the middle of the west
+edge, at 85.71 um.
 
 Clock
 -----
@@ -87,41 +88,49 @@ Clock
 and the 100 MHz shift clock in shift mode, never both. One tree inside the block reaches
 every flop, clock gate and macro clock pin. The core's spine must deliver the clock to
 the neighbours' port registers at the block's mean clock arrival, because the port
-budgets count from it.
+budgets count from it. The tree of release-1 gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 12 10 18 18 21 21
 
-   * - run
+   * - revision
      - corner
      - insertion, latest sink
      - skew, flops and macros
      - mean arrival at the flops
-   * - rev-a-3
+     - arrival at the reference flop
+   * - A
      - SS
-     - 315.4 ps
-     - 36.4 ps
-     - 275.0 ps
-   * - rev-a-3
+     - 287.3 ps
+     - 40.4 ps
+     - 242.82 ps
+     - 242.86 ps
+   * - A
      - FF
-     - 209.2 ps
-     - 31.5 ps
-     - 179.9 ps
-   * - rev-b-1
+     - 194.5 ps
+     - 33.6 ps
+     - 159.89 ps
+     - 159.87 ps
+   * - B
      - SS
-     - 316.8 ps
-     - 37.4 ps
-     - 276.5 ps
-   * - rev-b-1
+     - 287.4 ps
+     - 40.2 ps
+     - 244.29 ps
+     - 244.31 ps
+   * - B
      - FF
-     - 209.7 ps
-     - 30.9 ps
-     - 180.7 ps
+     - 195.1 ps
+     - 33.9 ps
+     - 160.76 ps
+     - 160.76 ps
 
-Insertion and skew are the late arrivals with the 5% derate, over 16,859 flops and 41
-macro clock pins, against limits of 380 ps and 60 ps. The mean arrival is midway between
-the early and late arrival, averaged over the flops.
+Insertion and skew are the late arrivals with the 5% derate, against limits of 380 ps
+and 60 ps. They cover the 16,917 sinks of the tree, which are the 16,875 flops and the 42
+clock pins of the 41 macros (the register file macro has a read and a write clock). The
+mean arrival is midway between the early and late arrival, averaged over the flops. The
+reference flop is the one that the SDC views count the port budgets from (see Port
+budgets).
 
 Port budgets
 ------------
@@ -158,10 +167,10 @@ on every input and a 5 fF load on every output.
      - 4,000 ps
 
 The SDC views give each delay with ``-reference_pin`` on one flop's clock pin. That flop
-is chosen with both corners loaded, and its arrival is within 0.1 ps of the mean at SS
-and FF in both runs. A top level therefore reads the budgets as the block was signed
-off, with no procedure of the block's flow. The SDC names the driver by its cell alone,
-so it reads at either corner.
+is chosen with both corners loaded, and in release-1 its arrival is within 0.05 ps of
+the mean at SS and FF in both revisions. A top level therefore reads the budgets as the
+block was signed off, with no procedure of the block's flow. The SDC names the driver by
+its cell alone, so it reads at either corner.
 
 Reset
 -----
@@ -181,22 +190,24 @@ current.
 Scan
 ----
 
-The block has 66 scan chains of 255 or 256 flops, 16,859 flops in all. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``, and its order is given by the routed netlist. In shift
-mode ``scan_en`` is high and ``clk`` runs at 100 MHz, so 256 shift cycles load every
-chain. ``scan_en`` is also the test enable of every clock gate, so gated registers shift
-too. ``scan_en`` must be held low in func mode, which the func SDC states as case
-analysis. In shift mode it is timed as an input, so that its tree and the change from
-shift to capture are timed. The block has no compression and no test clock of its own.
+The block has 66 scan chains of 255 or 256 flops, 16,875 flops in all in release-1.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is given by the
+routed netlist. In shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz, so 256
+shift cycles load every chain. ``scan_en`` is also the test enable of every clock gate,
+so gated registers shift too. ``scan_en`` must be held low in func mode, which the func
+SDC states as case analysis. In shift mode it is timed as an input, so that its tree and
+the change from shift to capture are timed. The block has no compression and no test
+clock of its own.
 
 Abstract
 --------
 
 The LEF macro is of class ``BLOCK`` with its origin at the lower left corner of the die.
 Each signal pin is one rectangle at the die edge: 0.024 by 0.084 um on M4 and M5, and
-0.032 by about 0.07 um on M6 and M7. The supply pins are the M9 straps of the grid, 1.6 um
-wide and 157.7 um long, 24 of ``VDD`` and 23 of ``VSS``, each net at a 10.8 um pitch
-with the two nets 5.4 um apart. The top joins them with its own M9 straps over them.
+0.032 by about 0.07 um on M6 and M7. The supply pins are the M9 straps of the grid, 1.6
+um wide and 157.4 um long. Release-1 has 23 of ``VDD`` and 24 of ``VSS``, each net at a
+10.8 um pitch with the two nets 5.4 um apart. The top joins them with its own M9 straps
+over them.
 
 Obstructions cover the whole outline on M1 to M9 and on the threshold-voltage layers,
 so the top routes nothing over the block and reaches every signal pin from outside the
@@ -208,7 +219,8 @@ Timing models
 Each model is written from the func constraints without ``set_driving_cell``, so that no
 driver delay enters its arcs, and without the case analysis on ``scan_en``, so that it
 also holds the checks of ``scan_en`` and serves shift mode. A model written with the
-driver kept differed by at most 0.5 ps at SS on rev-a-3. The clock-to-output arcs carry
+driver kept differed by at most 0.5 ps at SS on rev-a-3, which was not remeasured on
+release-1. The clock-to-output arcs carry
 no derate, and the top derates the block's instance as it derates any cell. The setup
 and hold arcs already hold the block's internal derates, which a cell-delay derate does
 not change. No port arc passes through a macro, since every port is registered at the
@@ -217,7 +229,8 @@ boundary.
 The read-back times every port of each model in a wrapper and compares it with the
 routed netlist and its SPEF at the same corner, under the same clock, a 20 ps input slew
 and a 5 fF load. Setup and hold are given from the clock edge at the ``clk`` pin. Some
-of the rows of rev-a-3 (revision B gives the same worst differences to 0.1 ps):
+of the rows of release-1, revision A (revision B gives the same worst differences to
+0.1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -229,61 +242,62 @@ of the rows of rev-a-3 (revision B gives the same worst differences to 0.1 ps):
      - routed block
      - model
      - difference
-   * - ``lsu_req_wdata[41]``
+   * - ``l2_fill_data[23]``
      - setup
      - SS
-     - -63.77 ps
-     - -65.76 ps
+     - -81.30 ps
+     - -83.29 ps
      - -1.99 ps
    * - ``rst_n``
      - setup
      - SS
-     - 101.36 ps
-     - 101.34 ps
+     - 154.06 ps
+     - 154.04 ps
      - -0.02 ps
    * - ``rst_n``
      - hold
      - SS
-     - 150.82 ps
-     - 150.82 ps
+     - 127.79 ps
+     - 127.79 ps
      - 0.00 ps
    * - ``scan_en``
      - setup
      - SS
-     - 169.63 ps
-     - 169.12 ps
-     - -0.51 ps
-   * - ``lsu_rsp_rdata[25]``
+     - 196.03 ps
+     - 195.73 ps
+     - -0.30 ps
+   * - ``scan_out[60]``
      - clock to output, late
      - SS
-     - 529.44 ps
-     - 528.19 ps
-     - -1.24 ps
-   * - ``l2_miss_addr[40]``
+     - 593.31 ps
+     - 591.65 ps
+     - -1.66 ps
+   * - ``scan_out[2]``
      - clock to output, early
      - SS
-     - 376.92 ps
-     - 376.15 ps
-     - -0.77 ps
-   * - ``lsu_req_wdata[48]``
+     - 343.41 ps
+     - 342.02 ps
+     - -1.40 ps
+   * - ``lsu_req_addr[6]``
      - setup
      - FF
-     - -44.24 ps
-     - -46.23 ps
+     - -77.32 ps
+     - -79.31 ps
      - -1.99 ps
-   * - ``lsu_rsp_rdata[46]``
+   * - ``l2_co_data[45]``
      - clock to output, late
      - FF
-     - 353.92 ps
-     - 353.24 ps
-     - -0.68 ps
+     - 278.58 ps
+     - 277.93 ps
+     - -0.65 ps
 
-Over all 3,026 figures of each corner, the model's setup is at most 2.0 ps smaller
-than the routed block's, its hold within 0.01 ps and its clock to output at most 1.3 ps
-earlier, so the model is slightly optimistic for setup at the top. The setup difference
-comes with the input slew. At the 0 ps slew at which the model is written it is under
-0.02 ps (rev-a-3, SS), and at 20 ps the model gives up to 2 ps less setup than the
-routed input nets do. The read-back allows 3 ps.
+Over all 3,026 figures of each corner and revision in release-1, the model's setup is at
+most 2.0 ps smaller than the routed block's, its hold within 0.01 ps and its clock to
+output at most 1.7 ps earlier, so the model is slightly optimistic for setup at the top.
+The setup difference comes with the input slew. At 20 ps the model gives up to 2 ps less
+setup than the routed input nets do. At the 0 ps slew at which the model is written the
+difference was under 0.02 ps on rev-a-3 at SS, which was not remeasured on release-1.
+The read-back allows 3 ps.
 
 With the ``BUFx4_ASAP7_75t_R`` driver on every input, the differences grow, because the
 model gives each input one lumped pin capacitance that holds the port net, and the
@@ -300,33 +314,35 @@ routed net, so the model's setup is pessimistic and its hold optimistic:
      - routed block
      - model
      - difference
-   * - ``lsu_req_wdata[136]``
+   * - ``scan_in[62]``
      - setup
      - SS
-     - 42.02 ps
-     - 59.29 ps
-     - +17.27 ps
-   * - ``lsu_req_wdata[116]``
+     - 20.02 ps
+     - 36.16 ps
+     - +16.14 ps
+   * - ``scan_in[62]``
      - hold
      - SS
-     - 114.12 ps
-     - 100.30 ps
-     - -13.82 ps
-   * - ``lsu_req_wdata[121]``
+     - 82.23 ps
+     - 67.31 ps
+     - -14.91 ps
+   * - ``scan_in[62]``
      - setup
      - FF
-     - -32.61 ps
-     - -24.06 ps
-     - +8.55 ps
-   * - ``lsu_req_wdata[121]``
+     - -10.73 ps
+     - -0.54 ps
+     - +10.20 ps
+   * - ``scan_in[62]``
      - hold
      - FF
-     - 87.04 ps
-     - 79.19 ps
-     - -7.86 ps
+     - 66.84 ps
+     - 57.82 ps
+     - -9.02 ps
 
-Hold at the block's inputs must therefore be timed at the top with at least 15 ps of
-margin, or with the netlist and SPEF in place of the model.
+These are the worst rows of release-1, revision A. In revision B the same port gives
++16.55 ps of setup and -15.21 ps of hold at SS, and +10.24 ps and -9.07 ps at FF. Hold at
+the block's inputs must therefore be timed at the top with at least 16 ps of margin, or
+with the netlist and SPEF in place of the model.
 
 Power and IR drop
 -----------------
@@ -362,10 +378,10 @@ The pin order is ``eco/revb_pin_order.txt``, one port bit a line from north to s
 The channels follow the port list, so the snoop request channel lies at the north end,
 next to the mask macro and the snoop checker, and the castout channel at the south end.
 Within a channel the fields keep their port order, and each bus runs from bit 0
-southward. The pins alternate between M4 and M6 at a 0.128 um step, from 125.00 um down
-to 34.26 um. The L2 slice lists its facing pins in the same north-to-south order, so the
-wires between the two run straight across without crossing. A change to the order
-needs a new ECO run and new views.
+southward. The pins alternate between M4 and M6 at a mean step of 0.128 um, from 125.00
+um down to 34.26 um. The L2 slice lists its facing pins in the same north-to-south
+order, so the wires between the two run straight across without crossing. A change to
+the order needs a new ECO run and new views.
 
 The ECO is delivered with:
 
@@ -380,13 +396,15 @@ The ECO is delivered with:
    * - ``eco/revb_pin_order.txt``
      - The pin order above.
    * - ``build/weever_l1d_revb/6_final_changes.rpt``
-     - The change report. For rev-b-1: 1,620 of 78,443 standard cells changed (2.07%,
-       limit 4%), 906 added, 487 resized, 185 swapped in Vt and 42 moved, and none of
-       the 18,203 registers, clock gates and clock buffers changed.
+     - The change report. For release-1: 1,719 of 77,897 standard cells changed (2.21%,
+       limit 4%), 1,059 added, 414 resized, 220 swapped in Vt and 26 moved (96 of the
+       resized or swapped cells also moved), and none of the 18,282 registers, clock
+       gates and clock buffers changed.
    * - ``make revb-checks``
      - The clock report of the revision B layout and the equivalence proof of its
-       routed netlist against the RTL, which passed for rev-b-1 (equivalent, with
-       ``scan_en`` held at 0 and the 41 macros compared at their pins).
+       routed netlist against the RTL. The proof passed for rev-b-1 (equivalent, with
+       ``scan_en`` held at 0 and the 41 macros compared at their pins). It was not run
+       on release-1.
 
 Read-back
 ---------
@@ -418,11 +436,17 @@ time, and fails on the first view that does not hold:
        propagated clock at the mode's period, every port delay at its budget from the
        reference flop, and that flop within 2 ps of the mean clock arrival.
 
-Both runs pass every check. In each SPEF, the 145 nets without parasitics are driver
-outputs with no load (the unused inverted carry outputs of 137 full adders and the
-unused bit 45 of each tag macro), which have no wire.
+Both revisions of release-1 pass every check. The LEF and the GDS both give an outline
+of 256.284 by 161.730 um and 1,532 pins (the 1,530 signal pins and the two supplies,
+drawn as 1,577 shapes) on M4 to M7 and M9. The func SDC sets 2,309 port delays and the
+shift SDC 2,310, all at their budgets, with ``clk`` read as the one propagated clock at
+a period of 952 ps in func and 10,000 ps in shift. Each SPEF leaves no loaded net
+without parasitics, out of 81,304 nets in revision A and 82,363 in revision B. The 144
+drivers without parasitics have no load and so no wire. They are the unused inverted
+carry outputs of 136 full adders and the unused bit 45 of each of the 8 tag macros.
 
-Each check fails on a wrong view. The revision A abstract against the revision B layout
+Each check fails on a wrong view. This was shown on rev-a-3 and rev-b-1 and not
+remeasured on release-1. The revision A abstract against the revision B layout
 fails on all 710 ``l2_`` pins, and an abstract without its M5 obstruction leaves
 7,575 um2 of M5 uncovered. Two neighbouring entries swapped in the pin order fail at
 entry 152. Revision A's SPEF on the revision B netlist leaves 1,603 loaded nets without
@@ -447,9 +471,10 @@ rejected snoops, and follows ``l2_reset_active``.
 Limitations
 -----------
 
-* The views of rev-a-3 and rev-b-1 have a die of 256.554 by 162.000 um, not the fixed
-  outline, and neither run has passed the whole sign-off run.
-* With a real driver, the models' hold at the inputs is optimistic by up to 14 ps at SS
-  and 8 ps at FF (see Timing models).
+* The whole sign-off run of release-1 had not finished when these figures were taken,
+  so the IR drop figures are still those of rev-a-2. The equivalence proof of revision B
+  was last run on rev-b-1.
+* With a real driver, the models' hold at the inputs is optimistic by up to 15.2 ps at
+  SS and 9.1 ps at FF in release-1 (see Timing models).
 * The two SPEF files are the same, since the kit has one set of extraction rules, so
   the views carry no spread of wire parasitics between the corners.
