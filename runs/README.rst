@@ -136,6 +136,24 @@ something is listed below the table.
      - 0
      - 0
      - 24,902
+   * - release-1 A
+     - ``f4dd9d4`` (RTL of ``37915d0``), clean clone
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +41
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,902
+   * - release-1 B
+     - the ECO on release-1 A
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,001
 
 Records
 -------
@@ -157,3 +175,9 @@ Records
   found, and each check seen to fail on a wrong view.
 - ``rev-a-4.rst``: the first layout on the fixed outline, the first whole sign-off run to
   reach its verdict with every check reported, and where a whole run spends its time.
+- ``release-1.rst``: the release run, ``make signoff`` from a clean clone, with both
+  levels' whole sign-off runs (SIGNOFF PASS), their wall time and peak memory, and the
+  own checks.
+
+``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
+the two whole runs of release-1 wrote, 14 figures a level.
