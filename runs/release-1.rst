@@ -112,7 +112,16 @@ had changed, so no stage ran again), passed every own check of both revisions in
 What this run does not show
 ---------------------------
 
-``make signoff`` has not been run end to end at ``e806dec`` or later. The commits after
-``f4dd9d4`` change the clock gating list, the documents, the pictures and ``runs/``, and
-none of them is an input of a layout stage or of sign-off, so the layout and the sign-off
-verdicts above stand for them. The own checks were run again as stated.
+``make signoff`` has not been run end to end at ``e806dec`` or later, and ``signoff run
+--release`` has not been run. The commits after ``f4dd9d4`` change the clock gating list,
+the documents, the pictures and ``runs/``. None of them is an input of a layout stage, and
+the only one that sign-off reads is ``runs/signoff.csv``, which its record check compares
+a later run against. The layouts are therefore those of a build at any of these commits,
+and the own checks were run again as stated.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of ``e806dec``, with an empty ``HOME`` and nothing else
+running, passed in 2,656 s (44 min) at a peak of 18.6 GB, measured by
+``scripts/measure.py``.

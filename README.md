@@ -6,77 +6,99 @@ store a cycle from the load-store unit, answers a load hit in 4 cycles, checks s
 the inclusive L2 against the transaction's read and write sets in 3 cycles, rejects a
 conflicting snoop up to a programmed count and then aborts, and talks to its L2 slice over
 credit-based miss, fill and castout channels. It is one flat block in ASAP7 at 1.05 GHz
-(0.952 ns) with 41 SRAM macros. The specification is in [doc/spec.rst](doc/spec.rst), the
-ports and registers in [doc/interface.rst](doc/interface.rst).
+(0.952 ns) with 41 SRAM macros, on a fixed die of 256.28 by 161.73 um. Revision A has its
+L2 pins on the north edge; revision B, an ECO of revision A, has them on the east edge.
+The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and what a chip team needs to place the block in
+[doc/integration.rst](doc/integration.rst).
 
-![Revision A layout, cells coloured by unit](doc/images/layout_rev_a.png)
+<img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-The picture shows the revision A layout of run rev-a-3 without its wiring, with every
-standard cell coloured by its unit. The data macros stand in four bank rows of way pairs
-at the south, with the way select in the channel of each pair, the tag column at
-their west end and the mask macro in the north-east corner. The core pins are on the west
-edge and the L2 pins on the north edge. The miss engine fills the middle of the north
-band, the load align and the store buffer sit just north of the array, and the state
-array and transaction tracker are in the north-west. Synthesis keeps the unit names on
-the registers only, so every other cell takes the unit of the nearest register in its
-fanout. Revision B, an ECO on that database (run rev-b-1), moves the L2 pins to the east
-edge ([picture](doc/images/layout_rev_b.png)). The routed layouts are shown in
+Revision A of the release run, without its wiring: the SRAM macros are outlined, the
+standard cells coloured by unit and the pins drawn. The data macros stand in four bank rows
+of way pairs at the south, with the way select and the store buffer's merge in the
+channels between the pairs and the tag column at the west end. The core pins are on the
+west edge, where the replay queue, the lookup pipe and the load align sit, and the L2 pins
+on the north edge above the miss engine. The state array and the transaction tracker are
+in the north-east beside the mask macro. Revision B is drawn in
+[layout_rev_b.png](doc/images/layout_rev_b.png), and the routed layouts in
 [layout_rev_a_routed.png](doc/images/layout_rev_a_routed.png) and
-[layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The four pictures are
-generated: `make finish` and `make revb` draw them in the build folders, and
-`make pictures` copies them into `doc/images/`.
+[layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The pictures are generated
+by `make finish` and `make revb` and copied into `doc/images/` by `make pictures`.
 
-## Targets and results
+## Release 1.0
 
-The RTL was frozen at `edc8499` (core 251.96 x 157.41 um, die 256.28 x 161.73 um at 56%
-starting utilization). One later fix, `843c6c7`, sends every written word in the OWN of a
-store to a lost written line (finding F-1 of the design review). Run rev-a-2 is the
-layout of the frozen RTL, run rev-a-3 that of the fixed RTL, and rev-b-1 the revision B
-ECO on rev-a-3. The bench figures are from the bench at `516029e`. Records are in
-[runs/](runs/README.rst).
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run release-1
+([runs/release-1.rst](runs/release-1.rst)): `make signoff` from a clean clone of commit
+`f4dd9d4`, which rebuilt both revisions to GDS with the ECO and the hand-off views, ran
+the whole sign-off of each level side by side and then the own checks, in 12,213 s
+(3 h 24 min) at a peak of 41.1 GB. Both levels gave **SIGNOFF PASS**:
+
+```
+SIGNOFF PASS weever_l1d: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+```
+
+The own clock gating check of that run failed on one register that had no listed reason.
+Commit `e806dec` lists it, and every own check of both revisions then passed on the same
+build. No commit after `f4dd9d4` changes an input of a layout stage, and sign-off reads only
+`runs/signoff.csv` of what they add, but `make signoff` has not been run end to end after
+it, and `signoff run --release` has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | sign-off slack passes in func and shift at SS, TT and FF; the flow read +32.7 ps after detailed routing | rev-a-3 (also rev-a-2) |
-| hold at the fast corner | slack at least 0 | +10.4 ps (flow, extracted); sign-off slack passes | rev-a-3 (also rev-a-2) |
-| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | bench |
-| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | bench |
-| throughput | 1000 lookups a kilocycle | 1000 (`FIGURE lookups_per_kcycle`) | bench workload |
-| clock insertion delay | at most 380 ps | 315.4 ps at SS, 209.2 ps at FF | rev-a-3, own clock report |
-| clock skew | at most 60 ps | 36.4 ps at SS, 31.5 ps at FF | rev-a-3, own clock report |
-| SLVT share | at most 32% of cells | 3.6% | rev-a-3 |
-| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.5% (12,890 of 16,859 flops, 74 gates); 4 such registers ungated (F-7) | rev-a-3, own clock gating report |
-| scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | rev-a-3 |
-| floorplan | 1.6:1 at 56% | 56.0% at the start, 63% after routing | rev-a-3 |
-| cells | about 72,000 | 78,443 placed cells beside the taps, 64,323 at synthesis | rev-a-3 |
-| routing | no violation | 0 router markers and no global-route overflow; sign-off routing passes | rev-a-3 |
-| DRC, LVS | no class beyond a stock block's | sign-off drc and lvs pass | rev-a-2 |
-| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | rev-a-2 |
-| equivalence | proved | sign-off equiv passes, and the routed netlist is proved equal to the RTL | rev-a-3 |
-| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; coverage 3 of 3; mutants 2 of 2 | rev-a-3 (coverage rev-a-2) |
-| revision B budgets | 520 ps on the L2 channels | sign-off slack passes with the 520 ps budgets, and its frozen, routing, macros and equiv checks pass; flow setup +15.1 ps, hold +10.4 ps | rev-b-1 |
-| revision B change | at most 4% of cells | 2.07% (1,620 of 78,443); no register, clock gate or clock buffer changed | rev-b-1 |
-| revision B clock tree | 380 ps, 60 ps | 316.8 ps and 37.4 ps at SS | rev-b-1, own clock report |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.8 ps (A), +24.0 ps (B), func and shift at SS, TT and FF | release-1, sign-off |
+| hold | slack at least 0 | +9.6 ps at FF (A and B) | release-1, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-1, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-1, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | release-1, sign-off bench |
+| clock insertion delay | at most 380 ps | 287.3 ps at SS, 194.5 ps at FF (B: 287.4, 195.1) | release-1, own clock report |
+| clock skew | at most 60 ps | 40.4 ps at SS, 33.6 ps at FF (B: 40.2, 33.9) | release-1, own clock report |
+| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | release-1 |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,890 of 16,875 flops, 74 gates); 4 such registers ungated (F-7) | release-1, own clock gating report at `e806dec` |
+| scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | release-1, own scan check |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-1, sign-off goals |
+| utilization | 56% at the start | 56.1% at the start, 62.8% after routing | release-1, own floorplan check and sign-off |
+| cells | about 72,000 | 77,918 placed beside the taps, 64,238 at synthesis | release-1, sign-off |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-1, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-1, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-1, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.2%, branches 97.3%; 96.7% of mutants killed | release-1, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-1, sign-off |
+| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897); no register, clock gate or clock buffer changed | release-1, ECO change report |
+| make signoff | within 5 hours | 3 h 24 min, peak 41.1 GB | release-1 |
+| CI | well under 180 minutes | 2,656 s (44 min), peak 18.6 GB, with an empty HOME | `.ci/run` from a fresh clone of `e806dec` |
 
-**Not signed off.** No single run has yet given SIGNOFF PASS. The whole run of rev-a-2
-was stopped by the out-of-memory killer after 22 of its checks had passed, with gate
-simulation failing on a bench changed during the run, and with exceptions, constrained,
-sdc, clocks and record unreported. Run rev-a-3 passed every check it ran (routing on a
-second try, after its first was killed for memory); its clocks check had not reported.
-[runs/](runs/README.rst) lists what each run passed and what it left out. Every open miss stands in `signoff/pending`.
+Closed in this release: the fixed outline, the findings F-1, F-2 and F-4 to F-6 of the
+design review (each with a directed case that fails on the RTL before its fix), the text
+faults F-3 and F-12, the remainder of SR-6 (a directed case),
+and the surviving mutant of the release id bit (a directed case) and of replay slot 15
+(a proof).
 
-Two choices depart from a stated rule. 8 ways ship although 4 ways came nearer the
-planned 72,000 cells at synthesis ([runs/ways-choice.rst](runs/ways-choice.rst)), and the
-outline that RTL freeze set is recorded in the specification but not in the locked
-limits, which have no entry for it. Known weaknesses of the design are listed in the
-interface's limitations and the design review (F-2, F-3).
+Open, and listed in the interface's limitations and the
+[design review](doc/design_review.rst):
+
+- F-7: four registers with an enable are not behind a clock gate.
+- F-8 to F-11, found by an independent reading after the fixes and not yet shown by a
+  case: a ONCE check can demote a secured line during a commit and stall two commits
+  (F-8); a plain store after an outermost COMMIT can end the commit and be overwritten
+  on re-execution (F-9); the OWN of a load of a lost written line makes the L2 abort
+  other cores' read-only transactions (F-10); plain loads may hold off a commit (F-11,
+  not confirmed). F-8 and F-9 are serious and need RTL changes.
+- 4 ways (`WAYS = 4`) is not verified; the release is built and signed off at 8 ways.
+- The mutant of the regain acceptance in the first reset cycle survives, argued
+  equivalent but not proved.
+- 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
+  ([runs/ways-choice.rst](runs/ways-choice.rst)).
+
+`signoff/pending` is empty.
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the sign-off checks), Verilator, the
-OpenROAD tools, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the
-synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst),
-which also says which tool runs each step.
+The project needs the machine's `signoff` command (the sign-off checks; only its verdict
+SIGNOFF PASS signs the block off), Verilator, the OpenROAD tools, KLayout and the ASAP7 kit
+under `$FLOW_HOME/platforms/asap7`, and the synthesis, layout, simulation and equivalence
+tools named in [tools/](tools/README.rst), which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
@@ -84,15 +106,15 @@ which also says which tool runs each step.
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, fill, GDS and the two pictures in `build/weever_l1d/` |
 | `make revb` | the revision B ECO on the routed revision A database, in `build/weever_l1d_revb/` |
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
-| `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them (the abstract and pin list against the GDS, the models against the routed netlist and SPEF, each mode's SDC alone); see [doc/integration.rst](doc/integration.rst) |
+| `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
-| `make signoff` | both revisions from a clean build, their hand-off views, the whole sign-off run of each and the own checks (outside CI) |
+| `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
 The design has one level, so there is no flat timing across a hierarchy to check: the
 block's own sign-off timing is its whole timing. Each make stage reruns when the content
-of its inputs changes. `build/` is a scratch
-folder; nothing in it is committed.
+of its inputs changes, and the flow runs on 8 threads, where its results repeat exactly.
+`build/` is a scratch folder; nothing in it is committed.
 
 ## Layout of the repository
 
@@ -100,12 +122,13 @@ folder; nothing in it is committed.
 |---|---|
 | `rtl/` | the RTL, one module per file; SRAMs and clock gates behind wrappers |
 | `tb/` | reference model, testbench, macro and clock-gate models |
-| `tests/` | own benches for the scan and reset checks; `tests/cases/` directed cases from the protocol models |
+| `tests/` | own benches for the scan and reset checks; `tests/cases/` directed cases; `tests/formal/` the slot bound proof |
 | `model/` | the Murphi models of the messages and of the pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | one script a stage, settings by stage, the GDS merge |
+| `flow/` | one script a stage, settings by stage, the ECO, the hand-off views, the GDS merge and pictures |
+| `eco/` | the pin order of revision B |
 | `scripts/` | own checks and make includes |
 | `tools/` | what names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and `pending` |
-| `doc/` | specification, interface, review table, integration notes, models |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `doc/` | specification, interface, design review, integration notes, models |
+| `runs/` | the table of runs, `signoff.csv`, and a record of each run that decided something |
