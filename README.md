@@ -71,12 +71,12 @@ it, and `signoff run --release` has not been run.
 
 Closed in this release: the fixed outline, the findings F-1, F-2 and F-4 to F-6 of the
 design review (each with a directed case that fails on the RTL before its fix), the text
-faults F-3 and F-12, the remainder of SR-6 (a directed case),
-and the surviving mutant of the release id bit (a directed case) and of replay slot 15
+faults F-3 and F-12, the remainder of SR-6 (a directed case), and the surviving mutant of the release id bit (a directed case) and of replay slot 15
 (a proof).
 
-Open, and listed in the interface's limitations and the
-[design review](doc/design_review.rst):
+Open, and listed in the [design review](doc/design_review.rst), with the protocol
+findings also among the interface's limitations and the ways and the mutant in the
+specification:
 
 - F-7: four registers with an enable are not behind a clock gate.
 - F-8 to F-11, found by an independent reading after the fixes and not yet shown by a
