@@ -1,6 +1,6 @@
 #!/bin/sh
 # Testbench runs in Poppy, four-state, from the project root.
-# usage: tools/sim_rtl.sh [RUN_FILTER]
+# usage: tools/sim_rtl.sh [RUN_FILTER | +PLUSARGS]
 set -e
 
 cd "$(dirname "$0")/.."
@@ -20,9 +20,16 @@ files="$rtl tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv tb/models/fa
   tb/models/ICGx1_ASAP7_75t_L.sv tb/l1d_tb_pkg.sv tb/l1d_ref_model.sv tb/l1d_l2_model.sv tb/l1d_lsu_agent.sv
   tb/l1d_commit_agent.sv tb/l1d_port_checker.sv tb/weever_l1d_tb.sv"
 
+# plusargs that match no listed run are run as given, and a filter that selects nothing fails
+selected=$(echo "$runs" | grep -e "${1:-.}" || true)
+case "$selected:${1:-}" in
+  :+*) selected=$1 ;;
+  :*) echo "no run matches ${1:-}"; exit 1 ;;
+esac
+
 summary=$build/summary.txt
 : > $summary
-echo "$runs" | grep -e "${1:-.}" | while read -r plusargs; do
+echo "$selected" | while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log=$build/$name.log
   if poppy sim --top weever_l1d_tb --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 --cache $build/cache \
