@@ -4115,6 +4115,89 @@ module weever_l1d_tb;
       end
   endtask
 
+  // A plain store to the word that the transaction wrote, sent after the outermost COMMIT. When
+  // it ends the commit, the core acknowledges and runs the transaction again. The plain store
+  // comes after the transaction in program order, so its word must be the one left.
+  task automatic case_f9_plain_after_commit();
+    start_case("f9_plain_after_commit");
+    for (int variant = 0; variant < 9; variant++) begin
+      line_addr_t x, y;
+      bit [63:0] tx_word, plain_word, other_word;
+      longint commit_serial, plain_serial, tx_serial, serial, start;
+      int id, notices, runs, delay;
+      bit lost_line, ended;
+      string what;
+
+      lost_line = variant == 0;
+      delay = lost_line ? 1 : variant;
+      what = lost_line ? "REGAIN of the line above held"
+             : $sformatf("no lost line, plain store %0d edges after the COMMIT", delay);
+      x = fresh_line();
+      y = fresh_line();
+      bring_line(x);
+      bring_line(y);
+      tx_word = random64();
+      plain_word = ~tx_word;
+      other_word = random64();
+      ended = 0;
+
+      // first run, and the re-run after an abort
+      for (runs = 1; runs <= 2; runs++) begin
+        do_command(OP_BEGIN);
+        tx_serial = store_word(line_base(x), tx_word, 1'b1);
+        serial = store_word(line_base(y) + 52'd8, other_word, 1'b1);
+        wait_lsu_idle();
+        check_case(answered_ok(tx_serial) && answered_ok(serial),
+                   $sformatf("%s: run %0d: transactional stores not answered OK", what, runs));
+        if (runs == 1 && lost_line) begin
+          id = snoop_line(SNOOP_WRITE, y, 16'h0020, CHECK_LOOSE);
+          wait_snoop(id);
+          check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the line above"});
+          l2.held_lines[y] = 1;
+        end
+        wait_edges(8);
+
+        notices = cmt.notices.size();
+        start = now_edge + 4;
+        commit_serial = command(OP_COMMIT, start);
+        if (runs == 1) begin
+          plain_serial = store_word(line_base(x), plain_word, 1'b0, 0, start + delay);
+          wait_request(plain_serial);
+          l2.held_lines.delete(y);
+          check_accept_edge(cmt.results[commit_serial].accept_edge, start, "COMMIT");
+          check_accept_edge(lsu.results[plain_serial].accept_edge, start + delay, "plain store");
+          check_case(answered_ok(plain_serial), {what, ": plain store not answered OK"});
+        end
+        wait_command(commit_serial);
+        wait_lsu_idle();
+        if (runs == 2) begin
+          check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                     {what, ": the re-run COMMIT not answered 0"});
+          break;
+        end
+        ended = cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 10;
+        $display("%s: %s: COMMIT accepted at edge %0d answered %0d at edge %0d, plain store accepted at edge %0d, %0d NOTICEs",
+                 case_name, what, cmt.results[commit_serial].accept_edge, cmt.results[commit_serial].reason,
+                 cmt.results[commit_serial].answer_edge, lsu.results[plain_serial].accept_edge,
+                 cmt.notices.size() - notices);
+        if (!ended) begin
+          check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                     $sformatf("%s: COMMIT answered %0d", what, cmt.results[commit_serial].reason));
+          break;
+        end
+        check_case(new_notice(notices, 10, x), {what, ": COMMIT answered 10 without a NOTICE 10 at the line"});
+        do_command(OP_ACK, 0);
+      end
+
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(answered_ok(serial) && first_word(serial) == plain_word,
+                 $sformatf("%s: word 0 is %h after %0d run%s of the transaction, program order requires %h of the plain store sent after the COMMIT (the transaction wrote %h)",
+                           what, first_word(serial), ended ? 2 : 1, ended ? "s" : "", plain_word, tx_word));
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4127,6 +4210,7 @@ module weever_l1d_tb;
       "f4_plain_store_written_line": case_f4_plain_store_written_line();
       "f5_access_after_regain_alloc": case_f5_access_after_regain_alloc();
       "f6_once_check_at_commit": case_f6_once_check_at_commit();
+      "f9_plain_after_commit": case_f9_plain_after_commit();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4150,6 +4234,29 @@ module weever_l1d_tb;
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
+  endtask
+
+  task automatic play_and_check(string name, output bit passed);
+    int errors_before, checks_before;
+    errors_before = error_count;
+    checks_before = case_checks;
+    play_case(name);
+    quiesce();
+    drain_and_compare(name);
+    model.final_check();
+    l2.final_check();
+    passed = error_count == errors_before;
+    if (passed)
+      $display("case %s: pass, %0d checks", name, case_checks - checks_before);
+    else
+      $display("case %s: FAIL, %0d errors", name, error_count - errors_before);
+  endtask
+
+  // one case of the design review's open findings, run by its own test name
+  task automatic test_finding(string name);
+    bit passed;
+    error_print_limit = 400;
+    play_and_check(name, passed);
   endtask
 
   // every case of tests/cases, or the one named by +case=NAME; a summary names the failing ones
@@ -4177,21 +4284,11 @@ module weever_l1d_tb;
     played = 0;
     foreach (names[i])
       if (only == "" || only == names[i]) begin
-        int errors_before, checks_before;
-        errors_before = error_count;
-        checks_before = case_checks;
-        play_case(names[i]);
-        quiesce();
-        drain_and_compare(names[i]);
-        model.final_check();
-        l2.final_check();
+        bit passed;
+        play_and_check(names[i], passed);
         played++;
-        if (error_count == errors_before)
-          $display("case %s: pass, %0d checks", names[i], case_checks - checks_before);
-        else begin
-          $display("case %s: FAIL, %0d errors", names[i], error_count - errors_before);
+        if (!passed)
           failed = {failed, " ", names[i]};
-        end
       end
     if (played == 0)
       tb_error($sformatf("no case named %s", only));
@@ -4254,6 +4351,7 @@ module weever_l1d_tb;
       "random": test_random();
       "reset": test_reset();
       "cases": test_cases();
+      "plain_after_commit": test_finding("f9_plain_after_commit");
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
