@@ -4198,6 +4198,105 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A commit with two lost lines and an owned written line between them, first alone and then
+  // under a stream of plain load hits, one offered every cycle from before the COMMIT until well
+  // after its bound.
+  task automatic case_f11_commit_under_loads();
+    localparam int LOST = 2;
+    localparam int OWNED = 1;
+    localparam int STREAM = 1200;
+
+    // Each round reads the tag of every lost line left and of every owned written line not yet
+    // secured, and each REGAIN writes 4 fill beats, all in stolen cycles. Under a full stream a
+    // stolen cycle waits at most the 2 cycles in which the hold entry drains.
+    localparam int STOLEN = LOST * (LOST + 1) / 2 + LOST * OWNED + 4 * LOST;
+    localparam int DRAIN_WAIT = 2;
+
+    start_case("f11_commit_under_loads");
+    for (int variant = 0; variant < 3; variant++) begin
+      longint quiet;
+      string what;
+
+      what = variant == 0 ? "loads of a line of another set"
+             : variant == 1 ? "loads of a line of the lost lines' set" : "loads of the owned written line";
+      quiet = -1;
+      for (int stream = 0; stream < 2; stream++) begin
+        line_addr_t lost[LOST], owned, hit;
+        longint commit_serial, start, latency, first_serial, last_accept, bound;
+        int id, regains, during;
+
+        lost[0] = fresh_line();
+        owned = fresh_line();
+        lost[1] = fresh_line();
+        hit = variant == 0 ? fresh_line(5) : fresh_line();
+        foreach (lost[k])
+          bring_line(lost[k]);
+        bring_line(owned);
+        bring_line(hit);
+
+        do_command(OP_BEGIN);
+        foreach (lost[k])
+          void'(store_word(line_base(lost[k]) + 52'd8, random64(), 1'b1));
+        void'(store_word(line_base(owned) + 52'd8, random64(), 1'b1));
+        wait_lsu_idle();
+        foreach (lost[k]) begin
+          id = snoop_line(SNOOP_WRITE, lost[k], 16'h0020, CHECK_LOOSE);
+          wait_snoop(id);
+          check_answer(id, RESULT_ACCEPT, 1, 0, $sformatf("%s: WRITE on word 5 of lost line %0d", what, k));
+        end
+        wait_edges(20);
+
+        regains = l2.regains.size();
+        l2.regains.delete();
+        start = now_edge + 16;
+        first_serial = lsu.serial_counter + 1;
+        if (stream)
+          for (int k = 0; k < STREAM; k++)
+            void'(load(line_base(variant == 2 ? owned : hit) + 52'(32 * (k % 4) + 8 * (k % 3)), 1'b0, 0,
+                       k == 0 ? start - 10 : 0));
+        commit_serial = command(OP_COMMIT, start);
+        wait_command(commit_serial, 3 * STREAM);
+        wait_lsu_idle();
+
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                   $sformatf("%s: COMMIT not answered 0", what));
+        check_case(l2.regains.size() == LOST && l2.regains[0] == lost[0] && l2.regains[1] == lost[1],
+                   $sformatf("%s: %0d REGAIN misses, not one for each lost line in ascending order", what,
+                             l2.regains.size()));
+        latency = cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge;
+        if (!stream) begin
+          quiet = latency;
+          $display("%s: %s: commit alone answered after %0d cycles", case_name, what, latency);
+          continue;
+        end
+
+        during = 0;
+        last_accept = 0;
+        for (longint serial = first_serial; serial < first_serial + STREAM; serial++) begin
+          longint accept_edge;
+          accept_edge = lsu.results[serial].accept_edge;
+          if (accept_edge > cmt.results[commit_serial].accept_edge &&
+              accept_edge <= cmt.results[commit_serial].answer_edge)
+            during++;
+          if (accept_edge > last_accept)
+            last_accept = accept_edge;
+        end
+        check_case(lsu.results[first_serial].accept_edge < cmt.results[commit_serial].accept_edge,
+                   $sformatf("bench: %s: the stream started at edge %0d, after the COMMIT", what,
+                             lsu.results[first_serial].accept_edge));
+        bound = quiet + DRAIN_WAIT * STOLEN;
+        $display("%s: %s: commit under the stream answered after %0d cycles, bound %0d (%0d alone, %0d stolen cycles), %0d loads accepted in those cycles, stream until edge %0d",
+                 case_name, what, latency, bound, quiet, STOLEN, during, last_accept);
+        check_case(latency <= bound,
+                   $sformatf("%s: commit under a full load stream answered after %0d cycles, bound %0d (%0d alone, %0d stolen cycles of %0d cycles at most)",
+                             what, latency, bound, quiet, STOLEN, DRAIN_WAIT + 1));
+        check_case(last_accept > cmt.results[commit_serial].answer_edge + bound,
+                   $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
+        quiesce();
+      end
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4211,6 +4310,7 @@ module weever_l1d_tb;
       "f5_access_after_regain_alloc": case_f5_access_after_regain_alloc();
       "f6_once_check_at_commit": case_f6_once_check_at_commit();
       "f9_plain_after_commit": case_f9_plain_after_commit();
+      "f11_commit_under_loads": case_f11_commit_under_loads();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4352,6 +4452,7 @@ module weever_l1d_tb;
       "reset": test_reset();
       "cases": test_cases();
       "plain_after_commit": test_finding("f9_plain_after_commit");
+      "commit_under_loads": test_finding("f11_commit_under_loads");
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
