@@ -4297,6 +4297,113 @@ module weever_l1d_tb;
     end
   endtask
 
+  // The L2 model plays the other L1 too. That L1 tracks X, so this L1's OWN of X is granted
+  // ONCE, and then holds X secured by its own commit: every miss of X waits until that commit
+  // has regained Y, whose WRITE snoop names words that this L1 has not written. The ONCE check
+  // of X waits for the plain loads released with the store, so their number moves it against
+  // the commit's securing of X below Y.
+  task automatic case_f8_once_secured_regain();
+    localparam int WAIT_LIMIT = 600;
+    int counts[$] = '{0, 1, 2, 3, 4, 6, 8};
+
+    foreach (counts[variant]) begin
+      line_addr_t x, y;
+      longint tx_serial, commit_serial, release_edge, start;
+      longint loads[$];
+      int id, rejected, waited;
+      bit other_done, order_broken;
+      string what;
+
+      start_case("f8_once_secured_regain");
+      what = $sformatf("%0d released loads", counts[variant]);
+      x = fresh_line();
+      y = fresh_line();
+      bring_line(y);
+
+      // Y written, and lost to the other L1's store to word 8
+      do_command(OP_BEGIN);
+      void'(store_word(line_base(y) + 52'd8, random64(), 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, y, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 8 of Y"});
+      l2.held_lines[y] = 1;
+
+      // X missed by a transactional store, with plain loads of its words waiting behind it
+      l2.remote_tracked[x] = 1;
+      l2.held_lines[x] = 1;
+      tx_serial = store(line_base(x), 32'hffff_ffff, random256(), 1'b1);
+      for (int k = 0; k < counts[variant]; k++)
+        loads.push_back(load(line_base(x) + 52'(8 * (k % 4))));
+      wait_misses(x, 1);
+      for (waited = 0; waited < 40 && (lsu.valid || lsu.queue.size() > 0); waited++)
+        @(negedge clk);
+      wait_edges(4);
+      check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h000f,
+                 {what, ": the transactional store sent no OWN with mask 000f"});
+
+      l2.regains.delete();
+      commit_serial = command(OP_COMMIT);
+      release_edge = now_edge + 8;
+      while (now_edge < release_edge)
+        @(negedge clk);
+      l2.held_lines.delete(x);
+      wait_beat(x, 3, release_edge);
+      check_case(beat_edge(x, 3, release_edge) > 0, {"bench: ", what, ": the ONCE fill of X did not arrive"});
+      l2.held_lines[x] = 1;
+
+      for (waited = 0; waited < WAIT_LIMIT && l2.regains.size() == 0; waited++)
+        @(negedge clk);
+      check_case(l2.regains.size() > 0, {what, ": the COMMIT sent no REGAIN"});
+      if (l2.regains.size() > 0 && l2.regains[0] == y)
+        wait_edges(60);
+      l2.held_lines.delete(y);
+      for (waited = 0; waited < WAIT_LIMIT && !cmt.results[commit_serial].done &&
+           !(l2.last_miss_type[x] == MISS_REGAIN && misses_of(x) > 1); waited++)
+        @(negedge clk);
+      order_broken = l2.regains.size() > 1 && l2.regains[0] == y && l2.regains[1] == x;
+      check_case(!order_broken,
+                 {what, ": the REGAIN of X followed that of Y above it, since the ONCE check kept the secured X in S"});
+
+      // the other L1's REGAIN of Y, retried after each reject
+      start = now_edge;
+      rejected = 0;
+      other_done = 0;
+      while (!other_done && !cmt.results[commit_serial].done && now_edge < start + WAIT_LIMIT) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0100, CHECK_LOOSE);
+        wait_snoop(id);
+        if (answer_is(id, RESULT_REJECT, 1'b1)) begin
+          rejected++;
+          wait_edges(random_range(3, 20));
+        end else
+          other_done = 1;
+      end
+      if (other_done)
+        l2.held_lines.delete(x);
+      for (waited = 0; waited < WAIT_LIMIT && !cmt.results[commit_serial].done; waited++)
+        @(negedge clk);
+      $display("%s: %s: REGAIN order %s, the other L1's snoop of Y rejected %0d times, COMMIT %s after %0d cycles",
+               case_name, what, order_broken ? "Y, X" : l2.regains.size() > 0 && l2.regains[0] == x ? "X first" : "other",
+               rejected, cmt.results[commit_serial].done ? "answered" : "still waiting",
+               (cmt.results[commit_serial].done ? cmt.results[commit_serial].answer_edge : now_edge)
+               - cmt.results[commit_serial].accept_edge);
+      check_case(cmt.results[commit_serial].done,
+                 $sformatf("%s: the COMMIT waits for its REGAIN of X, which the other L1 holds secured, and rejects the other L1's REGAIN snoop of Y without counting (%0d rejects in %0d cycles): neither commit ends",
+                           what, rejected, now_edge - start));
+
+      // the other L1 gives up, so that the run can end
+      l2.held_lines.delete(x);
+      wait_command(commit_serial);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 {what, ": COMMIT not answered 0"});
+      check_case(answered_ok(tx_serial), {what, ": the transactional store not answered OK"});
+      foreach (loads[k])
+        check_case(answered_ok(loads[k]), $sformatf("%s: released load %0d of X not answered OK", what, k));
+      l2.remote_tracked.delete(x);
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4309,6 +4416,7 @@ module weever_l1d_tb;
       "f4_plain_store_written_line": case_f4_plain_store_written_line();
       "f5_access_after_regain_alloc": case_f5_access_after_regain_alloc();
       "f6_once_check_at_commit": case_f6_once_check_at_commit();
+      "f8_once_secured_regain": case_f8_once_secured_regain();
       "f9_plain_after_commit": case_f9_plain_after_commit();
       "f11_commit_under_loads": case_f11_commit_under_loads();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
@@ -4451,6 +4559,7 @@ module weever_l1d_tb;
       "random": test_random();
       "reset": test_reset();
       "cases": test_cases();
+      "once_secured_regain": test_finding("f8_once_secured_regain");
       "plain_after_commit": test_finding("f9_plain_after_commit");
       "commit_under_loads": test_finding("f11_commit_under_loads");
       default: tb_error($sformatf("unknown test %s", test_name));
