@@ -4223,7 +4223,7 @@ module weever_l1d_tb;
       for (int stream = 0; stream < 2; stream++) begin
         line_addr_t lost[LOST], owned, hit;
         longint commit_serial, start, latency, first_serial, last_accept, bound;
-        int id, regains, during;
+        int id, during;
 
         lost[0] = fresh_line();
         owned = fresh_line();
@@ -4246,7 +4246,6 @@ module weever_l1d_tb;
         end
         wait_edges(20);
 
-        regains = l2.regains.size();
         l2.regains.delete();
         start = now_edge + 16;
         first_serial = lsu.serial_counter + 1;
@@ -4288,9 +4287,9 @@ module weever_l1d_tb;
         $display("%s: %s: commit under the stream answered after %0d cycles, bound %0d (%0d alone, %0d stolen cycles), %0d loads accepted in those cycles, stream until edge %0d",
                  case_name, what, latency, bound, quiet, STOLEN, during, last_accept);
         check_case(latency <= bound,
-                   $sformatf("%s: commit under a full load stream answered after %0d cycles, bound %0d (%0d alone, %0d stolen cycles of %0d cycles at most)",
-                             what, latency, bound, quiet, STOLEN, DRAIN_WAIT + 1));
-        check_case(last_accept > cmt.results[commit_serial].answer_edge + bound,
+                   $sformatf("%s: commit under a full load stream answered after %0d cycles, bound %0d (%0d alone, %0d stolen cycles delayed %0d cycles at most)",
+                             what, latency, bound, quiet, STOLEN, DRAIN_WAIT));
+        check_case(last_accept > cmt.results[commit_serial].accept_edge + bound,
                    $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
         quiesce();
       end
