@@ -10,7 +10,7 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
+.PHONY: review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
 checks: scan-sim x-check clock-report clock-gating floorplan-check equivalence
 
 scan-sim:
@@ -43,3 +43,9 @@ clock-gating:
 equivalence:
 	$(need_stage)
 	$(PROVE_EQUAL) $(CHECK_NETLIST)
+
+# directed cases of the design review's open findings, against the listed misses
+REVIEW_CASES = plain_after_commit commit_under_loads once_secured_regain
+
+review-cases:
+	scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)

@@ -11,6 +11,7 @@ PENDING = signoff/pending
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) review-cases
 
 # the placed layout's constraints, taps and placement
 ci-early:
