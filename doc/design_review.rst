@@ -463,10 +463,15 @@ cases below.
        broken: two committing L1s can each hold, secured, a line that the other needs,
        and each rejects the other's non-conflicting REGAIN snoop without counting, so
        neither commit ends.
-     - Open. Found by an independent reading of the interface and the RTL after the
-       fixes above; no directed case or model run shows it yet, since the message model
-       does not model the ONCE check. A fix would not demote a secured line in the check,
-       or restart the securing order from the lowest line.
+     - Open, and shown by the directed case ``once_secured_regain``, where the L2 model
+       plays the other L1: with 3 or more plain loads of X released with the
+       transactional store, the ONCE check decides after the commit has secured X below
+       Y, the commit sends REGAIN X after REGAIN Y and rejects the other L1's WRITE on Y
+       36 times in 1,200 cycles without counting, and neither commit ends. With 0 to 2
+       loads the check decides before the first scan and the case passes. Found by an
+       independent reading of the interface and the RTL after the fixes above; the
+       message model does not model the ONCE check. A fix would not demote a secured line
+       in the check, or restart the securing order from the lowest line.
    * - F-9
      - serious
      - A plain store that the core issues after an outermost COMMIT, and that reaches S3
@@ -474,9 +479,15 @@ cases below.
        code 10 (the rule of F-4). The core then runs the transaction again, and its
        re-executed stores can overwrite the plain store that came after it in program
        order.
-     - Open. Found by the same reading; no case shows it yet. The rule of F-4 is correct
-       for a plain store inside a transaction; one after the COMMIT would have to wait
-       for the commit's answer instead.
+     - Open, and shown by the directed case ``plain_after_commit``: a plain store sent 1
+       or 2 edges after the COMMIT, or while a REGAIN is held, ends the commit with code
+       10, and after the re-run the word holds the transaction's value where program
+       order requires the plain store's. From 3 edges on the store meets the cleared flags
+       and the case passes. The reference model and the L2 image follow acceptance order
+       and agree with the RTL, so only the case's own check of program order sees it.
+       Found by the same reading. The rule of F-4 is correct for a plain store inside a
+       transaction; one after the COMMIT would have to wait for the commit's answer
+       instead.
    * - F-10
      - minor
      - The OWN that the F-2 fix sends for a load of a lost written line carries the load's
@@ -489,10 +500,14 @@ cases below.
      - minor
      - The same reading argued that a stream of plain loads can hold off a commit's tag
        reads, so that a commit with lost lines does not end while the stream lasts.
-     - Open and not confirmed: the argument was not kept in full, and no case or model
-       run has checked it. The interface states that a stolen cycle is taken whenever the
-       hold entry is empty, which bounds the delay of each tag read; a case under a full
-       load stream is needed to decide it.
+     - Not shown. The directed case ``commit_under_loads`` runs a commit with two lost
+       lines and one owned written line, alone (72 cycles) and under a load hit offered
+       every cycle (80 cycles, for loads of another set, of the same set and of the owned
+       line), against a bound of 98 cycles from its 13 stolen cycles, each waiting at
+       most the 2 cycles in which the hold entry drains. The stream does not hold the
+       commit off in this case. Loads of the lost lines themselves, stores in the stream,
+       more lost lines and irregular fill timing are not covered, so the finding stays
+       open at that scope.
    * - F-12
      - minor
      - Text faults in the interface found by the same reading: since F-6 the commit's
@@ -503,3 +518,10 @@ cases below.
        line that it has written aborts on every retry, so it never commits.
      - Fixed in the interface text (Commit, ONCE grants, Latency and throughput,
        Limitations); no RTL change.
+
+The directed cases of F-8, F-9 and F-11 are runs of the testbench outside the sign-off
+list, and ``make review-cases`` runs them in the simulator, in CI too. The cases of F-8 and
+F-9 fail on the RTL and stand as listed misses in ``tests/listed_misses.txt``, each with a
+line that its failing log must hold. The target fails on any other failure, on a listed
+case that passes and on a row that names no case that was run. Release 1.0 was signed off
+before these cases were written, and its RTL has both faults.

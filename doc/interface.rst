@@ -1476,11 +1476,13 @@ The following weaknesses are known and are not built around.
 * A transaction that makes a plain store to a line that it has written aborts with code
   10 each time (see Plain stores to written lines), so run again unchanged it never
   commits; the core must take its fallback path.
-* Open findings of the Weever-L1D design review, found by reading after the fixes and
-  not yet shown by a case: a ONCE check can keep a secured written line in S during a
-  commit, which breaks the ascending REGAIN order and can leave two commits waiting on
-  each other (F-8); a plain store issued after an outermost COMMIT that reaches S3 while
-  the commit secures ends it, and the re-executed transaction can overwrite that store
-  (F-9); the OWN of a load of a lost written line names the load's words as words to be
-  written, so the L2 aborts other L1s' read-only transactions on them (F-10); a stream of
-  plain loads may hold off a commit's tag reads (F-11, not confirmed).
+* Open findings of the Weever-L1D design review, found by reading after the fixes. A ONCE
+  check can keep a secured written line in S during a commit, which breaks the ascending
+  REGAIN order and leaves two commits waiting on each other (F-8, shown by a directed
+  case). A plain store issued after an outermost COMMIT that reaches S3 while the commit
+  secures ends it, and the re-executed transaction overwrites that store (F-9, shown by a
+  directed case). A core that holds plain stores to the transaction's lines until the
+  COMMIT is answered does not meet it. The OWN of a load of a lost written line names the load's words as
+  words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
+  A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed
+  case under a full load stream did not show it.
