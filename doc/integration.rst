@@ -11,7 +11,9 @@ interface, and the block's structure in the Weever-L1D specification.
 Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
 the same ports, so a top level takes one revision or the other. The figures below come
 from release-1 (commit f4dd9d4), the sign-off run from a clean clone, in which revision B
-is the ECO on the routed revision A of the same run. Its views of both revisions have the
+is the ECO on the routed revision A of the same run. Release-2, the release run of the
+tagged commit ``4759e3f``, rebuilt the same netlists, DEFs and views line for line, so
+these figures hold for the release. Its views of both revisions have the
 fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that release-1 did not
 measure again keeps the name of its earlier run, rev-a-3 for revision A or rev-b-1 for
 revision B, and is marked as not remeasured.

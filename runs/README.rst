@@ -154,6 +154,24 @@ something is listed below the table.
      - 0
      - 0
      - 25,001
+   * - release-2 A
+     - ``4759e3f`` (tag ``v1.0``, RTL of ``37915d0``), clean clone
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +41
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,902
+   * - release-2 B
+     - the ECO on release-2 A
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,001
 
 Records
 -------
@@ -178,6 +196,10 @@ Records
 - ``release-1.rst``: the release run, ``make signoff`` from a clean clone, with both
   levels' whole sign-off runs (SIGNOFF PASS), their wall time and peak memory, and the
   own checks.
+- ``release-2.rst``: the release run of the tagged commit, ``make signoff`` from a clean
+  clone with both whole sign-off runs at the release bars (SIGNOFF PASS), the same
+  layouts as release-1, and the own checks.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
-the two whole runs of release-1 wrote, 14 figures a level.
+the two whole runs of release-1 wrote, 14 figures a level. The record checks of release-2
+compared that run's figures with it and passed.

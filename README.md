@@ -28,45 +28,51 @@ by `make finish` and `make revb` and copied into `doc/images/` by `make pictures
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run release-1
-([runs/release-1.rst](runs/release-1.rst)): `make signoff` from a clean clone of commit
-`f4dd9d4`, which rebuilt both revisions to GDS with the ECO and the hand-off views, ran
-the whole sign-off of each level side by side and then the own checks, in 12,213 s
-(3 h 24 min) at a peak of 41.1 GB. Both levels gave **SIGNOFF PASS**:
+Release 1.0 is commit `4759e3f`, tagged `v1.0`. Its figures come from run release-2
+([runs/release-2.rst](runs/release-2.rst)): `make signoff SIGNOFF_RECORD=--release` from a
+clean clone of that commit, which rebuilt both revisions to GDS with the ECO and the
+hand-off views, read the views back, ran the whole sign-off of each level side by side at
+the release bars, and then the own checks, in 9,696 s (2 h 42 min) at a peak of 42.4 GB.
+Both levels gave **SIGNOFF PASS** at the release bars, with nothing pending, and every own
+check passed:
 
 ```
-SIGNOFF PASS weever_l1d: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS weever_l1d_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS weever_l1d_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The own clock gating check of that run failed on one register that had no listed reason.
-Commit `e806dec` lists it, and every own check of both revisions then passed on the same
-build. No commit after `f4dd9d4` changes an input of a layout stage, and sign-off reads only
-`runs/signoff.csv` of what they add, but `make signoff` has not been run end to end after
-it, and `signoff run --release` has not been run.
+Its layouts and views are line for line those of release-1
+([runs/release-1.rst](runs/release-1.rst)), the first run from a clean clone, of commit
+`f4dd9d4`, whose own clock gating check failed on one register without a listed reason
+(fixed in `e806dec`).
+
+Sign-off judges the block against the specification's bench. Directed cases written after
+the release show two serious faults in its RTL, F-8 and F-9 below, which the release
+carries. A core that uses the release must avoid F-9 as the interface's limitations say,
+and F-8 can stall two committing cores.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.8 ps (A), +24.0 ps (B), func and shift at SS, TT and FF | release-1, sign-off |
-| hold | slack at least 0 | +9.6 ps at FF (A and B) | release-1, sign-off |
-| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-1, sign-off bench |
-| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-1, sign-off bench |
-| throughput | 1000 lookups a kilocycle | 1000 | release-1, sign-off bench |
-| clock insertion delay | at most 380 ps | 287.3 ps at SS, 194.5 ps at FF (B: 287.4, 195.1) | release-1, own clock report |
-| clock skew | at most 60 ps | 40.4 ps at SS, 33.6 ps at FF (B: 40.2, 33.9) | release-1, own clock report |
-| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | release-1 |
-| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,890 of 16,875 flops, 74 gates); 4 such registers ungated (F-7) | release-1, own clock gating report at `e806dec` |
-| scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | release-1, own scan check |
-| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-1, sign-off goals |
-| utilization | 56% at the start | 56.1% at the start, 62.8% after routing | release-1, own floorplan check and sign-off |
-| cells | about 72,000 | 77,918 placed beside the taps, 64,238 at synthesis | release-1, sign-off |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-1, sign-off |
-| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-1, sign-off |
-| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-1, sign-off and own proof |
-| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.2%, branches 97.3%; 96.7% of mutants killed | release-1, sign-off |
-| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-1, sign-off |
-| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897); no register, clock gate or clock buffer changed | release-1, ECO change report |
-| make signoff | within 5 hours | 3 h 24 min, peak 41.1 GB | release-1 |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.8 ps (A), +24.0 ps (B), func and shift at SS, TT and FF | release-2, sign-off |
+| hold | slack at least 0 | +9.6 ps at FF (A and B) | release-2, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-2, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-2, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | release-2, sign-off bench |
+| clock insertion delay | at most 380 ps | 287.3 ps at SS, 194.5 ps at FF (B: 287.4, 195.1) | release-2, own clock report |
+| clock skew | at most 60 ps | 40.4 ps at SS, 33.6 ps at FF (B: 40.2, 33.9) | release-2, own clock report |
+| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | release-2 |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,890 of 16,875 flops, 74 gates); 4 such registers ungated (F-7) | release-2, own clock gating report |
+| scan chains | at most 320 flops | 66 chains of 255 and 256 flops; every chain shifts in simulation | release-2, own scan check |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-2, sign-off goals |
+| utilization | 56% at the start | 56.1% at the start, 62.8% after routing | release-2, own floorplan check and sign-off |
+| cells | about 72,000 | 77,918 placed beside the taps, 64,238 at synthesis | release-2, sign-off |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-2, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-2, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-2, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.2%, branches 97.3%; 96.7% of mutants killed | release-2, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-2, sign-off |
+| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897); no register, clock gate or clock buffer changed | release-2, ECO change report |
+| make signoff | within 5 hours | 2 h 42 min, peak 42.4 GB | release-2 |
 | CI | well under 180 minutes | 2,656 s (44 min), peak 18.6 GB, with an empty HOME | `.ci/run` from a fresh clone of `e806dec` |
 
 Closed in this release: the fixed outline, the findings F-1, F-2 and F-4 to F-6 of the
