@@ -3848,6 +3848,36 @@ module weever_l1d_tb;
     l2.forced_grant.delete(x);
   endtask
 
+  // A plain store to word 14 waits on the ONCE READ of word 0. A READ's ONCE grant covers no store,
+  // so the store misses with its own word once the entry is free.
+  task automatic case_sr6_store_word14_once();
+    line_addr_t x;
+    bit [63:0] value;
+    longint first, store_serial;
+
+    start_case("sr6_store_word14_once");
+    x = fresh_line();
+    l2.forced_grant[x] = GRANT_ONCE;
+    l2.hold_fills = 1;
+    value = random64();
+    first = load(line_base(x));
+    store_serial = store_word(line_base(x) + 52'd112, value);
+    wait_misses(x, 1);
+    wait_edges(8);
+    l2.hold_fills = 0;
+    wait_request(first);
+    wait_request(store_serial);
+    check_case(answered_ok(first) && answered_ok(store_serial), "a request not answered OK");
+    check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h4000,
+               $sformatf("%0d misses for the line, last type %0d mask %h, expected 2 ending with OWN 4000",
+                         misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+    wait_castout(x, CO_ONCE_WRITEBACK);
+    quiesce();
+    check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2_word(x, 14) == value,
+               "the stored word 14 did not leave as ONCE_WRITEBACK");
+    l2.forced_grant.delete(x);
+  endtask
+
   // A plain store to a line that the open transaction has written aborts the transaction with code
   // 10 and is carried out on the rolled-back line. Kind 0 finds the line owned, kind 1 lost, kinds 2
   // to 4 meet a snoop that aborts at the limit at d = kind - 3 from the store's S3 cycle, and kind 5
@@ -4439,6 +4469,7 @@ module weever_l1d_tb;
       "sr4_snoop_around_refill": case_sr4_snoop_around_refill();
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
+      "sr6_store_word14_once": case_sr6_store_word14_once();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -4480,7 +4511,7 @@ module weever_l1d_tb;
                         "pipe_mask_write_bypass", "pipe_once_release_by_line", "pipe_replay_order",
                         "pipe_s3_words_in_snoop", "pipe_stolen_cycles", "sr1_once_grant",
                         "sr3_store_then_tx_store", "sr4_snoop_around_refill", "sr5_commit_secure_order",
-                        "sr6_waiting_outside_mask"};
+                        "sr6_waiting_outside_mask", "sr6_store_word14_once"};
     string only, failed;
     int played;
 
