@@ -782,8 +782,10 @@ no control output is unknown after reset, and the targets that sign-off does not
 measure (insertion and skew over all sinks, SLVT share, chain lengths, pin sides, flops
 behind clock gates).
 
-The mutants check of sign-off left four survivors on the frozen RTL. Each is answered by a
-directed case, a proof or an argument, and the design was not changed for any of them:
+The mutants check of sign-off left four survivors on the frozen RTL, and in the release
+runs three on the RTL with the fixes of the design review: the kill flag of slot 15 and
+the regain acceptance again, and a bit of the SR-6 cover. Each is answered by a directed
+case, a proof or an argument, and the design was not changed for any of them:
 
 .. list-table::
    :header-rows: 1
@@ -806,7 +808,14 @@ directed case, a proof or an argument, and the design was not changed for any of
        bring in never exceed 15, because ready needs 6 free slots. The flag is read only
        through the slot's state, so no output changes. ``tests/formal/slot_bound.py``
        repeats the proof, and with ``--reserve 5`` it finds a trace that takes slot 15.
-   * - ``l1d_miss_entries.sv:166``, the regain acceptance without its reset term
+   * - ``l1d_lookup_pipe.sv:627``, word 14 of the cover taken as covered in the SR-6
+       check of a request that waited on an entry
+     - Caught by ``sr6_store_word14_once``, written after the release: a plain store to
+       word 14 that waited on a ONCE grant of a READ must miss again with OWN, and the
+       mutant serves it from the READ's fill. The case allocates entry 0, so the same
+       fault in one other entry alone would not be caught. The release runs did not have
+       this case.
+   * - ``l1d_miss_entries.sv:169``, the regain acceptance without its reset term
      - Not proved, so it stays a known weakness of the testbench. The mutant accepts a
        pending REGAIN at the edge that samples the reset, where the reset keeps the entry
        free. It writes only the entry's address, way, type and masks, which also change
