@@ -107,6 +107,7 @@ module l1d_miss_engine
   output logic [WAY_BITS-1:0]               once_check_way,
   input  logic                              once_check_accept,
   input  logic                              once_check_done,
+  input  logic                              once_check_held,
   input  logic                              once_check_writeback,
 
   // transaction tracker
@@ -359,6 +360,7 @@ module l1d_miss_engine
     .once_check_way           (once_check_way),
     .once_check_accept        (once_check_accept),
     .once_check_done          (once_check_done),
+    .once_check_held          (once_check_held),
     .once_check_writeback     (once_check_writeback),
     .push_valid               (push_valid),
     .push_id                  (push_id),

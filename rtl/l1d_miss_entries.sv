@@ -88,6 +88,7 @@ module l1d_miss_entries
   output logic [WAY_BITS-1:0]               once_check_way,
   input  logic                              once_check_accept,
   input  logic                              once_check_done,
+  input  logic                              once_check_held,
   input  logic                              once_check_writeback,
 
   // fill beats
@@ -457,6 +458,7 @@ module l1d_miss_entries
 
     // a REGAIN granted once stays, secured, until its commit is over and is then checked like any line
     // granted once, which writes it back. Checked before, it would be lost again and regained without end.
+    // So does a line whose check found it owned and written while the commit secures.
     always_ff @(posedge clk) begin
       if (~rst_n) begin
         commit_hold[i] <= 1'b0;
@@ -464,6 +466,8 @@ module l1d_miss_entries
         commit_hold[i] <= alloc_tracker;
       end else if (commit_clear | abort_rollback) begin
         commit_hold[i] <= 1'b0;
+      end else if (once_check_held & (state[i] == ENTRY_ONCE_CHECK)) begin
+        commit_hold[i] <= 1'b1;
       end
     end
 
@@ -614,7 +618,9 @@ module l1d_miss_entries
             end
           end
           ENTRY_ONCE_CHECK: begin
-            if (once_check_done) begin
+            if (once_check_held) begin
+              state_next = ENTRY_ONCE_WAIT;
+            end else if (once_check_done) begin
               state_next = once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;
             end
           end

@@ -71,6 +71,7 @@ module l1d_snoop_checker
   input  logic                             abort_rollback,
   input  logic [SETS-1:0][WAYS-1:0]        line_secured,
   input  logic                             secure_all,
+  input  logic                             commit_securing,
   output logic                             conflict_abort_valid,
   output logic [7:0]                       conflict_abort_code,
   output logic [SET_BITS-1:0]              conflict_abort_set,
@@ -88,6 +89,7 @@ module l1d_snoop_checker
   input  logic [WAY_BITS-1:0]              once_check_way,
   output logic                             once_check_accept,
   output logic                             once_check_done,
+  output logic                             once_check_held,
   output logic                             once_check_writeback,
   output logic                             job_push_valid,
   output logic [SET_BITS-1:0]              job_push_set,
@@ -375,17 +377,23 @@ module l1d_snoop_checker
   logic       is_once;
   logic       once_keep;
   logic [1:0] once_state;
+  logic       once_held;
 
   assign is_once    = b_valid & (b_op == OP_ONCE);
   assign once_keep  = tracked_write | (tracked_read & (state_now != MESI_M));
   assign once_state = (once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I;
+
+  // while the commit secures, an owned written line is left as it is and its entry checks it again after the
+  // commit or abort. Kept in S it would be regained after lines above it that are already secured, out of the
+  // REGAIN order, and the scan for lost lines may have passed it before it became secured itself.
+  assign once_held = is_once & commit_securing & tracked_write & state_now[1];
 
   // state change
   assign snoop_compare_valid = is_snoop | is_once;
   assign snoop_compare_set   = b_set;
   assign snoop_compare_way   = b_way;
 
-  assign snoop_update_valid         = (is_snoop & ~reject & ~snoop_fill_pending) | is_once;
+  assign snoop_update_valid         = (is_snoop & ~reject & ~snoop_fill_pending) | (is_once & ~once_held);
   assign snoop_update_set           = b_set;
   assign snoop_update_way           = b_way;
   assign snoop_update_state         = is_once ? once_state : served_state;
@@ -415,6 +423,7 @@ module l1d_snoop_checker
   assign job_push_way   = b_way;
 
   assign once_check_done      = is_once;
+  assign once_check_held      = once_held;
   assign once_check_writeback = is_once & ~once_keep & (state_now == MESI_M);
 
   assign query_result_valid      = b_valid & (b_op == OP_QUERY);

@@ -43,6 +43,7 @@ module l1d_tx_tracker
   input  logic [WAY_BITS-1:0]              conflict_abort_way,
   output logic [SETS-1:0][WAYS-1:0]        line_secured,
   output logic                             secure_all,
+  output logic                             commit_securing,
   input  logic                             once_check_accept,
   input  logic                             once_check_done,
 
@@ -454,6 +455,7 @@ module l1d_tx_tracker
       commit_state     <= COMMIT_IDLE;
       commit_tag_asked <= 1'b0;
       secure_all       <= 1'b0;
+      commit_securing  <= 1'b0;
     end else begin
       case (commit_state)
         COMMIT_IDLE: begin
@@ -465,10 +467,11 @@ module l1d_tx_tracker
         COMMIT_DRAIN: begin
           drain_seen <= ~tx_stores_in_flight;
           if (drain_seen & ~tx_stores_in_flight) begin
-            commit_state   <= COMMIT_SCAN;
-            scan_lost      <= '1;
-            scan_from_zero <= '1;
-            lowest_valid   <= 1'b0;
+            commit_state    <= COMMIT_SCAN;
+            commit_securing <= 1'b1;
+            scan_lost       <= '1;
+            scan_from_zero  <= '1;
+            lowest_valid    <= 1'b0;
           end
         end
         COMMIT_SCAN: begin
@@ -539,8 +542,9 @@ module l1d_tx_tracker
             scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
           end else if (~once_in_flight) begin
-            secure_all   <= 1'b0;
-            commit_state <= COMMIT_IDLE;
+            secure_all      <= 1'b0;
+            commit_securing <= 1'b0;
+            commit_state    <= COMMIT_IDLE;
           end
         end
         default: begin

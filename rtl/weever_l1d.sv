@@ -269,6 +269,7 @@ module weever_l1d
   logic [WAY_BITS-1:0]              once_check_way;
   logic                             once_check_accept;
   logic                             once_check_done;
+  logic                             once_check_held;
   logic                             job_push_valid;
   logic [SET_BITS-1:0]              job_push_set;
   logic [WAY_BITS-1:0]              job_push_way;
@@ -330,6 +331,7 @@ module weever_l1d
   logic [51:0]                      pipe_abort_address;
   logic [SETS-1:0][WAYS-1:0]        line_secured;
   logic                             secure_all;
+  logic                             commit_securing;
   logic                             tracker_tag_request_valid;
   logic [SET_BITS-1:0]              tracker_tag_request_set;
   logic [WAY_BITS-1:0]              tracker_tag_request_way;
@@ -576,6 +578,7 @@ module weever_l1d
     .once_check_way            (once_check_way),
     .once_check_accept         (once_check_accept),
     .once_check_done           (once_check_done),
+    .once_check_held           (once_check_held),
     .once_check_writeback      (once_check_writeback),
     .tracker_tag_request_valid (tracker_tag_request_valid),
     .tracker_tag_request_set   (tracker_tag_request_set),
@@ -640,6 +643,7 @@ module weever_l1d
     .abort_rollback            (abort_rollback),
     .line_secured              (line_secured),
     .secure_all                (secure_all),
+    .commit_securing           (commit_securing),
     .conflict_abort_valid      (conflict_abort_valid),
     .conflict_abort_code       (conflict_abort_code),
     .conflict_abort_set        (conflict_abort_set),
@@ -655,6 +659,7 @@ module weever_l1d
     .once_check_way            (once_check_way),
     .once_check_accept         (once_check_accept),
     .once_check_done           (once_check_done),
+    .once_check_held           (once_check_held),
     .once_check_writeback      (once_check_writeback),
     .job_push_valid            (job_push_valid),
     .job_push_set              (job_push_set),
@@ -697,6 +702,7 @@ module weever_l1d
     .conflict_abort_way        (conflict_abort_way),
     .line_secured              (line_secured),
     .secure_all                (secure_all),
+    .commit_securing           (commit_securing),
     .once_check_accept         (once_check_accept),
     .once_check_done           (once_check_done),
     .tracker_tag_request_valid (tracker_tag_request_valid),
