@@ -457,21 +457,29 @@ cases below.
        this finding as their reason. ``s2_tag`` could share the gate of the S2 request.
    * - F-8
      - serious
-     - A ONCE check that decides on a secured written line of a committing transaction
-       keeps the line in S, as the ONCE grants rule says, so the commit must regain it
-       again after lines of higher address are secured. The REGAIN order of SR-5 is then
-       broken: two committing L1s can each hold, secured, a line that the other needs,
-       and each rejects the other's non-conflicting REGAIN snoop without counting, so
-       neither commit ends.
-     - Open, and shown by the directed case ``once_secured_regain``, where the L2 model
-       plays the other L1: with 3 or more plain loads of X released with the
-       transactional store, the ONCE check decides after the commit has secured X below
-       Y, the commit sends REGAIN X after REGAIN Y and rejects the other L1's WRITE on Y
-       36 times in 1,200 cycles without counting, and neither commit ends. With 0 to 2
-       loads the check decides before the first scan and the case passes. Found by an
-       independent reading of the interface and the RTL after the fixes above; the
-       message model does not model the ONCE check. A fix would not demote a secured line
-       in the check, or restart the securing order from the lowest line.
+     - A ONCE check that decides on an owned written line of a committing transaction
+       keeps the line in S, as the ONCE grants rule said, so the commit must regain it.
+       When the check lands after the commit's scan for lost lines has passed the line
+       and before its securing scan reaches it, the line is neither lost in that round
+       nor secured, and the commit regains it after a line of higher address. The
+       REGAIN order of SR-5 is then broken: two committing L1s can each hold, secured, a
+       line that the other needs, and each rejects the other's non-conflicting REGAIN
+       snoop without counting, so neither commit ends. Found by an independent reading
+       of the interface and the RTL after the fixes above; the message model does not
+       model the ONCE check.
+     - Fixed in the RTL after freeze (Leave an owned written line alone in the ONCE
+       check while the commit secures (F-8)), directed case ``once_secured_regain``, where
+       the L2 model plays the other L1. From the commit's first scan to its clear, a ONCE
+       check that finds an owned line with ``tx_write`` leaves it as it is, and the entry
+       checks it again after the commit or the abort, like a REGAIN granted ONCE; after a
+       commit the line is written back and dropped. The case now sends REGAIN Y alone,
+       the COMMIT is answered 0 and X leaves as ONCE_WRITEBACK, for 0 to 8 released
+       loads. Before the fix, with 3 or more plain loads of X released with the
+       transactional store, the check decided between the two scans, the commit sent
+       REGAIN X after REGAIN Y and rejected the other L1's WRITE on Y 34 to 37 times in
+       1,200 cycles without counting, and neither commit ended. A rule for secured lines
+       alone would have missed that window, and a restart of the order would have had to
+       give up lines secured in the round.
    * - F-9
      - serious
      - A plain store that the core issues after an outermost COMMIT, and that reaches S3
@@ -520,8 +528,9 @@ cases below.
        Limitations); no RTL change.
 
 The directed cases of F-8, F-9 and F-11 are runs of the testbench outside the sign-off
-list, and ``make review-cases`` runs them in the simulator, in CI too. The cases of F-8 and
-F-9 fail on the RTL and stand as listed misses in ``tests/listed_misses.txt``, each with a
-line that its failing log must hold. The target fails on any other failure, on a listed
-case that passes and on a row that names no case that was run. Release 1.0 was signed off
-before these cases were written, and its RTL has both faults.
+list, and ``make review-cases`` runs them in the simulator, in CI too. The case of F-9
+fails on the RTL and stands as a listed miss in ``tests/listed_misses.txt``, with a line
+that its failing log must hold, and the case of F-8 passes since its fix. The target
+fails on any other failure, on a listed case that passes and on a row that names no case
+that was run. Release 1.0 was signed off before these cases were written, and its RTL has
+both faults.
