@@ -972,18 +972,18 @@ install, which is decided against the granted line (see Snoop and fill to the sa
 way), cannot take the line again. Conflicting snoops count as usual, and an abort at
 the limit ends the commit (see Abort and transactional requests in flight). The
 transactional mark of the transaction's entries in the store buffer clears with the
-flags, so that their array writes are committed. A REGAIN granted ONCE keeps its line
-until the commit has completed and then writes it back (see ONCE grants).
+flags, so that their array writes are committed. A REGAIN granted ONCE, and an owned
+written line whose ONCE check decides while the commit is securing, keep their line until
+the commit has completed and then write it back (see ONCE grants).
 
 Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
 c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
 (see Latency and throughput). A ONCE check (see ONCE grants) that starts or decides in
 the cycle in which the flags would clear holds the clear while the check is injected
-and while it decides, up to two cycles for each such check, and a check that
-keeps a written line in S makes the commit regain that line first. With k lost lines and w owned written lines the commit
-takes k rounds. Each round reads the tag of every lost line left and of every owned
-written line not yet secured, one stolen array cycle each, then sends one REGAIN and
-waits for its install. That is at most k(k+1)/2 + k x w tag reads in all. The remaining
+and while it decides, up to two cycles for each such check. With k lost lines and w
+owned written lines the commit takes k rounds. Each round reads the tag of every lost
+line left and of every owned written line not yet secured, one stolen array cycle each,
+then sends one REGAIN and waits for its install. That is at most k(k+1)/2 + k x w tag reads in all. The remaining
 time is the L2's answer to the k REGAIN misses, which are sent one after the other, so
 the commit has no bound of its own beyond the L2's miss latency. A line that is lost
 again during the commit adds a round.
@@ -1142,7 +1142,8 @@ that tracks the line is snooped before this core writes it again.
      - outcome
    * - ``tx_write`` set
      - Kept in S with its tracking, as a written line that lost ownership. No data
-       leaves. A later load or store sends OWN, and the commit regains the line.
+       leaves. A later load or store sends OWN, and the commit regains the line. While
+       the commit is securing, a line in E or M is left as it is instead (see below).
    * - M without ``tx_write`` (written by a plain store)
      - Dropped (state I) and written back as ONCE_WRITEBACK. A ``tx_read`` flag stays
        with the invalid way.
@@ -1162,10 +1163,19 @@ After a commit the line is M and no longer tracked, so it is written back and dr
 After an abort it has been invalidated and is dropped. The miss entry stays busy until
 then, so the core's requests to the line wait.
 
+The same holds for a line with ``tx_write`` in E or M whose check decides while the
+commit is securing, from the tracker's first scan for lost lines to the clear: the check
+changes nothing, and the line is checked again after the commit or the abort. Kept in S,
+the line could be found lost only after the commit had secured lines above it, and its
+REGAIN would then break the ascending order. The line stays exposed to snoops as any
+owned line that the commit has not yet secured, and if one takes it, the commit regains
+it in order while the entry waits.
+
 The check waits for the snoops, mask queries and earlier ONCE checks that use the mask
 read cycle, and the writeback waits for earlier castout jobs and for castout credits.
 With none of these, no other request and 4 castout credits held, the last ONCE_WRITEBACK
 beat is on ``l2_co`` at most 12 cycles after the response to the last released request.
+A line kept through a commit is checked only after the clear or the rollback.
 
 Meeting cases
 -------------
@@ -1476,12 +1486,10 @@ The following weaknesses are known and are not built around.
 * A transaction that makes a plain store to a line that it has written aborts with code
   10 each time (see Plain stores to written lines), so run again unchanged it never
   commits; the core must take its fallback path.
-* Open findings of the Weever-L1D design review, found by reading after the fixes. A ONCE
-  check can keep a secured written line in S during a commit, which breaks the ascending
-  REGAIN order and leaves two commits waiting on each other (F-8, shown by a directed
-  case). A plain store issued after an outermost COMMIT that reaches S3 while the commit
-  secures ends it, and the re-executed transaction overwrites that store (F-9, shown by a
-  directed case). A core that holds plain stores to the transaction's lines until the
+* Open findings of the Weever-L1D design review, found by reading after the fixes. A plain
+  store issued after an outermost COMMIT that reaches S3 while the commit secures ends
+  it, and the re-executed transaction overwrites that store (F-9, shown by a directed
+  case). A core that holds plain stores to the transaction's lines until the
   COMMIT is answered does not meet it. The OWN of a load of a lost written line names the load's words as
   words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
   A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed

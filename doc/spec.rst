@@ -204,9 +204,14 @@ then written back and dropped, and the transactional store that waited for the c
 misses and fetches the line again, which keeps the data correct at the cost of a second
 miss. The check is one decision cycle of the snoop checker, and the line never stays E
 or M. A line with ``tx_write`` goes to S and keeps its
-tracking, like a written line that lost ownership, so the commit regains it. A line with
-only ``tx_read`` goes to S. A line that a plain store made M is dropped and read out by
-the entry itself as ONCE_WRITEBACK, and the entry is free after the last beat has left.
+tracking, like a written line that lost ownership, so the commit regains it. While the
+commit is securing, from the tracker's first scan to the clear, an owned line with
+``tx_write`` is left as it is instead, and its entry waits under the commit hold of a
+REGAIN granted ONCE (below). Kept in S, such a line could land after the scan for lost
+lines had passed it and before the securing scan reached it, and the commit would regain
+it after lines above it. A line with only ``tx_read`` goes to S. A line that a plain
+store made M is dropped and read out by the entry itself as ONCE_WRITEBACK, and the entry
+is free after the last beat has left.
 Any other line is dropped. A dropped line keeps its flags in the invalid way, so a
 request of the line that misses while the entry is still busy waits until it is free and
 then fetches the line into that way again. A REGAIN of the commit that is granted ONCE
@@ -641,8 +646,11 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
    * - F-6
      - ``37915d0``
      - The commit's last check waits while a ONCE check decides.
+   * - F-8
+     - ``9cd05ec``
+     - While the commit secures, the ONCE check leaves an owned written line alone.
 
-With them the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
+With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
 outline stays that of the freeze, at 56.1% starting utilization.
 
 Levels and sign-off
@@ -742,8 +750,8 @@ run asserts the latency bounds. The runs are:
 Three more runs play the directed cases of the findings F-8, F-9 and F-11 of the Weever-L1D
 design review (``+test=once_secured_regain``, ``+test=plain_after_commit`` and
 ``+test=commit_under_loads``). They stand outside the list above, which is the sign-off
-bench, because the first two fail on the RTL. ``make review-cases`` runs them against the
-listed misses.
+bench, because they were written after the release was signed off, and the second still
+fails on the RTL. ``make review-cases`` runs them against the listed misses.
 
 No output is judged before the first edge at which the reset has acted, because until
 then the netlists' flops hold their start values.

@@ -85,12 +85,13 @@ findings also among the interface's limitations and the ways and the mutant in t
 specification:
 
 - F-7: four registers with an enable are not behind a clock gate.
-- F-8 and F-9, serious, found by an independent reading after the fixes and shown by
-  directed cases written after the release, which fail on its RTL: a ONCE check can
-  demote a secured line during a commit and stall two commits (F-8); a plain store
-  after an outermost COMMIT can end the commit and be overwritten on re-execution (F-9).
-  Both need RTL changes. `make review-cases` runs the cases, and `tests/listed_misses.txt`
-  lists the two as misses.
+- F-9, serious, found by an independent reading after the fixes and shown by a directed
+  case written after the release, which fails on its RTL: a plain store after an
+  outermost COMMIT can end the commit and be overwritten on re-execution. It needs an RTL
+  change. `make review-cases` runs the cases, and `tests/listed_misses.txt` lists it as a
+  miss. F-8, found by the same reading (a ONCE check during a commit can break the
+  REGAIN order and stall two commits), is in the release but fixed in the RTL since, and
+  its case passes.
 - F-10: the OWN of a load of a lost written line makes the L2 abort other cores'
   read-only transactions. F-11 (plain loads holding off a commit) was not shown by its
   directed case, which covers loads of other lines only.
@@ -117,7 +118,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
-| `make review-cases` | the directed cases of the open findings F-8, F-9 and F-11 in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
+| `make review-cases` | the directed cases of the findings F-8, F-9 and F-11 in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
