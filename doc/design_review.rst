@@ -486,8 +486,15 @@ cases below.
        and the case passes. The reference model and the L2 image follow acceptance order
        and agree with the RTL, so only the case's own check of program order sees it.
        Found by the same reading. The rule of F-4 is correct for a plain store inside a
-       transaction; one after the COMMIT would have to wait for the commit's answer
-       instead.
+       transaction. Holding a store that comes after the COMMIT in the L1 until the answer
+       does not close the finding alone: a commit can still end with an abort for another
+       reason (a conflict at the limit while lines are secured), and an accepted plain
+       store cannot be withdrawn, so the re-run transaction would overwrite it or read it
+       all the same. Closing it needs either an interface rule that the core sends no
+       store after an outermost COMMIT until its answer, as a core that sends stores at
+       retirement does, or an answer that drops such a store when the commit aborts. The
+       sign-off bench's random runs send plain stores while a COMMIT waits, so the first
+       choice also changes the bench. This argument was reasoned, not simulated.
    * - F-10
      - minor
      - The OWN that the F-2 fix sends for a load of a lost written line carries the load's

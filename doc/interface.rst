@@ -1481,8 +1481,9 @@ The following weaknesses are known and are not built around.
   REGAIN order and leaves two commits waiting on each other (F-8, shown by a directed
   case). A plain store issued after an outermost COMMIT that reaches S3 while the commit
   secures ends it, and the re-executed transaction overwrites that store (F-9, shown by a
-  directed case). A core that holds plain stores to the transaction's lines until the
-  COMMIT is answered does not meet it. The OWN of a load of a lost written line names the load's words as
+  directed case). A core that sends no store after an outermost COMMIT until its answer
+  does not meet it, and needs this also because a commit that aborts for a conflict
+  leaves the same hazard for a store that was already accepted. The OWN of a load of a lost written line names the load's words as
   words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
   A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed
   case under a full load stream did not show it.

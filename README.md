@@ -48,8 +48,8 @@ Its layouts and views are line for line those of release-1
 
 Sign-off judges the block against the specification's bench. Directed cases written after
 the release show two serious faults in its RTL, F-8 and F-9 below, which the release
-carries. A core that uses the release must avoid F-9 as the interface's limitations say,
-and F-8 can stall two committing cores.
+carries. A core that uses the release must send no store after an outermost COMMIT until
+its answer, as the interface's limitations say, and F-8 can stall two committing cores.
 
 | target | limit | measured | run |
 |---|---|---|---|
