@@ -51,6 +51,11 @@ the release show two serious faults in its RTL, F-8 and F-9 below, which the rel
 carries. A core that uses the release must send no store after an outermost COMMIT until
 its answer, as the interface's limitations say, and F-8 can stall two committing cores.
 
+Since the release, the RTL of the main branch has the fix of F-8 (commit `9cd05ec`). Its
+layout was built at run f8-1 ([runs/f8-1.rst](runs/f8-1.rst)) and passes CI, but no
+whole sign-off has been run on it, so it is not signed off and the figures below stay
+those of the release.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.8 ps (A), +24.0 ps (B), func and shift at SS, TT and FF | release-2, sign-off |
@@ -87,8 +92,10 @@ specification:
 - F-7: four registers with an enable are not behind a clock gate.
 - F-9, serious, found by an independent reading after the fixes and shown by a directed
   case written after the release, which fails on its RTL: a plain store after an
-  outermost COMMIT can end the commit and be overwritten on re-execution. It needs an RTL
-  change. `make review-cases` runs the cases, and `tests/listed_misses.txt` lists it as a
+  outermost COMMIT can end the commit and be overwritten on re-execution. Closing it needs
+  an interface rule (no store after an outermost COMMIT until its answer) or an answer that
+  drops such a store, since a commit that aborts on a conflict leaves the same hazard.
+  `make review-cases` runs the cases, and `tests/listed_misses.txt` lists it as a
   miss. F-8, found by the same reading (a ONCE check during a commit can break the
   REGAIN order and stall two commits), is in the release but fixed in the RTL since, and
   its case passes.
