@@ -342,7 +342,9 @@ at once for one cycle, and if none was lost in that cycle the flags clear in the
 and the answer follows. That cycle is extended while a ONCE check is injected or decides,
 because a check that keeps a written line in S lands after the tracker has looked for
 lost lines, and the clear would then commit the line without a REGAIN. The extended
-cycle sees the line as lost and starts another round. Secured written lines reject non-conflicting snoops without
+cycle sees the line as lost and starts another round. Since the fix of F-8 such a check
+leaves an owned written line alone while the commit secures, so the extension no longer
+meets that case. It is kept, and costs at most two cycles a check. Secured written lines reject non-conflicting snoops without
 counting them, and the line of a REGAIN counts as secured from its last fill beat,
 because a snoop between that beat and the install is decided against the granted line.
 The ascending order keeps two commits that hold disjoint words of the same lines from
