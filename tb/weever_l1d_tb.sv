@@ -4433,6 +4433,123 @@ module weever_l1d_tb;
     end
   endtask
 
+  // The L2 model plays the other L1 again. Its transactional store to word 5 of X is a WRITE that
+  // this L1 passes, and from then on it holds X secured by its own commit until its REGAIN of Y, a
+  // WRITE on word 8, is accepted here. The WRITE on X is accepted at each offset from the COMMIT,
+  // so that it meets X before the commit's scan for lost lines, between that scan and the securing
+  // of X, and after X is secured.
+  task automatic case_f13_snoop_between_scans();
+    localparam int FIRST_OFFSET = 0;
+    localparam int LAST_OFFSET = 24;
+    localparam int WAIT_LIMIT = 600;
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      line_addr_t x, y;
+      bit [63:0] value_x, value_y;
+      longint commit_serial, start, since, latency;
+      int id, waited, rejected;
+      bit taken, other_done, order_broken;
+      string what, order;
+
+      start_case("f13_snoop_between_scans");
+      what = $sformatf("WRITE on X at COMMIT+%0d", offset);
+      x = fresh_line();
+      y = fresh_line();
+      bring_line(x);
+      bring_line(y);
+      value_x = random64();
+      value_y = random64();
+
+      // X and Y written, Y lost to the other L1's store to word 8
+      do_command(OP_BEGIN);
+      void'(store_word(line_base(x), value_x, 1'b1));
+      void'(store_word(line_base(y) + 52'd8, value_y, 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, y, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 8 of Y"});
+      wait_edges(8);
+
+      // the other L1's store to word 5 of X
+      l2.regains.delete();
+      start = now_edge + 4;
+      commit_serial = command(OP_COMMIT, start);
+      id = snoop_line(SNOOP_WRITE, x, 16'h0020, CHECK_LOOSE, start + offset);
+      wait_snoop(id);
+      check_accept_edge(cmt.results[commit_serial].accept_edge, start, "COMMIT");
+      if (l2.answered.exists(id))
+        check_accept_edge(l2.answered[id].accept_edge, start + offset, "WRITE on X");
+      check_case(!cmt.results[commit_serial].done, {"bench: ", what, ": the COMMIT was answered before the WRITE on X"});
+      taken = answer_is(id, RESULT_ACCEPT, 1'b1);
+      check_case(taken || answer_is(id, RESULT_REJECT, 1'b1),
+                 {what, ": answered neither ACCEPT nor REJECT with tracked 1"});
+      if (taken)
+        l2.held_lines[x] = 1;
+
+      // Y secured here before the other L1 asks for it, when Y is regained first
+      for (waited = 0; waited < WAIT_LIMIT && l2.regains.size() == 0 && !cmt.results[commit_serial].done; waited++)
+        @(negedge clk);
+      if (l2.regains.size() > 0 && l2.regains[0] == y) begin
+        wait_beat(y, 3, start);
+        wait_edges(8);
+      end
+
+      // the other L1's REGAIN of Y, retried after each reject
+      since = now_edge;
+      rejected = 0;
+      other_done = !taken;
+      while (!other_done && !cmt.results[commit_serial].done && now_edge < since + WAIT_LIMIT) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0100, CHECK_LOOSE);
+        wait_snoop(id);
+        if (answer_is(id, RESULT_REJECT, 1'b1)) begin
+          rejected++;
+          wait_edges(random_range(3, 20));
+        end else
+          other_done = 1;
+      end
+      if (other_done)
+        l2.held_lines.delete(x);
+      while (!cmt.results[commit_serial].done && now_edge < start + WAIT_LIMIT)
+        @(negedge clk);
+
+      order_broken = l2.regains.size() > 1 && l2.regains[0] == y && l2.regains[1] == x;
+      order = "";
+      foreach (l2.regains[k])
+        order = {order, k > 0 ? ", " : "", l2.regains[k] == x ? "X" : l2.regains[k] == y ? "Y" : "other"};
+      latency = (cmt.results[commit_serial].done ? cmt.results[commit_serial].answer_edge : now_edge)
+                - cmt.results[commit_serial].accept_edge;
+      $display("%s: %s: %s, REGAIN order %s, the other L1's WRITE on Y rejected %0d times, COMMIT %s after %0d cycles",
+               case_name, what, taken ? "accepted" : "rejected", order == "" ? "none" : order, rejected,
+               cmt.results[commit_serial].done ? "answered" : "still waiting", latency);
+      check_case(!order_broken,
+                 {what, ": the REGAIN of X followed that of Y above it, since the WRITE took X after the scan for lost lines had passed it and before X was secured"});
+      check_case(cmt.results[commit_serial].done,
+                 $sformatf("%s: the COMMIT waits for its REGAIN of X, which the other L1 holds secured, and rejects the other L1's REGAIN snoop of Y without counting (%0d rejects in %0d cycles): neither commit ends",
+                           what, rejected, now_edge - since));
+
+      // the other L1 gives up, so that the run can end
+      l2.held_lines.delete(x);
+      wait_command(commit_serial);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 {what, ": COMMIT not answered 0"});
+      quiesce();
+
+      // committed words in the L2 image
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      quiesce();
+      check_answer(id, RESULT_ACCEPT, 0, 1, {what, ": READ on the committed word 0 of X"});
+      check_case(castout_of(x, CO_SNOOP_DATA) && l2_word(x, 0) == value_x,
+                 {what, ": SNOOP_DATA did not carry the committed word 0 of X"});
+      id = snoop_line(SNOOP_READ, y, 16'h0002, CHECK_LOOSE);
+      wait_snoop(id);
+      quiesce();
+      check_answer(id, RESULT_ACCEPT, 0, 1, {what, ": READ on the committed word 1 of Y"});
+      check_case(castout_of(y, CO_SNOOP_DATA) && l2_word(y, 1) == value_y,
+                 {what, ": SNOOP_DATA did not carry the committed word 1 of Y"});
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4448,6 +4565,7 @@ module weever_l1d_tb;
       "f8_once_secured_regain": case_f8_once_secured_regain();
       "f9_plain_after_commit": case_f9_plain_after_commit();
       "f11_commit_under_loads": case_f11_commit_under_loads();
+      "f13_snoop_between_scans": case_f13_snoop_between_scans();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4592,6 +4710,7 @@ module weever_l1d_tb;
       "once_secured_regain": test_finding("f8_once_secured_regain");
       "plain_after_commit": test_finding("f9_plain_after_commit");
       "commit_under_loads": test_finding("f11_commit_under_loads");
+      "snoop_between_scans": test_finding("f13_snoop_between_scans");
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
