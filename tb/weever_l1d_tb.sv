@@ -4550,6 +4550,121 @@ module weever_l1d_tb;
     end
   endtask
 
+  // X is granted ONCE during the commit, and its check, waiting for the plain loads released with
+  // the store, decides while the commit secures and leaves X in M with its entry busy. The REGAIN
+  // of W below X is held, so that X stays owned and not yet secured while a snoop that passes
+  // takes it. The commit then regains X after W, while the held entry still covers the same line.
+  task automatic case_sr5_held_once_snooped();
+    localparam int WAIT_LIMIT = 600;
+    localparam int LOADS = 8;
+    int delays[$] = '{0, 4, 12, 30};
+
+    for (int variant = 0; variant < 2 * delays.size(); variant++) begin
+      line_addr_t w, x;
+      bit [1:0] snoop_type;
+      bit [255:0] data_x;
+      longint tx_serial, commit_serial, release_edge, answered_edge;
+      longint loads[$];
+      int id, waited, delay, way, writebacks;
+      bit once_fill, regained_once;
+      string what, order;
+
+      start_case("sr5_held_once_snooped");
+      snoop_type = variant % 2 ? SNOOP_READ : SNOOP_WRITE;
+      delay = delays[variant / 2];
+      what = $sformatf("%s on word 8 of X %0d edges after the last released load", snoop_name(snoop_type), delay);
+      w = fresh_line();
+      x = fresh_line();
+      bring_line(w);
+
+      // W written, and lost to another L1's store to word 8
+      do_command(OP_BEGIN);
+      void'(store_word(line_base(w) + 52'd8, random64(), 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, w, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 8 of W"});
+      l2.held_lines[w] = 1;
+
+      // X missed by a transactional store of beat 0, granted ONCE after the COMMIT
+      l2.remote_tracked[x] = 1;
+      l2.held_lines[x] = 1;
+      data_x = random256();
+      tx_serial = store(line_base(x), 32'hffff_ffff, data_x, 1'b1);
+      for (int k = 0; k < LOADS; k++)
+        loads.push_back(load(line_base(x) + 52'(8 * (k % 4))));
+      wait_misses(x, 1);
+      for (waited = 0; waited < 40 && (lsu.valid || lsu.queue.size() > 0); waited++)
+        @(negedge clk);
+      wait_edges(4);
+      check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h000f,
+                 {what, ": the transactional store sent no OWN with mask 000f"});
+
+      way = l2.find_way(x);
+
+      l2.regains.delete();
+      writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+      commit_serial = command(OP_COMMIT);
+      release_edge = now_edge + 8;
+      while (now_edge < release_edge)
+        @(negedge clk);
+      l2.held_lines.delete(x);
+      wait_beat(x, 3, release_edge);
+      once_fill = beat_edge(x, 3, release_edge) > 0;
+      check_case(once_fill, {"bench: ", what, ": the ONCE fill of X did not arrive"});
+
+      // the snoop while the REGAIN of W waits for its fill
+      for (waited = 0; waited < WAIT_LIMIT && l2.regains.size() == 0; waited++)
+        @(negedge clk);
+      check_case(l2.regains.size() == 1 && l2.regains[0] == w, {what, ": the COMMIT sent no REGAIN of W"});
+      foreach (loads[k])
+        wait_request(loads[k]);
+      wait_request(tx_serial);
+      wait_edges(delay);
+      id = snoop_line(snoop_type, x, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_case(!cmt.results[commit_serial].done, {"bench: ", what, ": the COMMIT was answered before the snoop"});
+      check_answer(id, RESULT_ACCEPT, 1, 0, what);
+      wait_edges(8);
+      l2.held_lines.delete(w);
+
+      // the second round regains X while the entry of the ONCE check still holds it
+      wait_command(commit_serial, WAIT_LIMIT);
+      answered_edge = cmt.results[commit_serial].answer_edge;
+      order = "";
+      foreach (l2.regains[k])
+        order = {order, k > 0 ? ", " : "", l2.regains[k] == x ? "X" : l2.regains[k] == w ? "W" : "other"};
+      regained_once = l2.last_miss_type[x] == MISS_REGAIN;
+      $display("%s: %s: REGAIN order %s, %0d misses of X, COMMIT %s answered %0d after %0d cycles",
+               case_name, what, order == "" ? "none" : order, misses_of(x),
+               cmt.results[commit_serial].done ? "" : "not", cmt.results[commit_serial].reason,
+               (cmt.results[commit_serial].done ? answered_edge : now_edge) - cmt.results[commit_serial].accept_edge);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 $sformatf("%s: COMMIT not answered 0 within %0d cycles", what, WAIT_LIMIT));
+      check_case(l2.regains.size() == 2 && l2.regains[0] == w && l2.regains[1] == x,
+                 $sformatf("%s: REGAIN order %s, not W and then X", what, order));
+      check_case(regained_once && l2.last_miss_mask[x] == 16'h000f && l2.find_way(x) == way,
+                 $sformatf("%s: the REGAIN of X did not name the written beat 0 in way %0d of the held entry", what, way));
+      check_case(answered_ok(tx_serial), {what, ": the transactional store not answered OK"});
+      foreach (loads[k])
+        check_case(answered_ok(loads[k]), $sformatf("%s: released load %0d of X not answered OK", what, k));
+
+      // X leaves after the commit, with the committed words
+      wait_castout(x, CO_ONCE_WRITEBACK);
+      quiesce();
+      check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks + 1,
+                 $sformatf("%s: %0d ONCE_WRITEBACKs of X after the commit, expected 1", what,
+                           l2.castouts_by_kind[CO_ONCE_WRITEBACK] - writebacks));
+      check_case(!l2.last_castout_edge.exists(x) || l2.last_castout_edge[x] >= answered_edge,
+                 {what, ": X was written back before the COMMIT was answered"});
+      for (int word = 0; word < 4; word++)
+        check_case(l2_word(x, word) == data_x[64 * word +: 64],
+                   $sformatf("%s: word %0d of X in the L2 image is %h, the transaction stored %h", what, word,
+                             l2_word(x, word), data_x[64 * word +: 64]));
+      l2.remote_tracked.delete(x);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -4566,6 +4681,7 @@ module weever_l1d_tb;
       "f9_plain_after_commit": case_f9_plain_after_commit();
       "f11_commit_under_loads": case_f11_commit_under_loads();
       "f13_snoop_between_scans": case_f13_snoop_between_scans();
+      "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -4711,6 +4827,7 @@ module weever_l1d_tb;
       "plain_after_commit": test_finding("f9_plain_after_commit");
       "commit_under_loads": test_finding("f11_commit_under_loads");
       "snoop_between_scans": test_finding("f13_snoop_between_scans");
+      "held_once_snooped": test_finding("sr5_held_once_snooped");
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
