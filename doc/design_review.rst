@@ -533,11 +533,31 @@ cases below.
        line that it has written aborts on every retry, so it never commits.
      - Fixed in the interface text (Commit, ONCE grants, Latency and throughput,
        Limitations); no RTL change.
+   * - F-13
+     - serious
+     - A snoop that passes the conflict check (a WRITE on words that the transaction has
+       not written, or a READ) takes an owned written line X after the commit's scan for
+       lost lines has passed X as owned and before its securing scan reaches it. X is
+       then lost but was not counted in the round, and the commit regains it after a line
+       Y of higher address that it has already secured. As in F-8, another committing L1
+       that holds X secured until it regains Y has its WRITE on Y rejected without
+       counting, and neither commit ends.
+     - Open, and shown by the directed case ``snoop_between_scans``, where the L2 model
+       plays the other L1: with the WRITE on X accepted 3 to 15 edges after the COMMIT,
+       the commit sends REGAIN Y and then REGAIN X and rejects the other L1's WRITE on Y
+       34 to 40 times without counting until the bench gives way; from 0 to 2 edges the
+       order is X, Y, and from 16 edges on X is secured and the WRITE is rejected. Found
+       by reasoning during the fix of F-8, which closed the same window for a ONCE check.
+       A fix could reject passing snoops on owned written lines from the commit's first
+       scan, as on secured lines, or restart the round when a line is lost in the
+       window. The release and the RTL since both have it.
 
-The directed cases of F-8, F-9 and F-11 are runs of the testbench outside the sign-off
-list, and ``make review-cases`` runs them in the simulator, in CI too. The case of F-9
-fails on the RTL and stands as a listed miss in ``tests/listed_misses.txt``, with a line
-that its failing log must hold, and the case of F-8 passes since its fix. The target
-fails on any other failure, on a listed case that passes and on a row that names no case
-that was run. Release 1.0 was signed off before these cases were written, and its RTL has
-both faults.
+The directed cases of F-8, F-9, F-11 and F-13, and ``sr5_held_once_snooped`` (a ONCE
+line held by the commit and then taken by a passing snoop, so that two entries cover one
+line and way; it passes), are runs of the testbench outside the sign-off list, and ``make
+review-cases`` runs them in the simulator, in CI too. The cases of F-9 and F-13 fail on
+the RTL and stand as listed misses in ``tests/listed_misses.txt``, each with a line that
+its failing log must hold, and the case of F-8 passes since its fix. The target fails on
+any other failure, on a listed case that passes and on a row that names no case that was
+run. Release 1.0 was signed off before these cases were written, and its RTL has the
+faults F-8, F-9 and F-13.

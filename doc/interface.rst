@@ -1491,7 +1491,11 @@ The following weaknesses are known and are not built around.
   it, and the re-executed transaction overwrites that store (F-9, shown by a directed
   case). A core that sends no store after an outermost COMMIT until its answer does not
   meet it, and needs this also because a commit that aborts for a conflict leaves the
-  same hazard for a store that was already accepted. The OWN of a load of a lost written
+  same hazard for a store that was already accepted. A snoop that passes the conflict
+  check and takes an owned written line after the commit's scan for lost lines has passed
+  it, and before the line is secured, makes the commit regain that line after lines above
+  it, which can leave two commits waiting on each other as above (F-13, shown by a
+  directed case). The OWN of a load of a lost written
   line names the load's words as words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
   A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed
   case under a full load stream did not show it.

@@ -749,11 +749,13 @@ run asserts the latency bounds. The runs are:
        mutants, one after another with a reset before each (``+case=NAME`` plays one).
        Each case prints its result, and the run lists the cases that failed.
 
-Three more runs play the directed cases of the findings F-8, F-9 and F-11 of the Weever-L1D
-design review (``+test=once_secured_regain``, ``+test=plain_after_commit`` and
-``+test=commit_under_loads``). They stand outside the list above, which is the sign-off
-bench, because they were written after the release was signed off, and the second still
-fails on the RTL. ``make review-cases`` runs them against the listed misses.
+Five more runs play the directed cases of the findings F-8, F-9, F-11 and F-13 of the
+Weever-L1D design review (``+test=once_secured_regain``, ``+test=plain_after_commit``,
+``+test=commit_under_loads`` and ``+test=snoop_between_scans``) and of a held ONCE line
+taken by a passing snoop (``+test=held_once_snooped``). They stand outside the list above,
+which is the sign-off bench, because they were written after the release was signed off,
+and the cases of F-9 and F-13 still fail on the RTL. ``make review-cases`` runs them
+against the listed misses.
 
 No output is judged before the first edge at which the reset has acted, because until
 then the netlists' flops hold their start values.

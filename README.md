@@ -47,9 +47,9 @@ Its layouts and views are line for line those of release-1
 (fixed in `e806dec`).
 
 Sign-off judges the block against the specification's bench. Directed cases written after
-the release show two serious faults in its RTL, F-8 and F-9 below, which the release
-carries. A core that uses the release must send no store after an outermost COMMIT until
-its answer, as the interface's limitations say, and F-8 can stall two committing cores.
+the release show three serious faults in its RTL, F-8, F-9 and F-13 below, which the
+release carries. A core that uses the release must send no store after an outermost COMMIT until
+its answer, as the interface's limitations say, and F-8 and F-13 can stall two committing cores.
 
 Since the release, the RTL of the main branch has the fix of F-8 (commit `9cd05ec`). Its
 layout was built at run f8-1 ([runs/f8-1.rst](runs/f8-1.rst)) and passes CI, but no
@@ -99,6 +99,10 @@ specification:
   miss. F-8, found by the same reading (a ONCE check during a commit can break the
   REGAIN order and stall two commits), is in the release but fixed in the RTL since, and
   its case passes.
+- F-13, serious, found while fixing F-8 and shown by a directed case that fails on the
+  RTL of the release and of the main branch: a passing snoop that takes an owned written
+  line between the commit's two scans breaks the REGAIN order, and two committing cores
+  can wait on each other. It is a listed miss of `make review-cases`.
 - F-10: the OWN of a load of a lost written line makes the L2 abort other cores'
   read-only transactions. F-11 (plain loads holding off a commit) was not shown by its
   directed case, which covers loads of other lines only.
@@ -125,7 +129,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
-| `make review-cases` | the directed cases of the findings F-8, F-9 and F-11 in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
+| `make review-cases` | the directed cases of the findings F-8, F-9, F-11 and F-13, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
