@@ -172,6 +172,24 @@ something is listed below the table.
      - 0
      - 0
      - 25,001
+   * - f8-1 A
+     - fix of F-8 (``9cd05ec``)
+     - GDS and own checks; no sign-off run
+     - +46
+     - 0
+     - +10
+     - 0
+     - 0
+     - not measured
+   * - f8-1 B
+     - the ECO on f8-1 A
+     - GDS and own checks; no sign-off run
+     - +18
+     - 0
+     - +10
+     - 0
+     - 0
+     - not measured
 
 Records
 -------
@@ -199,6 +217,8 @@ Records
 - ``release-2.rst``: the release run of the tagged commit, ``make signoff`` from a clean
   clone with both whole sign-off runs at the release bars (SIGNOFF PASS), the same
   layouts as release-1, and the own checks.
+- ``f8-1.rst``: the layout of both revisions with the fix of F-8, its flow figures against
+  release-2 and its own checks, without a sign-off run.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of release-1 wrote, 14 figures a level. The record checks of release-2
