@@ -48,8 +48,9 @@ Its layouts and views are line for line those of release-1
 
 Sign-off judges the block against the specification's bench. Directed cases written after
 the release show three serious faults in its RTL, F-8, F-9 and F-13 below, which the
-release carries. A core that uses the release must send no store after an outermost COMMIT until
-its answer, as the interface's limitations say, and F-8 and F-13 can stall two committing cores.
+release carries. A core that uses the release must send no store after an outermost
+COMMIT until its answer, as the interface's limitations say, and F-8 and F-13 can stall
+two committing cores.
 
 Since the release, the RTL of the main branch has the fix of F-8 (commit `9cd05ec`). Its
 layout was built at run f8-1 ([runs/f8-1.rst](runs/f8-1.rst)) and passes CI, but no
@@ -108,7 +109,9 @@ specification:
   directed case, which covers loads of other lines only.
 - 4 ways (`WAYS = 4`) is not verified; the release is built and signed off at 8 ways.
 - The mutant of the regain acceptance in the first reset cycle survives, argued
-  equivalent but not proved.
+  equivalent but not proved. The release runs' mutants check also left a survivor on
+  word 14 of the SR-6 cover, which the case `sr6_store_word14_once`, added to the cases
+  run after the release, catches for miss entry 0 only.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
