@@ -3849,33 +3849,50 @@ module weever_l1d_tb;
   endtask
 
   // A plain store to word 14 waits on the ONCE READ of word 0. A READ's ONCE grant covers no store,
-  // so the store misses with its own word once the entry is free.
+  // so the store misses with its own word once the entry is free. The pipe takes the lowest free
+  // entry, so blocker misses below put the READ in entry 0 to 3 in turn: the cover check is one
+  // copy per entry.
   task automatic case_sr6_store_word14_once();
-    line_addr_t x;
-    bit [63:0] value;
-    longint first, store_serial;
-
     start_case("sr6_store_word14_once");
-    x = fresh_line();
-    l2.forced_grant[x] = GRANT_ONCE;
-    l2.hold_fills = 1;
-    value = random64();
-    first = load(line_base(x));
-    store_serial = store_word(line_base(x) + 52'd112, value);
-    wait_misses(x, 1);
-    wait_edges(8);
-    l2.hold_fills = 0;
-    wait_request(first);
-    wait_request(store_serial);
-    check_case(answered_ok(first) && answered_ok(store_serial), "a request not answered OK");
-    check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h4000,
-               $sformatf("%0d misses for the line, last type %0d mask %h, expected 2 ending with OWN 4000",
-                         misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
-    wait_castout(x, CO_ONCE_WRITEBACK);
-    quiesce();
-    check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2_word(x, 14) == value,
-               "the stored word 14 did not leave as ONCE_WRITEBACK");
-    l2.forced_grant.delete(x);
+    for (int intended = 0; intended < 4; intended++) begin
+      line_addr_t x;
+      bit [63:0] value;
+      longint first, store_serial;
+      int entry;
+      string what;
+
+      what = $sformatf("READ in entry %0d", intended);
+      if (intended > 0)
+        occupy_entries(intended, 3);
+      x = fresh_line();
+      l2.forced_grant[x] = GRANT_ONCE;
+      l2.hold_fills = 1;
+      value = random64();
+      first = load(line_base(x));
+      store_serial = store_word(line_base(x) + 52'd112, value);
+      wait_misses(x, 1);
+
+      entry = -1;
+      foreach (l2.entries[i])
+        if (l2.entries[i].valid && l2.entries[i].line == x)
+          entry = i;
+      check_case(entry == intended, $sformatf("bench: %s intended, the miss named entry %0d", what, entry));
+
+      wait_edges(8);
+      l2.hold_fills = 0;
+      wait_request(first);
+      wait_request(store_serial);
+      check_case(answered_ok(first) && answered_ok(store_serial), {what, ": a request not answered OK"});
+      check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h4000,
+                 $sformatf("%s: %0d misses for the line, last type %0d mask %h, expected 2 ending with OWN 4000",
+                           what, misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      wait_castout(x, CO_ONCE_WRITEBACK);
+      quiesce();
+      check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2_word(x, 14) == value,
+                 {what, ": the stored word 14 did not leave as ONCE_WRITEBACK"});
+      l2.forced_grant.delete(x);
+      release_entries();
+    end
   endtask
 
   // A plain store to a line that the open transaction has written aborts the transaction with code
