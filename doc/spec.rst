@@ -822,11 +822,14 @@ case, a proof or an argument, and the design was not changed for any of them:
        repeats the proof, and with ``--reserve 5`` it finds a trace that takes slot 15.
    * - ``l1d_lookup_pipe.sv:627``, word 14 of the cover taken as covered in the SR-6
        check of a request that waited on an entry
-     - Caught by ``sr6_store_word14_once``, written after the release: a plain store to
-       word 14 that waited on a ONCE grant of a READ must miss again with OWN, and the
-       mutant serves it from the READ's fill. The case allocates entry 0, so the same
-       fault in one other entry alone would not be caught. The release runs did not have
-       this case.
+     - Answered by ``sr6_store_word14_once``, written after the release: a plain store
+       to word 14 that waited on a ONCE grant of a READ must miss again with OWN, and the
+       mutant serves it from the READ's fill. Sign-off's mutant sits in the copy of the
+       loop for miss entry 2, so the case plays its scenario with the READ's miss in
+       entries 0 to 3 and checks the entry id on the miss channel. On hand-made copies of
+       the RTL it fails with the fault in any one of those entries. Entries 4 to 15 are not
+       played. No sign-off mutants check has yet run with the four variants: the CI run of
+       ``f6ee601``, with the case for entry 0 alone, still left the mutant a survivor.
    * - ``l1d_miss_entries.sv:169``, the regain acceptance without its reset term
      - Not proved, so it stays a known weakness of the testbench. The mutant accepts a
        pending REGAIN at the edge that samples the reset, where the reset keeps the entry

@@ -110,8 +110,10 @@ specification:
 - 4 ways (`WAYS = 4`) is not verified; the release is built and signed off at 8 ways.
 - The mutant of the regain acceptance in the first reset cycle survives, argued
   equivalent but not proved. The release runs' mutants check also left a survivor on
-  word 14 of the SR-6 cover, which the case `sr6_store_word14_once`, added to the cases
-  run after the release, catches for miss entry 0 only.
+  word 14 of the SR-6 cover, in the copy for miss entry 2. The case
+  `sr6_store_word14_once`, added to the cases run after the release, now plays entries 0
+  to 3 and fails on hand-made copies of that fault; sign-off's mutants check has not yet
+  been run with it.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
