@@ -828,8 +828,9 @@ case, a proof or an argument, and the design was not changed for any of them:
        loop for miss entry 2, so the case plays its scenario with the READ's miss in
        entries 0 to 3 and checks the entry id on the miss channel. On hand-made copies of
        the RTL it fails with the fault in any one of those entries. Entries 4 to 15 are not
-       played. No sign-off mutants check has yet run with the four variants: the CI run of
-       ``f6ee601``, with the case for entry 0 alone, still left the mutant a survivor.
+       played. The CI run of ``f6ee601``, with the case for entry 0 alone, left the mutant
+       a survivor. The CI run of ``c717c0b``, with the four variants, has sign-off's mutants
+       check catch it in the cases run (all drawn mutants 100%, control mutants 90%).
    * - ``l1d_miss_entries.sv:169``, the regain acceptance without its reset term
      - Not proved, so it stays a known weakness of the testbench. The mutant accepts a
        pending REGAIN at the edge that samples the reset, where the reset keeps the entry

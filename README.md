@@ -79,7 +79,7 @@ those of the release.
 | revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-2, sign-off |
 | revision B change | at most 4% of cells | 2.21% (1,719 of 77,897); no register, clock gate or clock buffer changed | release-2, ECO change report |
 | make signoff | within 5 hours | 2 h 42 min, peak 42.4 GB | release-2 |
-| CI | well under 180 minutes | 2,656 s (44 min), peak 18.6 GB, with an empty HOME | `.ci/run` from a fresh clone of `e806dec` |
+| CI | well under 180 minutes | 1,680 s (28 min), peak 25.2 GB, with an empty HOME | `.ci/run` from a fresh clone of `c717c0b`, with the fix of F-8 |
 
 Closed in this release: the fixed outline, the findings F-1, F-2 and F-4 to F-6 of the
 design review (each with a directed case that fails on the RTL before its fix), the text
@@ -110,10 +110,9 @@ specification:
 - 4 ways (`WAYS = 4`) is not verified; the release is built and signed off at 8 ways.
 - The mutant of the regain acceptance in the first reset cycle survives, argued
   equivalent but not proved. The release runs' mutants check also left a survivor on
-  word 14 of the SR-6 cover, in the copy for miss entry 2. The case
-  `sr6_store_word14_once`, added to the cases run after the release, now plays entries 0
-  to 3 and fails on hand-made copies of that fault; sign-off's mutants check has not yet
-  been run with it.
+  word 14 of the SR-6 cover, in the copy for miss entry 2, which the release's bench
+  does not catch. The case `sr6_store_word14_once`, added to the cases run after the
+  release, plays entries 0 to 3, and with it CI's mutants check catches that mutant.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
