@@ -105,6 +105,6 @@ What this run does not show
 ---------------------------
 
 The release run judges the block against the sign-off bench of the specification. The
-directed cases of the findings F-8 and F-9, written after ``4759e3f``, fail on the same
-RTL and are not part of that bench, so the release carries both faults. They are listed
+directed cases of the findings F-8, F-9 and F-13, written after ``4759e3f``, fail on the
+same RTL and are not part of that bench, so the release carries the three faults. They are listed
 in the design review and the README.
