@@ -19,3 +19,7 @@ endef
 define picture
 	QT_QPA_PLATFORM=offscreen $(PICTURE) $(1)
 endef
+
+# testbench runs of one test in the simulator, and the folder of their logs
+SIMULATE_TEST = tools/sim_rtl.sh
+SIMULATE_LOGS = build/tb/poppy
