@@ -41,10 +41,10 @@ Every own check passed on both revisions:
    X-CHECK PASS: 16 control output bits known in each of 300 cycles after a reset of 4 cycles
    clock gating: 12890 of 16876 flops behind 74 clock gates, 76.4%, 85 ungated registers of 8 bits or more
    floorplan check: passed
-   eqcheck: PASS, build/weever_l1d/6_final.v equals the RTL
    revb: changed cells 1610 of 77388 (2.08%, limit 4%): added 953, resized 445, Vt-swapped 192, moved 20, removed 0
    revb: 0 of 18141 registers, clock gates and clock buffers changed
-   eqcheck: PASS, build/weever_l1d_revb/6_final.v equals the RTL
+
+The equivalence proofs of both routed netlists against the RTL passed as well.
 
 What this run does not show
 ---------------------------

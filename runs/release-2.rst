@@ -92,12 +92,11 @@ All passed, on both revisions where they apply:
    fast  insertion 194.5 ps (limit 380 ps), skew over flops and macros 33.6 ps (limit 60 ps)
    clock gating: 12890 of 16875 flops behind 74 clock gates, 76.4%, 85 ungated registers of 8 bits or more
    floorplan check: passed
-   eqcheck: PASS, build/weever_l1d/6_final.v equals the RTL
    revb: changed cells 1719 of 77897 (2.21%, limit 4%): added 1059, resized 414, Vt-swapped 220, moved 26, removed 0
    revb: 0 of 18282 registers, clock gates and clock buffers changed
 
-Revision B's tree gives 287.4 ps and 40.2 ps at SS and 195.1 ps and 33.9 ps at FF, and its
-netlist is proved equal to the RTL too. The hand-off read-back of each revision passed
+The routed netlists of both revisions were proved equal to the RTL. Revision B's tree
+gives 287.4 ps and 40.2 ps at SS and 195.1 ps and 33.9 ps at FF. The hand-off read-back of each revision passed
 every view (views, abstract, model and timing at both corners, the SDC of both modes at
 both corners).
 

@@ -48,4 +48,4 @@ equivalence:
 REVIEW_CASES = plain_after_commit commit_under_loads once_secured_regain snoop_between_scans held_once_snooped
 
 review-cases:
-	scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)
+	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)

@@ -8,7 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 misses=$1
 shift
-sim_dir=build/tb
+simulate=${SIMULATE_TEST:?the simulator script is not set}
+sim_logs=${SIMULATE_LOGS:?the simulator log folder is not set}
 status=0
 passed=0
 failed=0
@@ -19,9 +20,9 @@ if [ ! -f "$misses" ]; then
 fi
 
 for case in "$@"; do
-  log=$sim_dir/poppy/test=$case.log
+  log=$sim_logs/test=$case.log
   rm -f "$log"
-  BUILD_DIR=$sim_dir tools/sim_rtl.sh "+test=$case" > /dev/null 2>&1
+  BUILD_DIR=$(dirname "$sim_logs") $simulate "+test=$case" > /dev/null 2>&1
   row=$(grep -v '^#' "$misses" | awk -v name="$case" '$1 == name')
   finding=$(echo "$row" | awk '{print $2}')
   says=$(echo "$row" | sed -E 's/^[^ ]+ +[^ ]+ +//')
