@@ -79,7 +79,7 @@ those of the release.
 | revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-2, sign-off |
 | revision B change | at most 4% of cells | 2.21% (1,719 of 77,897); no register, clock gate or clock buffer changed | release-2, ECO change report |
 | make signoff | within 5 hours | 2 h 42 min, peak 42.4 GB | release-2 |
-| CI | well under 180 minutes | 1,680 s (28 min), peak 25.2 GB, with an empty HOME | `.ci/run` from a fresh clone of `c717c0b`, with the fix of F-8 |
+| CI | well under 180 minutes | 1,838 s (31 min), peak 24.8 GB, with an empty HOME | `.ci/run` from a fresh clone of `880b3ec`, with the fix of F-8 |
 
 Closed in this release: the fixed outline, the findings F-1, F-2 and F-4 to F-6 of the
 design review (each with a directed case that fails on the RTL before its fix), the text
