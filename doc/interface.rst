@@ -966,7 +966,16 @@ The outermost COMMIT is answered when three things are done, in this order:
    The ANSWER follows.
 
 While a commit is securing, a snoop to a secured written line that does not conflict is
-rejected, with tracked 1, without counting. The line of a REGAIN counts as secured from
+rejected, with tracked 1, without counting. The same holds for every owned written line
+while a round's two scans run, from its scan for lost lines until its securing scan has
+decided every owned written line (the REGAIN is sent, or all lines are secured at once).
+A line taken between the two scans would be lost but missed by the round, and the commit
+would regain it after lines above it that are already secured, out of ascending order
+(F-13). The scans wait only for the block's own tag reads, one stolen array cycle each
+(see Latency and throughput), so such a reject ends without help from the L2 or another
+L1. While a REGAIN is outstanding, and while the tracker waits for the OWN of a load or a
+store, a snoop that does not conflict is served on owned lines that are not secured, as
+under Snoops. The line of a REGAIN counts as secured from
 the edge of its last fill beat, so that a snoop accepted between that beat and the
 install, which is decided against the granted line (see Snoop and fill to the same
 way), cannot take the line again. Conflicting snoops count as usual, and an abort at
@@ -1353,8 +1362,13 @@ same edge as the outermost COMMIT counts as accepted before it, so the COMMIT wa
 such a store too. The COMMIT does not wait for transactional loads, and a load that
 passes S3 after the flags have cleared runs as a plain load. A non-transactional store
 waits for nothing at a commit, but one that meets a written line aborts the transaction
-(see Plain stores to written lines). The core sends no transactional request after an
-outermost COMMIT until its answer.
+(see Plain stores to written lines). The core sends no store, transactional or not, and
+no other transactional request after an outermost COMMIT until its answer, as a core does
+that sends its stores at retirement. A store that breaks this rule is carried out as a
+plain store in acceptance order. If it meets a written line while the commit secures, it
+ends the commit with code 10 as above, and whenever the commit ends in an abort the store
+stands. The transaction run again can then overwrite the store or read its value, against
+program order (F-9). Loads may follow the COMMIT at once.
 
 Abort and transactional requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1486,16 +1500,10 @@ The following weaknesses are known and are not built around.
 * A transaction that makes a plain store to a line that it has written aborts with code
   10 each time (see Plain stores to written lines), so run again unchanged it never
   commits; the core must take its fallback path.
-* Open findings of the Weever-L1D design review, found by reading after the fixes. A plain
-  store issued after an outermost COMMIT that reaches S3 while the commit secures ends
-  it, and the re-executed transaction overwrites that store (F-9, shown by a directed
-  case). A core that sends no store after an outermost COMMIT until its answer does not
-  meet it, and needs this also because a commit that aborts for a conflict leaves the
-  same hazard for a store that was already accepted. A snoop that passes the conflict
-  check and takes an owned written line after the commit's scan for lost lines has passed
-  it, and before the line is secured, makes the commit regain that line after lines above
-  it, which can leave two commits waiting on each other as above (F-13, shown by a
-  directed case). The OWN of a load of a lost written
+* Open findings of the Weever-L1D design review, found by reading after the fixes. A store
+  that the core sends after an outermost COMMIT and before its answer breaks the rule of
+  Commit and stores in flight, and the transaction run again after an abort can overwrite
+  it (F-9). The OWN of a load of a lost written
   line names the load's words as words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
   A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed
   case under a full load stream did not show it.

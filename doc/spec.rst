@@ -345,7 +345,9 @@ lost lines, and the clear would then commit the line without a REGAIN. The exten
 cycle sees the line as lost and starts another round. Since the fix of F-8 such a check
 leaves an owned written line alone while the commit secures, so the extension no longer
 meets that case. It is kept, and costs at most two cycles a check. Secured written lines reject non-conflicting snoops without
-counting them, and the line of a REGAIN counts as secured from its last fill beat,
+counting them, and so does every owned written line while a round's two scans run, because a line taken
+between them would be missed by the round and regained after lines above it (F-13). The scans wait only for
+the block's own tag reads, so these rejects end without help from outside. The line of a REGAIN counts as secured from its last fill beat,
 because a snoop between that beat and the install is decided against the granted line.
 The ascending order keeps two commits that hold disjoint words of the same lines from
 taking the lines from each other without end.
@@ -358,7 +360,9 @@ notice. The rollback pulse comes in the cycle after the abort is decided and tak
 effect at the end of that cycle. It cancels every entry that keeps written words, and
 the rest of such an entry's fill is dropped. After an abort that the block started, the
 tracker holds the ABORTED state until the core sends ACK. The tracker takes commands
-from a queue of four, one at a time, and a notice leaves before any later answer. The
+from a queue of four, one at a time, and a notice leaves before any later answer. The core sends no store
+after an outermost COMMIT until its answer (F-9): a commit can still end in an abort, and an accepted store
+cannot be withdrawn, so a store sent earlier could be overwritten by the transaction run again. The
 rules, with the L2's obligations, are given in the Weever-L1D interface.
 
 Clocks, resets and modes
