@@ -475,7 +475,8 @@ Encodings
    * - ``l2_rsp_result``
      - 1
      - REJECT
-     - The snoop conflicts with the open transaction and changed nothing. The L2
+     - The snoop conflicts with the open transaction, or meets a line that a commit holds
+       (see Commit), and changed nothing. The L2
        retries it later.
 
 .. list-table:: Miss types (``l2_miss_type``), fill states (``l2_fill_state``) and castout kinds (``l2_co_kind``)
@@ -900,7 +901,8 @@ any other line follows the plain MESI rows below. With limit 0 the first conflic
 aborts. The count is 8 bits, saturates, and is held at 0 while no transaction is active.
 A reject changes nothing else. While no transaction is active no snoop conflicts.
 
-A snoop that does not conflict is served, and the line's tracking survives it.
+A snoop that does not conflict is served, and the line's tracking survives it, except on
+a written line that a commit holds (see Commit).
 
 .. list-table:: Served snoops
    :header-rows: 1
@@ -968,14 +970,16 @@ The outermost COMMIT is answered when three things are done, in this order:
 While a commit is securing, a snoop to a secured written line that does not conflict is
 rejected, with tracked 1, without counting. The same holds for every owned written line
 while a round's two scans run, from its scan for lost lines until its securing scan has
-decided every owned written line (the REGAIN is sent, or all lines are secured at once).
+decided every owned written line. The scans end before the round's REGAIN asks for a miss
+entry, and before the cycle in which all lines are secured at once.
 A line taken between the two scans would be lost but missed by the round, and the commit
 would regain it after lines above it that are already secured, out of ascending order
 (F-13). The scans wait only for the block's own tag reads, one stolen array cycle each
 (see Latency and throughput), so such a reject ends without help from the L2 or another
-L1. While a REGAIN is outstanding, and while the tracker waits for the OWN of a load or a
-store, a snoop that does not conflict is served on owned lines that are not secured, as
-under Snoops. The line of a REGAIN counts as secured from
+L1. While a REGAIN waits for a miss entry or for its fill, and while the tracker waits for
+the OWN of a load or a store, a snoop that does not conflict is served on owned lines that
+are not secured, as under Snoops. Lines secured before such a wait stay secured, since
+each lies below the round's lowest lost line. The line of a REGAIN counts as secured from
 the edge of its last fill beat, so that a snoop accepted between that beat and the
 install, which is decided against the granted line (see Snoop and fill to the same
 way), cannot take the line again. Conflicting snoops count as usual, and an abort at
@@ -1362,13 +1366,19 @@ same edge as the outermost COMMIT counts as accepted before it, so the COMMIT wa
 such a store too. The COMMIT does not wait for transactional loads, and a load that
 passes S3 after the flags have cleared runs as a plain load. A non-transactional store
 waits for nothing at a commit, but one that meets a written line aborts the transaction
-(see Plain stores to written lines). The core sends no store, transactional or not, and
-no other transactional request after an outermost COMMIT until its answer, as a core does
-that sends its stores at retirement. A store that breaks this rule is carried out as a
-plain store in acceptance order. If it meets a written line while the commit secures, it
-ends the commit with code 10 as above, and whenever the commit ends in an abort the store
-stands. The transaction run again can then overwrite the store or read its value, against
-program order (F-9). Loads may follow the COMMIT at once.
+(see Plain stores to written lines). Every transactional store of the transaction must be
+accepted no later than the edge of its outermost COMMIT. After that COMMIT the core sends
+no store, transactional or not, and no other transactional request until the COMMIT's
+answer, as a core does that sends its stores at retirement. The block does not check this
+rule. A plain store that breaks it is carried out in acceptance order, and if it meets a
+written line while the commit secures it ends the commit with code 10 as above. Whenever
+the commit then ends in an abort, the store stands, and the transaction run again can
+overwrite it or read its value against program order (F-9). A transactional store that
+breaks the rule may join the transaction or run as a plain store, depending on when it
+passes S3. Plain loads may follow the COMMIT at once. They can return the transaction's
+written data, which the core must discard if the COMMIT is answered with an abort code,
+and a plain load miss that finds every way of its set tracked aborts the commit with code
+7 (F-16).
 
 Abort and transactional requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
