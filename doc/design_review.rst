@@ -542,15 +542,23 @@ cases below.
        Y of higher address that it has already secured. As in F-8, another committing L1
        that holds X secured until it regains Y has its WRITE on Y rejected without
        counting, and neither commit ends.
-     - Open, and shown by the directed case ``snoop_between_scans``, where the L2 model
-       plays the other L1: with the WRITE on X accepted 3 to 15 edges after the COMMIT,
-       the commit sends REGAIN Y and then REGAIN X and rejects the other L1's WRITE on Y
-       34 to 40 times without counting until the bench gives way; from 0 to 2 edges the
-       order is X, Y, and from 16 edges on X is secured and the WRITE is rejected. Found
-       by reasoning during the fix of F-8, which closed the same window for a ONCE check.
-       A fix could reject passing snoops on owned written lines from the commit's first
-       scan, as on secured lines, or restart the round when a line is lost in the
-       window. The release and the RTL since both have it.
+     - Fixed in the RTL after freeze (Reject non-conflicting snoops on owned written lines
+       while the commit scans (F-13)). From the start of a round's scan for lost lines until
+       its securing scan has decided every owned written line, the tracker holds
+       ``commit_scanning``, and the snoop checker treats every owned written line as
+       secured: a snoop that does not conflict is rejected with tracked 1 and is not
+       counted. The scans wait only for the block's own tag reads, and the flag drops before
+       the round's REGAIN asks for a miss entry, so the rejects end without help from the L2
+       or another L1. Of the two ways named above, rejecting from the first scan until the
+       clear would have held lines while the REGAIN waits on the L2, which can close a cycle
+       of waits between two commits, and restarting the round would have had to give up
+       lines already secured. Shown by the directed case ``snoop_between_scans``, where the
+       L2 model plays the other L1: before the fix, with the WRITE on X accepted 3 to 15
+       edges after the COMMIT, the commit sent REGAIN Y and then REGAIN X and rejected the
+       other L1's WRITE on Y 34 to 40 times without counting until the bench gave way. Since
+       the fix the WRITE on X is rejected from 3 edges on, the commit sends REGAIN Y alone
+       and is answered after 37 or 38 cycles, and from 0 to 2 edges the order stays X, Y.
+       Release 1.0 has the fault.
 
 The directed cases of F-8, F-9, F-11 and F-13, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

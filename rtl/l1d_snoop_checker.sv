@@ -72,6 +72,7 @@ module l1d_snoop_checker
   input  logic [SETS-1:0][WAYS-1:0]        line_secured,
   input  logic                             secure_all,
   input  logic                             commit_securing,
+  input  logic                             commit_scanning,
   output logic                             conflict_abort_valid,
   output logic [7:0]                       conflict_abort_code,
   output logic [SET_BITS-1:0]              conflict_abort_set,
@@ -275,11 +276,13 @@ module l1d_snoop_checker
   logic [1:0] flag_state;
   logic       flag_secured;
 
+  // while the commit's two scans run every owned written line counts as secured, since one taken between
+  // them would be missed by the round and regained after lines above it
   always_comb begin
     flag_read    = 1'b0;
     flag_write   = 1'b0;
     flag_state   = MESI_I;
-    flag_secured = secure_all;
+    flag_secured = secure_all | commit_scanning;
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < WAYS; way++) begin
         flag_read    = flag_read | (b_line[set][way] & line_tx_read[set][way]);

@@ -44,6 +44,7 @@ module l1d_tx_tracker
   output logic [SETS-1:0][WAYS-1:0]        line_secured,
   output logic                             secure_all,
   output logic                             commit_securing,
+  output logic                             commit_scanning,
   input  logic                             once_check_accept,
   input  logic                             once_check_done,
 
@@ -456,6 +457,7 @@ module l1d_tx_tracker
       commit_tag_asked <= 1'b0;
       secure_all       <= 1'b0;
       commit_securing  <= 1'b0;
+      commit_scanning  <= 1'b0;
     end else begin
       case (commit_state)
         COMMIT_IDLE: begin
@@ -469,6 +471,7 @@ module l1d_tx_tracker
           if (drain_seen & ~tx_stores_in_flight) begin
             commit_state    <= COMMIT_SCAN;
             commit_securing <= 1'b1;
+            commit_scanning <= 1'b1;
             scan_lost       <= '1;
             scan_from_zero  <= '1;
             lowest_valid    <= 1'b0;
@@ -484,10 +487,12 @@ module l1d_tx_tracker
             scan_lost      <= '0;
             scan_from_zero <= '1;
           end else if (scan_lost[0]) begin
-            commit_state <= COMMIT_CHECK;
-            secure_all   <= 1'b1;
+            commit_state    <= COMMIT_CHECK;
+            secure_all      <= 1'b1;
+            commit_scanning <= 1'b0;
           end else begin
-            commit_state <= COMMIT_REGAIN;
+            commit_state    <= COMMIT_REGAIN;
+            commit_scanning <= 1'b0;
           end
         end
         COMMIT_TAG: begin
@@ -520,7 +525,8 @@ module l1d_tx_tracker
         // a load or store of the pipe is regaining a lost line, which may be the chosen one
         COMMIT_YIELD: begin
           if (~pipe_regain_busy) begin
-            commit_state   <= COMMIT_SCAN;
+            commit_state    <= COMMIT_SCAN;
+            commit_scanning <= 1'b1;
             scan_lost      <= '1;
             scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
@@ -528,7 +534,8 @@ module l1d_tx_tracker
         end
         COMMIT_WAIT: begin
           if (entry_done[regain_id]) begin
-            commit_state   <= COMMIT_SCAN;
+            commit_state    <= COMMIT_SCAN;
+            commit_scanning <= 1'b1;
             scan_lost      <= '1;
             scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
@@ -536,8 +543,9 @@ module l1d_tx_tracker
         end
         COMMIT_CHECK: begin
           if (any_lost) begin
-            secure_all     <= 1'b0;
-            commit_state   <= COMMIT_SCAN;
+            secure_all      <= 1'b0;
+            commit_state    <= COMMIT_SCAN;
+            commit_scanning <= 1'b1;
             scan_lost      <= '1;
             scan_from_zero <= '1;
             lowest_valid   <= 1'b0;

@@ -332,6 +332,7 @@ module weever_l1d
   logic [SETS-1:0][WAYS-1:0]        line_secured;
   logic                             secure_all;
   logic                             commit_securing;
+  logic                             commit_scanning;
   logic                             tracker_tag_request_valid;
   logic [SET_BITS-1:0]              tracker_tag_request_set;
   logic [WAY_BITS-1:0]              tracker_tag_request_way;
@@ -644,6 +645,7 @@ module weever_l1d
     .line_secured              (line_secured),
     .secure_all                (secure_all),
     .commit_securing           (commit_securing),
+    .commit_scanning           (commit_scanning),
     .conflict_abort_valid      (conflict_abort_valid),
     .conflict_abort_code       (conflict_abort_code),
     .conflict_abort_set        (conflict_abort_set),
@@ -703,6 +705,7 @@ module weever_l1d
     .line_secured              (line_secured),
     .secure_all                (secure_all),
     .commit_securing           (commit_securing),
+    .commit_scanning           (commit_scanning),
     .once_check_accept         (once_check_accept),
     .once_check_done           (once_check_done),
     .tracker_tag_request_valid (tracker_tag_request_valid),
