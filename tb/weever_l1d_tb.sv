@@ -4343,6 +4343,231 @@ module weever_l1d_tb;
     end
   endtask
 
+  function automatic int regains_of(line_addr_t line);
+    int count;
+    count = 0;
+    foreach (l2.regains[i])
+      if (l2.regains[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  // The transaction of case_f11_commit_under_loads: lines lost[0], owned and lost[1] of set 3 in
+  // ascending address, each written in word 1, and both lost lines taken by a WRITE on word 5.
+  task automatic f11_lose_lines(string what, output line_addr_t lost[2], output line_addr_t owned);
+    int id;
+
+    lost[0] = fresh_line();
+    owned = fresh_line();
+    lost[1] = fresh_line();
+    foreach (lost[k])
+      bring_line(lost[k]);
+    bring_line(owned);
+
+    do_command(OP_BEGIN);
+    foreach (lost[k])
+      void'(store_word(line_base(lost[k]) + 52'd8, random64(), 1'b1));
+    void'(store_word(line_base(owned) + 52'd8, random64(), 1'b1));
+    wait_lsu_idle();
+    foreach (lost[k]) begin
+      id = snoop_line(SNOOP_WRITE, lost[k], 16'h0020, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, $sformatf("%s: WRITE on word 5 of lost line %0d", what, k));
+    end
+    wait_edges(20);
+  endtask
+
+  // The same commit under streams that case_f11_commit_under_loads leaves out, one request offered
+  // every cycle: loads of the lost lines themselves, plain stores, and a mix. Kinds:
+  //   0 loads of both lost lines from the COMMIT's edge
+  //   1 loads of lost[1] from the edge after the REGAIN of lost[0] is sent
+  //   2 full-word stores to a line of another set
+  //   3 full-word stores to another line of the lost lines' set
+  //   4 stores to word 3 of the owned written line, which the transaction has not written
+  //   5 stores to word 3 of lost[1]
+  //   6 a load of a lost line, a store to a line of another set and a load of a line of the lost
+  //     lines' set, in turn
+  //   7 a load of a lost line, a store to another line of the lost lines' set and a load of a line
+  //     of another set, in turn
+  //   8 a store to another line of the lost lines' set and a load of a line of another set, in turn
+  task automatic f11_commit_under_stream(string name, int kinds[$]);
+    localparam int LOST = 2;
+    localparam int OWNED = 1;
+    localparam int STREAM = 600;
+    localparam int DRAIN_WAIT = 2;
+
+    // A stolen cycle waits at most the 2 cycles in which the hold entry drains. The commit alone
+    // reads LOST * (LOST + 1) / 2 + LOST * OWNED tags and writes 4 fill beats a lost line.
+    localparam int STOLEN = LOST * (LOST + 1) / 2 + LOST * OWNED + 4 * LOST;
+
+    // A load of a lost line sends OWN, after which the line is owned, so each lost line has at
+    // most one OWN under a stream. A round that meets an outstanding OWN yields until it is over
+    // and starts again, or, when the OWN ended after the round chose its line, sends a REGAIN for
+    // the line all the same. Either costs one more round, so there are at most 2 x LOST rounds of
+    // LOST + OWNED tag reads each. Such a round waits for at most one miss, which is less than a
+    // round of the commit alone, so the LOST extra rounds add at most the quiet latency once more.
+    // Each lost line has at most two fills, one for the OWN and one for such a REGAIN.
+    localparam int STOLEN_YIELD = 2 * LOST * (LOST + OWNED) + 2 * 4 * LOST;
+
+    // A store accepted at edge a is in S3 by cycle a + 3 after one stolen cycle. The rollback
+    // cycle is 2 later, the NOTICE is sampled at the edge after the next cycle and the ANSWER
+    // one edge after it.
+    localparam int ABORT_ANSWER = 3 + 2 + 2 + 1;
+
+    longint quiet;
+
+    start_case(name);
+    begin
+      line_addr_t lost[LOST], owned;
+      longint commit_serial;
+
+      f11_lose_lines("alone", lost, owned);
+      l2.regains.delete();
+      commit_serial = command(OP_COMMIT);
+      wait_command(commit_serial);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 "alone: COMMIT not answered 0");
+      check_case(l2.regains.size() == LOST, $sformatf("alone: %0d REGAIN misses, expected %0d", l2.regains.size(), LOST));
+      quiet = cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge;
+      $display("%s: commit alone answered after %0d cycles", case_name, quiet);
+      quiesce();
+    end
+
+    foreach (kinds[i]) begin
+      line_addr_t lost[LOST], owned, other, same;
+      longint commit_serial, start, latency, first_serial, first_accept, last_accept, bound, limit;
+      int kind, notices, owns[LOST], during;
+      bit aborts, loads_lost;
+      string what;
+
+      kind = kinds[i];
+      what = kind == 0 ? "loads of both lost lines"
+             : kind == 1 ? "loads of the upper lost line from the lower line's REGAIN"
+             : kind == 2 ? "full-word stores to a line of another set"
+             : kind == 3 ? "full-word stores to another line of the lost lines' set"
+             : kind == 4 ? "stores to an unwritten word of the owned written line"
+             : kind == 5 ? "stores to an unwritten word of the upper lost line"
+             : kind == 6 ? "loads of the lost lines, stores to a line of another set and loads of a line of their set"
+             : kind == 7 ? "loads of the lost lines and of a line of another set, and full-word stores to another line of the lost lines' set"
+             : "full-word stores to another line of the lost lines' set every other cycle";
+      aborts = kind == 4 || kind == 5;
+      loads_lost = kind == 0 || kind == 1 || kind == 6 || kind == 7;
+
+      f11_lose_lines(what, lost, owned);
+      other = fresh_line(5);
+      same = fresh_line();
+      bring_line(other);
+      bring_line(same);
+      foreach (lost[k])
+        owns[k] = misses_of(lost[k]);
+
+      l2.regains.delete();
+      notices = cmt.notices.size();
+      start = now_edge + 16;
+      commit_serial = command(OP_COMMIT, start);
+      if (kind == 1) begin
+        wait_misses(lost[0], owns[0] + 1);
+        check_case(misses_of(lost[0]) == owns[0] + 1 && l2.last_miss_type[lost[0]] == MISS_REGAIN,
+                   {what, ": the COMMIT sent no REGAIN of the lower lost line"});
+      end
+      first_serial = lsu.serial_counter + 1;
+      for (int k = 0; k < STREAM; k++) begin
+        longint not_before;
+        bit [51:0] word;
+        not_before = k > 0 || kind == 1 ? 0 : kind == 0 || kind >= 6 ? start : start + 1;
+        word = 52'(32 * (k % 4) + 8 * (k % 3));
+        case (kind)
+          0: void'(load(line_base(lost[k % 2]) + word, 1'b0, 0, not_before));
+          1: void'(load(line_base(lost[1]) + word, 1'b0, 0, not_before));
+          2: void'(store_word(line_base(other) + word, random64(), 1'b0, 0, not_before));
+          3: void'(store_word(line_base(same) + word, random64(), 1'b0, 0, not_before));
+          4: void'(store_word(line_base(owned) + 52'd24, random64(), 1'b0, 0, not_before));
+          5: void'(store_word(line_base(lost[1]) + 52'd24, random64(), 1'b0, 0, not_before));
+          6:
+            case (k % 3)
+              0: void'(load(line_base(lost[(k / 3) % 2]) + word, 1'b0, 0, not_before));
+              1: void'(store_word(line_base(other) + word, random64(), 1'b0, 0, not_before));
+              default: void'(load(line_base(same) + word, 1'b0, 0, not_before));
+            endcase
+          7:
+            case (k % 3)
+              0: void'(load(line_base(lost[(k / 3) % 2]) + word, 1'b0, 0, not_before));
+              1: void'(store_word(line_base(same) + word, random64(), 1'b0, 0, not_before));
+              default: void'(load(line_base(other) + word, 1'b0, 0, not_before));
+            endcase
+          default:
+            if (k % 2 == 0)
+              void'(store_word(line_base(same) + word, random64(), 1'b0, 0, not_before));
+            else
+              void'(load(line_base(other) + word, 1'b0, 0, not_before));
+        endcase
+      end
+
+      // the stream lasts well past every bound, so a commit that waits for its end is seen
+      wait_command(commit_serial, 3 * STREAM);
+      wait_lsu_idle();
+      check_case(cmt.results[commit_serial].done,
+                 $sformatf("%s: COMMIT not answered within %0d edges", what, 3 * STREAM));
+
+      first_accept = lsu.results[first_serial].accept_edge;
+      last_accept = 0;
+      during = 0;
+      for (longint serial = first_serial; serial < first_serial + STREAM; serial++) begin
+        if (lsu.results[serial].accept_edge > last_accept)
+          last_accept = lsu.results[serial].accept_edge;
+        if (lsu.results[serial].accept_edge > cmt.results[commit_serial].accept_edge &&
+            lsu.results[serial].accept_edge <= cmt.results[commit_serial].answer_edge)
+          during++;
+      end
+      latency = cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge;
+
+      if (aborts) begin
+        bound = first_accept + ABORT_ANSWER - cmt.results[commit_serial].accept_edge;
+        check_case(first_accept > cmt.results[commit_serial].accept_edge,
+                   $sformatf("bench: %s: the first store was accepted at edge %0d, not after the COMMIT", what,
+                             first_accept));
+        check_case(cmt.results[commit_serial].reason == 10 && new_notice(notices, 10, kind == 4 ? owned : lost[1]),
+                   $sformatf("%s: COMMIT answered %0d, expected 10 after a NOTICE 10 at the line", what,
+                             cmt.results[commit_serial].reason));
+      end else begin
+        bound = loads_lost ? 2 * quiet + DRAIN_WAIT * STOLEN_YIELD : quiet + DRAIN_WAIT * STOLEN;
+        check_case(cmt.results[commit_serial].reason == 0,
+                   $sformatf("%s: COMMIT answered %0d", what, cmt.results[commit_serial].reason));
+        check_case(kind == 1 ? lsu.results[first_serial].accept_edge > cmt.results[commit_serial].accept_edge
+                   : lsu.results[first_serial].accept_edge <= cmt.results[commit_serial].accept_edge + 1,
+                   $sformatf("bench: %s: the stream started at edge %0d", what, lsu.results[first_serial].accept_edge));
+      end
+
+      $display("%s: %s: commit under the stream answered %0d after %0d cycles, bound %0d (%0d alone), %0d REGAIN, OWN of the lost lines %0d and %0d, %0d requests accepted in those cycles, stream from edge %0d to %0d",
+               case_name, what, cmt.results[commit_serial].reason, latency, bound, quiet, l2.regains.size(),
+               misses_of(lost[0]) - owns[0] - regains_of(lost[0]), misses_of(lost[1]) - owns[1] - regains_of(lost[1]),
+               during, first_accept, last_accept);
+      check_case(latency <= bound,
+                 $sformatf("%s: commit under a full stream answered after %0d cycles, bound %0d", what, latency, bound));
+      check_case(last_accept > cmt.results[commit_serial].accept_edge + bound,
+                 $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK, 0);
+      quiesce();
+    end
+  endtask
+
+  task automatic case_f11_lost_line_loads();
+    f11_commit_under_stream("f11_lost_line_loads", '{0, 1});
+  endtask
+
+  task automatic case_f11_commit_under_stores();
+    f11_commit_under_stream("f11_commit_under_stores", '{2, 4, 5});
+  endtask
+
+  task automatic case_f11_commit_under_set_stores();
+    f11_commit_under_stream("f11_commit_under_set_stores", '{3, 8});
+  endtask
+
+  task automatic case_f11_commit_under_mix();
+    f11_commit_under_stream("f11_commit_under_mix", '{6, 7});
+  endtask
+
   // The L2 model plays the other L1 too. That L1 tracks X, so this L1's OWN of X is granted
   // ONCE, and then holds X secured by its own commit: every miss of X waits until that commit
   // has regained Y, whose WRITE snoop names words that this L1 has not written. The ONCE check
@@ -4697,6 +4922,10 @@ module weever_l1d_tb;
       "f8_once_secured_regain": case_f8_once_secured_regain();
       "f9_plain_after_commit": case_f9_plain_after_commit();
       "f11_commit_under_loads": case_f11_commit_under_loads();
+      "f11_lost_line_loads": case_f11_lost_line_loads();
+      "f11_commit_under_stores": case_f11_commit_under_stores();
+      "f11_commit_under_mix": case_f11_commit_under_mix();
+      "f11_commit_under_set_stores": case_f11_commit_under_set_stores();
       "f13_snoop_between_scans": case_f13_snoop_between_scans();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
@@ -4843,6 +5072,10 @@ module weever_l1d_tb;
       "once_secured_regain": test_finding("f8_once_secured_regain");
       "plain_after_commit": test_finding("f9_plain_after_commit");
       "commit_under_loads": test_finding("f11_commit_under_loads");
+      "lost_line_loads": test_finding("f11_lost_line_loads");
+      "commit_under_stores": test_finding("f11_commit_under_stores");
+      "commit_under_mix": test_finding("f11_commit_under_mix");
+      "commit_under_set_stores": test_finding("f11_commit_under_set_stores");
       "snoop_between_scans": test_finding("f13_snoop_between_scans");
       "held_once_snooped": test_finding("sr5_held_once_snooped");
       default: tb_error($sformatf("unknown test %s", test_name));
