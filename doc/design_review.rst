@@ -514,15 +514,40 @@ cases below.
    * - F-11
      - minor
      - The same reading argued that a stream of plain loads can hold off a commit's tag
-       reads, so that a commit with lost lines does not end while the stream lasts.
-     - Not shown. The directed case ``commit_under_loads`` runs a commit with two lost
-       lines and one owned written line, alone (72 cycles) and under a load hit offered
-       every cycle (80 cycles, for loads of another set, of the same set and of the owned
-       line), against a bound of 98 cycles from its 13 stolen cycles, each waiting at
-       most the 2 cycles in which the hold entry drains. The stream does not hold the
-       commit off in this case. Loads of the lost lines themselves, stores in the stream,
-       more lost lines and irregular fill timing are not covered, so the finding stays
-       open at that scope.
+       reads, so that a commit with lost lines does not end while the stream lasts. The
+       directed cases show a stream of plain stores doing it instead. A fill beat write
+       waits while a store of its set is in S1, S2 or S3, and a blocked array request
+       does not stop the pipe from taking the next request. A store to another line of
+       the lost lines' set offered every cycle, or every other cycle, therefore keeps
+       the first beat of the commit's REGAIN from being written, and the COMMIT is
+       answered only after the stream ends.
+     - Open, and shown by the directed case ``commit_under_set_stores``. Every case runs
+       the commit of ``commit_under_loads`` (two lost lines and one owned written line
+       between them, 72 cycles alone) under one request offered every cycle, 600 in all.
+       Full-word stores to another line of the lost lines' set answer the COMMIT after
+       648 cycles, and the same stores every other cycle with loads of another set
+       between them after 646 cycles, against a bound of 98 cycles (72 alone and 13
+       stolen cycles, each waiting at most the 2 cycles in which the hold entry drains).
+       In both runs the stream ended about 605 edges after the COMMIT. The cases that pass
+       are ``lost_line_loads``, ``commit_under_stores`` and ``commit_under_mix``. Loads
+       of both lost lines answer after 37 cycles, because their OWN misses regain both
+       lines and no REGAIN is sent. Loads of the upper lost line from the lower line's
+       REGAIN answer after 84 cycles. The bound for a stream with loads of the lost lines
+       is 200 cycles, twice the time alone and 28 stolen cycles, because each lost line
+       has at most one OWN, which adds at most one round and one fill. Full-word stores to a line of
+       another set answer after 80 cycles (bound 98). Plain stores to an unwritten word
+       of the owned written line or of a lost line end the commit with code 10 after a
+       NOTICE (F-4), 8 cycles after the COMMIT, against a bound of 9. Two mixes of loads
+       of the lost lines, loads of another line and stores, with a store every third
+       cycle, answer after 45 cycles (stores to another set) and 55 cycles (stores to the
+       lost lines' set), against 200. In the run with loads of the upper lost line, its
+       OWN ends while the round that chose it is still reading tags, and the commit then
+       sends a REGAIN for that line although it is owned again, which the Commit section
+       of the interface says does not happen. This costs one miss and no data, and the
+       case prints it but does not check it. From the RTL, the same wait holds off any
+       fill of the set and the line reads of castout jobs, but only the commit's REGAIN
+       was simulated. More lost lines, irregular fill timing and snoops during the stream
+       are not covered.
    * - F-12
      - minor
      - Text faults in the interface found by the same reading: since F-6 the commit's
@@ -555,9 +580,10 @@ cases below.
 The directed cases of F-8, F-9, F-11 and F-13, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
 line and way; it passes), are runs of the testbench outside the sign-off list, and ``make
-review-cases`` runs them in the simulator, in CI too. The cases of F-9 and F-13 fail on
-the RTL and stand as listed misses in ``tests/listed_misses.txt``, each with a line that
-its failing log must hold, and the case of F-8 passes since its fix. The target fails on
+review-cases`` runs them in the simulator, in CI too. The cases of F-9 and F-13 and the
+case ``commit_under_set_stores`` of F-11 fail on the RTL and stand as listed misses in
+``tests/listed_misses.txt``, each with a line that its failing log must hold. The other
+cases of F-11 pass, and the case of F-8 passes since its fix. The target fails on
 any other failure, on a listed case that passes and on a row that names no case that was
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
