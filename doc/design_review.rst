@@ -585,6 +585,60 @@ cases below.
        and is answered after 37 or 38 cycles, and from 0 to 2 edges the order stays X, Y.
        Release 1.0 has the fault.
 
+   * - F-14
+     - serious
+     - A REGAIN granted ONCE keeps its miss entry until the clear. A commit that regains
+       more lost lines than there are entries, each granted ONCE because another L1 reads
+       it in its own transaction, fills every entry, its next REGAIN never gets one, no
+       snoop is counted and the commit never ends. The core cannot send ABORT meanwhile,
+       since commands are taken one at a time. Found by an independent reading of the
+       commit rules of F-13 and F-9 before their RTL change, like F-15 to F-19.
+     - Open. Directed case ``once_regains_fill_entries``.
+   * - F-15
+     - serious
+     - The miss entries of this L1 are all held by loads of lines P that a committing L1 B
+       has secured, whose snoops B rejects without counting while it waits for its REGAIN
+       of a line Y. This L1 has written Y, owns it, and commits with a lost line Z above Y.
+       It secures Y, and its REGAIN of Z finds no free entry, so B's WRITE on Y is rejected
+       without counting and neither commit ends. The secured-line rule has the fault
+       without the fix of F-13.
+     - Open. Directed case ``entries_held_by_secured_misses``.
+   * - F-16
+     - minor
+     - A plain load sent after the outermost COMMIT that misses in a set whose ways are all
+       tracked aborts the commit with code 7, and one that meets a tag parity error on a
+       tracked line with code 14. A core that repeats such a load on every run of the
+       transaction never commits.
+     - Open, stated in the interface (Commit and stores in flight). A fix would let such a
+       load wait for the clear. Reasoned, not simulated.
+   * - F-17
+     - minor
+     - The OWN of a load of a lost written line can complete while the commit's round that
+       chose that line still reads tags. The tracker yields only while the OWN is
+       outstanding when it is about to send the REGAIN, so it sends a REGAIN for a line it
+       owns again, against the Commit section of the interface. No data is wrong; the miss
+       is spent.
+     - Open. Seen in the directed case ``lost_line_loads``, which prints the extra REGAIN
+       and does not fail on it.
+   * - F-18
+     - minor
+     - While a snoop to a set and way is in its mask read cycle, the install of a fill to
+       that way is held and keeps the miss engine's request slot, so a tag read of the
+       tracker waits. An L2 that sends snoops to one way in every cycle would keep the
+       commit's scans, and so the rejects of F-13, going for as long as it does. An L2
+       that serves one request a line at a time sends no such stream.
+     - Open. Reasoned, not simulated.
+   * - F-19
+     - minor
+     - Text faults in the new commit rules: the interface and the specification ended the
+       scans at different points, the interface did not say whether lines secured before
+       a wait stay secured, called a store after the COMMIT a plain store although a
+       transactional one can join the transaction, did not ask that every transactional
+       store be accepted by the COMMIT's edge, did not warn that loads after the COMMIT can
+       return data that an abort discards, and described REJECT as a conflict only.
+     - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
+       Encodings); no RTL change.
+
 The directed cases of F-8, F-9, F-11 and F-13, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
 line and way; it passes), are runs of the testbench outside the sign-off list, and ``make
