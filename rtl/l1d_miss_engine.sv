@@ -121,7 +121,8 @@ module l1d_miss_engine
   input  logic [WAY_BITS-1:0]               regain_request_way,
   output logic                              regain_accept,
   output logic [3:0]                        regain_accept_id,
-  output logic                              pipe_regain_busy
+  output logic                              pipe_regain_busy,
+  output logic                              entries_held
 );
 
   // beats and credit pulses that the l2 sent before it saw l2_reset_active are dropped
@@ -310,6 +311,7 @@ module l1d_miss_engine
     .regain_accept            (regain_accept),
     .regain_accept_id         (regain_accept_id),
     .pipe_regain_busy         (pipe_regain_busy),
+    .entries_held             (entries_held),
     .entry_busy               (entry_busy),
     .entry_line               (entry_line),
     .entry_set                (entry_set),

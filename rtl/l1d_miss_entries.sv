@@ -30,6 +30,7 @@ module l1d_miss_entries
   output logic                              regain_accept,
   output logic [3:0]                        regain_accept_id,
   output logic                              pipe_regain_busy,
+  output logic                              entries_held,
 
   // entries as the pipe sees them
   output logic [ENTRIES-1:0]                entry_busy,
@@ -168,6 +169,19 @@ module l1d_miss_entries
   end
 
   assign regain_accept    = regain_request_valid & ~alloc_valid & free_any & rst_n;
+
+  // no entry is free and the commit itself holds one until it is over, so its regain may never start
+  logic [ENTRIES-1:0] held;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      held[i] = commit_hold[i] & (state[i] == ENTRY_ONCE_WAIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entries_held <= rst_n & ~free_any & (|held);
+  end
   assign regain_accept_id = free_id;
 
   // entries that hold the line of the snoop in its decision cycle, compared a cycle ahead; the entry the

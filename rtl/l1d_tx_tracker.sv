@@ -61,6 +61,7 @@ module l1d_tx_tracker
   input  logic                             regain_accept,
   input  logic [3:0]                       regain_accept_id,
   input  logic                             pipe_regain_busy,
+  input  logic                             entries_held,
   input  logic [ENTRIES-1:0]               entry_done
 );
 
@@ -142,6 +143,7 @@ module l1d_tx_tracker
   logic        abort_event;
   logic [7:0]  abort_event_code;
   logic        abort_event_tag;
+  logic        regain_overflow;
 
   always_comb begin
     abort_event      = 1'b0;
@@ -153,6 +155,9 @@ module l1d_tx_tracker
       abort_event_tag  = 1'b1;
     end else if (tx_active & pipe_abort_valid) begin
       abort_event = 1'b1;
+    end else if (tx_active & regain_overflow) begin
+      abort_event      = 1'b1;
+      abort_event_code = ABORT_STORE_OVERFLOW;
     end
   end
 
@@ -293,7 +298,8 @@ module l1d_tx_tracker
   logic address_clk;
 
   assign notice_tag_taken = notice_tag_asked & tracker_tag_done;
-  assign address_load     = (pipe_abort_valid & ~notice_pending) | nesting_abort | notice_tag_taken;
+  assign address_load     = (pipe_abort_valid & ~notice_pending) | nesting_abort | notice_tag_taken
+                          | (regain_overflow & ~notice_pending);
 
   l1d_clock_gate u_address_gate (
     .clk         (clk),
@@ -307,6 +313,8 @@ module l1d_tx_tracker
       notice_address <= {tag_read_tag, notice_set, 7'd0};
     end else if (nesting_abort) begin
       notice_address <= 52'd0;
+    end else if (regain_overflow & ~pipe_abort_valid) begin
+      notice_address <= {regain_request_line, 7'd0};
     end else begin
       notice_address <= pipe_abort_address;
     end
@@ -567,6 +575,10 @@ module l1d_tx_tracker
   assign tracker_tag_request_way   = notice_tag_request ? notice_way : line_index[WAY_BITS-1:0];
 
   assign regain_request_valid = (commit_state == COMMIT_REGAIN) & ~pipe_regain_busy;
+
+  // with no miss entry free and one held by the commit itself until the clear, the regain could wait on
+  // entries that wait on another commit, so the transaction aborts as a store overflow
+  assign regain_overflow = regain_request_valid & ~regain_accept & entries_held;
   assign regain_request_line  = lowest_line;
   assign regain_request_way   = lowest_index[WAY_BITS-1:0];
 

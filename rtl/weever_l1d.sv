@@ -344,6 +344,7 @@ module weever_l1d
   logic                             regain_accept;
   logic [3:0]                       regain_accept_id;
   logic                             pipe_regain_busy;
+  logic                             entries_held;
 
   l1d_state_array #(.WAYS(WAYS)) u_state_array (
     .clk                       (clk),
@@ -591,7 +592,8 @@ module weever_l1d
     .regain_request_way        (regain_request_way),
     .regain_accept             (regain_accept),
     .regain_accept_id          (regain_accept_id),
-    .pipe_regain_busy          (pipe_regain_busy)
+    .pipe_regain_busy          (pipe_regain_busy),
+    .entries_held              (entries_held)
   );
 
   l1d_snoop_checker #(.WAYS(WAYS)) u_snoop_checker (
@@ -720,6 +722,7 @@ module weever_l1d
     .regain_accept             (regain_accept),
     .regain_accept_id          (regain_accept_id),
     .pipe_regain_busy          (pipe_regain_busy),
+    .entries_held              (entries_held),
     .entry_done                (entry_done)
   );
 
