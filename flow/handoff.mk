@@ -80,3 +80,11 @@ define corner_checks
 	$$(call check_session,$$(call read_back,$$*,sdc,HANDOFF_MODE=shift HANDOFF_CORNER=$(1)))
 endef
 $(foreach corner,slow fast,$(eval $(call corner_checks,$(corner))))
+
+# views of this build against an earlier release's, which a top level must be able to swap in
+NEW_VIEWS ?= $(BUILD_DIR)/handoff
+
+.PHONY: compare-views
+compare-views:
+	$(if $(OLD_VIEWS),,$(error give OLD_VIEWS, the handoff folder of the release to compare against))
+	python3 scripts/compare_views.py --top $(TOP) $(OLD_VIEWS) $(NEW_VIEWS)
