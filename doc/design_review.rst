@@ -453,8 +453,24 @@ cases below.
        replay queue (16 bits) loads whenever no candidate is held. ``scan_lost`` and
        ``scan_from_zero`` of the transaction tracker are 16 copies each of one flag of
        the commit scan. All four hold through a mux and are clocked every cycle.
-     - Open. Found by the clock gating report on run rev-a-3, which lists them with
-       this finding as their reason. ``s2_tag`` could share the gate of the S2 request.
+     - Fixed in the RTL after freeze (Put four wide registers behind clock gates (F-7)).
+       Found by the clock gating report on run rev-a-3. ``s2_tag`` now loads with the S2
+       request behind its gate (``u_s2_gate``, enabled by ``lookup_go``).
+       ``candidate_onehot_q`` has a gate of its own, enabled in reset, when the candidate
+       is taken, and when a slot is found while none is held. The one-hot is zero while no
+       candidate is held, so the idle cycles that no longer clock it only loaded zero over
+       zero, and the proof of the replay slot bound, which asserts that, still passes.
+       ``scan_lost`` and ``scan_from_zero`` load in a gated block of their own, one gate
+       each, with enables decoded from the conditions of the commit state machine, which no
+       longer writes them. Every register keeps its value of every cycle, and the sign-off
+       runs of the testbench pass and write the same logs as on the RTL before the fix. On
+       the placed layout of the fix the clock gating report passes with 81 ungated
+       registers of 8 bits or more, each with its reason, and 12,978 of 16,876 flops behind
+       77 clock gates (76.9%). On the RTL before it listed 85 registers and 12,890 flops
+       behind 74 gates (76.4%), and with the four rows taken out of the reasons list it
+       fails with no reason for exactly these four. The enables of the new gates were timed
+       only at placement, with ideal clocks, where the least slack was 190 ps. The clock
+       tree, routing and equivalence were not run for the fix.
    * - F-8
      - serious
      - A ONCE check that decides on an owned written line of a committing transaction

@@ -531,14 +531,6 @@ module l1d_lookup_pipe
     s2_array_way <= array_request_way;
   end
 
-  l1d_gated_register #(.WIDTH($bits(lsu_request_t))) u_s2_request (
-    .clk        (clk),
-    .test_enable(test_enable),
-    .enable     (lookup_go),
-    .d          (lookup_request),
-    .q          (s2_request)
-  );
-
   // S2: tag compare and way select; the compare output feeds the data array select directly
   logic [SET_BITS-1:0] s2_set;
   logic [TAG_BITS-1:0] s2_tag;
@@ -563,8 +555,18 @@ module l1d_lookup_pipe
   assign state_decide_set = s2_state_set;
 
   // the compare takes its own copy of the tag, so that the other line checks of S2 do not load it
-  always_ff @(posedge clk) begin
-    if (lookup_go) s2_tag <= lookup_request.addr[51 -: TAG_BITS];
+  logic s2_clk;
+
+  l1d_clock_gate u_s2_gate (
+    .clk        (clk),
+    .enable     (lookup_go),
+    .test_enable(test_enable),
+    .gated_clk  (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_request <= lookup_request;
+    s2_tag     <= lookup_request.addr[51 -: TAG_BITS];
   end
 
   always_comb begin

@@ -237,7 +237,6 @@ module l1d_replay_queue
       pending_q <= '0;
       candidate_valid_q <= 1'b0;
       candidate_slot_q <= '0;
-      candidate_onehot_q <= '0;
     end else begin
       busy_q <= entry_busy;
       pending_q <= replay_pending;
@@ -335,9 +334,27 @@ module l1d_replay_queue
       if (!candidate_valid_q || issue_take) begin
         candidate_valid_q <= candidate_found;
         candidate_slot_q <= candidate_next;
-        candidate_onehot_q <= candidate_pick;
       end
     end
+  end
+
+  // the one-hot is zero while no candidate is held, so it needs a clock only when a slot is found
+  // or the candidate is taken
+  logic candidate_load;
+  logic candidate_clk;
+
+  assign candidate_load = !rst_n || issue_take || (!candidate_valid_q && candidate_found);
+
+  l1d_clock_gate u_candidate_gate (
+    .clk        (clk),
+    .enable     (candidate_load),
+    .test_enable(test_enable),
+    .gated_clk  (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    if (!rst_n) candidate_onehot_q <= '0;
+    else candidate_onehot_q <= candidate_pick;
   end
 
   always_ff @(posedge clk) begin

@@ -469,8 +469,6 @@ module l1d_tx_tracker
           if (drain_seen & ~tx_stores_in_flight) begin
             commit_state    <= COMMIT_SCAN;
             commit_securing <= 1'b1;
-            scan_lost       <= '1;
-            scan_from_zero  <= '1;
             lowest_valid    <= 1'b0;
           end
         end
@@ -481,8 +479,7 @@ module l1d_tx_tracker
               commit_state <= COMMIT_TAG;
             end
           end else if (scan_lost[0] & lowest_valid) begin
-            scan_lost      <= '0;
-            scan_from_zero <= '1;
+            // the securing scan starts, see the scan flags below
           end else if (scan_lost[0]) begin
             commit_state <= COMMIT_CHECK;
             secure_all   <= 1'b1;
@@ -503,8 +500,7 @@ module l1d_tx_tracker
           commit_state <= COMMIT_ORDER;
         end
         COMMIT_ORDER: begin
-          commit_state   <= COMMIT_SCAN;
-          scan_from_zero <= '0;
+          commit_state <= COMMIT_SCAN;
           if (take_lowest) begin
             lowest_valid <= 1'b1;
           end
@@ -521,16 +517,12 @@ module l1d_tx_tracker
         COMMIT_YIELD: begin
           if (~pipe_regain_busy) begin
             commit_state   <= COMMIT_SCAN;
-            scan_lost      <= '1;
-            scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
           end
         end
         COMMIT_WAIT: begin
           if (entry_done[regain_id]) begin
             commit_state   <= COMMIT_SCAN;
-            scan_lost      <= '1;
-            scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
           end
         end
@@ -538,8 +530,6 @@ module l1d_tx_tracker
           if (any_lost) begin
             secure_all     <= 1'b0;
             commit_state   <= COMMIT_SCAN;
-            scan_lost      <= '1;
-            scan_from_zero <= '1;
             lowest_valid   <= 1'b0;
           end else if (~once_in_flight) begin
             secure_all      <= 1'b0;
@@ -552,6 +542,43 @@ module l1d_tx_tracker
         end
       endcase
     end
+  end
+
+  // scan flags, decoded from the conditions of the commit state machine
+  logic scan_restart;
+  logic scan_secure;
+  logic scan_resume;
+  logic scan_lost_clk;
+  logic scan_from_zero_clk;
+
+  assign scan_restart = rst_n & ~abort_event
+                        & (((commit_state == COMMIT_DRAIN) & drain_seen & ~tx_stores_in_flight)
+                           | ((commit_state == COMMIT_YIELD) & ~pipe_regain_busy)
+                           | ((commit_state == COMMIT_WAIT) & entry_done[regain_id])
+                           | ((commit_state == COMMIT_CHECK) & any_lost));
+  assign scan_secure  = rst_n & ~abort_event & (commit_state == COMMIT_SCAN) & ~found & scan_lost[0] & lowest_valid;
+  assign scan_resume  = rst_n & ~abort_event & (commit_state == COMMIT_ORDER);
+
+  l1d_clock_gate u_scan_lost_gate (
+    .clk         (clk),
+    .enable      (scan_restart | scan_secure),
+    .test_enable (scan_en),
+    .gated_clk   (scan_lost_clk)
+  );
+
+  always_ff @(posedge scan_lost_clk) begin
+    scan_lost <= {16{scan_restart}};
+  end
+
+  l1d_clock_gate u_scan_from_zero_gate (
+    .clk         (clk),
+    .enable      (scan_restart | scan_secure | scan_resume),
+    .test_enable (scan_en),
+    .gated_clk   (scan_from_zero_clk)
+  );
+
+  always_ff @(posedge scan_from_zero_clk) begin
+    scan_from_zero <= {16{~scan_resume}};
   end
 
   assign tracker_tag_request_valid = notice_tag_request | ((commit_state == COMMIT_TAG) & ~commit_tag_asked);
