@@ -4792,6 +4792,225 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Commit time with k lost lines and w owned written lines and no other traffic: 8 cycles of drain
+  // and clear, 17 for each REGAIN round under the L2 model's default fill timing, and 6 for each of
+  // the k(k+1)/2 + k x w tag reads. The cases of F-14 and F-15 allow twice that.
+  function automatic longint commit_bound(int lost, int owned);
+    return 2 * (8 + 17 * lost + 6 * (lost * (lost + 1) / 2 + lost * owned));
+  endfunction
+
+  // The L2 model plays the other L1, which reads word 8 of every line that this L1 has written. Each
+  // READ passes and leaves the line in S, and since the other L1 then tracks the line, the L2 grants
+  // every REGAIN of the commit ONCE. The entry of such a REGAIN stays busy until the clear, so the
+  // commit needs one free entry for each lost line.
+  task automatic case_f14_once_regains_fill_entries();
+    localparam int ENTRIES = 16;
+    int counts[$] = '{1, 2, 3, ENTRIES, ENTRIES + 1};
+
+    foreach (counts[variant]) begin
+      line_addr_t lines[$];
+      bit [63:0] values[$];
+      longint commit_serial, latency, bound;
+      int count, id, waited, notices;
+      bit answered;
+      string what;
+
+      count = counts[variant];
+      start_case("f14_once_regains_fill_entries");
+      what = $sformatf("%0d lost lines", count);
+      for (int k = 0; k < count; k++) begin
+        lines.push_back(fresh_line(k % SETS));
+        values.push_back(random64());
+        bring_line(lines[k]);
+      end
+
+      // every line written in word 0, then read by the other L1 in word 8
+      do_command(OP_BEGIN);
+      foreach (lines[k])
+        void'(store_word(line_base(lines[k]), values[k], 1'b1));
+      wait_lsu_idle();
+      foreach (lines[k]) begin
+        id = snoop_line(SNOOP_READ, lines[k], 16'h0100, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, $sformatf("%s: READ on word 8 of line %0d", what, k));
+        l2.remote_tracked[lines[k]] = 1;
+      end
+      wait_edges(8);
+
+      l2.regains.delete();
+      notices = cmt.notices.size();
+      bound = commit_bound(count, 0);
+      commit_serial = command(OP_COMMIT);
+      for (waited = 0; waited < bound + 8 && !cmt.results[commit_serial].done; waited++)
+        @(negedge clk);
+      answered = cmt.results[commit_serial].done;
+      latency = (answered ? cmt.results[commit_serial].answer_edge : now_edge) - cmt.results[commit_serial].accept_edge;
+      $display("%s: %s: %0d REGAINs sent, COMMIT %s after %0d cycles (bound %0d)", case_name, what,
+               l2.regains.size(), answered ? "answered" : "still waiting", latency, bound);
+      check_case(answered,
+                 $sformatf("%s: the COMMIT waits for a miss entry for its REGAIN of line %0d, the %0d REGAINs granted ONCE before it hold every entry until the clear: not answered within %0d cycles",
+                           what, l2.regains.size(), l2.regains.size(), bound));
+      check_case(!answered || latency <= bound,
+                 $sformatf("%s: COMMIT answered after %0d cycles, bound %0d", what, latency, bound));
+      check_case(l2.regains.size() == (answered ? count : ENTRIES),
+                 $sformatf("%s: %0d REGAINs sent", what, l2.regains.size()));
+
+      // the other L1 stores to word 0 of the last line, a conflict that ends the commit at the limit
+      if (!answered) begin
+        for (int k = 0; k < 2 && !cmt.results[commit_serial].done; k++) begin
+          id = snoop_line(SNOOP_WRITE, lines[count - 1], 16'h0001, CHECK_LOOSE);
+          wait_snoop(id);
+        end
+        wait_command(commit_serial);
+        $display("%s: %s: a conflicting WRITE on line %0d ended the commit with code %0d after %0d cycles",
+                 case_name, what, count - 1, cmt.results[commit_serial].reason,
+                 cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge);
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason != 0,
+                   {"bench: ", what, ": the conflicting WRITE did not end the commit with a code"});
+        wait_notice(notices);
+        wait_lsu_idle();
+        do_command(OP_ACK);
+        quiesce();
+        continue;
+      end
+
+      // each line leaves as ONCE_WRITEBACK after the clear, with the committed word
+      check_case(cmt.results[commit_serial].reason == 0, {what, ": COMMIT not answered 0"});
+      foreach (lines[k])
+        wait_castout(lines[k], CO_ONCE_WRITEBACK);
+      quiesce();
+      foreach (lines[k])
+        check_case(castout_of(lines[k], CO_ONCE_WRITEBACK) && l2_word(lines[k], 0) == values[k],
+                   $sformatf("%s: line %0d did not leave as ONCE_WRITEBACK with its committed word 0", what, k));
+    end
+  endtask
+
+  // The L2 model plays the other L1, B, which is committing: it holds the lines P secured and waits
+  // for its REGAIN of Y, a WRITE on word 8. Until that WRITE is accepted here the L2 grants none of
+  // this L1's misses to P. This L1 has written word 1 of Y, which it owns, and of Z above it, which
+  // it has lost to B, and its transactional loads of P wait in miss entries. lsu_req_ready admits at
+  // most 15 of them before the replay queue stops it, so in the last variant a lost line W below Y,
+  // whose REGAIN is granted ONCE and held until the clear, takes the last entry.
+  task automatic case_f15_entries_held_by_secured_misses();
+    localparam int WAIT_LIMIT = 600;
+    int load_counts[$] = '{15, 14, 15};
+    bit with_w[$] = '{0, 1, 1};
+
+    foreach (load_counts[variant]) begin
+      line_addr_t held[$];
+      line_addr_t w, y, z;
+      longint loads[$];
+      longint commit_serial, since, latency, bound;
+      int count, id, waited, rejected, outstanding, lost;
+      bit other_done, answered;
+      string what;
+
+      count = load_counts[variant];
+      lost = with_w[variant] ? 2 : 1;
+      start_case("f15_entries_held_by_secured_misses");
+      what = $sformatf("%0d loads of secured lines%s", count, with_w[variant] ? " and W" : "");
+      for (int k = 0; k < count; k++)
+        held.push_back(fresh_line(4 + k));
+      w = fresh_line();
+      y = fresh_line();
+      z = fresh_line();
+      if (with_w[variant])
+        bring_line(w);
+      bring_line(y);
+      bring_line(z);
+
+      // Y and Z written, Z lost to B's store to word 8, and W lost to a read of word 8
+      do_command(OP_BEGIN);
+      if (with_w[variant])
+        void'(store_word(line_base(w) + 52'd8, random64(), 1'b1));
+      void'(store_word(line_base(y) + 52'd8, random64(), 1'b1));
+      void'(store_word(line_base(z) + 52'd8, random64(), 1'b1));
+      wait_lsu_idle();
+      id = snoop_line(SNOOP_WRITE, z, 16'h0100, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 8 of Z"});
+      if (with_w[variant]) begin
+        id = snoop_line(SNOOP_READ, w, 16'h0100, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": READ on word 8 of W"});
+        l2.remote_tracked[w] = 1;
+      end
+
+      // loads of the lines that B holds secured, each waiting in a miss entry
+      foreach (held[k]) begin
+        l2.held_lines[held[k]] = 1;
+        loads.push_back(load(line_base(held[k]), 1'b1));
+      end
+      foreach (held[k])
+        wait_misses(held[k], 1);
+      for (waited = 0; waited < 40 && (lsu.valid || lsu.queue.size() > 0); waited++)
+        @(negedge clk);
+      wait_edges(8);
+      outstanding = 0;
+      foreach (l2.entries[i])
+        if (l2.entries[i].valid)
+          outstanding++;
+      check_case(outstanding == count && !lsu.valid && lsu.queue.size() == 0,
+                 $sformatf("bench: %s: %0d misses wait for their fill, %0d loads not accepted", what, outstanding,
+                           lsu.queue.size() + lsu.valid));
+
+      l2.regains.delete();
+      bound = commit_bound(lost, 1);
+      commit_serial = command(OP_COMMIT);
+      wait_edges(4);
+
+      // B asks for Y once the round that regains Z has begun, which rejects the WRITE while it scans and
+      // once Y is secured
+      if (with_w[variant]) begin
+        for (waited = 0; waited < WAIT_LIMIT && l2.regains.size() == 0; waited++)
+          @(negedge clk);
+        wait_beat(w, 3, cmt.results[commit_serial].accept_edge);
+      end
+      wait_edges(20);
+
+      // B's REGAIN of Y, retried after each reject; once it is accepted, B's commit ends and B frees P
+      since = now_edge;
+      rejected = 0;
+      other_done = 0;
+      while (!other_done && now_edge < since + WAIT_LIMIT) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0100, CHECK_LOOSE);
+        wait_snoop(id);
+        if (answer_is(id, RESULT_REJECT, 1'b1)) begin
+          rejected++;
+          wait_edges(random_range(3, 20));
+        end else
+          other_done = 1;
+      end
+      if (other_done)
+        foreach (held[k])
+          l2.held_lines.delete(held[k]);
+      answered = cmt.results[commit_serial].done;
+      latency = (answered ? cmt.results[commit_serial].answer_edge : now_edge) - cmt.results[commit_serial].accept_edge;
+      $display("%s: %s: %0d REGAINs sent, B's WRITE on Y rejected %0d times and %s, COMMIT %s after %0d cycles (bound %0d)",
+               case_name, what, l2.regains.size(), rejected, other_done ? "then accepted" : "never accepted",
+               answered ? "answered" : "still waiting", latency, bound);
+      check_case(answered,
+                 $sformatf("%s: the COMMIT waits for a miss entry for its REGAIN of Z, every entry held by a miss that B does not let the L2 serve, and rejects B's REGAIN snoop of Y without counting (%0d rejects in %0d cycles): neither commit ends",
+                           what, rejected, now_edge - since));
+      check_case(!answered || latency <= bound,
+                 $sformatf("%s: COMMIT answered after %0d cycles, bound %0d", what, latency, bound));
+      check_case(l2.regains.size() == (answered ? lost : lost - 1),
+                 $sformatf("%s: %0d REGAINs sent", what, l2.regains.size()));
+
+      // B gives up, so that the run can end
+      foreach (held[k])
+        l2.held_lines.delete(held[k]);
+      wait_command(commit_serial);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
+                 {what, ": COMMIT not answered 0"});
+      foreach (loads[k]) begin
+        wait_request(loads[k]);
+        check_case(answered_ok(loads[k]), $sformatf("%s: load %0d of the held lines not answered OK", what, k));
+      end
+      quiesce();
+    end
+  endtask
+
   // X is granted ONCE during the commit, and its check, waiting for the plain loads released with
   // the store, decides while the commit secures and leaves X in M with its entry busy. The REGAIN
   // of W below X is held, so that X stays owned and not yet secured while a snoop that passes
@@ -4927,6 +5146,8 @@ module weever_l1d_tb;
       "f11_commit_under_mix": case_f11_commit_under_mix();
       "f11_commit_under_set_stores": case_f11_commit_under_set_stores();
       "f13_snoop_between_scans": case_f13_snoop_between_scans();
+      "f14_once_regains_fill_entries": case_f14_once_regains_fill_entries();
+      "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
@@ -5077,6 +5298,8 @@ module weever_l1d_tb;
       "commit_under_mix": test_finding("f11_commit_under_mix");
       "commit_under_set_stores": test_finding("f11_commit_under_set_stores");
       "snoop_between_scans": test_finding("f13_snoop_between_scans");
+      "once_regains_fill_entries": test_finding("f14_once_regains_fill_entries");
+      "entries_held_by_secured_misses": test_finding("f15_entries_held_by_secured_misses");
       "held_once_snooped": test_finding("sr5_held_once_snooped");
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
