@@ -418,7 +418,13 @@ package l1d_ref_model_pkg;
           if (!found)
             tb_error($sformatf("abort notice %0d at %h matches no conflicting snoop", code, addr));
         end
-        8'd7, 8'd8: tb_error($sformatf("unexpected overflow abort %0d at %h", code, addr));
+        8'd7, 8'd8: begin
+          // a commit whose REGAIN finds no free miss entry, while it holds one itself, aborts with code 8
+          // on the line to regain, which the transaction has written
+          if (!(code == 8 && committing() && addr[6:0] == 0 && settled_write.exists(addr[51:7]) &&
+                settled_write[addr[51:7]] != 0))
+            tb_error($sformatf("unexpected overflow abort %0d at %h", code, addr));
+        end
         8'd13: begin
           if (addr != 0)
             tb_error($sformatf("nesting abort with address %h", addr));

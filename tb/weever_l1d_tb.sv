@@ -4852,8 +4852,20 @@ module weever_l1d_tb;
                            what, l2.regains.size(), l2.regains.size(), bound));
       check_case(!answered || latency <= bound,
                  $sformatf("%s: COMMIT answered after %0d cycles, bound %0d", what, latency, bound));
-      check_case(l2.regains.size() == (answered ? count : ENTRIES),
+      check_case(l2.regains.size() == ((answered && count <= ENTRIES) ? count : ENTRIES),
                  $sformatf("%s: %0d REGAINs sent", what, l2.regains.size()));
+
+      // the last REGAIN finds every entry held by the commit, so the transaction aborts as a store overflow
+      if (answered && count > ENTRIES) begin
+        check_case(cmt.results[commit_serial].reason == 8, {what, ": COMMIT not answered with code 8"});
+        wait_notice(notices);
+        check_case(new_notice(notices, 8, lines[count - 1]),
+                   $sformatf("%s: no NOTICE 8 at the line to regain, line %0d", what, count - 1));
+        wait_lsu_idle();
+        do_command(OP_ACK);
+        quiesce();
+        continue;
+      end
 
       // the other L1 stores to word 0 of the last line, a conflict that ends the commit at the limit
       if (!answered) begin
@@ -4901,11 +4913,12 @@ module weever_l1d_tb;
       line_addr_t w, y, z;
       longint loads[$];
       longint commit_serial, since, latency, bound;
-      int count, id, waited, rejected, outstanding, lost;
-      bit other_done, answered;
+      int count, id, waited, rejected, outstanding, lost, notices;
+      bit other_done, answered, overflow;
       string what;
 
       count = load_counts[variant];
+      overflow = with_w[variant] && count == 15;
       lost = with_w[variant] ? 2 : 1;
       start_case("f15_entries_held_by_secured_misses");
       what = $sformatf("%0d loads of secured lines%s", count, with_w[variant] ? " and W" : "");
@@ -4955,6 +4968,7 @@ module weever_l1d_tb;
                            lsu.queue.size() + lsu.valid));
 
       l2.regains.delete();
+      notices = cmt.notices.size();
       bound = commit_bound(lost, 1);
       commit_serial = command(OP_COMMIT);
       wait_edges(4);
@@ -4994,13 +5008,30 @@ module weever_l1d_tb;
                            what, rejected, now_edge - since));
       check_case(!answered || latency <= bound,
                  $sformatf("%s: COMMIT answered after %0d cycles, bound %0d", what, latency, bound));
-      check_case(l2.regains.size() == (answered ? lost : lost - 1),
+      check_case(l2.regains.size() == ((answered && !overflow) ? lost : lost - 1),
                  $sformatf("%s: %0d REGAINs sent", what, l2.regains.size()));
 
       // B gives up, so that the run can end
       foreach (held[k])
         l2.held_lines.delete(held[k]);
       wait_command(commit_serial);
+
+      // with W's entry held by the commit and the rest by the loads, the REGAIN of Z finds no free entry and
+      // the transaction aborts as a store overflow, which frees Y for B
+      if (overflow) begin
+        check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 8,
+                   {what, ": COMMIT not answered with code 8"});
+        wait_notice(notices);
+        check_case(new_notice(notices, 8, z), {what, ": no NOTICE 8 at Z"});
+        foreach (loads[k]) begin
+          wait_request(loads[k]);
+          check_case(lsu.results[loads[k]].done, $sformatf("%s: load %0d of the held lines not answered", what, k));
+        end
+        wait_lsu_idle();
+        do_command(OP_ACK);
+        quiesce();
+        continue;
+      end
       check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0,
                  {what, ": COMMIT not answered 0"});
       foreach (loads[k]) begin
