@@ -609,7 +609,11 @@ cases below.
        snoop is counted and the commit never ends. The core cannot send ABORT meanwhile,
        since commands are taken one at a time. Found by an independent reading of the
        commit rules of F-13 and F-9 before their RTL change, like F-15 to F-19.
-     - Open. Directed case ``once_regains_fill_entries``.
+     - Fixed in the RTL after freeze (Abort a commit as a store overflow when its REGAIN
+       finds no free miss entry while the commit holds one (F-14, F-15)). Directed case
+       ``once_regains_fill_entries``: 1 to 16 lost lines commit, and 17 lost lines waited
+       past 2,436 cycles before the fix and are now answered with code 8 on line 16 after
+       1,200 cycles.
    * - F-15
      - serious
      - The miss entries of this L1 are all held by loads of lines P that a committing L1 B
@@ -618,7 +622,16 @@ cases below.
        It secures Y, and its REGAIN of Z finds no free entry, so B's WRITE on Y is rejected
        without counting and neither commit ends. The secured-line rule has the fault
        without the fix of F-13.
-     - Open. Directed case ``entries_held_by_secured_misses``.
+     - Fixed by the same change as F-14. Directed case ``entries_held_by_secured_misses``,
+       where the L2 model plays B and holds this L1's misses to P. Transactional loads
+       take at most 15 of the 16 entries before the replay queue stops the port, so the
+       hang needs one more entry held by the commit, here a REGAIN of a lost line W
+       granted ONCE. Before the fix the commit waited and rejected B's WRITE on Y 36 times
+       in 601 cycles without counting; now its REGAIN of Z aborts with code 8 and B's WRITE
+       is accepted. With 15 loads alone, or with one entry free, the commit ends
+       normally. An entry held by a plain store's miss, or by the F-8 path, was not
+       simulated, and the whole pool taken by misses that B blocks without an entry held
+       by the commit was not reached by any case.
    * - F-16
      - minor
      - A plain load sent after the outermost COMMIT that misses in a set whose ways are all

@@ -560,8 +560,9 @@ and Implementation for IBM System z" (MICRO 2012).
      - ``{addr[51:7], 7'd0}`` of the request
    * - 8
      - store overflow
-     - A store misses and every way of its set is tracked.
-     - ``{addr[51:7], 7'd0}`` of the request
+     - A store misses and every way of its set is tracked, or the commit's REGAIN finds
+       no free miss entry while the commit holds one (see Commit).
+     - ``{addr[51:7], 7'd0}`` of the request, or ``{line, 7'd0}`` of the line to regain
    * - 9
      - fetch conflict
      - A READ or WRITE snoop at the reject limit met only the read set.
@@ -986,8 +987,12 @@ way), cannot take the line again. Conflicting snoops count as usual, and an abor
 the limit ends the commit (see Abort and transactional requests in flight). The
 transactional mark of the transaction's entries in the store buffer clears with the
 flags, so that their array writes are committed. A REGAIN granted ONCE, and an owned
-written line whose ONCE check decides while the commit is securing, keep their line until
-the commit has completed and then write it back (see ONCE grants).
+written line whose ONCE check decides while the commit is securing, keep their line and
+their miss entry until the commit has completed and then write it back (see ONCE grants).
+A REGAIN needs a free miss entry. When it finds none while one of the entries is so held,
+the transaction aborts with code 8 on the line to regain (F-14, F-15), because the held
+entry is freed only by the commit's end, and the others may wait for lines that another
+committing L1 holds secured until it regains a line that this commit has secured.
 
 Without a lost line the commit reads no tag, and the ANSWER comes in the later of cycle
 c+7 and the sixth cycle after the S3 cycle of the last earlier transactional store
