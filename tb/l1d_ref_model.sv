@@ -66,6 +66,7 @@ package l1d_ref_model_pkg;
     bit         read_conflict;
     bit         write_conflict;
     bit         evict;
+    longint     serial;
   } abort_candidate_t;
 
   class l1d_ref_model;
@@ -185,6 +186,7 @@ package l1d_ref_model_pkg;
           candidate.read_conflict = 1'b0;
           candidate.write_conflict = 1'b1;
           candidate.evict = 1'b0;
+          candidate.serial = serial;
           candidates.push_back(candidate);
         end
         image[line] = merge_store(data, request.addr, request.be, request.wdata);
@@ -595,6 +597,7 @@ package l1d_ref_model_pkg;
         candidate.evict = snoop.snoop_type == SNOOP_EVICT;
         candidate.write_conflict = snoop.snoop_type != SNOOP_EVICT && (snoop.mask & write_any) != 0;
         candidate.read_conflict = snoop.snoop_type == SNOOP_WRITE && (snoop.mask & read_any) != 0;
+        candidate.serial = -1;
         candidates.push_back(candidate);
       end
 
@@ -751,8 +754,11 @@ package l1d_ref_model_pkg;
 
     function void tick(longint at_edge);
       settle(at_edge);
-      while (candidates.size() > 0 && candidates[0].at_edge < at_edge - 400)
-        void'(candidates.pop_front());
+      // A plain store that waits for a miss meets its written line in S3 and aborts long after its
+      // acceptance, so its candidate is kept while the store waits.
+      for (int i = candidates.size() - 1; i >= 0; i--)
+        if (candidates[i].at_edge < at_edge - 400 && !waiting.exists(candidates[i].serial))
+          candidates.delete(i);
       foreach (resolutions[i])
         if (resolutions[i].deadline < at_edge) begin
           tb_error(resolutions[i].message);
