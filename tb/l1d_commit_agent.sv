@@ -43,6 +43,10 @@ package l1d_commit_agent_pkg;
     notice_t notices[$];
     longint reset_edge = -10;
 
+    // nesting in the core's program order, counted at the transfers
+    int nesting = 0;
+    bit outermost[longint];
+
     function new(l1d_ref_model model_handle);
       model = model_handle;
     endfunction
@@ -73,10 +77,20 @@ package l1d_commit_agent_pkg;
       queue_not_before.delete();
       outstanding_serial.delete();
       outstanding_op.delete();
+      nesting = 0;
       reset_edge = at_edge;
     endfunction
 
+    function bit outermost_commit_waits();
+      foreach (outstanding_serial[i])
+        if (outstanding_op[i] == OP_COMMIT && outermost[outstanding_serial[i]])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void step(commit_outputs_t outputs, longint at_edge);
+      bit noticed;
+      noticed = 0;
       if (outputs.rsp_valid)
         trace($sformatf("cmt %s reason %0d addr %h", outputs.rsp_kind ? "NOTICE" : "ANSWER", outputs.rsp_reason,
                         outputs.rsp_addr));
@@ -89,6 +103,7 @@ package l1d_commit_agent_pkg;
           notice.addr = outputs.rsp_addr;
           notice.at_edge = at_edge;
           notices.push_back(notice);
+          noticed = 1;
           if (outputs.rsp_reason == 8'd13 && outstanding_op.size() > 0 && outstanding_op[0] == OP_BEGIN &&
               model.depth == 16 && model.aborted_code == 0) begin
             longint serial;
@@ -120,8 +135,23 @@ package l1d_commit_agent_pkg;
         outstanding_serial.push_back(current_serial);
         outstanding_op.push_back(op);
         results[current_serial].accept_edge = at_edge;
+        case (op)
+          OP_BEGIN: nesting++;
+          OP_COMMIT: begin
+            outermost[current_serial] = nesting == 1;
+            if (nesting > 0)
+              nesting--;
+          end
+          OP_ABORT: nesting = 0;
+          default: ;
+        endcase
         valid = 0;
       end
+
+      // A command transferred at the edge of a NOTICE was sent before the core saw it, so the
+      // notice ends the nesting after that command is counted.
+      if (noticed)
+        nesting = 0;
 
       if (!valid && queue.size() > 0 && queue_not_before[0] <= at_edge + 1) begin
         op = queue.pop_front();

@@ -45,6 +45,9 @@ package l1d_lsu_agent_pkg;
     lsu_result_t results[longint];
     longint reset_edge = -10;
 
+    // stores wait in the queue while set, and loads behind them go ahead
+    bit hold_stores = 0;
+
     // statistics and the load-hit bound
     longint accepted = 0;
     longint answered = 0;
@@ -84,6 +87,10 @@ package l1d_lsu_agent_pkg;
         if (queue[i].tx)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    function bit offering_store();
+      return valid && current.store;
     endfunction
 
     function bit has_transactional_load();
@@ -142,17 +149,31 @@ package l1d_lsu_agent_pkg;
         gap_until = at_edge + current.gap;
       end
 
-      if (!valid && queue.size() > 0 && at_edge >= gap_until && queue_not_before[0] <= at_edge + 1 && outstanding.num() < 200) begin
-        int tag;
-        tag = next_tag;
-        while (outstanding.exists(tag))
-          tag = (tag + 1) % 256;
-        next_tag = (tag + 1) % 256;
-        current = queue.pop_front();
-        current_serial = queue_serial.pop_front();
-        void'(queue_not_before.pop_front());
-        current_tag = 8'(tag);
-        valid = 1;
+      if (!valid && queue.size() > 0 && at_edge >= gap_until && outstanding.num() < 200) begin
+        int pick;
+        pick = 0;
+        if (hold_stores) begin
+          pick = -1;
+          foreach (queue[i])
+            if (!queue[i].store) begin
+              pick = i;
+              break;
+            end
+        end
+        if (pick >= 0 && queue_not_before[pick] <= at_edge + 1) begin
+          int tag;
+          tag = next_tag;
+          while (outstanding.exists(tag))
+            tag = (tag + 1) % 256;
+          next_tag = (tag + 1) % 256;
+          current = queue[pick];
+          current_serial = queue_serial[pick];
+          queue.delete(pick);
+          queue_serial.delete(pick);
+          queue_not_before.delete(pick);
+          current_tag = 8'(tag);
+          valid = 1;
+        end
       end
     endfunction
 

@@ -162,6 +162,14 @@ module weever_l1d_tb;
   bit reset_acted = 0;
   int resets_done = 0;
 
+  // a store that a case sends against the store rule on purpose, to show what the block does with it
+  longint store_rule_break_serial = -1;
+  int store_rule_breaks_seen = 0;
+
+  // stores held for a COMMIT's answer
+  int held_store_edges = 0;
+  int loads_past_held_stores = 0;
+
   // clock
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -222,8 +230,36 @@ module weever_l1d_tb;
             tb_error($sformatf("COMMIT answered before transactional store %0d passed S3",
                                lsu.outstanding[tag].expect_record.serial));
 
+      // No store after an outermost COMMIT until its answer. A store transferred at the COMMIT's
+      // edge counts as sent before it, and one at the edge that samples the ANSWER was offered
+      // before the core could see it, so the window runs from the COMMIT's edge + 1 to the
+      // answer's edge. Outermost is the COMMIT that takes the nesting from 1 to 0, counted in
+      // the core's order at the command transfers (BEGIN up, COMMIT down, ABORT, NOTICE and
+      // reset to 0), so it holds also when the block has aborted the transaction unreported.
+      if (rst_n && lsu_req_valid === 1'b1 && lsu_req_ready === 1'b1 && lsu_req_store === 1'b1 &&
+          cmt.outermost_commit_waits()) begin
+        foreach (cmt.outstanding_serial[i])
+          if (cmt.outstanding_op[i] == OP_COMMIT && cmt.outermost[cmt.outstanding_serial[i]]) begin
+            string rule_break;
+            rule_break = $sformatf("store accepted while an outermost COMMIT waits for its answer (store %0d at edge %0d, COMMIT at edge %0d)",
+                                   lsu.current_serial, edge_count, cmt.results[cmt.outstanding_serial[i]].accept_edge);
+            if (lsu.current_serial == store_rule_break_serial) begin
+              $display("edge %0d: %s, as the case intends", edge_count, rule_break);
+              store_rule_breaks_seen++;
+            end else
+              tb_error(rule_break);
+            break;
+          end
+      end
+
       l2.step(l2_out, edge_count);
       cmt.step(cmt_out, edge_count);
+      lsu.hold_stores = stores_held();
+      if (lsu.hold_stores && queued_stores() > 0) begin
+        held_store_edges++;
+        if (lsu.valid && lsu_out.req_ready && !lsu.current.store)
+          loads_past_held_stores++;
+      end
       lsu.step(lsu_out, edge_count);
       model.tick(edge_count);
 
@@ -563,6 +599,29 @@ module weever_l1d_tb;
   longint gen_reset_edge = -100;
   int gen_transactions = 0;
   int gen_aborted = 0;
+  int gen_close_op = -1;
+
+  // Stores wait from the decision to send an outermost COMMIT until its answer, and loads go on.
+  // The hold starts before the COMMIT is offered, because a store already offered on the port
+  // cannot be withdrawn and would be transferred after the COMMIT.
+  bit store_hold = 0;
+  longint store_hold_command = 0;
+
+  function automatic int queued_stores();
+    int count;
+    count = 0;
+    foreach (lsu.queue[i])
+      if (lsu.queue[i].store)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit stores_held();
+    if (store_hold && store_hold_command != 0 &&
+        (cmt.results[store_hold_command].done || cmt.results[store_hold_command].dropped))
+      store_hold = 0;
+    return store_hold;
+  endfunction
 
   function automatic line_addr_t gen_pool_line();
     return make_line(gen_first_tag + random_range(0, gen_tags - 1), random_range(0, gen_sets - 1));
@@ -640,6 +699,11 @@ module weever_l1d_tb;
       if (gen_phase inside {GEN_TX, GEN_END, GEN_CLOSE, GEN_BEGIN})
         gen_phase = GEN_NOTICED;
     end
+    if (gen_phase != GEN_END) begin
+      gen_close_op = -1;
+      if (store_hold_command == 0)
+        store_hold = 0;
+    end
 
     case (gen_phase)
       GEN_PLAIN: begin
@@ -664,8 +728,17 @@ module weever_l1d_tb;
           gen_phase = GEN_END;
       end
       GEN_END: begin
-        if (!lsu.has_transactional_load()) begin
-          gen_command_serial = command(chance(gen_abort_percent) ? OP_ABORT : OP_COMMIT);
+        if (gen_close_op < 0 && !lsu.has_transactional_load())
+          gen_close_op = chance(gen_abort_percent) ? OP_ABORT : OP_COMMIT;
+        if (gen_close_op == OP_COMMIT) begin
+          store_hold = 1;
+          store_hold_command = 0;
+        end
+        if (gen_close_op >= 0 && !(gen_close_op == OP_COMMIT && lsu.offering_store())) begin
+          gen_command_serial = command(2'(gen_close_op));
+          if (gen_close_op == OP_COMMIT)
+            store_hold_command = gen_command_serial;
+          gen_close_op = -1;
           gen_phase = GEN_CLOSE;
         end
       end
@@ -845,8 +918,13 @@ module weever_l1d_tb;
         2: if (tx_left <= 0)
           phase = 3;
         3: if (!lsu.has_transactional_load()) begin
-          commit_serial = command(OP_COMMIT);
-          phase = 4;
+          store_hold = 1;
+          store_hold_command = 0;
+          if (!lsu.offering_store()) begin
+            commit_serial = command(OP_COMMIT);
+            store_hold_command = commit_serial;
+            phase = 4;
+          end
         end
         4: if (cmt.results[commit_serial].done) begin
           if (cmt.results[commit_serial].reason != 0)
@@ -858,8 +936,8 @@ module weever_l1d_tb;
         default: ;
       endcase
 
-      // one request offered every cycle
-      while (lsu.queue.size() < 3) begin
+      // one request offered every cycle, with loads ready to pass the stores that wait for an answer
+      while (lsu.queue.size() - (stores_held() ? queued_stores() : 0) < 3) begin
         lsu_request_t request;
         int choice;
         line_addr_t line;
@@ -3906,7 +3984,7 @@ module weever_l1d_tb;
       bit [63:0] plain_word, old_word_1;
       longint serial, plain_serial, commit_serial, base;
       longint loads[2];
-      int id, notices, misses;
+      int id, notices, misses, breaks;
       bit snooped;
       string what;
 
@@ -3951,8 +4029,13 @@ module weever_l1d_tb;
         wait_misses(y, regains + 1);
         check_case(misses_of(y) == regains + 1 && l2.last_miss_type[y] == MISS_REGAIN,
                    {what, ": the COMMIT sent no REGAIN for the line above"});
+        breaks = store_rule_breaks_seen;
         plain_serial = store_word(line_base(x), plain_word);
+        store_rule_break_serial = plain_serial;
         wait_request(plain_serial);
+        check_case(store_rule_breaks_seen == breaks + 1,
+                   {"bench: ", what, ": the store sent while the COMMIT waits was not seen to break the store rule"});
+        store_rule_break_serial = -1;
         l2.held_lines.delete(y);
         wait_command(commit_serial);
       end else if (snooped) begin
@@ -4794,6 +4877,9 @@ module weever_l1d_tb;
              lsu.worst_hit);
     if (l2.answers_at_bound > 0)
       $display("note: %0d snoop answers took 4 cycles", l2.answers_at_bound);
+    if (held_store_edges > 0)
+      $display("stores held for an outermost COMMIT's answer in %0d edges, %0d loads accepted past them",
+               held_store_edges, loads_past_held_stores);
     if (error_count == 0)
       $display("BENCH PASS");
     else begin
