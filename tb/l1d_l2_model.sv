@@ -570,12 +570,8 @@ package l1d_l2_model_pkg;
         if (!model.committing() || model.commits_accepted != regain_commit)
           regains.delete();
         regain_commit = model.commits_accepted;
-        foreach (regains[i])
-          if (regains[i] == line)
-            tb_error($sformatf("%s: the line is regained twice in one commit, so a snoop took it after it was secured", what));
-        if (regains.size() > 0 && regains[$] > line)
-          tb_error($sformatf("%s: REGAIN after line %h, not in ascending order", what, line_base(regains[$])));
         regains.push_back(line);
+        model.regain_sent(line, what);
       end
       if (co_active && co_line == line)
         tb_error($sformatf("%s sent while the line's castout is under way", what));

@@ -108,6 +108,9 @@ package l1d_ref_model_pkg;
     notice_expect_t notice_expects[$];
     line_addr_t rolled_back[$];
 
+    // lines regained by the command under way, in the order sent
+    line_addr_t regain_order[$];
+
     // words of the last ONCE grant of a line that a store may write without a miss of its own:
     // those of an OWN or REGAIN miss, none for a READ
     bit [15:0] once_words[line_addr_t];
@@ -356,7 +359,21 @@ package l1d_ref_model_pkg;
       resolutions.delete();
     endfunction
 
+    // SR-5: the REGAIN misses of one commit name strictly ascending lines. The sequence starts
+    // again when a command is answered, at a rollback and at reset. Nothing else in the commit
+    // restarts it: a new round looks only above the lines already secured, and a secured line
+    // is not lost again without an abort.
+    function void regain_sent(line_addr_t line, string what);
+      if (line inside {regain_order})
+        tb_error($sformatf("%s: the line is regained twice in one commit, so a snoop took it after it was secured",
+                           what));
+      else if (regain_order.size() > 0 && regain_order[$] > line)
+        tb_error($sformatf("%s: REGAIN after line %h, not in ascending order", what, line_base(regain_order[$])));
+      regain_order.push_back(line);
+    endfunction
+
     function void rollback();
+      regain_order.delete();
       foreach (commit_required[i])
         tb_error({commit_required[i], ", and the transaction then aborted"});
       commit_required.delete();
@@ -459,6 +476,7 @@ package l1d_ref_model_pkg;
         return;
       end
       op = command_queue.pop_front();
+      regain_order.delete();
       if (addr != 0)
         tb_error($sformatf("ANSWER to %s carries address %h", op_name(op), addr));
 
@@ -530,8 +548,10 @@ package l1d_ref_model_pkg;
       if (reason == 13) begin
         if (command_queue.size() == 0 || command_queue[0] != OP_BEGIN || depth != 16)
           tb_error("NOTICE 13 without a BEGIN at depth 16");
-        else
+        else begin
           void'(command_queue.pop_front());
+          regain_order.delete();
+        end
       end else if (depth == 0)
         tb_error($sformatf("NOTICE %0d with no transaction open", reason));
 
@@ -742,6 +762,7 @@ package l1d_ref_model_pkg;
       aborted_code = 0;
       notice_expected = 0;
       command_queue.delete();
+      regain_order.delete();
       clear_tracking();
       end_resolutions();
       notice_expects.delete();
