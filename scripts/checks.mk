@@ -45,7 +45,7 @@ equivalence:
 	$(PROVE_EQUAL) $(CHECK_NETLIST)
 
 # directed cases of the design review's open findings, against the listed misses
-REVIEW_CASES = plain_after_commit commit_under_loads once_secured_regain snoop_between_scans held_once_snooped
+REVIEW_CASES = plain_after_commit plain_after_answer commit_under_loads once_secured_regain snoop_between_scans held_once_snooped
 
 review-cases:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)

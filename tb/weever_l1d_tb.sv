@@ -4328,6 +4328,79 @@ module weever_l1d_tb;
     end
   endtask
 
+  // The plain store of f9_plain_after_commit, held by the core until the COMMIT's answer and sent at
+  // the first edge that the store rule allows, with and without a lost line above.
+  task automatic case_f9_plain_after_answer();
+    start_case("f9_plain_after_answer");
+    for (int variant = 0; variant < 2; variant++) begin
+      line_addr_t x, y;
+      bit [63:0] tx_word, plain_word, other_word;
+      longint commit_serial, plain_serial, tx_serial, serial, start;
+      int id, notices, misses;
+      bit lost_line;
+      string what;
+
+      lost_line = variant == 0;
+      what = lost_line ? "REGAIN of the line above held" : "no lost line";
+      x = fresh_line();
+      y = fresh_line();
+      bring_line(x);
+      bring_line(y);
+      tx_word = random64();
+      plain_word = ~tx_word;
+      other_word = random64();
+
+      do_command(OP_BEGIN);
+      tx_serial = store_word(line_base(x), tx_word, 1'b1);
+      serial = store_word(line_base(y) + 52'd8, other_word, 1'b1);
+      wait_lsu_idle();
+      check_case(answered_ok(tx_serial) && answered_ok(serial), {what, ": transactional stores not answered OK"});
+      if (lost_line) begin
+        id = snoop_line(SNOOP_WRITE, y, 16'h0020, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 5 of the line above"});
+        l2.held_lines[y] = 1;
+      end
+      wait_edges(8);
+
+      // the store is queued with the COMMIT and waits for its answer
+      notices = cmt.notices.size();
+      misses = misses_of(y);
+      start = now_edge + 4;
+      commit_serial = command(OP_COMMIT, start);
+      store_hold = 1;
+      store_hold_command = commit_serial;
+      plain_serial = store_word(line_base(x), plain_word, 1'b0, 0, start + 1);
+      if (lost_line) begin
+        wait_misses(y, misses + 1);
+        check_case(misses_of(y) == misses + 1 && l2.last_miss_type[y] == MISS_REGAIN,
+                   {what, ": the COMMIT sent no REGAIN for the line above"});
+        wait_edges(8);
+        check_case(!cmt.results[commit_serial].done, {"bench: ", what, ": COMMIT answered while its REGAIN was held"});
+        l2.held_lines.delete(y);
+      end
+      wait_command(commit_serial);
+      wait_request(plain_serial);
+      check_accept_edge(cmt.results[commit_serial].accept_edge, start, "COMMIT");
+      check_accept_edge(lsu.results[plain_serial].accept_edge, cmt.results[commit_serial].answer_edge + 1,
+                        "plain store");
+      $display("%s: %s: COMMIT accepted at edge %0d answered %0d at edge %0d, plain store accepted at edge %0d, %0d NOTICEs",
+               case_name, what, cmt.results[commit_serial].accept_edge, cmt.results[commit_serial].reason,
+               cmt.results[commit_serial].answer_edge, lsu.results[plain_serial].accept_edge,
+               cmt.notices.size() - notices);
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0 &&
+                 cmt.notices.size() == notices, {what, ": COMMIT not answered 0 without a NOTICE"});
+      check_case(answered_ok(plain_serial), {what, ": plain store not answered OK"});
+
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(answered_ok(serial) && first_word(serial) == plain_word,
+                 $sformatf("%s: word 0 is %h, the plain store sent after the answer wrote %h (the transaction %h)",
+                           what, first_word(serial), plain_word, tx_word));
+      quiesce();
+    end
+  endtask
+
   // A commit with two lost lines and an owned written line between them, first alone and then
   // under a stream of plain load hits, one offered every cycle from before the COMMIT until well
   // after its bound.
@@ -4779,6 +4852,7 @@ module weever_l1d_tb;
       "f6_once_check_at_commit": case_f6_once_check_at_commit();
       "f8_once_secured_regain": case_f8_once_secured_regain();
       "f9_plain_after_commit": case_f9_plain_after_commit();
+      "f9_plain_after_answer": case_f9_plain_after_answer();
       "f11_commit_under_loads": case_f11_commit_under_loads();
       "f13_snoop_between_scans": case_f13_snoop_between_scans();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
@@ -4928,6 +5002,7 @@ module weever_l1d_tb;
       "cases": test_cases();
       "once_secured_regain": test_finding("f8_once_secured_regain");
       "plain_after_commit": test_finding("f9_plain_after_commit");
+      "plain_after_answer": test_finding("f9_plain_after_answer");
       "commit_under_loads": test_finding("f11_commit_under_loads");
       "snoop_between_scans": test_finding("f13_snoop_between_scans");
       "held_once_snooped": test_finding("sr5_held_once_snooped");
