@@ -487,22 +487,34 @@ cases below.
        code 10 (the rule of F-4). The core then runs the transaction again, and its
        re-executed stores can overwrite the plain store that came after it in program
        order.
-     - Open, and shown by the directed case ``plain_after_commit``: a plain store sent 1
-       or 2 edges after the COMMIT, or while a REGAIN is held, ends the commit with code
-       10, and after the re-run the word holds the transaction's value where program
-       order requires the plain store's. From 3 edges on the store meets the cleared flags
-       and the case passes. The reference model and the L2 image follow acceptance order
-       and agree with the RTL, so only the case's own check of program order sees it.
-       Found by the same reading. The rule of F-4 is correct for a plain store inside a
-       transaction. Holding a store that comes after the COMMIT in the L1 until the answer
-       does not close the finding alone: a commit can still end with an abort for another
-       reason (a conflict at the limit while lines are secured), and an accepted plain
-       store cannot be withdrawn, so the re-run transaction would overwrite it or read it
-       all the same. Closing it needs either an interface rule that the core sends no
-       store after an outermost COMMIT until its answer, as a core that sends stores at
-       retirement does, or an answer that drops such a store when the commit aborts. The
-       sign-off bench's random runs send plain stores while a COMMIT waits, so the first
-       choice also changes the bench. This argument was reasoned, not simulated.
+     - Closed by an interface rule (Commit and stores in flight): the core sends no store,
+       plain or transactional, after an outermost COMMIT until that COMMIT's answer, as a core
+       that sends stores at retirement does. A store that breaks the rule is carried out as a
+       plain store in acceptance order and may be overwritten or read by the transaction when
+       it runs again after an abort. Holding such a store in the L1 would not have closed the
+       finding, because a commit can still abort for a conflict at the limit and an accepted
+       store cannot be withdrawn. The rule of F-4 stays correct for a plain store inside a
+       transaction. Found by the same reading.
+
+       The testbench checks the rule on the load-store port. A store transferred after the
+       edge of an outermost COMMIT, up to and including the edge that samples its ANSWER,
+       fails the run with "store accepted while an outermost COMMIT waits for its answer". A
+       store at the COMMIT's own edge counts as sent before it. Outermost is the COMMIT that
+       takes the nesting from 1 to 0, counted in the core's order at the command transfers,
+       so it also holds for a transaction that the block has aborted but not yet reported.
+       The random, misses, reset and workload runs hold their stores from the decision to
+       commit until the answer, and loads pass the held stores. With the hold removed, the
+       check reports 35 to 38 breaks in the misses and reset runs, and the random and workload
+       runs stop at the limit of 40 errors. The workload run still gives 1000 lookups a
+       kilocycle.
+
+       The directed case ``plain_after_commit`` keeps its stimulus and now fails by this check
+       in all nine variants, the store accepted at the answer's edge included, so it stays a
+       listed miss. ``plain_after_answer`` sends the same plain store at the first edge after
+       the answer, with a held REGAIN and without a lost line, and passes: the COMMIT is
+       answered 0 without a NOTICE and the word holds the plain store's value. The commit
+       variant of ``f4_plain_store_written_line`` breaks the rule on purpose to show what the
+       block does with such a store, and the check expects the break there.
    * - F-10
      - minor
      - The OWN that the F-2 fix sends for a load of a lost written line carries the load's
@@ -555,9 +567,10 @@ cases below.
 The directed cases of F-8, F-9, F-11 and F-13, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
 line and way; it passes), are runs of the testbench outside the sign-off list, and ``make
-review-cases`` runs them in the simulator, in CI too. The cases of F-9 and F-13 fail on
-the RTL and stand as listed misses in ``tests/listed_misses.txt``, each with a line that
-its failing log must hold, and the case of F-8 passes since its fix. The target fails on
+review-cases`` runs them in the simulator, in CI too. The case of F-13 fails on the RTL,
+and ``plain_after_commit`` fails the store rule of F-9. Both stand as listed misses in
+``tests/listed_misses.txt``, each with a line that its failing log must hold. The case of
+F-8 passes since its fix, and ``plain_after_answer`` passes. The target fails on
 any other failure, on a listed case that passes and on a row that names no case that was
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
