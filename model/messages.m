@@ -22,6 +22,8 @@ const
   ONCE_MARKS_TRACKED: true;
   L2_SNOOPS_REFETCH: true;
   PLAIN_STORE_ABORTS: true;
+  ONCE_HELD_WHILE_SECURING: true;
+  REJECT_WHILE_SCANNING: true;
 
 type
   proc_t: scalarset(2);
@@ -39,6 +41,7 @@ type
   tx_t: enum { TX_NONE, TX_ACTIVE, TX_COMMIT, TX_ABORTED };
   hold_t: enum { HOLD_NONE, HOLD_SHARED, HOLD_OWNER };
   snoop_step_t: enum { SN_IDLE, SN_NEED, SN_SENT, SN_DATA, SN_DONE };
+  phase_t: enum { SCAN_LOST, SCAN_SECURE, REGAIN_WAIT, SECURE_ALL };
 
   mask_t: array [word_t] of boolean;
   data_t: array [word_t] of value_t;
@@ -92,6 +95,8 @@ type
     castout: castout_rec;
     left: 0..BUDGET + 1;
     first_line: line_t;
+    phase: phase_t;
+    lost_line: line_t;
   end;
 
   up_kind_t: enum { UP_MISS, UP_ANSWER, UP_CASTOUT };
@@ -581,7 +586,9 @@ end;
 procedure demote(var w: way_rec);
 begin
   w.once := false;
-  if w.tx_write & ONCE_DROPS_TRACKED then
+  if w.state = I then
+    tidy_way(w);
+  elsif w.tx_write & ONCE_DROPS_TRACKED then
     w.state := S;
     w.lost := true;
   elsif w.state = M & !w.tx_write then
@@ -624,11 +631,45 @@ begin
     c.rejects := 0;
     c.regains := 0;
     undefine c.first_line;
+    undefine c.phase;
+    undefine c.lost_line;
     if by_block then
       c.tx := TX_ABORTED;
     else
       c.tx := TX_NONE;
     end;
+  end;
+end;
+
+
+-- commit rounds
+
+function secure_before(p: proc_t; a: line_t; b: line_t): boolean;
+begin
+  if ASCENDING_SECURE then
+    return a < b;
+  end;
+  return a != b & (a = l1[p].first_line | (b != l1[p].first_line & a < b));
+end;
+
+function scanning(p: proc_t): boolean;
+begin
+  return l1[p].tx = TX_COMMIT & (l1[p].phase = SCAN_LOST | l1[p].phase = SCAN_SECURE);
+end;
+
+-- the ONCE check of way h waits for the commit
+function check_held(p: proc_t; h: way_t): boolean;
+begin
+  alias c: l1[p] do
+  alias w: l1[p].way[h] do
+    if c.tx != TX_COMMIT | !tracked(w) then
+      return false;
+    end;
+    if c.secured[w.tag] then
+      return true;
+    end;
+    return ONCE_HELD_WHILE_SECURING & w.tx_write & owned(w);
+  end;
   end;
 end;
 
@@ -782,13 +823,16 @@ begin
         c.way[h].state := I;
         clear_tracking(c.way[h]);
       end;
-      if o.store then
-        send_miss(p, h, MISS_OWN, single_word(o.word));
-      elsif c.way[h].tx_write & c.way[h].lost then
-        -- only the written words of a lost written line are current, so a load regains the line
-        -- with its own word and every written word, as the RTL does
-        m := c.way[h].write_bits;
-        m[o.word] := true;
+      if o.store | (c.way[h].tx_write & c.way[h].lost) then
+        -- a miss on a written line carries every written word, because another L1 may have
+        -- read them from its own copy since the line left; only those words of a lost line are
+        -- current, so a load of it regains the line too
+        m := single_word(o.word);
+        if c.way[h].tx_write then
+          for j: word_t do
+            m[j] := m[j] | c.way[h].write_bits[j];
+          end;
+        end;
         send_miss(p, h, MISS_OWN, m);
       else
         send_miss(p, h, MISS_READ, single_word(o.word));
@@ -867,6 +911,9 @@ begin
     elsif SECURE_AT_COMMIT & c.tx = TX_COMMIT & tracked(w) & c.secured[w.tag] then
       answer(p, m.line, h, true, true, false, d);
       return;
+    elsif REJECT_WHILE_SCANNING & scanning(p) & w.tx_write & owned(w) then
+      answer(p, m.line, h, true, true, false, d);
+      return;
     end;
 
     give := false;
@@ -935,8 +982,11 @@ begin
     end;
     w.once := (m.grant = GRANT_ONCE);
 
-    if c.miss.kind = MISS_REGAIN & c.tx = TX_COMMIT then
-      c.secured[m.line] := true;
+    if c.miss.kind = MISS_REGAIN & c.tx = TX_COMMIT & c.phase = REGAIN_WAIT then
+      if SECURE_AT_COMMIT then
+        c.secured[m.line] := true;
+      end;
+      c.phase := SCAN_LOST;
     elsif c.op.valid then
       assert c.op.line = m.line "fill for a line no access waits for";
       execute(p);
@@ -944,10 +994,6 @@ begin
     end;
     undefine c.miss;
     c.miss.valid := false;
-
-    if w.once & !(c.tx = TX_COMMIT & c.secured[m.line]) then
-      demote(w);
-    end;
   end;
   end;
 end;
@@ -1012,7 +1058,8 @@ begin
   for p: proc_t do h[p] := find_way(p, l); end;
   for p: proc_t do
     if h[p] != NO_WAY then
-      if owned(l1[p].way[h[p]]) then
+      -- a clean line granted ONCE serves only the accesses that waited for it until its check
+      if owned(l1[p].way[h[p]]) & !(l1[p].way[h[p]].once & l1[p].way[h[p]].state = E) then
         for q: proc_t do
           if q != p & h[q] != NO_WAY then
             if !(l1[q].way[h[q]].state = I
@@ -1059,6 +1106,8 @@ begin
     l1[p].tx := TX_NONE;
     l1[p].left := BUDGET;
     undefine l1[p].first_line;
+    undefine l1[p].phase;
+    undefine l1[p].lost_line;
     l1[p].rejects := 0;
     l1[p].regains := 0;
     for l: line_t do
@@ -1136,6 +1185,7 @@ ruleset p: proc_t do
   begin
     l1[p].tx := TX_COMMIT;
     l1[p].regains := 0;
+    l1[p].phase := SCAN_LOST;
   end;
 
   rule "abort by core"
@@ -1155,80 +1205,104 @@ ruleset p: proc_t do
     l1[p].tx := TX_NONE;
   end;
 
-  rule "commit step"
-    l1[p].tx = TX_COMMIT & !l1[p].miss.valid
+  rule "commit scans for lost lines"
+    l1[p].tx = TX_COMMIT & l1[p].phase = SCAN_LOST & !l1[p].miss.valid
+  ==>
+  var found: boolean;
+  begin
+    alias c: l1[p] do
+      found := false;
+      for h: way_t do
+        if c.way[h].tx_write & !owned(c.way[h]) then
+          if !found then
+            c.lost_line := c.way[h].tag;
+            found := true;
+          elsif secure_before(p, c.way[h].tag, c.lost_line) then
+            c.lost_line := c.way[h].tag;
+          end;
+        end;
+      end;
+
+      if found then
+        c.phase := SCAN_SECURE;
+      else
+        -- secure-all cycle
+        for h: way_t do
+          if c.way[h].tx_write & SECURE_AT_COMMIT then
+            c.secured[c.way[h].tag] := true;
+          end;
+        end;
+        c.phase := SECURE_ALL;
+      end;
+    end;
+  end;
+
+  rule "commit secures below the lost line"
+    l1[p].tx = TX_COMMIT & l1[p].phase = SCAN_SECURE
   ==>
   var target: way_search_t;
-      all_owned: boolean;
-      m: mask_t;
   begin
     alias c: l1[p] do
       target := NO_WAY;
-      all_owned := true;
+      for h: way_t do
+        if c.way[h].tx_write & c.way[h].tag = c.lost_line then
+          target := h;
+        elsif c.way[h].tx_write & owned(c.way[h]) & SECURE_AT_COMMIT then
+          if secure_before(p, c.way[h].tag, c.lost_line) then
+            c.secured[c.way[h].tag] := true;
+          end;
+        end;
+      end;
+
+      assert target != NO_WAY "lost line left the commit between its scans";
+      assert c.regains < REGAIN_BOUND "commit regained more lines than it wrote (livelock)";
+      assert forall l: line_t do !(c.secured[l] & c.lost_line < l) end
+        "REGAIN below a line the commit has secured (order)";
+      c.regains := c.regains + 1;
+      send_miss(p, target, MISS_REGAIN, c.way[target].write_bits);
+      c.phase := REGAIN_WAIT;
+      undefine c.lost_line;
+    end;
+  end;
+
+  rule "commit clears"
+    l1[p].tx = TX_COMMIT & l1[p].phase = SECURE_ALL
+  ==>
+  begin
+    alias c: l1[p] do
+      -- a line lost in the secure-all cycle starts another round
+      if exists h: way_t do c.way[h].tx_write & !owned(c.way[h]) end then
+        c.phase := SCAN_LOST;
+        return;
+      end;
+
       for l: line_t do
-        for h: way_t do
-          if c.way[h].tx_write & c.way[h].tag = l then
-            if !owned(c.way[h]) then
-              all_owned := false;
-            end;
-            if target = NO_WAY then
-              if SECURE_AT_COMMIT then
-                if !c.secured[l] & (ASCENDING_SECURE | l = c.first_line) then target := h; end;
-              elsif !owned(c.way[h]) then
-                target := h;
-              end;
-            end;
-          end;
+        for k: word_t do
+          assert !c.stale[l][k] "transaction read a word that another core changed (lost update)";
         end;
       end;
-
-      if target = NO_WAY & SECURE_AT_COMMIT & !ASCENDING_SECURE then
-        for l: line_t do
-          for h: way_t do
-            if target = NO_WAY & c.way[h].tx_write & c.way[h].tag = l & !c.secured[l] then
-              target := h;
-            end;
-          end;
-        end;
-      end;
-
-      if target != NO_WAY then
-        if owned(c.way[target]) then
-          c.secured[c.way[target].tag] := true;
-        else
-          assert c.regains < REGAIN_BOUND "commit regained more lines than it wrote (livelock)";
-          c.regains := c.regains + 1;
-          send_miss(p, target, MISS_REGAIN, c.way[target].write_bits);
-        end;
-      else
-        assert all_owned "commit without owning every written line";
-        for l: line_t do
+      for h: way_t do
+        if c.way[h].tx_write then
           for k: word_t do
-            assert !c.stale[l][k] "transaction read a word that another core changed (lost update)";
-          end;
-        end;
-        for h: way_t do
-          if c.way[h].tx_write then
-            for k: word_t do
-              if c.way[h].write_bits[k] then
-                publish(p, c.way[h].tag, k);
-              end;
+            if c.way[h].write_bits[k] then
+              publish(p, c.way[h].tag, k);
             end;
           end;
-          clear_tracking(c.way[h]);
-          if c.way[h].once then
-            demote(c.way[h]);
-          end;
-          tidy_way(c.way[h]);
         end;
-        for l: line_t do
-          c.secured[l] := false;
-          for k: word_t do c.stale[l][k] := false; end;
+        clear_tracking(c.way[h]);
+        if c.way[h].once then
+          demote(c.way[h]);
         end;
-        c.regains := 0;
-        undefine c.first_line;
-        c.tx := TX_NONE;
+        tidy_way(c.way[h]);
       end;
+      for l: line_t do
+        c.secured[l] := false;
+        for k: word_t do c.stale[l][k] := false; end;
+      end;
+      c.regains := 0;
+      undefine c.first_line;
+      undefine c.phase;
+      c.tx := TX_NONE;
     end;
   end;
 
@@ -1251,6 +1325,13 @@ ruleset p: proc_t do
         end;
         clear_way(c.way[h]);
       end;
+    end;
+
+    rule "ONCE check"
+      l1[p].way[h].once & !l1[p].way[h].fill_pending & !check_held(p, h)
+    ==>
+    begin
+      demote(l1[p].way[h]);
     end;
 
     rule "once writeback"
