@@ -32,9 +32,11 @@ Contents
        tag, the MESI state, ``tx_read``, ``tx_write``, read and write bits per word, the
        lost mark of a written line and the data. One castout buffer of one line (CASTOUT,
        CLEAN, ONCE_WRITEBACK), one miss entry, and one core access at a time. The
-       transaction has BEGIN, transactional loads and stores tracked by word, COMMIT with
-       securing and REGAIN, ABORT from the core, abort by a snoop at the reject limit
-       or by a plain store to a written line, and the ABORTED state until ACK.
+       transaction has BEGIN, transactional loads and stores tracked by word, COMMIT in
+       rounds of securing and REGAIN, ABORT from the core, abort by a snoop at the reject
+       limit or by a plain store to a written line, and the ABORTED state until ACK. A
+       line granted ONCE serves the access that waited for it and is checked later, in a
+       step of its own.
    * - L2
      - Inclusive. For each line its data, and for each L1 the directory entry (none,
        shared or owner), the way and the tracked mark. It serves one request a line at a
@@ -49,7 +51,16 @@ Contents
 Reject limit 1, two words a line. A transactional load tracks its one word. A load of an
 unwritten word of a written line that has lost ownership misses and sends OWN with its
 word and every written word (finding F-2 of the Weever-L1D design review). The RTL sends
-the same OWN for a load of any word of such a line.
+the same OWN for a load of any word of such a line. The OWN of a transactional store to
+a written line that is not owned carries every written word as well (finding F-1).
+
+A commit works in rounds, as the tracker does. Each round has the scan for lost lines,
+which takes the lowest written line that is not owned, and the securing scan, which
+secures every owned written line below it and sends its REGAIN. The round then waits
+for the REGAIN's fill, which secures the line. A scan that finds no lost line secures
+every written line at once, and the next step clears the flags unless a line was lost
+in between, which starts another round. Each scan is one step, and snoops, fills and
+ONCE checks can fall between the two scans of a round and between the rounds.
 
 The model is run at two sizes. The first, as the file stands, has two lines in one set,
 two ways in each L1, and at most two accesses or evictions per L1 (BEGIN, COMMIT, ABORT
@@ -81,13 +92,16 @@ Checks
        nor held writable by another L1.
    * - single owner
      - An L1 with a line in E or M leaves every other copy invalid, or lost with only its
-       own written words.
+       own written words. A line granted ONCE and still E before its check is left out,
+       because it serves only the access that waited for it.
    * - no tracking on a line another L1 can write
      - While one L1 tracks a line, no other L1 holds it in E or M outside a commit (SR-1).
    * - lost update (assertion at commit)
      - No word that the committing transaction read was changed by another core since.
    * - regain bound (assertion)
      - A commit regains at most as many lines as there are (SR-5).
+   * - REGAIN order (assertion)
+     - A commit sends no REGAIN for a line below a line that it has secured (SR-5).
    * - snoop applied to another line (assertion)
      - A snoop that finds a valid or tracked line in its way finds the L2's line (SR-4).
    * - unexpected messages (errors)
@@ -107,6 +121,13 @@ packets, reset and credits are not modelled. The castout buffer's wait stands in
 castout credit. Each L1 has one miss at a time, so no request waits on another's entry,
 and the rule of SR-6 for waiting requests is left to the testbench. Messages take no
 time on their way to the L2, only on the way back.
+The commit does not wait for its stores, because its core access is over before the
+COMMIT, and no load or store runs during the commit, so the wait for the OWN of such an
+access is not modelled. Each scan of a round is one step. A snoop or ONCE check that
+lands inside a scan after the scan has passed its line has the outcome of one between
+the scans, and one that lands before the scan reaches the line has that of one before
+the scan. The ONCE check of a line that the commit holds is taken in the step of the
+clear or of the rollback, not after it.
 At two lines each L1 is limited to two accesses or evictions and the L2 does not evict,
 so long histories and L2 evictions are checked only at one line.
 
@@ -246,6 +267,16 @@ line never stays E or M. A REGAIN granted ONCE is held for the commit, then writ
 back. A miss to a line whose way still holds its tracking refills that way and keeps the
 tracking, and a snoop to that way before the fill is checked against it.
 
+Commit rounds. From the commit's first scan to its clear, a ONCE check that finds an
+owned line with ``tx_write`` leaves it as it is, and the line is checked after the commit
+or the abort (``ONCE_HELD_WHILE_SECURING``, the fix of F-8). From the start of each
+round's scan for lost lines until its securing scan has sent the REGAIN or begun the
+secure-all cycle, a snoop that does not conflict and meets an owned written line is
+rejected without counting, as on a secured line (``REJECT_WHILE_SCANNING``, the fix of
+F-13). While a REGAIN waits such snoops pass. With both rules no line below the lost line
+of a round can be lost before the securing scan, so every REGAIN of a commit is above
+every line that it has secured.
+
 L2. The L2 takes an L1's castouts, answers and misses in the order they leave the block.
 After a ONCE grant it counts the requester as tracking the line until an answer says
 otherwise, also across that L1's castout. It stops snooping a way when a miss names it
@@ -331,8 +362,9 @@ cases are those of the Weever-L1D design review.
    * - SR-5
      - messages, SECURE_AT_COMMIT, ASCENDING_SECURE
      - Without securing, a commit sends a third REGAIN for its two written lines, since a
-       regained line is taken again. With securing in the order written, two commits
-       each hold the line the other needs and reject each other for ever.
+       regained line is taken again. With securing in the order written, a commit
+       secures its first written line and then regains a line below it, so two commits
+       can each hold the line the other needs and reject each other for ever.
      - ``sr5_commit_secure_order``
    * - ONCE requester
      - messages, ONCE_MARKS_TRACKED
@@ -389,56 +421,165 @@ cases are those of the Weever-L1D design review.
      - A plain store writes a line with ``tx_write``. The L2's copy is then old, and the
        line does not count as dirty, because a rollback will invalidate it.
      - ``f4_plain_store_written_line``
+   * - F-8
+     - messages, ONCE_HELD_WHILE_SECURING
+     - The ONCE check of an owned written line lands between the commit's two scans and
+       keeps the line in S. The commit regains it after a line above it (see
+       Counterexamples of F-8 and F-13).
+     - ``f8_once_secured_regain``
+   * - F-13
+     - messages, REJECT_WHILE_SCANNING
+     - A snoop that passes (a READ, or a WRITE on a word not written) takes an owned
+       written line between the commit's two scans. The commit regains it after a line
+       above it (see Counterexamples of F-8 and F-13).
+     - ``f13_snoop_between_scans``
 
 Other counterexamples during development came from the models themselves and were fixed
 there: a CLEAN already sent counted as stale data, a request copied into S1 before the
 rollback marked it, a replayed request removed from the wrong queue slot, a commit and a
 snoop abort taken in the wrong order at one edge, and a commit pruned only one cycle late.
+When the ONCE check became a step of its own, the message model first failed on two
+gaps of its own that the immediate check had hidden. The OWN of a transactional store to
+a written line in S carried only the store's word, so a commit that kept the line through
+its check published a word that the other L1 had read (a lost update). The RTL carries
+every written word since F-1, and the model now does too. A clean line granted ONCE for a
+load sat in E beside the other L1's S copy until its check and failed "single owner",
+which now leaves such a line out.
+
+Counterexamples of F-8 and F-13
+-------------------------------
+
+Each fault was run twice with its rule off: once as ``make -C model cases`` runs it, which
+stops at the REGAIN order assertion, and once with that assertion removed, which runs on
+to the deadlock that the order protects against. The steps below are from runs with one
+thread, whose breadth-first trace is a shortest one and does not vary. With 4 threads the
+same runs stop sooner, on a longer trace. L1 A commits, L1 B is the other L1, X is line 0
+and Y is line 1.
+
+F-8, ``ONCE_HELD_WHILE_SECURING`` off, REGAIN order assertion after 20 steps:
+
+#. B loads word 0 of X in a transaction. A stores word 1 of X in a transaction, and
+   the L2 grants it ONCE, because B tracks X. A's X is M with ``tx_write``, and its
+   check waits.
+#. A stores word 0 of Y in a transaction. A plain load of word 1 of Y by B leaves A's
+   Y in S.
+#. A commits. Its scan for lost lines takes Y and passes X as owned.
+#. The ONCE check of X lands and keeps X in S.
+#. The securing scan finds no owned line below Y and sends REGAIN Y, whose fill
+   secures Y.
+#. The next round finds X lost and sends REGAIN X below the secured Y.
+
+With the assertion removed, Rumur reports a deadlock after 27 steps. B has written word
+0 of X and of Y, and A word 1 of both, each line taken by a passing WRITE. The check of
+A's X lands between A's scans as above, so A secures Y and then regains X. B regains X
+first and secures it, then regains Y. Each L1 rejects the other's REGAIN snoop without
+counting, because it meets a secured line.
+
+F-13, ``REJECT_WHILE_SCANNING`` off, REGAIN order assertion after 17 steps:
+
+#. A stores word 0 of X and word 1 of Y in a transaction, both granted E.
+#. A plain load of word 0 of Y by B sends a READ, which passes and leaves A's Y in S.
+#. A commits. Its scan for lost lines takes Y and passes X as owned.
+#. A plain load of word 1 of X by B sends a READ, which passes and leaves A's X in S.
+#. The securing scan finds no owned line below Y and sends REGAIN Y, whose fill
+   secures Y.
+#. The next round finds X lost and sends REGAIN X below the secured Y.
+
+With the assertion removed, Rumur reports a deadlock after 22 steps. B's transactional
+store to word 0 of Y takes A's Y, and A commits and takes Y as its lost line. B's
+transactional store to word 1 of X then passes at A as a WRITE and takes X between A's
+scans, so A sends REGAIN Y. B commits, secures X below its own lost Y and sends REGAIN
+Y. A's REGAIN Y is granted and secured first, and A then sends REGAIN X. Each L1 rejects
+the other's REGAIN snoop without counting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 14 14
+
+   * - rule off
+     - order check
+     - result
+     - states
+     - time
+   * - ONCE_HELD_WHILE_SECURING
+     - in
+     - REGAIN order, 20 steps
+     - 1,129,723
+     - 107 s
+   * - ONCE_HELD_WHILE_SECURING
+     - removed
+     - deadlock, 27 steps
+     - 1,425,835
+     - 143 s
+   * - REJECT_WHILE_SCANNING
+     - in
+     - REGAIN order, 17 steps
+     - 900,952
+     - 78 s
+   * - REJECT_WHILE_SCANNING
+     - removed
+     - deadlock, 22 steps
+     - 1,323,144
+     - 129 s
+
+These four runs were started at 01:23 UTC on 2026-12-22 (machine clock), one after the
+other, with one thread each, on the model files that ``make -C model cases`` generates,
+with the order assertion made ``true`` where the table says so. Neither rule needed a narrower model, and
+with both rules on every run passes.
 
 Runs
 ----
 
-The results below are from ``make -C model`` started at 21:18 UTC and ``make -C model
-cases`` started at 20:57 UTC on 2026-12-20 (machine clock), with Rumur 2025.02.02 and 4
-threads a run, on a machine shared with other work (load average 12 to 18 during the
-runs). Times are those the verifier reports. Generating and compiling each verifier takes
-about a minute more, and the whole of ``make -C model`` took 5 minutes.
-
-The two message runs were repeated with the rules of findings F-2 and F-4 (a load of a
-lost written line regains it, and a plain store to a written line aborts the
-transaction), with ``make -C model THREADS=2 messages messages-one-line`` started at
-11:08 UTC on 2026-12-21, 2 threads a run, on the same shared machine. Their rows below
-are from that run. The pipeline model did not change and was not run again. The
-one-line run explores fewer states than before, because a plain store to a written
-line ends the transaction instead of joining it.
+The results below are from ``make -C model`` started at 01:06 UTC and ``make -C model -j2
+cases`` started at 01:12 UTC on 2026-12-22 (machine clock), with Rumur 2025.02.02 and 4
+threads a run, at most two runs at a time, on a machine shared with other work (load
+average 4 to 7). Times are those the verifier reports. Generating and compiling each
+verifier takes about a minute more. The earlier figures are from the model before the
+commit rounds and the ONCE check step, run with ``make -C model messages
+messages-one-line`` at 00:49 and 00:55 UTC on the same day under the same conditions.
+The pipeline model did not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 12 24
+   :widths: 22 17 17 17 17 10
 
    * - run
+     - states before
      - states
      - rules fired
-     - time
+     - time before, after
      - result
    * - messages
      - 570,924
-     - 1,704,330
-     - 50 s
+     - 1,442,008
+     - 4,667,744
+     - 33 s, 93 s
      - no error
    * - messages-one-line
      - 281,965
-     - 1,205,229
-     - 24 s
+     - 784,395
+     - 3,527,099
+     - 17 s, 50 s
      - no error
    * - pipeline
      - 6,257,350
+     - 6,257,350
      - 15,614,010
-     - 98 s
+     - 99 s
      - no error
 
+The message model grows about 2.5 times at both sizes, mostly because the ONCE check now
+falls at any point after its fill and because a commit takes three or four steps a
+round. Both runs stay well inside the limit of 300 seconds, which is unchanged.
+
 Each rule turned off gave a counterexample within seconds. The state counts are those
-explored when it was found, which vary a little from run to run with 4 threads.
+explored when it was found, which vary from run to run with 4 threads. With the ONCE
+check as a step of its own, ONCE_GRANTS and SNOOP_CHECKS_PENDING_WAY now stop first at
+"one writer a word", on a state that breaks the tracking property as well, and
+ASCENDING_SECURE stops at the REGAIN order assertion before its deadlock. Among the
+pipeline rules, whose model is unchanged, READ_CYCLE_BYPASS and COMMIT_SEES_SNOOP stopped
+on another property than in the earlier run, because the threads reach a different
+failing state first.
 
 .. list-table::
    :header-rows: 1
@@ -448,74 +589,80 @@ explored when it was found, which vary a little from run to run with 4 threads.
      - property that failed
      - states
    * - ONCE_GRANTS
-     - no tracking on a line another L1 can write
-     - 4,532
+     - one writer a word
+     - 4,539
    * - ONCE_DROPS_TRACKED
      - single owner
-     - 11,336
+     - 24,386
    * - NO_DATA_FROM_TX_WRITE
      - L2 holds the committed value unless a line is dirty
-     - 302
+     - 276
    * - SECURE_AT_COMMIT
      - commit regained more lines than it wrote
-     - 20,062
+     - 43,674
    * - ASCENDING_SECURE
-     - deadlock
-     - 310,026
+     - REGAIN below a line the commit has secured
+     - 181,854
    * - CLEAN_HOLDS
      - data in flight is the committed value
-     - 3,256
+     - 9,764
    * - SNOOP_CHECKS_PENDING_WAY
-     - no tracking on a line another L1 can write
-     - 56,627
+     - one writer a word
+     - 31,566
    * - L2_DROPS_REUSED_WAY
      - snoop applied to another line in its way
-     - 28,325
+     - 54,512
    * - ONCE_MARKS_TRACKED
      - no tracking on a line another L1 can write
-     - 153,003
+     - 286,244
    * - L2_SNOOPS_REFETCH
      - deadlock
-     - 51,658
+     - 60,339
    * - PLAIN_STORE_ABORTS
      - L2 holds the committed value unless a line is dirty
-     - 363
+     - 746
+   * - ONCE_HELD_WHILE_SECURING
+     - REGAIN below a line the commit has secured
+     - 350,302
+   * - REJECT_WHILE_SCANNING
+     - REGAIN below a line the commit has secured
+     - 291,312
    * - LIVE_STATE_IN_S3
      - load returned a value other than the last store in order
-     - 12,519
+     - 16,549
    * - LIVE_FLAGS_IN_S3
      - no store lost
-     - 73,546
+     - 366,860
    * - CANCEL_S3_STORE
      - no store lost
-     - 19,481
+     - 265,591
    * - S3_WORDS_IN_SNOOP
      - snoop missed a tracked access
-     - 163,684
+     - 197,876
    * - READ_CYCLE_BYPASS
-     - snoop missed a tracked access
-     - 296,284
+     - snoop conflict from a stale mask bit
+     - 393,358
    * - FORWARD_AFTER_WRITE
      - load returned a value other than the last store in order
-     - 100,969
+     - 96,193
    * - ABORT_DROPS_IN_FLIGHT
      - tracking only inside a transaction
-     - 103,502
+     - 5,915
    * - COMMIT_WAITS_FOR_STORES
      - commit answered before an earlier transactional store passed S3
-     - 17,815
+     - 74,642
    * - ANNOUNCE_STOLEN
      - load hit answered later than the bound
-     - 51,881
+     - 164,569
    * - REPLAY_HOLDS_LINE
      - load passed an older store to its word
-     - 98,559
+     - 134,969
    * - LOAD_HIT_NEEDS_S2_HIT
      - load returned a value other than the last store in order
-     - 302,390
+     - 318,243
    * - COMMIT_SEES_SNOOP
-     - one owner
-     - 275,029
+     - no store lost
+     - 373,414
 
 Sizes that did not finish within five minutes were cut down. Earlier versions of the
 message model at two lines with no limit on accesses, and with four accesses per L1, were
