@@ -655,6 +655,17 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
    * - F-8
      - ``9cd05ec``
      - While the commit secures, the ONCE check leaves an owned written line alone.
+   * - F-7
+     - ``9fbf452``
+     - Four registers of 16 bits or more with an enable are put behind clock gates.
+   * - F-13
+     - ``b3862b3``
+     - While a commit round's two scans run, owned written lines reject non-conflicting
+       snoops without counting.
+   * - F-14, F-15
+     - ``69712f8``
+     - A commit whose REGAIN finds no free miss entry while it holds one aborts with
+       code 8.
 
 With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
 outline stays that of the freeze, at 56.1% starting utilization.
@@ -753,13 +764,13 @@ run asserts the latency bounds. The runs are:
        mutants, one after another with a reset before each (``+case=NAME`` plays one).
        Each case prints its result, and the run lists the cases that failed.
 
-Five more runs play the directed cases of the findings F-8, F-9, F-11 and F-13 of the
-Weever-L1D design review (``+test=once_secured_regain``, ``+test=plain_after_commit``,
-``+test=commit_under_loads`` and ``+test=snoop_between_scans``) and of a held ONCE line
-taken by a passing snoop (``+test=held_once_snooped``). They stand outside the list above,
-which is the sign-off bench, because they were written after the release was signed off,
-and the cases of F-9 and F-13 still fail on the RTL. ``make review-cases`` runs them
-against the listed misses.
+The directed cases of the findings F-8 to F-15 of the Weever-L1D design review, and of a
+held ONCE line taken by a passing snoop, also run one at a time under their own test
+names, outside the list above, which is the sign-off bench. ``make review-cases`` runs
+them against the listed misses. Those that pass are played by the cases run as well. The
+case of F-9 whose store comes before the COMMIT's answer, and the store streams of F-11,
+break the interface's rule for stores after an outermost COMMIT, which the testbench
+checks on the load-store port, and stand as listed misses.
 
 No output is judged before the first edge at which the reset has acted, because until
 then the netlists' flops hold their start values.

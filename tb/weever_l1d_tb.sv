@@ -5400,7 +5400,10 @@ module weever_l1d_tb;
                         "pipe_mask_write_bypass", "pipe_once_release_by_line", "pipe_replay_order",
                         "pipe_s3_words_in_snoop", "pipe_stolen_cycles", "sr1_once_grant",
                         "sr3_store_then_tx_store", "sr4_snoop_around_refill", "sr5_commit_secure_order",
-                        "sr6_waiting_outside_mask", "sr6_store_word14_once"};
+                        "sr6_waiting_outside_mask", "sr6_store_word14_once",
+                        "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
+                        "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
     string only, failed;
     int played;
 
