@@ -46,6 +46,7 @@ package l1d_commit_agent_pkg;
     // nesting in the core's program order, counted at the transfers
     int nesting = 0;
     bit outermost[longint];
+    longint last_notice_edge = -10;
 
     function new(l1d_ref_model model_handle);
       model = model_handle;
@@ -89,8 +90,6 @@ package l1d_commit_agent_pkg;
     endfunction
 
     function void step(commit_outputs_t outputs, longint at_edge);
-      bit noticed;
-      noticed = 0;
       if (outputs.rsp_valid)
         trace($sformatf("cmt %s reason %0d addr %h", outputs.rsp_kind ? "NOTICE" : "ANSWER", outputs.rsp_reason,
                         outputs.rsp_addr));
@@ -103,7 +102,7 @@ package l1d_commit_agent_pkg;
           notice.addr = outputs.rsp_addr;
           notice.at_edge = at_edge;
           notices.push_back(notice);
-          noticed = 1;
+          last_notice_edge = at_edge;
           if (outputs.rsp_reason == 8'd13 && outstanding_op.size() > 0 && outstanding_op[0] == OP_BEGIN &&
               model.depth == 16 && model.aborted_code == 0) begin
             longint serial;
@@ -150,7 +149,7 @@ package l1d_commit_agent_pkg;
 
       // A command transferred at the edge of a NOTICE was sent before the core saw it, so the
       // notice ends the nesting after that command is counted.
-      if (noticed)
+      if (last_notice_edge == at_edge)
         nesting = 0;
 
       if (!valid && queue.size() > 0 && queue_not_before[0] <= at_edge + 1) begin
