@@ -153,6 +153,14 @@ package l1d_l2_model_pkg;
     line_addr_t regains[$];
     int regain_commit = 0;
 
+    // A victim whose tracking so far comes only from requests in flight is judged a few edges
+    // later. A request that hit the line has answered by then, and one that missed has sent a
+    // miss of its own for the line, so only the first case means a tracked line was replaced.
+    localparam int REPLACED_WAIT = 6;
+    line_addr_t replaced_lines[$];
+    longint replaced_edges[$];
+    string replaced_what[$];
+
     function new(l1d_ref_model model_handle);
       model = model_handle;
       foreach (directory[i])
@@ -319,6 +327,9 @@ package l1d_l2_model_pkg;
 
     // reset of the block: drop everything of this L1
     function void block_reset();
+      replaced_lines.delete();
+      replaced_edges.delete();
+      replaced_what.delete();
       foreach (directory[i])
         directory[i] = '{default: 0};
       foreach (entries[i])
@@ -358,6 +369,18 @@ package l1d_l2_model_pkg;
         reset_fall_edge = at_edge;
         fill_credits_since_reset = 0;
         fill_credit_check_pending = 1;
+      end
+      while (replaced_lines.size() > 0 && replaced_edges[0] <= at_edge - REPLACED_WAIT) begin
+        line_addr_t old_line;
+        longint replaced_edge;
+        string what;
+        old_line = replaced_lines.pop_front();
+        replaced_edge = replaced_edges.pop_front();
+        what = replaced_what.pop_front();
+        if (!(last_miss_edge.exists(old_line) && last_miss_edge[old_line] > replaced_edge) &&
+            model.line_tracked_answered(old_line))
+          tb_error($sformatf("%s replaces tracked line %h, which a request in flight tracked there", what,
+                             line_base(old_line)));
       end
       while (model.rolled_back.size() > 0) begin
         int way;
@@ -580,8 +603,15 @@ package l1d_l2_model_pkg;
       if (directory[index].fill_pending)
         tb_error($sformatf("%s names a way with a fill outstanding", what));
       if (directory[index].valid && directory[index].tracked && directory[index].line != line &&
-          model.line_tracked(directory[index].line))
-        tb_error($sformatf("%s replaces tracked line %h", what, line_base(directory[index].line)));
+          model.line_tracked(directory[index].line)) begin
+        if (model.line_tracked_answered(directory[index].line))
+          tb_error($sformatf("%s replaces tracked line %h", what, line_base(directory[index].line)));
+        else begin
+          replaced_lines.push_back(directory[index].line);
+          replaced_edges.push_back(at_edge);
+          replaced_what.push_back(what);
+        end
+      end
 
       old_way = -1;
       for (int way = 0; way < WAYS; way++)

@@ -317,6 +317,15 @@ package l1d_ref_model_pkg;
       return (read_any | write_any) != 0;
     endfunction
 
+    // tracking of requests that have been answered, without those still in flight
+    function bit line_tracked_answered(line_addr_t line);
+      bit [15:0] read_words, write_words, read_any, write_any;
+      if (!in_transaction())
+        return 1'b0;
+      tracking_at(line, now_edge, read_words, write_words, read_any, write_any);
+      return (read_words | write_words) != 0;
+    endfunction
+
     function bit [15:0] write_set(line_addr_t line);
       bit [15:0] read_words, write_words, read_any, write_any;
       tracking_at(line, now_edge, read_words, write_words, read_any, write_any);
