@@ -117,6 +117,98 @@ while {[llength $removed]} {
 }
 puts "place: $chain_count chains stitched, $cleared tie or buffer cells removed from the scan outputs"
 
+# spare groups over each unit's cells as global placement left them: the cells are cut by x into
+# columns of equal count, each column by y into pieces of equal count, and a group goes to the
+# middle cell of its piece, so the groups follow the unit's density
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+set columns [expr {int(ceil(sqrt($spare_groups)))}]
+set spares {}
+foreach unit $spare_units {
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [string map {\\ {}} [$inst getName]]] == 0} {
+      set box [$inst getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set count [llength $points]
+  if {$count < 4 * $spare_groups} {
+    error "place: $count cells in $unit, too few for $spare_groups spare groups"
+  }
+  set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+
+  set sites {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $spare_groups / $columns}]
+    set last [expr {($column + 1) * $spare_groups / $columns}]
+    set slice [lrange $points [expr {$first * $count / $spare_groups}] [expr {$last * $count / $spare_groups - 1}]]
+    set slice [lsort -integer -index 1 [lsort -integer -index 0 $slice]]
+    set pieces [expr {$last - $first}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      lappend sites [lindex $slice [expr {(2 * $piece + 1) * [llength $slice] / (2 * $pieces)}]]
+    }
+  }
+
+  # tie cell, gates and flop side by side from the site; the flop's clock pin goes on the port's net
+  # so that the tree reaches it
+  set group 0
+  foreach site $sites {
+    lassign $site x y
+    set prefix "spare_[regsub {^u_} $unit {}]_$group"
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [$tie findITerm L] connect $low
+    set cells [list $tie]
+    foreach {kind master} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $low
+        }
+      }
+      lappend cells $inst
+    }
+    foreach inst $cells {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    lappend spares {*}$cells
+    incr group
+  }
+}
+
+# timing repair leaves the gates and ties alone; the flop stays free, because the tree builder
+# stops at a register that it may not touch
+foreach inst $spares {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# legal sites for the spares, then fixed there
+detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_cell} {
+    incr cell_count
+  }
+}
+puts [format "place: %d spare cells in %d groups, %.2f%% of %d cells" [llength $spares] \
+  [expr {[llength $spare_units] * $spare_groups}] [expr {100.0 * [llength $spares] / $cell_count}] $cell_count]
+
 estimate_parasitics -placement
 repair_design
 

@@ -79,3 +79,22 @@ set m9_pitch 10.8
 set place_density 0.62
 set chain_limit 320
 set flops_per_chain 256
+
+# spares: each group holds one cell of every kind below and a tie cell for their inputs.
+# ASAP7 has no 2:1 mux, so an AO22 with one of the group's inverters on the select stands in.
+set spare_units {u_tx_tracker u_snoop_checker u_miss_engine u_lookup_pipe}
+set spare_groups 15
+set spare_cells {
+  inv_a INVx2_ASAP7_75t_L
+  inv_b INVx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  mux AO22x1_ASAP7_75t_L
+  buf BUFx2_ASAP7_75t_L
+  flop DFFHQNx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
