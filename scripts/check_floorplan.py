@@ -21,6 +21,7 @@ DATA_MACRO = "fakeram7_128x64"
 TAG_MACRO = "fakeram_32x46"
 MASK_MACRO = "fakeregfile_128x64"
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_REACH = 10.0
 
 failures = []
 
@@ -59,15 +60,19 @@ def read_def(path):
     design["rows"] = [tuple(int(value) for value in row) for row in rows]
 
     components = {}
+    status = {}
     for item in statements(text, "COMPONENTS"):
-        match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
         if match:
-            name, master, x, y, orient = match.groups()
+            name, master, state, x, y, orient = match.groups()
             components[name] = (master, int(x), int(y), orient)
+            status[name] = state
         else:
             name, master = item.split()[1:3]
             components[name] = (master, None, None, None)
+            status[name] = "UNPLACED"
     design["components"] = components
+    design["status"] = status
 
     pins = {}
     for item in statements(text, "PINS"):
@@ -104,6 +109,16 @@ def lef_sizes(paths):
             for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
                 sizes[name] = (float(width), float(height))
     return sizes
+
+
+def lef_inputs(paths):
+    inputs = {}
+    for path in paths:
+        with open(path) as handle:
+            for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", handle.read(), re.S | re.M):
+                inputs[name] = {pin for pin, text in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M)
+                                if re.search(r"DIRECTION INPUT", text) and not re.search(r"USE (POWER|GROUND)", text)}
+    return inputs
 
 
 def core_box(design):
@@ -338,9 +353,90 @@ def check_chains(design):
     print(f"chains: {len(inputs)} chains, {len(flops)} scan flops, longest {max(lengths)}, shortest {min(lengths)}")
     if seen != flops:
         fail(f"chains: {len(flops - seen)} scan flops are on no chain")
-    plain = [name for name, (master, *_) in components.items() if re.match(r"DFF[HL]", master)]
+    plain = [name for name, (master, *_) in components.items()
+             if re.match(r"DFF[HL]", master) and not name.startswith("spare_")]
     if plain:
         fail(f"chains: {len(plain)} flops without scan, such as {plain[0]}")
+
+
+def check_spares(design, values, inputs):
+    units = design["units"]
+    components = design["components"]
+    kinds = values["spare_cells"].split()[0::2] + ["tie"]
+    groups = int(values["spare_groups"])
+    terminal_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            terminal_net[term] = net
+    clock_net = terminal_net.get(("PIN", "clk"))
+    cells = sum(1 for master, *_ in components.values()
+                if not master.startswith("TAPCELL") and master not in (DATA_MACRO, TAG_MACRO, MASK_MACRO))
+
+    spares = {name for name in components if name.startswith("spare_")}
+    claimed = set()
+    for unit in values["spare_units"].split():
+        short = unit[2:] if unit.startswith("u_") else unit
+        members = {}
+        for name in spares:
+            match = re.fullmatch(rf"spare_{short}_(\d+)_(\w+)", name)
+            if match:
+                members[name] = (int(match.group(1)), match.group(2))
+        claimed |= set(members)
+        if not members:
+            fail(f"spares: {unit} has none")
+            continue
+
+        # the region is the area of the unit's own cells: every spare within reach of one of them
+        points = [(x, y) for name, (master, x, y, _) in components.items()
+                  if x is not None and name.replace("\\", "").startswith(unit + ".")]
+        if not points:
+            fail(f"spares: no placed cells of {unit}")
+            continue
+        present = {}
+        farthest = 0.0
+        for name, (group, kind) in members.items():
+            present.setdefault(group, set()).add(kind)
+            master, x, y, _ = components[name]
+            if x is None:
+                fail(f"spares: {name} is not placed")
+                continue
+            distance = min(math.hypot(x - px, y - py) for px, py in points) / units
+            farthest = max(farthest, distance)
+            if distance > SPARE_REACH:
+                fail(f"spares: {name} lies {distance:.1f} um from the nearest cell of {unit}")
+        xs = [components[name][1] / units for name in members if components[name][1] is not None]
+        ys = [components[name][2] / units for name in members if components[name][2] is not None]
+        print(f"spares: {unit}: {len(members)} cells in {len(present)} groups over x {min(xs):.1f} to {max(xs):.1f} um "
+              f"and y {min(ys):.1f} to {max(ys):.1f} um, at most {farthest:.1f} um from a cell of the unit")
+        if len(present) != groups:
+            fail(f"spares: {unit} has {len(present)} groups, the settings give {groups}")
+        for group, found in sorted(present.items()):
+            if set(kinds) - found:
+                fail(f"spares: group {group} of {unit} lacks {', '.join(sorted(set(kinds) - found))}")
+
+    for name in sorted(spares - claimed):
+        fail(f"spares: {name} belongs to no spare unit")
+    for name in sorted(spares):
+        master = components[name][0]
+        if design["status"][name] != "FIXED":
+            fail(f"spares: {name} is {design['status'][name]}, not FIXED")
+        if master.startswith("SDF"):
+            fail(f"spares: {name} is a scan flop")
+        if not inputs.get(master) and not master.startswith("TIE"):
+            fail(f"spares: no input pins in the LEF of {master}")
+            continue
+        for pin in sorted(inputs.get(master, set())):
+            net = terminal_net.get((name, pin))
+            if pin == "CLK":
+                if net is None or net != clock_net:
+                    fail(f"spares: {name}/CLK is " + (f"on {net}" if net else "open") + ", not on the net of the clk port")
+                continue
+            ties = [] if net is None else [instance for instance, term in design["nets"][net]
+                                           if instance in components and components[instance][0].startswith("TIE")
+                                           and term in ("H", "L")]
+            if not ties:
+                fail(f"spares: {name}/{pin} is not tied, " + (f"it is on {net}" if net else "it is open"))
+    print(f"spares: {len(spares)} cells, {100 * len(spares) / max(cells, 1):.2f}% of {cells} cells")
 
 
 def check_layers(design):
@@ -374,6 +470,7 @@ def main():
     array_west = check_macros(design, sizes, values)
     check_pins(design, array_west, values)
     check_chains(design)
+    check_spares(design, values, lef_inputs(values["lefs"].split()))
     check_layers(design)
 
     if failures:
