@@ -22,6 +22,7 @@ UNITS = [
     ("miss", "miss engine, buffers", 0xE15759),
     ("snoop", "snoop checker", 0x59A14F),
     ("tracker", "transaction tracker", 0xEDC948),
+    ("spare", "spare cells", 0xFFFFFF),
     ("clock", "clock tree", 0x8C8C8C),
     ("buffer", "repair buffers, other", 0x4A4A4A),
 ]
@@ -29,6 +30,7 @@ UNIT_ORDER = {unit: index for index, (unit, _, _) in enumerate(UNITS)}
 
 # first match wins; the boundary registers of the core ports belong to the pipe
 NAME_RULES = [
+    (r"spare_", "spare"),
     (r"u_lookup_pipe\.u_replay_queue\.", "replay"),
     (r"u_lookup_pipe\.u_store_buffer\.", "store"),
     (r"u_lookup_pipe\.|u_lsu_input\.|u_lsu_response\.|lsu_", "pipe"),
