@@ -408,6 +408,119 @@ The ECO is delivered with:
        insertion and 40.2 ps of skew at SS, and the proof found the routed netlist
        equivalent to the RTL with ``scan_en`` held at 0.
 
+Spare cells
+-----------
+
+Revision A carries 60 groups of spare cells, so that a fix found after the base layers
+are frozen can be made in metal and vias alone. There are 15 groups in each of the four
+units that late fixes touch most: the transaction tracker, the snoop checker, the miss
+engine and the lookup pipe. Each group holds the cells below, side by side in one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 26 18
+
+   * - kind
+     - cell
+     - name suffix
+     - in a group
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - ``inv_a``, ``inv_b``
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - ``nand``, ``nor``
+     - 2
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - ``aoi21``, ``oai21``
+     - 2
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - ``aoi22``, ``oai22``
+     - 2
+   * - 2:1 mux
+     - ``AO22x1_ASAP7_75t_L``
+     - ``mux``
+     - 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - ``buf``
+     - 1
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - ``flop``
+     - 1
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - ``tie``
+     - 1
+
+ASAP7 has no 2:1 mux cell. The AO22 stands in for one, with the select on ``A2``, its
+complement from ``inv_a`` on ``B2`` and the two data inputs on ``A1`` and ``B1``.
+
+A spare is named ``spare_<unit>_<group>_<suffix>``, where the unit is ``tx_tracker``,
+``snoop_checker``, ``miss_engine`` or ``lookup_pipe`` and the group runs from 0 to 14
+(``spare_snoop_checker_3_nand``, for example). The tie net of a group is
+``spare_<unit>_<group>_low``. Every input of a group is tied low on that net, and every
+output is open. The flop's ``D`` is tied too, and its ``CLK`` was put on the ``clk``
+net before the clock tree was built, so each spare flop hangs on a leaf of the tree.
+
+The groups follow the unit's own cells as global placement left them. The cells whose
+names begin with the unit's instance name are cut by x into four columns of equal count
+(4, 4, 4 and 3 groups), each column by y into pieces of equal count, and a group is
+placed at the middle cell of its piece. Detailed placement then legalizes the groups,
+and they stay FIXED from there on. The gates and tie cells are ``dont_touch``, so timing
+repair leaves them alone. The flops are left free, because the tree builder stops on a
+register that it may not touch. They are plain flops, never swapped for scan flops, so
+the scan chains do not take them.
+
+The layout of run spare-1 has these spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 30 28
+
+   * - unit
+     - groups
+     - cells
+     - spread of the groups (um)
+     - farthest from a cell of the unit
+   * - ``u_tx_tracker``
+     - 15
+     - 180
+     - x 6.2 to 228.9, y 76.7 to 159.3
+     - 4.9 um
+   * - ``u_snoop_checker``
+     - 15
+     - 180
+     - x 98.9 to 235.0, y 99.4 to 159.3
+     - 4.6 um
+   * - ``u_miss_engine``
+     - 15
+     - 180
+     - x 13.9 to 178.0, y 60.8 to 156.1
+     - 4.1 um
+   * - ``u_lookup_pipe``
+     - 15
+     - 180
+     - x 14.7 to 238.2, y 38.9 to 121.0
+     - 4.5 um
+
+The 720 spare cells are 1.02% of the 70,822 standard cells after placement. The 60
+spare flops raise the tree's sinks to 16,978 and the flops to 16,936.
+
+A fix takes a group of its own unit near the logic that it changes. On the routed
+database the spare's inputs are cut from the tie net and joined to the fix's nets, and
+its output drives the new loads. The wires of every touched net are removed and routed
+again incrementally. No cell is added or moved, so only metal and via masks change.
+
+The floorplan check counts the spares by unit on the placed layout. It fails if a unit
+has none, if a group lacks a kind, if a spare is not FIXED, if an input is not on a
+net driven by a tie cell, if a spare flop's clock is not on the ``clk`` net, if a spare
+is a scan flop, or if a spare lies more than 10 um from the nearest cell of its unit.
+
 Read-back
 ---------
 

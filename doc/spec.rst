@@ -485,6 +485,10 @@ the snoop logic, near both the revision A north pins and the revision B east pin
 state flops sit between the pipe and the north band. Soft blockages keep the placer out
 of the mouths of the channels.
 
+Groups of spare cells for metal-only fixes are placed among the cells of the transaction
+tracker, the snoop checker, the miss engine and the lookup pipe, 15 groups a unit (see
+Spare cells in the Weever-L1D integration notes).
+
 Pins
 ~~~~
 
@@ -606,7 +610,8 @@ The first synthesis had 15,504 flops, which gave N = 61. The RTL at freeze has 1
 flops, so N = 66 (``SCAN_CHAINS``) and the chains hold 255 or 256 flops. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
 The flow connects every scan flop's enable to ``scan_en``, stitches the chains and
 removes the ties. No register has an asynchronous reset, since such a flop has no scan
-version in the kit. A scan shift simulation runs through every chain.
+version in the kit. The spare flops are plain flops and stay off the chains. A scan shift
+simulation runs through every chain.
 
 RTL freeze
 ----------
