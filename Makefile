@@ -38,7 +38,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sums
 	$(synthesize) > $(LOGS)/1_synth.log 2>&1
 
 $(BUILD_DIR)/2_floorplan.sums: $(BUILD_DIR)/1_synth.v FORCE
-	$(call input_sums,$< flow/floorplan.tcl $(LAYOUT_SETTINGS),threads $(THREADS))
+	$(call input_sums,$< flow/floorplan.tcl flow/pins_rev_a.txt $(LAYOUT_SETTINGS),threads $(THREADS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sums
 	$(call layout,flow/floorplan.tcl) > $(LOGS)/2_floorplan.log 2>&1

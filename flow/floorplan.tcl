@@ -163,31 +163,39 @@ dict for {pair edges} $channels {
 }
 create_blockage -soft -region [list $array_ux $core_ly $core_ux [expr {$array_uy + $mouth_depth}]]
 
-# pins by prefix and edge
-set west {}
-set middle {}
-set north {}
-set south {}
+# pins where release 1.0 placed them, so that a top level takes later views without a new floorplan.
+# The file was written from that release's layout, where place_pins had put clk and rst_n mid-west,
+# the core ports on the west edge, the L2 ports on the north edge east of a third of the die and the
+# scan ports on the south edge west of the tag column.
+set tech [[ord::get_db] getTech]
+set pin_file [open $pin_positions]
+set placed_pins 0
+while {[gets $pin_file line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line name direction layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $name of the pin file is not a port"
+  }
+  if {[string tolower [$bterm getIoType]] ne $direction} {
+    error "floorplan: $name is [$bterm getIoType] here and $direction in the pin file"
+  }
+  set dbu_per_nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+  set pin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu_per_nm)}}]
+  odb::dbBox_create $pin [$tech findLayer $layer_name] {*}$box
+  $pin setPlacementStatus PLACED
+  incr placed_pins
+}
+close $pin_file
+
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  switch -glob $name {
-    clk - rst_n { lappend middle $name }
-    lsu_* - cmt_* { lappend west $name }
-    l2_* { lappend north $name }
-    scan_* { lappend south $name }
-    default { error "floorplan: no edge for port $name" }
+  if {[llength [$bterm getBPins]] == 0} {
+    error "floorplan: port [$bterm getName] has no place in the pin file"
   }
 }
-set die_uy [expr {$core_uy + $core_margin}]
-set die_ux [expr {$core_ux + $core_margin}]
-set mid [expr {$die_uy / 2}]
-set_io_pin_constraint -pin_names $middle -region left:[expr {$mid - $middle_span / 2}]-[expr {$mid + $middle_span / 2}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north -region top:[expr {$die_ux / 3}]-$die_ux
-set_io_pin_constraint -pin_names $south -region bottom:0-$tag_lx
-place_pins -hor_layers $west_layers -ver_layers $north_layers \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+puts "floorplan: $placed_pins pins placed from $pin_positions"
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

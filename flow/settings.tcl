@@ -57,6 +57,7 @@ set west_layers {M4 M6}
 set north_layers {M5 M7}
 set pin_spacing_tracks 4
 set middle_span 10.0
+set pin_positions flow/pins_rev_a.txt
 
 # power grid
 set rail_width 0.018
