@@ -1,5 +1,10 @@
-TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# read once: both are exported, and a recursive value would run its shell again for every recipe
+ifndef TOP
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
+endif
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
 ifeq ($(and $(strip $(TOP)),$(strip $(RTL_FILES))),)
 $(error the top or the RTL files are unknown: give design.json, or TOP and RTL_FILES)
 endif
