@@ -414,7 +414,7 @@ Spare cells
 Revision A carries 60 groups of spare cells, so that a fix found after the base layers
 are frozen can be made in metal and vias alone. There are 15 groups in each of the four
 units that late fixes touch most: the transaction tracker, the snoop checker, the miss
-engine and the lookup pipe. Each group holds the cells below, side by side in one row.
+engine and the lookup pipe. Each group holds the cells below.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +470,9 @@ net before the clock tree was built, so each spare flop hangs on a leaf of the t
 The groups follow the unit's own cells as global placement left them. The cells whose
 names begin with the unit's instance name are cut by x into four columns of equal count
 (4, 4, 4 and 3 groups), each column by y into pieces of equal count, and a group is
-placed at the middle cell of its piece. Detailed placement then legalizes the groups,
-and they stay FIXED from there on. The gates and tie cells are ``dont_touch``, so timing
+placed at the middle cell of its piece. Its cells are put down side by side from there,
+detailed placement moves them to the nearest free sites, and they stay FIXED from then
+on. In run spare-1 a group covers one to seven rows, within 4.7 by 1.9 um. The gates and tie cells are ``dont_touch``, so timing
 repair leaves them alone. The flops are left free, because the tree builder stops on a
 register that it may not touch. They are plain flops, never swapped for scan flops, so
 the scan chains do not take them.
