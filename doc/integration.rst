@@ -472,10 +472,12 @@ names begin with the unit's instance name are cut by x into four columns of equa
 (4, 4, 4 and 3 groups), each column by y into pieces of equal count, and a group is
 placed at the middle cell of its piece. Its cells are put down side by side from there,
 detailed placement moves them to the nearest free sites, and they stay FIXED from then
-on. In run spare-1 a group covers one to seven rows, within 4.7 by 1.9 um. The gates and tie cells are ``dont_touch``, so timing
-repair leaves them alone. The flops are left free, because the tree builder stops on a
-register that it may not touch. They are plain flops, never swapped for scan flops, so
-the scan chains do not take them.
+on. In run spare-1 a group covers one to seven rows, within 4.7 by 1.9 um.
+
+The gates and tie cells are ``dont_touch``, so timing repair leaves them alone. The
+spare flops are left free, because the tree builder stops on a register that it may not
+touch. They are plain flops, never swapped for scan flops, so the scan chains do not
+take them.
 
 The layout of run spare-1 has these spares:
 
@@ -509,8 +511,9 @@ The layout of run spare-1 has these spares:
      - x 14.7 to 238.2, y 38.9 to 121.0
      - 4.5 um
 
-The 720 spare cells are 1.02% of the 70,822 standard cells after placement. The 60
-spare flops raise the tree's sinks to 16,978 and the flops to 16,936.
+The 720 spare cells are 1.02% of the 70,822 standard cells after placement, and 0.92% of
+the 78,499 after routing. The 60 spare flops raise the tree's sinks to 16,978 and the
+flops to 16,936.
 
 A fix takes a group of its own unit near the logic that it changes. On the routed
 database the spare's inputs are cut from the tie net and joined to the fix's nets, and
