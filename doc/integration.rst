@@ -16,7 +16,8 @@ tagged commit ``4759e3f``, rebuilt the same netlists, DEFs and views line for li
 these figures hold for the release. Its views of both revisions have the
 fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that release-1 did not
 measure again keeps the name of its earlier run, rev-a-3 for revision A or rev-b-1 for
-revision B, and is marked as not remeasured.
+revision B, and is marked as not remeasured. They are the figures of release 1.0 until
+release 1.1 has its release run, and the section Release 1.1 below gives what changes.
 
 Views
 -----
@@ -472,14 +473,15 @@ names begin with the unit's instance name are cut by x into four columns of equa
 (4, 4, 4 and 3 groups), each column by y into pieces of equal count, and a group is
 placed at the middle cell of its piece. Its cells are put down side by side from there,
 detailed placement moves them to the nearest free sites, and they stay FIXED from then
-on. In run spare-1 a group covers one to seven rows, within 4.7 by 1.9 um.
+on. In run spare-1, the first with spares, a group covered one to seven rows, within 4.7
+by 1.9 um.
 
 The gates and tie cells are ``dont_touch``, so timing repair leaves them alone. The
 spare flops are left free, because the tree builder stops on a register that it may not
 touch. They are plain flops, never swapped for scan flops, so the scan chains do not
 take them.
 
-The layout of run spare-1 has these spares:
+The layout of run r11-2 has these spares:
 
 .. list-table::
    :header-rows: 1
@@ -493,27 +495,27 @@ The layout of run spare-1 has these spares:
    * - ``u_tx_tracker``
      - 15
      - 180
-     - x 6.2 to 228.9, y 76.7 to 159.3
-     - 4.9 um
+     - x 3.4 to 90.1, y 94.0 to 154.2
+     - 5.0 um
    * - ``u_snoop_checker``
      - 15
      - 180
-     - x 98.9 to 235.0, y 99.4 to 159.3
-     - 4.6 um
+     - x 6.0 to 225.6, y 89.1 to 158.8
+     - 4.9 um
    * - ``u_miss_engine``
      - 15
      - 180
-     - x 13.9 to 178.0, y 60.8 to 156.1
-     - 4.1 um
+     - x 56.5 to 186.5, y 51.3 to 156.1
+     - 4.7 um
    * - ``u_lookup_pipe``
      - 15
      - 180
-     - x 14.7 to 238.2, y 38.9 to 121.0
-     - 4.5 um
+     - x 17.7 to 224.6, y 27.5 to 129.9
+     - 4.0 um
 
-The 720 spare cells are 1.02% of the 70,822 standard cells after placement, and 0.92% of
-the 78,499 after routing. The 60 spare flops raise the tree's sinks to 16,978 and the
-flops to 16,936.
+The 720 spare cells are 1.01% of the 71,531 standard cells after placement, and 0.90% of
+the 80,096 logic cells after routing. The 60 spare flops raise the tree's sinks to 16,980
+and the flops to 16,938.
 
 A fix takes a group of its own unit near the logic that it changes. On the routed
 database the spare's inputs are cut from the tie net and joined to the fix's nets, and
@@ -524,6 +526,28 @@ The floorplan check counts the spares by unit on the placed layout. It fails if 
 has none, if a group lacks a kind, if a spare is not FIXED, if an input is not on a
 net driven by a tie cell, if a spare flop's clock is not on the ``clk`` net, if a spare
 is a scan flop, or if a spare lies more than 10 um from the nearest cell of its unit.
+
+Release 1.1
+-----------
+
+Release 1.1 replaces 1.0's views without a new floorplan. It has the same cell name,
+ports, outline, macros and revision B pin order, and its netlist and layout are new. In
+run r11-2 the abstracts of both revisions equal 1.0's in the outline, in every pin's
+name, direction, use, layer and shape, and in the obstructions of every layer, as
+``make compare-views`` finds them. The floorplan places the pins from
+``flow/pins_rev_a.txt``, which holds 1.0's pins, so that later releases keep them too.
+
+The timing models change. At SS the completion port's command inputs need up to 64 ps
+more hold and its outputs leave up to 153 ps earlier, the castout data leaves up to
+117 ps later, and the snoop request inputs need up to 28 ps more setup (``l2_req_type``). A top level should
+therefore time the block again with the new models, even though the port budgets of the
+constraints are unchanged and the block meets them. The tables of every bus at both
+corners are in the run record of r11-2 in ``runs/``.
+
+The protocol changes that a core or an L2 slice sees are listed in the Weever-L1D
+interface: the core must send no store after an outermost COMMIT until its answer, code 8
+has a second cause, and REJECT answers a non-conflicting snoop on a line that a commit
+holds. The L2 obligations are unchanged.
 
 Read-back
 ---------

@@ -557,13 +557,15 @@ enable, gate the registers of 16 bits or more that have an enable.
 
 The project's clock gating report follows the clock pin of every flop back through the
 tree to a clock gate or to ``clk``, and groups the flops into registers by name. On the
-routed layout of run rev-a-3, 12,890 of the 16,859 flops (76.5%) are behind the 74 clock
-gates. Each of the 84 ungated registers of 8 bits or more has its reason in
+routed layout of run r11-2, 12,978 of the 16,938 flops (76.6%) are behind the 77 clock
+gates. Each of the 81 ungated registers of 8 bits or more has its reason in
 ``scripts/ungated_registers.txt``, and the report fails on a register without one, or on
 a listed register that is gone or gated. Most load every cycle (pipeline stages, boundary
 registers, copies of flags). The others are arrays of small fields, one a slot, entry, set
-or line, each with its own enable, and registers of 8 bits with an enable. Four break the
-rule above and are listed as finding F-7 in the Weever-L1D design review.
+or line, each with its own enable, and registers of 8 bits with an enable. None of 16 bits
+or more with an enable is ungated since the fix of finding F-7 of the Weever-L1D design
+review, which put four such registers behind gates. The 60 flops of the spare cells are
+counted among the flops and are not gated.
 
 Power
 -----

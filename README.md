@@ -14,13 +14,14 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 <img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-Revision A of the release run, without its wiring: the SRAM macros are outlined, the
-standard cells coloured by unit and the pins drawn. The data macros stand in four bank rows
-of way pairs at the south, with the way select and the store buffer's merge in the
-channels between the pairs and the tag column at the west end. The core pins are on the
-west edge, where the replay queue, the lookup pipe and the load align sit, and the L2 pins
-on the north edge above the miss engine. The state array and the transaction tracker are
-in the north-east beside the mask macro. Revision B is drawn in
+Revision A of run r11-2, the layout of the main branch for release 1.1, without its
+wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
+drawn in white and the pins drawn. The data macros stand in four bank rows of way pairs in
+the south and east, with the way select and the store buffer's merge in the channels
+between the pairs and the tag column at the west end. The core pins are on the west edge,
+where the replay queue and the lookup pipe sit, and the L2 pins on the north edge above
+the miss engine. The state array rings the transaction tracker in the north-west, and the
+mask macro stands in the north-east corner. Revision B is drawn in
 [layout_rev_b.png](doc/images/layout_rev_b.png), and the routed layouts in
 [layout_rev_a_routed.png](doc/images/layout_rev_a_routed.png) and
 [layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The pictures are generated
@@ -52,10 +53,8 @@ release carries. A core that uses the release must send no store after an outerm
 COMMIT until its answer, as the interface's limitations say, and F-8 and F-13 can stall
 two committing cores.
 
-Since the release, the RTL of the main branch has the fix of F-8 (commit `9cd05ec`). Its
-layout was built at run f8-1 ([runs/f8-1.rst](runs/f8-1.rst)) and passes CI, but no
-whole sign-off has been run on it, so it is not signed off and the figures below stay
-those of the release.
+The main branch holds release 1.1, which fixes these faults, and is described below. The
+figures in the table that follows are those of release 1.0.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -86,33 +85,80 @@ design review (each with a directed case that fails on the RTL before its fix), 
 faults F-3 and F-12, the remainder of SR-6 (a directed case), and the surviving mutant of the release id bit (a directed case) and of replay slot 15
 (a proof).
 
-Open, and listed in the [design review](doc/design_review.rst), with the protocol
-findings also among the interface's limitations and the ways and the mutant in the
-specification:
+Release 1.0 carries these open items, each listed in the [design review](doc/design_review.rst):
+the serious faults F-8, F-9 and F-13 above and F-14 and F-15 found later (a commit that
+needs a miss entry held by its own REGAINs waits for ever), the minor finding F-7 (four
+registers with an enable not behind a clock gate), F-10, F-11 and F-16 to F-18, 4 ways
+not verified, and the surviving mutant of the regain acceptance, argued equivalent but
+not proved. The release runs' mutants check also left a survivor on word 14 of the SR-6
+cover, which the case `sr6_store_word14_once` now catches on the main branch.
 
-- F-7: four registers with an enable are not behind a clock gate.
-- F-9, serious, found by an independent reading after the fixes and shown by a directed
-  case written after the release, which fails on its RTL: a plain store after an
-  outermost COMMIT can end the commit and be overwritten on re-execution. Closing it needs
-  an interface rule (no store after an outermost COMMIT until its answer) or an answer that
-  drops such a store, since a commit that aborts on a conflict leaves the same hazard.
-  `make review-cases` runs the cases, and `tests/listed_misses.txt` lists it as a
-  miss. F-8, found by the same reading (a ONCE check during a commit can break the
-  REGAIN order and stall two commits), is in the release but fixed in the RTL since, and
-  its case passes.
-- F-13, serious, found while fixing F-8 and shown by a directed case that fails on the
-  RTL of the release and of the main branch: a passing snoop that takes an owned written
-  line between the commit's two scans breaks the REGAIN order, and two committing cores
-  can wait on each other. It is a listed miss of `make review-cases`.
-- F-10: the OWN of a load of a lost written line makes the L2 abort other cores'
-  read-only transactions. F-11 (plain loads holding off a commit) was not shown by its
-  directed case, which covers loads of other lines only.
-- 4 ways (`WAYS = 4`) is not verified; the release is built and signed off at 8 ways.
+## Release 1.1, in preparation
+
+Release 1.1 is the functional change after 1.0's hand-off: the same outline, macros, pins
+and revision B pin order, with a new netlist and layout. The main branch holds it, and its
+layout is run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)). It is **not yet released**: the
+release run, `make signoff SIGNOFF_RECORD=--release` from a clean clone of the release
+commit, has not been run, so the figures of this section are those of run r11-2's sign-off
+runs in the working folder, which wrote `runs/signoff.csv` with `--record`.
+
+R11_VERDICTS
+
+### Changes since 1.0
+
+Function. Each change is an RTL change after freeze whose commit names its finding, with a
+directed case that fails on the RTL before it and passes after:
+
+- F-8: while a commit secures, a ONCE check leaves an owned written line alone, and the
+  entry checks it again after the commit or the abort.
+- F-13: while a commit round's two scans run, owned written lines reject snoops that do
+  not conflict, without counting, as secured lines do.
+- F-14 and F-15: a commit whose REGAIN finds no free miss entry, while one entry is held by
+  the commit itself, aborts with code 8 on the line to regain, where it waited for ever.
+- F-7: the four ungated registers are behind clock gates (no change of function).
+
+Interface ([doc/interface.rst](doc/interface.rst)):
+
+- The core sends no store after an outermost COMMIT until its answer, and every
+  transactional store is accepted by the COMMIT's edge (Commit and stores in flight). This
+  closes F-9 for a core that keeps the rule; the block does not check it, and what it does
+  with a store that breaks it is stated. The testbench checks the rule on the load-store
+  port, and its random runs keep it.
+- Abort code 8 has a second cause, with the line to regain as its address.
+- REJECT also answers a non-conflicting snoop on a line that a commit holds.
+- Plain loads may follow an outermost COMMIT at once, can return the transaction's data,
+  and can abort the commit with code 7 (F-16).
+
+Views. The LEF outline, every pin's name, layer and shape, and the obstructions equal
+1.0's for both revisions (`make compare-views`); since 1.1 the floorplan places the pins
+from `flow/pins_rev_a.txt`, written from 1.0's layout. The netlists, GDS, SPEF and Liberty
+models are new. The models' port timing moved by up to 138 ps on the completion port and
+117 ps on the castout data at SS; the tables are in [runs/r11-2.rst](runs/r11-2.rst). The
+netlist holds 720 spare cells in 60 groups over the tracker, snoop checker, miss engine and
+lookup pipe, placed fixed with inputs tied low and outputs open (see the integration
+notes).
+
+R11_TABLE
+
+### Open on the main branch
+
+Listed in the [design review](doc/design_review.rst), with the protocol findings also
+among the interface's limitations:
+
+- F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
+  store before the COMMIT's answer, breaks the rule and is a listed miss of `make
+  review-cases`; `plain_after_answer` sends it at the first edge the rule allows and passes.
+- F-11: a stream of plain stores to the set of the lost lines held a commit off for as long
+  as it lasted. The store rule closes this for the commit, and the three store cases break
+  the rule and are listed misses. The same wait can hold off any fill of a set while a core
+  streams stores to it, which was reasoned and not simulated.
+- F-10, F-16, F-17 and F-18, minor. F-10's fix needs a new field on the L2 channels, which
+  1.1 keeps as they are.
+- F-15 was reached only with an entry held by the commit. The whole pool taken by misses
+  that another commit blocks, with none held by this commit, was reached by no case.
+- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways.
 - The mutant of the regain acceptance in the first reset cycle survives, argued
-  equivalent but not proved. The release runs' mutants check also left a survivor on
-  word 14 of the SR-6 cover, in the copy for miss entry 2, which the release's bench
-  does not catch. The case `sr6_store_word14_once`, added to the cases run after the
-  release, plays entries 0 to 3, and with it CI's mutants check catches that mutant.
+  equivalent but not proved.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
@@ -133,7 +179,8 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
-| `make review-cases` | the directed cases of the findings F-8, F-9, F-11 and F-13, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
+| `make review-cases` | the directed cases of the findings F-8 to F-15 of the design review, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
+| `make compare-views OLD_VIEWS=DIR` | compares a level's hand-off views with an earlier release's: outline, pins and obstructions of the abstract, failing on any change that a top level can't take, and the models' port timing at both corners; `NEW_VIEWS` defaults to revision A's `handoff/` folder |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
 
