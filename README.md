@@ -102,8 +102,6 @@ release run, `make signoff SIGNOFF_RECORD=--release` from a clean clone of the r
 commit, has not been run, so the figures of this section are those of run r11-2's sign-off
 runs in the working folder, which wrote `runs/signoff.csv` with `--record`.
 
-R11_VERDICTS
-
 ### Changes since 1.0
 
 Function. Each change is an RTL change after freeze whose commit names its finding, with a
@@ -138,7 +136,20 @@ netlist holds 720 spare cells in 60 groups over the tracker, snoop checker, miss
 lookup pipe, placed fixed with inputs tied low and outputs open (see the integration
 notes).
 
-R11_TABLE
+Run r11-2 against release 1.0, from the flow's own reports and the own checks:
+
+| target | limit | release 1.0 (release-2) | r11-2 |
+|---|---|---|---|
+| setup after routing, flow | slack at least 0 | +40.7 ps (A), +14.5 ps (B) | +43.9 ps (A), +16.9 ps (B) |
+| hold after routing, flow | slack at least 0 | +10.1 ps (A), +10.2 ps (B) | +10.2 ps (A), +10.3 ps (B) |
+| clock insertion at SS | at most 380 ps | 287.3 ps | 284.8 ps (B: 287.3) |
+| clock skew at SS | at most 60 ps | 40.4 ps | 34.8 ps (B: 35.1) |
+| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | 11.8% (B: 13.1%) |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4%, 4 such registers ungated (F-7) | 76.6% (12,978 of 16,938 flops, 77 gates), none ungated |
+| cells | about 72,000 | 64,238 at synthesis, 77,897 after routing | 64,868 at synthesis, 80,096 after routing, 720 of them spare |
+| spare cells | about 1% of the cells, fixed, near the late-fix units | none | 720 in 60 groups, 15 in each of 4 units, counted by the floorplan check |
+| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897) | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed |
+| views against 1.0 | same outline, pins and layers | | equal for both revisions (`make compare-views`) |
 
 ### Open on the main branch
 
