@@ -505,9 +505,9 @@ cases below.
        order.
      - Closed by an interface rule (Commit and stores in flight): the core sends no store,
        plain or transactional, after an outermost COMMIT until that COMMIT's answer, as a core
-       that sends stores at retirement does. A store that breaks the rule is carried out as a
-       plain store in acceptance order and may be overwritten or read by the transaction when
-       it runs again after an abort. Holding such a store in the L1 would not have closed the
+       that sends stores at retirement does. A plain store that breaks the rule is carried out
+       in acceptance order and may be overwritten or read by the transaction when it runs
+       again after an abort, and a transactional one may join the transaction (F-19). Holding such a store in the L1 would not have closed the
        finding, because a commit can still abort for a conflict at the limit and an accepted
        store cannot be withdrawn. The rule of F-4 stays correct for a plain store inside a
        transaction. Found by the same reading.

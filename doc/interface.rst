@@ -1520,5 +1520,8 @@ The following weaknesses are known and are not built around.
   Commit and stores in flight, and the transaction run again after an abort can overwrite
   it (F-9). The OWN of a load of a lost written
   line names the load's words as words to be written, so the L2 aborts other L1s' read-only transactions on them (F-10).
-  A stream of plain loads was argued to hold off a commit's tag reads (F-11); a directed
-  case under a full load stream did not show it.
+  A fill beat write waits while a store of its set is in S1 to S3, and the pipe keeps
+  taking requests meanwhile, so plain stores to a set offered at least every third cycle
+  hold off every fill of that set, and the loads that wait for it, for as long as they
+  come (F-11; a load miss waited 612 cycles under a 600-cycle stream). A core must not
+  rely on a bound for a miss while it streams stores to the missing line's set.

@@ -190,6 +190,42 @@ something is listed below the table.
      - 0
      - 0
      - not measured
+   * - spare-1 A
+     - RTL of ``f25cd55`` (fix of F-8) with the spare cells, 4 threads
+     - GDS, own checks and some sign-off checks; pins as ``place_pins`` put them
+     - +39
+     - 0
+     - +10
+     - 0
+     - 0
+     - not measured
+   * - r11-1 A
+     - ``8654d4a``, fixes of F-7, F-8, F-13, F-14 and F-15, spare cells
+     - GDS and views; 1,408 pins moved against 1.0, so not judged further
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - not measured
+   * - r11-2 A
+     - ``6c46abd``, as r11-1 with 1.0's pins from the pin file
+     - GDS, views, whole sign-off with ``--record``
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - R11_AREA_A
+   * - r11-2 B
+     - the ECO on r11-2 A
+     - GDS, views, whole sign-off with ``--record``
+     - +17
+     - 0
+     - +10
+     - 0
+     - 0
+     - R11_AREA_B
 
 Records
 -------
@@ -219,6 +255,10 @@ Records
   layouts as release-1, and the own checks.
 - ``f8-1.rst``: the layout of both revisions with the fix of F-8, its flow figures against
   release-2 and its own checks, without a sign-off run.
+- ``r11-2.rst``: the layout of release 1.1's RTL with the spare cells and 1.0's pins, the
+  first layout r11-1 whose pins had moved, the comparison of both revisions' views with
+  1.0's (``r11-2_views_a.txt`` and ``r11-2_views_b.txt``, written by
+  ``scripts/compare_views.py``), and both levels' whole sign-off runs with ``--record``.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of release-1 wrote, 14 figures a level. The record checks of release-2

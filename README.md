@@ -159,10 +159,12 @@ among the interface's limitations:
 - F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
   store before the COMMIT's answer, breaks the rule and is a listed miss of `make
   review-cases`; `plain_after_answer` sends it at the first edge the rule allows and passes.
-- F-11: a stream of plain stores to the set of the lost lines held a commit off for as long
-  as it lasted. The store rule closes this for the commit, and the three store cases break
-  the rule and are listed misses. The same wait can hold off any fill of a set while a core
-  streams stores to it, which was reasoned and not simulated.
+- F-11: a fill beat write waits while a store of its set is in the pipe, so plain stores to
+  a set offered at least every third cycle hold off every fill of that set for as long as
+  they come: the case `fill_under_set_stores` waits 612 cycles for a load miss under a
+  600-cycle stream, against 20 alone, and is a listed miss. A commit's REGAIN was held off
+  the same way; the store rule closes that case for the commit, and the three commit cases
+  with stores break the rule and are listed misses too.
 - F-10, F-16, F-17 and F-18, minor. F-10's fix needs a new field on the L2 channels, which
   1.1 keeps as they are.
 - F-15 was reached only with an entry held by the commit. The whole pool taken by misses
