@@ -576,11 +576,14 @@ cases below.
        OWN ends while the round that chose it is still reading tags, and the commit then
        sends a REGAIN for that line although it is owned again, which the Commit section
        of the interface says does not happen. This costs one miss and no data, and the
-       case prints it but does not check it (F-17). From the RTL, the same wait holds off any
-       fill of the set and the line reads of castout jobs while a core streams stores to
-       the set outside a commit, which the rule does not cover, but only the commit's
-       REGAIN was simulated. More lost lines, irregular fill timing and snoops during the stream
-       are not covered.
+       case prints it but does not check it (F-17). Outside a commit, which the rule does not
+       cover, the case ``fill_under_set_stores`` shows the same wait on the fill of a plain
+       load miss (20 cycles alone, bound 30). Under full-word stores to another line of the
+       set every cycle, every second or every third cycle, with loads of another set between,
+       the load is answered after 614, 613 and 612 cycles, once the 600-request stream has
+       ended, and with a store every fourth cycle after 37 cycles. The line reads of castout
+       jobs, which wait in the same way from the RTL, were not simulated, and neither were
+       more lost lines, irregular fill timing or snoops during the stream.
    * - F-12
      - minor
      - Text faults in the interface found by the same reading: since F-6 the commit's
@@ -689,9 +692,9 @@ The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_s
 line held by the commit and then taken by a passing snoop, so that two entries cover one
 line and way; it passes), are runs of the testbench outside the sign-off list, and ``make
 review-cases`` runs them in the simulator, in CI too. ``plain_after_commit`` fails the
-store rule of F-9, and so do the three store cases of F-11. They
-stand as listed misses in ``tests/listed_misses.txt``, each with a line that its failing
-log must hold. The other cases of F-11 pass, ``plain_after_answer`` passes, and the cases of
+store rule of F-9, and so do the three store cases of F-11. ``fill_under_set_stores`` of
+F-11 fails its latency bound. They stand as listed misses in ``tests/listed_misses.txt``,
+each with a line that its failing log must hold. The other cases of F-11 pass, ``plain_after_answer`` passes, and the cases of
 F-8, F-13, F-14 and F-15 pass since their fixes. The target fails on
 any other failure, on a listed case that passes and on a row that names no case that was
 run. Release 1.0 was signed off before these cases were written, and its RTL has the

@@ -47,7 +47,7 @@ equivalence:
 # directed cases of the design review's open findings, against the listed misses
 REVIEW_CASES = plain_after_commit plain_after_answer commit_under_loads lost_line_loads commit_under_stores \
   commit_under_mix commit_under_set_stores once_secured_regain snoop_between_scans held_once_snooped \
-  once_regains_fill_entries entries_held_by_secured_misses
+  once_regains_fill_entries entries_held_by_secured_misses fill_under_set_stores
 
 review-cases:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)

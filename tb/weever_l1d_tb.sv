@@ -4724,6 +4724,99 @@ module weever_l1d_tb;
     f11_commit_under_stream("f11_commit_under_mix", '{6, 7});
   endtask
 
+  // A plain load misses on a line of one set while plain full-word stores to another line of
+  // that set, present in E, are offered every cycle, or every second, third or fourth cycle
+  // with loads of a line of set 5 between them. No transaction is open. Each variant has a set
+  // of its own, so that no victim is in M and no castout job of the set comes between.
+  task automatic case_f11_fill_under_set_stores();
+    localparam int STREAM = 600;
+    localparam int DRAIN_WAIT = 2;
+
+    // the 4 fill beat writes and the load's replay, each in a stolen cycle
+    localparam int STOLEN = 4 + 1;
+
+    int spacings[$] = '{0, 1, 2, 3, 4};
+    longint quiet;
+
+    start_case("f11_fill_under_set_stores");
+    foreach (spacings[i]) begin
+      line_addr_t missed, same, other;
+      longint serial, start, latency, first_serial, last_accept, miss_edge, first_beat, last_beat, bound;
+      int every, set, during, hit_misses;
+      string what;
+
+      every = spacings[i];
+      set = 3 + 6 * i;
+      what = every == 0 ? "alone" : every == 1 ? "stores every cycle"
+             : $sformatf("a store every %0s cycle, loads of another set between",
+                         every == 2 ? "second" : every == 3 ? "third" : "fourth");
+      missed = fresh_line(set);
+      same = fresh_line(set);
+      other = fresh_line(5);
+      bring_line(same);
+      bring_line(other);
+      hit_misses = misses_of(same) + misses_of(other);
+
+      start = now_edge + 16;
+      serial = load(line_base(missed) + 52'd16, 1'b0, 0, start);
+      first_serial = lsu.serial_counter + 1;
+      if (every > 0)
+        for (int k = 0; k < STREAM; k++) begin
+          bit [51:0] word;
+          word = 52'(32 * (k % 4) + 8 * (k % 3));
+          if (k % every == 0)
+            void'(store_word(line_base(same) + word, random64()));
+          else
+            void'(load(line_base(other) + word));
+        end
+      wait_request(serial, 3 * STREAM);
+      wait_lsu_idle();
+
+      check_case(answered_ok(serial), $sformatf("%s: the load miss was not answered OK", what));
+      check_case(misses_of(missed) == 1, $sformatf("%s: %0d misses of the loaded line, expected 1", what,
+                                                   misses_of(missed)));
+      latency = latency_of(serial);
+      miss_edge = l2.last_miss_edge.exists(missed) ? l2.last_miss_edge[missed] : -1;
+      first_beat = beat_edge(missed, 0, lsu.results[serial].accept_edge);
+      last_beat = beat_edge(missed, 3, lsu.results[serial].accept_edge);
+      if (every == 0) begin
+        quiet = latency;
+        check_case(first_beat == miss_edge + 1 + l2.fill_start_delay && last_beat == first_beat + 3,
+                   $sformatf("bench: %s: fill beats at edges %0d to %0d for the miss request at edge %0d", what,
+                             first_beat, last_beat, miss_edge));
+        $display("%s: %s: load miss answered after %0d cycles, miss request at +%0d, fill beats at +%0d to +%0d",
+                 case_name, what, latency, miss_edge - lsu.results[serial].accept_edge,
+                 first_beat - lsu.results[serial].accept_edge, last_beat - lsu.results[serial].accept_edge);
+        quiesce();
+        continue;
+      end
+
+      during = 0;
+      last_accept = 0;
+      for (longint other_serial = first_serial; other_serial < first_serial + STREAM; other_serial++) begin
+        if (lsu.results[other_serial].accept_edge > lsu.results[serial].accept_edge &&
+            lsu.results[other_serial].accept_edge <= lsu.results[serial].answer_edge)
+          during++;
+        if (lsu.results[other_serial].accept_edge > last_accept)
+          last_accept = lsu.results[other_serial].accept_edge;
+      end
+      bound = quiet + DRAIN_WAIT * STOLEN;
+      $display("%s: %s: load miss answered after %0d cycles, bound %0d (%0d alone), miss request at +%0d, fill beats at +%0d to +%0d, %0d requests accepted in those cycles, stream from edge %0d to %0d",
+               case_name, what, latency, bound, quiet, miss_edge - lsu.results[serial].accept_edge,
+               first_beat - lsu.results[serial].accept_edge, last_beat - lsu.results[serial].accept_edge, during,
+               lsu.results[first_serial].accept_edge, last_accept);
+      check_case(latency <= bound, $sformatf("%s: the load miss was answered after %0d cycles, bound %0d", what,
+                                             latency, bound));
+      check_case(lsu.results[first_serial].accept_edge == lsu.results[serial].accept_edge + 1,
+                 $sformatf("bench: %s: the stream started at edge %0d, the load was accepted at edge %0d", what,
+                           lsu.results[first_serial].accept_edge, lsu.results[serial].accept_edge));
+      check_case(last_accept > lsu.results[serial].accept_edge + bound,
+                 $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
+      check_case(misses_of(same) + misses_of(other) == hit_misses, $sformatf("bench: %s: the stream missed", what));
+      quiesce();
+    end
+  endtask
+
   // The L2 model plays the other L1 too. That L1 tracks X, so this L1's OWN of X is granted
   // ONCE, and then holds X secured by its own commit: every miss of X waits until that commit
   // has regained Y, whose WRITE snoop names words that this L1 has not written. The ONCE check
@@ -5333,6 +5426,7 @@ module weever_l1d_tb;
       "f11_commit_under_stores": case_f11_commit_under_stores();
       "f11_commit_under_mix": case_f11_commit_under_mix();
       "f11_commit_under_set_stores": case_f11_commit_under_set_stores();
+      "f11_fill_under_set_stores": case_f11_fill_under_set_stores();
       "f13_snoop_between_scans": case_f13_snoop_between_scans();
       "f14_once_regains_fill_entries": case_f14_once_regains_fill_entries();
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
@@ -5492,6 +5586,7 @@ module weever_l1d_tb;
       "commit_under_stores": test_finding("f11_commit_under_stores");
       "commit_under_mix": test_finding("f11_commit_under_mix");
       "commit_under_set_stores": test_finding("f11_commit_under_set_stores");
+      "fill_under_set_stores": test_finding("f11_fill_under_set_stores");
       "snoop_between_scans": test_finding("f13_snoop_between_scans");
       "once_regains_fill_entries": test_finding("f14_once_regains_fill_entries");
       "entries_held_by_secured_misses": test_finding("f15_entries_held_by_secured_misses");
