@@ -5473,15 +5473,44 @@ module weever_l1d_tb;
       $display("case %s: FAIL, %0d errors", name, error_count - errors_before);
   endtask
 
-  // one case of the design review's open findings, run by its own test name
-  task automatic test_finding(string name);
-    bit passed;
+  // The simulators inline every task at each call, so the cases are played from this one place:
+  // with a call for each test name the bench's code grew by a copy of every case per name.
+  task automatic play_cases(string names[$], bit summary);
+    string failed;
     error_print_limit = 400;
-    play_and_check(name, passed);
+    failed = "";
+    foreach (names[i]) begin
+      bit passed;
+      play_and_check(names[i], passed);
+      if (!passed)
+        failed = {failed, " ", names[i]};
+    end
+    if (summary)
+      $display("cases: %0d played, failed:%s", names.size(), failed == "" ? " none" : failed);
   endtask
 
+  // the case of a design review finding that a test name runs on its own, or "" for none
+  function automatic string finding_case(string test);
+    case (test)
+      "once_secured_regain": return "f8_once_secured_regain";
+      "plain_after_commit": return "f9_plain_after_commit";
+      "plain_after_answer": return "f9_plain_after_answer";
+      "commit_under_loads": return "f11_commit_under_loads";
+      "lost_line_loads": return "f11_lost_line_loads";
+      "commit_under_stores": return "f11_commit_under_stores";
+      "commit_under_mix": return "f11_commit_under_mix";
+      "commit_under_set_stores": return "f11_commit_under_set_stores";
+      "fill_under_set_stores": return "f11_fill_under_set_stores";
+      "snoop_between_scans": return "f13_snoop_between_scans";
+      "once_regains_fill_entries": return "f14_once_regains_fill_entries";
+      "entries_held_by_secured_misses": return "f15_entries_held_by_secured_misses";
+      "held_once_snooped": return "sr5_held_once_snooped";
+      default: return "";
+    endcase
+  endfunction
+
   // every case of tests/cases, or the one named by +case=NAME; a summary names the failing ones
-  task automatic test_cases();
+  task automatic cases_to_play(output string selected[$]);
     string names[$] = '{"dr01_no_data_from_tx_write", "dr02_snoop_offset", "dr03_stale_mask_bits",
                         "dr05_commit_waits_for_stores", "dr06_abort_in_flight", "dr09_clean_before_retry",
                         "f2_lost_line_load",
@@ -5498,25 +5527,16 @@ module weever_l1d_tb;
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
-    string only, failed;
-    int played;
+    string only;
 
     only = "";
     void'($value$plusargs("case=%s", only));
-    error_print_limit = 400;
-    failed = "";
-    played = 0;
+    selected.delete();
     foreach (names[i])
-      if (only == "" || only == names[i]) begin
-        bit passed;
-        play_and_check(names[i], passed);
-        played++;
-        if (!passed)
-          failed = {failed, " ", names[i]};
-      end
-    if (played == 0)
+      if (only == "" || only == names[i])
+        selected.push_back(names[i]);
+    if (selected.size() == 0)
       tb_error($sformatf("no case named %s", only));
-    $display("cases: %0d played, failed:%s", played, failed == "" ? " none" : failed);
   endtask
 
   function automatic void finish_run();
@@ -5577,21 +5597,19 @@ module weever_l1d_tb;
       "misses": test_misses();
       "random": test_random();
       "reset": test_reset();
-      "cases": test_cases();
-      "once_secured_regain": test_finding("f8_once_secured_regain");
-      "plain_after_commit": test_finding("f9_plain_after_commit");
-      "plain_after_answer": test_finding("f9_plain_after_answer");
-      "commit_under_loads": test_finding("f11_commit_under_loads");
-      "lost_line_loads": test_finding("f11_lost_line_loads");
-      "commit_under_stores": test_finding("f11_commit_under_stores");
-      "commit_under_mix": test_finding("f11_commit_under_mix");
-      "commit_under_set_stores": test_finding("f11_commit_under_set_stores");
-      "fill_under_set_stores": test_finding("f11_fill_under_set_stores");
-      "snoop_between_scans": test_finding("f13_snoop_between_scans");
-      "once_regains_fill_entries": test_finding("f14_once_regains_fill_entries");
-      "entries_held_by_secured_misses": test_finding("f15_entries_held_by_secured_misses");
-      "held_once_snooped": test_finding("sr5_held_once_snooped");
-      default: tb_error($sformatf("unknown test %s", test_name));
+      default: begin
+        string names[$];
+        bit summary;
+        summary = test_name == "cases";
+        if (summary)
+          cases_to_play(names);
+        else if (finding_case(test_name) != "")
+          names.push_back(finding_case(test_name));
+        else
+          tb_error($sformatf("unknown test %s", test_name));
+        if (names.size() > 0)
+          play_cases(names, summary);
+      end
     endcase
     finish_run();
   end
