@@ -210,22 +210,22 @@ something is listed below the table.
      - not measured
    * - r11-2 A
      - ``6c46abd``, as r11-1 with 1.0's pins from the pin file
-     - GDS, views, whole sign-off with ``--record``
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
      - +44
      - 0
      - +10
      - 0
      - 0
-     - R11_AREA_A
+     - 24,842
    * - r11-2 B
      - the ECO on r11-2 A
-     - GDS, views, whole sign-off with ``--record``
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
      - +17
      - 0
      - +10
      - 0
      - 0
-     - R11_AREA_B
+     - 24,927
 
 Records
 -------
@@ -261,5 +261,5 @@ Records
   ``scripts/compare_views.py``), and both levels' whole sign-off runs with ``--record``.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
-the two whole runs of release-1 wrote, 14 figures a level. The record checks of release-2
-compared that run's figures with it and passed.
+the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the
+runs of release-1 and matched by release-2, stays in the history at ``4759e3f``.

@@ -100,7 +100,16 @@ and revision B pin order, with a new netlist and layout. The main branch holds i
 layout is run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)). It is **not yet released**: the
 release run, `make signoff SIGNOFF_RECORD=--release` from a clean clone of the release
 commit, has not been run, so the figures of this section are those of run r11-2's sign-off
-runs in the working folder, which wrote `runs/signoff.csv` with `--record`.
+runs in the working folder, which wrote `runs/signoff.csv` with `--record`. Both levels
+passed every check, not at the release bars:
+
+```
+SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+The own checks passed on both revisions. CI (`.ci/run`) has not been run on these
+commits; its last pass is the one in the release 1.0 table.
 
 ### Changes since 1.0
 
@@ -136,7 +145,7 @@ netlist holds 720 spare cells in 60 groups over the tracker, snoop checker, miss
 lookup pipe, placed fixed with inputs tied low and outputs open (see the integration
 notes).
 
-Run r11-2 against release 1.0, from the flow's own reports and the own checks:
+Run r11-2 against release 1.0, from the flow's reports, the own checks and the sign-off runs:
 
 | target | limit | release 1.0 (release-2) | r11-2 |
 |---|---|---|---|
@@ -150,6 +159,11 @@ Run r11-2 against release 1.0, from the flow's own reports and the own checks:
 | spare cells | about 1% of the cells, fixed, near the late-fix units | none | 720 in 60 groups, 15 in each of 4 units, counted by the floorplan check |
 | revision B change | at most 4% of cells | 2.21% (1,719 of 77,897) | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed |
 | views against 1.0 | same outline, pins and layers | | equal for both revisions (`make compare-views`) |
+| setup slack, sign-off | at least 0 | +53.8 ps (A), +24.0 ps (B) | +54.1 ps (A), +30.2 ps (B) |
+| hold slack, sign-off | at least 0 | +9.6 ps (A and B) | +9.2 ps (A), +9.7 ps (B) |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | 0.92% on VDD, 0.85% on VSS |
+| coverage and mutants | sign-off's bars | lines 98.2%, branches 97.3%, 96.7% of mutants | lines 98.0%, branches 97.3%, 100% of mutants (30 of 30), control 90% |
+| gate simulation, DRC, LVS | pass | pass | pass on both revisions |
 
 ### Open on the main branch
 
