@@ -108,8 +108,8 @@ SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-The own checks passed on both revisions. CI (`.ci/run`) has not been run on these
-commits; its last pass is the one in the release 1.0 table.
+The own checks passed on both revisions. CI (`.ci/run`, from a fresh clone with an empty
+HOME) passed on `b0b3cc1` in 1,859 s (31 min); its peak memory was not recorded.
 
 ### Changes since 1.0
 
