@@ -226,6 +226,33 @@ something is listed below the table.
      - 0
      - 0
      - 24,927
+   * - slvt-base
+     - ``d09fe74``, as r11-2 A at 4 threads
+     - placement with repair: the same placement as r11-2
+     - +70
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not measured
+   * - slvt-nospare
+     - as slvt-base without spare cells
+     - placement with repair
+     - +86
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not measured
+   * - slvt-oldrtl
+     - as slvt-base with the RTL of ``9cd05ec``
+     - placement with repair
+     - +79
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not measured
 
 Records
 -------
@@ -258,7 +285,9 @@ Records
 - ``r11-2.rst``: the layout of release 1.1's RTL with the spare cells and 1.0's pins, the
   first layout r11-1 whose pins had moved, the comparison of both revisions' views with
   1.0's (``r11-2_views_a.txt`` and ``r11-2_views_b.txt``, written by
-  ``scripts/compare_views.py``), and both levels' whole sign-off runs with ``--record``.
+  ``scripts/compare_views.py``), both levels' whole sign-off runs with ``--record``, and
+  the placements slvt-base, slvt-nospare and slvt-oldrtl that looked for the cause of the
+  higher SLVT share.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the

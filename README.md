@@ -186,6 +186,11 @@ among the interface's limitations:
 - 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways.
 - The mutant of the regain acceptance in the first reset cycle survives, argued
   equivalent but not proved.
+- The SLVT share rose from 3.9% to 11.8% (B: 13.1%), within the limit of 32%, with 0.2%
+  more power at the typical corner; placement's repair gives it from a start below zero,
+  and no single change of the RTL or the flow explains it (placements slvt-base,
+  slvt-nospare and slvt-oldrtl in [runs/r11-2.rst](runs/r11-2.rst)). Leakage at the slow
+  corner was not measured.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
