@@ -9,15 +9,17 @@ units on the west and the core's L2 slice on the north (revision A) or the east
 interface, and the block's structure in the Weever-L1D specification.
 
 Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
-the same ports, so a top level takes one revision or the other. The figures below come
-from release-1 (commit f4dd9d4), the sign-off run from a clean clone, in which revision B
-is the ECO on the routed revision A of the same run. Release-2, the release run of the
-tagged commit ``4759e3f``, rebuilt the same netlists, DEFs and views line for line, so
-these figures hold for the release. Its views of both revisions have the
-fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that release-1 did not
-measure again keeps the name of its earlier run, rev-a-3 for revision A or rev-b-1 for
-revision B, and is marked as not remeasured. They are the figures of release 1.0 until
-release 1.1 has its release run, and the section Release 1.1 below gives what changes.
+the same ports, so a top level takes one revision or the other. The figures below are
+those of release 1.1. The layout is that of run r11-2, which the release run release-3
+rebuilt byte for byte from a clean clone and signed off at both levels. The views, the
+read-back and the own checks were written again from that layout in run r11-3, on the
+machine of the release runs, with the same flow and own-check lines as r11-2, and the
+sign-off figures (power and IR drop) are release-3's. In each revision B is the ECO on
+the routed revision A of the same run, and both have the fixed outline (``SIZE 256.284
+BY 161.73`` in the LEF). A figure that was not measured on release 1.1 keeps the name of
+its earlier run (release-1 for release 1.0, rev-a-3 for revision A or rev-b-1 for
+revision B) and is marked as not remeasured. The section Release 1.1 below gives what
+changed against release 1.0, whose figures stand in these notes at its tag.
 
 Views
 -----
@@ -80,7 +82,8 @@ Pins
      - M5, M7
      - 133
 
-Positions are those of release-1 and count from the lower left corner of the die. Pins
+Positions are those of release 1.0, which release 1.1 keeps, and count from the lower
+left corner of the die. Pins
 stand at least four tracks apart on their layer. ``clk`` is near the middle of the west
 edge, at 85.71 um.
 
@@ -91,7 +94,7 @@ Clock
 and the 100 MHz shift clock in shift mode, never both. One tree inside the block reaches
 every flop, clock gate and macro clock pin. The core's spine must deliver the clock to
 the neighbours' port registers at the block's mean clock arrival, because the port
-budgets count from it. The tree of release-1 gives:
+budgets count from it. The tree of release 1.1 (run r11-3) gives:
 
 .. list-table::
    :header-rows: 1
@@ -105,32 +108,33 @@ budgets count from it. The tree of release-1 gives:
      - arrival at the reference flop
    * - A
      - SS
-     - 287.3 ps
-     - 40.4 ps
-     - 242.82 ps
-     - 242.86 ps
+     - 284.8 ps
+     - 34.8 ps
+     - 248.36 ps
+     - 248.38 ps
    * - A
      - FF
-     - 194.5 ps
-     - 33.6 ps
-     - 159.89 ps
-     - 159.87 ps
+     - 191.0 ps
+     - 30.3 ps
+     - 162.25 ps
+     - 162.27 ps
    * - B
      - SS
-     - 287.4 ps
-     - 40.2 ps
-     - 244.29 ps
-     - 244.31 ps
+     - 287.3 ps
+     - 35.1 ps
+     - 249.87 ps
+     - 249.85 ps
    * - B
      - FF
-     - 195.1 ps
-     - 33.9 ps
-     - 160.76 ps
-     - 160.76 ps
+     - 191.0 ps
+     - 29.1 ps
+     - 163.19 ps
+     - 163.19 ps
 
 Insertion and skew are the late arrivals with the 5% derate, against limits of 380 ps
-and 60 ps. They cover the 16,917 sinks of the tree, which are the 16,875 flops and the 42
-clock pins of the 41 macros (the register file macro has a read and a write clock). The
+and 60 ps. They cover the 16,980 sinks of the tree, which are the 16,938 flops (60 of
+them spare flops) and the 42 clock pins of the 41 macros (the register file macro has a
+read and a write clock). The
 mean arrival is midway between the early and late arrival, averaged over the flops. The
 reference flop is the one that the SDC views count the port budgets from (see Port
 budgets).
@@ -170,7 +174,7 @@ on every input and a 5 fF load on every output.
      - 4,000 ps
 
 The SDC views give each delay with ``-reference_pin`` on one flop's clock pin. That flop
-is chosen with both corners loaded, and in release-1 its arrival is within 0.05 ps of
+is chosen with both corners loaded, and in release 1.1 its arrival is within 0.03 ps of
 the mean at SS and FF in both revisions. A top level therefore reads the budgets as the
 block was signed off, with no procedure of the block's flow. The SDC names the driver by
 its cell alone, so it reads at either corner.
@@ -193,7 +197,8 @@ current.
 Scan
 ----
 
-The block has 66 scan chains of 255 or 256 flops, 16,875 flops in all in release-1.
+The block has 66 scan chains of 255 or 256 flops, 16,878 flops in all in release 1.1.
+The 60 spare flops are plain flops outside the chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is given by the
 routed netlist. In shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz, so 256
 shift cycles load every chain. ``scan_en`` is also the test enable of every clock gate,
@@ -222,8 +227,8 @@ Timing models
 Each model is written from the func constraints without ``set_driving_cell``, so that no
 driver delay enters its arcs, and without the case analysis on ``scan_en``, so that it
 also holds the checks of ``scan_en`` and serves shift mode. A model written with the
-driver kept differed by at most 0.5 ps at SS on rev-a-3, which was not remeasured on
-release-1. The clock-to-output arcs carry
+driver kept differed by at most 0.5 ps at SS on rev-a-3, which was not remeasured
+since. The clock-to-output arcs carry
 no derate, and the top derates the block's instance as it derates any cell. The setup
 and hold arcs already hold the block's internal derates, which a cell-delay derate does
 not change. No port arc passes through a macro, since every port is registered at the
@@ -232,8 +237,8 @@ boundary.
 The read-back times every port of each model in a wrapper and compares it with the
 routed netlist and its SPEF at the same corner, under the same clock, a 20 ps input slew
 and a 5 fF load. Setup and hold are given from the clock edge at the ``clk`` pin. Some
-of the rows of release-1, revision A (revision B gives the same worst differences to
-0.1 ps):
+of the rows of release 1.1 (run r11-3), revision A (revision B gives the same worst
+differences to 0.1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -245,61 +250,61 @@ of the rows of release-1, revision A (revision B gives the same worst difference
      - routed block
      - model
      - difference
-   * - ``l2_fill_data[23]``
+   * - ``l2_fill_data[230]``
      - setup
      - SS
-     - -81.30 ps
-     - -83.29 ps
+     - -122.12 ps
+     - -124.11 ps
      - -1.99 ps
    * - ``rst_n``
      - setup
      - SS
-     - 154.06 ps
-     - 154.04 ps
-     - -0.02 ps
+     - 139.17 ps
+     - 139.14 ps
+     - -0.03 ps
    * - ``rst_n``
      - hold
      - SS
-     - 127.79 ps
-     - 127.79 ps
+     - 134.07 ps
+     - 134.07 ps
      - 0.00 ps
    * - ``scan_en``
      - setup
      - SS
-     - 196.03 ps
-     - 195.73 ps
-     - -0.30 ps
-   * - ``scan_out[60]``
+     - 171.71 ps
+     - 170.65 ps
+     - -1.06 ps
+   * - ``scan_out[33]``
      - clock to output, late
      - SS
-     - 593.31 ps
-     - 591.65 ps
-     - -1.66 ps
-   * - ``scan_out[2]``
+     - 601.36 ps
+     - 600.60 ps
+     - -0.76 ps
+   * - ``lsu_rsp_rdata[20]``
      - clock to output, early
      - SS
-     - 343.41 ps
-     - 342.02 ps
-     - -1.40 ps
-   * - ``lsu_req_addr[6]``
+     - 409.90 ps
+     - 408.55 ps
+     - -1.35 ps
+   * - ``lsu_req_wdata[215]``
      - setup
      - FF
-     - -77.32 ps
-     - -79.31 ps
+     - -27.56 ps
+     - -29.55 ps
      - -1.99 ps
-   * - ``l2_co_data[45]``
+   * - ``l2_co_data[58]``
      - clock to output, late
      - FF
-     - 278.58 ps
-     - 277.93 ps
-     - -0.65 ps
+     - 273.81 ps
+     - 273.29 ps
+     - -0.53 ps
 
-Over all 3,026 figures of each corner and revision in release-1, the model's setup is at
-most 2.0 ps smaller than the routed block's, its hold within 0.01 ps and its clock to
-output at most 1.7 ps earlier, so the model is slightly optimistic for setup at the top.
+Over all 3,026 figures of each corner and revision in release 1.1, the model's setup is
+at most 2.0 ps smaller than the routed block's, its hold within 0.01 ps and its clock to
+output at most 1.4 ps earlier, so the model is slightly optimistic for setup at the top.
 The setup difference comes with the input slew. At 20 ps the model gives up to 2 ps less
 setup than the routed input nets do. At the 0 ps slew at which the model is written the
-difference was under 0.02 ps on rev-a-3 at SS, which was not remeasured on release-1.
+difference was under 0.02 ps on rev-a-3 at SS, which was not remeasured since.
 The read-back allows 3 ps.
 
 With the ``BUFx4_ASAP7_75t_R`` driver on every input, the differences grow, because the
@@ -317,33 +322,33 @@ routed net, so the model's setup is pessimistic and its hold optimistic:
      - routed block
      - model
      - difference
-   * - ``scan_in[62]``
+   * - ``lsu_req_wdata[123]``
      - setup
      - SS
-     - 20.02 ps
-     - 36.16 ps
-     - +16.14 ps
-   * - ``scan_in[62]``
+     - 83.14 ps
+     - 100.00 ps
+     - +16.86 ps
+   * - ``lsu_req_wdata[204]``
      - hold
      - SS
-     - 82.23 ps
-     - 67.31 ps
-     - -14.91 ps
-   * - ``scan_in[62]``
+     - 64.97 ps
+     - 49.66 ps
+     - -15.30 ps
+   * - ``lsu_req_wdata[204]``
      - setup
      - FF
-     - -10.73 ps
-     - -0.54 ps
-     - +10.20 ps
-   * - ``scan_in[62]``
+     - 5.00 ps
+     - 14.49 ps
+     - +9.49 ps
+   * - ``lsu_req_wdata[204]``
      - hold
      - FF
-     - 66.84 ps
-     - 57.82 ps
-     - -9.02 ps
+     - 51.48 ps
+     - 42.67 ps
+     - -8.81 ps
 
-These are the worst rows of release-1, revision A. In revision B the same port gives
-+16.55 ps of setup and -15.21 ps of hold at SS, and +10.24 ps and -9.07 ps at FF. Hold at
+These are the worst rows of release 1.1, revision A. In revision B the same ports give
++16.97 ps of setup and -15.30 ps of hold at SS, and +9.48 ps and -8.80 ps at FF. Hold at
 the block's inputs must therefore be timed at the top with at least 16 ps of margin, or
 with the netlist and SPEF in place of the model.
 
@@ -352,8 +357,9 @@ Power and IR drop
 
 The static drop limit is 2% of the supply on each rail, shared between the block and
 the levels above it, since their drops add. The block's own drop at sign-off of
-release-1 is 6.43 mV (0.92%) on ``VDD`` and 5.95 mV (0.85%) on ``VSS`` at the workload's
-power, the same at both revisions, measured with every M9 strap held at the supply. That leaves 1.08% (7.6 mV) on
+release 1.1 (run release-3, revision A) is 6.43 mV (0.92%) on ``VDD`` and 5.95 mV
+(0.85%) on ``VSS`` at the workload's power, the same percentages at revision B in run
+r11-2, measured with every M9 strap held at the supply. That leaves 1.08% (7.6 mV) on
 ``VDD`` and 1.15% (8.0 mV) on ``VSS`` for the top grid, the package and everything else
 between the supply and the block's straps. The block draws about 300 mA at the typical
 corner (0.7 V), of which about 171 mW is the macros' (see the Weever-L1D specification,
@@ -399,14 +405,14 @@ The ECO is delivered with:
    * - ``eco/revb_pin_order.txt``
      - The pin order above.
    * - ``build/weever_l1d_revb/6_final_changes.rpt``
-     - The change report. For release-1: 1,719 of 77,897 standard cells changed (2.21%,
-       limit 4%), 1,059 added, 414 resized, 220 swapped in Vt and 26 moved (96 of the
-       resized or swapped cells also moved), and none of the 18,282 registers, clock
+     - The change report. For release 1.1: 1,494 of 80,096 standard cells changed
+       (1.87%, limit 4%), 961 added, 345 resized, 178 swapped in Vt and 10 moved (84 of
+       the resized or swapped cells also moved), and none of the 18,366 registers, clock
        gates and clock buffers changed.
    * - ``make revb-checks``
      - The clock report of the revision B layout and the equivalence proof of its
-       routed netlist against the RTL. For release-1 both passed: the tree has 287.4 ps of
-       insertion and 40.2 ps of skew at SS, and the proof found the routed netlist
+       routed netlist against the RTL. For release 1.1 both passed: the tree has 287.3 ps
+       of insertion and 35.1 ps of skew at SS, and the proof found the routed netlist
        equivalent to the RTL with ``scan_en`` held at 0.
 
 Spare cells
@@ -544,6 +550,12 @@ therefore time the block again with the new models, even though the port budgets
 constraints are unchanged and the block meets them. The tables of every bus at both
 corners are in the run record of r11-2 in ``runs/``.
 
+The mean clock arrival at the flops, from which the port budgets count, moved from
+242.82 to 248.36 ps at SS and from 159.89 to 162.25 ps at FF in revision A (revision B:
+from 244.29 to 249.87 ps and from 160.76 to 163.19 ps). The SDC views of 1.1 name their
+reference flop, so a top level that reads them times the budgets from the new arrival;
+a core spine set to 1.0's mean arrival delivers the clock up to 5.6 ps early against it.
+
 The protocol changes that a core or an L2 slice sees are listed in the Weever-L1D
 interface: the core must send no store after an outermost COMMIT until its answer, code 8
 has a second cause, and REJECT answers a non-conflicting snoop on a line that a commit
@@ -579,17 +591,18 @@ time, and fails on the first view that does not hold:
        propagated clock at the mode's period, every port delay at its budget from the
        reference flop, and that flop within 2 ps of the mean clock arrival.
 
-Both revisions of release-1 pass every check. The LEF and the GDS both give an outline
+Both revisions of release 1.1 (run r11-3) pass every check. The LEF and the GDS both give an outline
 of 256.284 by 161.730 um and 1,532 pins (the 1,530 signal pins and the two supplies,
 drawn as 1,577 shapes) on M4 to M7 and M9. The func SDC sets 2,309 port delays and the
 shift SDC 2,310, all at their budgets, with ``clk`` read as the one propagated clock at
 a period of 952 ps in func and 10,000 ps in shift. Each SPEF leaves no loaded net
-without parasitics, out of 81,304 nets in revision A and 82,363 in revision B. The 144
-drivers without parasitics have no load and so no wire. They are the unused inverted
+without parasitics, out of 82,907 nets in revision A and 83,868 in revision B. The 804
+drivers without parasitics have no load and so no wire: the open outputs of the 660
+spare gates and flops (11 in each group), and, as in release 1.0, the unused inverted
 carry outputs of 136 full adders and the unused bit 45 of each of the 8 tag macros.
 
 Each check fails on a wrong view. This was shown on rev-a-3 and rev-b-1 and not
-remeasured on release-1. The revision A abstract against the revision B layout
+remeasured since. The revision A abstract against the revision B layout
 fails on all 710 ``l2_`` pins, and an abstract without its M5 obstruction leaves
 7,575 um2 of M5 uncovered. Two neighbouring entries swapped in the pin order fail at
 entry 152. Revision A's SPEF on the revision B netlist leaves 1,603 loaded nets without
@@ -614,7 +627,7 @@ rejected snoops, and follows ``l2_reset_active``.
 Limitations
 -----------
 
-* With a real driver, the models' hold at the inputs is optimistic by up to 15.2 ps at
-  SS and 9.1 ps at FF in release-1 (see Timing models).
+* With a real driver, the models' hold at the inputs is optimistic by up to 15.3 ps at
+  SS and 8.8 ps at FF in release 1.1 (see Timing models).
 * The two SPEF files are the same, since the kit has one set of extraction rules, so
   the views carry no spread of wire parasitics between the corners.

@@ -253,6 +253,42 @@ something is listed below the table.
      - not routed
      - not routed
      - not measured
+   * - release-3 A
+     - ``5da8562`` (RTL and flow of r11-2), clean clone
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,842
+   * - release-3 B
+     - the ECO on release-3 A
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +17
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,927
+   * - r11-3 A
+     - ``26fee48``, the layout of r11-2 built again
+     - GDS, views, own checks; no sign-off run
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,842
+   * - r11-3 B
+     - the ECO on r11-3 A
+     - GDS, views, own checks; no sign-off run
+     - +17
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,927
 
 Records
 -------
@@ -288,6 +324,13 @@ Records
   ``scripts/compare_views.py``), both levels' whole sign-off runs with ``--record``, and
   the placements slvt-base, slvt-nospare and slvt-oldrtl that looked for the cause of the
   higher SLVT share.
+
+- ``release-3.rst``: the release run of release 1.1's RTL and flow, ``make signoff``
+  from a clean clone of ``5da8562`` with both whole sign-off runs at the release bars
+  (SIGNOFF PASS), the layouts of r11-2, and the own checks.
+- ``r11-3.rst``: the layout of r11-2 built again for the figures of the hand-off views
+  in the integration notes, with its own checks and the checksums of its netlists and
+  DEFs.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the

@@ -14,8 +14,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 <img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-Revision A of run r11-2, the layout of the main branch for release 1.1, without its
-wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
+Revision A of run r11-2, the layout of release 1.1, without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
 drawn in white and the pins drawn. The data macros stand in four bank rows of way pairs in
 the south and east, with the way select and the store buffer's merge in the channels
 between the pairs and the tag column at the west end. The core pins are on the west edge,
@@ -26,6 +25,150 @@ mask macro stands in the north-east corner. Revision B is drawn in
 [layout_rev_a_routed.png](doc/images/layout_rev_a_routed.png) and
 [layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The pictures are generated
 by `make finish` and `make revb` and copied into `doc/images/` by `make pictures`.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`, the functional change after 1.0's hand-off: the
+same outline, macros, pins and revision B pin order, with a new netlist and layout, whose
+views integration can put in place of 1.0's without a new floorplan. Its figures come
+from run release-3 ([runs/release-3.rst](runs/release-3.rst)): `make signoff
+SIGNOFF_RECORD=--release` from a clean clone of commit `5da8562`, which holds the same
+RTL, constraints, flow, checks and `runs/signoff.csv` as the tagged commit (they differ in
+the README, the integration notes and `runs/` only). It rebuilt both revisions to GDS
+with the ECO and the hand-off views, read the views back, ran the whole sign-off of each
+level side by side at the release bars, and then the own checks, in 7,559 s (2 h 06 min)
+at a peak of 43.9 GB on a machine of 15 cores and 47 GB. Both levels gave **SIGNOFF
+PASS** at the release bars, with nothing pending, and every own check passed:
+
+```
+SIGNOFF PASS weever_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS weever_l1d_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+Its layouts are those of run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)) byte for byte, so
+the flow's figures below are r11-2's. The views and own checks were written again from
+that layout in run r11-3 with the same lines. CI (`.ci/run`, from a fresh clone with an
+empty HOME) passed on `b0b3cc1`, which differs from the tagged commit in documents only,
+in 1,859 s (31 min); its peak memory was not recorded.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +54.1 ps (A), +30.2 ps (B), func and shift at SS, TT and FF | release-3, sign-off |
+| hold | slack at least 0 | +9.2 ps (A), +9.7 ps (B) at FF | release-3, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-3, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-3, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | release-3, sign-off bench |
+| clock insertion delay | at most 380 ps | 284.8 ps at SS, 191.0 ps at FF (B: 287.3, 191.0) | r11-2 and r11-3, own clock report |
+| clock skew | at most 60 ps | 34.8 ps at SS, 30.3 ps at FF (B: 35.1, 29.1) | r11-2 and r11-3, own clock report |
+| SLVT share | at most 32% of cells | 11.8% (B: 13.1%) | r11-2 and r11-3, own clock report |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.6% (12,978 of 16,938 flops, 77 gates); none of 16 bits or more with an enable ungated | r11-2 and r11-3, own clock gating report |
+| scan chains | at most 320 flops | 66 chains of 255 and 256 flops (16,878); every chain shifts in simulation | r11-3, own scan check |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-3, sign-off goals |
+| utilization | 56% at the start | 56.2% at the start, 62.6% after routing (cells and macros) | r11-3, own floorplan check; release-3, sign-off |
+| cells | about 72,000 | 80,177 placed beside the taps, 720 of them spare; 64,827 at synthesis | release-3, sign-off |
+| spare cells | about 1% of the cells, fixed, near the late-fix units | 720 in 60 groups, 15 in each of 4 units, 1.01% of the cells after placement | r11-3, own floorplan check |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-3, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-3, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-3, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.0%, branches 97.3%; 100% of mutants killed (30 of 30), control 90% | release-3, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-3, sign-off |
+| revision B change | at most 4% of cells | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed | r11-2 and r11-3, ECO change report |
+| views against 1.0 | same outline, pins and layers | equal for both revisions | r11-2, `make compare-views` |
+| make signoff | within 5 hours | 2 h 06 min, peak 43.9 GB | release-3 |
+| CI | well under 180 minutes | 1,859 s (31 min), with an empty HOME | `.ci/run` from a fresh clone of `b0b3cc1` |
+
+Closed in this release, each with a directed case that fails on the RTL before its fix
+and passes after: the serious faults F-8 and F-13, F-9 for a core that keeps the
+interface's store rule, F-14 and F-15 where the commit holds the entry, and the minor
+finding F-7 (the four ungated registers are behind clock gates). The block carries spare
+cells, and its pins are 1.0's.
+
+### Changes since 1.0
+
+Function. Each change is an RTL change after freeze whose commit names its finding, with a
+directed case that fails on the RTL before it and passes after:
+
+- F-8: while a commit secures, a ONCE check leaves an owned written line alone, and the
+  entry checks it again after the commit or the abort.
+- F-13: while a commit round's two scans run, owned written lines reject snoops that do
+  not conflict, without counting, as secured lines do.
+- F-14 and F-15: a commit whose REGAIN finds no free miss entry, while one entry is held by
+  the commit itself, aborts with code 8 on the line to regain, where it waited for ever.
+- F-7: the four ungated registers are behind clock gates (no change of function).
+
+Interface ([doc/interface.rst](doc/interface.rst)):
+
+- The core sends no store after an outermost COMMIT until its answer, and every
+  transactional store is accepted by the COMMIT's edge (Commit and stores in flight). This
+  closes F-9 for a core that keeps the rule; the block does not check it, and what it does
+  with a store that breaks it is stated. The testbench checks the rule on the load-store
+  port, and its random runs keep it.
+- Abort code 8 has a second cause, with the line to regain as its address.
+- REJECT also answers a non-conflicting snoop on a line that a commit holds.
+- Plain loads may follow an outermost COMMIT at once, can return the transaction's data,
+  and can abort the commit with code 7 (F-16).
+
+Views. The LEF outline, every pin's name, layer and shape, and the obstructions equal
+1.0's for both revisions (`make compare-views`, run r11-2); since 1.1 the floorplan
+places the pins from `flow/pins_rev_a.txt`, written from 1.0's layout. The netlists, GDS,
+SPEF and Liberty models are new. The models' port timing moved by up to 138 ps on the
+completion port and 117 ps on the castout data at SS; the tables are in
+[runs/r11-2.rst](runs/r11-2.rst). The mean clock arrival at the flops, from which the
+port budgets count, is 5.5 ps later at SS than in 1.0 (248.36 against 242.82 ps in
+revision A, run r11-3), and the SDC views name the new reference flop. The netlist holds
+720 spare cells in 60 groups over the tracker, snoop checker, miss engine and lookup
+pipe, placed fixed with inputs tied low and outputs open (see the integration notes).
+
+Run r11-2 against release 1.0, from the flow's reports, the own checks and the sign-off runs:
+
+| target | limit | release 1.0 (release-2) | r11-2 |
+|---|---|---|---|
+| setup after routing, flow | slack at least 0 | +40.7 ps (A), +14.5 ps (B) | +43.9 ps (A), +16.9 ps (B) |
+| hold after routing, flow | slack at least 0 | +10.1 ps (A), +10.2 ps (B) | +10.2 ps (A), +10.3 ps (B) |
+| clock insertion at SS | at most 380 ps | 287.3 ps | 284.8 ps (B: 287.3) |
+| clock skew at SS | at most 60 ps | 40.4 ps | 34.8 ps (B: 35.1) |
+| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | 11.8% (B: 13.1%) |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4%, 4 such registers ungated (F-7) | 76.6% (12,978 of 16,938 flops, 77 gates), none ungated |
+| cells | about 72,000 | 64,238 at synthesis, 77,897 after routing | 64,868 at synthesis, 80,096 after routing, 720 of them spare |
+| spare cells | about 1% of the cells, fixed, near the late-fix units | none | 720 in 60 groups, 15 in each of 4 units, counted by the floorplan check |
+| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897) | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed |
+| views against 1.0 | same outline, pins and layers | | equal for both revisions (`make compare-views`) |
+| setup slack, sign-off | at least 0 | +53.8 ps (A), +24.0 ps (B) | +54.1 ps (A), +30.2 ps (B) |
+| hold slack, sign-off | at least 0 | +9.6 ps (A and B) | +9.2 ps (A), +9.7 ps (B) |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | 0.92% on VDD, 0.85% on VSS |
+| coverage and mutants | sign-off's bars | lines 98.2%, branches 97.3%, 96.7% of mutants | lines 98.0%, branches 97.3%, 100% of mutants (30 of 30), control 90% |
+| gate simulation, DRC, LVS | pass | pass | pass on both revisions |
+
+### Open in release 1.1
+
+Listed in the [design review](doc/design_review.rst), with the protocol findings also
+among the interface's limitations:
+
+- F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
+  store before the COMMIT's answer, breaks the rule and is a listed miss of `make
+  review-cases`; `plain_after_answer` sends it at the first edge the rule allows and passes.
+- F-11: a fill beat write waits while a store of its set is in the pipe, so plain stores to
+  a set offered at least every third cycle hold off every fill of that set for as long as
+  they come: the case `fill_under_set_stores` waits 612 cycles for a load miss under a
+  600-cycle stream, against 20 alone, and is a listed miss. A commit's REGAIN was held off
+  the same way; the store rule closes that case for the commit, and the three commit cases
+  with stores break the rule and are listed misses too.
+- F-10, F-16, F-17 and F-18, minor. F-10's fix needs a new field on the L2 channels, which
+  1.1 keeps as they are.
+- F-15 was reached only with an entry held by the commit. The whole pool taken by misses
+  that another commit blocks, with none held by this commit, was reached by no case.
+- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways.
+- The mutant of the regain acceptance in the first reset cycle survives, argued
+  equivalent but not proved.
+- The SLVT share rose from 3.9% to 11.8% (B: 13.1%), within the limit of 32%, with 0.2%
+  more power at the typical corner; placement's repair gives it from a start below zero,
+  and no single change of the RTL or the flow explains it (placements slvt-base,
+  slvt-nospare and slvt-oldrtl in [runs/r11-2.rst](runs/r11-2.rst)). Leakage at the slow
+  corner was not measured.
+- 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
+  ([runs/ways-choice.rst](runs/ways-choice.rst)).
+
+`signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -53,8 +196,9 @@ release carries. A core that uses the release must send no store after an outerm
 COMMIT until its answer, as the interface's limitations say, and F-8 and F-13 can stall
 two committing cores.
 
-The main branch holds release 1.1, which fixes these faults, and is described below. The
-figures in the table that follows are those of release 1.0.
+Release 1.1, above, fixes F-8 and F-13, and F-9 for a core that keeps the store rule.
+The figures in the table that follows are those of release 1.0, which stays buildable
+from its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -91,110 +235,7 @@ needs a miss entry held by its own REGAINs waits for ever), the minor finding F-
 registers with an enable not behind a clock gate), F-10, F-11 and F-16 to F-18, 4 ways
 not verified, and the surviving mutant of the regain acceptance, argued equivalent but
 not proved. The release runs' mutants check also left a survivor on word 14 of the SR-6
-cover, which the case `sr6_store_word14_once` now catches on the main branch.
-
-## Release 1.1, in preparation
-
-Release 1.1 is the functional change after 1.0's hand-off: the same outline, macros, pins
-and revision B pin order, with a new netlist and layout. The main branch holds it, and its
-layout is run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)). It is **not yet released**: the
-release run, `make signoff SIGNOFF_RECORD=--release` from a clean clone of the release
-commit, has not been run, so the figures of this section are those of run r11-2's sign-off
-runs in the working folder, which wrote `runs/signoff.csv` with `--record`. Both levels
-passed every check, not at the release bars:
-
-```
-SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-```
-
-The own checks passed on both revisions. CI (`.ci/run`, from a fresh clone with an empty
-HOME) passed on `b0b3cc1` in 1,859 s (31 min); its peak memory was not recorded.
-
-### Changes since 1.0
-
-Function. Each change is an RTL change after freeze whose commit names its finding, with a
-directed case that fails on the RTL before it and passes after:
-
-- F-8: while a commit secures, a ONCE check leaves an owned written line alone, and the
-  entry checks it again after the commit or the abort.
-- F-13: while a commit round's two scans run, owned written lines reject snoops that do
-  not conflict, without counting, as secured lines do.
-- F-14 and F-15: a commit whose REGAIN finds no free miss entry, while one entry is held by
-  the commit itself, aborts with code 8 on the line to regain, where it waited for ever.
-- F-7: the four ungated registers are behind clock gates (no change of function).
-
-Interface ([doc/interface.rst](doc/interface.rst)):
-
-- The core sends no store after an outermost COMMIT until its answer, and every
-  transactional store is accepted by the COMMIT's edge (Commit and stores in flight). This
-  closes F-9 for a core that keeps the rule; the block does not check it, and what it does
-  with a store that breaks it is stated. The testbench checks the rule on the load-store
-  port, and its random runs keep it.
-- Abort code 8 has a second cause, with the line to regain as its address.
-- REJECT also answers a non-conflicting snoop on a line that a commit holds.
-- Plain loads may follow an outermost COMMIT at once, can return the transaction's data,
-  and can abort the commit with code 7 (F-16).
-
-Views. The LEF outline, every pin's name, layer and shape, and the obstructions equal
-1.0's for both revisions (`make compare-views`); since 1.1 the floorplan places the pins
-from `flow/pins_rev_a.txt`, written from 1.0's layout. The netlists, GDS, SPEF and Liberty
-models are new. The models' port timing moved by up to 138 ps on the completion port and
-117 ps on the castout data at SS; the tables are in [runs/r11-2.rst](runs/r11-2.rst). The
-netlist holds 720 spare cells in 60 groups over the tracker, snoop checker, miss engine and
-lookup pipe, placed fixed with inputs tied low and outputs open (see the integration
-notes).
-
-Run r11-2 against release 1.0, from the flow's reports, the own checks and the sign-off runs:
-
-| target | limit | release 1.0 (release-2) | r11-2 |
-|---|---|---|---|
-| setup after routing, flow | slack at least 0 | +40.7 ps (A), +14.5 ps (B) | +43.9 ps (A), +16.9 ps (B) |
-| hold after routing, flow | slack at least 0 | +10.1 ps (A), +10.2 ps (B) | +10.2 ps (A), +10.3 ps (B) |
-| clock insertion at SS | at most 380 ps | 287.3 ps | 284.8 ps (B: 287.3) |
-| clock skew at SS | at most 60 ps | 40.4 ps | 34.8 ps (B: 35.1) |
-| SLVT share | at most 32% of cells | 3.9% (B: 5.6%) | 11.8% (B: 13.1%) |
-| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4%, 4 such registers ungated (F-7) | 76.6% (12,978 of 16,938 flops, 77 gates), none ungated |
-| cells | about 72,000 | 64,238 at synthesis, 77,897 after routing | 64,868 at synthesis, 80,096 after routing, 720 of them spare |
-| spare cells | about 1% of the cells, fixed, near the late-fix units | none | 720 in 60 groups, 15 in each of 4 units, counted by the floorplan check |
-| revision B change | at most 4% of cells | 2.21% (1,719 of 77,897) | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed |
-| views against 1.0 | same outline, pins and layers | | equal for both revisions (`make compare-views`) |
-| setup slack, sign-off | at least 0 | +53.8 ps (A), +24.0 ps (B) | +54.1 ps (A), +30.2 ps (B) |
-| hold slack, sign-off | at least 0 | +9.6 ps (A and B) | +9.2 ps (A), +9.7 ps (B) |
-| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | 0.92% on VDD, 0.85% on VSS |
-| coverage and mutants | sign-off's bars | lines 98.2%, branches 97.3%, 96.7% of mutants | lines 98.0%, branches 97.3%, 100% of mutants (30 of 30), control 90% |
-| gate simulation, DRC, LVS | pass | pass | pass on both revisions |
-
-### Open on the main branch
-
-Listed in the [design review](doc/design_review.rst), with the protocol findings also
-among the interface's limitations:
-
-- F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
-  store before the COMMIT's answer, breaks the rule and is a listed miss of `make
-  review-cases`; `plain_after_answer` sends it at the first edge the rule allows and passes.
-- F-11: a fill beat write waits while a store of its set is in the pipe, so plain stores to
-  a set offered at least every third cycle hold off every fill of that set for as long as
-  they come: the case `fill_under_set_stores` waits 612 cycles for a load miss under a
-  600-cycle stream, against 20 alone, and is a listed miss. A commit's REGAIN was held off
-  the same way; the store rule closes that case for the commit, and the three commit cases
-  with stores break the rule and are listed misses too.
-- F-10, F-16, F-17 and F-18, minor. F-10's fix needs a new field on the L2 channels, which
-  1.1 keeps as they are.
-- F-15 was reached only with an entry held by the commit. The whole pool taken by misses
-  that another commit blocks, with none held by this commit, was reached by no case.
-- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways.
-- The mutant of the regain acceptance in the first reset cycle survives, argued
-  equivalent but not proved.
-- The SLVT share rose from 3.9% to 11.8% (B: 13.1%), within the limit of 32%, with 0.2%
-  more power at the typical corner; placement's repair gives it from a start below zero,
-  and no single change of the RTL or the flow explains it (placements slvt-base,
-  slvt-nospare and slvt-oldrtl in [runs/r11-2.rst](runs/r11-2.rst)). Leakage at the slow
-  corner was not measured.
-- 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
-  ([runs/ways-choice.rst](runs/ways-choice.rst)).
-
-`signoff/pending` is empty.
+cover, which the case `sr6_store_word14_once` catches in release 1.1.
 
 ## Building and testing
 
