@@ -10,16 +10,17 @@ interface, and the block's structure in the Weever-L1D specification.
 
 Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
 the same ports, so a top level takes one revision or the other. The figures below are
-those of release 1.1. The layout is that of run r11-2, which the release run release-3
-rebuilt byte for byte from a clean clone and signed off at both levels. The views, the
-read-back and the own checks were written again from that layout in run r11-3, on the
-machine of the release runs, with the same flow and own-check lines as r11-2, and the
-sign-off figures (power and IR drop) are release-3's. In each revision B is the ECO on
-the routed revision A of the same run, and both have the fixed outline (``SIZE 256.284
-BY 161.73`` in the LEF). A figure that was not measured on release 1.1 keeps the name of
-its earlier run (release-1 for release 1.0, rev-a-3 for revision A or rev-b-1 for
-revision B) and is marked as not remeasured. The section Release 1.1 below gives what
-changed against release 1.0, whose figures stand in these notes at its tag.
+those of release 1.1, commit ``5da8562`` (tag ``v1.1``). The layout is that of run
+r11-2, which the release run release-3 rebuilt byte for byte from a clean clone of that
+commit and signed off at both levels. The views, the read-back and the own checks were
+written again from that layout in run r11-3, on a machine of the same kind, with the
+same flow and own-check lines as r11-2, and the sign-off figures (power and IR drop) are
+release-3's. In each revision B is the ECO on the routed revision A of the same run, and
+both have the fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that was
+not measured on release 1.1 keeps the name of its earlier run (release-1 for release
+1.0, rev-a-3 for revision A or rev-b-1 for revision B) and is marked as not remeasured.
+The section Release 1.1 below gives what changed against release 1.0, whose figures
+stand in these notes at its tag.
 
 Views
 -----

@@ -254,7 +254,7 @@ something is listed below the table.
      - not routed
      - not measured
    * - release-3 A
-     - ``5da8562`` (RTL and flow of r11-2), clean clone
+     - ``5da8562`` (tag ``v1.1``, RTL and flow of r11-2), clean clone
      - GDS, whole sign-off at the release bars: SIGNOFF PASS
      - +44
      - 0
@@ -325,7 +325,7 @@ Records
   the placements slvt-base, slvt-nospare and slvt-oldrtl that looked for the cause of the
   higher SLVT share.
 
-- ``release-3.rst``: the release run of release 1.1's RTL and flow, ``make signoff``
+- ``release-3.rst``: the release run of the commit tagged ``v1.1``, ``make signoff``
   from a clean clone of ``5da8562`` with both whole sign-off runs at the release bars
   (SIGNOFF PASS), the layouts of r11-2, and the own checks.
 - ``r11-3.rst``: the layout of r11-2 built again for the figures of the hand-off views

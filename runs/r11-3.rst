@@ -3,10 +3,10 @@ Run r11-3
 
 Run r11-3 rebuilt the layout of release 1.1 with ``make finish revb handoff
 handoff-revb`` at 8 threads in ``build/`` from commit ``26fee48`` (the RTL, constraints
-and flow of r11-2 and release-3), on the machine of the release runs (15 cores, 47 GB),
-and then ran ``make -k checks revb-checks CHECK_STAGE=6_final``. It writes the figures of
-the hand-off views and the read-back into the integration notes for release 1.1, which
-release-3 did not keep. It had no sign-off run.
+and flow of r11-2 and release-3), on a machine of the kind that ran release-3 (15 cores,
+47 GB), and then ran ``make -k checks revb-checks CHECK_STAGE=6_final``. Its views and
+read-back give the integration notes their figures for release 1.1; release-3 wrote the
+same views but its build folder was not kept. It had no sign-off run.
 
 The build took 307 s at a peak of 2.9 GB and the own checks 106 s at 1.7 GB, as
 ``scripts/measure.py`` recorded them. The flow gave the slack of r11-2: revision A +43.87

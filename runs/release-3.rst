@@ -2,7 +2,7 @@ Release run 3
 =============
 
 Run release-3 is ``make signoff SIGNOFF_RECORD=--release`` from a clean clone of commit
-``5da8562``, the RTL and flow of release 1.1 as laid out in run r11-2, with an empty build
+``5da8562``, tagged ``v1.1``, the RTL and flow of release 1.1 as laid out in run r11-2, with an empty build
 folder, on a machine of 15 cores and 47 GB. It rebuilt both revisions to GDS, wrote and
 read back their hand-off views, ran the sign-off of each level side by side at 4 jobs each
 at the release bars, and then the own checks. Both levels gave SIGNOFF PASS at the release
@@ -12,8 +12,10 @@ The clone stood beside a copy of the locked limits, so the lock check compared t
 ``runs/signoff.csv`` of run r11-2 was committed, so the record check compared this run's
 figures with those that r11-2's whole runs wrote with ``--record``.
 
-What else ran on the machine beside this run was not recorded, so its times are not
-offered as those of a quiet machine; run release-4 repeats it alone.
+Whether other work ran on the machine beside this run was not recorded, so its times are
+not offered as those of a quiet machine. Its sign-off runs took 7% longer than those of
+r11-2 on the same layout (6,744 s and 6,752 s against 6,302 s and 6,261 s), and its peak
+of 43.9 GB leaves about 3 GB of the machine's memory.
 
 Time and memory
 ---------------

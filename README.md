@@ -28,16 +28,16 @@ by `make finish` and `make revb` and copied into `doc/images/` by `make pictures
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, the functional change after 1.0's hand-off: the
-same outline, macros, pins and revision B pin order, with a new netlist and layout, whose
-views integration can put in place of 1.0's without a new floorplan. Its figures come
-from run release-3 ([runs/release-3.rst](runs/release-3.rst)): `make signoff
-SIGNOFF_RECORD=--release` from a clean clone of commit `5da8562`, which holds the same
-RTL, constraints, flow, checks and `runs/signoff.csv` as the tagged commit (they differ in
-the README, the integration notes and `runs/` only). It rebuilt both revisions to GDS
-with the ECO and the hand-off views, read the views back, ran the whole sign-off of each
-level side by side at the release bars, and then the own checks, in 7,559 s (2 h 06 min)
-at a peak of 43.9 GB on a machine of 15 cores and 47 GB. Both levels gave **SIGNOFF
+Release 1.1 is commit `5da8562`, tagged `v1.1`, the functional change after 1.0's
+hand-off: the same outline, macros, pins and revision B pin order, with a new netlist and
+layout, whose views integration can put in place of 1.0's without a new floorplan. Its
+figures come from run release-3 ([runs/release-3.rst](runs/release-3.rst)): `make signoff
+SIGNOFF_RECORD=--release` from a clean clone of that commit, which rebuilt both revisions
+to GDS with the ECO and the hand-off views, read the views back, ran the whole sign-off
+of each level side by side at the release bars, and then the own checks, in 7,559 s
+(2 h 06 min) at a peak of 43.9 GB on a machine of 15 cores and 47 GB. Later commits
+change documents only: the integration notes of the tagged commit still give 1.0's
+figures, and those of 1.1 are in the notes on the main branch. Both levels gave **SIGNOFF
 PASS** at the release bars, with nothing pending, and every own check passed:
 
 ```
@@ -48,7 +48,7 @@ SIGNOFF PASS weever_l1d_revb: 30 passed; not applicable: antenna, rebuilt, level
 Its layouts are those of run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)) byte for byte, so
 the flow's figures below are r11-2's. The views and own checks were written again from
 that layout in run r11-3 with the same lines. CI (`.ci/run`, from a fresh clone with an
-empty HOME) passed on `b0b3cc1`, which differs from the tagged commit in documents only,
+empty HOME) passed on `b0b3cc1`, which differs from the tagged commit in the README only,
 in 1,859 s (31 min); its peak memory was not recorded.
 
 | target | limit | measured | run |
