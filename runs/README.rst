@@ -289,6 +289,24 @@ something is listed below the table.
      - 0
      - 0
      - 24,927
+   * - release-4 A
+     - ``5da8562`` (tag ``v1.1``), clean clone, release-3 again with nothing beside it
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,842
+   * - release-4 B
+     - the ECO on release-4 A
+     - GDS, whole sign-off at the release bars: SIGNOFF PASS
+     - +17
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,927
 
 Records
 -------
@@ -331,6 +349,9 @@ Records
 - ``r11-3.rst``: the layout of r11-2 built again for the figures of the hand-off views
   in the integration notes, with its own checks and the checksums of its netlists and
   DEFs.
+- ``release-4.rst``: release-3 run again from a clean clone of ``5da8562`` on a newly
+  started machine with nothing heavy beside it (SIGNOFF PASS at both levels, 1 h 10 min),
+  with the same verdicts, figures, layouts and own-check lines.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the

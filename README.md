@@ -31,13 +31,18 @@ by `make finish` and `make revb` and copied into `doc/images/` by `make pictures
 Release 1.1 is commit `5da8562`, tagged `v1.1`, the functional change after 1.0's
 hand-off: the same outline, macros, pins and revision B pin order, with a new netlist and
 layout, whose views integration can put in place of 1.0's without a new floorplan. Its
-figures come from run release-3 ([runs/release-3.rst](runs/release-3.rst)): `make signoff
-SIGNOFF_RECORD=--release` from a clean clone of that commit, which rebuilt both revisions
-to GDS with the ECO and the hand-off views, read the views back, ran the whole sign-off
-of each level side by side at the release bars, and then the own checks, in 7,559 s
-(2 h 06 min) at a peak of 43.9 GB on a machine of 15 cores and 47 GB. Later commits
-change documents only: the integration notes of the tagged commit still give 1.0's
-figures, and those of 1.1 are in the notes on the main branch. Both levels gave **SIGNOFF
+figures come from run release-4 ([runs/release-4.rst](runs/release-4.rst)): `make signoff
+SIGNOFF_RECORD=--release` from a clean clone of that commit on a newly started machine
+of 15 cores and 47 GB, with nothing heavy beside it, which rebuilt both revisions to GDS
+with the ECO and the hand-off views, read the views back, ran the whole sign-off of each
+level side by side at the release bars, and then the own checks, in 4,179 s (1 h 10
+min). Its summed resident memory peaked at 46.6 GB, which counts shared pages more than
+once; `free` read 29 GB in use during the sign-off. The first release run of the same
+commit, release-3 ([runs/release-3.rst](runs/release-3.rst)), gave the same verdicts,
+figures and layouts in 7,559 s (2 h 06 min) on another machine of the same size, where
+whether other work ran beside it was not recorded. Later commits change documents only:
+the integration notes of the tagged commit still give 1.0's figures, and those of 1.1
+are in the notes on the main branch. Both levels gave **SIGNOFF
 PASS** at the release bars, with nothing pending, and every own check passed:
 
 ```
@@ -53,28 +58,28 @@ in 1,859 s (31 min); its peak memory was not recorded.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +54.1 ps (A), +30.2 ps (B), func and shift at SS, TT and FF | release-3, sign-off |
-| hold | slack at least 0 | +9.2 ps (A), +9.7 ps (B) at FF | release-3, sign-off |
-| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-3, sign-off bench |
-| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-3, sign-off bench |
-| throughput | 1000 lookups a kilocycle | 1000 | release-3, sign-off bench |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +54.1 ps (A), +30.2 ps (B), func and shift at SS, TT and FF | release-4, sign-off |
+| hold | slack at least 0 | +9.2 ps (A), +9.7 ps (B) at FF | release-4, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-4, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-4, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | release-4, sign-off bench |
 | clock insertion delay | at most 380 ps | 284.8 ps at SS, 191.0 ps at FF (B: 287.3, 191.0) | r11-2 and r11-3, own clock report |
 | clock skew | at most 60 ps | 34.8 ps at SS, 30.3 ps at FF (B: 35.1, 29.1) | r11-2 and r11-3, own clock report |
 | SLVT share | at most 32% of cells | 11.8% (B: 13.1%) | r11-2 and r11-3, own clock report |
 | flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.6% (12,978 of 16,938 flops, 77 gates); none of 16 bits or more with an enable ungated | r11-2 and r11-3, own clock gating report |
 | scan chains | at most 320 flops | 66 chains of 255 and 256 flops (16,878); every chain shifts in simulation | r11-3, own scan check |
-| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-3, sign-off goals |
-| utilization | 56% at the start | 56.2% at the start, 62.6% after routing (cells and macros) | r11-3, own floorplan check; release-3, sign-off |
-| cells | about 72,000 | 80,177 placed beside the taps, 720 of them spare; 64,827 at synthesis | release-3, sign-off |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-4, sign-off goals |
+| utilization | 56% at the start | 56.2% at the start, 62.6% after routing (cells and macros) | r11-3, own floorplan check; release-4, sign-off |
+| cells | about 72,000 | 80,177 placed beside the taps, 720 of them spare; 64,827 at synthesis | release-4, sign-off |
 | spare cells | about 1% of the cells, fixed, near the late-fix units | 720 in 60 groups, 15 in each of 4 units, 1.01% of the cells after placement | r11-3, own floorplan check |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-3, sign-off |
-| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-3, sign-off |
-| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-3, sign-off and own proof |
-| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.0%, branches 97.3%; 100% of mutants killed (30 of 30), control 90% | release-3, sign-off |
-| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-3, sign-off |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-4, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-4, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-4, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.0%, branches 97.3%; 100% of mutants killed (30 of 30), control 90% | release-4, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-4, sign-off |
 | revision B change | at most 4% of cells | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed | r11-2 and r11-3, ECO change report |
 | views against 1.0 | same outline, pins and layers | equal for both revisions | r11-2, `make compare-views` |
-| make signoff | within 5 hours | 2 h 06 min, peak 43.9 GB | release-3 |
+| make signoff | within 5 hours | 1 h 10 min, summed resident peak 46.6 GB (29 GB in use by `free`); release-3: 2 h 06 min, 43.9 GB | release-4 and release-3 |
 | CI | well under 180 minutes | 1,859 s (31 min), with an empty HOME | `.ci/run` from a fresh clone of `b0b3cc1` |
 
 Closed in this release, each with a directed case that fails on the RTL before its fix
