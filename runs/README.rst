@@ -307,6 +307,15 @@ something is listed below the table.
      - 0
      - 0
      - 24,927
+   * - leak-1
+     - ``v1.0`` built again, and release-4's layouts of ``v1.1``
+     - leakage of routed layouts at SS and FF; no sign-off run
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not measured
 
 Records
 -------
@@ -352,6 +361,8 @@ Records
 - ``release-4.rst``: release-3 run again from a clean clone of ``5da8562`` on a newly
   started machine with nothing heavy beside it (SIGNOFF PASS at both levels, 1 h 10 min),
   with the same verdicts, figures, layouts and own-check lines.
+- ``leak-1.rst``: leakage of release 1.0's and release 1.1's routed layouts at SS and FF by
+  threshold voltage, the cost of the higher SLVT share of 1.1.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the

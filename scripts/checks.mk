@@ -1,5 +1,5 @@
 # checks beside sign-off: scan shift, known outputs after reset, clock tree and cell mix, clock gating,
-# floorplan, equivalence
+# floorplan, equivalence; and the leakage measurement
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
@@ -10,7 +10,7 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
+.PHONY: leakage review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
 checks: scan-sim x-check clock-report clock-gating floorplan-check equivalence
 
 scan-sim:
@@ -39,6 +39,17 @@ clock-gating:
 	CHECK_DB=$(CHECK_DB) GATING_REASONS=$(UNGATED_REGISTERS) GATING_REPORT=$(CHECKS_DIR)/clock_gating.rpt \
 	  $(call layout,scripts/clock_gating.tcl) > $(CHECKS_DIR)/clock_gating.log 2>&1; status=$$?; \
 	  grep -E '^clock gating|^Error' $(CHECKS_DIR)/clock_gating.log; exit $$status
+
+# leakage by threshold voltage at each corner: a measurement with no limit, outside 'checks'
+leakage:
+	$(need_stage)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+	  LEAK_DB=$(CHECK_DB) LEAK_CORNER=$$corner $(call layout,scripts/leakage.tcl) \
+	    > $(CHECKS_DIR)/leakage_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^leakage|^Error' $(CHECKS_DIR)/leakage_$$corner.log; \
+	  test $$status -eq 0 || exit $$status; \
+	done
 
 equivalence:
 	$(need_stage)

@@ -170,8 +170,11 @@ among the interface's limitations:
 - The SLVT share rose from 3.9% to 11.8% (B: 13.1%), within the limit of 32%, with 0.2%
   more power at the typical corner; placement's repair gives it from a start below zero,
   and no single change of the RTL or the flow explains it (placements slvt-base,
-  slvt-nospare and slvt-oldrtl in [runs/r11-2.rst](runs/r11-2.rst)). Leakage at the slow
-  corner was not measured.
+  slvt-nospare and slvt-oldrtl in [runs/r11-2.rst](runs/r11-2.rst)). Its cost was measured in
+  run leak-1 ([runs/leak-1.rst](runs/leak-1.rst)): at SS the standard cells of revision A
+  leak 1,878.5 uW against 1.0's 1,537.0 uW (+22%; B: 1,938.0 against 1,615.1 uW), the
+  SLVT cells 1,035.3 uW of it, and the whole block 5.0% more with the macros' single
+  view. The specification sets no leakage limit.
 - 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
   ([runs/ways-choice.rst](runs/ways-choice.rst)).
 
@@ -259,6 +262,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make pictures` | both revisions' pictures, by unit and routed, copied into `doc/images/` |
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
+| `make leakage` | leakage of the routed layout at the slow and the fast corner, by threshold voltage and for the macros, one corner a session (a measurement without a limit; `CHECK_DB=` names another database) |
 | `make review-cases` | the directed cases of the findings F-8 to F-15 of the design review, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
 | `make compare-views OLD_VIEWS=DIR` | compares a level's hand-off views with an earlier release's: outline, pins and obstructions of the abstract, failing on any change that a top level can't take, and the models' port timing at both corners; `NEW_VIEWS` defaults to revision A's `handoff/` folder |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
