@@ -1,6 +1,7 @@
 #!/bin/sh
 # Testbench runs in Poppy, four-state, from the project root.
 # usage: tools/sim_rtl.sh [RUN_FILTER | +PLUSARGS]
+# SIM_WAYS=4 builds the block and the bench at 4 ways (+define+L1D_WAYS); the default is 8.
 set -e
 
 cd "$(dirname "$0")/.."
@@ -27,13 +28,20 @@ case "$selected:${1:-}" in
   :*) echo "no run matches ${1:-}"; exit 1 ;;
 esac
 
+ways=${SIM_WAYS:-8}
+case "$ways" in
+  8) defines= ;;
+  4) defines="+define+L1D_WAYS=4"; build=$build/ways4; mkdir -p $build ;;
+  *) echo "SIM_WAYS=$ways: FAIL, the block has 8 or 4 ways"; exit 1 ;;
+esac
+
 summary=$build/summary.txt
 : > $summary
 echo "$selected" | while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log=$build/$name.log
   if poppy sim --top weever_l1d_tb --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 --cache $build/cache \
-      $files $plusargs +period_ns=0.952 > "$log" 2>&1 && grep -q '^BENCH PASS' "$log"; then
+      $defines $files $plusargs +period_ns=0.952 > "$log" 2>&1 && grep -q '^BENCH PASS' "$log"; then
     echo "$name: pass" | tee -a $summary
   else
     echo "$name: FAIL, see $log" | tee -a $summary
