@@ -316,6 +316,15 @@ something is listed below the table.
      - not read
      - not read
      - not measured
+   * - ways4-1
+     - release 1.1's RTL at 4 ways
+     - simulation only: 9 of 12 bench runs pass
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
 
 Records
 -------
@@ -363,6 +372,8 @@ Records
   with the same verdicts, figures, layouts and own-check lines.
 - ``leak-1.rst``: leakage of release 1.0's and release 1.1's routed layouts at SS and FF by
   threshold voltage, the cost of the higher SLVT share of 1.1.
+- ``ways4-1.rst``: the bench's runs at 4 ways on release 1.1's RTL, and the three that
+  fail, listed for ``make ways4-bench``.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the

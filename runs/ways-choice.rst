@@ -38,3 +38,6 @@ critical select path is 84 ps worse at placement, and the testbench at 4 ways fa
 its 11 runs (workload, clean, stolen, review) on that commit. Both counts are far below
 the size limit of a sign-off run on this machine. The departure is also listed in the
 README.
+
+The bench was run again at 4 ways on the RTL of release 1.1 in run ways4-1
+(``ways4-1.rst``): 9 of its 12 runs pass and three fail, untraced.

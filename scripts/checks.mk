@@ -10,7 +10,7 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: leakage review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
+.PHONY: leakage ways4-bench review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
 checks: scan-sim x-check clock-report clock-gating floorplan-check equivalence
 
 scan-sim:
@@ -62,3 +62,7 @@ REVIEW_CASES = plain_after_commit plain_after_answer commit_under_loads lost_lin
 
 review-cases:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/review_cases.sh tests/listed_misses.txt $(REVIEW_CASES)
+
+# the bench's runs at 4 ways, which the release does not ship, against their listed misses
+ways4-bench:
+	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/ways4_bench.sh tests/listed_misses_ways4.txt

@@ -66,7 +66,7 @@ module weever_l1d_tb;
   logic [1:0] l2_co_kind;
   logic l2_co_credit = 0;
 
-  weever_l1d dut (
+  weever_l1d #(.WAYS(WAYS)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .lsu_req_valid(lsu_req_valid),

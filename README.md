@@ -164,7 +164,11 @@ among the interface's limitations:
   1.1 keeps as they are.
 - F-15 was reached only with an entry held by the commit. The whole pool taken by misses
   that another commit blocks, with none held by this commit, was reached by no case.
-- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways.
+- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways. At 4
+  ways, 9 of the bench's 12 runs pass and clean, stolen and review fail (a clean takes 12
+  lookup slots, an unexpected overflow abort, a lost line and a request without a
+  response), untraced between bench and block; they are listed misses of `make
+  ways4-bench` (run ways4-1, [runs/ways4-1.rst](runs/ways4-1.rst)).
 - The mutant of the regain acceptance in the first reset cycle survives, argued
   equivalent but not proved.
 - The SLVT share rose from 3.9% to 11.8% (B: 13.1%), within the limit of 32%, with 0.2%
@@ -263,6 +267,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make handoff`, `make handoff-revb` | the hand-off views of each revision: GDS, abstract LEF, netlist, SDC of each mode, pin list, Liberty and SPEF at the slow and fast corners, read back as a top level takes them; see [doc/integration.rst](doc/integration.rst) |
 | `make checks`, `make revb-checks` | the own checks: scan shift through every chain, known control outputs after reset in four-state simulation, clock insertion and skew, SLVT share and starting utilization, flops behind clock gates, the floorplan (outline, start utilization, pins, macros, chains; revision A only), equivalence |
 | `make leakage` | leakage of the routed layout at the slow and the fast corner, by threshold voltage and for the macros, one corner a session (a measurement without a limit; `CHECK_DB=` names another database) |
+| `make ways4-bench` | the bench's runs with the block at 4 ways, which the release does not ship, against the listed misses in `tests/listed_misses_ways4.txt` (outside CI) |
 | `make review-cases` | the directed cases of the findings F-8 to F-15 of the design review, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
 | `make compare-views OLD_VIEWS=DIR` | compares a level's hand-off views with an earlier release's: outline, pins and obstructions of the abstract, failing on any change that a top level can't take, and the models' port timing at both corners; `NEW_VIEWS` defaults to revision A's `handoff/` folder |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
