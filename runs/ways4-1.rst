@@ -31,9 +31,14 @@ None of the three was traced. Some can be assumptions of 8 ways in the bench (th
 run builds its set from lines in even and odd ways; at 4 ways a set overflows a
 transaction with fewer lines, which the stolen run's reference expects not to happen), and
 some can be faults of the block at 4 ways (a clean that takes 12 lookup slots; a filled
-line lost; a request left without a response; BEGIN answered with an abort code). 4 ways
-therefore stays unverified, as the specification says, and the list above is what this
-run showed.
+line lost; a request left without a response; BEGIN answered with an abort code).
+
+A reading of the bench, not confirmed by a run, points at the bench for the stolen run's
+first error: it warms every set with six tags (``warm_up(0, 6)``) and loads from tags 0 to
+5 of a set, and the reference model takes every overflow abort with code 7 as unexpected.
+At 4 ways a transaction that tracks a fifth line of a set aborts with code 7 by the
+specification's rule. The answers of 7 after it were not traced. 4 ways therefore stays
+unverified, as the specification says, and the list above is what this run showed.
 
 ``scripts/ways4_bench.sh`` was seen to fail on a bad input: with the row of ``test=stolen``
 taken out of the list it printed ``test=stolen: FAIL, not listed`` and ``4 ways: FAIL`` and
