@@ -5,8 +5,11 @@ Run ways4-1 ran the bench's 12 runs with the block and the bench at 4 ways (``WA
 on the RTL of release 1.1, with ``make ways4-bench`` (``scripts/ways4_bench.sh``, which
 calls the simulator script with ``SIM_WAYS=4``). The release ships 8 ways and signs off
 only 8 ways; 4 ways had last been simulated on the RTL of the first layouts, where 4 of
-its 11 runs failed (``ways-choice.rst``). The bench passes the way count to the block
-since this run; at 8 ways its 12 runs pass as before.
+its 11 runs failed (``ways-choice.rst``). Since this run the bench passes the way count to
+the block when a 4-way run defines ``L1D_WAYS``, and only then: a first version that
+always passed it failed sign-off's design check (``bench/parameters``, an override of the
+design's parameters) and its mutant bench build in a CI rehearsal. At 8 ways the bench's
+12 runs pass as before.
 
 9 of the 12 runs pass at 4 ways: workload, offsets, aborts, crossing, misses (seed 3),
 random (seed 4), both reset runs and the directed cases. Three fail, and are listed in

@@ -66,7 +66,12 @@ module weever_l1d_tb;
   logic [1:0] l2_co_kind;
   logic l2_co_credit = 0;
 
+  // the block's own default of 8 ways, unless a 4-way run defines L1D_WAYS
+`ifdef L1D_WAYS
   weever_l1d #(.WAYS(WAYS)) dut (
+`else
+  weever_l1d dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .lsu_req_valid(lsu_req_valid),
