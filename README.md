@@ -53,10 +53,12 @@ SIGNOFF PASS weever_l1d_revb: 30 passed; not applicable: antenna, rebuilt, level
 Its layouts are those of run r11-2 ([runs/r11-2.rst](runs/r11-2.rst)) byte for byte, so
 the flow's figures below are r11-2's. The views and own checks were written again from
 that layout in run r11-3 with the same lines. CI (`.ci/run`, from a fresh clone with an
-empty HOME) passed on `7089939`, which differs from the tagged commit in documents only
-(the README, the integration notes and runs/), in 1,316 s (22 min) at a summed resident
-peak of 17.7 GB, on release-4's machine after that run had ended; it had passed before
-on `b0b3cc1` in 1,859 s (31 min) on another machine.
+empty HOME) passed on `dbd9089` in 1,074 s (18 min) at a summed resident peak of 17.8 GB, on
+release-4's machine after that run had ended. That commit differs from the tagged one in
+documents, in the leakage and 4-way targets and their scripts, and in the bench, which
+passes the way count to the block only in a 4-way run; sign-off's gatesim check passed
+24 of 24 with that bench on release-4's layout. CI had passed before on `7089939` in
+1,316 s and on `b0b3cc1` in 1,859 s.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,7 +84,7 @@ on `b0b3cc1` in 1,859 s (31 min) on another machine.
 | revision B change | at most 4% of cells | 1.87% (1,494 of 80,096); no register, clock gate or clock buffer changed | r11-2 and r11-3, ECO change report |
 | views against 1.0 | same outline, pins and layers | equal for both revisions | r11-2, `make compare-views` |
 | make signoff | within 5 hours | 1 h 10 min, summed resident peak 46.6 GB (29 GB in use by `free`); release-3: 2 h 06 min, 43.9 GB | release-4 and release-3 |
-| CI | well under 180 minutes | 1,316 s (22 min), summed resident peak 17.7 GB, with an empty HOME | `.ci/run` from a fresh clone of `7089939` |
+| CI | well under 180 minutes | 1,074 s (18 min), summed resident peak 17.8 GB, with an empty HOME | `.ci/run` from a fresh clone of `dbd9089` |
 
 Closed in this release, each with a directed case that fails on the RTL before its fix
 and passes after: the serious faults F-8 and F-13, F-9 for a core that keeps the
