@@ -25,7 +25,7 @@ DEFs, against which later runs are compared:
 Own checks
 ----------
 
-All passed, with the lines of r11-2:
+All passed, with the lines of r11-2 (the equivalence lines name the check, not the prover):
 
 .. code-block:: text
 
@@ -39,12 +39,12 @@ All passed, with the lines of r11-2:
    clock gating: 12978 of 16938 flops behind 77 clock gates, 76.6%, 81 ungated registers of 8 bits or more
    spares: 720 cells, 1.01% of 71531 cells
    floorplan check: passed
-   eqcheck: PASS, build/weever_l1d/6_final.v equals the RTL
+   equivalence: PASS, build/weever_l1d/6_final.v equals the RTL
    (B) SLVT share: 10592 of 81138 standard cells, 13.1% (limit 32%)
    (B) slow  insertion 287.3 ps (limit 380 ps), skew over flops and macros 35.1 ps (limit 60 ps)
    (B) fast  insertion 191.0 ps (limit 380 ps), skew over flops and macros 29.1 ps (limit 60 ps)
    (B) clock gating: 12978 of 16938 flops behind 77 clock gates, 76.6%, 81 ungated registers of 8 bits or more
-   (B) eqcheck: PASS, build/weever_l1d_revb/6_final.v equals the RTL
+   (B) equivalence: PASS, build/weever_l1d_revb/6_final.v equals the RTL
 
 Hand-off read-back
 ------------------

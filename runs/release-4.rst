@@ -122,7 +122,7 @@ shortened here where two lines are joined:
    clock gating: 12978 of 16938 flops behind 77 clock gates, 76.6%: PASS (both revisions)
    spares: 720 cells, 1.01% of 71531 cells, 180 in 15 groups in each of the four units
    floorplan check: passed
-   eqcheck: PASS for the routed netlist of each revision
+   equivalence: PASS for the routed netlist of each revision
 
 What this run does not show
 ---------------------------
