@@ -687,6 +687,24 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-20
+     - serious
+     - A miss that keeps written words was cancelled only at the edge that ends the
+       rollback cycle. With a plain load waiting on the OWN of a lost written line, an
+       install beat taken in the rollback cycle installed the line in M after the
+       rollback, so a load returned the aborted words and a READ snoop was answered with
+       data. An install beat taken a cycle earlier and written after the rollback cycle
+       was written without the install, the entry stayed busy and the waiting requests
+       were never answered. An OWN picked in the rollback cycle left after the entry was
+       freed, and a later miss took its id before its beats. A plain load of the lost
+       line in S3 in the rollback cycle allocated an OWN that kept the aborted words.
+     - Fixed in the RTL (miss entries, miss engine). Such an entry counts as cancelled
+       from the rollback cycle on, a withheld install beat still frees its entry, and a
+       load allocated in the rollback cycle sends READ. Stated in the interface
+       (Rollback and the ABORTED state).
+     - Directed cases ``f20_rollback_install``, ``f20_rollback_waiting``,
+       ``f20_rollback_miss_id`` and ``f20_rollback_load_alloc``, each failing before the
+       fix.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

@@ -1050,7 +1050,9 @@ A miss that keeps written words (a REGAIN, or the OWN of a load or a store to a 
 line that lost ownership) and is outstanding at the rollback is cancelled. If it was not
 yet sent it is dropped. If it was sent, the L2 still sends its 4 beats, which the block
 drops (returning their fill credits), and the line is not installed. A plain load or
-store that waited on such an OWN is replayed and misses.
+store that waited on such an OWN is replayed and misses. A plain load that meets a
+written line that lost ownership in the rollback cycle sends READ with its own words,
+because the line is invalid after the rollback.
 
 The NOTICE of a snoop conflict waits for a tag read, which rebuilds the conflict
 address, so it has no fixed delay. Other NOTICEs are on ``cmt_rsp`` in the cycle after

@@ -358,7 +358,11 @@ snoop conflict at the reject limit. For a snoop conflict the conflict address is
 from the tag, so the tracker takes one tag-read slot from the pipe before it sends the
 notice. The rollback pulse comes in the cycle after the abort is decided and takes
 effect at the end of that cycle. It cancels every entry that keeps written words, and
-the rest of such an entry's fill is dropped. After an abort that the block started, the
+the rest of such an entry's fill is dropped. The cancel holds in the rollback cycle
+itself, so such an entry neither sends its miss nor takes a fill beat in that cycle. An
+install beat that it took earlier is still written, without the tag and state, and its
+write frees the entry. A load of a lost written line that allocates an entry in the
+rollback cycle keeps no words and sends READ. After an abort that the block started, the
 tracker holds the ABORTED state until the core sends ACK. The tracker takes commands
 from a queue of four, one at a time, and a notice leaves before any later answer. The core sends no store
 after an outermost COMMIT until its answer (F-9): a commit can still end in an abort, and an accepted store

@@ -148,6 +148,7 @@ module l1d_miss_engine
   logic [3:0]          request_id;
   logic                request_regain;
   logic                request_tracker;
+  logic                request_withheld;
 
   // an install waits out the decision cycle of a snoop to its line, whose result it then takes over
   logic install_held;
@@ -434,6 +435,7 @@ module l1d_miss_engine
     if (~rst_n) begin
       request_valid       <= 1'b0;
       request_install     <= 1'b0;
+      request_withheld    <= 1'b0;
       install_held        <= 1'b0;
       array_request_valid <= 1'b0;
     end else begin
@@ -444,8 +446,11 @@ module l1d_miss_engine
         request_install <= load_fill & fill_request_install;
       end else if (granted) begin
         request_install <= 1'b0;
+      end
+      if (load_any) begin
+        request_withheld <= 1'b0;
       end else if (abort_rollback & request_regain) begin
-        request_install <= 1'b0;
+        request_withheld <= 1'b1;
       end
     end
   end
@@ -516,12 +521,13 @@ module l1d_miss_engine
   assign tracker_tag_done = tag_read_valid & tag_outstanding & tag_owner_tracker;
   assign castout_tag_done = tag_read_valid & tag_outstanding & ~tag_owner_tracker;
 
-  // a regain install is withheld from the rollback cycle on
+  // a regain install is withheld from the rollback cycle on. Its beat is still written and reported to the
+  // entry, which the report frees.
   assign array_request_set         = request_set;
   assign array_request_way         = request_way;
   assign array_request_beat        = request_beat;
   assign array_request_word_enable = request_word_enable;
-  assign array_request_install     = request_install & ~(abort_rollback & request_regain);
+  assign array_request_install     = request_install & ~request_withheld & ~(abort_rollback & request_regain);
   assign array_request_tag         = request_tag;
   assign array_request_state       = request_state;
 

@@ -140,6 +140,7 @@ module l1d_miss_entries
   logic [ENTRIES-1:0][2:0]          issued;
   logic [ENTRIES-1:0]               once;
   logic [ENTRIES-1:0]               cancelled;
+  logic [ENTRIES-1:0]               dropped;
   logic [ENTRIES-1:0]               arrived;
   logic [ENTRIES-1:0][1:0]          granted;
   logic [ENTRIES-1:0]               snooped;
@@ -150,6 +151,14 @@ module l1d_miss_entries
   logic [ENTRIES-1:0][15:0]         miss_mask;
   logic [ENTRIES-1:0][15:0]         keep_mask;
   logic [ENTRIES-1:0]               commit_hold;
+
+  // the rollback invalidates the written line at the end of its cycle, so a load of a lost written line
+  // allocated in that cycle keeps no words and goes out as a READ of its own words. Only a plain load can
+  // allocate a regain then, as transactional requests are aborted and a plain store to a written line is
+  // replayed.
+  logic alloc_keeps;
+
+  assign alloc_keeps = (alloc_type == MISS_REGAIN) & ~abort_rollback;
 
   // allocation by the tracker, only in a cycle in which the pipe does not allocate
   logic [ENTRIES-1:0] free;
@@ -269,7 +278,7 @@ module l1d_miss_entries
     send    = 1'b0;
     send_id = 4'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if ((state[i] == ENTRY_SEND) & ~castout_set_busy_all[entry_set[i]] & ~cancelled[i] & ~(|older[i])) begin
+      if ((state[i] == ENTRY_SEND) & ~castout_set_busy_all[entry_set[i]] & ~dropped[i] & ~(|older[i])) begin
         send    = 1'b1;
         send_id = 4'(i);
       end
@@ -361,7 +370,7 @@ module l1d_miss_entries
   logic [2:0] fill_issued;
   logic [1:0] grant_state;
 
-  assign fill_live   = (state[candidate_id] == ENTRY_FILL) & ~cancelled[candidate_id];
+  assign fill_live   = (state[candidate_id] == ENTRY_FILL) & ~dropped[candidate_id];
   assign fill_issued = issued[candidate_id];
 
   assign fill_probe_set = entry_set[candidate_id];
@@ -423,11 +432,13 @@ module l1d_miss_entries
     always_ff @(posedge fields_clk) begin
       line_q <= alloc_pipe ? alloc_line : regain_request_line;
       way_q  <= alloc_pipe ? alloc_way : regain_request_way;
-      keep_q <= alloc_tracker | (alloc_type == MISS_REGAIN);
+      keep_q <= alloc_tracker | alloc_keeps;
       if (alloc_tracker) begin
         type_q <= MISS_REGAIN;
-      end else if (alloc_type == MISS_REGAIN) begin
+      end else if (alloc_keeps) begin
         type_q <= MISS_OWN;
+      end else if (alloc_type == MISS_REGAIN) begin
+        type_q <= MISS_READ;
       end else begin
         type_q <= alloc_type;
       end
@@ -438,6 +449,10 @@ module l1d_miss_entries
     assign keeps_written[i] = keep_q;
     assign entry_way[i]  = way_q;
     assign entry_set[i]  = line_q[SET_BITS-1:0];
+
+    // a miss that keeps written words is cancelled from the rollback cycle on, so that it neither
+    // leaves nor takes a fill beat in the cycle before cancelled is set
+    assign dropped[i] = cancelled[i] | (abort_rollback & keep_q);
 
     always_ff @(posedge clk) begin
       probe_match[i] <= ~alloc_here & (line_q[SET_BITS-1:0] == snoop_next_set) & (way_q == snoop_next_way);
@@ -537,7 +552,7 @@ module l1d_miss_entries
             if (alloc_pipe) begin
               if (alloc_type == MISS_CLEAN) begin
                 state_next = ENTRY_CLEAN;
-              end else if (alloc_type == MISS_REGAIN) begin
+              end else if (alloc_keeps) begin
                 state_next = ENTRY_QUERY;
               end else if (alloc_victim_dirty) begin
                 state_next = ENTRY_CO_REQUEST;

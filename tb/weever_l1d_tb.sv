@@ -5411,6 +5411,232 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Rollback cases. X is written by the transaction and lost to a WRITE snoop, so that a plain
+  // load of X sends an OWN that keeps the written words and is cancelled by the rollback.
+  task automatic lose_written_line(line_addr_t x, bit [15:0] snoop_words, int beat = 0);
+    longint serial;
+    int id;
+
+    bring_line(x);
+    do_command(OP_BEGIN);
+    serial = store(line_base(x) + 52'(32 * beat), 32'hffffffff, random256(), 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), $sformatf("transactional store to beat %0d not answered OK", beat));
+    id = snoop_line(SNOOP_WRITE, x, snoop_words, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 1, 0, "WRITE on the written line");
+  endtask
+
+  // The install beat of the OWN reaches the array slot around the rollback cycle of a core ABORT.
+  task automatic case_f20_rollback_install();
+    start_case("f20_rollback_install");
+    for (int offset = -2; offset <= 2; offset++) begin
+      line_addr_t x;
+      bit [63:0] committed[16];
+      longint load_serial, abort_serial, serial, since, abort_edge;
+      int id, misses;
+      string what;
+
+      what = $sformatf("ABORT at beat 3 %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      x = fresh_line();
+      for (int word = 0; word < 16; word++)
+        committed[word] = l2_word(x, word);
+      lose_written_line(x, 16'h0100);
+      misses = misses_of(x);
+      l2.held_lines[x] = 1;
+      load_serial = load(line_base(x) + 52'd64);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0f0f,
+                 {what, ": the plain load of word 8 sent no OWN with mask 0f0f"});
+
+      since = now_edge;
+      l2.fill_spacing = 12;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, since);
+      abort_edge = beat_edge(x, 2, since) + 12 + offset;
+      abort_serial = command(OP_ABORT, abort_edge);
+      wait_command(abort_serial);
+      check_accept_edge(cmt.results[abort_serial].accept_edge, abort_edge, "ABORT");
+      check_case(beat_edge(x, 3, since) == beat_edge(x, 2, since) + 13, {"bench: ", what, ": beat 3 off its plan"});
+      l2.fill_spacing = 0;
+
+      wait_request(load_serial);
+      check_case(answered_ok(load_serial) && first_word(load_serial) == committed[8],
+                 $sformatf("%s: the waiting load returned %h, committed %h", what, first_word(load_serial),
+                           committed[8]));
+      check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_READ,
+                 $sformatf("%s: the waiting load sent %0d misses after the OWN, expected a READ", what,
+                           misses_of(x) - misses - 1));
+      quiesce();
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 0, 0, {what, ": READ on word 0 after the rollback"});
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(answered_ok(serial) && first_word(serial) == committed[0],
+                 $sformatf("%s: load of word 0 returned %h, committed %h", what, first_word(serial), committed[0]));
+      quiesce();
+    end
+  endtask
+
+  // The install beat of the OWN waits behind EVICT snoops to X's set and way, the third of which
+  // aborts the transaction at the limit, so that the beat is written after the rollback cycle.
+  task automatic case_f20_rollback_waiting();
+    start_case("f20_rollback_waiting");
+    configure(0, 2);
+    for (int offset = 0; offset <= 2; offset++) begin
+      line_addr_t x;
+      bit [63:0] committed[16];
+      longint loads[2], since, last_beat;
+      int ids[4], misses, notices;
+      string what;
+
+      what = $sformatf("snoops from beat 3 + %0d", offset + 2);
+      x = fresh_line();
+      for (int word = 0; word < 16; word++)
+        committed[word] = l2_word(x, word);
+      lose_written_line(x, 16'h0100, 1);
+      misses = misses_of(x);
+      notices = cmt.notices.size();
+      l2.held_lines[x] = 1;
+      loads[0] = load(line_base(x) + 52'd96);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'hf0f0,
+                 {what, ": the plain load of word 12 sent no OWN with mask f0f0"});
+
+      since = now_edge;
+      l2.fill_spacing = 12;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, since);
+      last_beat = beat_edge(x, 2, since) + 12;
+      loads[1] = load(line_base(x) + 52'd104, 1'b0, 0, last_beat + 1);
+      for (int k = 0; k < 4; k++)
+        ids[k] = l2.queue_snoop(SNOOP_EVICT, set_of_line(x), l2.find_way(x) < 0 ? 0 : l2.find_way(x), 16'hffff,
+                                CHECK_LOOSE, 1'b0, last_beat + 2 + offset + k);
+      for (int k = 0; k < 4; k++)
+        wait_snoop(ids[k]);
+      l2.fill_spacing = 0;
+      check_case(beat_edge(x, 3, since) == last_beat + 1, {"bench: ", what, ": beat 3 off its plan"});
+      check_accept_edge(lsu.results[loads[1]].accept_edge, last_beat + 1, "second load");
+      for (int k = 0; k < 4; k++)
+        if (l2.answered.exists(ids[k]))
+          check_accept_edge(l2.answered[ids[k]].accept_edge, last_beat + 2 + offset + k, $sformatf("EVICT %0d", k));
+      check_answer(ids[0], RESULT_REJECT, 1, 0, {what, ": first EVICT"});
+      check_answer(ids[1], RESULT_REJECT, 1, 0, {what, ": second EVICT"});
+      check_answer(ids[2], RESULT_ACCEPT, -1, 0, {what, ": third EVICT, at the limit"});
+      wait_notice(notices);
+      check_case(new_notice(notices, 16, x), {what, ": no NOTICE 16 for X"});
+
+      for (int k = 0; k < 2; k++) begin
+        int word;
+        word = 12 + k;
+        wait_request(loads[k]);
+        check_case(answered_ok(loads[k]) && first_word(loads[k]) == committed[word],
+                   $sformatf("%s: plain load of word %0d returned %h, committed %h", what, word,
+                             first_word(loads[k]), committed[word]));
+      end
+      check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_READ,
+                 $sformatf("%s: %0d misses after the OWN, expected one READ", what, misses_of(x) - misses - 1));
+      do_command(OP_ACK, 0);
+      quiesce();
+    end
+  endtask
+
+  // A plain load of X passes S3 around the rollback cycle of a core ABORT, when it would regain X.
+  task automatic case_f20_rollback_load_alloc();
+    start_case("f20_rollback_load_alloc");
+    for (int offset = -2; offset <= 2; offset++) begin
+      line_addr_t x;
+      bit [63:0] committed[16];
+      longint load_serial, abort_serial, serial, abort_edge;
+      int id;
+      string what;
+
+      what = $sformatf("load at the ABORT's edge %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      x = fresh_line();
+      for (int word = 0; word < 16; word++)
+        committed[word] = l2_word(x, word);
+      lose_written_line(x, 16'h0100);
+      abort_edge = now_edge + 8;
+      abort_serial = command(OP_ABORT, abort_edge);
+      load_serial = load(line_base(x) + 52'd64, 1'b0, 0, abort_edge + offset);
+      wait_command(abort_serial);
+      wait_request(load_serial);
+      check_accept_edge(cmt.results[abort_serial].accept_edge, abort_edge, "ABORT");
+      check_accept_edge(lsu.results[load_serial].accept_edge, abort_edge + offset, "plain load");
+      check_case(answered_ok(load_serial) && first_word(load_serial) == committed[8],
+                 $sformatf("%s: the load returned %h, committed %h", what, first_word(load_serial), committed[8]));
+      check_case(l2.last_miss_type[x] == MISS_READ && l2.last_miss_mask[x] == 16'h0f00,
+                 $sformatf("%s: the load's last miss has type %0d mask %h, expected a READ with mask 0f00", what,
+                           l2.last_miss_type[x], l2.last_miss_mask[x]));
+      quiesce();
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 0, 0, {what, ": READ on word 0 after the rollback"});
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(answered_ok(serial) && first_word(serial) == committed[0],
+                 $sformatf("%s: load of word 0 returned %h, committed %h", what, first_word(serial), committed[0]));
+      quiesce();
+    end
+  endtask
+
+  // The OWN waits for a miss credit, which the L2 grants so that it reaches the block in the
+  // rollback cycle of a core ABORT. A plain load of another line then misses at once.
+  task automatic case_f20_rollback_miss_id();
+    start_case("f20_rollback_miss_id");
+    for (int offset = -1; offset <= 1; offset++) begin
+      line_addr_t x, z;
+      bit [63:0] committed;
+      longint load_serial, other_serial, abort_serial, abort_edge;
+      int misses, own_id;
+      string what;
+
+      what = $sformatf("miss credit at the ABORT's edge %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      x = fresh_line();
+      z = fresh_line(7);
+      committed = l2_word(x, 8);
+      lose_written_line(x, 16'h0100);
+      drain_miss_credits(5);
+      misses = misses_of(x);
+      l2.held_lines[x] = 1;
+      load_serial = load(line_base(x) + 52'd64);
+      wait_edges(20);
+      check_case(misses_of(x) == misses, {"bench: ", what, ": the OWN left without a miss credit"});
+
+      abort_edge = now_edge + 4;
+      abort_serial = command(OP_ABORT, abort_edge);
+      while (now_edge < abort_edge - 1 + offset)
+        @(negedge clk);
+      l2.hold_miss_credits = 0;
+      other_serial = load(line_base(z), 1'b0, 0, abort_edge + 2);
+
+      // no miss may name the OWN's id while the OWN's beats are held
+      own_id = -1;
+      for (int edge_index = 0; edge_index < 60; edge_index++) begin
+        @(negedge clk);
+        if (l2_miss_valid === 1'b1) begin
+          if (l2_miss_type == MISS_OWN && l2_miss_addr == x)
+            own_id = int'(l2_miss_id);
+          else
+            check_case(own_id < 0 || int'(l2_miss_id) != own_id,
+                       $sformatf("%s: a miss for line %h names id %0d of the OWN of X, whose beats have not come",
+                                 what, line_base(l2_miss_addr), own_id));
+        end
+      end
+      check_accept_edge(cmt.results[abort_serial].accept_edge, abort_edge, "ABORT");
+      check_case(answered_ok(other_serial), {what, ": the plain load of another line not answered"});
+
+      l2.held_lines.delete(x);
+      wait_request(load_serial);
+      check_case(answered_ok(load_serial) && first_word(load_serial) == committed,
+                 $sformatf("%s: the waiting load returned %h, committed %h", what, first_word(load_serial),
+                           committed));
+      check_case(l2.last_miss_type[x] == MISS_READ, {what, ": the waiting load sent no READ after the rollback"});
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5458,6 +5684,10 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f20_rollback_install": case_f20_rollback_install();
+      "f20_rollback_waiting": case_f20_rollback_waiting();
+      "f20_rollback_load_alloc": case_f20_rollback_load_alloc();
+      "f20_rollback_miss_id": case_f20_rollback_miss_id();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -5531,7 +5761,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_install",
+                        "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id"};
     string only;
 
     only = "";
