@@ -705,6 +705,14 @@ cases below.
      - Directed cases ``f20_rollback_install``, ``f20_rollback_waiting``,
        ``f20_rollback_miss_id`` and ``f20_rollback_load_alloc``, each failing before the
        fix.
+   * - F-21
+     - serious
+     - A READ granted ONCE with nobody waiting, whose install is written in the rollback
+       cycle of a snoop abort on another line, skipped the ONCE check. The line stayed in
+       E, and a later plain store wrote it with no miss, so the L2 did not snoop the core
+       that tracks it.
+     - Fixed in the RTL (miss entries). Only a cancelled entry skips the check.
+     - Directed case ``f21_once_rollback_check``, failing before the fix.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

@@ -629,7 +629,7 @@ module l1d_miss_entries
               done_next[i] <= 1'b1;
             end
             if (install_granted_valid & (install_granted_id == i)) begin
-              state_next = (once[i] & ~cancelled[i] & ~abort_rollback) ? ENTRY_ONCE_WAIT : ENTRY_SETTLE;
+              state_next = (once[i] & ~dropped[i]) ? ENTRY_ONCE_WAIT : ENTRY_SETTLE;
               issued[i]    <= 3'd0;
               done_next[i] <= 1'b1;
             end

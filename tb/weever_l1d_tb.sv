@@ -5637,6 +5637,70 @@ module weever_l1d_tb;
     end
   endtask
 
+  // X's READ is granted ONCE with nobody waiting for it, and its install reaches the array around
+  // the rollback cycle of a snoop abort at the limit on another line Y.
+  task automatic case_f21_once_rollback_check();
+    line_addr_t y;
+
+    start_case("f21_once_rollback_check");
+    y = fresh_line(5);
+    bring_line(y);
+    for (int offset = -1; offset <= 3; offset++) begin
+      line_addr_t x;
+      bit [63:0] value;
+      longint serial, since, snoop_edge;
+      int id, misses, notices;
+      string what;
+
+      what = $sformatf("WRITE at beat 3 %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      x = fresh_line();
+      configure(0, 1);
+      l2.forced_grant[x] = GRANT_ONCE;
+      l2.held_lines[x] = 1;
+      do_command(OP_BEGIN);
+      serial = load(line_base(x), 1'b1);
+      wait_misses(x, 1);
+      do_command(OP_ABORT, 0);
+      wait_request(serial);
+      check_case(lsu.results[serial].done && lsu.results[serial].status == STATUS_TX_ABORTED,
+                 {what, ": the transactional load of X not answered TX_ABORTED"});
+
+      do_command(OP_BEGIN);
+      serial = load(line_base(y), 1'b1);
+      wait_request(serial);
+      check_case(answered_ok(serial), {what, ": the transactional load of Y not answered OK"});
+      configure(0, 0);
+      notices = cmt.notices.size();
+
+      since = now_edge;
+      l2.fill_spacing = 12;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, since);
+      snoop_edge = beat_edge(x, 2, since) + 12 + offset;
+      id = snoop_line(SNOOP_WRITE, y, 16'h0001, CHECK_LOOSE, snoop_edge);
+      wait_snoop(id);
+      l2.fill_spacing = 0;
+      check_case(beat_edge(x, 3, since) == beat_edge(x, 2, since) + 13, {"bench: ", what, ": beat 3 off its plan"});
+      if (l2.answered.exists(id))
+        check_accept_edge(l2.answered[id].accept_edge, snoop_edge, "WRITE");
+      check_answer(id, RESULT_ACCEPT, 0, 0, {what, ": WRITE on Y at the limit"});
+      wait_notice(notices);
+      check_case(new_notice(notices, 9, y), {what, ": no NOTICE 9 for Y"});
+      do_command(OP_ACK, 0);
+      quiesce();
+
+      misses = misses_of(x);
+      value = random64();
+      serial = store_word(line_base(x) + 52'd8, value);
+      wait_request(serial);
+      check_case(answered_ok(serial), {what, ": the plain store to X not answered OK"});
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN,
+                 {what, ": the plain store to X sent no OWN, X granted ONCE stayed owned"});
+      l2.forced_grant.delete(x);
+      quiesce();
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5688,6 +5752,7 @@ module weever_l1d_tb;
       "f20_rollback_waiting": case_f20_rollback_waiting();
       "f20_rollback_load_alloc": case_f20_rollback_load_alloc();
       "f20_rollback_miss_id": case_f20_rollback_miss_id();
+      "f21_once_rollback_check": case_f21_once_rollback_check();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -5762,7 +5827,8 @@ module weever_l1d_tb;
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_install",
-                        "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id"};
+                        "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
+                        "f21_once_rollback_check"};
     string only;
 
     only = "";
