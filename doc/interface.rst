@@ -1323,7 +1323,9 @@ to that set and way. For a miss request in cycle m, sampled by the L2 at edge m+
   granted line (S or E, or M for a line that keeps written words, with the way's
   flags). Its outcome becomes the state that the line is installed in, and the install
   waits until the snoop's decision cycle has passed. The requests released by the
-  fill then meet the snoop as in Snoop and access on one set.
+  fill then meet the snoop as in Snoop and access on one set. A miss that a rollback
+  has cancelled installs nothing, so such a snoop is decided against the way as the
+  rollback left it.
 * A fill beat is written into a way only after every castout job of that set and way
   has read the line, so the old line's data is not overwritten before it has been
   read out.

@@ -192,7 +192,9 @@ current, whichever words the load reads.
 A snoop to a set and way whose last fill beat has arrived but whose line is not yet
 installed is decided against the entry's granted state. Its outcome replaces the state
 that the entry will install, and the state flops, which still hold the old line, are
-left alone. The install request is withheld in that snoop's decision cycle.
+left alone. The install request is withheld in that snoop's decision cycle. An entry
+that a rollback has cancelled installs nothing, so a snoop to its way is decided against
+the way's state flops.
 
 A ONCE entry stays busy after its fill until every request released by it has passed S3.
 A released request that its grant covers and that needs a clean or an OWN miss on the way keeps its release, so

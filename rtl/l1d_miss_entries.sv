@@ -211,7 +211,8 @@ module l1d_miss_entries
   assign fresh_match = (fresh_set == probe_set) & (fresh_way == probe_way);
 
   // given-up lines whose data has not left keep misses of their set waiting; a snoop meets the granted
-  // line only once its last beat has arrived, before that it refers to the line given up
+  // line only once its last beat has arrived, before that it refers to the line given up. A cancelled
+  // entry installs nothing, so a snoop to its way meets the way as the rollback left it.
   logic [SETS-1:0] own_set_busy;
 
   always_comb begin
@@ -226,7 +227,7 @@ module l1d_miss_entries
         own_set_busy[entry_set[i]] = 1'b1;
         entry_given_up             = entry_given_up | probe_match[i];
       end
-      if ((state[i] == ENTRY_FILL) & arrived[i] & probe_match[i]) begin
+      if ((state[i] == ENTRY_FILL) & arrived[i] & ~cancelled[i] & probe_match[i]) begin
         entry_fill_pending = 1'b1;
         entry_fill_state   = entry_fill_state | install_state[i];
       end
@@ -490,7 +491,7 @@ module l1d_miss_entries
     logic override_here;
 
     assign push_here     = push_valid & (push_id == i);
-    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & arrived[i] & probe_match[i];
+    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & arrived[i] & ~cancelled[i] & probe_match[i];
 
     always_ff @(posedge clk) begin
       if (push_here) begin

@@ -132,6 +132,9 @@ package l1d_l2_model_pkg;
     // first fill beat, as another core's request that the refetch waits behind would send them.
     bit snoop_refetch = 0;
 
+    // a queued snoop to a way whose fill has one beat left is transferred with that beat
+    bit snoop_at_last_beat = 0;
+
     // castout intake
     bit co_active = 0;
     line_addr_t co_line;
@@ -680,7 +683,8 @@ package l1d_l2_model_pkg;
       entry = entries[id];
       if (!entry.valid || entry.next_edge > at_edge || held_lines.exists(entry.line))
         return 1'b0;
-      if (presenting && presented.snoop_type != SNOOP_CONFIG && presented.set == entry.set && presented.way == entry.way)
+      if (presenting && presented.snoop_type != SNOOP_CONFIG && presented.set == entry.set && presented.way == entry.way &&
+          !(snoop_at_last_beat && entry.beats_sent == 3))
         return 1'b0;
       foreach (outstanding[i])
         if (outstanding[i].snoop_type != SNOOP_CONFIG && outstanding[i].set == entry.set && outstanding[i].way == entry.way)
@@ -717,7 +721,8 @@ package l1d_l2_model_pkg;
         snoop = snoop_queue[0];
         index = index_of(snoop.set, snoop.way);
         if (snoop.snoop_type == SNOOP_CONFIG || !directory[index].fill_pending ||
-            (snoop_refetch && directory[index].tracked && entries[directory[index].entry].beats_sent == 0)) begin
+            (snoop_refetch && directory[index].tracked && entries[directory[index].entry].beats_sent == 0) ||
+            (snoop_at_last_beat && entries[directory[index].entry].beats_sent == 3)) begin
           void'(snoop_queue.pop_front());
           if (snoop.snoop_type != SNOOP_CONFIG) begin
             snoop.target_valid = directory[index].valid;

@@ -2523,6 +2523,7 @@ module weever_l1d_tb;
     l2.fill_spacing = 0;
     l2.fill_gap_max = 0;
     l2.snoop_refetch = 0;
+    l2.snoop_at_last_beat = 0;
     reset_cycles_left = 2;
     while (rst_n)
       @(negedge clk);
@@ -5411,6 +5412,53 @@ module weever_l1d_tb;
     end
   endtask
 
+  task automatic case_f20_rollback_snoop();
+    line_addr_t x;
+    longint serial, since;
+    int id, way, misses, snoop_data;
+    bit [63:0] committed;
+
+    start_case("f20_rollback_snoop");
+    x = fresh_line();
+    bring_line(x);
+    committed = l2_word(x, 4);
+    do_command(OP_BEGIN);
+    serial = store(line_base(x), 32'hffff_ffff, {random64(), random64(), random64(), random64()}, 1'b1);
+    wait_request(serial);
+    check_case(answered_ok(serial), "transactional store to words 0 to 3 not answered OK");
+    snoop_and_wait(SNOOP_WRITE, x, 16'h0100, RESULT_ACCEPT, 1, 0);
+    way = l2.find_way(x);
+
+    // the OWN of the lost written line is cancelled long before its beats
+    l2.held_lines[x] = 1;
+    misses = misses_of(x);
+    serial = load(line_base(x) + 52'd32);
+    wait_misses(x, misses + 1);
+    check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00ff,
+               "plain load of the lost written line sent no OWN with mask 00ff");
+    do_command(OP_ABORT, 0);
+
+    // a WRITE transferred with the last beat of the cancelled OWN
+    snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+    l2.snoop_at_last_beat = 1;
+    id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0100, CHECK_LOOSE);
+    since = now_edge;
+    l2.held_lines.delete(x);
+    wait_snoop(id);
+    l2.snoop_at_last_beat = 0;
+    check_accept_edge(l2.answered.exists(id) ? l2.answered[id].accept_edge : -1, beat_edge(x, 3, since),
+                      "WRITE with the last beat of the cancelled OWN");
+    check_answer(id, RESULT_ACCEPT, 0, 0, "WRITE with the last beat of the cancelled OWN");
+
+    wait_request(serial);
+    check_case(answered_ok(serial) && first_word(serial) == committed,
+               $sformatf("plain load of word 4 returned %h, the committed word is %h", first_word(serial), committed));
+    check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_READ,
+               "the plain load was not replayed as a READ miss after the cancelled OWN");
+    wait_edges(20);
+    check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, "SNOOP_DATA left for the line that was not installed");
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5436,6 +5484,7 @@ module weever_l1d_tb;
       "f14_once_regains_fill_entries": case_f14_once_regains_fill_entries();
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
+      "f20_rollback_snoop": case_f20_rollback_snoop();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -5531,7 +5580,7 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_snoop"};
     string only;
 
     only = "";
