@@ -687,6 +687,26 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-22
+     - serious
+     - While a way fetches again a line that it tracks, the L2 may snoop it before the last
+       fill beat (L2 obligation 5). Such a snoop changed only the state flops, which the
+       install overwrote with the granted state and with beats sent before the other core's
+       access. A WRITE to word 6 accepted between beats 1 and 2 of the READ refetch of a
+       tracked line that a WRITE had invalidated left the line S with the old word 6, and a
+       transactional load returned it. A READ there left the line E although the answer gave
+       it up to S, and a store then wrote it with no OWN. The same held for the OWN of a
+       tracked line in S, for the commit's REGAIN, which committed the old word, and for a
+       refetch after a ONCE grant.
+     - Fixed in the RTL (Install a refetched line in the state that a snoop during its fetch
+       left (F-22)). A snoop accepted after the L2 sampled the miss sets the state that the
+       entry installs, as one after the last beat does: S after a READ or after a WRITE to a
+       written line, which the commit then regains again, and invalid after any other WRITE,
+       so the released requests miss and fetch the line again.
+     - Directed case ``f22_snoop_during_refetch`` (WRITE and READ during a READ refetch,
+       READ during an OWN, WRITE during a REGAIN). Before the fix the loads returned the old
+       word, the plain store sent no OWN and the transactional store one OWN instead of two.
+       The refetch after a ONCE grant was reasoned, not simulated.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

@@ -983,8 +983,9 @@ are not secured, as under Snoops. Lines secured before such a wait stay secured,
 each lies below the round's lowest lost line. The line of a REGAIN counts as secured from
 the edge of its last fill beat, so that a snoop accepted between that beat and the
 install, which is decided against the granted line (see Snoop and fill to the same
-way), cannot take the line again. Conflicting snoops count as usual, and an abort at
-the limit ends the commit (see Abort and transactional requests in flight). The
+way), cannot take the line again. A snoop served before that beat can leave the line
+to be installed in S, and the next round then regains it again. Conflicting snoops count
+as usual, and an abort at the limit ends the commit (see Abort and transactional requests in flight). The
 transactional mark of the transaction's entries in the store buffer clears with the
 flags, so that their array writes are committed. A REGAIN granted ONCE, and an owned
 written line whose ONCE check decides while the commit is securing, keep their line and
@@ -1337,7 +1338,13 @@ ownership and is fetched by the OWN of a load or a store or by the commit's REGA
 Every snoop to that set and way until the install is decided against the way's flags and
 mask bits, as before the miss. It is rejected, aborts the transaction at the limit, or is
 accepted with tracked 1, and it is never answered as for a line given up. The L2 may send
-such snoops also after it has sampled the miss (L2 obligation 5).
+such snoops also after it has sampled the miss (L2 obligation 5). Such a snoop accepted at
+edge m+2 or later and answered ACCEPT also sets the state that the line is installed in,
+as one after the last fill beat does, because the beats sent before it may hold words
+from before the other core's access. The line is installed in S after a READ, or after a
+WRITE that leaves a line with ``tx_write`` in S (see Snoops). After any other WRITE or
+EVICT it is installed invalid, and the requests released by the fill miss and fetch it
+again.
 
 Snoop and castout
 ~~~~~~~~~~~~~~~~~

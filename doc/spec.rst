@@ -189,12 +189,18 @@ mask macro through the snoop checker. It sends the written words in ``l2_miss_ma
 (with the request's words for the OWN), leaves them out of its fill, and installs the
 line as M. A load of such a line takes this miss because only its written words are
 current, whichever words the load reads.
-A snoop to a set and way whose last fill beat has arrived but whose line is not yet
-installed is decided against the entry's granted state. Its outcome replaces the state
-that the entry will install, and the state flops, which still hold the old line, are
-left alone. The install request is withheld in that snoop's decision cycle. An entry
-that a rollback has cancelled installs nothing, so a snoop to its way is decided against
-the way's state flops.
+A snoop accepted after the edge at which the L2 sampled a miss refers to the line that
+the entry fetches. The entry counts its first three cycles in FILL, so such a snoop is
+known by a decision cycle in which the count is full. Once the last fill beat has arrived
+the snoop is decided against the entry's granted state. Before that the L2 sends one only
+to a way that refetches a line that it counts as tracked there, and the snoop is decided
+against the way's flags with the line taken as S, or as I once an earlier such snoop has
+dropped it. In both cases its outcome replaces the state that the entry will install,
+because beats sent before the other core's access may hold its old words, and the state
+flops are left alone. Before the last beat they hold I, or S for a line that keeps
+written words, which the snoop would leave as it is. The install request is withheld in
+that snoop's decision cycle. An entry that a rollback has cancelled installs nothing, so
+a snoop to its way is decided against the way's state flops.
 
 A ONCE entry stays busy after its fill until every request released by it has passed S3.
 A released request that its grant covers and that needs a clean or an OWN miss on the way keeps its release, so
@@ -351,6 +357,8 @@ counting them, and so does every owned written line while a round's two scans ru
 between them would be missed by the round and regained after lines above it (F-13). The scans wait only for
 the block's own tag reads, so these rejects end without help from outside. The line of a REGAIN counts as secured from its last fill beat,
 because a snoop between that beat and the install is decided against the granted line.
+A snoop served during the REGAIN's fetch before that beat can leave the line installed in
+S, and the next round regains it again.
 The ascending order keeps two commits that hold disjoint words of the same lines from
 taking the lines from each other without end.
 

@@ -145,6 +145,7 @@ module l1d_miss_entries
   logic [ENTRIES-1:0]               snooped;
   logic [ENTRIES-1:0][1:0]          snooped_state;
   logic [ENTRIES-1:0][1:0]          install_state;
+  logic [ENTRIES-1:0][1:0]          fetch_state;
   logic [ENTRIES-1:0][1:0]          entry_type;
   logic [ENTRIES-1:0]               keeps_written;
   logic [ENTRIES-1:0][15:0]         miss_mask;
@@ -210,10 +211,20 @@ module l1d_miss_entries
 
   assign fresh_match = (fresh_set == probe_set) & (fresh_way == probe_way);
 
-  // given-up lines whose data has not left keep misses of their set waiting; a snoop meets the granted
-  // line only once its last beat has arrived, before that it refers to the line given up. A cancelled
-  // entry installs nothing, so a snoop to its way meets the way as the rollback left it.
+  // given-up lines whose data has not left keep misses of their set waiting
   logic [SETS-1:0] own_set_busy;
+
+  // A snoop accepted after the L2 sampled the miss refers to the line being fetched, and its outcome caps
+  // the state installed. Before the last beat only the L2 of a refetched tracked line sends one, and the
+  // beats may then predate the other core's access. A cancelled entry installs nothing.
+  logic [ENTRIES-1:0][1:0] fill_age;
+  logic [ENTRIES-1:0]      snoop_meets_fill;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      snoop_meets_fill[i] = (state[i] == ENTRY_FILL) & ~cancelled[i] & probe_match[i] & (arrived[i] | (fill_age[i] == 2'd3));
+    end
+  end
 
   always_comb begin
     own_set_busy        = '0;
@@ -227,9 +238,9 @@ module l1d_miss_entries
         own_set_busy[entry_set[i]] = 1'b1;
         entry_given_up             = entry_given_up | probe_match[i];
       end
-      if ((state[i] == ENTRY_FILL) & arrived[i] & ~cancelled[i] & probe_match[i]) begin
+      if (snoop_meets_fill[i]) begin
         entry_fill_pending = 1'b1;
-        entry_fill_state   = entry_fill_state | install_state[i];
+        entry_fill_state   = entry_fill_state | (arrived[i] ? install_state[i] : fetch_state[i]);
       end
       if ((state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_CLEAN_SEND)) begin
         entry_clean_pending = entry_clean_pending | probe_match[i];
@@ -486,12 +497,12 @@ module l1d_miss_entries
       end
     end
 
-    // the grant as it arrives, and what a snoop after the last beat left of it
+    // the grant as it arrives, and what a snoop to the line being fetched left of it
     logic push_here;
     logic override_here;
 
     assign push_here     = push_valid & (push_id == i);
-    assign override_here = fill_override_valid & (state[i] == ENTRY_FILL) & arrived[i] & ~cancelled[i] & probe_match[i];
+    assign override_here = fill_override_valid & snoop_meets_fill[i];
 
     always_ff @(posedge clk) begin
       if (push_here) begin
@@ -509,6 +520,16 @@ module l1d_miss_entries
     end
 
     assign install_state[i] = snooped[i] ? snooped_state[i] : granted[i];
+    assign fetch_state[i]   = snooped[i] ? snooped_state[i] : MESI_S;
+
+    // cycles in FILL, up to 3: at 3 a snoop in its decision cycle was accepted after the L2 sampled the miss
+    always_ff @(posedge clk) begin
+      if (~rst_n | (state[i] != ENTRY_FILL)) begin
+        fill_age[i] <= 2'd0;
+      end else if (fill_age[i] != 2'd3) begin
+        fill_age[i] <= fill_age[i] + 2'd1;
+      end
+    end
 
     // entry_busy comes from its own flop, loaded with the next state
     always_ff @(posedge clk) begin

@@ -315,7 +315,8 @@ module l1d_snoop_checker
   // a rollback edge invalidates every written line, so such a line counts as invalid here
   assign doomed = flag_write & abort_rollback;
 
-  // a line whose last fill beat has arrived but is not yet installed is judged in its granted state
+  // a line that a miss entry fetches is judged in the state that it will be installed in, as far as it is
+  // known: the granted state once the last beat has arrived, S before that unless a snoop has dropped it
   always_comb begin
     if (doomed) begin
       state_now = MESI_I;
@@ -402,7 +403,8 @@ module l1d_snoop_checker
   assign snoop_update_state         = is_once ? once_state : served_state;
   assign snoop_update_keep_tracking = is_once | ~abort_now;
 
-  // the entry installs what the snoop left of the line, the state flops stay as they are until then
+  // the entry installs what the snoop left of the line, the state flops stay as they are until then. Before
+  // the last beat they hold I, or S for a line that keeps written words, which the snoop would not change.
   assign fill_override_valid = is_snoop & ~reject & snoop_fill_pending;
   assign fill_override_state = served_state;
 

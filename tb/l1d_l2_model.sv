@@ -51,6 +51,8 @@ package l1d_l2_model_pkg;
     line_t      data;
     longint     next_edge;
     longint     request_edge;
+    bit         snooped_shared;
+    bit         snooped_dropped;
   } miss_entry_t;
 
   typedef struct {
@@ -128,8 +130,8 @@ package l1d_l2_model_pkg;
     bit [15:0] remote_words[int];
     bit [63:0] remote_value[int];
 
-    // Snoops of a way that refetches its own tracked line may also go after the miss, before the
-    // first fill beat, as another core's request that the refetch waits behind would send them.
+    // Snoops of a way that refetches its own tracked line may also go after the miss, up to the last
+    // fill beat, as another core's request that the refetch waits behind would send them.
     bit snoop_refetch = 0;
 
     // a queued snoop to a way whose fill has one beat left is transferred with that beat
@@ -155,6 +157,7 @@ package l1d_l2_model_pkg;
     fill_event_t fill_log[$];
     line_addr_t regains[$];
     int regain_commit = 0;
+    bit regain_taken_in_fetch[line_addr_t];
 
     // A victim whose tracking so far comes only from requests in flight is judged a few edges
     // later. A request that hit the line has answered by then, and one that missed has sent a
@@ -353,6 +356,7 @@ package l1d_l2_model_pkg;
       co_credit = 0;
       fill_valid = 0;
       regains.delete();
+      regain_taken_in_fetch.delete();
     endfunction
 
     // one edge: take what the block sent, then choose what to send
@@ -484,6 +488,13 @@ package l1d_l2_model_pkg;
         end
         directory[index].tracked = snoop.tracked;
         directory[index].valid = directory[index].held || directory[index].tracked;
+      end else if (snoop.target_valid && directory[index].fill_pending && directory[index].line == snoop.target_line &&
+                   snoop.result == RESULT_ACCEPT && snoop.accept_edge > entries[directory[index].entry].request_edge) begin
+        // accepted after the miss was sampled, so the line is installed as the snoop leaves it
+        if (snoop.snoop_type == SNOOP_READ)
+          entries[directory[index].entry].snooped_shared = 1;
+        else
+          entries[directory[index].entry].snooped_dropped = 1;
       end
       if (snoop.result == RESULT_REJECT && snoop.retry) begin
         snoop.present_edge = at_edge + random_range(3, 20);
@@ -597,7 +608,8 @@ package l1d_l2_model_pkg;
           regains.delete();
         regain_commit = model.commits_accepted;
         regains.push_back(line);
-        model.regain_sent(line, what);
+        model.regain_sent(line, what, regain_taken_in_fetch.exists(line));
+        regain_taken_in_fetch.delete(line);
       end
       if (co_active && co_line == line)
         tb_error($sformatf("%s sent while the line's castout is under way", what));
@@ -721,7 +733,7 @@ package l1d_l2_model_pkg;
         snoop = snoop_queue[0];
         index = index_of(snoop.set, snoop.way);
         if (snoop.snoop_type == SNOOP_CONFIG || !directory[index].fill_pending ||
-            (snoop_refetch && directory[index].tracked && entries[directory[index].entry].beats_sent == 0) ||
+            (snoop_refetch && directory[index].tracked) ||
             (snoop_at_last_beat && entries[directory[index].entry].beats_sent == 3)) begin
           void'(snoop_queue.pop_front());
           if (snoop.snoop_type != SNOOP_CONFIG) begin
@@ -774,6 +786,12 @@ package l1d_l2_model_pkg;
             // otherwise, so its snoops go on after the line is written back or dropped.
             if (entries[pick].grant == GRANT_ONCE)
               directory[index].tracked = 1;
+            if (entries[pick].snooped_dropped)
+              directory[index].held = 0;
+            else if (entries[pick].snooped_shared)
+              directory[index].state = GRANT_S;
+            if (entries[pick].miss_type == MISS_REGAIN && (entries[pick].snooped_dropped || entries[pick].snooped_shared))
+              regain_taken_in_fetch[entries[pick].line] = 1;
             entries[pick].valid = 0;
           end
         end

@@ -371,9 +371,12 @@ package l1d_ref_model_pkg;
     // SR-5: the REGAIN misses of one commit name strictly ascending lines. The sequence starts
     // again when a command is answered, at a rollback and at reset. Nothing else in the commit
     // restarts it: a new round looks only above the lines already secured, and a secured line
-    // is not lost again without an abort.
-    function void regain_sent(line_addr_t line, string what);
-      if (line inside {regain_order})
+    // is not lost again without an abort. A line that a snoop took during its own REGAIN's fetch,
+    // before it was secured, is regained again next.
+    function void regain_sent(line_addr_t line, string what, bit lost_in_fetch = 0);
+      if (lost_in_fetch && regain_order.size() > 0 && regain_order[$] == line)
+        trace($sformatf("%s: the line was taken during its REGAIN's fetch", what));
+      else if (line inside {regain_order})
         tb_error($sformatf("%s: the line is regained twice in one commit, so a snoop took it after it was secured",
                            what));
       else if (regain_order.size() > 0 && regain_order[$] > line)

@@ -5459,6 +5459,106 @@ module weever_l1d_tb;
     check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, "SNOOP_DATA left for the line that was not installed");
   endtask
 
+  // variant 0: WRITE during the READ refetch of a tracked line that a WRITE invalidated, variant 1: READ
+  // there, variant 2: READ during the OWN of a tracked line in S, variant 3: WRITE during the commit's
+  // REGAIN of a written line
+  task automatic case_f22_snoop_during_refetch();
+    start_case("f22_snoop_during_refetch");
+    for (int variant = 0; variant < 4; variant++) begin
+      line_addr_t x;
+      longint serial, since, accepted;
+      int id, way, misses;
+      bit [63:0] remote, written;
+      string what;
+
+      what = $sformatf("%s during the %s of a tracked line", variant inside {0, 3} ? "WRITE" : "READ",
+                       variant == 3 ? "REGAIN" : (variant == 2 ? "OWN" : "READ refetch"));
+      x = fresh_line();
+      bring_line(x, variant == 3 ? GRANT_E : GRANT_S);
+      l2.forced_grant[x] = variant == 0 ? GRANT_S : GRANT_E;
+      do_command(OP_BEGIN);
+      written = random64();
+      if (variant == 3)
+        serial = store_word(line_base(x), written, 1'b1);
+      else
+        serial = load(line_base(x), 1'b1);
+      wait_request(serial);
+      if (variant == 2)
+        snoop_and_wait(SNOOP_READ, x, 16'h0200, RESULT_ACCEPT, 1, 0);
+      else
+        snoop_and_wait(SNOOP_WRITE, x, 16'h0200, RESULT_ACCEPT, 1, 0);
+      way = l2.find_way(x);
+
+      misses = misses_of(x);
+      l2.fill_spacing = 8;
+      since = now_edge;
+      if (variant < 2)
+        serial = load(line_base(x) + 52'd96, 1'b1);
+      else if (variant == 2)
+        serial = store_word(line_base(x) + 52'd96, random64(), 1'b1);
+      else
+        serial = command(OP_COMMIT);
+      wait_beat(x, 1, since);
+
+      // another core's access to word 6 between beats 1 and 2
+      l2.snoop_refetch = 1;
+      id = l2.queue_snoop(variant inside {0, 3} ? SNOOP_WRITE : SNOOP_READ, set_of_line(x), way < 0 ? 0 : way,
+                          16'h0040, CHECK_LOOSE);
+      remote = random64();
+      if (variant inside {0, 3}) begin
+        l2.remote_words[id] = 16'h0040;
+        l2.remote_value[id] = remote;
+      end
+      wait_snoop(id);
+      l2.snoop_refetch = 0;
+      accepted = l2.answered.exists(id) ? l2.answered[id].accept_edge : -1;
+      check_case(accepted > beat_edge(x, 1, since) && beat_edge(x, 2, since) < 0,
+                 $sformatf("bench: %s not accepted between beats 1 and 2", what));
+      check_answer(id, RESULT_ACCEPT, 1, 0, what);
+      if (variant == 3) begin
+        wait_command(serial);
+        l2.fill_spacing = 0;
+        check_case(cmt.results[serial].done && cmt.results[serial].reason == 0, "COMMIT not answered 0");
+        check_case(misses_of(x) == misses + 2 && regains_of(x) == 2,
+                   $sformatf("the commit sent %0d misses for the line, expected a second REGAIN after the WRITE",
+                             misses_of(x) - misses));
+        serial = load(line_base(x));
+        wait_request(serial);
+        check_case(answered_ok(serial) && first_word(serial) == written, "the committed word 0 was lost");
+        serial = load(line_base(x) + 52'd32);
+        wait_request(serial);
+        check_case(answered_ok(serial) && lsu.results[serial].rdata[128 +: 64] == l2_word(x, 6),
+                   $sformatf("load of word 6 returned %h, the other core wrote %h", lsu.results[serial].rdata[128 +: 64],
+                             l2_word(x, 6)));
+        continue;
+      end
+      wait_request(serial);
+      l2.fill_spacing = 0;
+      check_case(answered_ok(serial), $sformatf("the request behind the fetch not answered OK, %s", what));
+
+      if (variant == 0) begin
+        serial = load(line_base(x) + 52'd32, 1'b1);
+        wait_request(serial);
+        check_case(answered_ok(serial) && lsu.results[serial].rdata[128 +: 64] == l2_word(x, 6),
+                   $sformatf("load of word 6 returned %h, the other core wrote %h", lsu.results[serial].rdata[128 +: 64],
+                             l2_word(x, 6)));
+        check_case(misses_of(x) >= misses + 2, "the line was not fetched again after the WRITE");
+        do_command(OP_COMMIT, 0);
+      end else if (variant == 1) begin
+        do_command(OP_COMMIT, 0);
+        misses = misses_of(x);
+        serial = store_word(line_base(x) + 52'd96, random64());
+        wait_request(serial);
+        check_case(answered_ok(serial) && misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN,
+                   "plain store to the line that the READ left in S sent no OWN");
+      end else begin
+        check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_OWN,
+                   $sformatf("the store sent %0d misses, expected a second OWN after the READ", misses_of(x) - misses));
+        do_command(OP_COMMIT, 0);
+      end
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5485,6 +5585,7 @@ module weever_l1d_tb;
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "f20_rollback_snoop": case_f20_rollback_snoop();
+      "f22_snoop_during_refetch": case_f22_snoop_during_refetch();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -5580,7 +5681,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_snoop"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_snoop",
+                        "f22_snoop_during_refetch"};
     string only;
 
     only = "";
