@@ -687,6 +687,17 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-30
+     - minor
+     - A castout beat was on ``l2_co`` in the decision cycle of a snoop to its set and way,
+       against Snoop and castout in the interface, for every beat and kind. The buffer
+       held the beat in the decision cycle, while a beat sent in a cycle is on the port in
+       the next.
+     - Fixed in the RTL (castout buffer). The beat is held in the snoop's mask read cycle
+       as well, compared against the snoop checker's capture registers.
+     - Directed case ``f30_castout_snoop_hold`` and a check of the rule in the testbench's
+       port checker: before the fix each of the four beats of a CASTOUT and of a CLEAN met
+       the decision cycle, since the fix none does.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

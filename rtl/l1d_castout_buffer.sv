@@ -54,6 +54,9 @@ module l1d_castout_buffer
   input  logic [TAG_BITS-1:0]               tag_read_tag,
 
   // line checks
+  input  logic                              snoop_capture_valid,
+  input  logic [SET_BITS-1:0]               snoop_capture_set,
+  input  logic [WAY_BITS-1:0]               snoop_capture_way,
   input  logic                              probe_valid,
   input  logic [SET_BITS-1:0]               probe_set,
   input  logic [WAY_BITS-1:0]               probe_way,
@@ -277,11 +280,13 @@ module l1d_castout_buffer
   end
 
   // beats leave in order, one a cycle
-  // no beat leaves in the decision cycle of a snoop to the same line, so that the answer reaches the l2
-  // before the last beat that may carry its data
+  // a beat of a snoop's set and way is held in the snoop's mask read cycle, so that none is on l2_co in
+  // the decision cycle, and in the decision cycle, so that none goes out beside the answer. The first
+  // compare takes the capture registers, because snoop_next carries the once check's entry pick.
   logic snoop_hold;
 
-  assign snoop_hold = probe_valid & (job_set == probe_set) & (job_way == probe_way);
+  assign snoop_hold = (snoop_capture_valid & (job_set == snoop_capture_set) & (job_way == snoop_capture_way))
+                    | (probe_valid & (job_set == probe_set) & (job_way == probe_way));
   assign send       = job_active & job_tag_known & (job_sent < job_arrived) & (credits != 5'd0) & ~snoop_hold;
   assign last_send = send & (job_sent == 3'd3);
 

@@ -65,6 +65,9 @@ module l1d_snoop_checker
   output logic                             snoop_next_valid,
   output logic [SET_BITS-1:0]              snoop_next_set,
   output logic [WAY_BITS-1:0]              snoop_next_way,
+  output logic                             snoop_capture_valid,
+  output logic [SET_BITS-1:0]              snoop_capture_set,
+  output logic [WAY_BITS-1:0]              snoop_capture_way,
 
   // transaction tracker
   input  logic                             tx_active,
@@ -159,6 +162,11 @@ module l1d_snoop_checker
   assign snoop_next_valid = a_snoop | inject_once;
   assign snoop_next_set   = a_valid ? capture_set : once_check_set;
   assign snoop_next_way   = a_valid ? capture_way : once_check_way;
+
+  // the snoop alone, without the once check
+  assign snoop_capture_valid = a_snoop;
+  assign snoop_capture_set   = capture_set;
+  assign snoop_capture_way   = capture_way;
 
   // decision cycle registers
   logic [1:0]          b_op;

@@ -254,6 +254,9 @@ module weever_l1d
   logic                             snoop_next_valid;
   logic [SET_BITS-1:0]              snoop_next_set;
   logic [WAY_BITS-1:0]              snoop_next_way;
+  logic                             snoop_capture_valid;
+  logic [SET_BITS-1:0]              snoop_capture_set;
+  logic [WAY_BITS-1:0]              snoop_capture_way;
   logic                             conflict_abort_valid;
   logic [7:0]                       conflict_abort_code;
   logic [SET_BITS-1:0]              conflict_abort_set;
@@ -559,6 +562,9 @@ module weever_l1d
     .snoop_next_valid          (snoop_next_valid),
     .snoop_next_set            (snoop_next_set),
     .snoop_next_way            (snoop_next_way),
+    .snoop_capture_valid       (snoop_capture_valid),
+    .snoop_capture_set         (snoop_capture_set),
+    .snoop_capture_way         (snoop_capture_way),
     .snoop_given_up            (snoop_given_up),
     .snoop_clean_pending       (snoop_clean_pending),
     .snoop_fill_pending        (snoop_fill_pending),
@@ -642,6 +648,9 @@ module weever_l1d
     .snoop_next_valid          (snoop_next_valid),
     .snoop_next_set            (snoop_next_set),
     .snoop_next_way            (snoop_next_way),
+    .snoop_capture_valid       (snoop_capture_valid),
+    .snoop_capture_set         (snoop_capture_set),
+    .snoop_capture_way         (snoop_capture_way),
     .tx_active                 (tx_active),
     .abort_rollback            (abort_rollback),
     .line_secured              (line_secured),

@@ -134,7 +134,11 @@ module weever_l1d_tb;
     .rst_n(rst_n),
     .lsu_req_ready(lsu_req_ready),
     .cmt_req_ready(cmt_req_ready),
+    .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
+    .l2_req_type(l2_req_type),
+    .l2_req_set(l2_req_set),
+    .l2_req_way(l2_req_way),
     .l2_reset_active(l2_reset_active),
     .lsu_rsp_valid(lsu_rsp_valid),
     .lsu_rsp_status(lsu_rsp_status),
@@ -144,9 +148,12 @@ module weever_l1d_tb;
     .l2_rsp_result(l2_rsp_result),
     .l2_miss_valid(l2_miss_valid),
     .l2_miss_type(l2_miss_type),
+    .l2_miss_addr(l2_miss_addr),
+    .l2_miss_way(l2_miss_way),
     .l2_fill_credit(l2_fill_credit),
     .l2_co_valid(l2_co_valid),
-    .l2_co_kind(l2_co_kind)
+    .l2_co_kind(l2_co_kind),
+    .l2_co_addr(l2_co_addr)
   );
 
   l1d_ref_model model;
@@ -170,6 +177,14 @@ module weever_l1d_tb;
   // a store that a case sends against the store rule on purpose, to show what the block does with it
   longint store_rule_break_serial = -1;
   int store_rule_breaks_seen = 0;
+
+  // castout beats by the edge that sampled them, for the directed cases
+  typedef struct {
+    longint     at_edge;
+    line_addr_t line;
+    bit [1:0]   kind;
+  } co_beat_t;
+  co_beat_t co_beats[$];
 
   // stores held for a COMMIT's answer
   int held_store_edges = 0;
@@ -257,6 +272,11 @@ module weever_l1d_tb;
           end
       end
 
+      if (l2_out.co_valid) begin
+        co_beats.push_back('{edge_count, l2_out.co_addr, l2_out.co_kind});
+        if (co_beats.size() > 256)
+          void'(co_beats.pop_front());
+      end
       l2.step(l2_out, edge_count);
       cmt.step(cmt_out, edge_count);
       lsu.hold_stores = stores_held();
@@ -5411,6 +5431,100 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A CLEAN or a victim CASTOUT of X has read its line and waits for castout credits. The credits
+  // return, and a READ snoop to X's set and way is presented 3 to 6 edges later, so that its decision
+  // cycle falls on each of the four beats that would leave without the hold.
+  task automatic case_f30_castout_snoop_hold();
+    localparam int FIRST_DELAY = 3;
+    localparam int DELAYS = 4;
+
+    for (int variant = 0; variant < 2 * DELAYS; variant++) begin
+      line_addr_t x, newcomer;
+      line_addr_t lines[$];
+      bit clean, data_expected;
+      bit [1:0] kind;
+      int delay, id, snoop_data, ways_seen, beats;
+      longint serial, tx_serial, release_edge, accept_edge, decide_sample, last_beat_edge;
+      string what, beat_list;
+
+      clean = variant % 2;
+      kind = clean ? CO_CLEAN : CO_CASTOUT;
+      delay = FIRST_DELAY + variant / 2;
+      what = $sformatf("%s, READ presented %0d edges after the credits", clean ? "CLEAN" : "CASTOUT", delay);
+      start_case("f30_castout_snoop_hold", 1'b1);
+
+      if (clean) begin
+        // X made M by a plain store; the first transactional store to it asks for a CLEAN
+        x = fresh_line();
+        bring_line(x);
+        serial = store_word(line_base(x), random64());
+        wait_request(serial);
+        do_command(OP_BEGIN);
+        tx_serial = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      end else begin
+        // eight lines made M one at a time, seven of them then tracked, so that a miss of the set can
+        // take only X's way and casts X out
+        ways_seen = 0;
+        for (int k = 0; k < WAYS; k++) begin
+          lines.push_back(fresh_line());
+          serial = store_word(line_base(lines[k]), random64());
+          wait_request(serial);
+          quiesce();
+        end
+        foreach (lines[k])
+          if (l2.find_way(lines[k]) >= 0)
+            ways_seen |= 1 << l2.find_way(lines[k]);
+        check_case(ways_seen == (1 << WAYS) - 1, $sformatf("bench: %s: the lines of the set fill ways %b", what, ways_seen));
+        x = lines[WAYS - 1];
+        do_command(OP_BEGIN);
+        for (int k = 0; k < WAYS - 1; k++)
+          void'(load(line_base(lines[k]), 1'b1));
+        wait_lsu_idle();
+        newcomer = fresh_line();
+        tx_serial = load(line_base(newcomer));
+      end
+      wait_edges(20);
+      check_case(!castout_of(x, kind), {"bench: ", what, ": the castout left without credits"});
+
+      // credits back, then the snoop
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      release_edge = now_edge;
+      l2.hold_co_credits = 0;
+      id = snoop_line(SNOOP_READ, x, 16'h0010, CHECK_LOOSE, release_edge + delay);
+      wait_snoop(id);
+      wait_castout(x, kind);
+      wait_request(tx_serial);
+      accept_edge = l2.answered.exists(id) ? l2.answered[id].accept_edge : 0;
+
+      // a snoop accepted at edge s decides in cycle s+1, which the L2 samples at edge s+2
+      decide_sample = accept_edge + 2;
+      beat_list = "";
+      beats = 0;
+      last_beat_edge = 0;
+      foreach (co_beats[i])
+        if (co_beats[i].line == x && co_beats[i].at_edge > release_edge) begin
+          beat_list = {beat_list, $sformatf(" %0d", co_beats[i].at_edge - 1)};
+          beats++;
+          last_beat_edge = co_beats[i].at_edge;
+          check_case(co_beats[i].at_edge != decide_sample,
+                     $sformatf("%s: beat %0d of X is on l2_co in cycle %0d, the decision cycle of the READ accepted at edge %0d",
+                               what, beats - 1, co_beats[i].at_edge - 1, accept_edge));
+        end
+      $display("%s: %s: READ accepted at edge %0d (decision cycle %0d), beats of X in cycles%s, answered data %0d",
+               case_name, what, accept_edge, accept_edge + 1, beat_list,
+               l2.answered.exists(id) ? l2.answered[id].data : -1);
+      check_case(beats == 4, $sformatf("%s: %0d beats of X", what, beats));
+
+      // the snoop meets the castout whose beats are not all out by its decision cycle, and the castout
+      // carries the data
+      data_expected = last_beat_edge >= decide_sample;
+      check_answer(id, RESULT_ACCEPT, 0, data_expected, what);
+      check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, {what, ": a SNOOP_DATA followed"});
+      check_case(answered_ok(tx_serial), {what, ": the waiting request not answered OK"});
+      do_command(OP_ABORT);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5458,6 +5572,7 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -5531,7 +5646,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped",
+                        "f30_castout_snoop_hold"};
     string only;
 
     only = "";
