@@ -687,6 +687,15 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-29
+     - minor
+     - The entry of a CLEAN was freed at the edge at which its last beat left, and the line
+       became E an edge later. A load miss in S3 in that cycle took the line as a dirty
+       victim and cast it out again with the same data.
+     - Fixed in the RTL (miss entries). The entry is freed at the edge at which the line
+       becomes E.
+     - Directed case ``f29_clean_done_victim``: the load in S3 in the cycle of the last
+       CLEAN beat cast the line out again before the fix, and no longer does.
    * - F-30
      - minor
      - A castout beat was on ``l2_co`` in the decision cycle of a snoop to its set and way,

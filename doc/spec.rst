@@ -178,7 +178,9 @@ the beats. The castout buffer holds one line and starts a job only after the pre
 line's last beat has left, and snoop-data jobs wait in a queue of 4 ahead of the
 entries' jobs. A beat is not sent in the mask read cycle or in the decision cycle of a snoop to the
 job's set and way. The first compare is made against the snoop checker's capture
-registers, which keeps the ONCE check's entry pick off the send path. Fill
+registers, which keeps the ONCE check's entry pick off the send path. A CLEAN entry is
+freed at the edge at which its line becomes E, the edge after the last beat is loaded into
+``l2_co``, so that no miss takes the line as a dirty victim in the cycle between. Fill
 beats are written in arrival order, and a beat waits while a castout job of its set and
 way has not read its line. A miss request waits while a castout job
 of its set has not sent its last beat, and an order matrix over the 16 entries sends the

@@ -133,7 +133,8 @@ module l1d_miss_entries
     ENTRY_ONCE_CHECK = 4'd10,
     ENTRY_SETTLE     = 4'd11,
     ENTRY_ONCE_WB    = 4'd12,
-    ENTRY_ONCE_SEND  = 4'd13
+    ENTRY_ONCE_SEND  = 4'd13,
+    ENTRY_CLEAN_DONE = 4'd14
   } entry_state_t;
 
   entry_state_t [ENTRIES-1:0]       state;
@@ -565,9 +566,13 @@ module l1d_miss_entries
           end
           ENTRY_CLEAN_SEND: begin
             if (job_sent_valid & (job_sent_id == i)) begin
-              state_next = ENTRY_FREE;
-              done_next[i] <= 1'b1;
+              state_next = ENTRY_CLEAN_DONE;
             end
+          end
+          // the line is still M until clean_done_valid takes effect at the next edge
+          ENTRY_CLEAN_DONE: begin
+            state_next = ENTRY_FREE;
+            done_next[i] <= 1'b1;
           end
           ENTRY_QUERY: begin
             if (abort_rollback) begin

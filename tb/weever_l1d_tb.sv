@@ -5431,6 +5431,82 @@ module weever_l1d_tb;
     end
   endtask
 
+  // L is M and its CLEAN waits for castout credits. The other seven ways of L's set are tracked, and
+  // touched last so that the victim pointer leads to L's way. The credits return and a load of a new
+  // line Z of the set is offered a few edges later, so that Z's S3 cycle meets the last CLEAN beat.
+  task automatic case_f29_clean_done_victim();
+    localparam int FIRST_DELAY = 3;
+    localparam int DELAYS = 5;
+
+    for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++) begin
+      line_addr_t l, z;
+      line_addr_t lines[$];
+      line_addr_t by_way[int];
+      longint serial, tx_serial, z_serial, release_edge, last_clean_edge;
+      int castouts, cleans, way_l;
+      string what;
+
+      what = $sformatf("load of Z offered %0d edges after the credits", delay);
+      start_case("f29_clean_done_victim", 1'b1);
+      for (int k = 0; k < WAYS; k++) begin
+        lines.push_back(fresh_line());
+        bring_line(lines[k]);
+        by_way[l2.find_way(lines[k])] = lines[k];
+      end
+      check_case(by_way.num() == WAYS && !by_way.exists(-1),
+                 $sformatf("bench: %s: the lines of the set take %0d ways", what, by_way.num()));
+      l = lines[0];
+      way_l = l2.find_way(l);
+      serial = store_word(line_base(l), random64());
+      wait_request(serial);
+
+      // the CLEAN stays after the abort of the store that asked for it
+      do_command(OP_BEGIN);
+      tx_serial = store_word(line_base(l) + 52'd8, random64(), 1'b1);
+      wait_edges(12);
+      do_command(OP_ABORT);
+      wait_request(tx_serial);
+      check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+                 {"bench: ", what, ": the transactional store not answered TX_ABORTED"});
+      check_case(!castout_of(l, CO_CLEAN), {"bench: ", what, ": the CLEAN left without credits"});
+
+      // the other ways tracked, in rising distance from L's way
+      do_command(OP_BEGIN);
+      for (int distance = 1; distance < WAYS; distance++)
+        void'(load(line_base(by_way[way_l ^ distance]), 1'b1));
+      wait_lsu_idle();
+
+      release_edge = now_edge;
+      l2.hold_co_credits = 0;
+      z = fresh_line();
+      z_serial = load(line_base(z), 1'b0, 0, release_edge + delay);
+      wait_castout(l, CO_CLEAN);
+      wait_edges(12);
+      do_command(OP_COMMIT);
+      wait_request(z_serial);
+      quiesce();
+
+      castouts = 0;
+      cleans = 0;
+      last_clean_edge = 0;
+      foreach (co_beats[i])
+        if (co_beats[i].line == l && co_beats[i].at_edge > release_edge) begin
+          if (co_beats[i].kind == CO_CLEAN) begin
+            cleans++;
+            last_clean_edge = co_beats[i].at_edge;
+          end else
+            castouts++;
+        end
+      $display("%s: %s: last CLEAN beat of L in cycle %0d, Z accepted at edge %0d (S3 in cycle %0d) and answered at edge %0d, %0d other beats of L",
+               case_name, what, last_clean_edge - 1, lsu.results[z_serial].accept_edge,
+               lsu.results[z_serial].accept_edge + 2, lsu.results[z_serial].answer_edge, castouts);
+      check_case(cleans == 4, $sformatf("%s: %0d CLEAN beats of L", what, cleans));
+      check_case(castouts == 0, $sformatf("%s: L, E once its CLEAN has left, leaves again in %0d beats as %s", what,
+                                          castouts, castout_of(l, CO_CASTOUT) ? "CASTOUT" : "another kind"));
+      check_case(answered_ok(z_serial), {what, ": the load of Z not answered OK"});
+    end
+  endtask
+
   // A CLEAN or a victim CASTOUT of X has read its line and waits for castout credits. The credits
   // return, and a READ snoop to X's set and way is presented 3 to 6 edges later, so that its decision
   // cycle falls on each of the four beats that would leave without the hold.
@@ -5572,6 +5648,7 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f29_clean_done_victim": case_f29_clean_done_victim();
       "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
@@ -5647,7 +5724,7 @@ module weever_l1d_tb;
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped",
-                        "f30_castout_snoop_hold"};
+                        "f29_clean_done_victim", "f30_castout_snoop_hold"};
     string only;
 
     only = "";
