@@ -687,6 +687,19 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-26
+     - serious
+     - At 4 ways with castout credits returned slowly, a CLEAN in miss entry 10 never
+       started while entries below 10 brought CASTOUT jobs one after another, because the
+       castout buffer started the lowest requesting entry's job. A READ answered data 1
+       waited as long for the CLEAN's data, and so would a transactional store waiting
+       for the clean.
+     - Fixed in the RTL (castout buffer). The jobs of miss entries start round robin, so a
+       waiting job starts after at most 15 jobs of other entries. Snoop-data jobs keep
+       their priority and are not counted in that bound.
+     - Directed case ``f26_castout_job_order``: with one castout credit out at a time and
+       40 loads with M victims, the CLEAN of entry 10 left behind 34 CASTOUTs before the
+       fix and behind 9 since, at 8 and at 4 ways.
    * - F-29
      - minor
      - The entry of a CLEAN was freed at the edge at which its last beat left, and the line

@@ -1342,11 +1342,13 @@ Snoop and castout
 
 The castout buffer holds one line. A castout job (CASTOUT, CLEAN, SNOOP_DATA,
 ONCE_WRITEBACK) starts only after the previous line's last beat has left. Snoop-data
-jobs wait in a queue of 4 and start ahead of the jobs of miss entries. A snoop to a set
-and way whose line has been given up (a victim castout or ONCE writeback that has not
-sent its last beat) is answered ACCEPT with data 1, and the castout or writeback carries
-the data under its own kind. No SNOOP_DATA follows. Once the last beat has been sent,
-the snoop is answered with data 0.
+jobs wait in a queue of 4 and start ahead of the jobs of miss entries. The jobs of miss
+entries start in turn. Once an entry's job waits, at most 15 jobs of other entries start
+before it, besides the snoop-data jobs. A snoop to a set and way whose line has been
+given up (a victim castout or ONCE writeback that has not sent its last beat) is
+answered ACCEPT with data 1, and the castout or writeback carries the data under its own
+kind. No SNOOP_DATA follows. Once the last beat has been sent, the snoop is answered
+with data 0.
 
 A line whose clean is pending or under way stays M until its last CLEAN beat has left.
 A snoop in that time is served as for an M line with data 1, and the CLEAN carries the

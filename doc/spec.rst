@@ -176,17 +176,18 @@ CASTOUT and SNOOP_DATA jobs read the tag for ``l2_co_addr`` and then the 4 beats
 line. CLEAN and ONCE_WRITEBACK jobs take the address from their miss entry and read only
 the beats. The castout buffer holds one line and starts a job only after the previous
 line's last beat has left, and snoop-data jobs wait in a queue of 4 ahead of the
-entries' jobs. A beat is not sent in the mask read cycle or in the decision cycle of a snoop to the
-job's set and way. The first compare is made against the snoop checker's capture
+entries' jobs. The entries' jobs start round robin from the entry above the one started
+last. A beat is not sent in the mask read cycle or in the decision cycle of a snoop to
+the job's set and way. The first compare is made against the snoop checker's capture
 registers, which keeps the ONCE check's entry pick off the send path. A CLEAN entry is
-freed at the edge at which its line becomes E, the edge after the last beat is loaded into
-``l2_co``, so that no miss takes the line as a dirty victim in the cycle between. Fill
-beats are written in arrival order, and a beat waits while a castout job of its set and
-way has not read its line. A miss request waits while a castout job
-of its set has not sent its last beat, and an order matrix over the 16 entries sends the
-miss requests of one set in allocation order. Without it, a victim given up by an older
-miss held behind a castout could be fetched into another way by a newer miss that
-overtook it, and the L2 would see the line in two ways.
+freed at the edge at which its line becomes E, the edge after the last beat is loaded
+into ``l2_co``, so that no miss takes the line as a dirty victim in the cycle between.
+Fill beats are written in arrival order, and a beat waits while a castout job of its set
+and way has not read its line. A miss request waits while a castout job of its set has
+not sent its last beat, and an order matrix over the 16 entries sends the miss requests
+of one set in allocation order. Without it, a victim given up by an older miss held
+behind a castout could be fetched into another way by a newer miss that overtook it, and
+the L2 would see the line in two ways.
 
 An entry that keeps written words, a REGAIN of the commit or the OWN of a load or a store
 to a written line that has lost ownership, first reads the line's write field from the

@@ -127,17 +127,22 @@ module l1d_castout_buffer
     end
   end
 
-  // entry request, lowest id first
+  // entry request, round robin from the entry started last
+  logic [3:0] entry_last_id;
   logic       entry_pick_valid;
   logic [3:0] entry_pick_id;
 
   always_comb begin
-    entry_pick_valid = 1'b0;
+    entry_pick_valid = |entry_job_request;
     entry_pick_id    = 4'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (entry_job_request[i]) begin
-        entry_pick_valid = 1'b1;
-        entry_pick_id    = 4'(i);
+        entry_pick_id = 4'(i);
+      end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (entry_job_request[i] & (4'(i) > entry_last_id)) begin
+        entry_pick_id = 4'(i);
       end
     end
   end
@@ -162,6 +167,14 @@ module l1d_castout_buffer
   assign job_start       = ~job_active & rst_n & (job_count == 3'd0) & entry_pick_valid;
   assign job_start_valid = job_start;
   assign job_start_id    = entry_pick_id;
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      entry_last_id <= 4'd15;
+    end else if (job_start) begin
+      entry_last_id <= entry_pick_id;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin

@@ -5431,6 +5431,76 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Castout credits come back one at a time. Ten loads whose victims are M take entries 0 to 9, and a
+  // transactional store asks for the CLEAN of L in entry 10 and is aborted. Loads with M victims
+  // then keep coming, so the low entries always have a CASTOUT job waiting.
+  task automatic case_f26_castout_job_order();
+    localparam int DIRTY_SETS = 16;
+    localparam int FIRST_LOADS = 10;
+    localparam int STREAM_LOADS = 30;
+    localparam int STREAM_GAP = 6;
+    localparam int JOB_BOUND = 16;
+    line_addr_t l;
+    longint serial, tx_serial, clean_edge;
+    longint loads[$];
+    int castouts_before, castouts_ahead, id, next_set;
+
+    start_case("f26_castout_job_order");
+
+    // every way of the dirty sets holds an M line
+    for (int k = 0; k < WAYS; k++) begin
+      for (int set = 0; set < DIRTY_SETS; set++)
+        void'(store_word(line_base(fresh_line(4 + set)), random64()));
+      quiesce();
+    end
+    l = fresh_line();
+    bring_line(l);
+    serial = store_word(line_base(l), random64());
+    wait_request(serial);
+    quiesce();
+
+    l2.co_target = 1;
+    next_set = 0;
+    for (int k = 0; k < FIRST_LOADS; k++) begin
+      loads.push_back(load(line_base(fresh_line(4 + next_set))));
+      next_set = (next_set + 1) % DIRTY_SETS;
+    end
+    wait_edges(FIRST_LOADS + 6);
+
+    // the CLEAN outlives the store that asked for it
+    do_command(OP_BEGIN);
+    tx_serial = store_word(line_base(l) + 52'd8, random64(), 1'b1);
+    for (int waited = 0; waited < 40 && lsu.results[tx_serial].accept_edge == 0; waited++)
+      @(negedge clk);
+    castouts_before = l2.castouts_by_kind[CO_CASTOUT];
+    wait_edges(8);
+    do_command(OP_ABORT);
+    wait_request(tx_serial);
+    id = snoop_line(SNOOP_READ, l, 16'h0010, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 0, 1, "READ of L while its CLEAN waits");
+
+    for (int k = 0; k < STREAM_LOADS; k++) begin
+      loads.push_back(load(line_base(fresh_line(4 + next_set)), 1'b0, 0, now_edge + STREAM_GAP * k));
+      next_set = (next_set + 1) % DIRTY_SETS;
+    end
+    wait_castout(l, CO_CLEAN, STREAM_LOADS * 40);
+    clean_edge = l2.last_castout_edge.exists(l) ? l2.last_castout_edge[l] : now_edge;
+    castouts_ahead = l2.castouts_by_kind[CO_CASTOUT] - castouts_before;
+    $display("%s: CLEAN of L %s at edge %0d, %0d edges after the store that asked for it, behind %0d CASTOUTs (%0d loads)",
+             case_name, castout_of(l, CO_CLEAN) ? "complete" : "still waiting", clean_edge,
+             clean_edge - lsu.results[tx_serial].accept_edge, castouts_ahead, FIRST_LOADS + STREAM_LOADS);
+    check_case(castout_of(l, CO_CLEAN) && castouts_ahead <= JOB_BOUND,
+               $sformatf("the CLEAN of L waits behind %0d CASTOUT jobs of lower entries, more than the %0d of one round",
+                         castouts_ahead, JOB_BOUND));
+    foreach (loads[k]) begin
+      wait_request(loads[k]);
+      check_case(answered_ok(loads[k]), $sformatf("load %0d of a dirty set not answered OK", k));
+    end
+    l2.co_target = 8;
+    quiesce();
+  endtask
+
   // L is M and its CLEAN waits for castout credits. The other seven ways of L's set are tracked, and
   // touched last so that the victim pointer leads to L's way. The credits return and a load of a new
   // line Z of the set is offered a few edges later, so that Z's S3 cycle meets the last CLEAN beat.
@@ -5648,6 +5718,7 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f26_castout_job_order": case_f26_castout_job_order();
       "f29_clean_done_victim": case_f29_clean_done_victim();
       "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
       default: tb_error($sformatf("unknown case %s", name));
@@ -5724,7 +5795,7 @@ module weever_l1d_tb;
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped",
-                        "f29_clean_done_victim", "f30_castout_snoop_hold"};
+                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold"};
     string only;
 
     only = "";
