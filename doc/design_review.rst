@@ -738,6 +738,39 @@ cases below.
        READ during an OWN, WRITE during a REGAIN). Before the fix the loads returned the old
        word, the plain store sent no OWN and the transactional store one OWN instead of two.
        The refetch after a ONCE grant was reasoned, not simulated.
+   * - F-26
+     - serious
+     - At 4 ways with castout credits returned slowly, a CLEAN in miss entry 10 never
+       started while entries below 10 brought CASTOUT jobs one after another, because the
+       castout buffer started the lowest requesting entry's job. A READ answered data 1
+       waited as long for the CLEAN's data, and so would a transactional store waiting
+       for the clean.
+     - Fixed in the RTL (castout buffer). The jobs of miss entries start round robin, so a
+       waiting job starts after at most 15 jobs of other entries. Snoop-data jobs keep
+       their priority and are not counted in that bound.
+     - Directed case ``f26_castout_job_order``: with one castout credit out at a time and
+       40 loads with M victims, the CLEAN of entry 10 left behind 34 CASTOUTs before the
+       fix and behind 9 since, at 8 and at 4 ways.
+   * - F-29
+     - minor
+     - The entry of a CLEAN was freed at the edge at which its last beat left, and the line
+       became E an edge later. A load miss in S3 in that cycle took the line as a dirty
+       victim and cast it out again with the same data.
+     - Fixed in the RTL (miss entries). The entry is freed at the edge at which the line
+       becomes E.
+     - Directed case ``f29_clean_done_victim``: the load in S3 in the cycle of the last
+       CLEAN beat cast the line out again before the fix, and no longer does.
+   * - F-30
+     - minor
+     - A castout beat was on ``l2_co`` in the decision cycle of a snoop to its set and way,
+       against Snoop and castout in the interface, for every beat and kind. The buffer
+       held the beat in the decision cycle, while a beat sent in a cycle is on the port in
+       the next.
+     - Fixed in the RTL (castout buffer). The beat is held in the snoop's mask read cycle
+       as well, compared against the snoop checker's capture registers.
+     - Directed case ``f30_castout_snoop_hold`` and a check of the rule in the testbench's
+       port checker: before the fix each of the four beats of a CASTOUT and of a CLEAN met
+       the decision cycle, since the fix none does.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

@@ -54,6 +54,9 @@ module l1d_castout_buffer
   input  logic [TAG_BITS-1:0]               tag_read_tag,
 
   // line checks
+  input  logic                              snoop_capture_valid,
+  input  logic [SET_BITS-1:0]               snoop_capture_set,
+  input  logic [WAY_BITS-1:0]               snoop_capture_way,
   input  logic                              probe_valid,
   input  logic [SET_BITS-1:0]               probe_set,
   input  logic [WAY_BITS-1:0]               probe_way,
@@ -124,17 +127,22 @@ module l1d_castout_buffer
     end
   end
 
-  // entry request, lowest id first
+  // entry request, round robin from the entry started last
+  logic [3:0] entry_last_id;
   logic       entry_pick_valid;
   logic [3:0] entry_pick_id;
 
   always_comb begin
-    entry_pick_valid = 1'b0;
+    entry_pick_valid = |entry_job_request;
     entry_pick_id    = 4'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (entry_job_request[i]) begin
-        entry_pick_valid = 1'b1;
-        entry_pick_id    = 4'(i);
+        entry_pick_id = 4'(i);
+      end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (entry_job_request[i] & (4'(i) > entry_last_id)) begin
+        entry_pick_id = 4'(i);
       end
     end
   end
@@ -159,6 +167,14 @@ module l1d_castout_buffer
   assign job_start       = ~job_active & rst_n & (job_count == 3'd0) & entry_pick_valid;
   assign job_start_valid = job_start;
   assign job_start_id    = entry_pick_id;
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      entry_last_id <= 4'd15;
+    end else if (job_start) begin
+      entry_last_id <= entry_pick_id;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
@@ -277,11 +293,13 @@ module l1d_castout_buffer
   end
 
   // beats leave in order, one a cycle
-  // no beat leaves in the decision cycle of a snoop to the same line, so that the answer reaches the l2
-  // before the last beat that may carry its data
+  // a beat of a snoop's set and way is held in the snoop's mask read cycle, so that none is on l2_co in
+  // the decision cycle, and in the decision cycle, so that none goes out beside the answer. The first
+  // compare takes the capture registers, because snoop_next carries the once check's entry pick.
   logic snoop_hold;
 
-  assign snoop_hold = probe_valid & (job_set == probe_set) & (job_way == probe_way);
+  assign snoop_hold = (snoop_capture_valid & (job_set == snoop_capture_set) & (job_way == snoop_capture_way))
+                    | (probe_valid & (job_set == probe_set) & (job_way == probe_way));
   assign send       = job_active & job_tag_known & (job_sent < job_arrived) & (credits != 5'd0) & ~snoop_hold;
   assign last_send = send & (job_sent == 3'd3);
 

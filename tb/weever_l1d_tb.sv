@@ -134,7 +134,11 @@ module weever_l1d_tb;
     .rst_n(rst_n),
     .lsu_req_ready(lsu_req_ready),
     .cmt_req_ready(cmt_req_ready),
+    .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
+    .l2_req_type(l2_req_type),
+    .l2_req_set(l2_req_set),
+    .l2_req_way(l2_req_way),
     .l2_reset_active(l2_reset_active),
     .lsu_rsp_valid(lsu_rsp_valid),
     .lsu_rsp_status(lsu_rsp_status),
@@ -144,9 +148,12 @@ module weever_l1d_tb;
     .l2_rsp_result(l2_rsp_result),
     .l2_miss_valid(l2_miss_valid),
     .l2_miss_type(l2_miss_type),
+    .l2_miss_addr(l2_miss_addr),
+    .l2_miss_way(l2_miss_way),
     .l2_fill_credit(l2_fill_credit),
     .l2_co_valid(l2_co_valid),
-    .l2_co_kind(l2_co_kind)
+    .l2_co_kind(l2_co_kind),
+    .l2_co_addr(l2_co_addr)
   );
 
   l1d_ref_model model;
@@ -170,6 +177,14 @@ module weever_l1d_tb;
   // a store that a case sends against the store rule on purpose, to show what the block does with it
   longint store_rule_break_serial = -1;
   int store_rule_breaks_seen = 0;
+
+  // castout beats by the edge that sampled them, for the directed cases
+  typedef struct {
+    longint     at_edge;
+    line_addr_t line;
+    bit [1:0]   kind;
+  } co_beat_t;
+  co_beat_t co_beats[$];
 
   // stores held for a COMMIT's answer
   int held_store_edges = 0;
@@ -257,6 +272,11 @@ module weever_l1d_tb;
           end
       end
 
+      if (l2_out.co_valid) begin
+        co_beats.push_back('{edge_count, l2_out.co_addr, l2_out.co_kind});
+        if (co_beats.size() > 256)
+          void'(co_beats.pop_front());
+      end
       l2.step(l2_out, edge_count);
       cmt.step(cmt_out, edge_count);
       lsu.hold_stores = stores_held();
@@ -5849,6 +5869,246 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Castout credits come back one at a time. Ten loads whose victims are M take entries 0 to 9, and a
+  // transactional store asks for the CLEAN of L in entry 10 and is aborted. Loads with M victims
+  // then keep coming, so the low entries always have a CASTOUT job waiting.
+  task automatic case_f26_castout_job_order();
+    localparam int DIRTY_SETS = 16;
+    localparam int FIRST_LOADS = 10;
+    localparam int STREAM_LOADS = 30;
+    localparam int STREAM_GAP = 6;
+    localparam int JOB_BOUND = 16;
+    line_addr_t l;
+    longint serial, tx_serial, clean_edge;
+    longint loads[$];
+    int castouts_before, castouts_ahead, id, next_set;
+
+    start_case("f26_castout_job_order");
+
+    // every way of the dirty sets holds an M line
+    for (int k = 0; k < WAYS; k++) begin
+      for (int set = 0; set < DIRTY_SETS; set++)
+        void'(store_word(line_base(fresh_line(4 + set)), random64()));
+      quiesce();
+    end
+    l = fresh_line();
+    bring_line(l);
+    serial = store_word(line_base(l), random64());
+    wait_request(serial);
+    quiesce();
+
+    l2.co_target = 1;
+    next_set = 0;
+    for (int k = 0; k < FIRST_LOADS; k++) begin
+      loads.push_back(load(line_base(fresh_line(4 + next_set))));
+      next_set = (next_set + 1) % DIRTY_SETS;
+    end
+    wait_edges(FIRST_LOADS + 6);
+
+    // the CLEAN outlives the store that asked for it
+    do_command(OP_BEGIN);
+    tx_serial = store_word(line_base(l) + 52'd8, random64(), 1'b1);
+    for (int waited = 0; waited < 40 && lsu.results[tx_serial].accept_edge == 0; waited++)
+      @(negedge clk);
+    castouts_before = l2.castouts_by_kind[CO_CASTOUT];
+    wait_edges(8);
+    do_command(OP_ABORT);
+    wait_request(tx_serial);
+    id = snoop_line(SNOOP_READ, l, 16'h0010, CHECK_LOOSE);
+    wait_snoop(id);
+    check_answer(id, RESULT_ACCEPT, 0, 1, "READ of L while its CLEAN waits");
+
+    for (int k = 0; k < STREAM_LOADS; k++) begin
+      loads.push_back(load(line_base(fresh_line(4 + next_set)), 1'b0, 0, now_edge + STREAM_GAP * k));
+      next_set = (next_set + 1) % DIRTY_SETS;
+    end
+    wait_castout(l, CO_CLEAN, STREAM_LOADS * 40);
+    clean_edge = l2.last_castout_edge.exists(l) ? l2.last_castout_edge[l] : now_edge;
+    castouts_ahead = l2.castouts_by_kind[CO_CASTOUT] - castouts_before;
+    $display("%s: CLEAN of L %s at edge %0d, %0d edges after the store that asked for it, behind %0d CASTOUTs (%0d loads)",
+             case_name, castout_of(l, CO_CLEAN) ? "complete" : "still waiting", clean_edge,
+             clean_edge - lsu.results[tx_serial].accept_edge, castouts_ahead, FIRST_LOADS + STREAM_LOADS);
+    check_case(castout_of(l, CO_CLEAN) && castouts_ahead <= JOB_BOUND,
+               $sformatf("the CLEAN of L waits behind %0d CASTOUT jobs of lower entries, more than the %0d of one round",
+                         castouts_ahead, JOB_BOUND));
+    foreach (loads[k]) begin
+      wait_request(loads[k]);
+      check_case(answered_ok(loads[k]), $sformatf("load %0d of a dirty set not answered OK", k));
+    end
+    l2.co_target = 8;
+    quiesce();
+  endtask
+
+  // L is M and its CLEAN waits for castout credits. The other seven ways of L's set are tracked, and
+  // touched last so that the victim pointer leads to L's way. The credits return and a load of a new
+  // line Z of the set is offered a few edges later, so that Z's S3 cycle meets the last CLEAN beat.
+  task automatic case_f29_clean_done_victim();
+    localparam int FIRST_DELAY = 3;
+    localparam int DELAYS = 5;
+
+    for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++) begin
+      line_addr_t l, z;
+      line_addr_t lines[$];
+      line_addr_t by_way[int];
+      longint serial, tx_serial, z_serial, release_edge, last_clean_edge;
+      int castouts, cleans, way_l;
+      string what;
+
+      what = $sformatf("load of Z offered %0d edges after the credits", delay);
+      start_case("f29_clean_done_victim", 1'b1);
+      for (int k = 0; k < WAYS; k++) begin
+        lines.push_back(fresh_line());
+        bring_line(lines[k]);
+        by_way[l2.find_way(lines[k])] = lines[k];
+      end
+      check_case(by_way.num() == WAYS && !by_way.exists(-1),
+                 $sformatf("bench: %s: the lines of the set take %0d ways", what, by_way.num()));
+      l = lines[0];
+      way_l = l2.find_way(l);
+      serial = store_word(line_base(l), random64());
+      wait_request(serial);
+
+      // the CLEAN stays after the abort of the store that asked for it
+      do_command(OP_BEGIN);
+      tx_serial = store_word(line_base(l) + 52'd8, random64(), 1'b1);
+      wait_edges(12);
+      do_command(OP_ABORT);
+      wait_request(tx_serial);
+      check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+                 {"bench: ", what, ": the transactional store not answered TX_ABORTED"});
+      check_case(!castout_of(l, CO_CLEAN), {"bench: ", what, ": the CLEAN left without credits"});
+
+      // the other ways tracked, in rising distance from L's way
+      do_command(OP_BEGIN);
+      for (int distance = 1; distance < WAYS; distance++)
+        void'(load(line_base(by_way[way_l ^ distance]), 1'b1));
+      wait_lsu_idle();
+
+      release_edge = now_edge;
+      l2.hold_co_credits = 0;
+      z = fresh_line();
+      z_serial = load(line_base(z), 1'b0, 0, release_edge + delay);
+      wait_castout(l, CO_CLEAN);
+      wait_edges(12);
+      do_command(OP_COMMIT);
+      wait_request(z_serial);
+      quiesce();
+
+      castouts = 0;
+      cleans = 0;
+      last_clean_edge = 0;
+      foreach (co_beats[i])
+        if (co_beats[i].line == l && co_beats[i].at_edge > release_edge) begin
+          if (co_beats[i].kind == CO_CLEAN) begin
+            cleans++;
+            last_clean_edge = co_beats[i].at_edge;
+          end else
+            castouts++;
+        end
+      $display("%s: %s: last CLEAN beat of L in cycle %0d, Z accepted at edge %0d (S3 in cycle %0d) and answered at edge %0d, %0d other beats of L",
+               case_name, what, last_clean_edge - 1, lsu.results[z_serial].accept_edge,
+               lsu.results[z_serial].accept_edge + 2, lsu.results[z_serial].answer_edge, castouts);
+      check_case(cleans == 4, $sformatf("%s: %0d CLEAN beats of L", what, cleans));
+      check_case(castouts == 0, $sformatf("%s: L, E once its CLEAN has left, leaves again in %0d beats as %s", what,
+                                          castouts, castout_of(l, CO_CASTOUT) ? "CASTOUT" : "another kind"));
+      check_case(answered_ok(z_serial), {what, ": the load of Z not answered OK"});
+    end
+  endtask
+
+  // A CLEAN or a victim CASTOUT of X has read its line and waits for castout credits. The credits
+  // return, and a READ snoop to X's set and way is presented 3 to 6 edges later, so that its decision
+  // cycle falls on each of the four beats that would leave without the hold.
+  task automatic case_f30_castout_snoop_hold();
+    localparam int FIRST_DELAY = 3;
+    localparam int DELAYS = 4;
+
+    for (int variant = 0; variant < 2 * DELAYS; variant++) begin
+      line_addr_t x, newcomer;
+      line_addr_t lines[$];
+      bit clean, data_expected;
+      bit [1:0] kind;
+      int delay, id, snoop_data, ways_seen, beats;
+      longint serial, tx_serial, release_edge, accept_edge, decide_sample, last_beat_edge;
+      string what, beat_list;
+
+      clean = variant % 2;
+      kind = clean ? CO_CLEAN : CO_CASTOUT;
+      delay = FIRST_DELAY + variant / 2;
+      what = $sformatf("%s, READ presented %0d edges after the credits", clean ? "CLEAN" : "CASTOUT", delay);
+      start_case("f30_castout_snoop_hold", 1'b1);
+
+      if (clean) begin
+        // X made M by a plain store; the first transactional store to it asks for a CLEAN
+        x = fresh_line();
+        bring_line(x);
+        serial = store_word(line_base(x), random64());
+        wait_request(serial);
+        do_command(OP_BEGIN);
+        tx_serial = store_word(line_base(x) + 52'd8, random64(), 1'b1);
+      end else begin
+        // eight lines made M one at a time, seven of them then tracked, so that a miss of the set can
+        // take only X's way and casts X out
+        ways_seen = 0;
+        for (int k = 0; k < WAYS; k++) begin
+          lines.push_back(fresh_line());
+          serial = store_word(line_base(lines[k]), random64());
+          wait_request(serial);
+          quiesce();
+        end
+        foreach (lines[k])
+          if (l2.find_way(lines[k]) >= 0)
+            ways_seen |= 1 << l2.find_way(lines[k]);
+        check_case(ways_seen == (1 << WAYS) - 1, $sformatf("bench: %s: the lines of the set fill ways %b", what, ways_seen));
+        x = lines[WAYS - 1];
+        do_command(OP_BEGIN);
+        for (int k = 0; k < WAYS - 1; k++)
+          void'(load(line_base(lines[k]), 1'b1));
+        wait_lsu_idle();
+        newcomer = fresh_line();
+        tx_serial = load(line_base(newcomer));
+      end
+      wait_edges(20);
+      check_case(!castout_of(x, kind), {"bench: ", what, ": the castout left without credits"});
+
+      // credits back, then the snoop
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      release_edge = now_edge;
+      l2.hold_co_credits = 0;
+      id = snoop_line(SNOOP_READ, x, 16'h0010, CHECK_LOOSE, release_edge + delay);
+      wait_snoop(id);
+      wait_castout(x, kind);
+      wait_request(tx_serial);
+      accept_edge = l2.answered.exists(id) ? l2.answered[id].accept_edge : 0;
+
+      // a snoop accepted at edge s decides in cycle s+1, which the L2 samples at edge s+2
+      decide_sample = accept_edge + 2;
+      beat_list = "";
+      beats = 0;
+      last_beat_edge = 0;
+      foreach (co_beats[i])
+        if (co_beats[i].line == x && co_beats[i].at_edge > release_edge) begin
+          beat_list = {beat_list, $sformatf(" %0d", co_beats[i].at_edge - 1)};
+          beats++;
+          last_beat_edge = co_beats[i].at_edge;
+          check_case(co_beats[i].at_edge != decide_sample,
+                     $sformatf("%s: beat %0d of X is on l2_co in cycle %0d, the decision cycle of the READ accepted at edge %0d",
+                               what, beats - 1, co_beats[i].at_edge - 1, accept_edge));
+        end
+      $display("%s: %s: READ accepted at edge %0d (decision cycle %0d), beats of X in cycles%s, answered data %0d",
+               case_name, what, accept_edge, accept_edge + 1, beat_list,
+               l2.answered.exists(id) ? l2.answered[id].data : -1);
+      check_case(beats == 4, $sformatf("%s: %0d beats of X", what, beats));
+
+      // the snoop meets the castout whose beats are not all out by its decision cycle, and the castout
+      // carries the data
+      data_expected = last_beat_edge >= decide_sample;
+      check_answer(id, RESULT_ACCEPT, 0, data_expected, what);
+      check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, {what, ": a SNOOP_DATA followed"});
+      check_case(answered_ok(tx_serial), {what, ": the waiting request not answered OK"});
+      do_command(OP_ABORT);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5903,6 +6163,9 @@ module weever_l1d_tb;
       "f20_rollback_load_alloc": case_f20_rollback_load_alloc();
       "f20_rollback_miss_id": case_f20_rollback_miss_id();
       "f21_once_rollback_check": case_f21_once_rollback_check();
+      "f26_castout_job_order": case_f26_castout_job_order();
+      "f29_clean_done_victim": case_f29_clean_done_victim();
+      "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -5978,7 +6241,8 @@ module weever_l1d_tb;
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_install",
                         "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
-                        "f21_once_rollback_check", "f20_rollback_snoop", "f22_snoop_during_refetch"};
+                        "f21_once_rollback_check", "f20_rollback_snoop", "f22_snoop_during_refetch",
+                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold"};
     string only;
 
     only = "";
