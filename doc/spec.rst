@@ -408,7 +408,7 @@ same insertion. The core and completion ports have 380 ps, the L2 ports 430 ps
 budgets independent of the logic and lets revision B move the L2 pins without touching
 logic. For the same reason the block only receives on valid/ready ports and sends on
 credit-based ones. SLVT is allowed on at most 32% of cells. The base Vt is LVT, flops
-and clock tree included.
+included, and the clock buffers are SLVT (see Clock tree).
 
 The critical path is in S2: tag macro read, compare, hit vector to the far channel,
 AND-OR and the three-hop OR chain west. The plan estimates it at about 950 ps in LVT and
