@@ -1123,7 +1123,8 @@ therefore holds the committed data of every line with transactional writes.
      - 4
    * - lookup slots lost under a stream of one request a cycle, with no buffered store
        to the line
-     - at most 10, two for each stolen cycle
+     - at most 10, two for each stolen cycle, and two more for each request of the
+       line that arrives while the store waits
    * - store latency, acceptance to response, with 4 castout credits held and no
        other transfer pending
      - at most 24 cycles
@@ -1192,7 +1193,7 @@ it in order while the entry waits.
 The check waits for the snoops, mask queries and earlier ONCE checks that use the mask
 read cycle, and the writeback waits for earlier castout jobs and for castout credits.
 With none of these, no other request and 4 castout credits held, the last ONCE_WRITEBACK
-beat is on ``l2_co`` at most 12 cycles after the response to the last released request.
+beat is on ``l2_co`` at most 13 cycles after the response to the last released request.
 A line kept through a commit is checked only after the clear or the rollback.
 
 Meeting cases
