@@ -728,8 +728,8 @@ Loads and stores
 ----------------
 
 A load hits in S, E or M, unless the line is a written line that has lost ownership. A
-store hits in E or M, and E becomes M without a message. A store to a line in S is a miss
-of type OWN in the same way, which refetches the line.
+store hits in E or M, and E becomes M without a message. A store to a line in S is an
+OWN miss into the line's own way, which refetches the line.
 
 A store is answered with OK when it passes S3, even though its array write may come
 later from the store buffer. Loads take bytes from the store buffer, so a store is
@@ -772,17 +772,21 @@ tracking stays with its line. Otherwise the victim is chosen by tree pseudo-LRU 
 ways that are not tracked, have no busy entry, and are not held for the requests that a
 fill of the set has released (until they have passed S3). Invalid ways are not
 preferred. The tree's bits alone pick among the allowed ways, so a valid line can be
-replaced while another way of the set is invalid. The installed way becomes the most
+replaced while another way of the set is invalid. Each node bit names the half of its
+ways that is replaced next (1 the upper half), the bits are 0 after reset, a hit or an
+install points every node on its way's path away from that way, and where the named half
+holds no allowed way the search takes the other half. The installed way becomes the most
 recently used.
 
 The line in the victim way is given up at the allocation edge, and ``l2_miss_way`` names
 that way. A victim in M is cast out (kind CASTOUT, 4 beats). A miss request is held
-while a castout, snoop-data or ONCE writeback job of its set has not sent its last beat,
-and the miss requests of one set leave in allocation order, REGAIN included, so that the
-miss that gave up a line reaches the L2 before a later miss that fetches that line into
-another way. Miss requests of different sets may leave in any order. The 4 fill beats
-are written in stolen array cycles, the last one installs the tag and state, and then
-the waiting requests are replayed. An install does not change the line's flags.
+while a castout, snoop-data or ONCE writeback job of its set has not sent its last beat
+and while a CLEAN of its set is under way, and the miss requests of one set leave in
+allocation order, REGAIN included, so that the miss that gave up a line reaches the L2
+before a later miss that fetches that line into another way. Miss requests of different
+sets may leave in any order. The 4 fill beats are written in stolen array cycles, the
+last one installs the tag and state, and then the waiting requests are replayed. An
+install does not change the line's flags.
 
 A load or a transactional store to a written line that has lost ownership (``tx_write`` set, state S)
 is sent as OWN. Only the written words of such a line are current, because another core
@@ -1035,6 +1039,9 @@ The rollback takes effect at the edge that ends the rollback cycle.
    * - ABORT accepted at edge c, no command waiting
      - c+2
      - none
+   * - ABORT that waited behind other commands
+     - the cycle before its ANSWER
+     - none
    * - BEGIN at depth 16 accepted at edge c, no command waiting
      - c+2
      - edge c+2
@@ -1087,7 +1094,9 @@ and replayed as usual, and meets the written line again after the snoop. When a 
 to another line aborts the transaction at the limit close to the store's S3 cycle, the
 block still sends one NOTICE. The store's abort counts from the cycle after its S3
 cycle, the snoop's from its decision cycle, and the earlier one is taken, the snoop's
-when both fall in one cycle. The store is served after the rollback in either case.
+when both fall in one cycle. The store is served after the rollback in either case. The
+same holds for a transactional request that finds an overflow or a parity error in S3,
+which is answered TX_ABORTED either way.
 
 Tag parity
 ~~~~~~~~~~
@@ -1392,8 +1401,9 @@ Abort and transactional requests in flight
 A transactional request that is in the skid buffer, in S1 to S3 or in the replay queue
 during the rollback cycle, or that is accepted at the edge that ends it, is answered
 TX_ABORTED (load data zero) and changes nothing. Every transactional entry of the store
-buffer is dropped. A transactional store answered OK before the rollback cycle is
-rolled back with its line. For an abort found by a request in S3, transactional requests
+buffer is dropped. A transactional request answered before or in the rollback cycle
+keeps the status that S3 gave it, and a store answered OK then is rolled back with its
+line. For an abort found by a request in S3, transactional requests
 are answered TX_ABORTED from that S3 cycle on. The core sees the rollback cycle only
 through the table under Rollback and the ABORTED state, so a testbench that does not
 model it must accept OK or TX_ABORTED for a transactional request accepted shortly
@@ -1485,7 +1495,8 @@ The L2 slice must keep the following rules. The testbench's L2 model checks them
    sending as rule 4 requires, and the block decides them against the tracking (see
    Snoop and fill to the same way), so that a refetch does not wait behind another
    core's request that needs the snoop. A snoop transferred at the edge of the last
-   fill beat or later refers to the new line.
+   fill beat or later refers to the new line. Since an offered snoop cannot be
+   withdrawn, the L2 offers a snoop only in a cycle in which ``l2_req_ready`` is high.
 6. Castout ordering. It processes a castout ahead of every later miss or snoop for the
    same line. A snoop answered with data 1 gets its data either as SNOOP_DATA after the
    answer, or as the CASTOUT or ONCE_WRITEBACK of a line this L1 has given up, or as the
