@@ -1367,9 +1367,9 @@ No ``l2_co`` beat leaves in the decision cycle of a snoop to the same set and wa
 answer with data 1 reaches the L2 before the last beat of the castout that carries the
 data. Earlier beats of that castout may have left before the answer.
 
-A miss request is held while a castout, snoop-data or ONCE writeback job of its set has
-not sent its last beat, so a miss does not overtake a castout of its line. The L2 must
-process a castout ahead of every later miss or snoop for the same line.
+A miss request waits for the castout jobs of its set (see Loads and stores), so a miss
+does not overtake a castout of its line. The L2 must process a castout ahead of every
+later miss or snoop for the same line.
 
 Commit and stores in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
