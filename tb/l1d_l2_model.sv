@@ -627,10 +627,14 @@ package l1d_l2_model_pkg;
         directory[index_of(set, old_way)] = '{default: 0};
       end
 
+      // A snoop still waiting for l2_req_ready has not been offered, so it goes back to the
+      // queue and waits for the fill like any later snoop to this way.
+      if (presenting && presented.snoop_type != SNOOP_CONFIG && presented.set == set && presented.way == outputs.miss_way) begin
+        snoop_queue.push_front(presented);
+        presenting = 0;
+      end
+
       // a snoop in flight to this way refers to the line given up, unless the same line is fetched again
-      if (presenting && presented.snoop_type != SNOOP_CONFIG && presented.set == set && presented.way == outputs.miss_way &&
-          presented.target_line != line)
-        presented.target_given_up = 1;
       foreach (outstanding[i])
         if (outstanding[i].snoop_type != SNOOP_CONFIG && outstanding[i].set == set && outstanding[i].way == outputs.miss_way &&
             outstanding[i].target_line != line)

@@ -34,8 +34,11 @@ module weever_l1d_tb;
   logic [51:0] cmt_rsp_addr;
 
   // L2 side
-  logic l2_req_valid = 0;
+  // The L2 model cannot see the ready flop's next value when it chooses a snoop, so its
+  // offer is gated with l2_req_ready here and a snoop is offered only in a ready cycle.
+  logic l2_req_offer = 0;
   logic l2_req_ready;
+  wire l2_req_valid = l2_req_offer && l2_req_ready;
   logic [1:0] l2_req_type = 0;
   logic [SET_BITS-1:0] l2_req_set = 0;
   logic [WAY_BITS-1:0] l2_req_way = 0;
@@ -304,7 +307,7 @@ module weever_l1d_tb;
       lsu_req_tag <= lsu.current_tag;
       cmt_req_valid <= cmt.valid;
       cmt_req_op <= cmt.op;
-      l2_req_valid <= l2.req_valid;
+      l2_req_offer <= l2.req_valid;
       l2_req_type <= l2.req_type;
       l2_req_set <= l2.req_set;
       l2_req_way <= l2.req_way;
