@@ -564,19 +564,17 @@ cases below.
        are ``lost_line_loads``, ``commit_under_stores`` and ``commit_under_mix``. Loads
        of both lost lines answer after 37 cycles, because their OWN misses regain both
        lines and no REGAIN is sent. Loads of the upper lost line from the lower line's
-       REGAIN answer after 84 cycles. The bound for a stream with loads of the lost lines
-       is 200 cycles, twice the time alone and 28 stolen cycles, because each lost line
-       has at most one OWN, which adds at most one round and one fill. Full-word stores to a line of
+       REGAIN answer after 71 cycles. The bound for a stream with loads of the lost lines
+       is 184 cycles, twice the time alone and 20 stolen cycles, because each lost line
+       has at most one OWN, which adds at most one round, and a single fill. Full-word stores to a line of
        another set answer after 80 cycles (bound 98). Plain stores to an unwritten word
        of the owned written line or of a lost line end the commit with code 10 after a
        NOTICE (F-4), 8 cycles after the COMMIT, against a bound of 9. Two mixes of loads
        of the lost lines, loads of another line and stores, with a store every third
        cycle, answer after 45 cycles (stores to another set) and 55 cycles (stores to the
-       lost lines' set), against 200. In the run with loads of the upper lost line, its
-       OWN ends while the round that chose it is still reading tags, and the commit then
-       sends a REGAIN for that line although it is owned again, which the Commit section
-       of the interface says does not happen. This costs one miss and no data, and the
-       case prints it but does not check it (F-17). Outside a commit, which the rule does not
+       lost lines' set), against 184. In the run with loads of the upper lost line, its
+       OWN ends while the round that chose it is still reading tags, and the round starts
+       again without a REGAIN for that line (F-17). Outside a commit, which the rule does not
        cover, the case ``fill_under_set_stores`` shows the same wait on the fill of a plain
        load miss (20 cycles alone, bound 30). Under full-word stores to another line of the
        set every cycle, every second or every third cycle, with loads of another set between,
@@ -667,8 +665,10 @@ cases below.
        outstanding when it is about to send the REGAIN, so it sends a REGAIN for a line it
        owns again, against the Commit section of the interface. No data is wrong; the miss
        is spent.
-     - Open. Seen in the directed case ``lost_line_loads``, which prints the extra REGAIN
-       and does not fail on it.
+     - Fixed in the RTL (Start a commit round again after an OWN of a lost line (F-17)).
+       A round during which such an OWN was outstanding starts again instead of sending
+       its REGAIN. ``lost_line_loads`` now fails on a REGAIN that follows the OWN of its
+       line, as it did for the upper lost line before the fix, and passes.
    * - F-18
      - minor
      - While a snoop to a set and way is in its mask read cycle, the install of a fill to

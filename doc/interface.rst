@@ -961,10 +961,10 @@ The outermost COMMIT is answered when three things are done, in this order:
    secures every owned written line below it, and regains it by a REGAIN miss. REGAIN
    misses are therefore sent one at a time in ascending line address. A REGAIN's mask
    is the line's write set, and its fill is merged around the written words. While the
-   OWN of a load or a store to a lost written line is outstanding, no REGAIN is sent.
-   The tracker waits until that miss is over and then starts the round again, because
-   the line may be owned by then. When no written line is lost, all written lines are
-   secured at once.
+   OWN of a load or a store to a lost written line is outstanding, no REGAIN is sent,
+   and a round in which such an OWN was outstanding sends none. The tracker waits until
+   that miss is over and then starts the round again, because the line may be owned by
+   then. When no written line is lost, all written lines are secured at once.
 3. In one cycle every ``tx_read`` and ``tx_write`` flag clears and the depth becomes 0.
    The ANSWER follows.
 

@@ -414,6 +414,7 @@ module l1d_tx_tracker
   logic        drain_seen;
   logic        secure_one;
   logic [7:0]  secure_index;
+  logic        regain_seen;
 
   logic take_tag;
   logic take_lowest;
@@ -522,11 +523,11 @@ module l1d_tx_tracker
           if (regain_accept) begin
             regain_id    <= regain_accept_id;
             commit_state <= COMMIT_WAIT;
-          end else if (pipe_regain_busy) begin
+          end else if (pipe_regain_busy | regain_seen) begin
             commit_state <= COMMIT_YIELD;
           end
         end
-        // a load or store of the pipe is regaining a lost line, which may be the chosen one
+        // a load or store of the pipe is regaining a lost line, or has regained one, which may be the chosen one
         COMMIT_YIELD: begin
           if (~pipe_regain_busy) begin
             commit_state    <= COMMIT_SCAN;
@@ -601,7 +602,17 @@ module l1d_tx_tracker
   assign tracker_tag_request_set   = notice_tag_request ? notice_set : line_index[7:WAY_BITS];
   assign tracker_tag_request_way   = notice_tag_request ? notice_way : line_index[WAY_BITS-1:0];
 
-  assign regain_request_valid = (commit_state == COMMIT_REGAIN) & ~pipe_regain_busy;
+  // a load or store that regained a line since the round's scan began may have regained the chosen one,
+  // so the round yields and starts again rather than send a REGAIN for a line owned again
+  always_ff @(posedge clk) begin
+    if (~rst_n | scan_restart) begin
+      regain_seen <= 1'b0;
+    end else if (pipe_regain_busy) begin
+      regain_seen <= 1'b1;
+    end
+  end
+
+  assign regain_request_valid = (commit_state == COMMIT_REGAIN) & ~pipe_regain_busy & ~regain_seen;
 
   // with no miss entry free and one held by the commit itself until the clear, the regain could wait on
   // entries that wait on another commit, so the transaction aborts as a store overflow

@@ -4562,13 +4562,13 @@ module weever_l1d_tb;
     localparam int STOLEN = LOST * (LOST + 1) / 2 + LOST * OWNED + 4 * LOST;
 
     // A load of a lost line sends OWN, after which the line is owned, so each lost line has at
-    // most one OWN under a stream. A round that meets an outstanding OWN yields until it is over
-    // and starts again, or, when the OWN ended after the round chose its line, sends a REGAIN for
-    // the line all the same. Either costs one more round, so there are at most 2 x LOST rounds of
-    // LOST + OWNED tag reads each. Such a round waits for at most one miss, which is less than a
-    // round of the commit alone, so the LOST extra rounds add at most the quiet latency once more.
-    // Each lost line has at most two fills, one for the OWN and one for such a REGAIN.
-    localparam int STOLEN_YIELD = 2 * LOST * (LOST + OWNED) + 2 * 4 * LOST;
+    // most one OWN under a stream. A round in which an OWN is outstanding or ends yields until it
+    // is over and starts again, and no REGAIN follows the OWN of its line. That costs one more
+    // round, so there are at most 2 x LOST rounds of LOST + OWNED tag reads each. Such a round
+    // waits for at most one miss, which is less than a round of the commit alone, so the LOST
+    // extra rounds add at most the quiet latency once more. Each lost line has one fill, for its
+    // OWN or its REGAIN.
+    localparam int STOLEN_YIELD = 2 * LOST * (LOST + OWNED) + 4 * LOST;
 
     // A store accepted at edge a is in S3 by cycle a + 3 after one stolen cycle. The rollback
     // cycle is 2 later, the NOTICE is sampled at the edge after the next cycle and the ANSWER
@@ -4705,6 +4705,9 @@ module weever_l1d_tb;
                during, first_accept, last_accept);
       check_case(latency <= bound,
                  $sformatf("%s: commit under a full stream answered after %0d cycles, bound %0d", what, latency, bound));
+      foreach (lost[k])
+        check_case(misses_of(lost[k]) - owns[k] - regains_of(lost[k]) == 0 || regains_of(lost[k]) == 0,
+                   $sformatf("%s: REGAIN of lost line %0d after the OWN of a load had made it owned again", what, k));
       check_case(last_accept > cmt.results[commit_serial].accept_edge + bound,
                  $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
       if (cmt.notices.size() > notices)
