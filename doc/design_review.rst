@@ -562,7 +562,7 @@ cases below.
        stolen cycles, each waiting at most the 2 cycles in which the hold entry drains).
        In both runs the stream ended about 605 edges after the COMMIT. The cases that pass
        are ``lost_line_loads``, ``commit_under_stores`` and ``commit_under_mix``. Loads
-       of both lost lines answer after 37 cycles, because their OWN misses regain both
+       of both lost lines answer after 35 cycles, because their OWN misses regain both
        lines and no REGAIN is sent. Loads of the upper lost line from the lower line's
        REGAIN answer after 71 cycles. The bound for a stream with loads of the lost lines
        is 184 cycles, twice the time alone and 20 stolen cycles, because each lost line
@@ -687,6 +687,19 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-23
+     - serious
+     - The outermost COMMIT waits for ever when the OWN of a load or a store to a lost
+       written line is granted ONCE and installed while the commit secures. The ONCE
+       check leaves the owned line alone and holds its entry until the commit ends, and
+       the tracker waits for that entry as an outstanding OWN before it sends a REGAIN.
+       With the last fill beat 2 to 20 cycles after the COMMIT, the COMMIT was not
+       answered within 600 cycles, until a snoop conflict at the limit aborted it.
+     - Fixed in the RTL (An OWN that keeps written words is outstanding until its
+       install (F-23)). The commit rescans after the install, finds the line owned and
+       secures it, and the entry is checked and written back after the clear. Directed
+       case ``f23_commit_once_own``: the COMMIT is answered 0 after 8 to 29 cycles with
+       no REGAIN, and X leaves as ONCE_WRITEBACK after the ANSWER.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

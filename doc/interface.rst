@@ -961,10 +961,11 @@ The outermost COMMIT is answered when three things are done, in this order:
    secures every owned written line below it, and regains it by a REGAIN miss. REGAIN
    misses are therefore sent one at a time in ascending line address. A REGAIN's mask
    is the line's write set, and its fill is merged around the written words. While the
-   OWN of a load or a store to a lost written line is outstanding, no REGAIN is sent,
-   and a round in which such an OWN was outstanding sends none. The tracker waits until
-   that miss is over and then starts the round again, because the line may be owned by
-   then. When no written line is lost, all written lines are secured at once.
+   OWN of a load or a store to a lost written line is outstanding, which it is until its
+   fill is installed, no REGAIN is sent, and a round in which such an OWN was outstanding
+   sends none. The tracker waits until that fill is installed and then starts the round
+   again, because the line may be owned by then. When no written line is lost, all
+   written lines are secured at once.
 3. In one cycle every ``tx_read`` and ``tx_write`` flag clears and the depth becomes 0.
    The ANSWER follows.
 
@@ -989,6 +990,8 @@ transactional mark of the transaction's entries in the store buffer clears with 
 flags, so that their array writes are committed. A REGAIN granted ONCE, and an owned
 written line whose ONCE check decides while the commit is securing, keep their line and
 their miss entry until the commit has completed and then write it back (see ONCE grants).
+The line of an OWN granted ONCE is such an owned line from its install, so the commit
+secures it and does not wait for its entry.
 A REGAIN needs a free miss entry. When it finds none while one of the entries is so held,
 the transaction aborts with code 8 on the line to regain (F-14, F-15), because the held
 entry is freed only by the commit's end, and the others may wait for lines that another
@@ -1187,7 +1190,10 @@ changes nothing, and the line is checked again after the commit or the abort. Ke
 the line could be found lost only after the commit had secured lines above it, and its
 REGAIN would then break the ascending order. The line stays exposed to snoops as any
 owned line that the commit has not yet secured, and if one takes it, the commit regains
-it in order while the entry waits.
+it in order while the entry waits. A lost written line that the OWN of a load or a store
+fetches with a ONCE grant is installed as M and is kept the same way when its check
+decides while the commit is securing. Its OWN is no longer outstanding from the install
+(see Commit), so the commit secures the line while the entry waits for the clear.
 
 The check waits for the snoops, mask queries and earlier ONCE checks that use the mask
 read cycle, and the writeback waits for earlier castout jobs and for castout credits.

@@ -335,10 +335,12 @@ that have lost ownership, reading each one's tag to rebuild its line address, an
 the lowest. It then reads the tag of every owned written line not yet secured and
 secures those below that address, sends a REGAIN for the lowest lost line, and secures
 it when the fill is installed. While the OWN of a load or a store to a lost line is
-outstanding, the tracker sends no REGAIN. It waits for that entry to be free and then
-starts the round again, since the line it chose may be owned by then, and it does the
-same when such an OWN was outstanding at any time since the round began, because the
-OWN may have ended while the round read its tags. With k lost lines
+outstanding, up to its install, the tracker sends no REGAIN. It waits for the install and
+then starts the round again, since the line it chose may be owned by then, and it does
+the same when such an OWN was outstanding at any time since the round began, because
+the OWN may have ended while the round read its tags. A ONCE grant of such an OWN
+counts as over at the install, although its entry stays busy under the commit hold
+until the clear, so the tracker never waits for an entry that waits for the commit. With k lost lines
 this takes k rounds, and each tag read is one stolen array cycle. When no written line is lost, every written line is secured
 at once for one cycle, and if none was lost in that cycle the flags clear in the next
 and the answer follows. That cycle is extended while a ONCE check is injected or decides,

@@ -689,11 +689,12 @@ module l1d_miss_entries
 
   assign entry_done = done_next;
 
-  // a miss of the pipe that keeps written words; the commit waits for it before it sends a REGAIN
+  // a miss of the pipe that keeps written words, until its install; the commit waits for it before it sends
+  // a REGAIN. A ONCE entry held through the commit after its install owns its line and is not waited for.
   always_comb begin
     pipe_regain_busy = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if ((state[i] != ENTRY_FREE) & keeps_written[i] & (entry_type[i] != MISS_REGAIN)) pipe_regain_busy = 1'b1;
+      if ((unsent[i] | (state[i] == ENTRY_FILL)) & keeps_written[i] & (entry_type[i] != MISS_REGAIN)) pipe_regain_busy = 1'b1;
     end
   end
 

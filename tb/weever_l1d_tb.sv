@@ -5414,6 +5414,107 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A plain load of the lost written line X sends OWN, which the L2 grants ONCE. Its first three
+  // beats come before the COMMIT and the last one at an offset from it, so that the fill is
+  // installed while the commit secures. The ONCE check then leaves X in M until the clear, and the
+  // commit must end with X owned again: no REGAIN of X, and X written back after the ANSWER.
+  task automatic case_f23_commit_once_own();
+    localparam int WAIT_LIMIT = 600;
+    int offsets[$] = '{-2, 2, 4, 6, 10, 20};
+
+    start_case("f23_commit_once_own");
+    foreach (offsets[variant]) begin
+      line_addr_t x, z;
+      bit [63:0] tx_word, remote_word;
+      longint load_serial, commit_serial, start, release_edge, last_edge, answered_edge;
+      int misses, writebacks, notices, id;
+      string what;
+
+      what = $sformatf("last beat %0d edges after the COMMIT", offsets[variant]);
+      x = fresh_line();
+      z = fresh_line(5);
+      bring_line(x);
+      bring_line(z);
+      tx_word = random64();
+      remote_word = random64();
+
+      do_command(OP_BEGIN);
+      void'(load(line_base(z), 1'b1));
+      void'(store_word(line_base(x) + 52'd32, tx_word, 1'b1));
+      wait_lsu_idle();
+      snoop_and_wait(SNOOP_WRITE, x, 16'h0001, RESULT_ACCEPT, 1, 0);
+      l2.remote_write(x, 16'h0001, remote_word);
+
+      // the OWN of the plain load carries the load's beat 2 and the written word 4
+      l2.remote_tracked[x] = 1;
+      l2.held_lines[x] = 1;
+      misses = misses_of(x);
+      load_serial = load(line_base(x) + 52'd64);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0f10,
+                 {what, ": the plain load of the lost line sent no OWN with mask 0f10"});
+
+      // beats 0 to 2, then the last beat at its offset from the COMMIT
+      start = now_edge;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, start);
+      l2.held_lines[x] = 1;
+      check_case(beat_edge(x, 2, start) > 0 && beat_edge(x, 3, start) < 0, {"bench: ", what, ": beats 0 to 2 of X did not come alone"});
+      l2.regains.delete();
+      notices = cmt.notices.size();
+      writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+      start = now_edge + 6;
+      commit_serial = command(OP_COMMIT, start);
+
+      // the beat driven after the edge at which the line is released comes at the edge after
+      release_edge = start + offsets[variant] - 2;
+      while (now_edge < release_edge)
+        @(negedge clk);
+      l2.held_lines.delete(x);
+      wait_beat(x, 3, start - 8);
+      last_edge = beat_edge(x, 3, start - 8);
+
+      wait_command(commit_serial, WAIT_LIMIT);
+      if (!cmt.results[commit_serial].done) begin
+        // a conflicting snoop at the limit ends the transaction, so that the case can go on
+        id = l2.queue_snoop(SNOOP_WRITE, set_of_line(z), l2.find_way(z), 16'h0001, CHECK_LOOSE, 1'b1);
+        wait_command(commit_serial);
+      end
+      answered_edge = cmt.results[commit_serial].answer_edge;
+      check_accept_edge(cmt.results[commit_serial].accept_edge, start, {what, ": COMMIT"});
+      $display("%s: %s: last beat of X at edge %0d, COMMIT at edge %0d %s %0d after %0d cycles, %0d REGAIN",
+               case_name, what, last_edge, cmt.results[commit_serial].accept_edge,
+               cmt.results[commit_serial].done ? "answered" : "not answered", cmt.results[commit_serial].reason,
+               (cmt.results[commit_serial].done ? answered_edge : now_edge) - cmt.results[commit_serial].accept_edge,
+               l2.regains.size());
+      check_case(last_edge - cmt.results[commit_serial].accept_edge == offsets[variant],
+                 $sformatf("bench: %s: the last beat came %0d edges after the COMMIT", what,
+                           last_edge - cmt.results[commit_serial].accept_edge));
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0 &&
+                 answered_edge - cmt.results[commit_serial].accept_edge <= WAIT_LIMIT,
+                 $sformatf("%s: COMMIT not answered 0 within %0d cycles", what, WAIT_LIMIT));
+      check_case(l2.regains.size() == 0, $sformatf("%s: %0d REGAIN sent for X, which the OWN owns again", what,
+                                                   l2.regains.size()));
+      wait_request(load_serial);
+      check_case(answered_ok(load_serial) && first_word(load_serial) == l2_word(x, 8),
+                 $sformatf("%s: the plain load of word 8 returned %h, expected %h", what, first_word(load_serial),
+                           l2_word(x, 8)));
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK);
+
+      // X leaves after the clear with the committed word 4 and the other core's word 0
+      wait_castout(x, CO_ONCE_WRITEBACK);
+      quiesce();
+      check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks + 1 &&
+                 l2.last_castout_edge[x] >= answered_edge,
+                 {what, ": X not written back as ONCE_WRITEBACK once after the ANSWER"});
+      check_case(l2_word(x, 4) == tx_word && l2_word(x, 0) == remote_word,
+                 $sformatf("%s: words 0 and 4 of X in the L2 image are %h and %h, expected %h and %h", what,
+                           l2_word(x, 0), l2_word(x, 4), remote_word, tx_word));
+      l2.remote_tracked.delete(x);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5439,6 +5540,7 @@ module weever_l1d_tb;
       "f14_once_regains_fill_entries": case_f14_once_regains_fill_entries();
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
+      "f23_commit_once_own": case_f23_commit_once_own();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -5534,7 +5636,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped",
+                        "f23_commit_once_own"};
     string only;
 
     only = "";
