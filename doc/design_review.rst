@@ -700,6 +700,19 @@ cases below.
        secures it, and the entry is checked and written back after the clear. Directed
        case ``f23_commit_once_own``: the COMMIT is answered 0 after 8 to 29 cycles with
        no REGAIN, and X leaves as ONCE_WRITEBACK after the ANSWER.
+   * - F-24
+     - serious
+     - A transactional load that meets its own abort in S3 (tag parity on a tracked way,
+       code 14, or every way of its set tracked, code 7) in the cycle in which the
+       tracker finishes the commit is answered TX_ABORTED, but the abort arrives after
+       the depth has gone to 0 and is not taken. The COMMIT is answered 0 and no NOTICE
+       comes, so a core that trusts the load's status runs a committed transaction again.
+     - Fixed in the RTL (Replay a transactional request whose abort meets the commit's
+       last check (F-24)). While the tracker has all written lines secured at once, such
+       a request goes back to the replay queue and then meets the rollback or the
+       cleared flags. Directed case ``f24_commit_abort_in_s3`` moves the COMMIT around
+       the clear for both causes. The load answered TX_ABORTED with the COMMIT answered
+       0 at one offset of each before the fix, and is now served as a plain load there.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

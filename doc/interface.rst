@@ -1399,7 +1399,12 @@ during the rollback cycle, or that is accepted at the edge that ends it, is answ
 TX_ABORTED (load data zero) and changes nothing. Every transactional entry of the store
 buffer is dropped. A transactional store answered OK before the rollback cycle is
 rolled back with its line. For an abort found by a request in S3, transactional requests
-are answered TX_ABORTED from that S3 cycle on. The core sees the rollback cycle only
+are answered TX_ABORTED from that S3 cycle on. A transactional request that finds such
+an abort in S3 while the outermost commit has all written lines secured at once is not
+answered there, because the commit may clear the flags in that cycle, and the abort is
+then not taken. The request is replayed. It is answered TX_ABORTED if the abort was
+taken, and served as a plain request if the commit came first.
+The core sees the rollback cycle only
 through the table under Rollback and the ABORTED state, so a testbench that does not
 model it must accept OK or TX_ABORTED for a transactional request accepted shortly
 before an ABORT or a NOTICE, and find its effect rolled back in both cases.

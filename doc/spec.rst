@@ -255,7 +255,10 @@ the store writes the line as the commit makes it permanent. One cycle earlier, w
 tracker finishes the commit, the raised abort arrives after the depth has gone to 0 and
 is not taken. The pending-abort flag therefore marks transactional requests in S3 as
 aborted only while ``tx_active`` is high, so that a transactional load after that commit
-is not answered TX_ABORTED.
+is not answered TX_ABORTED. For the same reason a transactional request that raises an
+overflow or parity abort while the tracker's ``secure_all`` is set, the only cycles in
+which the tracker can finish the commit, is not answered TX_ABORTED in S3. It goes back to the replay
+queue and meets either the rolled-back state or the cleared flags when it is replayed.
 
 An access sets ``tx_read`` and ``tx_write`` at the end of S3, and its mask write reaches
 the mask macro's write port one cycle later. The snoop checker therefore bypasses the

@@ -128,6 +128,7 @@ module l1d_lookup_pipe
   input  logic                               tx_aborted,
   input  logic                               commit_clear,
   input  logic                               abort_rollback,
+  input  logic                               secure_all,
   output logic                               tx_stores_in_flight,
   output logic                               pipe_abort_valid,
   output logic [7:0]                         pipe_abort_code,
@@ -918,11 +919,13 @@ module l1d_lookup_pipe
       end else if (cancel) begin
         queue_wait = 1'b1;
       end else if (|parity_ways) begin
-        // tag parity: abort on a tracked line, else drop the lines and look again
+        // tag parity: abort on a tracked line, else drop the lines and look again. While secure_all the
+        // commit may clear the flags in this cycle and the abort is then not taken, so a transactional
+        // request is replayed and finds out which of the two happened, here and on overflow below.
         if (parity_tracked && tx_active) begin
           abort_raise = !abort_pending;
           abort_code = s3_request.store ? ABORT_CACHE_STORE : ABORT_CACHE_FETCH;
-          if (tx_mode) begin
+          if (tx_mode && !secure_all) begin
             respond = 1'b1;
             respond_status = STATUS_TX_ABORTED;
           end else begin
@@ -1024,7 +1027,7 @@ module l1d_lookup_pipe
         end else if (&tracked_ways && tx_active) begin
           abort_raise = !abort_pending;
           abort_code = s3_request.store ? ABORT_STORE_OVERFLOW : ABORT_FETCH_OVERFLOW;
-          if (tx_mode) begin
+          if (tx_mode && !secure_all) begin
             queue_wait = 1'b0;
             respond = 1'b1;
             respond_status = STATUS_TX_ABORTED;

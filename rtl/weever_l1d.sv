@@ -488,6 +488,7 @@ module weever_l1d
     .tx_aborted               (tx_aborted),
     .commit_clear             (commit_clear),
     .abort_rollback           (abort_rollback),
+    .secure_all               (secure_all),
     .tx_stores_in_flight      (tx_stores_in_flight),
     .pipe_abort_valid         (pipe_abort_valid),
     .pipe_abort_code          (pipe_abort_code),

@@ -5515,6 +5515,131 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A transactional request accepted before the outermost COMMIT waits in the replay queue and
+  // meets its own abort in S3 at an offset from the COMMIT, around the cycle in which the commit
+  // clears the flags. Kind 0: a load of the tracked line X, invalid after a WRITE, whose refill is
+  // installed with inverted parity (CONFIG register 1 = 1), so that its replay finds a parity error
+  // on the tracked way (code 14). Kind 1: a load of Y that waits for a victim while every other way
+  // of its set is tracked, and the fill of W into the last way, for a transactional load of W, is
+  // released at the offset, so that Y's replay finds every way tracked (code 7). Either the abort
+  // is taken (NOTICE, the COMMIT answered with the code, the load TX_ABORTED) or the commit is
+  // (no NOTICE, the COMMIT answered 0, the load served as a plain one with OK and data).
+  task automatic case_f24_commit_abort_in_s3();
+    localparam int WAIT_LIMIT = 600;
+    int offsets[2][$] = '{'{1, 2, 3, 4, 5, 6}, '{-12, -10, -9, -8, -7, -6, -4}};
+
+    start_case("f24_commit_abort_in_s3");
+    for (int kind = 0; kind < 2; kind++) begin
+      int aborted_runs, committed_runs;
+
+      aborted_runs = 0;
+      committed_runs = 0;
+      for (int variant = 0; variant < offsets[kind].size(); variant++) begin
+        line_addr_t x, w, target;
+        line_addr_t tracked_lines[$];
+        longint load_serial, commit_serial, start, last_edge;
+        int set, misses, notices, code;
+        bit aborted;
+        string what;
+
+        set = 8 + variant;
+        what = $sformatf("%s, offset %0d", kind == 0 ? "parity" : "overflow", offsets[kind][variant]);
+        code = kind == 0 ? 14 : 7;
+        notices = cmt.notices.size();
+        if (kind == 0) begin
+          // X tracked, then invalid and still tracked after a WRITE on word 9
+          x = fresh_line(set);
+          bring_line(x);
+          do_command(OP_BEGIN);
+          void'(load(line_base(x), 1'b1));
+          wait_lsu_idle();
+          snoop_and_wait(SNOOP_WRITE, x, 16'h0200, RESULT_ACCEPT, 1, 0);
+          configure(1, 1);
+          target = x;
+          l2.held_lines[x] = 1;
+          misses = misses_of(x);
+          load_serial = load(line_base(x), 1'b1);
+          wait_misses(x, misses + 1);
+          check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ,
+                     {what, ": the load of the invalid tracked line sent no READ"});
+
+          // the refill, installed with inverted parity, and the COMMIT at the offset from its last beat
+          start = now_edge;
+          l2.held_lines.delete(x);
+          wait_beat(x, 3, start);
+          last_edge = beat_edge(x, 3, start);
+          l2.held_lines[x] = 1;
+          commit_serial = command(OP_COMMIT, last_edge + offsets[kind][variant]);
+        end else begin
+          // every way of the set but one tracked, W missing into the last one and Y waiting for a victim
+          for (int k = 0; k < WAYS - 1; k++) begin
+            tracked_lines.push_back(fresh_line(set));
+            bring_line(tracked_lines[k]);
+          end
+          w = fresh_line(set);
+          target = fresh_line(set);
+          do_command(OP_BEGIN);
+          foreach (tracked_lines[k])
+            void'(load(line_base(tracked_lines[k]), 1'b1));
+          wait_lsu_idle();
+          l2.held_lines[w] = 1;
+          void'(load(line_base(w), 1'b1));
+          wait_misses(w, 1);
+          load_serial = load(line_base(target), 1'b1);
+          wait_edges(8);
+          check_case(misses_of(target) == 0 && !lsu.results[load_serial].done,
+                     {"bench: ", what, ": the load of Y did not wait for a victim"});
+
+          // the fill of W released at the offset from the COMMIT
+          start = now_edge + 40;
+          commit_serial = command(OP_COMMIT, start);
+          while (now_edge < start + offsets[kind][variant] - 2)
+            @(negedge clk);
+          l2.held_lines.delete(w);
+        end
+        model.expect_notice(8'(code), line_base(target));
+
+        wait_command(commit_serial, WAIT_LIMIT);
+        if (kind == 0) begin
+          configure(1, 0);
+          l2.held_lines.delete(x);
+        end
+        wait_request(load_serial);
+        aborted = cmt.notices.size() > notices;
+        $display("%s: %s: COMMIT at edge %0d answered %0d after %0d cycles, %s, the load answered %s at edge %0d",
+                 case_name, what, cmt.results[commit_serial].accept_edge, cmt.results[commit_serial].reason,
+                 cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge,
+                 aborted ? $sformatf("NOTICE %0d", cmt.notices[notices].reason) : "no NOTICE",
+                 lsu.results[load_serial].status == STATUS_OK ? "OK" : "TX_ABORTED", lsu.results[load_serial].answer_edge);
+        check_case(cmt.results[commit_serial].done, {what, ": COMMIT not answered"});
+        if (aborted) begin
+          aborted_runs++;
+          check_case(new_notice(notices, code, target) && cmt.results[commit_serial].reason == code &&
+                     lsu.results[load_serial].done && lsu.results[load_serial].status == STATUS_TX_ABORTED,
+                     $sformatf("%s: after the NOTICE the COMMIT answered %0d and the load status %0d, expected %0d and TX_ABORTED",
+                               what, cmt.results[commit_serial].reason, lsu.results[load_serial].status, code));
+          do_command(OP_ACK);
+        end else begin
+          committed_runs++;
+          model.notice_expects.delete();
+          check_case(cmt.results[commit_serial].reason == 0 && answered_ok(load_serial) &&
+                     first_word(load_serial) == l2_word(target, 0),
+                     $sformatf("%s: without a NOTICE the COMMIT answered %0d and the load status %0d, expected 0 and OK with the data",
+                               what, cmt.results[commit_serial].reason, lsu.results[load_serial].status));
+        end
+        quiesce();
+        if (kind == 0) begin
+          // a plain load drops the way with inverted parity, if it is still there, and refetches X
+          void'(load(line_base(x) + 52'd8));
+          quiesce();
+        end
+      end
+      check_case(aborted_runs > 0 && committed_runs > 0,
+                 $sformatf("bench: %s: %0d runs aborted and %0d committed, the offsets do not straddle the clear",
+                           kind == 0 ? "parity" : "overflow", aborted_runs, committed_runs));
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5541,6 +5666,7 @@ module weever_l1d_tb;
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "f23_commit_once_own": case_f23_commit_once_own();
+      "f24_commit_abort_in_s3": case_f24_commit_abort_in_s3();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -5637,7 +5763,7 @@ module weever_l1d_tb;
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped",
-                        "f23_commit_once_own"};
+                        "f23_commit_once_own", "f24_commit_abort_in_s3"};
     string only;
 
     only = "";
