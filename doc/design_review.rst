@@ -562,21 +562,19 @@ cases below.
        stolen cycles, each waiting at most the 2 cycles in which the hold entry drains).
        In both runs the stream ended about 605 edges after the COMMIT. The cases that pass
        are ``lost_line_loads``, ``commit_under_stores`` and ``commit_under_mix``. Loads
-       of both lost lines answer after 37 cycles, because their OWN misses regain both
+       of both lost lines answer after 35 cycles, because their OWN misses regain both
        lines and no REGAIN is sent. Loads of the upper lost line from the lower line's
-       REGAIN answer after 84 cycles. The bound for a stream with loads of the lost lines
-       is 200 cycles, twice the time alone and 28 stolen cycles, because each lost line
-       has at most one OWN, which adds at most one round and one fill. Full-word stores to a line of
+       REGAIN answer after 71 cycles. The bound for a stream with loads of the lost lines
+       is 184 cycles, twice the time alone and 20 stolen cycles, because each lost line
+       has at most one OWN, which adds at most one round, and a single fill. Full-word stores to a line of
        another set answer after 80 cycles (bound 98). Plain stores to an unwritten word
        of the owned written line or of a lost line end the commit with code 10 after a
        NOTICE (F-4), 8 cycles after the COMMIT, against a bound of 9. Two mixes of loads
        of the lost lines, loads of another line and stores, with a store every third
        cycle, answer after 45 cycles (stores to another set) and 55 cycles (stores to the
-       lost lines' set), against 200. In the run with loads of the upper lost line, its
-       OWN ends while the round that chose it is still reading tags, and the commit then
-       sends a REGAIN for that line although it is owned again, which the Commit section
-       of the interface says does not happen. This costs one miss and no data, and the
-       case prints it but does not check it (F-17). Outside a commit, which the rule does not
+       lost lines' set), against 184. In the run with loads of the upper lost line, its
+       OWN ends while the round that chose it is still reading tags, and the round starts
+       again without a REGAIN for that line (F-17). Outside a commit, which the rule does not
        cover, the case ``fill_under_set_stores`` shows the same wait on the fill of a plain
        load miss (20 cycles alone, bound 30). Under full-word stores to another line of the
        set every cycle, every second or every third cycle, with loads of another set between,
@@ -667,8 +665,10 @@ cases below.
        outstanding when it is about to send the REGAIN, so it sends a REGAIN for a line it
        owns again, against the Commit section of the interface. No data is wrong; the miss
        is spent.
-     - Open. Seen in the directed case ``lost_line_loads``, which prints the extra REGAIN
-       and does not fail on it.
+     - Fixed in the RTL (Start a commit round again after an OWN of a lost line (F-17)).
+       A round during which such an OWN was outstanding starts again instead of sending
+       its REGAIN. ``lost_line_loads`` now fails on a REGAIN that follows the OWN of its
+       line, as it did for the upper lost line before the fix, and passes.
    * - F-18
      - minor
      - While a snoop to a set and way is in its mask read cycle, the install of a fill to
@@ -738,6 +738,32 @@ cases below.
        READ during an OWN, WRITE during a REGAIN). Before the fix the loads returned the old
        word, the plain store sent no OWN and the transactional store one OWN instead of two.
        The refetch after a ONCE grant was reasoned, not simulated.
+   * - F-23
+     - serious
+     - The outermost COMMIT waits for ever when the OWN of a load or a store to a lost
+       written line is granted ONCE and installed while the commit secures. The ONCE
+       check leaves the owned line alone and holds its entry until the commit ends, and
+       the tracker waits for that entry as an outstanding OWN before it sends a REGAIN.
+       With the last fill beat 2 to 20 cycles after the COMMIT, the COMMIT was not
+       answered within 600 cycles, until a snoop conflict at the limit aborted it.
+     - Fixed in the RTL (An OWN that keeps written words is outstanding until its
+       install (F-23)). The commit rescans after the install, finds the line owned and
+       secures it, and the entry is checked and written back after the clear. Directed
+       case ``f23_commit_once_own``: the COMMIT is answered 0 after 8 to 29 cycles with
+       no REGAIN, and X leaves as ONCE_WRITEBACK after the ANSWER.
+   * - F-24
+     - serious
+     - A transactional load that meets its own abort in S3 (tag parity on a tracked way,
+       code 14, or every way of its set tracked, code 7) in the cycle in which the
+       tracker finishes the commit is answered TX_ABORTED, but the abort arrives after
+       the depth has gone to 0 and is not taken. The COMMIT is answered 0 and no NOTICE
+       comes, so a core that trusts the load's status runs a committed transaction again.
+     - Fixed in the RTL (Replay a transactional request whose abort meets the commit's
+       last check (F-24)). While the tracker has all written lines secured at once, such
+       a request goes back to the replay queue and then meets the rollback or the
+       cleared flags. Directed case ``f24_commit_abort_in_s3`` moves the COMMIT around
+       the clear for both causes. The load answered TX_ABORTED with the COMMIT answered
+       0 at one offset of each before the fix, and is now served as a plain load there.
    * - F-26
      - serious
      - At 4 ways with castout credits returned slowly, a CLEAN in miss entry 10 never

@@ -4586,13 +4586,13 @@ module weever_l1d_tb;
     localparam int STOLEN = LOST * (LOST + 1) / 2 + LOST * OWNED + 4 * LOST;
 
     // A load of a lost line sends OWN, after which the line is owned, so each lost line has at
-    // most one OWN under a stream. A round that meets an outstanding OWN yields until it is over
-    // and starts again, or, when the OWN ended after the round chose its line, sends a REGAIN for
-    // the line all the same. Either costs one more round, so there are at most 2 x LOST rounds of
-    // LOST + OWNED tag reads each. Such a round waits for at most one miss, which is less than a
-    // round of the commit alone, so the LOST extra rounds add at most the quiet latency once more.
-    // Each lost line has at most two fills, one for the OWN and one for such a REGAIN.
-    localparam int STOLEN_YIELD = 2 * LOST * (LOST + OWNED) + 2 * 4 * LOST;
+    // most one OWN under a stream. A round in which an OWN is outstanding or ends yields until it
+    // is over and starts again, and no REGAIN follows the OWN of its line. That costs one more
+    // round, so there are at most 2 x LOST rounds of LOST + OWNED tag reads each. Such a round
+    // waits for at most one miss, which is less than a round of the commit alone, so the LOST
+    // extra rounds add at most the quiet latency once more. Each lost line has one fill, for its
+    // OWN or its REGAIN.
+    localparam int STOLEN_YIELD = 2 * LOST * (LOST + OWNED) + 4 * LOST;
 
     // A store accepted at edge a is in S3 by cycle a + 3 after one stolen cycle. The rollback
     // cycle is 2 later, the NOTICE is sampled at the edge after the next cycle and the ANSWER
@@ -4729,6 +4729,9 @@ module weever_l1d_tb;
                during, first_accept, last_accept);
       check_case(latency <= bound,
                  $sformatf("%s: commit under a full stream answered after %0d cycles, bound %0d", what, latency, bound));
+      foreach (lost[k])
+        check_case(misses_of(lost[k]) - owns[k] - regains_of(lost[k]) == 0 || regains_of(lost[k]) == 0,
+                   $sformatf("%s: REGAIN of lost line %0d after the OWN of a load had made it owned again", what, k));
       check_case(last_accept > cmt.results[commit_serial].accept_edge + bound,
                  $sformatf("bench: %s: the stream ended at edge %0d, before the bound ran out", what, last_accept));
       if (cmt.notices.size() > notices)
@@ -6112,6 +6115,232 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A plain load of the lost written line X sends OWN, which the L2 grants ONCE. Its first three
+  // beats come before the COMMIT and the last one at an offset from it, so that the fill is
+  // installed while the commit secures. The ONCE check then leaves X in M until the clear, and the
+  // commit must end with X owned again: no REGAIN of X, and X written back after the ANSWER.
+  task automatic case_f23_commit_once_own();
+    localparam int WAIT_LIMIT = 600;
+    int offsets[$] = '{-2, 2, 4, 6, 10, 20};
+
+    start_case("f23_commit_once_own");
+    foreach (offsets[variant]) begin
+      line_addr_t x, z;
+      bit [63:0] tx_word, remote_word;
+      longint load_serial, commit_serial, start, release_edge, last_edge, answered_edge;
+      int misses, writebacks, notices, id;
+      string what;
+
+      what = $sformatf("last beat %0d edges after the COMMIT", offsets[variant]);
+      x = fresh_line();
+      z = fresh_line(5);
+      bring_line(x);
+      bring_line(z);
+      tx_word = random64();
+      remote_word = random64();
+
+      do_command(OP_BEGIN);
+      void'(load(line_base(z), 1'b1));
+      void'(store_word(line_base(x) + 52'd32, tx_word, 1'b1));
+      wait_lsu_idle();
+      snoop_and_wait(SNOOP_WRITE, x, 16'h0001, RESULT_ACCEPT, 1, 0);
+      l2.remote_write(x, 16'h0001, remote_word);
+
+      // the OWN of the plain load carries the load's beat 2 and the written word 4
+      l2.remote_tracked[x] = 1;
+      l2.held_lines[x] = 1;
+      misses = misses_of(x);
+      load_serial = load(line_base(x) + 52'd64);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0f10,
+                 {what, ": the plain load of the lost line sent no OWN with mask 0f10"});
+
+      // beats 0 to 2, then the last beat at its offset from the COMMIT
+      start = now_edge;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, start);
+      l2.held_lines[x] = 1;
+      check_case(beat_edge(x, 2, start) > 0 && beat_edge(x, 3, start) < 0, {"bench: ", what, ": beats 0 to 2 of X did not come alone"});
+      l2.regains.delete();
+      notices = cmt.notices.size();
+      writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+      start = now_edge + 6;
+      commit_serial = command(OP_COMMIT, start);
+
+      // the beat driven after the edge at which the line is released comes at the edge after
+      release_edge = start + offsets[variant] - 2;
+      while (now_edge < release_edge)
+        @(negedge clk);
+      l2.held_lines.delete(x);
+      wait_beat(x, 3, start - 8);
+      last_edge = beat_edge(x, 3, start - 8);
+
+      wait_command(commit_serial, WAIT_LIMIT);
+      if (!cmt.results[commit_serial].done) begin
+        // a conflicting snoop at the limit ends the transaction, so that the case can go on
+        id = l2.queue_snoop(SNOOP_WRITE, set_of_line(z), l2.find_way(z), 16'h0001, CHECK_LOOSE, 1'b1);
+        wait_command(commit_serial);
+      end
+      answered_edge = cmt.results[commit_serial].answer_edge;
+      check_accept_edge(cmt.results[commit_serial].accept_edge, start, {what, ": COMMIT"});
+      $display("%s: %s: last beat of X at edge %0d, COMMIT at edge %0d %s %0d after %0d cycles, %0d REGAIN",
+               case_name, what, last_edge, cmt.results[commit_serial].accept_edge,
+               cmt.results[commit_serial].done ? "answered" : "not answered", cmt.results[commit_serial].reason,
+               (cmt.results[commit_serial].done ? answered_edge : now_edge) - cmt.results[commit_serial].accept_edge,
+               l2.regains.size());
+      check_case(last_edge - cmt.results[commit_serial].accept_edge == offsets[variant],
+                 $sformatf("bench: %s: the last beat came %0d edges after the COMMIT", what,
+                           last_edge - cmt.results[commit_serial].accept_edge));
+      check_case(cmt.results[commit_serial].done && cmt.results[commit_serial].reason == 0 &&
+                 answered_edge - cmt.results[commit_serial].accept_edge <= WAIT_LIMIT,
+                 $sformatf("%s: COMMIT not answered 0 within %0d cycles", what, WAIT_LIMIT));
+      check_case(l2.regains.size() == 0, $sformatf("%s: %0d REGAIN sent for X, which the OWN owns again", what,
+                                                   l2.regains.size()));
+      wait_request(load_serial);
+      check_case(answered_ok(load_serial) && first_word(load_serial) == l2_word(x, 8),
+                 $sformatf("%s: the plain load of word 8 returned %h, expected %h", what, first_word(load_serial),
+                           l2_word(x, 8)));
+      if (cmt.notices.size() > notices)
+        do_command(OP_ACK);
+
+      // X leaves after the clear with the committed word 4 and the other core's word 0
+      wait_castout(x, CO_ONCE_WRITEBACK);
+      quiesce();
+      check_case(castout_of(x, CO_ONCE_WRITEBACK) && l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks + 1 &&
+                 l2.last_castout_edge[x] >= answered_edge,
+                 {what, ": X not written back as ONCE_WRITEBACK once after the ANSWER"});
+      check_case(l2_word(x, 4) == tx_word && l2_word(x, 0) == remote_word,
+                 $sformatf("%s: words 0 and 4 of X in the L2 image are %h and %h, expected %h and %h", what,
+                           l2_word(x, 0), l2_word(x, 4), remote_word, tx_word));
+      l2.remote_tracked.delete(x);
+    end
+  endtask
+
+  // A transactional request accepted before the outermost COMMIT waits in the replay queue and
+  // meets its own abort in S3 at an offset from the COMMIT, around the cycle in which the commit
+  // clears the flags. Kind 0: a load of the tracked line X, invalid after a WRITE, whose refill is
+  // installed with inverted parity (CONFIG register 1 = 1), so that its replay finds a parity error
+  // on the tracked way (code 14). Kind 1: a load of Y that waits for a victim while every other way
+  // of its set is tracked, and the fill of W into the last way, for a transactional load of W, is
+  // released at the offset, so that Y's replay finds every way tracked (code 7). Either the abort
+  // is taken (NOTICE, the COMMIT answered with the code, the load TX_ABORTED) or the commit is
+  // (no NOTICE, the COMMIT answered 0, the load served as a plain one with OK and data).
+  task automatic case_f24_commit_abort_in_s3();
+    localparam int WAIT_LIMIT = 600;
+    int offsets[2][$] = '{'{1, 2, 3, 4, 5, 6}, '{-12, -10, -9, -8, -7, -6, -4}};
+
+    start_case("f24_commit_abort_in_s3");
+    for (int kind = 0; kind < 2; kind++) begin
+      int aborted_runs, committed_runs;
+
+      aborted_runs = 0;
+      committed_runs = 0;
+      for (int variant = 0; variant < offsets[kind].size(); variant++) begin
+        line_addr_t x, w, target;
+        line_addr_t tracked_lines[$];
+        longint load_serial, commit_serial, start, last_edge;
+        int set, misses, notices, code;
+        bit aborted;
+        string what;
+
+        set = 8 + variant;
+        what = $sformatf("%s, offset %0d", kind == 0 ? "parity" : "overflow", offsets[kind][variant]);
+        code = kind == 0 ? 14 : 7;
+        notices = cmt.notices.size();
+        if (kind == 0) begin
+          // X tracked, then invalid and still tracked after a WRITE on word 9
+          x = fresh_line(set);
+          bring_line(x);
+          do_command(OP_BEGIN);
+          void'(load(line_base(x), 1'b1));
+          wait_lsu_idle();
+          snoop_and_wait(SNOOP_WRITE, x, 16'h0200, RESULT_ACCEPT, 1, 0);
+          configure(1, 1);
+          target = x;
+          l2.held_lines[x] = 1;
+          misses = misses_of(x);
+          load_serial = load(line_base(x), 1'b1);
+          wait_misses(x, misses + 1);
+          check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_READ,
+                     {what, ": the load of the invalid tracked line sent no READ"});
+
+          // the refill, installed with inverted parity, and the COMMIT at the offset from its last beat
+          start = now_edge;
+          l2.held_lines.delete(x);
+          wait_beat(x, 3, start);
+          last_edge = beat_edge(x, 3, start);
+          l2.held_lines[x] = 1;
+          commit_serial = command(OP_COMMIT, last_edge + offsets[kind][variant]);
+        end else begin
+          // every way of the set but one tracked, W missing into the last one and Y waiting for a victim
+          for (int k = 0; k < WAYS - 1; k++) begin
+            tracked_lines.push_back(fresh_line(set));
+            bring_line(tracked_lines[k]);
+          end
+          w = fresh_line(set);
+          target = fresh_line(set);
+          do_command(OP_BEGIN);
+          foreach (tracked_lines[k])
+            void'(load(line_base(tracked_lines[k]), 1'b1));
+          wait_lsu_idle();
+          l2.held_lines[w] = 1;
+          void'(load(line_base(w), 1'b1));
+          wait_misses(w, 1);
+          load_serial = load(line_base(target), 1'b1);
+          wait_edges(8);
+          check_case(misses_of(target) == 0 && !lsu.results[load_serial].done,
+                     {"bench: ", what, ": the load of Y did not wait for a victim"});
+
+          // the fill of W released at the offset from the COMMIT
+          start = now_edge + 40;
+          commit_serial = command(OP_COMMIT, start);
+          while (now_edge < start + offsets[kind][variant] - 2)
+            @(negedge clk);
+          l2.held_lines.delete(w);
+        end
+        model.expect_notice(8'(code), line_base(target));
+
+        wait_command(commit_serial, WAIT_LIMIT);
+        if (kind == 0) begin
+          configure(1, 0);
+          l2.held_lines.delete(x);
+        end
+        wait_request(load_serial);
+        aborted = cmt.notices.size() > notices;
+        $display("%s: %s: COMMIT at edge %0d answered %0d after %0d cycles, %s, the load answered %s at edge %0d",
+                 case_name, what, cmt.results[commit_serial].accept_edge, cmt.results[commit_serial].reason,
+                 cmt.results[commit_serial].answer_edge - cmt.results[commit_serial].accept_edge,
+                 aborted ? $sformatf("NOTICE %0d", cmt.notices[notices].reason) : "no NOTICE",
+                 lsu.results[load_serial].status == STATUS_OK ? "OK" : "TX_ABORTED", lsu.results[load_serial].answer_edge);
+        check_case(cmt.results[commit_serial].done, {what, ": COMMIT not answered"});
+        if (aborted) begin
+          aborted_runs++;
+          check_case(new_notice(notices, code, target) && cmt.results[commit_serial].reason == code &&
+                     lsu.results[load_serial].done && lsu.results[load_serial].status == STATUS_TX_ABORTED,
+                     $sformatf("%s: after the NOTICE the COMMIT answered %0d and the load status %0d, expected %0d and TX_ABORTED",
+                               what, cmt.results[commit_serial].reason, lsu.results[load_serial].status, code));
+          do_command(OP_ACK);
+        end else begin
+          committed_runs++;
+          model.notice_expects.delete();
+          check_case(cmt.results[commit_serial].reason == 0 && answered_ok(load_serial) &&
+                     first_word(load_serial) == l2_word(target, 0),
+                     $sformatf("%s: without a NOTICE the COMMIT answered %0d and the load status %0d, expected 0 and OK with the data",
+                               what, cmt.results[commit_serial].reason, lsu.results[load_serial].status));
+        end
+        quiesce();
+        if (kind == 0) begin
+          // a plain load drops the way with inverted parity, if it is still there, and refetches X
+          void'(load(line_base(x) + 52'd8));
+          quiesce();
+        end
+      end
+      check_case(aborted_runs > 0 && committed_runs > 0,
+                 $sformatf("bench: %s: %0d runs aborted and %0d committed, the offsets do not straddle the clear",
+                           kind == 0 ? "parity" : "overflow", aborted_runs, committed_runs));
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6139,6 +6368,8 @@ module weever_l1d_tb;
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "f20_rollback_snoop": case_f20_rollback_snoop();
       "f22_snoop_during_refetch": case_f22_snoop_during_refetch();
+      "f23_commit_once_own": case_f23_commit_once_own();
+      "f24_commit_abort_in_s3": case_f24_commit_abort_in_s3();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
       "msg_notice_in_commit_tag": case_msg_notice_in_commit_tag();
@@ -6245,7 +6476,8 @@ module weever_l1d_tb;
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_install",
                         "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
                         "f21_once_rollback_check", "f20_rollback_snoop", "f22_snoop_during_refetch",
-                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold"};
+                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold",
+                        "f23_commit_once_own", "f24_commit_abort_in_s3"};
     string only;
 
     only = "";
