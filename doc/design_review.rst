@@ -705,11 +705,14 @@ cases below.
        from the rollback cycle on, a withheld install beat still frees its entry, and a
        load allocated in the rollback cycle sends READ. A cancelled entry neither reports
        a pending fill to the snoop checker nor sets the state of the way, so a snoop is
-       decided against the way as the rollback left it. Stated in the interface (Rollback
-       and the ABORTED state, Snoop and fill to the same way).
+       decided against the way as the rollback left it. A snoop that decides in the
+       rollback cycle itself, while the entry is not yet marked cancelled, finds the written
+       line counted as invalid. Stated in the interface (Rollback and the ABORTED state,
+       Snoop and fill to the same way).
      - Directed cases ``f20_rollback_install``, ``f20_rollback_waiting``,
-       ``f20_rollback_miss_id``, ``f20_rollback_load_alloc`` and ``f20_rollback_snoop``,
-       each failing before the fix.
+       ``f20_rollback_miss_id``, ``f20_rollback_load_alloc``, ``f20_rollback_snoop`` and
+       ``f20_rollback_cycle_snoop``, each failing before the fix. The last one's snoop
+       decided in the rollback cycle was answered correctly before the fix as well.
    * - F-21
      - serious
      - A READ granted ONCE with nobody waiting, whose install is written in the rollback

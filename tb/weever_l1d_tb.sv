@@ -5772,6 +5772,71 @@ module weever_l1d_tb;
     check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data, "SNOOP_DATA left for the line that was not installed");
   endtask
 
+  // A WRITE to X's way is transferred with the last beat of the OWN, so that its mask read cycle holds
+  // the install beat, and the rollback cycle of a core ABORT falls around its decision cycle.
+  task automatic case_f20_rollback_cycle_snoop();
+    start_case("f20_rollback_cycle_snoop");
+    for (int offset = -2; offset <= 1; offset++) begin
+      line_addr_t x;
+      bit [63:0] committed[16];
+      longint load_serial, abort_serial, serial, since, last_beat, abort_edge;
+      int id, way, misses, snoop_data;
+      string what;
+
+      what = $sformatf("rollback cycle at the decision cycle %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      x = fresh_line();
+      for (int word = 0; word < 16; word++)
+        committed[word] = l2_word(x, word);
+      lose_written_line(x, 16'h0100);
+      way = l2.find_way(x);
+      misses = misses_of(x);
+      l2.held_lines[x] = 1;
+      load_serial = load(line_base(x) + 52'd64);
+      wait_misses(x, misses + 1);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0f0f,
+                 {what, ": the plain load of word 8 sent no OWN with mask 0f0f"});
+
+      since = now_edge;
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      l2.fill_spacing = 12;
+      l2.snoop_at_last_beat = 1;
+      l2.held_lines.delete(x);
+      wait_beat(x, 2, since);
+      last_beat = beat_edge(x, 2, since) + 13;
+      id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0100, CHECK_LOOSE, 1'b0, last_beat);
+      abort_edge = last_beat - 1 + offset;
+      abort_serial = command(OP_ABORT, abort_edge);
+      wait_command(abort_serial);
+      wait_snoop(id);
+      l2.fill_spacing = 0;
+      l2.snoop_at_last_beat = 0;
+      check_case(beat_edge(x, 3, since) == last_beat, {"bench: ", what, ": beat 3 off its plan"});
+      check_accept_edge(cmt.results[abort_serial].accept_edge, abort_edge, "ABORT");
+      check_accept_edge(l2.answered.exists(id) ? l2.answered[id].accept_edge : -1, last_beat, "WRITE");
+      check_answer(id, RESULT_ACCEPT, offset > 0 ? 1 : 0, 0, {what, ": WRITE with the last beat"});
+
+      wait_request(load_serial);
+      check_case(answered_ok(load_serial) && first_word(load_serial) == committed[8],
+                 $sformatf("%s: the waiting load returned %h, committed %h", what, first_word(load_serial),
+                           committed[8]));
+      check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_READ,
+                 $sformatf("%s: the waiting load sent %0d misses after the OWN, expected a READ", what,
+                           misses_of(x) - misses - 1));
+      wait_edges(20);
+      check_case(l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data,
+                 {what, ": SNOOP_DATA left for the line that was not installed"});
+      quiesce();
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE);
+      wait_snoop(id);
+      check_answer(id, RESULT_ACCEPT, 0, 0, {what, ": READ on word 0 after the rollback"});
+      serial = load(line_base(x));
+      wait_request(serial);
+      check_case(answered_ok(serial) && first_word(serial) == committed[0],
+                 $sformatf("%s: load of word 0 returned %h, committed %h", what, first_word(serial), committed[0]));
+      quiesce();
+    end
+  endtask
+
   // variant 0: WRITE during the READ refetch of a tracked line that a WRITE invalidated, variant 1: READ
   // there, variant 2: READ during the OWN of a tracked line in S, variant 3: WRITE during the commit's
   // REGAIN of a written line
@@ -6138,6 +6203,7 @@ module weever_l1d_tb;
       "f15_entries_held_by_secured_misses": case_f15_entries_held_by_secured_misses();
       "sr5_held_once_snooped": case_sr5_held_once_snooped();
       "f20_rollback_snoop": case_f20_rollback_snoop();
+      "f20_rollback_cycle_snoop": case_f20_rollback_cycle_snoop();
       "f22_snoop_during_refetch": case_f22_snoop_during_refetch();
       "msg_install_beside_snoop": case_msg_install_beside_snoop();
       "msg_l2_refetch_snoop": case_msg_l2_refetch_snoop();
@@ -6244,7 +6310,8 @@ module weever_l1d_tb;
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
                         "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f20_rollback_install",
                         "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
-                        "f21_once_rollback_check", "f20_rollback_snoop", "f22_snoop_during_refetch",
+                        "f21_once_rollback_check", "f20_rollback_snoop", "f20_rollback_cycle_snoop",
+                        "f22_snoop_during_refetch",
                         "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold"};
     string only;
 
