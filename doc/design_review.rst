@@ -687,6 +687,17 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-28
+     - minor
+     - A miss waited for unrelated fills although a way was allowed. The hold on a filled
+       way followed the way of the entry's previous fill as soon as a request waited for
+       the entry's next fill. At 4 ways a load of a fourth new line sent no miss until three
+       held fills of its set were installed 2,000 cycles later, although way 3 was E,
+       untracked, with no busy entry and no released request.
+     - Fixed in the RTL (only the requests that a fill has released hold its way). Directed
+       case ``f28_victim_wait`` at the bench's way count: with 7 (3) fills of the set held,
+       the load of one more new line sent no miss before the fix and now misses into the
+       last way filled.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one

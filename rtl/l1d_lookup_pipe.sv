@@ -206,6 +206,7 @@ module l1d_lookup_pipe
   logic                        candidate_killed;
   logic                        take_replay;
   logic                        queue_tx_store;
+  logic [15:0]                 release_pending;
 
   // S2 and S3 registers
   logic                        s2_valid;
@@ -602,7 +603,7 @@ module l1d_lookup_pipe
     s2_protected_ways = '0;
     for (int e = 0; e < 16; e++) begin
       if (entry_busy[e] && entry_set[e] == s2_victim_set) s2_busy_ways[entry_way[e]] = 1'b1;
-      if (replay_pending[e] && filled_set[e] == s2_victim_set) s2_protected_ways[filled_way[e]] = 1'b1;
+      if (release_pending[e] && filled_set[e] == s2_victim_set) s2_protected_ways[filled_way[e]] = 1'b1;
     end
   end
 
@@ -1087,6 +1088,7 @@ module l1d_lookup_pipe
     .abort_rollback       (abort_rollback),
     .commit_clear         (commit_clear),
     .replay_pending       (replay_pending),
+    .release_pending      (release_pending),
     .tx_store_waiting     (queue_tx_store)
   );
 

@@ -47,6 +47,7 @@ module l1d_replay_queue
   input  logic                  commit_clear,
 
   output logic [15:0]           replay_pending,
+  output logic [15:0]           release_pending,
   output logic                  tx_store_waiting
 );
 
@@ -212,12 +213,17 @@ module l1d_replay_queue
   assign candidate_partial = candidate_partial_q;
   assign candidate_killed = |(killed_q & candidate_onehot_q);
 
+  // entries with requests waiting for their fill or released by it, and those released alone
   always_comb begin
     replay_pending = '0;
+    release_pending = '0;
     tx_store_waiting = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_state_q[i] == SLOT_WAIT && wait_kind_q[i] == WAIT_DONE) replay_pending[wait_id_q[i]] = 1'b1;
-      if (occupied[i] && release_valid_q[i]) replay_pending[release_id_q[i]] = 1'b1;
+      if (occupied[i] && release_valid_q[i]) begin
+        replay_pending[release_id_q[i]] = 1'b1;
+        release_pending[release_id_q[i]] = 1'b1;
+      end
       if (occupied[i] && request_q[i].tx && request_q[i].store && !killed_q[i]) tx_store_waiting = 1'b1;
     end
   end

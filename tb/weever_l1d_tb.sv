@@ -5411,6 +5411,54 @@ module weever_l1d_tb;
     end
   endtask
 
+  function automatic void release_lines(line_addr_t lines[$]);
+    foreach (lines[i])
+      l2.held_lines.delete(lines[i]);
+  endfunction
+
+  // Every way of a set in E. Loads of new lines take all ways but the last one filled while the L2
+  // holds their fills. A load of one more new line must miss into that way at once.
+  task automatic case_f28_victim_wait();
+    line_addr_t filled[$], waiting[$], line;
+    int last_way, misses_before;
+    longint serial;
+    bit [WAYS-1:0] ways_seen;
+
+    start_case("f28_victim_wait", 0, 12);
+    ways_seen = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      filled.push_back(fresh_line(3));
+      bring_line(filled[way]);
+      last_way = l2.find_way(filled[way]);
+      if (last_way >= 0)
+        ways_seen[last_way] = 1'b1;
+    end
+    check_case(&ways_seen, $sformatf("bench: the set holds the new lines in ways %b only", ways_seen));
+
+    misses_before = l2.misses_seen;
+    for (int k = 0; k < WAYS - 1; k++) begin
+      waiting.push_back(fresh_line(3));
+      l2.held_lines[waiting[k]] = 1;
+      void'(load(line_base(waiting[k])));
+      wait_misses(waiting[k], 1, 40);
+    end
+    check_case(l2.misses_seen == misses_before + WAYS - 1, "bench: the loads of new lines sent too few misses");
+    foreach (waiting[k])
+      check_case(l2.find_way(waiting[k]) != last_way,
+                 $sformatf("bench: new line %0d took the last filled way %0d", k, last_way));
+
+    line = fresh_line(3);
+    serial = load(line_base(line));
+    wait_misses(line, 1, 40);
+    check_case(misses_of(line) == 1,
+               $sformatf("no miss for the new line 40 edges after it was offered, way %0d being E and untracked", last_way));
+    check_case(misses_of(line) == 0 || l2.find_way(line) == last_way,
+               $sformatf("the new line went to way %0d, way %0d expected", l2.find_way(line), last_way));
+    release_lines(waiting);
+    wait_request(serial, 600);
+    check_case(answered_ok(serial) && first_word(serial) == l2_word(line, 0), "the load of the new line not answered OK");
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -5458,6 +5506,7 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f28_victim_wait": case_f28_victim_wait();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -5531,7 +5580,7 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f28_victim_wait"};
     string only;
 
     only = "";
