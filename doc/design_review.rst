@@ -687,6 +687,19 @@ cases below.
        return data that an abort discards, and described REJECT as a conflict only.
      - Fixed in the interface text (Snoops, Commit, Commit and stores in flight,
        Encodings); no RTL change.
+   * - F-25
+     - serious
+     - Hang after a rollback. A plain request in S1 or S2 in the rollback cycle, or taken
+       from the skid buffer at the edge that ends it, was marked as killed like a
+       transactional one, and the replay queue replays a killed request whatever its place
+       in its line's order. At 4 ways a plain store behind an older load of its line that
+       waited for a victim went round the pipe every 4 cycles. With a second such store a
+       store of the set was always in S1 to S3, so the fill beats that would free a way were
+       never written, and no response, answer, miss or castout left the block again.
+     - Fixed in the RTL (only a transactional request carries the mark into S3 and the
+       replay queue). Directed case ``f25_plain_kill_mark`` at the bench's way count, with
+       every way of the set busy: the load and both stores were never answered before the
+       fix, and now answer in order.
    * - F-28
      - minor
      - A miss waited for unrelated fills although a way was allowed. The hold on a filled

@@ -657,7 +657,8 @@ module l1d_lookup_pipe
   always_ff @(posedge clk) begin
     s3_from_slot <= s2_from_slot;
     s3_slot <= s2_slot;
-    s3_killed <= s2_killed || abort_rollback;
+    // only a transactional request of the aborted transaction is marked; a plain one keeps its place
+    s3_killed <= s2_request.tx && (s2_killed || abort_rollback);
     s3_stale <= stale_now;
     s3_busy_lines <= s2_busy_lines;
     s3_same_line_as_previous <= s2_line == s3_line;

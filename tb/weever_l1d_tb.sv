@@ -5411,10 +5411,85 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Every way of the set gets a busy miss entry: transactional loads of new lines whose fills the
+  // L2 holds, dropped by an ABORT so that none of them waits in the replay queue.
+  task automatic busy_every_way(int set, output line_addr_t blockers[$]);
+    int misses_before;
+    blockers.delete();
+    do_command(OP_BEGIN);
+    misses_before = l2.misses_seen;
+    for (int way = 0; way < WAYS; way++) begin
+      blockers.push_back(fresh_line(set));
+      l2.held_lines[blockers[way]] = 1;
+      void'(load(line_base(blockers[way]), 1'b1));
+    end
+    for (int waited = 0; waited < 400 && l2.misses_seen < misses_before + WAYS; waited++)
+      @(negedge clk);
+    check_case(l2.misses_seen == misses_before + WAYS, "bench: the loads that keep the ways busy sent no miss");
+    do_command(OP_ABORT);
+    wait_lsu_idle();
+  endtask
+
   function automatic void release_lines(line_addr_t lines[$]);
     foreach (lines[i])
       l2.held_lines.delete(lines[i]);
   endfunction
+
+  // A plain load of L waits for a victim, every way of its set being busy. Two plain stores to
+  // L wait behind it, accepted around the rollback of a core ABORT, so that they pass S1 or S2
+  // in the rollback cycle or are taken at the edge that ends it. They must keep their place
+  // behind the load: the fills of the set are then written, the load misses and is answered, and
+  // the stores follow.
+  task automatic case_f25_plain_kill_mark();
+    line_addr_t blockers[$], line;
+    bit [63:0] old_word, values[2];
+    longint base, load_serial, store_serials[2], abort_serial, reads[2];
+
+    start_case("f25_plain_kill_mark", 0, 12);
+    busy_every_way(3, blockers);
+    line = fresh_line(3);
+    old_word = l2_word(line, 0);
+    load_serial = load(line_base(line));
+    wait_edges(12);
+    check_case(!lsu.results[load_serial].done && misses_of(line) == 0,
+               "bench: the load of L did not wait for a victim");
+
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    abort_serial = command(OP_ABORT, base);
+    foreach (values[k]) begin
+      values[k] = ~l2_word(line, k + 1);
+      store_serials[k] = store_word(line_base(line) + 52'(8 * (k + 1)), values[k], 1'b0, 0, base + 1 + k);
+    end
+    wait_command(abort_serial);
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base, "ABORT");
+    foreach (store_serials[k])
+      check_accept_edge(lsu.results[store_serials[k]].accept_edge, base + 1 + k, $sformatf("plain store %0d", k));
+    wait_edges(20);
+    release_lines(blockers);
+
+    wait_request(load_serial, 600);
+    foreach (store_serials[k])
+      wait_request(store_serials[k], 600);
+    check_case(answered_ok(load_serial) && first_word(load_serial) == old_word,
+               $sformatf("the load of L waiting for a victim returned %h (done %0d), the L2 holds %h",
+                         first_word(load_serial), lsu.results[load_serial].done, old_word));
+    check_case(misses_of(line) == 1, $sformatf("L sent %0d misses, expected 1", misses_of(line)));
+    foreach (store_serials[k]) begin
+      check_case(answered_ok(store_serials[k]), $sformatf("plain store %0d to L not answered OK", k));
+      check_case(!lsu.results[load_serial].done || !lsu.results[store_serials[k]].done ||
+                 lsu.results[store_serials[k]].answer_edge > lsu.results[load_serial].answer_edge,
+                 $sformatf("plain store %0d answered at edge %0d, before the older load at edge %0d", k,
+                           lsu.results[store_serials[k]].answer_edge, lsu.results[load_serial].answer_edge));
+    end
+    foreach (reads[k])
+      reads[k] = load(line_base(line) + 52'(8 * (k + 1)));
+    foreach (reads[k]) begin
+      wait_request(reads[k], 600);
+      check_case(answered_ok(reads[k]) && first_word(reads[k]) == values[k],
+                 $sformatf("word %0d of L reads %h, the store wrote %h", k + 1, first_word(reads[k]), values[k]));
+    end
+  endtask
 
   // Every way of a set in E. Loads of new lines take all ways but the last one filled while the L2
   // holds their fills. A load of one more new line must miss into that way at once.
@@ -5506,6 +5581,7 @@ module weever_l1d_tb;
       "sr5_commit_secure_order": case_sr5_commit_secure_order();
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
+      "f25_plain_kill_mark": case_f25_plain_kill_mark();
       "f28_victim_wait": case_f28_victim_wait();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
@@ -5580,7 +5656,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f28_victim_wait"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f28_victim_wait",
+                        "f25_plain_kill_mark"};
     string only;
 
     only = "";
