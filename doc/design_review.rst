@@ -700,6 +700,19 @@ cases below.
        replay queue). Directed case ``f25_plain_kill_mark`` at the bench's way count, with
        every way of the set busy: the load and both stores were never answered before the
        fix, and now answer in order.
+   * - F-27
+     - minor
+     - TX_ABORTED answers left out of their line's order. The replay queue replays a killed
+       request whatever its place in the order, and S3 answers an aborted request even with
+       older requests of its line waiting. After a core ABORT a transactional load was
+       answered before an older transactional store of its line that waited for its fill,
+       and random runs answered TX_ABORTED ahead of an older plain request of the line.
+     - Fixed in the RTL (a killed request waits for the older requests of its line like any
+       other, an aborted request in S3 with older requests waiting goes back to the queue, and
+       one found in the ABORTED state keeps its mark past the ACK). An aborted store can now
+       pass S3 after a later COMMIT is offered, and that COMMIT waits for it (Commit and stores
+       in flight). Directed case ``f27_aborted_answer_order``: an older transactional store,
+       an older plain load waiting for a victim, and the same after a block abort.
    * - F-28
      - minor
      - A miss waited for unrelated fills although a way was allowed. The hold on a filled

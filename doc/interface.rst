@@ -1366,7 +1366,9 @@ Commit and stores in flight
 
 A transactional store accepted before the outermost COMMIT belongs to the transaction,
 whether it is in the skid buffer, the pipe, the replay queue or the store buffer. The
-COMMIT is not answered until it has passed S3. A transactional request accepted at the
+COMMIT is not answered until it has passed S3. This holds also for a store of an earlier,
+aborted transaction, which is answered TX_ABORTED in its line's order and can still wait
+behind an older request of its line. A transactional request accepted at the
 same edge as the outermost COMMIT counts as accepted before it, so the COMMIT waits for
 such a store too. The COMMIT does not wait for transactional loads, and a load that
 passes S3 after the flags have cleared runs as a plain load. A non-transactional store

@@ -136,7 +136,8 @@ of 3 entries, and the buffer has 4. A written entry stays visible for forwarding
 cycle longer, for the load that read the array before the write. Writes are forced only
 before a fill beat write or a castout read of a set and way with buffered stores, and
 when a store at the head of the skid buffer finds the buffer full. A commit does not wait
-for the store buffer, only for its stores to pass S3.
+for the store buffer, only for the transactional stores accepted before it to pass S3,
+including those of an aborted transaction that still wait in their line's order.
 
 A request that misses, or meets a line with a busy miss entry or waiting requests, is
 kept whole in the replay queue (16 requests). The fill of the line releases every

@@ -915,8 +915,13 @@ module l1d_lookup_pipe
 
     if (s3_valid) begin
       if (aborted) begin
-        respond = 1'b1;
-        respond_status = STATUS_TX_ABORTED;
+        // answered in its line's order, after the older requests of the line
+        if (order_wait) begin
+          queue_wait = 1'b1;
+        end else begin
+          respond = 1'b1;
+          respond_status = STATUS_TX_ABORTED;
+        end
       end else if (cancel) begin
         queue_wait = 1'b1;
       end else if (|parity_ways) begin
@@ -1052,6 +1057,11 @@ module l1d_lookup_pipe
   assign sb_insert_data = merged;
   assign sb_insert_banks = store_banks;
 
+  // a transactional request found in the ABORTED state keeps its mark while it waits, also past the ACK
+  logic queue_killed;
+
+  assign queue_killed = s3_killed || (s3_request.tx && tx_aborted);
+
   l1d_replay_queue #(
     .SLOTS   (SLOTS),
     .ROW_BITS(SET_BITS + 2)
@@ -1068,7 +1078,7 @@ module l1d_lookup_pipe
     .s3_release_valid     (queue_release_valid),
     .s3_release_id        (queue_release_id),
     .s3_keep_release      (queue_keep_release),
-    .s3_killed            (s3_killed),
+    .s3_killed            (queue_killed),
     .s3_request           (s3_request),
     .s2_line              (s2_line),
     .s3_same_line_as_previous(s3_same_line_as_previous),
@@ -1135,9 +1145,10 @@ module l1d_lookup_pipe
 
   assign ready_next = !hold_valid_next && 32'(queue_free_count) >= QUEUE_RESERVE;
 
+  // aborted stores count as well: they keep their line's order and may pass S3 after a later COMMIT
   assign tx_stores_in_flight = skid_tx_store || queue_tx_store
-                               || (s2_valid && s2_request.tx && s2_request.store && !s2_killed)
-                               || (s3_valid && s3_request.tx && s3_request.store && !s3_killed);
+                               || (s2_valid && s2_request.tx && s2_request.store)
+                               || (s3_valid && s3_request.tx && s3_request.store);
 
   // the busy ways as the live entries give them
   logic [WAYS-1:0] busy_ways_live;

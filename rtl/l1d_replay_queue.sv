@@ -175,7 +175,7 @@ module l1d_replay_queue
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       eligible[i] = slot_state_q[i] == SLOT_READY
-                    && (killed_q[i] || !pred_valid_q[i] || slot_state_q[pred_slot_q[i]] == SLOT_INFLIGHT);
+                    && (!pred_valid_q[i] || slot_state_q[pred_slot_q[i]] == SLOT_INFLIGHT);
     end
     if (candidate_valid_q) eligible = eligible & ~candidate_onehot_q;
 
@@ -224,7 +224,7 @@ module l1d_replay_queue
         replay_pending[release_id_q[i]] = 1'b1;
         release_pending[release_id_q[i]] = 1'b1;
       end
-      if (occupied[i] && request_q[i].tx && request_q[i].store && !killed_q[i]) tx_store_waiting = 1'b1;
+      if (occupied[i] && request_q[i].tx && request_q[i].store) tx_store_waiting = 1'b1;
     end
   end
 
@@ -322,7 +322,7 @@ module l1d_replay_queue
           killed_q[i] <= s3_killed;
         end
 
-        // rollback: transactional requests answer at once
+        // rollback: transactional requests stop waiting and answer in their line's order
         if (abort_rollback) begin
           if (insert && insert_slot[i]) begin
             if (s3_request.tx) begin

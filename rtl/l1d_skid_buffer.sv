@@ -62,8 +62,8 @@ module l1d_skid_buffer
   // a copy of hold_valid_q for the arbitration, so that the request select alone loads the first
   assign hold_valid = hold_busy_q;
 
-  assign tx_store_waiting = (hold_valid_q && hold_request_q.tx && hold_request_q.store && !hold_killed_q)
-                            || (input_present && in_request.tx && in_request.store && !input_killed);
+  assign tx_store_waiting = (hold_valid_q && hold_request_q.tx && hold_request_q.store)
+                            || (input_present && in_request.tx && in_request.store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5491,6 +5491,95 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A transactional request answered TX_ABORTED after a rollback still completes after the older
+  // requests of its line: a transactional store to X waiting for its fill, and a plain load of Y
+  // waiting for a victim, each with a younger transactional load of its line behind it.
+  task automatic case_f27_aborted_answer_order();
+    line_addr_t x, y, z, blockers[$];
+    longint base, store_serial, load_serial, abort_serial, plain_serial, tx_serial, serial;
+    int notices;
+
+    start_case("f27_aborted_answer_order", 0, 12);
+    x = fresh_line(5);
+    l2.held_lines[x] = 1;
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    store_serial = store_word(line_base(x), random64(), 1'b1, 0, base);
+    load_serial = load(line_base(x) + 52'd8, 1'b1, 0, base + 7);
+    abort_serial = command(OP_ABORT, base + 13);
+    wait_command(abort_serial);
+    wait_edges(20);
+    l2.held_lines.delete(x);
+    wait_request(store_serial, 600);
+    wait_request(load_serial, 600);
+    check_accept_edge(lsu.results[store_serial].accept_edge, base, "transactional store");
+    check_accept_edge(lsu.results[load_serial].accept_edge, base + 7, "transactional load");
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base + 13, "ABORT");
+    check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN, "the store sent no OWN");
+    check_case(lsu.results[store_serial].done && lsu.results[store_serial].status == STATUS_TX_ABORTED,
+               "the transactional store not answered TX_ABORTED");
+    check_case(lsu.results[load_serial].done && lsu.results[load_serial].status == STATUS_TX_ABORTED,
+               "the transactional load not answered TX_ABORTED");
+    check_case(lsu.results[load_serial].answer_edge > lsu.results[store_serial].answer_edge,
+               $sformatf("the load answered at edge %0d, before the older store at edge %0d",
+                         lsu.results[load_serial].answer_edge, lsu.results[store_serial].answer_edge));
+    quiesce();
+
+    busy_every_way(3, blockers);
+    y = fresh_line(3);
+    plain_serial = load(line_base(y));
+    wait_edges(12);
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    tx_serial = load(line_base(y) + 52'd8, 1'b1, 0, base);
+    abort_serial = command(OP_ABORT, base + 6);
+    wait_command(abort_serial);
+    wait_edges(20);
+    release_lines(blockers);
+    wait_request(plain_serial, 600);
+    wait_request(tx_serial, 600);
+    check_accept_edge(lsu.results[tx_serial].accept_edge, base, "transactional load of Y");
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base + 6, "second ABORT");
+    check_case(answered_ok(plain_serial) && first_word(plain_serial) == l2_word(y, 0),
+               "the plain load of Y not answered OK with the L2's word");
+    check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+               "the transactional load of Y not answered TX_ABORTED");
+    check_case(lsu.results[tx_serial].answer_edge > lsu.results[plain_serial].answer_edge,
+               $sformatf("the transactional load answered at edge %0d, before the older plain load at edge %0d",
+                         lsu.results[tx_serial].answer_edge, lsu.results[plain_serial].answer_edge));
+    quiesce();
+
+    // the same after a block abort, with the transactional load accepted in the ABORTED state and
+    // the ACK sent while it waits
+    z = fresh_line(5);
+    bring_line(z);
+    busy_every_way(3, blockers);
+    y = fresh_line(3);
+    plain_serial = load(line_base(y));
+    wait_edges(12);
+    do_command(OP_BEGIN);
+    serial = load(line_base(z), 1'b1);
+    wait_request(serial);
+    notices = cmt.notices.size();
+    configure(0, 0);
+    snoop_and_wait(SNOOP_WRITE, z, 16'h0001);
+    wait_notice(notices);
+    tx_serial = load(line_base(y) + 52'd8, 1'b1);
+    wait_edges(12);
+    do_command(OP_ACK);
+    wait_edges(20);
+    release_lines(blockers);
+    wait_request(plain_serial, 600);
+    wait_request(tx_serial, 600);
+    check_case(new_notice(notices, 9, z), "bench: no NOTICE 9 for the WRITE on Z");
+    check_case(answered_ok(plain_serial), "the plain load of the third line not answered OK");
+    check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+               "the transactional load accepted in the ABORTED state not answered TX_ABORTED");
+    check_case(lsu.results[tx_serial].answer_edge > lsu.results[plain_serial].answer_edge,
+               $sformatf("the load accepted in the ABORTED state answered at edge %0d, before the older plain load at edge %0d",
+                         lsu.results[tx_serial].answer_edge, lsu.results[plain_serial].answer_edge));
+  endtask
+
   // Every way of a set in E. Loads of new lines take all ways but the last one filled while the L2
   // holds their fills. A load of one more new line must miss into that way at once.
   task automatic case_f28_victim_wait();
@@ -5582,6 +5671,7 @@ module weever_l1d_tb;
       "sr6_waiting_outside_mask": case_sr6_waiting_outside_mask();
       "sr6_store_word14_once": case_sr6_store_word14_once();
       "f25_plain_kill_mark": case_f25_plain_kill_mark();
+      "f27_aborted_answer_order": case_f27_aborted_answer_order();
       "f28_victim_wait": case_f28_victim_wait();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
@@ -5656,8 +5746,8 @@ module weever_l1d_tb;
                         "sr6_waiting_outside_mask", "sr6_store_word14_once",
                         "f8_once_secured_regain", "f9_plain_after_answer", "f11_commit_under_loads",
                         "f11_lost_line_loads", "f13_snoop_between_scans", "f14_once_regains_fill_entries",
-                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f28_victim_wait",
-                        "f25_plain_kill_mark"};
+                        "f15_entries_held_by_secured_misses", "sr5_held_once_snooped", "f25_plain_kill_mark",
+                        "f27_aborted_answer_order", "f28_victim_wait"};
     string only;
 
     only = "";
