@@ -767,6 +767,19 @@ cases below.
        cleared flags. Directed case ``f24_commit_abort_in_s3`` moves the COMMIT around
        the clear for both causes. The load answered TX_ABORTED with the COMMIT answered
        0 at one offset of each before the fix, and is now served as a plain load there.
+   * - F-25
+     - serious
+     - Hang after a rollback. A plain request in S1 or S2 in the rollback cycle, or taken
+       from the skid buffer at the edge that ends it, was marked as killed like a
+       transactional one, and the replay queue replays a killed request whatever its place
+       in its line's order. At 4 ways a plain store behind an older load of its line that
+       waited for a victim went round the pipe every 4 cycles. With a second such store a
+       store of the set was always in S1 to S3, so the fill beats that would free a way were
+       never written, and no response, answer, miss or castout left the block again.
+     - Fixed in the RTL (only a transactional request carries the mark into S3 and the
+       replay queue). Directed case ``f25_plain_kill_mark`` at the bench's way count, with
+       every way of the set busy: the load and both stores were never answered before the
+       fix, and now answer in order.
    * - F-26
      - serious
      - At 4 ways with castout credits returned slowly, a CLEAN in miss entry 10 never
@@ -780,6 +793,30 @@ cases below.
      - Directed case ``f26_castout_job_order``: with one castout credit out at a time and
        40 loads with M victims, the CLEAN of entry 10 left behind 34 CASTOUTs before the
        fix and behind 9 since, at 8 and at 4 ways.
+   * - F-27
+     - minor
+     - TX_ABORTED answers left out of their line's order. The replay queue replays a killed
+       request whatever its place in the order, and S3 answers an aborted request even with
+       older requests of its line waiting. After a core ABORT a transactional load was
+       answered before an older transactional store of its line that waited for its fill,
+       and random runs answered TX_ABORTED ahead of an older plain request of the line.
+     - Fixed in the RTL (a killed request waits for the older requests of its line like any
+       other, an aborted request in S3 with older requests waiting goes back to the queue, and
+       one found in the ABORTED state keeps its mark past the ACK). An aborted store can now
+       pass S3 after a later COMMIT is offered, and that COMMIT waits for it (Commit and stores
+       in flight). Directed case ``f27_aborted_answer_order``: an older transactional store,
+       an older plain load waiting for a victim, and the same after a block abort.
+   * - F-28
+     - minor
+     - A miss waited for unrelated fills although a way was allowed. The hold on a filled
+       way followed the way of the entry's previous fill as soon as a request waited for
+       the entry's next fill. At 4 ways a load of a fourth new line sent no miss until three
+       held fills of its set were installed 2,000 cycles later, although way 3 was E,
+       untracked, with no busy entry and no released request.
+     - Fixed in the RTL (only the requests that a fill has released hold its way). Directed
+       case ``f28_victim_wait`` at the bench's way count: with 7 (3) fills of the set held,
+       the load of one more new line sent no miss before the fix and now misses into the
+       last way filled.
    * - F-29
      - minor
      - The entry of a CLEAN was freed at the edge at which its last beat left, and the line

@@ -47,6 +47,7 @@ module l1d_replay_queue
   input  logic                  commit_clear,
 
   output logic [15:0]           replay_pending,
+  output logic [15:0]           release_pending,
   output logic                  tx_store_waiting
 );
 
@@ -174,7 +175,7 @@ module l1d_replay_queue
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       eligible[i] = slot_state_q[i] == SLOT_READY
-                    && (killed_q[i] || !pred_valid_q[i] || slot_state_q[pred_slot_q[i]] == SLOT_INFLIGHT);
+                    && (!pred_valid_q[i] || slot_state_q[pred_slot_q[i]] == SLOT_INFLIGHT);
     end
     if (candidate_valid_q) eligible = eligible & ~candidate_onehot_q;
 
@@ -212,13 +213,18 @@ module l1d_replay_queue
   assign candidate_partial = candidate_partial_q;
   assign candidate_killed = |(killed_q & candidate_onehot_q);
 
+  // entries with requests waiting for their fill or released by it, and those released alone
   always_comb begin
     replay_pending = '0;
+    release_pending = '0;
     tx_store_waiting = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_state_q[i] == SLOT_WAIT && wait_kind_q[i] == WAIT_DONE) replay_pending[wait_id_q[i]] = 1'b1;
-      if (occupied[i] && release_valid_q[i]) replay_pending[release_id_q[i]] = 1'b1;
-      if (occupied[i] && request_q[i].tx && request_q[i].store && !killed_q[i]) tx_store_waiting = 1'b1;
+      if (occupied[i] && release_valid_q[i]) begin
+        replay_pending[release_id_q[i]] = 1'b1;
+        release_pending[release_id_q[i]] = 1'b1;
+      end
+      if (occupied[i] && request_q[i].tx && request_q[i].store) tx_store_waiting = 1'b1;
     end
   end
 
@@ -316,7 +322,7 @@ module l1d_replay_queue
           killed_q[i] <= s3_killed;
         end
 
-        // rollback: transactional requests answer at once
+        // rollback: transactional requests stop waiting and answer in their line's order
         if (abort_rollback) begin
           if (insert && insert_slot[i]) begin
             if (s3_request.tx) begin

@@ -6406,6 +6406,218 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Every way of the set gets a busy miss entry: transactional loads of new lines whose fills the
+  // L2 holds, dropped by an ABORT so that none of them waits in the replay queue.
+  task automatic busy_every_way(int set, output line_addr_t blockers[$]);
+    int misses_before;
+    blockers.delete();
+    do_command(OP_BEGIN);
+    misses_before = l2.misses_seen;
+    for (int way = 0; way < WAYS; way++) begin
+      blockers.push_back(fresh_line(set));
+      l2.held_lines[blockers[way]] = 1;
+      void'(load(line_base(blockers[way]), 1'b1));
+    end
+    for (int waited = 0; waited < 400 && l2.misses_seen < misses_before + WAYS; waited++)
+      @(negedge clk);
+    check_case(l2.misses_seen == misses_before + WAYS, "bench: the loads that keep the ways busy sent no miss");
+    do_command(OP_ABORT);
+    wait_lsu_idle();
+  endtask
+
+  function automatic void release_lines(line_addr_t lines[$]);
+    foreach (lines[i])
+      l2.held_lines.delete(lines[i]);
+  endfunction
+
+  // A plain load of L waits for a victim, every way of its set being busy. Two plain stores to
+  // L wait behind it, accepted around the rollback of a core ABORT, so that they pass S1 or S2
+  // in the rollback cycle or are taken at the edge that ends it. They must keep their place
+  // behind the load: the fills of the set are then written, the load misses and is answered, and
+  // the stores follow.
+  task automatic case_f25_plain_kill_mark();
+    line_addr_t blockers[$], line;
+    bit [63:0] old_word, values[2];
+    longint base, load_serial, store_serials[2], abort_serial, reads[2];
+
+    start_case("f25_plain_kill_mark", 0, 12);
+    busy_every_way(3, blockers);
+    line = fresh_line(3);
+    old_word = l2_word(line, 0);
+    load_serial = load(line_base(line));
+    wait_edges(12);
+    check_case(!lsu.results[load_serial].done && misses_of(line) == 0,
+               "bench: the load of L did not wait for a victim");
+
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    abort_serial = command(OP_ABORT, base);
+    foreach (values[k]) begin
+      values[k] = ~l2_word(line, k + 1);
+      store_serials[k] = store_word(line_base(line) + 52'(8 * (k + 1)), values[k], 1'b0, 0, base + 1 + k);
+    end
+    wait_command(abort_serial);
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base, "ABORT");
+    foreach (store_serials[k])
+      check_accept_edge(lsu.results[store_serials[k]].accept_edge, base + 1 + k, $sformatf("plain store %0d", k));
+    wait_edges(20);
+    release_lines(blockers);
+
+    wait_request(load_serial, 600);
+    foreach (store_serials[k])
+      wait_request(store_serials[k], 600);
+    check_case(answered_ok(load_serial) && first_word(load_serial) == old_word,
+               $sformatf("the load of L waiting for a victim returned %h (done %0d), the L2 holds %h",
+                         first_word(load_serial), lsu.results[load_serial].done, old_word));
+    check_case(misses_of(line) == 1, $sformatf("L sent %0d misses, expected 1", misses_of(line)));
+    foreach (store_serials[k]) begin
+      check_case(answered_ok(store_serials[k]), $sformatf("plain store %0d to L not answered OK", k));
+      check_case(!lsu.results[load_serial].done || !lsu.results[store_serials[k]].done ||
+                 lsu.results[store_serials[k]].answer_edge > lsu.results[load_serial].answer_edge,
+                 $sformatf("plain store %0d answered at edge %0d, before the older load at edge %0d", k,
+                           lsu.results[store_serials[k]].answer_edge, lsu.results[load_serial].answer_edge));
+    end
+    foreach (reads[k])
+      reads[k] = load(line_base(line) + 52'(8 * (k + 1)));
+    foreach (reads[k]) begin
+      wait_request(reads[k], 600);
+      check_case(answered_ok(reads[k]) && first_word(reads[k]) == values[k],
+                 $sformatf("word %0d of L reads %h, the store wrote %h", k + 1, first_word(reads[k]), values[k]));
+    end
+  endtask
+
+  // A transactional request answered TX_ABORTED after a rollback still completes after the older
+  // requests of its line: a transactional store to X waiting for its fill, and a plain load of Y
+  // waiting for a victim, each with a younger transactional load of its line behind it.
+  task automatic case_f27_aborted_answer_order();
+    line_addr_t x, y, z, blockers[$];
+    longint base, store_serial, load_serial, abort_serial, plain_serial, tx_serial, serial;
+    int notices;
+
+    start_case("f27_aborted_answer_order", 0, 12);
+    x = fresh_line(5);
+    l2.held_lines[x] = 1;
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    store_serial = store_word(line_base(x), random64(), 1'b1, 0, base);
+    load_serial = load(line_base(x) + 52'd8, 1'b1, 0, base + 7);
+    abort_serial = command(OP_ABORT, base + 13);
+    wait_command(abort_serial);
+    wait_edges(20);
+    l2.held_lines.delete(x);
+    wait_request(store_serial, 600);
+    wait_request(load_serial, 600);
+    check_accept_edge(lsu.results[store_serial].accept_edge, base, "transactional store");
+    check_accept_edge(lsu.results[load_serial].accept_edge, base + 7, "transactional load");
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base + 13, "ABORT");
+    check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN, "the store sent no OWN");
+    check_case(lsu.results[store_serial].done && lsu.results[store_serial].status == STATUS_TX_ABORTED,
+               "the transactional store not answered TX_ABORTED");
+    check_case(lsu.results[load_serial].done && lsu.results[load_serial].status == STATUS_TX_ABORTED,
+               "the transactional load not answered TX_ABORTED");
+    check_case(lsu.results[load_serial].answer_edge > lsu.results[store_serial].answer_edge,
+               $sformatf("the load answered at edge %0d, before the older store at edge %0d",
+                         lsu.results[load_serial].answer_edge, lsu.results[store_serial].answer_edge));
+    quiesce();
+
+    busy_every_way(3, blockers);
+    y = fresh_line(3);
+    plain_serial = load(line_base(y));
+    wait_edges(12);
+    do_command(OP_BEGIN);
+    base = now_edge + 8;
+    tx_serial = load(line_base(y) + 52'd8, 1'b1, 0, base);
+    abort_serial = command(OP_ABORT, base + 6);
+    wait_command(abort_serial);
+    wait_edges(20);
+    release_lines(blockers);
+    wait_request(plain_serial, 600);
+    wait_request(tx_serial, 600);
+    check_accept_edge(lsu.results[tx_serial].accept_edge, base, "transactional load of Y");
+    check_accept_edge(cmt.results[abort_serial].accept_edge, base + 6, "second ABORT");
+    check_case(answered_ok(plain_serial) && first_word(plain_serial) == l2_word(y, 0),
+               "the plain load of Y not answered OK with the L2's word");
+    check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+               "the transactional load of Y not answered TX_ABORTED");
+    check_case(lsu.results[tx_serial].answer_edge > lsu.results[plain_serial].answer_edge,
+               $sformatf("the transactional load answered at edge %0d, before the older plain load at edge %0d",
+                         lsu.results[tx_serial].answer_edge, lsu.results[plain_serial].answer_edge));
+    quiesce();
+
+    // the same after a block abort, with the transactional load accepted in the ABORTED state and
+    // the ACK sent while it waits
+    z = fresh_line(5);
+    bring_line(z);
+    busy_every_way(3, blockers);
+    y = fresh_line(3);
+    plain_serial = load(line_base(y));
+    wait_edges(12);
+    do_command(OP_BEGIN);
+    serial = load(line_base(z), 1'b1);
+    wait_request(serial);
+    notices = cmt.notices.size();
+    configure(0, 0);
+    snoop_and_wait(SNOOP_WRITE, z, 16'h0001);
+    wait_notice(notices);
+    tx_serial = load(line_base(y) + 52'd8, 1'b1);
+    wait_edges(12);
+    do_command(OP_ACK);
+    wait_edges(20);
+    release_lines(blockers);
+    wait_request(plain_serial, 600);
+    wait_request(tx_serial, 600);
+    check_case(new_notice(notices, 9, z), "bench: no NOTICE 9 for the WRITE on Z");
+    check_case(answered_ok(plain_serial), "the plain load of the third line not answered OK");
+    check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+               "the transactional load accepted in the ABORTED state not answered TX_ABORTED");
+    check_case(lsu.results[tx_serial].answer_edge > lsu.results[plain_serial].answer_edge,
+               $sformatf("the load accepted in the ABORTED state answered at edge %0d, before the older plain load at edge %0d",
+                         lsu.results[tx_serial].answer_edge, lsu.results[plain_serial].answer_edge));
+  endtask
+
+  // Every way of a set in E. Loads of new lines take all ways but the last one filled while the L2
+  // holds their fills. A load of one more new line must miss into that way at once.
+  task automatic case_f28_victim_wait();
+    line_addr_t filled[$], waiting[$], line;
+    int last_way, misses_before;
+    longint serial;
+    bit [WAYS-1:0] ways_seen;
+
+    start_case("f28_victim_wait", 0, 12);
+    ways_seen = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      filled.push_back(fresh_line(3));
+      bring_line(filled[way]);
+      last_way = l2.find_way(filled[way]);
+      if (last_way >= 0)
+        ways_seen[last_way] = 1'b1;
+    end
+    check_case(&ways_seen, $sformatf("bench: the set holds the new lines in ways %b only", ways_seen));
+
+    misses_before = l2.misses_seen;
+    for (int k = 0; k < WAYS - 1; k++) begin
+      waiting.push_back(fresh_line(3));
+      l2.held_lines[waiting[k]] = 1;
+      void'(load(line_base(waiting[k])));
+      wait_misses(waiting[k], 1, 40);
+    end
+    check_case(l2.misses_seen == misses_before + WAYS - 1, "bench: the loads of new lines sent too few misses");
+    foreach (waiting[k])
+      check_case(l2.find_way(waiting[k]) != last_way,
+                 $sformatf("bench: new line %0d took the last filled way %0d", k, last_way));
+
+    line = fresh_line(3);
+    serial = load(line_base(line));
+    wait_misses(line, 1, 40);
+    check_case(misses_of(line) == 1,
+               $sformatf("no miss for the new line 40 edges after it was offered, way %0d being E and untracked", last_way));
+    check_case(misses_of(line) == 0 || l2.find_way(line) == last_way,
+               $sformatf("the new line went to way %0d, way %0d expected", l2.find_way(line), last_way));
+    release_lines(waiting);
+    wait_request(serial, 600);
+    check_case(answered_ok(serial) && first_word(serial) == l2_word(line, 0), "the load of the new line not answered OK");
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6466,6 +6678,9 @@ module weever_l1d_tb;
       "f26_castout_job_order": case_f26_castout_job_order();
       "f29_clean_done_victim": case_f29_clean_done_victim();
       "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
+      "f25_plain_kill_mark": case_f25_plain_kill_mark();
+      "f27_aborted_answer_order": case_f27_aborted_answer_order();
+      "f28_victim_wait": case_f28_victim_wait();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -6543,7 +6758,8 @@ module weever_l1d_tb;
                         "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
                         "f21_once_rollback_check", "f20_rollback_snoop", "f20_rollback_cycle_snoop",
                         "f22_snoop_during_refetch", "f23_commit_once_own", "f24_commit_abort_in_s3",
-                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold"};
+                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold",
+                        "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait"};
     string only;
 
     only = "";
