@@ -10,7 +10,7 @@ define need_stage
 	@test -n "$(CHECK_STAGE)" || { echo "$@: FAIL, no placed database in $(BUILD_DIR)"; exit 1; }
 endef
 
-.PHONY: leakage ways4-bench review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence
+.PHONY: leakage ways4-bench review-cases checks scan-sim x-check clock-report clock-gating floorplan-check equivalence fixed-cases
 checks: scan-sim x-check clock-report clock-gating floorplan-check equivalence
 
 scan-sim:
@@ -66,3 +66,14 @@ review-cases:
 # the bench's runs at 4 ways, which the release does not ship, against their listed misses
 ways4-bench:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/ways4_bench.sh tests/listed_misses_ways4.txt
+
+# directed cases of the findings fixed since release 1.1, on its RTL and on this one, outside CI
+FIXED_SINCE = v1.1
+FIXED_CASES = f11_lost_line_loads f20_rollback_install f20_rollback_waiting f20_rollback_load_alloc \
+  f20_rollback_miss_id f20_rollback_snoop f20_rollback_cycle_snoop f21_once_rollback_check \
+  f22_snoop_during_refetch f23_commit_once_own f24_commit_abort_in_s3 f25_plain_kill_mark \
+  f26_castout_job_order f27_aborted_answer_order f28_victim_wait f29_clean_done_victim \
+  f30_castout_snoop_hold
+
+fixed-cases:
+	SIMULATE_TEST=$(SIMULATE_TEST) scripts/fixed_cases.sh $(FIXED_SINCE) $(FIXED_CASES)
