@@ -26,6 +26,7 @@ set slvt_limit 0.32
 
 # routing
 set route_threads 8
+set marker_rounds 3
 set pin_column_masters {fakeregfile_128x64}
 set pin_column_layer M5
 set pin_column_margin 0.096

@@ -75,6 +75,29 @@ repair_routed_design $platform/rcx_patterns.rules $setup_margin $hold_margin
 
 # the repair routes again without writing the router's report, so the markers are counted anew
 count_route_violations $build/5_route_drc.rpt
+
+# a knot that the router's rounds leave is cleared by taking the wires of its nets and routing
+# them again from their guides; a marker left after these rounds stays in the report
+set block [ord::get_db_block]
+for {set round 1} {$round <= $marker_rounds} {incr round} {
+  set report [open $build/5_route_drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+  close $report
+  if {$nets eq {}} break
+  foreach name $nets {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route: wires of [$net getName] taken for a marker, round $round"
+  }
+  detailed_route -output_drc $build/5_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+  count_route_violations $build/5_route_drc.rpt
+}
 write_db $build/5_route.odb
 
 # timing on extracted wires
