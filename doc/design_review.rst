@@ -792,7 +792,9 @@ cases below.
        their priority and are not counted in that bound.
      - Directed case ``f26_castout_job_order``: with one castout credit out at a time and
        40 loads with M victims, the CLEAN of entry 10 left behind 34 CASTOUTs before the
-       fix and behind 9 since, at 8 and at 4 ways.
+       fix and behind 9 since, at 8 and at 4 ways. Directed case ``f26_castout_turn_order``
+       checks the order of six CASTOUT jobs by entry, 2 0 1 3 4 5 before the fix and
+       2 3 4 5 0 1 since.
    * - F-27
      - minor
      - TX_ABORTED answers left out of their line's order. The replay queue replays a killed

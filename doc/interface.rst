@@ -1370,8 +1370,11 @@ Snoop and castout
 The castout buffer holds one line. A castout job (CASTOUT, CLEAN, SNOOP_DATA,
 ONCE_WRITEBACK) starts only after the previous line's last beat has left. Snoop-data
 jobs wait in a queue of 4 and start ahead of the jobs of miss entries. The jobs of miss
-entries start in turn. Once an entry's job waits, at most 15 jobs of other entries start
-before it, besides the snoop-data jobs. A snoop to a set and way whose line has been
+entries start in turn, each for the lowest-numbered waiting entry above the entry whose job
+started last, wrapping round after entry 15. The first job after a reset starts for the
+lowest-numbered waiting entry. Entries are numbered as ``l2_miss_id`` names them. Once an
+entry's job waits, at most 15 jobs of other entries start before it, besides the
+snoop-data jobs. A snoop to a set and way whose line has been
 given up (a victim castout or ONCE writeback that has not sent its last beat) is
 answered ACCEPT with data 1, and the castout or writeback carries the data under its own
 kind. No SNOOP_DATA follows. Once the last beat has been sent, the snoop is answered

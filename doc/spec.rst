@@ -178,11 +178,12 @@ line. CLEAN and ONCE_WRITEBACK jobs take the address from their miss entry and r
 the beats. The castout buffer holds one line and starts a job only after the previous
 line's last beat has left, and snoop-data jobs wait in a queue of 4 ahead of the
 entries' jobs. The entries' jobs start round robin from the entry above the one started
-last. A beat is not sent in the mask read cycle or in the decision cycle of a snoop to
-the job's set and way. The first compare is made against the snoop checker's capture
-registers, which keeps the ONCE check's entry pick off the send path. A CLEAN entry is
-freed at the edge at which its line becomes E, the edge after the last beat is loaded
-into ``l2_co``, so that no miss takes the line as a dirty victim in the cycle between.
+last, and that pointer is loaded only when an entry's job starts. A beat is not sent in
+the mask read cycle or in the decision cycle of a snoop to the job's set and way. The
+first compare is made against the snoop checker's capture registers, which keeps the
+ONCE check's entry pick off the send path. A CLEAN entry is freed at the edge at which
+its line becomes E, the edge after the last beat is loaded into ``l2_co``, so that no
+miss takes the line as a dirty victim in the cycle between.
 Fill beats are written in arrival order, and a beat waits while a castout job of its set
 and way has not read its line. A miss request waits while a castout job of its set has
 not sent its last beat, and an order matrix over the 16 entries sends the miss requests
@@ -846,8 +847,10 @@ behind clock gates).
 
 The mutants check of sign-off left four survivors on the frozen RTL, and in the release
 runs three on the RTL with the fixes of the design review: the kill flag of slot 15 and
-the regain acceptance again, and a bit of the SR-6 cover. Each is answered by a directed
-case, a proof or an argument, and the design was not changed for any of them:
+the regain acceptance again, and a bit of the SR-6 cover. On the RTL with the round robin
+of the castout buffer it also left that round robin's pointer loaded in every cycle. Each
+is answered by a directed case, a proof or an argument, and the design was not changed for
+any of them:
 
 .. list-table::
    :header-rows: 1
@@ -890,3 +893,11 @@ case, a proof or an argument, and the design was not changed for any of them:
        again, so no output changes. A proof needs this argument as an invariant over each
        entry's history since the reset, because the fields of the two designs differ for
        as long as the entry stays free.
+   * - ``l1d_castout_buffer.sv:175``, the round-robin pointer of the entries' jobs loaded
+       in every cycle, not only when a job starts
+     - Caught by ``f26_castout_turn_order``. Five miss entries wait behind a CASTOUT that
+       has no credits, and their jobs must start in the order 3, 4, 5, 0, 1 after entry 2.
+       The mutant's pointer moves over the waiting entries while the job is under way, so
+       the order depends on the job's length. The case returns the credits one cycle later
+       in a second variant, which moves the mutant's first pick, so the mutant cannot
+       pass both. It fails both, with the orders 2 0 3 4 1 5 and 2 4 0 1 5 3.

@@ -6010,6 +6010,121 @@ module weever_l1d_tb;
     quiesce();
   endtask
 
+  // Two loads whose fills are held take entries 0 and 1, and four loads with M victims take entries 2
+  // to 5 while the castout credits are held, so the job of entry 2 sits in the buffer. The held fills
+  // come in and two more loads with M victims take entries 0 and 1. The credits return one edge later
+  // in the second variant, so a pick that drifts while a job is under way differs in one of the two.
+  task automatic case_f26_castout_turn_order();
+    localparam int FIRST_SET = 4;
+    localparam int LOADS = 6;
+    localparam int EARLY_LOADS = 4;
+    localparam int SETTLE = 12;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      line_addr_t held[2];
+      line_addr_t lines[LOADS];
+      longint held_serials[2];
+      longint serials[LOADS];
+      longint since;
+      int miss_id[line_addr_t];
+      int started[$], expected[$], later[$];
+      bit seen[line_addr_t];
+      string what, started_text, expected_text;
+
+      what = $sformatf("credits back %0d edges after the last load", SETTLE + variant);
+      start_case("f26_castout_turn_order", 1'b1);
+
+      // every way of the victim sets holds an M line
+      for (int k = 0; k < WAYS; k++) begin
+        for (int set = 0; set < LOADS; set++)
+          void'(store_word(line_base(fresh_line(FIRST_SET + set)), random64()));
+        quiesce();
+      end
+      since = now_edge;
+
+      // entries 0 and 1 wait for fills, entries 2 to 5 for the castout buffer
+      foreach (held[i]) begin
+        held[i] = fresh_line();
+        l2.held_lines[held[i]] = 1;
+        held_serials[i] = load(line_base(held[i]));
+      end
+      wait_misses(held[1], 1);
+      for (int k = 0; k < EARLY_LOADS; k++) begin
+        lines[k] = fresh_line(FIRST_SET + k);
+        serials[k] = load(line_base(lines[k]));
+      end
+      wait_edges(SETTLE);
+
+      // entries 0 and 1 come free and take two more victims
+      l2.held_lines.delete();
+      foreach (held_serials[i])
+        wait_request(held_serials[i]);
+      wait_edges(4);
+      for (int k = EARLY_LOADS; k < LOADS; k++) begin
+        lines[k] = fresh_line(FIRST_SET + k);
+        serials[k] = load(line_base(lines[k]));
+      end
+      for (int waited = 0; waited < 40 && lsu.results[serials[LOADS - 1]].accept_edge == 0; waited++)
+        @(negedge clk);
+      wait_edges(SETTLE + variant);
+      foreach (lines[k])
+        check_case(misses_of(lines[k]) == 0 && !castout_of(lines[k], CO_CASTOUT),
+                   $sformatf("bench: %s: the miss of load %0d left before the credits", what, k));
+
+      // entry of each load from its miss id
+      l2.hold_co_credits = 0;
+      for (int waited = 0; waited < 1000 && miss_id.num() < LOADS; waited++) begin
+        @(negedge clk);
+        if (l2_miss_valid === 1'b1)
+          foreach (lines[k])
+            if (l2_miss_addr == lines[k])
+              miss_id[lines[k]] = int'(l2_miss_id);
+      end
+      foreach (serials[k]) begin
+        wait_request(serials[k]);
+        check_case(answered_ok(serials[k]), $sformatf("%s: load %0d not answered OK", what, k));
+      end
+      check_case(miss_id.num() == LOADS, $sformatf("bench: %s: %0d of %0d misses seen", what, miss_id.num(), LOADS));
+      if (miss_id.num() < LOADS)
+        continue;
+
+      // castout jobs in the order of their first beats, named by the entry of the load of their set
+      foreach (co_beats[i])
+        if (co_beats[i].at_edge > since && co_beats[i].kind == CO_CASTOUT && !seen.exists(co_beats[i].line)) begin
+          seen[co_beats[i].line] = 1;
+          foreach (lines[k])
+            if (set_of_line(lines[k]) == set_of_line(co_beats[i].line))
+              started.push_back(miss_id[lines[k]]);
+        end
+
+      // the job under way, then the lowest waiting entry above the one started last, wrapping round
+      expected.push_back(miss_id[lines[0]]);
+      for (int k = 1; k < LOADS; k++)
+        later.push_back(miss_id[lines[k]]);
+      later.sort();
+      foreach (later[k])
+        if (later[k] > expected[0])
+          expected.push_back(later[k]);
+      foreach (later[k])
+        if (later[k] < expected[0])
+          expected.push_back(later[k]);
+
+      started_text = "";
+      foreach (started[k])
+        started_text = $sformatf("%s %0d", started_text, started[k]);
+      expected_text = "";
+      foreach (expected[k])
+        expected_text = $sformatf("%s %0d", expected_text, expected[k]);
+      $display("%s: %s: CASTOUT jobs started for entries%s, expected%s", case_name, what, started_text,
+               expected_text);
+      check_case(started.size() == LOADS, $sformatf("%s: %0d CASTOUTs for %0d loads with M victims", what,
+                                                    started.size(), LOADS));
+      check_case(started == expected, $sformatf("%s: CASTOUT jobs started for entries%s, expected%s", what,
+                                                started_text, expected_text));
+      quiesce();
+    end
+  endtask
+
   // L is M and its CLEAN waits for castout credits. The other seven ways of L's set are tracked, and
   // touched last so that the victim pointer leads to L's way. The credits return and a load of a new
   // line Z of the set is offered a few edges later, so that Z's S3 cycle meets the last CLEAN beat.
@@ -6676,6 +6791,7 @@ module weever_l1d_tb;
       "f20_rollback_miss_id": case_f20_rollback_miss_id();
       "f21_once_rollback_check": case_f21_once_rollback_check();
       "f26_castout_job_order": case_f26_castout_job_order();
+      "f26_castout_turn_order": case_f26_castout_turn_order();
       "f29_clean_done_victim": case_f29_clean_done_victim();
       "f30_castout_snoop_hold": case_f30_castout_snoop_hold();
       "f25_plain_kill_mark": case_f25_plain_kill_mark();
@@ -6758,7 +6874,8 @@ module weever_l1d_tb;
                         "f20_rollback_waiting", "f20_rollback_load_alloc", "f20_rollback_miss_id",
                         "f21_once_rollback_check", "f20_rollback_snoop", "f20_rollback_cycle_snoop",
                         "f22_snoop_during_refetch", "f23_commit_once_own", "f24_commit_abort_in_s3",
-                        "f26_castout_job_order", "f29_clean_done_victim", "f30_castout_snoop_hold",
+                        "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
+                        "f30_castout_snoop_hold",
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait"};
     string only;
 
