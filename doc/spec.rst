@@ -823,11 +823,11 @@ these first errors:
    * - run
      - first error
    * - clean
-     - ``ERROR edge 3100: a clean cost 10 lookup slots, at most 8 allowed``
+     - ``ERROR edge 3108: store behind a clean took 27 cycles, at most 24 allowed``
    * - stolen
-     - ``ERROR edge 6502: unexpected overflow abort 7 at 002468a00a080``
+     - ``ERROR edge 6481: unexpected overflow abort 7 at 002468a00a080``
    * - review
-     - ``ERROR edge 5623: bench: set 10 holds no line in an even way``
+     - ``ERROR edge 5624: bench: set 10 holds no line in an even way``
 
 The stolen run's transactions read up to 7 lines of one set, so at 4 ways they meet the
 overflow abort that the interface requires, which the run does not expect. The review run
