@@ -709,7 +709,7 @@ cases below.
        rollback cycle itself, while the entry is not yet marked cancelled, finds the written
        line counted as invalid. Stated in the interface (Rollback and the ABORTED state,
        Snoop and fill to the same way).
-     - Directed cases ``f20_rollback_install``, ``f20_rollback_waiting``,
+       Directed cases ``f20_rollback_install``, ``f20_rollback_waiting``,
        ``f20_rollback_miss_id``, ``f20_rollback_load_alloc``, ``f20_rollback_snoop`` and
        ``f20_rollback_cycle_snoop``, each failing before the fix. The last one's snoop
        decided in the rollback cycle was answered correctly before the fix as well.
@@ -720,7 +720,7 @@ cases below.
        E, and a later plain store wrote it with no miss, so the L2 did not snoop the core
        that tracks it.
      - Fixed in the RTL (miss entries). Only a cancelled entry skips the check.
-     - Directed case ``f21_once_rollback_check``, failing before the fix.
+       Directed case ``f21_once_rollback_check``, failing before the fix.
    * - F-22
      - serious
      - While a way fetches again a line that it tracks, the L2 may snoop it before the last
@@ -737,7 +737,7 @@ cases below.
        entry installs, as one after the last beat does: S after a READ or after a WRITE to a
        written line, which the commit then regains again, and invalid after any other WRITE,
        so the released requests miss and fetch the line again.
-     - Directed case ``f22_snoop_during_refetch`` (WRITE and READ during a READ refetch,
+       Directed case ``f22_snoop_during_refetch`` (WRITE and READ during a READ refetch,
        READ during an OWN, WRITE during a REGAIN). Before the fix the loads returned the old
        word, the plain store sent no OWN and the transactional store one OWN instead of two.
        The refetch after a ONCE grant was reasoned, not simulated.
@@ -790,7 +790,7 @@ cases below.
      - Fixed in the RTL (castout buffer). The jobs of miss entries start round robin, so a
        waiting job starts after at most 15 jobs of other entries. Snoop-data jobs keep
        their priority and are not counted in that bound.
-     - Directed case ``f26_castout_job_order``: with one castout credit out at a time and
+       Directed case ``f26_castout_job_order``: with one castout credit out at a time and
        40 loads with M victims, the CLEAN of entry 10 left behind 34 CASTOUTs before the
        fix and behind 9 since, at 8 and at 4 ways. Directed case ``f26_castout_turn_order``
        checks the order of six CASTOUT jobs by entry, 2 0 1 3 4 5 before the fix and
@@ -826,7 +826,7 @@ cases below.
        victim and cast it out again with the same data.
      - Fixed in the RTL (miss entries). The entry is freed at the edge at which the line
        becomes E.
-     - Directed case ``f29_clean_done_victim``: the load in S3 in the cycle of the last
+       Directed case ``f29_clean_done_victim``: the load in S3 in the cycle of the last
        CLEAN beat cast the line out again before the fix, and no longer does.
    * - F-30
      - minor
@@ -836,7 +836,7 @@ cases below.
        the next.
      - Fixed in the RTL (castout buffer). The beat is held in the snoop's mask read cycle
        as well, compared against the snoop checker's capture registers.
-     - Directed case ``f30_castout_snoop_hold`` and a check of the rule in the testbench's
+       Directed case ``f30_castout_snoop_hold`` and a check of the rule in the testbench's
        port checker: before the fix each of the four beats of a CASTOUT and of a CLEAN met
        the decision cycle, since the fix none does.
 
@@ -851,3 +851,8 @@ F-8, F-13, F-14 and F-15 pass since their fixes. The target fails on
 any other failure, on a listed case that passes and on a row that names no case that was
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
+
+The directed cases of F-17 and F-20 to F-30 are cases of the testbench's cases run, which
+sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays each of them on the
+RTL of release 1.1 (tag ``v1.1``), where it must fail, and on the working tree's RTL, where
+it must pass. Release 1.1 has all of these faults.
