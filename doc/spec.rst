@@ -702,6 +702,45 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
      - ``69712f8``
      - A commit whose REGAIN finds no free miss entry while it holds one aborts with
        code 8.
+   * - F-20
+     - ``e55dc56``, ``715ed8a``
+     - A miss that keeps written words is cancelled from the rollback cycle on, and a
+       snoop to its way is decided against the way as the rollback left it.
+   * - F-21
+     - ``4e1da04``
+     - A ONCE fill installed in the rollback cycle is checked unless its entry is
+       cancelled.
+   * - F-22
+     - ``36fff3b``
+     - A snoop accepted during the refetch of a line sets the state it is installed in.
+   * - F-17
+     - ``a9d03ff``
+     - A commit round in which an OWN of a lost written line was outstanding sends no
+       REGAIN and starts again.
+   * - F-23
+     - ``c546cee``
+     - Such an OWN is outstanding only until its install.
+   * - F-24
+     - ``1cedd6c``
+     - A transactional request whose abort meets the commit's last check is replayed.
+   * - F-30
+     - ``eb8d7a8``
+     - Castout beats are also held in a snoop's mask read cycle.
+   * - F-29
+     - ``97f75f2``
+     - A CLEAN's entry is freed at the edge at which its line becomes E.
+   * - F-26
+     - ``4844baa``
+     - The castout jobs of miss entries start in turn.
+   * - F-28
+     - ``2ebbccb``
+     - A filled way is held only for the requests that its fill released.
+   * - F-25
+     - ``33eeb18``
+     - Only transactional requests carry the kill mark past a rollback.
+   * - F-27
+     - ``d015021``
+     - TX_ABORTED answers keep their line's order.
 
 With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
 outline stays that of the freeze, at 56.1% starting utilization.
