@@ -839,6 +839,17 @@ cases below.
        Directed case ``f30_castout_snoop_hold`` and a check of the rule in the testbench's
        port checker: before the fix each of the four beats of a CASTOUT and of a CLEAN met
        the decision cycle, since the fix none does.
+   * - F-31
+     - serious
+     - A miss whose only allowed way was that of a CLEAN just done waited until the
+       transaction ended. S3 holds the way of an entry done at the last edge, the miss went
+       to wait for any release, and the release of that done had passed a cycle earlier.
+       With seven ways tracked a plain load sent no miss in 200 cycles, so a core that waits
+       for it before the COMMIT hangs.
+     - Fixed in the RTL (replay queue). An entry's done wakes the waiting requests again a
+       cycle later, and a hold given up is seen on the holds for released requests alone.
+       Directed case ``f31_clean_way_victim``: the load offered around the CLEAN's done sent
+       no miss before the fix and now misses into the cleaned way before the COMMIT.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
@@ -852,7 +863,7 @@ any other failure, on a listed case that passes and on a row that names no case 
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
 
-The directed cases of F-17 and F-20 to F-30 are cases of the testbench's cases run, which
+The directed cases of F-17 and F-20 to F-31 are cases of the testbench's cases run, which
 sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays each of them on the
 RTL of release 1.1 (tag ``v1.1``), where it must fail, and on the working tree's RTL, where
 it must pass. Release 1.1 has all of these faults.

@@ -143,8 +143,9 @@ module l1d_replay_queue
   assign revoke = s3_valid && s3_from_slot && s3_wait && s3_wait_kind != WAIT_NONE && !s3_keep_release;
   // anything that can free a victim way: a fill, a free entry, a protected way given up, cleared flags.
   // It wakes the waiting requests a cycle later, which also wakes a request that began to wait at the
-  // same edge.
-  assign release_any = |entry_done || |(busy_q & ~entry_busy) || |(pending_q & ~replay_pending)
+  // same edge. A done entry wakes them again a cycle later (done_any): S3 still holds the entry's way
+  // in that cycle, and a miss that met only this hold must look again.
+  assign release_any = |entry_done || done_any || |(busy_q & ~entry_busy) || |(pending_q & ~release_pending)
                        || abort_rollback || commit_clear;
 
   always_ff @(posedge clk) begin
@@ -245,7 +246,7 @@ module l1d_replay_queue
       candidate_slot_q <= '0;
     end else begin
       busy_q <= entry_busy;
-      pending_q <= replay_pending;
+      pending_q <= release_pending;
 
       for (int i = 0; i < SLOTS; i++) begin
         // release of waiting slots

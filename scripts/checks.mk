@@ -73,7 +73,7 @@ FIXED_CASES = f11_lost_line_loads f20_rollback_install f20_rollback_waiting f20_
   f20_rollback_miss_id f20_rollback_snoop f20_rollback_cycle_snoop f21_once_rollback_check \
   f22_snoop_during_refetch f23_commit_once_own f24_commit_abort_in_s3 f25_plain_kill_mark \
   f26_castout_job_order f26_castout_turn_order f27_aborted_answer_order f28_victim_wait f29_clean_done_victim \
-  f30_castout_snoop_hold
+  f30_castout_snoop_hold f31_clean_way_victim
 
 fixed-cases:
 	SIMULATE_TEST=$(SIMULATE_TEST) scripts/fixed_cases.sh $(FIXED_SINCE) $(FIXED_CASES)

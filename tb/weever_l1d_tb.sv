@@ -6733,6 +6733,76 @@ module weever_l1d_tb;
     check_case(answered_ok(serial) && first_word(serial) == l2_word(line, 0), "the load of the new line not answered OK");
   endtask
 
+  // A transaction tracks every way of a set but that of the M line L, whose CLEAN waits for
+  // castout credits. The credits return, and a plain load of a new line Z is offered 4 to 9 edges
+  // later, around and after the CLEAN's end. Z can take only L's way and must be answered before
+  // the COMMIT.
+  task automatic case_f31_clean_way_victim();
+    localparam int FIRST_DELAY = 4;
+    localparam int DELAYS = 6;
+    localparam int WAIT_LIMIT = 200;
+
+    for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++) begin
+      line_addr_t l, z;
+      line_addr_t lines[$];
+      line_addr_t by_way[int];
+      longint serial, tx_serial, z_serial, release_edge, offer_edge, clean_edge;
+      int way_l;
+      string what;
+
+      what = $sformatf("load of Z offered %0d edges after the credits", delay);
+      start_case("f31_clean_way_victim", 1'b1);
+      for (int k = 0; k < WAYS; k++) begin
+        lines.push_back(fresh_line());
+        bring_line(lines[k]);
+        by_way[l2.find_way(lines[k])] = lines[k];
+      end
+      check_case(by_way.num() == WAYS && !by_way.exists(-1),
+                 $sformatf("bench: %s: the lines of the set take %0d ways", what, by_way.num()));
+      l = lines[0];
+      way_l = l2.find_way(l);
+      serial = store_word(line_base(l), random64());
+      wait_request(serial);
+
+      // the CLEAN stays after the abort of the store that asked for it
+      do_command(OP_BEGIN);
+      tx_serial = store_word(line_base(l) + 52'd8, random64(), 1'b1);
+      wait_edges(12);
+      do_command(OP_ABORT);
+      wait_request(tx_serial);
+      check_case(!castout_of(l, CO_CLEAN), {"bench: ", what, ": the CLEAN left without credits"});
+
+      do_command(OP_BEGIN);
+      for (int distance = 1; distance < WAYS; distance++)
+        void'(load(line_base(by_way[way_l ^ distance]), 1'b1));
+      wait_lsu_idle();
+
+      // Z, then the COMMIT only once Z is answered or given up
+      release_edge = now_edge;
+      offer_edge = release_edge + delay;
+      l2.hold_co_credits = 0;
+      z = fresh_line();
+      z_serial = load(line_base(z), 1'b0, 0, offer_edge);
+      wait_castout(l, CO_CLEAN);
+      clean_edge = now_edge;
+      for (int waited = 0; waited < WAIT_LIMIT && !lsu.results[z_serial].done; waited++)
+        @(negedge clk);
+      $display("%s: %s: CLEAN of L seen at edge %0d, Z offered at edge %0d, %0d misses of Z, %s",
+               case_name, what, clean_edge, offer_edge, misses_of(z),
+               lsu.results[z_serial].done ? $sformatf("answered at edge %0d", lsu.results[z_serial].answer_edge)
+                                          : $sformatf("not answered by edge %0d", now_edge));
+      check_case(castout_of(l, CO_CLEAN), {what, ": L did not leave last as CLEAN"});
+      check_case(misses_of(z) == 1 && l2.find_way(z) == way_l,
+                 $sformatf("%s: Z sent %0d misses, into way %0d, while way %0d of L is E and untracked", what,
+                           misses_of(z), l2.find_way(z), way_l));
+      check_case(answered_ok(z_serial),
+                 $sformatf("%s: the plain load of Z not answered OK %0d edges after the CLEAN, with the COMMIT not sent",
+                           what, WAIT_LIMIT));
+      do_command(OP_COMMIT);
+      wait_request(z_serial);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6797,6 +6867,7 @@ module weever_l1d_tb;
       "f25_plain_kill_mark": case_f25_plain_kill_mark();
       "f27_aborted_answer_order": case_f27_aborted_answer_order();
       "f28_victim_wait": case_f28_victim_wait();
+      "f31_clean_way_victim": case_f31_clean_way_victim();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -6876,7 +6947,8 @@ module weever_l1d_tb;
                         "f22_snoop_during_refetch", "f23_commit_once_own", "f24_commit_abort_in_s3",
                         "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
                         "f30_castout_snoop_hold",
-                        "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait"};
+                        "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
+                        "f31_clean_way_victim"};
     string only;
 
     only = "";
