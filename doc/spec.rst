@@ -741,6 +741,10 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
    * - F-27
      - ``d015021``
      - TX_ABORTED answers keep their line's order.
+   * - F-31
+     - ``f854f11``
+     - A done entry wakes the waiting misses again a cycle later, when S3 no longer holds
+       its way.
 
 With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
 outline stays that of the freeze, at 56.1% starting utilization.
