@@ -867,3 +867,32 @@ The directed cases of F-17 and F-20 to F-31 are cases of the testbench's cases r
 sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays each of them on the
 RTL of release 1.1 (tag ``v1.1``), where it must fail, and on the working tree's RTL, where
 it must pass. Release 1.1 has all of these faults.
+
+These fixes leave the following open, each found by reading the RTL and not simulated:
+
+* Snoop-data jobs start ahead of the jobs of miss entries (F-26), so a steady stream of
+  them can hold an entry's job for as long as it lasts. Since F-30 a snoop to a job's set
+  and way holds its beats for two cycles, so an L2 that snoops that way every second cycle
+  can hold the castout as long.
+* Two committing L1s that regain the same line can each take it from the other before the
+  other's last fill beat (F-22), install it in S and regain it again, for as long as the L2
+  interleaves their snoops in that way. No case puts a snoop exactly at edge m+1 or m+2 of
+  a refetch, and the refetch after a ONCE grant is not played.
+* F-24 is played for a transactional load. A transactional store cannot be in S3 during the
+  commit's last check under the store rule, and a last check that lasts several cycles
+  while a ONCE check holds the clear is not played.
+* Since F-27 a COMMIT waits for the stores of an aborted transaction still queued behind an
+  older request of their line. The wait ends with that request, which the replay rules
+  bound, but no proof or case bounds it.
+* The second change of F-31, which wakes waiting requests when a hold for released
+  requests is given up, is reached by no case. ``f31_clean_way_victim`` reaches its fault
+  through a sweep of offsets, so a change of the CLEAN's timing by more than about two
+  cycles can make it miss the fault.
+* The testbench's L2 model keeps L2 obligation 5's rule on offering snoops by driving
+  ``l2_req_valid`` from ``l2_req_ready`` in the same cycle, which is how an L2 keeps it,
+  and the interface gives no budget for that path. The model's handling of a snoop that
+  waits for ``l2_req_ready`` while a miss to its set and way arrives is reached by no run.
+* In one random run on an intermediate RTL the L2 model reported snoop data that never
+  came where two snoops to a victim's line were both answered with data and one castout
+  carried it, which the interface allows. The model expects one delivery per answer. The
+  runs of the fixed RTL do not reach this, and the model is unchanged.
