@@ -818,7 +818,8 @@ cases below.
      - Fixed in the RTL (only the requests that a fill has released hold its way). Directed
        case ``f28_victim_wait`` at the bench's way count: with 7 (3) fills of the set held,
        the load of one more new line sent no miss before the fix and now misses into the
-       last way filled.
+       last way filled. Directed case ``f28_held_way_victim``: a miss offered while the
+       loads that a fill released are replayed does not take the filled way.
    * - F-29
      - minor
      - The entry of a CLEAN was freed at the edge at which its last beat left, and the line
@@ -866,7 +867,9 @@ faults F-8, F-9 and F-13.
 The directed cases of F-17 and F-20 to F-31 are cases of the testbench's cases run, which
 sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays each of them on the
 RTL of release 1.1 (tag ``v1.1``), where it must fail, and on the working tree's RTL, where
-it must pass. Release 1.1 has all of these faults.
+it must pass. Release 1.1 has all of these faults. The second case of F-28,
+``f28_held_way_victim``, answers a mutant that sign-off left alive and is not played there,
+because release 1.1 passes it.
 
 These fixes leave the following open, each found by reading the RTL and not simulated:
 

@@ -891,9 +891,10 @@ behind clock gates).
 The mutants check of sign-off left four survivors on the frozen RTL, and in the release
 runs three on the RTL with the fixes of the design review: the kill flag of slot 15 and
 the regain acceptance again, and a bit of the SR-6 cover. On the RTL with the round robin
-of the castout buffer it also left that round robin's pointer loaded in every cycle. Each
-is answered by a directed case, a proof or an argument, and the design was not changed for
-any of them:
+of the castout buffer it also left that round robin's pointer loaded in every cycle, and on
+the RTL with the fixes of F-20 to F-31 a bit of the way that a done entry records. Each is
+answered by a directed case, a proof or an argument, and the design was not changed for any
+of them:
 
 .. list-table::
    :header-rows: 1
@@ -944,3 +945,15 @@ any of them:
        the order depends on the job's length. The case returns the credits one cycle later
        in a second variant, which moves the mutant's first pick, so the mutant cannot
        pass both. It fails both, with the orders 2 0 3 4 1 5 and 2 4 0 1 5 3.
+   * - ``l1d_lookup_pipe.sv:1127``, bit 2 of the way recorded at an entry's done stuck
+       at 1
+     - Answered by ``f28_held_way_victim``. The hold for the requests that a fill
+       released then protects way W+4 instead of the filled way W (W below 4). In the case
+       the fill of A into W releases four waiting loads of A, and a load of another line B,
+       whose only allowed ways are W and W+4, looks for a victim while they are replayed.
+       B must miss into W+4, and the mutant sends it into W, so that A misses again.
+       Sign-off's mutant may sit in the copy for one miss entry, so the case plays the
+       scenario with A's miss in entries 0 to 14 and checks the entry id on the miss
+       channel. On hand-made copies of the RTL it fails with the fault in any one of those
+       entries. Entry 15 is not played, because B then finds no free entry. Release 1.1
+       passes the case, since its hold covers every request that waits for the entry.

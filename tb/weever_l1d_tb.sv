@@ -6733,6 +6733,89 @@ module weever_l1d_tb;
     check_case(answered_ok(serial) && first_word(serial) == l2_word(line, 0), "the load of the new line not answered OK");
   endtask
 
+  // A set whose ways are tracked but way W (in the lower half) and way W + WAYS/2. The L2 holds the
+  // fill of a new line A into W, from miss entry E, while four loads of A wait for it. The fill is
+  // released, and a load of a new line B is offered 8 to 14 edges later, so that it looks for a
+  // victim while the loads released by the fill are replayed. W is held for them, so B must miss
+  // into W + WAYS/2 and the loads of A must hit. Every entry that B leaves a free one for is played,
+  // each round on the lines that the one before left in the set, with one more held blocker entry.
+  task automatic case_f28_held_way_victim();
+    localparam int ENTRIES = 15;
+    localparam int LOADS = 4;
+
+    start_case("f28_held_way_victim", 0, 12);
+    for (int k = 0; k < WAYS; k++)
+      bring_line(fresh_line(3));
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      line_addr_t a, b;
+      line_addr_t by_way[int];
+      longint a_serials[LOADS], b_serial, release_edge, last_a_edge;
+      int held_way, spare_way, a_entry, delay;
+      string what;
+
+      held_way = entry % (WAYS / 2);
+      spare_way = held_way + WAYS / 2;
+      delay = 8 + 3 * (entry % 3);
+      what = $sformatf("entry %0d, way %0d, B offered %0d edges after the release", entry, held_way, delay);
+      for (int way = 0; way < WAYS; way++)
+        if (l2.directory[l2.index_of(3, way)].valid)
+          by_way[way] = l2.directory[l2.index_of(3, way)].line;
+      check_case(by_way.num() == WAYS, $sformatf("bench: %s: the set holds lines in %0d ways", what, by_way.num()));
+      if (entry > 0)
+        occupy_entries(1, 3);
+
+      // the last tracked way is in the upper half, so that A's miss goes to the lower of its two ways
+      do_command(OP_BEGIN);
+      for (int way = 0; way < WAYS; way++)
+        if (way != held_way && way != spare_way && by_way.exists(way))
+          void'(load(line_base(by_way[way]), 1'b1));
+      wait_lsu_idle();
+
+      a = fresh_line(3);
+      l2.held_lines[a] = 1;
+      foreach (a_serials[k])
+        a_serials[k] = load(line_base(a) + 52'(8 * k));
+      wait_misses(a, 1, 40);
+      wait_edges(12);
+      a_entry = -1;
+      foreach (l2.entries[id])
+        if (l2.entries[id].valid && l2.entries[id].line == a)
+          a_entry = id;
+      check_case(misses_of(a) == 1 && l2.find_way(a) == held_way && a_entry == entry,
+                 $sformatf("bench: %s: A sent %0d misses, into way %0d from entry %0d", what, misses_of(a),
+                           l2.find_way(a), a_entry));
+
+      release_edge = now_edge;
+      l2.held_lines.delete(a);
+      b = fresh_line(3);
+      b_serial = load(line_base(b), 1'b0, 0, release_edge + delay);
+      foreach (a_serials[k])
+        wait_request(a_serials[k], 200);
+      wait_request(b_serial, 200);
+      last_a_edge = 0;
+      foreach (a_serials[k])
+        if (lsu.results[a_serials[k]].answer_edge > last_a_edge)
+          last_a_edge = lsu.results[a_serials[k]].answer_edge;
+      $display("%s: %s: fill of A released at edge %0d, last load of A answered at edge %0d, B accepted at edge %0d, miss of B at edge %0d into way %0d",
+               case_name, what, release_edge, last_a_edge, lsu.results[b_serial].accept_edge,
+               l2.last_miss_edge.exists(b) ? l2.last_miss_edge[b] : -1, l2.find_way(b));
+      check_case(misses_of(b) == 1 && l2.find_way(b) == spare_way,
+                 $sformatf("%s: B sent %0d misses, into way %0d, while way %0d held the fill of A for its loads",
+                           what, misses_of(b), l2.find_way(b), held_way));
+      check_case(misses_of(a) == 1, $sformatf("%s: A sent %0d misses, the loads released by its fill missed again",
+                                              what, misses_of(a)));
+      foreach (a_serials[k])
+        check_case(answered_ok(a_serials[k]) && first_word(a_serials[k]) == l2_word(a, k),
+                   $sformatf("%s: load %0d of A not answered OK with the L2's word", what, k));
+      check_case(answered_ok(b_serial) && first_word(b_serial) == l2_word(b, 0),
+                 $sformatf("%s: the load of B not answered OK", what));
+      do_command(OP_COMMIT);
+      quiesce();
+    end
+    release_entries();
+  endtask
+
   // A transaction tracks every way of a set but that of the M line L, whose CLEAN waits for
   // castout credits. The credits return, and a plain load of a new line Z is offered 4 to 9 edges
   // later, around and after the CLEAN's end. Z can take only L's way and must be answered before
@@ -6867,6 +6950,7 @@ module weever_l1d_tb;
       "f25_plain_kill_mark": case_f25_plain_kill_mark();
       "f27_aborted_answer_order": case_f27_aborted_answer_order();
       "f28_victim_wait": case_f28_victim_wait();
+      "f28_held_way_victim": case_f28_held_way_victim();
       "f31_clean_way_victim": case_f31_clean_way_victim();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
@@ -6948,7 +7032,7 @@ module weever_l1d_tb;
                         "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
                         "f30_castout_snoop_hold",
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
-                        "f31_clean_way_victim"};
+                        "f28_held_way_victim", "f31_clean_way_victim"};
     string only;
 
     only = "";
