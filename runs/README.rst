@@ -325,6 +325,24 @@ something is listed below the table.
      - not laid out
      - not laid out
      - not laid out
+   * - r12-1 A
+     - ``5de1b57``, release 1.1 with the fixes of F-17 and F-20 to F-31
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +52
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,824
+   * - r12-1 B
+     - the ECO on r12-1 A
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +22
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,918
 
 Records
 -------
@@ -374,7 +392,13 @@ Records
   threshold voltage, the cost of the higher SLVT share of 1.1.
 - ``ways4-1.rst``: the bench's runs at 4 ways on release 1.1's RTL, and the three that
   fail, listed for ``make ways4-bench``.
+- ``r12-1.rst``: the fixes of F-17 and F-20 to F-31 with their directed cases on release
+  1.1's RTL and on the fixed one, the random runs at both way counts, the router marker
+  that the fixed RTL's first layout left and the step that clears it, the layout of the
+  fixed RTL, its views against 1.1's, and its whole sign-off runs with ``--record``
+  (SIGNOFF PASS at both levels), and the own check that failed for a missing reason.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
-the two whole runs of r11-2 wrote, 14 figures a level. Release 1.0's file, written by the
+the two whole runs of r12-1 wrote, 14 figures a level. Release 1.1's file, written by the
+runs of r11-2, stays in the history at ``5da8562``. Release 1.0's file, written by the
 runs of release-1 and matched by release-2, stays in the history at ``4759e3f``.
