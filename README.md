@@ -14,7 +14,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 <img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-Revision A of run r11-2, the layout of release 1.1, without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
+Revision A of run r12-1, the layout of release 1.2, without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
 drawn in white and the pins drawn. The data macros stand in four bank rows of way pairs in
 the south and east, with the way select and the store buffer's merge in the channels
 between the pairs and the tag column at the west end. The core pins are on the west edge,
@@ -26,8 +26,153 @@ mask macro stands in the north-east corner. Revision B is drawn in
 [layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The pictures are generated
 by `make finish` and `make revb` and copied into `doc/images/` by `make pictures`.
 
+## Release 1.2
+
+Release 1.2 is commit `c5f0879`, tagged `v1.2`: the RTL fixes of faults that release 1.1
+showed with legal input at its ports, the serious F-20 to F-26 and F-31 and the minor
+F-17 and F-27 to F-30, with 1.1's outline, macros, pins and revision B pin order and a new
+netlist and layout, whose views integration can put in place of 1.1's. Its figures come
+from run r12-1 ([runs/r12-1.rst](runs/r12-1.rst)): `make signoff SIGNOFF_RECORD=--record`
+from commit `5de1b57` in an empty build folder, which rebuilt both revisions to GDS with
+the ECO and the hand-off views, read the views back, ran the whole sign-off of each level
+side by side and then the own checks, in 5,770 s (1 h 36 min) at a summed resident peak of
+44.3 GB, with simulations and a rebuild of release 1.1 beside it. The tag differs from
+`5de1b57` in documents and records, in the directed case `f28_held_way_victim`, and in a
+reason line of the own clock gating check. Both levels gave **SIGNOFF PASS**, with nothing
+pending:
+
+```
+SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+The run's own clock gating check failed on both revisions, because the new 2-bit count of
+F-22 in each miss entry had no reason in `scripts/ungated_registers.txt`. The reason was
+added in `06eb82e`, and the check then passed on the same layouts. Every other own check
+passed in the run. The run wrote `runs/signoff.csv` and was not run at the release bars.
+A release run of the tag, release-5, was started after it; until its record is in `runs/`,
+r12-1 is the sign-off of 1.2.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +65.5 ps (A), +41.8 ps (B), func and shift at SS, TT and FF | r12-1, sign-off |
+| hold | slack at least 0 | +7.9 ps (A), +7.7 ps (B) at FF | r12-1, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | r12-1, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | r12-1, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | r12-1, sign-off bench |
+| clock insertion delay | at most 380 ps | 295.6 ps at SS, 192.5 ps at FF (B: 296.8, 193.9) | r12-1, own clock report |
+| clock skew | at most 60 ps | 37.2 ps at SS, 27.0 ps at FF (B: 35.1, 28.6) | r12-1, own clock report |
+| SLVT share | at most 32% of cells | 12.3% (B: 13.7%) | r12-1, own clock report |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,978 of 16,976 flops, 77 gates); none of 16 bits or more with an enable ungated | r12-1, own clock gating report with the reasons of `06eb82e` |
+| scan chains | at most 320 flops | 66 chains of 256 and 257 flops (16,916); every chain shifts in simulation | r12-1, own scan check |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | r12-1, sign-off goals |
+| utilization | 56% at the start | 56.1% at the start, 63.0% after routing (cells and macros) | r12-1, own floorplan check and sign-off |
+| cells | about 72,000 | 79,412 placed beside the taps, 720 of them spare; 64,359 at synthesis | r12-1, sign-off |
+| spare cells | about 1% of the cells, fixed, near the late-fix units | 720 in 60 groups, 15 in each of 4 units, 1.01% of the cells after placement | r12-1, own floorplan check |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | r12-1, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | r12-1, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | r12-1, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.8%, branches 98.3%; 96.7% of mutants killed (29 of 30), control 90% | r12-1, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | r12-1, sign-off |
+| revision B change | at most 4% of cells | 2.02% (1,601 of 79,331); no register, clock gate or clock buffer changed | r12-1, ECO change report |
+| views against 1.1 | same outline, pins and layers | equal for both revisions | r12-1, `make compare-views` |
+| make signoff | within 5 hours | 1 h 36 min, summed resident peak 44.3 GB | r12-1 |
+| CI | well under 180 minutes | not yet rehearsed from a fresh clone of 1.2 | |
+
+The drawn mutant that survived in r12-1, a bit of the filled way's register, is caught
+since by the case `f28_held_way_victim` on copies of the RTL with the fault in any of the
+entries 0 to 14 (see the specification's mutant table).
+
+### Changes since 1.1
+
+Function. Each change is an RTL change after freeze whose commit names its finding, with a
+directed case in the testbench's cases run that fails on the RTL of `v1.1` and passes
+after (`make fixed-cases`, 19 of 19):
+
+- F-20: a REGAIN, or the OWN of a load or a store to a written line that lost ownership, is
+  cancelled from the rollback cycle on. Its line is not installed, the requests that waited
+  on it are replayed and miss, its miss id stays unused until its beats are dropped, and
+  a snoop to its way is decided against the way as the rollback left it.
+- F-21: a ONCE fill installed in the rollback cycle is checked like any other.
+- F-22: a snoop accepted during the refetch of a tracked line sets the state that the line
+  is installed in (S after a READ, invalid after a WRITE), as one after the last beat does.
+- F-17 and F-23: an OWN that keeps written words is outstanding until its install, and a
+  commit round in which one was outstanding sends no REGAIN and starts again, so the
+  commit sends no REGAIN for a line owned again and no longer waits for ever on a
+  ONCE-granted OWN.
+- F-24: a transactional request whose abort meets the commit's last check is replayed, so
+  its status always agrees with the transaction's outcome.
+- F-25: only transactional requests carry the kill mark past a rollback, which removes a
+  hang of the pipe.
+- F-26: the castout jobs of miss entries start in turn, so every entry's job starts after
+  at most 15 others.
+- F-27: TX_ABORTED answers keep their line's order, and a COMMIT waits for aborted stores
+  still queued.
+- F-28 and F-31: a miss waits only when no way is allowed, and a miss held off a way that a
+  CLEAN just freed looks again a cycle later.
+- F-29: a cleaned line is E from the edge at which its entry is freed.
+- F-30: no castout beat leaves in the decision cycle of a snoop to its set and way.
+
+Interface ([doc/interface.rst](doc/interface.rst)) and specification: the rules of the
+fixes above are stated where a reader looks for them (Loads and stores, Commit, ONCE
+grants, Snoop and fill to the same way, Snoop and castout, Rollback, Abort and
+transactional requests in flight, Commit and stores in flight). The corrected statements:
+the clock buffers are SLVT, a clean can cost two more lookup slots for each request of its
+line that arrives while the store waits, the last ONCE_WRITEBACK beat can come 13 cycles
+after the last released response, a CLEAN holds the misses of its set, the L2 offers a
+snoop only with `l2_req_ready` high, and the replacement tree's conventions are given.
+
+Layout. The routing stage takes the wires of nets that a router marker names and routes
+them again, up to three rounds; the first layout of the fixed RTL kept one M2 short
+otherwise. No ECO or metal-only change was made for the fixes: revision A is laid out
+anew from the RTL and revision B is its ECO as before, so no ECO script or patch of the
+fixes stands in the tree.
+
+Views. The LEF outline, every pin's name, layer and shape, and the obstructions equal
+1.1's for both revisions (`make compare-views`, run r12-1). The netlists, GDS, SPEF and
+Liberty models are new; the models' port timing moved by up to 108 ps (the load data
+leaves earlier, the load valid later), and the tables are in
+[runs/r12-1_views_a.txt](runs/r12-1_views_a.txt) and
+[runs/r12-1_views_b.txt](runs/r12-1_views_b.txt).
+
+### Open in release 1.2
+
+Listed in the [design review](doc/design_review.rst), with the protocol findings also
+among the interface's limitations:
+
+- F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
+  store before the COMMIT's answer, breaks the rule and is a listed miss of `make
+  review-cases`; `plain_after_answer` sends it at the first edge the rule allows and passes.
+- F-11: plain stores to a set offered at least every third cycle hold off every fill of
+  that set for as long as they come (`fill_under_set_stores`, a listed miss, with the
+  three commit cases that break the store rule).
+- F-10, F-16 and F-18, minor. F-10's fix needs a new field on the L2 channels, which 1.2
+  keeps as they are.
+- F-15 was reached only with an entry held by the commit.
+- What the fixes of F-20 to F-31 leave open, each found by reading the RTL and not
+  simulated, is listed in the design review after the findings: a stream of snoop-data
+  jobs or of snoops every second cycle can hold a castout (F-26, F-30), two commits can
+  take one line from each other during its refetch (F-22), the COMMIT's wait for aborted
+  stores is not bounded by a proof (F-27), parts of F-24 and F-31 are not played, and the
+  testbench's L2 model keeps the new snoop offer rule by construction and assumes one
+  delivery per snoop answer.
+- 4 ways (`WAYS = 4`) is not verified; the block is built and signed off at 8 ways. At 4
+  ways, 9 of the bench's 12 runs pass and clean, stolen and review fail, untraced between
+  bench and block; they are listed misses of `make ways4-bench`. The 240 random runs of
+  r12-1 passed at both way counts.
+- The mutant of the regain acceptance in the first reset cycle survives, argued
+  equivalent but not proved. `f28_held_way_victim` does not play entry 15.
+- The SLVT share is 12.3% (B: 13.7%), within the limit of 32%, against 3.9% in 1.0; its
+  leakage cost was measured for 1.1 in run leak-1 ([runs/leak-1.rst](runs/leak-1.rst))
+  and not for 1.2. The specification sets no leakage limit.
+- 8 ways ship although 4 ways came nearer the planned 72,000 cells at synthesis
+  ([runs/ways-choice.rst](runs/ways-choice.rst)).
+
+`signoff/pending` is empty.
+
 ## Release 1.1
 
+Release 1.2, above, fixes the faults F-17 and F-20 to F-31 found in release 1.1.
 Release 1.1 is commit `5da8562`, tagged `v1.1`, the functional change after 1.0's
 hand-off: the same outline, macros, pins and revision B pin order, with a new netlist and
 layout, whose views integration can put in place of 1.0's without a new floorplan. Its
@@ -150,7 +295,7 @@ Run r11-2 against release 1.0, from the flow's reports, the own checks and the s
 
 ### Open in release 1.1
 
-Listed in the [design review](doc/design_review.rst), with the protocol findings also
+Release 1.1 also has the faults F-20 to F-31, found after it, and F-17 open. Listed in the [design review](doc/design_review.rst), with the protocol findings also
 among the interface's limitations:
 
 - F-9 is closed only for a core that keeps the store rule. `plain_after_commit` sends its
@@ -271,6 +416,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make leakage` | leakage of the routed layout at the slow and the fast corner, by threshold voltage and for the macros, one corner a session (a measurement without a limit; `CHECK_DB=` names another database) |
 | `make ways4-bench` | the bench's runs with the block at 4 ways, which the release does not ship, against the listed misses in `tests/listed_misses_ways4.txt` (outside CI) |
 | `make review-cases` | the directed cases of the findings F-8 to F-15 of the design review, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
+| `make fixed-cases` | the directed cases of the findings fixed since release 1.1 on the RTL of tag `v1.1`, where each must fail, and on the working tree's RTL, where each must pass (outside CI) |
 | `make compare-views OLD_VIEWS=DIR` | compares a level's hand-off views with an earlier release's: outline, pins and obstructions of the abstract, failing on any change that a top level can't take, and the models' port timing at both corners; `NEW_VIEWS` defaults to revision A's `handoff/` folder |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
