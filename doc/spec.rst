@@ -746,8 +746,9 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
      - A done entry wakes the waiting misses again a cycle later, when S3 no longer holds
        its way.
 
-With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and the
-outline stays that of the freeze, at 56.1% starting utilization.
+With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and with
+those up to F-31 64,400 cells and 16,916 flops (run r12-1). The outline stays that of the freeze,
+at 56.1% starting utilization.
 
 Levels and sign-off
 -------------------
