@@ -10,17 +10,17 @@ interface, and the block's structure in the Weever-L1D specification.
 
 Both revisions are delivered. Their views have the same cell name, ``weever_l1d``, and
 the same ports, so a top level takes one revision or the other. The figures below are
-those of release 1.1, commit ``5da8562`` (tag ``v1.1``). The layout is that of run
-r11-2, which the release run release-3 rebuilt byte for byte from a clean clone of that
-commit and signed off at both levels. The views, the read-back and the own checks were
-written again from that layout in run r11-3, on a machine of the same kind, with the
-same flow and own-check lines as r11-2, and the sign-off figures (power and IR drop) are
-release-3's. In each revision B is the ECO on the routed revision A of the same run, and
-both have the fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A figure that was
-not measured on release 1.1 keeps the name of its earlier run (release-1 for release
-1.0, rev-a-3 for revision A or rev-b-1 for revision B) and is marked as not remeasured.
-The section Release 1.1 below gives what changed against release 1.0, whose figures
-stand in these notes at its tag.
+those of release 1.2, commit ``c5f0879`` (tag ``v1.2``), as run r12-1 measured them.
+That run built both revisions in an empty build folder from commit ``5de1b57``, whose
+sources differ from the tag only in a testbench case, a reason line of the clock gating
+check and documents. It wrote the views and read them back, ran the own checks and
+signed off both levels, so the layout, views, read-back and sign-off figures (power and
+IR drop) are all r12-1's. In each revision B is the ECO on the routed revision A of the
+same run, and both have the fixed outline (``SIZE 256.284 BY 161.73`` in the LEF). A
+figure that was not measured on release 1.2 keeps the name of its earlier run (rev-a-3
+for revision A, rev-b-1 for revision B, spare-1 for the first layout with spares) and is
+marked as not remeasured. The section Release 1.2 below gives what changed against
+release 1.1, whose figures stand in these notes at its tag.
 
 Views
 -----
@@ -83,10 +83,9 @@ Pins
      - M5, M7
      - 133
 
-Positions are those of release 1.0, which release 1.1 keeps, and count from the lower
-left corner of the die. Pins
-stand at least four tracks apart on their layer. ``clk`` is near the middle of the west
-edge, at 85.71 um.
+Positions are those of release 1.0, which releases 1.1 and 1.2 keep, and count from the
+lower left corner of the die. Pins stand at least four tracks apart on their layer.
+``clk`` is near the middle of the west edge, at 85.71 um.
 
 Clock
 -----
@@ -95,7 +94,7 @@ Clock
 and the 100 MHz shift clock in shift mode, never both. One tree inside the block reaches
 every flop, clock gate and macro clock pin. The core's spine must deliver the clock to
 the neighbours' port registers at the block's mean clock arrival, because the port
-budgets count from it. The tree of release 1.1 (run r11-3) gives:
+budgets count from it. The tree of release 1.2 (run r12-1) gives:
 
 .. list-table::
    :header-rows: 1
@@ -109,36 +108,35 @@ budgets count from it. The tree of release 1.1 (run r11-3) gives:
      - arrival at the reference flop
    * - A
      - SS
-     - 284.8 ps
-     - 34.8 ps
-     - 248.36 ps
-     - 248.38 ps
+     - 295.6 ps
+     - 37.2 ps
+     - 257.28 ps
+     - 257.30 ps
    * - A
      - FF
-     - 191.0 ps
-     - 30.3 ps
-     - 162.25 ps
-     - 162.27 ps
+     - 192.5 ps
+     - 27.0 ps
+     - 166.42 ps
+     - 166.44 ps
    * - B
      - SS
-     - 287.3 ps
+     - 296.8 ps
      - 35.1 ps
-     - 249.87 ps
-     - 249.85 ps
+     - 258.97 ps
+     - 258.95 ps
    * - B
      - FF
-     - 191.0 ps
-     - 29.1 ps
-     - 163.19 ps
-     - 163.19 ps
+     - 193.9 ps
+     - 28.6 ps
+     - 167.38 ps
+     - 167.41 ps
 
 Insertion and skew are the late arrivals with the 5% derate, against limits of 380 ps
-and 60 ps. They cover the 16,980 sinks of the tree, which are the 16,938 flops (60 of
-them spare flops) and the 42 clock pins of the 41 macros (the register file macro has a
-read and a write clock). The
-mean arrival is midway between the early and late arrival, averaged over the flops. The
-reference flop is the one that the SDC views count the port budgets from (see Port
-budgets).
+and 60 ps. They cover every sink of the tree, which are the 16,976 flops (60 of them
+spare flops) and the 42 clock pins of the 41 macros (the register file macro has a read
+and a write clock). The mean arrival is midway between the early and late arrival,
+averaged over the flops. The reference flop is the one that the SDC views count the port
+budgets from (see Port budgets).
 
 Port budgets
 ------------
@@ -175,7 +173,7 @@ on every input and a 5 fF load on every output.
      - 4,000 ps
 
 The SDC views give each delay with ``-reference_pin`` on one flop's clock pin. That flop
-is chosen with both corners loaded, and in release 1.1 its arrival is within 0.03 ps of
+is chosen with both corners loaded, and in release 1.2 its arrival is within 0.03 ps of
 the mean at SS and FF in both revisions. A top level therefore reads the budgets as the
 block was signed off, with no procedure of the block's flow. The SDC names the driver by
 its cell alone, so it reads at either corner.
@@ -198,15 +196,14 @@ current.
 Scan
 ----
 
-The block has 66 scan chains of 255 or 256 flops, 16,878 flops in all in release 1.1.
-The 60 spare flops are plain flops outside the chains.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is given by the
-routed netlist. In shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz, so 256
-shift cycles load every chain. ``scan_en`` is also the test enable of every clock gate,
-so gated registers shift too. ``scan_en`` must be held low in func mode, which the func
-SDC states as case analysis. In shift mode it is timed as an input, so that its tree and
-the change from shift to capture are timed. The block has no compression and no test
-clock of its own.
+The block has 66 scan chains of 256 or 257 flops, 16,916 flops in all in release 1.2.
+The 60 spare flops are plain flops outside the chains. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]``, and its order is given by the routed netlist. In shift mode
+``scan_en`` is high and ``clk`` runs at 100 MHz, so 257 shift cycles load every chain.
+``scan_en`` is also the test enable of every clock gate, so gated registers shift too.
+``scan_en`` must be held low in func mode, which the func SDC states as case analysis.
+In shift mode it is timed as an input, so that its tree and the change from shift to
+capture are timed. The block has no compression and no test clock of its own.
 
 Abstract
 --------
@@ -214,9 +211,9 @@ Abstract
 The LEF macro is of class ``BLOCK`` with its origin at the lower left corner of the die.
 Each signal pin is one rectangle at the die edge: 0.024 by 0.084 um on M4 and M5, and
 0.032 by about 0.07 um on M6 and M7. The supply pins are the M9 straps of the grid, 1.6
-um wide and 157.4 um long. Release-1 has 23 of ``VDD`` and 24 of ``VSS``, each net at a
-10.8 um pitch with the two nets 5.4 um apart. The top joins them with its own M9 straps
-over them.
+um wide and 157.4 um long. There are 23 of ``VDD`` and 24 of ``VSS`` in release 1.2, as
+in release 1.0, each net at a 10.8 um pitch with the two nets 5.4 um apart. The top
+joins them with its own M9 straps over them.
 
 Obstructions cover the whole outline on M1 to M9 and on the threshold-voltage layers,
 so the top routes nothing over the block and reaches every signal pin from outside the
@@ -238,7 +235,7 @@ boundary.
 The read-back times every port of each model in a wrapper and compares it with the
 routed netlist and its SPEF at the same corner, under the same clock, a 20 ps input slew
 and a 5 fF load. Setup and hold are given from the clock edge at the ``clk`` pin. Some
-of the rows of release 1.1 (run r11-3), revision A (revision B gives the same worst
+of the rows of release 1.2 (run r12-1), revision A (revision B gives the same worst
 differences to 0.1 ps):
 
 .. list-table::
@@ -251,62 +248,62 @@ differences to 0.1 ps):
      - routed block
      - model
      - difference
-   * - ``l2_fill_data[230]``
+   * - ``l2_fill_data[156]``
      - setup
      - SS
-     - -122.12 ps
-     - -124.11 ps
-     - -1.99 ps
+     - -91.84 ps
+     - -93.82 ps
+     - -1.98 ps
    * - ``rst_n``
      - setup
      - SS
-     - 139.17 ps
-     - 139.14 ps
-     - -0.03 ps
+     - 141.54 ps
+     - 140.90 ps
+     - -0.64 ps
    * - ``rst_n``
      - hold
      - SS
-     - 134.07 ps
-     - 134.07 ps
+     - 184.88 ps
+     - 184.88 ps
      - 0.00 ps
    * - ``scan_en``
      - setup
      - SS
-     - 171.71 ps
-     - 170.65 ps
-     - -1.06 ps
-   * - ``scan_out[33]``
+     - 157.41 ps
+     - 156.49 ps
+     - -0.92 ps
+   * - ``l2_co_data[28]``
      - clock to output, late
      - SS
-     - 601.36 ps
-     - 600.60 ps
-     - -0.76 ps
-   * - ``lsu_rsp_rdata[20]``
+     - 448.50 ps
+     - 447.16 ps
+     - -1.34 ps
+   * - ``scan_out[62]``
      - clock to output, early
      - SS
-     - 409.90 ps
-     - 408.55 ps
-     - -1.35 ps
-   * - ``lsu_req_wdata[215]``
+     - 566.65 ps
+     - 565.10 ps
+     - -1.55 ps
+   * - ``lsu_req_addr[46]``
      - setup
      - FF
-     - -27.56 ps
-     - -29.55 ps
+     - -76.46 ps
+     - -78.45 ps
      - -1.99 ps
-   * - ``l2_co_data[58]``
+   * - ``l2_co_data[24]``
      - clock to output, late
      - FF
-     - 273.81 ps
-     - 273.29 ps
-     - -0.53 ps
+     - 262.87 ps
+     - 262.23 ps
+     - -0.63 ps
 
-Over all 3,026 figures of each corner and revision in release 1.1, the model's setup is
+Over all 3,026 figures of each corner and revision in release 1.2, the model's setup is
 at most 2.0 ps smaller than the routed block's, its hold within 0.01 ps and its clock to
-output at most 1.4 ps earlier, so the model is slightly optimistic for setup at the top.
-The setup difference comes with the input slew. At 20 ps the model gives up to 2 ps less
-setup than the routed input nets do. At the 0 ps slew at which the model is written the
-difference was under 0.02 ps on rev-a-3 at SS, which was not remeasured since.
-The read-back allows 3 ps.
+output within 1.6 ps (the worst 1.55 ps earlier), so the model is slightly optimistic
+for setup at the top. The setup difference comes with the input slew. At 20 ps the model
+gives up to 2 ps less setup than the routed input nets do. At the 0 ps slew at which the
+model is written the difference was under 0.02 ps on rev-a-3 at SS, which was not
+remeasured since. The read-back allows 3 ps.
 
 With the ``BUFx4_ASAP7_75t_R`` driver on every input, the differences grow, because the
 model gives each input one lumped pin capacitance that holds the port net, and the
@@ -323,48 +320,49 @@ routed net, so the model's setup is pessimistic and its hold optimistic:
      - routed block
      - model
      - difference
-   * - ``lsu_req_wdata[123]``
+   * - ``lsu_req_wdata[128]``
      - setup
      - SS
-     - 83.14 ps
-     - 100.00 ps
-     - +16.86 ps
-   * - ``lsu_req_wdata[204]``
+     - 71.49 ps
+     - 89.50 ps
+     - +18.01 ps
+   * - ``lsu_req_wdata[182]``
      - hold
      - SS
-     - 64.97 ps
-     - 49.66 ps
-     - -15.30 ps
-   * - ``lsu_req_wdata[204]``
+     - 57.95 ps
+     - 43.10 ps
+     - -14.85 ps
+   * - ``lsu_req_wdata[183]``
      - setup
      - FF
-     - 5.00 ps
-     - 14.49 ps
-     - +9.49 ps
-   * - ``lsu_req_wdata[204]``
+     - 32.37 ps
+     - 41.87 ps
+     - +9.50 ps
+   * - ``lsu_req_wdata[183]``
      - hold
      - FF
-     - 51.48 ps
-     - 42.67 ps
-     - -8.81 ps
+     - 24.90 ps
+     - 16.35 ps
+     - -8.56 ps
 
-These are the worst rows of release 1.1, revision A. In revision B the same ports give
-+16.97 ps of setup and -15.30 ps of hold at SS, and +9.48 ps and -8.80 ps at FF. Hold at
+These are the worst rows of release 1.2, revision A. In revision B the same ports give
++18.11 ps of setup and -14.94 ps of hold at SS, and +9.52 ps and -8.51 ps at FF. Hold at
 the block's inputs must therefore be timed at the top with at least 16 ps of margin, or
 with the netlist and SPEF in place of the model.
 
 Power and IR drop
 -----------------
 
-The static drop limit is 2% of the supply on each rail, shared between the block and
-the levels above it, since their drops add. The block's own drop at sign-off of
-release 1.1 (run release-3, revision A) is 6.43 mV (0.92%) on ``VDD`` and 5.95 mV
-(0.85%) on ``VSS`` at the workload's power, the same percentages at revision B in run
-r11-2, measured with every M9 strap held at the supply. That leaves 1.08% (7.6 mV) on
-``VDD`` and 1.15% (8.0 mV) on ``VSS`` for the top grid, the package and everything else
-between the supply and the block's straps. The block draws about 300 mA at the typical
-corner (0.7 V), of which about 171 mW is the macros' (see the Weever-L1D specification,
-section Power).
+The static drop limit is 2% of the supply on each rail, shared between the block and the
+levels above it, since their drops add. The block's own drop at sign-off of release 1.2
+(run r12-1) is 6.43 mV (0.92%) on ``VDD`` and 5.95 mV (0.85%) on ``VSS`` in both
+revisions, at the workload's power of 197.59 mW (revision A) and 197.97 mW (revision B),
+measured with every M9 strap held at the supply. That leaves 1.08% (7.6 mV) on ``VDD``
+and 1.15% (8.0 mV) on ``VSS`` for the top grid, the package and everything else between
+the supply and the block's straps. The Weever-L1D specification (section Power)
+estimates that the block draws about 300 mA at the typical corner (0.7 V), of which about
+171 mW is the macros'. Sign-off of run r12-1 gives the macros 177.1 mW of the workload's
+power in both revisions.
 
 Typical-only SRAM views
 -----------------------
@@ -406,15 +404,17 @@ The ECO is delivered with:
    * - ``eco/revb_pin_order.txt``
      - The pin order above.
    * - ``build/weever_l1d_revb/6_final_changes.rpt``
-     - The change report. For release 1.1: 1,494 of 80,096 standard cells changed
-       (1.87%, limit 4%), 961 added, 345 resized, 178 swapped in Vt and 10 moved (84 of
-       the resized or swapped cells also moved), and none of the 18,366 registers, clock
-       gates and clock buffers changed.
+     - The change report. For release 1.2: 1,601 of 79,331 standard cells changed
+       (2.02%, limit 4%), 1,039 added, 415 resized, 121 swapped in Vt and 26 moved (112
+       of the resized or swapped cells also moved), and none of the 18,293 registers,
+       clock gates and clock buffers changed.
    * - ``make revb-checks``
-     - The clock report of the revision B layout and the equivalence proof of its
-       routed netlist against the RTL. For release 1.1 both passed: the tree has 287.3 ps
-       of insertion and 35.1 ps of skew at SS, and the proof found the routed netlist
-       equivalent to the RTL with ``scan_en`` held at 0.
+     - The clock report, the clock gating check and the equivalence proof of the
+       revision B layout. For release 1.2 the tree has 296.8 ps of insertion and 35.1 ps
+       of skew at SS, and the proof found the routed netlist equivalent to the RTL with
+       ``scan_en`` held at 0. The clock gating check failed in run r12-1 for want of the
+       reason for ``u_miss_engine.u_entries.fill_age``, which release 1.2 gives, and
+       passes with it on the same layout.
 
 Spare cells
 -----------
@@ -481,14 +481,14 @@ names begin with the unit's instance name are cut by x into four columns of equa
 placed at the middle cell of its piece. Its cells are put down side by side from there,
 detailed placement moves them to the nearest free sites, and they stay FIXED from then
 on. In run spare-1, the first with spares, a group covered one to seven rows, within 4.7
-by 1.9 um.
+by 1.9 um, which was not remeasured since.
 
 The gates and tie cells are ``dont_touch``, so timing repair leaves them alone. The
 spare flops are left free, because the tree builder stops on a register that it may not
 touch. They are plain flops, never swapped for scan flops, so the scan chains do not
 take them.
 
-The layout of run r11-2 has these spares:
+The layout of release 1.2 (run r12-1) has these spares:
 
 .. list-table::
    :header-rows: 1
@@ -502,27 +502,27 @@ The layout of run r11-2 has these spares:
    * - ``u_tx_tracker``
      - 15
      - 180
-     - x 3.4 to 90.1, y 94.0 to 154.2
-     - 5.0 um
+     - x 4.0 to 100.9, y 83.7 to 155.2
+     - 5.2 um
    * - ``u_snoop_checker``
      - 15
      - 180
-     - x 6.0 to 225.6, y 89.1 to 158.8
-     - 4.9 um
+     - x 5.6 to 229.6, y 82.3 to 159.3
+     - 4.6 um
    * - ``u_miss_engine``
      - 15
      - 180
-     - x 56.5 to 186.5, y 51.3 to 156.1
-     - 4.7 um
+     - x 60.4 to 200.4, y 57.2 to 155.0
+     - 4.0 um
    * - ``u_lookup_pipe``
      - 15
      - 180
-     - x 17.7 to 224.6, y 27.5 to 129.9
-     - 4.0 um
+     - x 24.6 to 227.3, y 30.5 to 125.8
+     - 2.4 um
 
-The 720 spare cells are 1.01% of the 71,531 standard cells after placement, and 0.90% of
-the 80,096 logic cells after routing. The 60 spare flops raise the tree's sinks to 16,980
-and the flops to 16,938.
+The 720 spare cells are 1.01% of the 71,275 standard cells after placement, and 0.91% of
+the 79,331 logic cells after routing. The 60 spare flops are counted in the tree's
+16,976 flops.
 
 A fix takes a group of its own unit near the logic that it changes. On the routed
 database the spare's inputs are cut from the tie net and joined to the fix's nets, and
@@ -534,33 +534,48 @@ has none, if a group lacks a kind, if a spare is not FIXED, if an input is not o
 net driven by a tie cell, if a spare flop's clock is not on the ``clk`` net, if a spare
 is a scan flop, or if a spare lies more than 10 um from the nearest cell of its unit.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 replaces 1.0's views without a new floorplan. It has the same cell name,
-ports, outline, macros and revision B pin order, and its netlist and layout are new. In
-run r11-2 the abstracts of both revisions equal 1.0's in the outline, in every pin's
-name, direction, use, layer and shape, and in the obstructions of every layer, as
-``make compare-views`` finds them. The floorplan places the pins from
-``flow/pins_rev_a.txt``, which holds 1.0's pins, so that later releases keep them too.
+Release 1.2 replaces 1.1's views without a new floorplan. It has the same cell name,
+ports, outline, macros and revision B pin order, and its netlist, GDS, SPEF and timing
+models are new, written from the RTL with the fixes of F-17 and F-20 to F-31 of the
+Weever-L1D design review. In run r12-1 the abstracts of both revisions equal those of
+release 1.1, built again from its tag, in the outline, in every pin's name, direction,
+use, layer and shape, and in the obstructions of every layer, as ``make compare-views``
+finds them. The floorplan places the pins from ``flow/pins_rev_a.txt``, which holds 1.0's
+pins.
 
-The timing models change. At SS the completion port's command inputs need up to 64 ps
-more hold and its outputs leave up to 153 ps earlier, the castout data leaves up to
-117 ps later, and the snoop request inputs need up to 28 ps more setup (``l2_req_type``). A top level should
-therefore time the block again with the new models, even though the port budgets of the
-constraints are unchanged and the block meets them. The tables of every bus at both
-corners are in the run record of r11-2 in ``runs/``.
+The port timing of the models moves. At SS in revision A, ``lsu_rsp_valid`` leaves up to
+86 ps later, ``cmt_req_ready`` 54 ps later and ``cmt_rsp_reason`` 46 ps later, while the
+latest ``lsu_rsp_rdata`` bit leaves 108 ps earlier and the earliest ``l2_miss_type`` bit
+36 ps earlier. ``rst_n`` needs up to 51 ps more hold and ``lsu_req_store`` 38 ps more
+setup, and ``lsu_req_be`` needs 104 ps less setup. In revision B the ``l2_`` ports move
+more: ``l2_miss_id`` leaves up to 78 ps later, ``l2_req_ready`` 57 ps earlier, and
+``l2_fill_id`` needs 64 ps more hold. The port budgets of the constraints are unchanged
+and sign-off found them met at both levels, but a top level should time the block again
+with the new models. The tables of every bus at both corners are in the run record of
+r12-1 in ``runs/``.
 
 The mean clock arrival at the flops, from which the port budgets count, moved from
-242.82 to 248.36 ps at SS and from 159.89 to 162.25 ps at FF in revision A (revision B:
-from 244.29 to 249.87 ps and from 160.76 to 163.19 ps). The SDC views of 1.1 name their
-reference flop, so a top level that reads them times the budgets from the new arrival;
-a core spine set to 1.0's mean arrival delivers the clock up to 5.6 ps early against it.
+248.36 to 257.28 ps at SS and from 162.25 to 166.42 ps at FF in revision A (revision B:
+from 249.87 to 258.97 ps and from 163.19 to 167.38 ps). The SDC views name their
+reference flop, so a top level that reads them times the budgets from the new arrival.
+A core spine set to 1.1's mean arrival delivers the clock up to 9.1 ps early against it.
+
+The flops grow from 16,938 to 16,976, so the scan chains hold 256 or 257 flops, and
+their order is that of the new routed netlist. The 60 spare groups keep their cells,
+names and rules, and are placed again in the new layout (see Spare cells), so a metal
+fix is prepared on the database of release 1.2.
 
 The protocol changes that a core or an L2 slice sees are listed in the Weever-L1D
-interface: the core must send no store after an outermost COMMIT until its answer, code 8
-has a second cause, and REJECT answers a non-conflicting snoop on a line that a commit
-holds. The L2 obligations are unchanged.
+interface. A COMMIT also waits for the stores of an aborted transaction still queued
+behind an older request of their line, and TX_ABORTED answers keep their line's order. A
+snoop accepted while a tracked line is fetched again sets the state that the line is
+installed in, so the released requests can miss again. The castout jobs of the miss
+entries start in turn, and the bound on the last ONCE_WRITEBACK beat after the last
+released response is 13 cycles, one more than before. The L2 obligations gain one rule: a snoop
+is offered only in a cycle in which ``l2_req_ready`` is high.
 
 Read-back
 ---------
@@ -592,15 +607,16 @@ time, and fails on the first view that does not hold:
        propagated clock at the mode's period, every port delay at its budget from the
        reference flop, and that flop within 2 ps of the mean clock arrival.
 
-Both revisions of release 1.1 (run r11-3) pass every check. The LEF and the GDS both give an outline
-of 256.284 by 161.730 um and 1,532 pins (the 1,530 signal pins and the two supplies,
-drawn as 1,577 shapes) on M4 to M7 and M9. The func SDC sets 2,309 port delays and the
-shift SDC 2,310, all at their budgets, with ``clk`` read as the one propagated clock at
-a period of 952 ps in func and 10,000 ps in shift. Each SPEF leaves no loaded net
-without parasitics, out of 82,907 nets in revision A and 83,868 in revision B. The 804
-drivers without parasitics have no load and so no wire: the open outputs of the 660
-spare gates and flops (11 in each group), and, as in release 1.0, the unused inverted
-carry outputs of 136 full adders and the unused bit 45 of each of the 8 tag macros.
+Both revisions of release 1.2 (run r12-1) pass every check. The LEF and the GDS both
+give an outline of 256.284 by 161.730 um and 1,532 pins (the 1,530 signal pins and the
+two supplies, drawn as 1,577 shapes) on M4 to M7 and M9. The func SDC sets 2,309 port
+delays and the shift SDC 2,310, all at their budgets, with ``clk`` read as the one
+propagated clock at a period of 952 ps in func and 10,000 ps in shift. Each SPEF leaves
+no loaded net without parasitics, out of 82,139 nets in revision A and 83,178 in
+revision B. The 804 drivers without parasitics have no load and so no wire: the open
+outputs of the 660 spare gates and flops (11 in each group), and, as in release 1.0, the
+unused inverted carry outputs of 136 full adders and the unused bit 45 of each of the 8
+tag macros.
 
 Each check fails on a wrong view. This was shown on rev-a-3 and rev-b-1 and not
 remeasured since. The revision A abstract against the revision B layout
@@ -622,13 +638,14 @@ tracked, finishes earlier snoops to a set and way before filling it and sends no
 during the fill unless the fill brings back a line that it counts as tracked there,
 orders a castout ahead of later requests for its line, takes the data of a snoop
 answered with data 1 from a castout, clean or ONCE writeback of the line when one is
-under way, forms snoop masks from ``l2_miss_mask``, serves REGAIN like OWN, retries
-rejected snoops, and follows ``l2_reset_active``.
+under way, offers a snoop only while ``l2_req_ready`` is high, forms snoop masks from
+``l2_miss_mask``, serves REGAIN like OWN, retries rejected snoops, and follows
+``l2_reset_active``.
 
 Limitations
 -----------
 
-* With a real driver, the models' hold at the inputs is optimistic by up to 15.3 ps at
-  SS and 8.8 ps at FF in release 1.1 (see Timing models).
+* With a real driver, the models' hold at the inputs is optimistic by up to 14.9 ps at
+  SS and 8.6 ps at FF in release 1.2 (see Timing models).
 * The two SPEF files are the same, since the kit has one set of extraction rules, so
   the views carry no spread of wire parasitics between the corners.
