@@ -642,7 +642,8 @@ Full scan uses SDFH flops, swapped in after the floorplan and stitched by locati
 global placement, in chains of at most 320 flops. The number of chains N is the flop
 count divided by 256, rounded up, which leaves 25% for growth before a chain passes 320.
 The first synthesis had 15,504 flops, which gave N = 61. The RTL at freeze has 16,859
-flops, so N = 66 (``SCAN_CHAINS``) and the chains hold 255 or 256 flops. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
+flops, so N = 66 (``SCAN_CHAINS``) and the chains hold 255 or 256 flops, and with the fixes up
+to F-31 the 16,916 scan flops give chains of 256 or 257 (run r12-1). The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
 The flow connects every scan flop's enable to ``scan_en``, stitches the chains and
 removes the ties. No register has an asynchronous reset, since such a flop has no scan
 version in the kit. The spare flops are plain flops and stay off the chains. A scan shift
