@@ -573,9 +573,10 @@ interface. A COMMIT also waits for the stores of an aborted transaction still qu
 behind an older request of their line, and TX_ABORTED answers keep their line's order. A
 snoop accepted while a tracked line is fetched again sets the state that the line is
 installed in, so the released requests can miss again. The castout jobs of the miss
-entries start in turn, and the bound on the last ONCE_WRITEBACK beat after the last
-released response is 13 cycles, one more than before. The L2 obligations gain one rule: a snoop
-is offered only in a cycle in which ``l2_req_ready`` is high.
+entries start in turn. The interface now gives 13 cycles as the bound on the last
+ONCE_WRITEBACK beat after the last released response, which release 1.1 also needed where it
+said 12. The L2 obligations gain one rule: a snoop is offered only in a cycle in which
+``l2_req_ready`` is high.
 
 Read-back
 ---------
