@@ -343,6 +343,24 @@ something is listed below the table.
      - 0
      - 0
      - 24,918
+   * - release-5 A
+     - ``c5f0879`` (tag ``v1.2``), clean clone
+     - GDS, views, whole sign-off at the release bars: SIGNOFF PASS
+     - +52
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,824
+   * - release-5 B
+     - the ECO on release-5 A
+     - GDS, views, whole sign-off at the release bars: SIGNOFF PASS
+     - +22
+     - 0
+     - +10
+     - 0
+     - 0
+     - 24,918
 
 Records
 -------
@@ -397,6 +415,9 @@ Records
   that the fixed RTL's first layout left and the step that clears it, the layout of the
   fixed RTL, its views against 1.1's, and its whole sign-off runs with ``--record``
   (SIGNOFF PASS at both levels), and the own check that failed for a missing reason.
+- ``release-5.rst``: the release run, ``make signoff`` at the release bars from a clean
+  clone of ``c5f0879`` (tag ``v1.2``): SIGNOFF PASS at both levels, every own check passed,
+  the layouts of r12-1 byte for byte.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
 the two whole runs of r12-1 wrote, 14 figures a level. Release 1.1's file, written by the

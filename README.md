@@ -31,57 +31,58 @@ by `make finish` and `make revb` and copied into `doc/images/` by `make pictures
 Release 1.2 is commit `c5f0879`, tagged `v1.2`: the RTL fixes of faults that release 1.1
 showed with legal input at its ports, the serious F-20 to F-26 and F-31 and the minor
 F-17 and F-27 to F-30, with 1.1's outline, macros, pins and revision B pin order and a new
-netlist and layout, whose views integration can put in place of 1.1's. Its figures come
-from run r12-1 ([runs/r12-1.rst](runs/r12-1.rst)): `make signoff SIGNOFF_RECORD=--record`
-from commit `5de1b57` in an empty build folder, which rebuilt both revisions to GDS with
-the ECO and the hand-off views, read the views back, ran the whole sign-off of each level
-side by side and then the own checks, in 5,770 s (1 h 36 min) at a summed resident peak of
-44.3 GB, with simulations and a rebuild of release 1.1 beside it. The tag differs from
-`5de1b57` in documents and records, in the directed case `f28_held_way_victim`, and in a
-reason line of the own clock gating check. Both levels gave **SIGNOFF PASS**, with nothing
-pending:
+netlist and layout, whose views integration can put in place of 1.1's. Its release run,
+release-5 ([runs/release-5.rst](runs/release-5.rst)), is `make signoff
+SIGNOFF_RECORD=--release` from a clean clone of that commit, with nothing heavy beside it,
+which rebuilt both revisions to GDS with the ECO and the hand-off views, read the views
+back, ran the whole sign-off of each level side by side at the release bars, and then the
+own checks, in 5,643 s (1 h 34 min) at a summed resident peak of 44.7 GB. Both levels gave
+**SIGNOFF PASS** at the release bars, with nothing pending, and every own check passed:
 
 ```
-SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS weever_l1d_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The run's own clock gating check failed on both revisions, because the new 2-bit count of
-F-22 in each miss entry had no reason in `scripts/ungated_registers.txt`. The reason was
-added in `06eb82e`, and the check then passed on the same layouts. Every other own check
-passed in the run. The run wrote `runs/signoff.csv` and was not run at the release bars.
-A release run of the tag, release-5, was started after it; until its record is in `runs/`,
-r12-1 is the sign-off of 1.2.
+Its layouts are those of run r12-1 ([runs/r12-1.rst](runs/r12-1.rst)) byte for byte, so
+the flow's figures and the views' comparison with 1.1 are r12-1's. Run r12-1 was `make
+signoff SIGNOFF_RECORD=--record` from commit `5de1b57`, which differs from the tag in
+documents and records, in the directed case `f28_held_way_victim`, and in a reason line of
+the own clock gating check. It gave SIGNOFF PASS at both levels and wrote
+`runs/signoff.csv`; its own clock gating check failed on both revisions, because the new
+2-bit count of F-22 in each miss entry had no reason in `scripts/ungated_registers.txt`,
+and passed on the same layouts once the reason was added in `06eb82e`. Later commits than
+the tag change documents only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +65.5 ps (A), +41.8 ps (B), func and shift at SS, TT and FF | r12-1, sign-off |
-| hold | slack at least 0 | +7.9 ps (A), +7.7 ps (B) at FF | r12-1, sign-off |
-| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | r12-1, sign-off bench |
-| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | r12-1, sign-off bench |
-| throughput | 1000 lookups a kilocycle | 1000 | r12-1, sign-off bench |
-| clock insertion delay | at most 380 ps | 295.6 ps at SS, 192.5 ps at FF (B: 296.8, 193.9) | r12-1, own clock report |
-| clock skew | at most 60 ps | 37.2 ps at SS, 27.0 ps at FF (B: 35.1, 28.6) | r12-1, own clock report |
-| SLVT share | at most 32% of cells | 12.3% (B: 13.7%) | r12-1, own clock report |
-| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,978 of 16,976 flops, 77 gates); none of 16 bits or more with an enable ungated | r12-1, own clock gating report with the reasons of `06eb82e` |
-| scan chains | at most 320 flops | 66 chains of 256 and 257 flops (16,916); every chain shifts in simulation | r12-1, own scan check |
-| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | r12-1, sign-off goals |
-| utilization | 56% at the start | 56.1% at the start, 63.0% after routing (cells and macros) | r12-1, own floorplan check and sign-off |
-| cells | about 72,000 | 79,412 placed beside the taps, 720 of them spare; 64,359 at synthesis | r12-1, sign-off |
-| spare cells | about 1% of the cells, fixed, near the late-fix units | 720 in 60 groups, 15 in each of 4 units, 1.01% of the cells after placement | r12-1, own floorplan check |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | r12-1, sign-off |
-| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | r12-1, sign-off |
-| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | r12-1, sign-off and own proof |
-| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.8%, branches 98.3%; 96.7% of mutants killed (29 of 30), control 90% | r12-1, sign-off |
-| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | r12-1, sign-off |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +65.5 ps (A), +41.8 ps (B), func and shift at SS, TT and FF | release-5, sign-off |
+| hold | slack at least 0 | +7.9 ps (A), +7.7 ps (B) at FF | release-5, sign-off |
+| load hit, pin to pin | at most 5 cycles | 4 cycles, 5 with one stolen cycle; asserted in every bench run | release-5, sign-off bench |
+| snoop answer, pin to pin | at most 4 cycles | 3 cycles; asserted in every bench run | release-5, sign-off bench |
+| throughput | 1000 lookups a kilocycle | 1000 | release-5, sign-off bench |
+| clock insertion delay | at most 380 ps | 295.6 ps at SS, 192.5 ps at FF (B: 296.8, 193.9) | release-5, own clock report |
+| clock skew | at most 60 ps | 37.2 ps at SS, 27.0 ps at FF (B: 35.1, 28.6) | release-5, own clock report |
+| SLVT share | at most 32% of cells | 12.3% (B: 13.7%) | release-5, own clock report |
+| flops behind clock gates | a gate on every register of 16 bits or more with an enable | 76.4% (12,978 of 16,976 flops, 77 gates); none of 16 bits or more with an enable ungated | release-5, own clock gating report |
+| scan chains | at most 320 flops | 66 chains of 256 and 257 flops (16,916); every chain shifts in simulation | release-5, own scan check |
+| outline | die at most 41,449 um2, aspect 1.568 to 1.632 | 41,449 um2, 1.585 (core 251.96 x 157.41 um fixed in the floorplan) | release-5, sign-off goals |
+| utilization | 56% at the start | 56.1% at the start, 63.0% after routing (cells and macros) | release-5, own floorplan check and sign-off |
+| cells | about 72,000 | 79,412 placed beside the taps, 720 of them spare; 64,359 at synthesis | release-5, sign-off |
+| spare cells | about 1% of the cells, fixed, near the late-fix units | 720 in 60 groups, 15 in each of 4 units, 1.01% of the cells after placement | release-5, own floorplan check |
+| routing, DRC, LVS | no violation | 0 router markers, 0 DRC; lvs passes | release-5, sign-off |
+| IR drop | 2% per rail | 0.92% on VDD, 0.85% on VSS | release-5, sign-off |
+| equivalence | proved | sign-off equiv passes; both routed netlists proved equal to the RTL | release-5, sign-off and own proof |
+| gate simulation, coverage, mutants | sign-off's bars | gatesim 24 of 24; lines 98.8%, branches 98.3%; 100% of mutants killed (30 of 30), control 90% (r12-1: 29 of 30) | release-5, sign-off |
+| revision B budgets and freeze | 520 ps on the L2 channels; RTL, registers, gates, macros and west and south pins unchanged | sign-off slack and frozen pass | release-5, sign-off |
 | revision B change | at most 4% of cells | 2.02% (1,601 of 79,331); no register, clock gate or clock buffer changed | r12-1, ECO change report |
 | views against 1.1 | same outline, pins and layers | equal for both revisions | r12-1, `make compare-views` |
-| make signoff | within 5 hours | 1 h 36 min, summed resident peak 44.3 GB | r12-1 |
+| make signoff | within 5 hours | 1 h 34 min, summed resident peak 44.7 GB; r12-1: 1 h 36 min, 44.3 GB, with other work beside it | release-5 and r12-1 |
 | CI | well under 180 minutes | not yet rehearsed from a fresh clone of 1.2 | |
 
 The drawn mutant that survived in r12-1, a bit of the filled way's register, is caught
-since by the case `f28_held_way_victim` on copies of the RTL with the fault in any of the
-entries 0 to 14 (see the specification's mutant table).
+by the case `f28_held_way_victim`, in release-5's mutants check and on copies of the RTL
+with the fault in any of the entries 0 to 14 (see the specification's mutant table).
 
 ### Changes since 1.1
 
