@@ -76,4 +76,4 @@ FIXED_CASES = f11_lost_line_loads f20_rollback_install f20_rollback_waiting f20_
   f30_castout_snoop_hold f31_clean_way_victim
 
 fixed-cases:
-	SIMULATE_TEST=$(SIMULATE_TEST) scripts/fixed_cases.sh $(FIXED_SINCE) $(FIXED_CASES)
+	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/fixed_cases.sh $(FIXED_SINCE) $(FIXED_CASES)

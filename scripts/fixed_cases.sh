@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 tag=$1
 shift
 simulate=${SIMULATE_TEST:?the simulator script is not set}
+logs=$(basename "${SIMULATE_LOGS:?the simulator log folder is not set}")
 work=${BUILD_ROOT:-build}/fixed_cases
 status=0
 
@@ -33,12 +34,12 @@ verdict() {
 
 for case in "$@"; do
   name="test=cases,case=$case"
-  rm -f $work/before/poppy/$name.log $work/after/poppy/$name.log
+  rm -f $work/before/$logs/$name.log $work/after/$logs/$name.log
   RTL_DIR=$work/$tag/rtl BUILD_DIR=$work/before $simulate "+test=cases +case=$case" > /dev/null 2>&1
   BUILD_DIR=$work/after $simulate "+test=cases +case=$case" > /dev/null 2>&1
-  before=$(verdict $work/before/poppy/$name.log)
-  after=$(verdict $work/after/poppy/$name.log)
-  first=$(grep -m 1 'ERROR' $work/before/poppy/$name.log 2>/dev/null | cut -c 1-160)
+  before=$(verdict $work/before/$logs/$name.log)
+  after=$(verdict $work/after/$logs/$name.log)
+  first=$(grep -m 1 'ERROR' $work/before/$logs/$name.log 2>/dev/null | cut -c 1-160)
   if [ "$before" = fail ] && [ "$after" = pass ]; then
     echo "$case: fails at $tag, passes now; $first"
   else
