@@ -52,7 +52,9 @@ the own clock gating check. It gave SIGNOFF PASS at both levels and wrote
 `runs/signoff.csv`; its own clock gating check failed on both revisions, because the new
 2-bit count of F-22 in each miss entry had no reason in `scripts/ungated_registers.txt`,
 and passed on the same layouts once the reason was added in `06eb82e`. Later commits than
-the tag change documents only.
+the tag change documents and records, and `scripts/fixed_cases.sh`, which `make
+fixed-cases` runs outside CI. CI (`.ci/run`, from a fresh clone with an empty HOME) passed
+on `d4e0340`, after the tag, in 1,048 s, on release-5's machine after that run had ended.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -78,7 +80,7 @@ the tag change documents only.
 | revision B change | at most 4% of cells | 2.02% (1,601 of 79,331); no register, clock gate or clock buffer changed | r12-1, ECO change report |
 | views against 1.1 | same outline, pins and layers | equal for both revisions | r12-1, `make compare-views` |
 | make signoff | within 5 hours | 1 h 34 min, summed resident peak 44.7 GB; r12-1: 1 h 36 min, 44.3 GB, with other work beside it | release-5 and r12-1 |
-| CI | well under 180 minutes | not yet rehearsed from a fresh clone of 1.2 | |
+| CI | well under 180 minutes | 1,048 s (17 min), summed resident peak 20.1 GB, with an empty HOME | `.ci/run` from a fresh clone of `d4e0340` |
 
 The drawn mutant that survived in r12-1, a bit of the filled way's register, is caught
 by the case `f28_held_way_victim`, in release-5's mutants check and on copies of the RTL
