@@ -819,10 +819,11 @@ a word mask for every line, 16 read bits and 16 write bits.
 Commands are carried out one at a time in acceptance order, and each ANSWER leaves
 before the next command starts. A NOTICE leaves before any answer to a later command. A
 transactional request that passes S3 while no transaction is open (depth 0) and the
-block is not ABORTED is executed as a plain request. It sets no tracking, and a store
-to an M line needs no clean. COMMIT and ABORT with no transaction open, and ACK outside
-the ABORTED state, are answered 0 in cycle c+3 (c the accepting edge, no command
-waiting) and change nothing. In particular such an ABORT has no rollback cycle.
+block is not ABORTED is executed as a plain request, unless it met the ABORTED state in
+an earlier pass through S3. It sets no tracking, and a store to an M line needs no
+clean. COMMIT and ABORT with no transaction open, and ACK outside the ABORTED state, are
+answered 0 in cycle c+3 (c the accepting edge, no command waiting) and change nothing.
+In particular such an ABORT has no rollback cycle.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -1022,11 +1023,13 @@ transactional stores, clears every flag and sets the depth to 0. Because the com
 data of every such line is in the L2 (see Clean before the first transactional store),
 nothing has to be restored.
 
-An ABORT from the core rolls back and is answered with ANSWER 0. An abort that the
-block starts (codes 7, 8, 9, 10, 13, 14, 15, 16) rolls back, sends one NOTICE with the
-code and the conflict address, and enters the ABORTED state, which only ACK ends. In
-the ABORTED state transactional loads are answered TX_ABORTED with zero data and set no
-flags, and transactional stores are answered TX_ABORTED and change nothing.
+An ABORT from the core rolls back and is answered with ANSWER 0. An abort that the block
+starts (codes 7, 8, 9, 10, 13, 14, 15, 16) rolls back, sends one NOTICE with the code
+and the conflict address, and enters the ABORTED state, which only ACK ends. In the
+ABORTED state transactional loads are answered TX_ABORTED with zero data and set no
+flags, and transactional stores are answered TX_ABORTED and change nothing. A
+transactional request that meets the ABORTED state in S3 while an older request of its
+line waits is answered TX_ABORTED in its line's order, also after the ACK.
 Non-transactional requests are served normally. When a request caused the abort (codes
 7, 8, 14 and 15, and 10 for a plain store), it is answered TX_ABORTED if it is
 transactional, and otherwise replayed and served on the rolled-back state.
@@ -1095,14 +1098,17 @@ clear the store writes the line normally. Store buffer entries are not merged, a
 keeps its own transactional mark, so a plain store never shares an entry with a
 transactional one.
 
-A plain store in S3 in the decision cycle of a snoop to its set and way is cancelled
-and replayed as usual, and meets the written line again after the snoop. When a snoop
-to another line aborts the transaction at the limit close to the store's S3 cycle, the
+A plain store in S3 in the decision cycle of a snoop to its set and way is cancelled and
+replayed as usual, and meets the written line again after the snoop. When a snoop to
+another line aborts the transaction at the limit close to the store's S3 cycle, the
 block still sends one NOTICE. The store's abort counts from the cycle after its S3
 cycle, the snoop's from its decision cycle, and the earlier one is taken, the snoop's
 when both fall in one cycle. The store is served after the rollback in either case. The
 same holds for a transactional request that finds an overflow or a parity error in S3,
-which is answered TX_ABORTED either way.
+which is answered TX_ABORTED either way. Beside a core ABORT the request's abort counts
+from the cycle after its S3 cycle and the ABORT from its rollback cycle, and the earlier
+one is taken, the ABORT when both fall in one cycle. The request is answered TX_ABORTED
+either way.
 
 Tag parity
 ~~~~~~~~~~
