@@ -6886,6 +6886,103 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A plain store P to beat 1 of X, whose OWN the L2 grants ONCE, and behind it transactional
+  // stores T1 to words 4 and 5 and T2 to beat 3. P makes X M, T1 asks for the CLEAN of X, and T2,
+  // which the grant does not cover, withdraws the releases of the line, so the ONCE check of X
+  // can decide while the CLEAN is pending. A WRITE of word 0 is then presented, with the CLEAN
+  // held for castout credits (variant 0) or 2 to 9 edges after P's answer. The line's data must
+  // reach the L2 once, and the other core's store after the answer must stay in the L2.
+  task automatic case_f32_once_check_clean_pending();
+    localparam int VARIANTS = 9;
+    localparam int HELD_WAIT = 40;
+
+    for (int variant = 0; variant < VARIANTS; variant++) begin
+      line_addr_t x;
+      bit held;
+      bit [255:0] p_data, t1_data, t2_data;
+      bit [63:0] remote;
+      longint base, p_serial, t1_serial, t2_serial, present_edge, accept_edge;
+      int id, delay, cleans, writebacks, castouts, snoop_data, data_waited;
+      string what, beat_list;
+
+      held = variant == 0;
+      delay = held ? HELD_WAIT : variant + 1;
+      what = held ? $sformatf("CLEAN held, WRITE %0d edges after P's answer", delay)
+                  : $sformatf("WRITE %0d edges after P's answer", delay);
+      start_case("f32_once_check_clean_pending", held);
+      x = fresh_line();
+      l2.remote_tracked[x] = 1;
+      cleans = l2.castouts_by_kind[CO_CLEAN];
+      writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+      castouts = l2.castouts_by_kind[CO_CASTOUT];
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      p_data = {random64(), random64(), random64(), random64()};
+      t1_data = {random64(), random64(), random64(), random64()};
+      t2_data = {random64(), random64(), random64(), random64()};
+      remote = random64();
+
+      do_command(OP_BEGIN);
+      base = now_edge + 8;
+      p_serial = store(line_base(x) + 52'd32, 32'hffffffff, p_data, 1'b0, 0, base);
+      t1_serial = store(line_base(x) + 52'd32, 32'h0000ffff, t1_data, 1'b1, 0, base + 1);
+      t2_serial = store(line_base(x) + 52'd96, 32'hffffffff, t2_data, 1'b1, 0, base + 2);
+      wait_request(p_serial);
+      check_accept_edge(lsu.results[p_serial].accept_edge, base, {what, ": P"});
+      check_accept_edge(lsu.results[t1_serial].accept_edge, base + 1, {what, ": T1"});
+      check_accept_edge(lsu.results[t2_serial].accept_edge, base + 2, {what, ": T2"});
+      check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00f0,
+                 $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected one OWN 00f0", what,
+                           misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      check_case(answered_ok(p_serial), {what, ": P not answered OK"});
+
+      // the other core's WRITE, then its store once the answer's data is in
+      present_edge = lsu.results[p_serial].answer_edge + delay;
+      id = snoop_line(SNOOP_WRITE, x, 16'h0001, CHECK_LOOSE, present_edge);
+      wait_snoop(id);
+      accept_edge = l2.answered.exists(id) ? l2.answered[id].accept_edge : -1;
+      check_accept_edge(accept_edge, present_edge, {what, ": WRITE"});
+      l2.remote_tracked.delete(x);
+      if (held) begin
+        check_case(!lsu.results[t1_serial].done && !castout_of(x, CO_CLEAN),
+                   {"bench: ", what, ": T1 answered or the CLEAN left without credits"});
+        check_answer(id, RESULT_ACCEPT, 0, 1, what);
+        l2.hold_co_credits = 0;
+      end else
+        check_answer(id, RESULT_ACCEPT, 0, -1, what);
+      data_waited = 0;
+      while (l2.data_expects.size() > 0 && data_waited < 400) begin
+        @(negedge clk);
+        data_waited++;
+      end
+      check_case(l2.data_expects.size() == 0, {what, ": the data of the WRITE's answer did not arrive"});
+      l2.remote_write(x, 16'h0001, remote);
+
+      wait_request(t1_serial);
+      wait_request(t2_serial);
+      check_case(answered_ok(t1_serial) && answered_ok(t2_serial), {what, ": T1 or T2 not answered OK"});
+      do_command(OP_COMMIT);
+      quiesce();
+      beat_list = "";
+      foreach (co_beats[i])
+        if (co_beats[i].line == x && co_beats[i].at_edge > base)
+          beat_list = {beat_list, $sformatf(" %0d", co_beats[i].at_edge - 1)};
+      $display("%s: %s: WRITE accepted at edge %0d and answered data %0d, beats of X in cycles%s, X left as CLEAN %0d, ONCE_WRITEBACK %0d, CASTOUT %0d, SNOOP_DATA %0d times",
+               case_name, what, accept_edge, l2.answered.exists(id) ? l2.answered[id].data : -1,
+               beat_list, l2.castouts_by_kind[CO_CLEAN] - cleans, l2.castouts_by_kind[CO_ONCE_WRITEBACK] - writebacks,
+               l2.castouts_by_kind[CO_CASTOUT] - castouts, l2.castouts_by_kind[CO_SNOOP_DATA] - snoop_data);
+      check_case(l2.castouts_by_kind[CO_CLEAN] == cleans + 1,
+                 $sformatf("%s: X left as CLEAN %0d times, expected once", what, l2.castouts_by_kind[CO_CLEAN] - cleans));
+      check_case(l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks && l2.castouts_by_kind[CO_CASTOUT] == castouts &&
+                 l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data,
+                 $sformatf("%s: X left again after its CLEAN, as ONCE_WRITEBACK %0d, CASTOUT %0d, SNOOP_DATA %0d times",
+                           what, l2.castouts_by_kind[CO_ONCE_WRITEBACK] - writebacks,
+                           l2.castouts_by_kind[CO_CASTOUT] - castouts, l2.castouts_by_kind[CO_SNOOP_DATA] - snoop_data));
+      check_case(l2_word(x, 0) == remote,
+                 $sformatf("%s: word 0 of X in the L2 image is %h, the other core stored %h", what, l2_word(x, 0),
+                           remote));
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6952,6 +7049,7 @@ module weever_l1d_tb;
       "f28_victim_wait": case_f28_victim_wait();
       "f28_held_way_victim": case_f28_held_way_victim();
       "f31_clean_way_victim": case_f31_clean_way_victim();
+      "f32_once_check_clean_pending": case_f32_once_check_clean_pending();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7032,7 +7130,7 @@ module weever_l1d_tb;
                         "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
                         "f30_castout_snoop_hold",
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
-                        "f28_held_way_victim", "f31_clean_way_victim"};
+                        "f28_held_way_victim", "f31_clean_way_victim", "f32_once_check_clean_pending"};
     string only;
 
     only = "";
