@@ -153,6 +153,7 @@ module l1d_miss_entries
   logic [ENTRIES-1:0][15:0]         miss_mask;
   logic [ENTRIES-1:0][15:0]         keep_mask;
   logic [ENTRIES-1:0]               commit_hold;
+  logic [ENTRIES-1:0]               clean_wait;
 
   // the rollback invalidates the written line at the end of its cycle, so a load of a lost written line
   // allocated in that cycle keeps no words and goes out as a READ of its own words. Only a plain load can
@@ -364,7 +365,7 @@ module l1d_miss_entries
     once_pick_id    = 4'd0;
     once_checking   = 1'b0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if ((state[i] == ENTRY_ONCE_WAIT) & ~replay_pending[i] & ~commit_hold[i]) begin
+      if ((state[i] == ENTRY_ONCE_WAIT) & ~replay_pending[i] & ~commit_hold[i] & ~clean_wait[i]) begin
         once_pick_valid = 1'b1;
         once_pick_id    = 4'(i);
       end
@@ -510,6 +511,18 @@ module l1d_miss_entries
         commit_hold[i] <= 1'b0;
       end else if (once_check_held & (state[i] == ENTRY_ONCE_CHECK)) begin
         commit_hold[i] <= 1'b1;
+      end
+    end
+
+    // a check that met a pending clean of the line left it as it was, and the line is checked again once the
+    // clean is done
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        clean_wait[i] <= 1'b0;
+      end else if (clean_done_valid & (clean_done_set == line_q[SET_BITS-1:0]) & (clean_done_way == way_q)) begin
+        clean_wait[i] <= 1'b0;
+      end else if (once_check_done & entry_clean_pending & (state[i] == ENTRY_ONCE_CHECK)) begin
+        clean_wait[i] <= 1'b1;
       end
     end
 
@@ -674,7 +687,7 @@ module l1d_miss_entries
             end
           end
           ENTRY_ONCE_CHECK: begin
-            if (once_check_held) begin
+            if (once_check_held | (once_check_done & entry_clean_pending)) begin
               state_next = ENTRY_ONCE_WAIT;
             end else if (once_check_done) begin
               state_next = once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;

@@ -388,12 +388,17 @@ module l1d_snoop_checker
   // back, and any other line is dropped; a dropped line keeps its flags in the invalid way.
   logic       is_once;
   logic       once_keep;
+  logic       once_clean_wait;
   logic [1:0] once_state;
   logic       once_held;
 
   assign is_once    = b_valid & (b_op == OP_ONCE);
   assign once_keep  = tracked_write | (tracked_read & (state_now != MESI_M));
-  assign once_state = (once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I;
+
+  // a line whose clean is pending stays M until the last CLEAN beat, which carries its data. The check
+  // writes the line's own state back, and its entry checks the line again once the clean is done.
+  assign once_clean_wait = is_once & snoop_clean_pending;
+  assign once_state      = once_clean_wait ? state_now : ((once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I);
 
   // while the commit secures, an owned written line is left as it is and its entry checks it again after the
   // commit or abort. Kept in S it would be regained after lines above it that are already secured, out of the
@@ -437,7 +442,7 @@ module l1d_snoop_checker
 
   assign once_check_done      = is_once;
   assign once_check_held      = once_held;
-  assign once_check_writeback = is_once & ~once_keep & (state_now == MESI_M);
+  assign once_check_writeback = is_once & ~once_keep & (state_now == MESI_M) & ~once_clean_wait;
 
   assign query_result_valid      = b_valid & (b_op == OP_QUERY);
   assign query_result_write_bits = write_set_bits;
