@@ -1160,8 +1160,8 @@ again. A request of the line that is replayed and waits once more (for the entry
 clean, for example) withdraws the releases of every request of the line, and the check
 can then come first. So a transactional store that waited alone behind a plain store to
 the line cleans the line, writes it, and leaves it tracked. With a second request of the
-line behind it, the check can write the line back and drop it first, and the store then
-misses and fetches the line again.
+line behind it, the check can come first and drop the line, and the store then misses and
+fetches the line again.
 
 When every released request has passed S3, the block checks the line in a decision
 cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's
@@ -1180,7 +1180,9 @@ that tracks the line is snooped before this core writes it again.
        the commit is securing, a line in E or M is left as it is instead (see below).
    * - M without ``tx_write`` (written by a plain store)
      - Dropped (state I) and written back as ONCE_WRITEBACK. A ``tx_read`` flag stays
-       with the invalid way.
+       with the invalid way. While a clean of the line is pending or under way, the line
+       is left as it is instead, so that the CLEAN alone carries the data, and the check
+       is made again once the last CLEAN beat has left.
    * - ``tx_read`` set, E or S
      - Kept in S with its tracking.
    * - any other
@@ -1383,7 +1385,9 @@ with data 0.
 A line whose clean is pending or under way stays M until its last CLEAN beat has left.
 A snoop in that time is served as for an M line with data 1, and the CLEAN carries the
 data. No SNOOP_DATA follows. The line ends in the state the snoop gives it and does not
-become E, and the waiting transactional store is then replayed against that state.
+become E, and the waiting transactional store is then replayed against that state. A ONCE
+check in that time changes nothing and is made again after the last CLEAN beat, so no
+ONCE_WRITEBACK follows the CLEAN.
 
 No ``l2_co`` beat leaves in the decision cycle of a snoop to the same set and way, so an
 answer with data 1 reaches the L2 before the last beat of the castout that carries the

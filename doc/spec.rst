@@ -215,11 +215,10 @@ A released request that its grant covers and that needs a clean or an OWN miss o
 the check waits for it, as long as no other request of the line has to wait again. A
 request of the line that is replayed from the queue and waits once more (for the entry
 of that clean, for example) withdraws the releases of every request of the line, so the
-check can come before the clean or the miss is done. A line that a plain store made M is
-then written back and dropped, and the transactional store that waited for the clean
-misses and fetches the line again, which keeps the data correct at the cost of a second
-miss. The check is one decision cycle of the snoop checker, and the line never stays E
-or M. A line with ``tx_write`` goes to S and keeps its
+check can come before the clean or the miss is done. The transactional store that waited
+for the clean then misses and fetches the line again, which keeps the data correct at the
+cost of a second miss. The check is one decision cycle of the snoop checker, and the line
+never stays E or M. A line with ``tx_write`` goes to S and keeps its
 tracking, like a written line that lost ownership, so the commit regains it. While the
 commit is securing, from the tracker's first scan to the clear, an owned line with
 ``tx_write`` is left as it is instead, and its entry waits under the commit hold of a
@@ -227,7 +226,11 @@ REGAIN granted ONCE (below). Kept in S, such a line could land after the scan fo
 lines had passed it and before the securing scan reached it, and the commit would regain
 it after lines above it. A line with only ``tx_read`` goes to S. A line that a plain
 store made M is dropped and read out by the entry itself as ONCE_WRITEBACK, and the entry
-is free after the last beat has left.
+is free after the last beat has left. While a clean of the line is pending or under way
+(``snoop_clean_pending`` in the decision cycle), the check leaves the line as it is and
+asks for no writeback, so that the CLEAN alone carries the data. The entry goes back to
+wait, under its own flag, until ``clean_done_valid`` names its set and way, and the line
+is then checked again, in E or as a snoop left it.
 Any other line is dropped. A dropped line keeps its flags in the invalid way, so a
 request of the line that misses while the entry is still busy waits until it is free and
 then fetches the line into that way again. A REGAIN of the commit that is granted ONCE
