@@ -6886,6 +6886,82 @@ module weever_l1d_tb;
     end
   endtask
 
+  // The OWN of a transactional store to the tracked, invalid line X is granted ONCE, and a READ between
+  // its beats leaves X to be installed in S, so the store sends a second OWN into X's way. A plain load
+  // released by the first fill with words outside the grant lets the first entry's check decide while the
+  // second fill is pending. A transactional load of word 8 is accepted d edges after the second OWN and a
+  // WRITE on word 9 decides in its S3 cycle. The load finds the way invalid and waits, so only the read
+  // bits of words 0 to 3 count and the WRITE is accepted.
+  task automatic case_f34_once_check_refetch_way();
+    localparam int FIRST_DELAY = 2;
+    localparam int DELAYS = 3;
+
+    for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++) begin
+      line_addr_t x;
+      longint serial, store_serial, waiting_serial, load_serial, since, own_edge, load_edge;
+      int id, way, misses;
+      string what;
+
+      what = $sformatf("transactional load %0d edges after the second OWN", delay);
+      start_case("f34_once_check_refetch_way");
+      x = fresh_line();
+      bring_line(x, GRANT_S);
+      do_command(OP_BEGIN);
+      serial = load(line_base(x), 1'b1);
+      wait_request(serial);
+      snoop_and_wait(SNOOP_WRITE, x, 16'h0200, RESULT_ACCEPT, 1, 0);
+      way = l2.find_way(x);
+
+      // the store's OWN, granted ONCE, and a plain load of words 8 to 11 behind it
+      l2.forced_grant[x] = GRANT_ONCE;
+      l2.fill_spacing = 8;
+      misses = misses_of(x);
+      since = now_edge;
+      store_serial = store_word(line_base(x) + 52'd96, random64(), 1'b1);
+      waiting_serial = load(line_base(x) + 52'd64, 1'b0, 0, now_edge + 4);
+      wait_beat(x, 1, since);
+      check_case(misses_of(x) == misses + 1 && l2.last_miss_type[x] == MISS_OWN && l2.find_way(x) == way,
+                 {what, ": the transactional store sent no OWN into X's way"});
+
+      // a READ between beats 1 and 2 leaves X to be installed in S
+      l2.snoop_refetch = 1;
+      id = l2.queue_snoop(SNOOP_READ, set_of_line(x), way < 0 ? 0 : way, 16'h0040, CHECK_LOOSE);
+      wait_snoop(id);
+      l2.forced_grant[x] = GRANT_E;
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": READ between the beats of the ONCE fill"});
+
+      // the transactional load, and the WRITE in its S3 cycle, while the second OWN's fill is pending
+      wait_misses(x, misses + 2);
+      own_edge = l2.last_miss_edge.exists(x) ? l2.last_miss_edge[x] : now_edge;
+      check_case(misses_of(x) == misses + 2 && l2.last_miss_type[x] == MISS_OWN && l2.find_way(x) == way,
+                 {what, ": the store sent no second OWN into X's way"});
+      load_edge = own_edge + delay;
+      load_serial = load(line_base(x) + 52'd64, 1'b1, 0, load_edge);
+      id = l2.queue_snoop(SNOOP_WRITE, set_of_line(x), way < 0 ? 0 : way, 16'h0200, CHECK_LOOSE, 1'b0,
+                          load_edge + 1);
+      wait_snoop(id);
+      l2.snoop_refetch = 0;
+      wait_request(store_serial);
+      wait_request(waiting_serial);
+      wait_request(load_serial);
+      l2.fill_spacing = 0;
+      $display("%s: %s: second OWN at edge %0d, WRITE %s, %0d misses of X", case_name, what, own_edge,
+               l2.answered.exists(id) && l2.answered[id].result == RESULT_REJECT ? "rejected" : "accepted",
+               misses_of(x) - misses);
+
+      check_accept_edge(lsu.results[load_serial].accept_edge, load_edge, {what, ": the load"});
+      check_accept_edge(l2.answered.exists(id) ? l2.answered[id].accept_edge : -1, load_edge + 1,
+                        {what, ": the WRITE"});
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": WRITE on word 9 in the load's S3 cycle"});
+      check_case(answered_ok(store_serial), {what, ": the transactional store not answered OK"});
+      check_case(answered_ok(waiting_serial) && first_word(waiting_serial) == l2_word(x, 8),
+                 {what, ": the plain load of word 8 not answered OK with the L2 image's word"});
+      check_case(answered_ok(load_serial) && first_word(load_serial) == l2_word(x, 8),
+                 {what, ": the transactional load of word 8 not answered OK with the L2 image's word"});
+      do_command(OP_COMMIT, 0);
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6952,6 +7028,7 @@ module weever_l1d_tb;
       "f28_victim_wait": case_f28_victim_wait();
       "f28_held_way_victim": case_f28_held_way_victim();
       "f31_clean_way_victim": case_f31_clean_way_victim();
+      "f34_once_check_refetch_way": case_f34_once_check_refetch_way();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7032,7 +7109,7 @@ module weever_l1d_tb;
                         "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
                         "f30_castout_snoop_hold",
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
-                        "f28_held_way_victim", "f31_clean_way_victim"};
+                        "f28_held_way_victim", "f31_clean_way_victim", "f34_once_check_refetch_way"};
     string only;
 
     only = "";
