@@ -235,6 +235,11 @@ installs M and is kept, secured, until the commit clears the flags or a rollback
 the transaction, and is checked only then, which writes it back. Checked at once, it
 would go to S, count as lost again and be regained without end while the other core
 tracks the line.
+The check judges the way's state flops, never the fill that the miss entries report for a
+snoop. A fill pending on the way belongs to a later miss of a request that the entry
+released, which gave the line up at its allocation (or kept it in S for its written
+words), so the check finds the line as that allocation left it, changes nothing in the
+way, and leaves the state to the miss's install.
 
 The snoop checker and the pipe see each other's changes. A snoop's state change takes
 effect at its decision edge. The snoop checker presents the set and way of every snoop

@@ -324,11 +324,13 @@ module l1d_snoop_checker
   assign doomed = flag_write & abort_rollback;
 
   // a line that a miss entry fetches is judged in the state that it will be installed in, as far as it is
-  // known: the granted state once the last beat has arrived, S before that unless a snoop has dropped it
+  // known: the granted state once the last beat has arrived, S before that unless a snoop has dropped it.
+  // A once check's line was installed before, so a fetch into its way is a later miss that gave the line
+  // up at its allocation. The check judges the state flops then and leaves them to that miss's install.
   always_comb begin
     if (doomed) begin
       state_now = MESI_I;
-    end else if (snoop_fill_pending) begin
+    end else if (snoop_fill_pending & (b_op == OP_SNOOP)) begin
       state_now = snoop_fill_state;
     end else begin
       state_now = flag_state;
@@ -405,7 +407,7 @@ module l1d_snoop_checker
   assign snoop_compare_set   = b_set;
   assign snoop_compare_way   = b_way;
 
-  assign snoop_update_valid         = (is_snoop & ~reject & ~snoop_fill_pending) | (is_once & ~once_held);
+  assign snoop_update_valid         = ((is_snoop & ~reject) | (is_once & ~once_held)) & ~snoop_fill_pending;
   assign snoop_update_set           = b_set;
   assign snoop_update_way           = b_way;
   assign snoop_update_state         = is_once ? once_state : served_state;
