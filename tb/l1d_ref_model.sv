@@ -53,6 +53,7 @@ package l1d_ref_model_pkg;
   typedef struct {
     bit [7:0]  code;
     bit [51:0] addr;
+    bit [51:0] other_addr;
   } notice_expect_t;
 
   typedef struct {
@@ -423,18 +424,26 @@ package l1d_ref_model_pkg;
     endfunction
 
     function void expect_notice(bit [7:0] code, bit [51:0] addr);
+      expect_notice_either(code, addr, addr);
+    endfunction
+
+    // for an abort that requests of two lines can meet first
+    function void expect_notice_either(bit [7:0] code, bit [51:0] addr, bit [51:0] other_addr);
       notice_expect_t expect_entry;
       expect_entry.code = code;
       expect_entry.addr = addr;
+      expect_entry.other_addr = other_addr;
       notice_expects.push_back(expect_entry);
     endfunction
 
     function void check_abort_address(bit [7:0] code, bit [51:0] addr);
       bit found;
       if (notice_expects.size() > 0) begin
-        if (notice_expects[0].code != code || notice_expects[0].addr != addr)
-          tb_error($sformatf("abort notice %0d at %h, expected %0d at %h", code, addr,
-                             notice_expects[0].code, notice_expects[0].addr));
+        if (notice_expects[0].code != code || !(addr inside {notice_expects[0].addr, notice_expects[0].other_addr}))
+          tb_error($sformatf("abort notice %0d at %h, expected %0d at %h%s", code, addr,
+                             notice_expects[0].code, notice_expects[0].addr,
+                             notice_expects[0].other_addr == notice_expects[0].addr ? ""
+                               : $sformatf(" or %h", notice_expects[0].other_addr)));
         void'(notice_expects.pop_front());
         return;
       end

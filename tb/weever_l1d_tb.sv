@@ -6886,6 +6886,85 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Line X of set 5 is tracked and invalid, and a transactional load of X refetches it. Line A of
+  // the set has a plain load waiting for its fill and a younger transactional load behind it. With
+  // every tag written with inverted parity, the fill of A is released and that of X 0 to 15 edges
+  // later, so that the loads of A are replayed around X's install. Whichever request meets the
+  // parity error on X's tracked way first, the transactional load of A must be answered after the
+  // plain one.
+  task automatic case_f33_parity_abort_line_order();
+    localparam int DELAYS = 16;
+
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      line_addr_t x, a;
+      longint plain_serial, tx_serial, refetch_serial, release_edge;
+      int notices, x_way;
+      string what;
+
+      what = $sformatf("fill of X released %0d edges after A's", delay);
+      start_case("f33_parity_abort_line_order", 0, 12);
+      l2.silent_drops_possible = 1;
+      x = fresh_line(5);
+      a = fresh_line(5);
+      bring_line(x);
+      x_way = l2.find_way(x);
+      do_command(OP_BEGIN);
+      void'(load(line_base(x), 1'b1));
+      wait_lsu_idle();
+      snoop_and_wait(SNOOP_WRITE, x, 16'h0100, RESULT_ACCEPT, 1, 0);
+
+      // both fills held, the loads waiting for them
+      l2.held_lines[a] = 1;
+      l2.held_lines[x] = 1;
+      plain_serial = load(line_base(a));
+      wait_misses(a, 1);
+      tx_serial = load(line_base(a) + 52'd8, 1'b1);
+      refetch_serial = load(line_base(x) + 52'd8, 1'b1);
+      wait_misses(x, 2);
+      wait_edges(8);
+      check_case(misses_of(a) == 1 && misses_of(x) == 2 && l2.last_miss_type[x] == MISS_READ && l2.find_way(x) == x_way,
+                 $sformatf("bench: %s: %0d misses of A and %0d of X, X refetched into way %0d, tracked in way %0d", what,
+                           misses_of(a), misses_of(x), l2.find_way(x), x_way));
+      check_case(!lsu.results[plain_serial].done && !lsu.results[tx_serial].done && !lsu.results[refetch_serial].done,
+                 {"bench: ", what, ": a load answered before the fills"});
+
+      configure(1, 1);
+      notices = cmt.notices.size();
+      model.expect_notice_either(8'd14, line_base(a), line_base(x));
+      release_edge = now_edge;
+      l2.held_lines.delete(a);
+      while (now_edge < release_edge + delay)
+        @(negedge clk);
+      l2.held_lines.delete(x);
+      wait_notice(notices);
+      l2.hold_fills = 1;
+      configure(1, 0);
+      l2.hold_fills = 0;
+      wait_request(plain_serial, 600);
+      wait_request(tx_serial, 600);
+      wait_request(refetch_serial, 600);
+      $display("%s: %s: NOTICE for %s at edge %0d, plain load of A answered at edge %0d, transactional load of A at edge %0d, load of X at edge %0d",
+               case_name, what, new_notice(notices, 14, a) ? "A" : new_notice(notices, 14, x) ? "X" : "neither",
+               cmt.notices.size() > notices ? cmt.notices[notices].at_edge : -1,
+               lsu.results[plain_serial].answer_edge, lsu.results[tx_serial].answer_edge,
+               lsu.results[refetch_serial].answer_edge);
+
+      check_case(new_notice(notices, 14, a) || new_notice(notices, 14, x), {what, ": no NOTICE 14 for A or X"});
+      check_case(answered_ok(plain_serial) && first_word(plain_serial) == l2_word(a, 0),
+                 {what, ": the plain load of A not answered OK with the L2's word"});
+      check_case(lsu.results[tx_serial].done && lsu.results[tx_serial].status == STATUS_TX_ABORTED,
+                 {what, ": the transactional load of A not answered TX_ABORTED"});
+      check_case(lsu.results[refetch_serial].done && lsu.results[refetch_serial].status == STATUS_TX_ABORTED,
+                 {what, ": the transactional load of X not answered TX_ABORTED"});
+      check_case(lsu.results[tx_serial].answer_edge > lsu.results[plain_serial].answer_edge,
+                 $sformatf("%s: the transactional load of A answered at edge %0d, before the older plain load at edge %0d",
+                           what, lsu.results[tx_serial].answer_edge, lsu.results[plain_serial].answer_edge));
+      do_command(OP_ACK);
+      quiesce();
+      l2.silent_drops_possible = 0;
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -6952,6 +7031,7 @@ module weever_l1d_tb;
       "f28_victim_wait": case_f28_victim_wait();
       "f28_held_way_victim": case_f28_held_way_victim();
       "f31_clean_way_victim": case_f31_clean_way_victim();
+      "f33_parity_abort_line_order": case_f33_parity_abort_line_order();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7032,7 +7112,7 @@ module weever_l1d_tb;
                         "f26_castout_job_order", "f26_castout_turn_order", "f29_clean_done_victim",
                         "f30_castout_snoop_hold",
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
-                        "f28_held_way_victim", "f31_clean_way_victim"};
+                        "f28_held_way_victim", "f31_clean_way_victim", "f33_parity_abort_line_order"};
     string only;
 
     only = "";
