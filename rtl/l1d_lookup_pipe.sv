@@ -928,11 +928,12 @@ module l1d_lookup_pipe
       end else if (|parity_ways) begin
         // tag parity: abort on a tracked line, else drop the lines and look again. While secure_all the
         // commit may clear the flags in this cycle and the abort is then not taken, so a transactional
-        // request is replayed and finds out which of the two happened, here and on overflow below.
+        // request is replayed and finds out which of the two happened, here and on overflow below. So is
+        // one with an older request of its line still waiting, to be answered in the line's order.
         if (parity_tracked && tx_active) begin
           abort_raise = !abort_pending;
           abort_code = s3_request.store ? ABORT_CACHE_STORE : ABORT_CACHE_FETCH;
-          if (tx_mode && !secure_all) begin
+          if (tx_mode && !secure_all && !order_wait) begin
             respond = 1'b1;
             respond_status = STATUS_TX_ABORTED;
           end else begin
