@@ -67,13 +67,16 @@ review-cases:
 ways4-bench:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/ways4_bench.sh tests/listed_misses_ways4.txt
 
-# directed cases of the findings fixed since release 1.1, on its RTL and on this one, outside CI
-FIXED_SINCE = v1.1
-FIXED_CASES = f11_lost_line_loads f20_rollback_install f20_rollback_waiting f20_rollback_load_alloc \
+# directed cases of the findings fixed since each release, on its RTL and on this one, outside CI
+FIXED_SINCE_1_1 = f11_lost_line_loads f20_rollback_install f20_rollback_waiting f20_rollback_load_alloc \
   f20_rollback_miss_id f20_rollback_snoop f20_rollback_cycle_snoop f21_once_rollback_check \
   f22_snoop_during_refetch f23_commit_once_own f24_commit_abort_in_s3 f25_plain_kill_mark \
   f26_castout_job_order f26_castout_turn_order f27_aborted_answer_order f28_victim_wait f29_clean_done_victim \
   f30_castout_snoop_hold f31_clean_way_victim
+FIXED_SINCE_1_2 = f32_once_check_clean_pending f33_parity_abort_line_order f34_once_check_refetch_way
 
 fixed-cases:
-	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/fixed_cases.sh $(FIXED_SINCE) $(FIXED_CASES)
+	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/fixed_cases.sh v1.1 $(FIXED_SINCE_1_1); \
+	  first=$$?; \
+	  SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/fixed_cases.sh v1.2 $(FIXED_SINCE_1_2); \
+	  test $$first -eq 0 -a $$? -eq 0

@@ -19,14 +19,15 @@ if ! git archive "$tag" rtl | tar -x -C $work/$tag; then
   exit 1
 fi
 
-# a case passes when its log ends in BENCH PASS, and fails when it has BENCH FAIL
+# a case passes when its log ends in BENCH PASS with no error line, and fails when it has BENCH
+# FAIL or an assertion of the RTL failed, which the simulator logs without stopping the bench
 verdict() {
   if [ ! -f "$1" ]; then
     echo "no log"
-  elif grep -q '^BENCH PASS' "$1" && ! grep -q 'BENCH FAIL' "$1"; then
-    echo "pass"
-  elif grep -q 'BENCH FAIL' "$1"; then
+  elif grep -q 'BENCH FAIL' "$1" || grep -q '^ERROR:.*assertion failed' "$1"; then
     echo "fail"
+  elif grep -q '^BENCH PASS' "$1" && ! grep -q '^ERROR' "$1"; then
+    echo "pass"
   else
     echo "no verdict"
   fi
@@ -34,12 +35,12 @@ verdict() {
 
 for case in "$@"; do
   name="test=cases,case=$case"
-  rm -f $work/before/$logs/$name.log $work/after/$logs/$name.log
-  RTL_DIR=$work/$tag/rtl BUILD_DIR=$work/before $simulate "+test=cases +case=$case" > /dev/null 2>&1
+  rm -f $work/$tag/build/$logs/$name.log $work/after/$logs/$name.log
+  RTL_DIR=$work/$tag/rtl BUILD_DIR=$work/$tag/build $simulate "+test=cases +case=$case" > /dev/null 2>&1
   BUILD_DIR=$work/after $simulate "+test=cases +case=$case" > /dev/null 2>&1
-  before=$(verdict $work/before/$logs/$name.log)
+  before=$(verdict $work/$tag/build/$logs/$name.log)
   after=$(verdict $work/after/$logs/$name.log)
-  first=$(grep -m 1 'ERROR' $work/before/$logs/$name.log 2>/dev/null | cut -c 1-160)
+  first=$(grep -m 1 'ERROR' $work/$tag/build/$logs/$name.log 2>/dev/null | cut -c 1-160)
   if [ "$before" = fail ] && [ "$after" = pass ]; then
     echo "$case: fails at $tag, passes now; $first"
   else
