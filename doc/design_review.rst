@@ -396,8 +396,8 @@ cases below.
        correct, but the sentence overstates the rule.
      - Fixed in the specification and the interface, with no RTL change. Both now say
        that a release is kept only while no other request of the line waits again, and
-       that the check can otherwise come first, write the line back and make the
-       waiting request miss.
+       that the check can otherwise come first and make the waiting request miss (for a
+       line whose clean is pending, see F-32).
    * - F-4
      - serious
      - A plain store during a transaction to a line with ``tx_write`` wrote the line like
@@ -851,6 +851,40 @@ cases below.
        cycle later, and a hold given up is seen on the holds for released requests alone.
        Directed case ``f31_clean_way_victim``: the load offered around the CLEAN's done sent
        no miss before the fix and now misses into the cleaned way before the COMMIT.
+   * - F-32
+     - serious
+     - A ONCE check that decided while a CLEAN of its line was pending dropped the M line
+       and wrote it back. A snoop in that time was answered with data 1, the line left as
+       CLEAN and again as ONCE_WRITEBACK, and an L2 that took the CLEAN as the answer's
+       data could let the ONCE_WRITEBACK write old data over another core's store.
+     - Fixed in the RTL (snoop checker, miss entries). The check leaves a line whose clean
+       is pending or under way as it is, and its entry checks again once the clean is
+       done. Directed case ``f32_once_check_clean_pending``: before the fix the line left
+       as CLEAN and then as ONCE_WRITEBACK and word 0 of the other core's store was lost,
+       at 8 and 4 ways. The message model has the rule as a switch (see the protocol
+       models).
+   * - F-33
+     - minor
+     - A transactional request that met a tag parity error on a tracked way in S3 was
+       answered TX_ABORTED at once, ahead of an older request of its line still waiting in
+       the replay queue.
+     - Fixed in the RTL (lookup pipe). The parity branch answers only with no older
+       request of the line waiting. Otherwise the request raises the abort, goes back to
+       the queue and is answered in its line's order. Directed case
+       ``f33_parity_abort_line_order``: the transactional load was answered before the
+       older plain load at 8 and 4 ways before the fix.
+   * - F-34
+     - minor
+     - A ONCE check that decided while a later OWN of its line refetched the way took that
+       OWN's fetch state, kept the line in S and wrote S into the way before the install.
+       A plain load in S2 then hit a way that its data select had left out, which failed
+       the pipe's assertion, and a WRITE on the words of a transactional load in S3 was
+       rejected.
+     - Fixed in the RTL (snoop checker). Only a snoop takes the state of a pending fill. A
+       ONCE check judges the way's state flops, and its state write is held while a fill
+       is pending on the way. Directed case ``f34_once_check_refetch_way``: the WRITE,
+       2 to 4 edges after the second OWN, was rejected before the fix and is now accepted
+       with tracked 1, at 8 and 4 ways.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
@@ -864,10 +898,12 @@ any other failure, on a listed case that passes and on a row that names no case 
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
 
-The directed cases of F-17 and F-20 to F-31 are cases of the testbench's cases run, which
-sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays each of them on the
-RTL of release 1.1 (tag ``v1.1``), where it must fail, and on the working tree's RTL, where
-it must pass. Release 1.1 has all of these faults. The second case of F-28,
+The directed cases of F-17 and F-20 to F-34 are cases of the testbench's cases run, which
+sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays those of F-17 to F-31
+on the RTL of release 1.1 (tag ``v1.1``) and those of F-32 to F-34 on the RTL of release
+1.2 (tag ``v1.2``), where each must fail, and all of them on the working tree's RTL, where
+each must pass. A failed assertion of the RTL counts as a failed case. Release 1.1 has the
+faults up to F-31, and release 1.2 has F-32 to F-34. The second case of F-28,
 ``f28_held_way_victim``, answers a mutant that sign-off left alive and is not played there,
 because release 1.1 passes it.
 
@@ -899,3 +935,24 @@ These fixes leave the following open, each found by reading the RTL and not simu
   came where two snoops to a victim's line were both answered with data and one castout
   carried it, which the interface allows. The model expects one delivery per answer. The
   runs of the fixed RTL do not reach this, and the model is unchanged.
+
+The fixes of F-32 to F-34 leave the following open:
+
+* No random run reaches the wait of F-32. Random seeds 1 to 150 at 4 ways and 131 to 150 at
+  8 ways pass on the RTL of release 1.2 as after the fix, so the rule rests on
+  ``f32_once_check_clean_pending`` alone. Found by reading the RTL and not simulated: a
+  check that decides in the cycle after the last CLEAN beat has left, while the line is
+  still M until the next edge, sees no pending clean and still writes the line back after
+  the CLEAN. No snoop can be answered between the two, so no answer's data arrives twice,
+  but the L2 receives the same line twice.
+* Random runs never turn the parity test mode on, so the parity branch of S3 is played
+  only by the aborts run and the cases of F-24 and F-33. ``f33_parity_abort_line_order``
+  reaches its fault through a sweep of offsets, like ``f31_clean_way_victim``. Found by
+  reading the RTL: a younger request of a line still raises the parity abort ahead of the
+  line's older requests, so the NOTICE can name the younger request's line. The answers
+  keep their line's order.
+* Since F-34 a check whose released store keeps its release and misses again can come
+  after that miss has installed and then judges the new line, as the outcome table in
+  the interface (ONCE grants) prescribes. A line granted E and written by the
+  transaction then goes to S and is fetched once more. This costs a miss or a REGAIN and
+  is not a fault.

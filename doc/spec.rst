@@ -754,6 +754,17 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
      - ``f854f11``
      - A done entry wakes the waiting misses again a cycle later, when S3 no longer holds
        its way.
+   * - F-32
+     - ``a24c7a5``
+     - A ONCE check leaves a line whose clean is pending or under way as it is, and its
+       entry checks again once the clean is done.
+   * - F-33
+     - ``2541d08``
+     - A parity abort in S3 is answered TX_ABORTED in its line's order.
+   * - F-34
+     - ``6dd9b24``
+     - A ONCE check judges the way's state flops and holds its state write while a fill
+       is pending on the way.
 
 With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and with
 those up to F-31 64,400 cells and 16,916 flops (run r12-1). The outline stays that of the freeze,
