@@ -193,8 +193,11 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
       -buffer_name port_buffer -net_name port_net
   } else {
+    # a buffer that also feeds logic or another port is not the port's own: the timing model
+    # would then tie one port's arc to the other's load
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
       -buffer_name port_buffer -net_name port_net
   }
