@@ -10,7 +10,7 @@ BUILD = ../build/model
 MESSAGE_RULES = ONCE_GRANTS ONCE_DROPS_TRACKED NO_DATA_FROM_TX_WRITE SECURE_AT_COMMIT \
 	ASCENDING_SECURE CLEAN_HOLDS SNOOP_CHECKS_PENDING_WAY L2_DROPS_REUSED_WAY \
 	ONCE_MARKS_TRACKED L2_SNOOPS_REFETCH PLAIN_STORE_ABORTS ONCE_HELD_WHILE_SECURING \
-	REJECT_WHILE_SCANNING
+	REJECT_WHILE_SCANNING ONCE_WAITS_FOR_CLEAN
 PIPELINE_RULES = LIVE_STATE_IN_S3 LIVE_FLAGS_IN_S3 CANCEL_S3_STORE S3_WORDS_IN_SNOOP \
 	READ_CYCLE_BYPASS FORWARD_AFTER_WRITE ABORT_DROPS_IN_FLIGHT COMMIT_WAITS_FOR_STORES \
 	ANNOUNCE_STOLEN REPLAY_HOLDS_LINE LOAD_HIT_NEEDS_S2_HIT COMMIT_SEES_SNOOP

@@ -24,6 +24,7 @@ const
   PLAIN_STORE_ABORTS: true;
   ONCE_HELD_WHILE_SECURING: true;
   REJECT_WHILE_SCANNING: true;
+  ONCE_WAITS_FOR_CLEAN: true;
 
 type
   proc_t: scalarset(2);
@@ -671,6 +672,13 @@ begin
     return ONCE_HELD_WHILE_SECURING & w.tx_write & owned(w);
   end;
   end;
+end;
+
+
+-- a CLEAN of way h is waiting in the castout buffer
+function clean_pending(p: proc_t; h: way_t): boolean;
+begin
+  return l1[p].castout.valid & l1[p].castout.kind = CO_CLEAN & l1[p].castout.way = h;
 end;
 
 
@@ -1329,6 +1337,7 @@ ruleset p: proc_t do
 
     rule "ONCE check"
       l1[p].way[h].once & !l1[p].way[h].fill_pending & !check_held(p, h)
+      & !(ONCE_WAITS_FOR_CLEAN & clean_pending(p, h))
     ==>
     begin
       demote(l1[p].way[h]);
