@@ -59,6 +59,7 @@ type
     fill_pending: boolean;
     once: boolean;
     writeback: boolean;
+    released: mask_t;
   end;
 
   op_rec: record
@@ -171,15 +172,13 @@ var
 
 function way_used(w: way_rec): boolean;
 begin
-  return w.state != I | w.tx_read | w.tx_write | w.fill_pending;
+  return w.state != I | w.tx_read | w.tx_write | w.fill_pending | w.writeback;
 end;
 
 function find_way(p: proc_t; l: line_t): way_search_t;
 begin
   for h: way_t do
-    if (l1[p].way[h].state != I | l1[p].way[h].tx_read | l1[p].way[h].tx_write
-        | l1[p].way[h].fill_pending)
-       & l1[p].way[h].tag = l then
+    if way_used(l1[p].way[h]) & l1[p].way[h].tag = l then
       return h;
     end;
   end;
@@ -264,7 +263,7 @@ begin
   for q: proc_t do
     for g: way_t do
       alias w: l1[q].way[g] do
-        if (w.state != I | w.tx_read | w.tx_write | w.fill_pending) & w.tag = l then
+        if way_used(w) & w.tag = l then
           if !isundefined(w.data[k]) then
             if w.data[k] = CURRENT then w.data[k] := OLD; end;
           end;
@@ -543,7 +542,7 @@ end;
 
 procedure tidy_way(var w: way_rec);
 begin
-  if w.state = I & !w.fill_pending then
+  if w.state = I & !w.fill_pending & !w.writeback then
     if !tracked(w) then
       undefine w.tag;
     end;
@@ -562,6 +561,7 @@ begin
   w.fill_pending := false;
   w.once := false;
   w.writeback := false;
+  for k: word_t do w.released[k] := false; end;
 end;
 
 procedure track_read(var w: way_rec; k: word_t);
@@ -587,12 +587,14 @@ end;
 procedure demote(var w: way_rec);
 begin
   w.once := false;
+  for k: word_t do w.released[k] := false; end;
   if w.state = I then
     tidy_way(w);
   elsif w.tx_write & ONCE_DROPS_TRACKED then
     w.state := S;
     w.lost := true;
   elsif w.state = M & !w.tx_write then
+    w.state := I;
     w.writeback := true;
   elsif w.tx_read & ONCE_DROPS_TRACKED then
     w.state := S;
@@ -600,6 +602,14 @@ begin
     w.state := I;
     tidy_way(w);
   end;
+end;
+
+
+-- the ONCE check of way h waits until the CLEAN of its line has left
+function check_waits_for_clean(p: proc_t; h: way_t): boolean;
+begin
+  return ONCE_WAITS_FOR_CLEAN
+         & l1[p].castout.valid & l1[p].castout.kind = CO_CLEAN & l1[p].castout.way = h;
 end;
 
 
@@ -612,11 +622,11 @@ begin
       if c.way[h].tx_write then
         c.way[h].state := I;
         undefine c.way[h].data;
-      end;
-      if c.way[h].once & !c.way[h].tx_write then
+        c.way[h].once := false;
+      elsif c.way[h].once & !check_waits_for_clean(p, h) then
         demote(c.way[h]);
       end;
-      c.way[h].once := false;
+      for k: word_t do c.way[h].released[k] := false; end;
       clear_tracking(c.way[h]);
       tidy_way(c.way[h]);
     end;
@@ -675,13 +685,6 @@ begin
 end;
 
 
--- a CLEAN of way h is waiting in the castout buffer
-function clean_pending(p: proc_t; h: way_t): boolean;
-begin
-  return l1[p].castout.valid & l1[p].castout.kind = CO_CLEAN & l1[p].castout.way = h;
-end;
-
-
 -- core access
 
 function may_issue(p: proc_t): boolean;
@@ -725,7 +728,8 @@ begin
       return true;
     end;
     if h != NO_WAY then
-      if c.way[h].writeback | c.way[h].once | c.way[h].fill_pending then
+      if c.way[h].writeback | c.way[h].fill_pending
+         | (c.way[h].once & !c.way[h].released[c.op.word]) then
         return true;
       end;
     end;
@@ -779,6 +783,9 @@ begin
   alias o: l1[p].op do
     h := find_way(p, o.line);
     tx := o.tx;
+    if h != NO_WAY then
+      for k: word_t do c.way[h].released[k] := false; end;
+    end;
 
     -- a plain store to a line the transaction has written aborts it first, so that the rollback
     -- does not take the store with the line; the store is then retried on the rolled-back state
@@ -925,6 +932,20 @@ begin
     end;
 
     give := false;
+    if w.writeback then
+      -- a dropped line answers data 1. A castout of the way still in the buffer carries that
+      -- data, and the writeback then stays due, which only a check that did not wait for a
+      -- CLEAN can leave
+      give := true;
+      d := w.data;
+      if !(c.castout.valid & c.castout.way = h) then
+        w.writeback := false;
+        tidy_way(w);
+      end;
+      answer(p, m.line, h, false, tracked(w), give, d);
+      return;
+    end;
+
     switch m.snoop
     case SNOOP_READ:
       if w.tx_write & NO_DATA_FROM_TX_WRITE then
@@ -933,7 +954,6 @@ begin
         give := true;
         d := w.data;
         w.state := S;
-        w.writeback := false;
       elsif w.state = E then
         w.state := S;
       elsif w.state = I & !w.fill_pending then
@@ -949,7 +969,6 @@ begin
         give := true;
         d := w.data;
         w.state := I;
-        w.writeback := false;
       elsif w.state != I then
         w.state := I;
       elsif !w.fill_pending then
@@ -964,6 +983,7 @@ begin
 end;
 
 procedure take_fill(p: proc_t; m: down_msg);
+var word: word_t;
 begin
   alias c: l1[p] do
   alias w: l1[p].way[m.way] do
@@ -989,6 +1009,7 @@ begin
       w.state := E;
     end;
     w.once := (m.grant = GRANT_ONCE);
+    for k: word_t do w.released[k] := false; end;
 
     if c.miss.kind = MISS_REGAIN & c.tx = TX_COMMIT & c.phase = REGAIN_WAIT then
       if SECURE_AT_COMMIT then
@@ -997,8 +1018,12 @@ begin
       c.phase := SCAN_LOST;
     elsif c.op.valid then
       assert c.op.line = m.line "fill for a line no access waits for";
+      word := c.op.word;
       execute(p);
       assert !c.op.valid "access not done by its fill";
+      if w.once & c.miss.kind = MISS_OWN then
+        w.released := single_word(word);
+      end;
     end;
     undefine c.miss;
     c.miss.valid := false;
@@ -1013,7 +1038,8 @@ function dirty_somewhere(l: line_t): boolean;
 begin
   return exists p: proc_t do
     (exists h: way_t do
-       l1[p].way[h].state = M & !l1[p].way[h].tx_write & l1[p].way[h].tag = l
+       (l1[p].way[h].state = M | l1[p].way[h].writeback) & !l1[p].way[h].tx_write
+       & l1[p].way[h].tag = l
      end)
     | (l1[p].castout.valid & l1[p].castout.line = l)
     | (l2[l].busy & l2[l].snoop[p] = SN_DATA)
@@ -1298,7 +1324,7 @@ ruleset p: proc_t do
           end;
         end;
         clear_tracking(c.way[h]);
-        if c.way[h].once then
+        if c.way[h].once & !check_waits_for_clean(p, h) then
           demote(c.way[h]);
         end;
         tidy_way(c.way[h]);
@@ -1337,7 +1363,7 @@ ruleset p: proc_t do
 
     rule "ONCE check"
       l1[p].way[h].once & !l1[p].way[h].fill_pending & !check_held(p, h)
-      & !(ONCE_WAITS_FOR_CLEAN & clean_pending(p, h))
+      & !check_waits_for_clean(p, h)
     ==>
     begin
       demote(l1[p].way[h]);
@@ -1353,7 +1379,6 @@ ruleset p: proc_t do
         c.castout.way := h;
         c.castout.kind := CO_ONCE_WRITEBACK;
         c.castout.data := c.way[h].data;
-        c.way[h].state := I;
         c.way[h].writeback := false;
         tidy_way(c.way[h]);
       end;
