@@ -60,7 +60,7 @@ case-messages-%: messages.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$@.c $(BUILD)/$@.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c $(LDLIBS)
 	@timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; test $$? -eq 1 || { echo "$@: no counterexample"; exit 1; }
-	@echo "$@: $$(grep -E 'failed|Assertion|deadlock' $(BUILD)/$@.log | head -1 | tr -s ' \t' ' ')"
+	@echo "$@: $$(grep -A2 'error trace for the error' $(BUILD)/$@.log | sed -n 3p | tr -s ' \t' ' ')"
 
 case-pipeline-%: pipeline.m | $(BUILD)
 	sed 's/^  $(RULE): true;/  $(RULE): false;/' $< > $(BUILD)/$@.m
@@ -68,7 +68,7 @@ case-pipeline-%: pipeline.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $(BUILD)/$@.c $(BUILD)/$@.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c $(LDLIBS)
 	@timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; test $$? -eq 1 || { echo "$@: no counterexample"; exit 1; }
-	@echo "$@: $$(grep -E 'failed|Assertion|deadlock' $(BUILD)/$@.log | head -1 | tr -s ' \t' ' ')"
+	@echo "$@: $$(grep -A2 'error trace for the error' $(BUILD)/$@.log | sed -n 3p | tr -s ' \t' ' ')"
 
 clean:
 	rm -rf $(BUILD)
