@@ -35,8 +35,10 @@ Contents
        transaction has BEGIN, transactional loads and stores tracked by word, COMMIT in
        rounds of securing and REGAIN, ABORT from the core, abort by a snoop at the reject
        limit or by a plain store to a written line, and the ABORTED state until ACK. A
-       line granted ONCE serves the access that waited for it and is checked later, in a
-       step of its own.
+       line granted ONCE serves the access that waited for it and, after an OWN, one more
+       access to that access's word, which stands for a request that waited for the fill
+       and that the grant covers. Every other access to the line waits for the check,
+       which is a step of its own.
    * - L2
      - Inclusive. For each line its data, and for each L1 the directory entry (none,
        shared or owner), the way and the tracked mark. It serves one request a line at a
@@ -127,7 +129,9 @@ access is not modelled. Each scan of a round is one step. A snoop or ONCE check 
 lands inside a scan after the scan has passed its line has the outcome of one between
 the scans, and one that lands before the scan reaches the line has that of one before
 the scan. The ONCE check of a line that the commit holds is taken in the step of the
-clear or of the rollback, not after it.
+clear or of the rollback, not after it. A ONCE grant releases at most one access besides
+the one that waited for it, and only after an OWN and to that access's word, whereas the
+RTL releases every waiting request that the grant covers.
 At two lines each L1 is limited to two accesses or evictions and the L2 does not evict,
 so long histories and L2 evictions are checked only at one line.
 
@@ -260,12 +264,18 @@ transaction on an abort, so it does not cover the rule's timing in S3.
 
 Lost and ONCE lines. A written line that a passing WRITE took keeps only its written
 words valid. A load of another word and every store miss, and each grant is merged except
-the written words. After the waiting accesses of a ONCE grant, a line written by a plain
-store is written back and dropped, a line with ``tx_write`` is kept like a lost line, a
-line only read by the transaction is kept in S, and any other line is dropped. A ONCE
-line never stays E or M. A REGAIN granted ONCE is held for the commit, then written
-back. A miss to a line whose way still holds its tracking refills that way and keeps the
-tracking, and a snoop to that way before the fill is checked against it.
+the written words. After the waiting accesses of a ONCE grant, the check drops a line
+written by a plain store, and its ONCE_WRITEBACK leaves when the castout buffer is free.
+Until then the way is not reused, an access to the line waits, and a snoop is answered
+with the line's data and cancels the writeback. A line with ``tx_write`` is kept like a
+lost line, a line only read by the transaction is kept in S, and any other line is
+dropped. A ONCE line never stays E or M after its check. While a CLEAN of the line waits
+in the castout buffer, the check changes nothing and is made again after the CLEAN has
+left, when the line is E or as a snoop left it (``ONCE_WAITS_FOR_CLEAN``, the fix of
+F-32). This holds also for the check that a rollback or a commit's clear takes in its own
+step. A REGAIN granted ONCE is held for the commit, then written back. A miss to a line
+whose way still holds its tracking refills that way and keeps the tracking, and a snoop
+to that way before the fill is checked against it.
 
 Commit rounds. From the commit's first scan to its clear, a ONCE check that finds an
 owned line with ``tx_write`` leaves it as it is, and the line is checked after the commit
@@ -433,6 +443,13 @@ cases are those of the Weever-L1D design review.
        written line between the commit's two scans. The commit regains it after a line
        above it (see Counterexamples of F-8 and F-13).
      - ``f13_snoop_between_scans``
+   * - F-32
+     - messages, ONCE_WAITS_FOR_CLEAN
+     - The check drops a line that a plain store made M while the CLEAN for a released
+       transactional store waits. A READ is answered data 1 and takes the CLEAN as its
+       data, and the ONCE_WRITEBACK then reaches an L2 that counts the L1 as a sharer
+       (see Counterexample of F-32).
+     - ``f32_once_check_clean_pending``
 
 Other counterexamples during development came from the models themselves and were fixed
 there: a CLEAN already sent counted as stale data, a request copied into S1 before the
@@ -527,17 +544,70 @@ other, with one thread each, on the model files that ``make -C model cases`` gen
 with the order assertion made ``true`` where the table says so. Neither rule needed a narrower model, and
 with both rules on every run passes.
 
+Counterexample of F-32
+----------------------
+
+Before a ONCE grant released a second access, no ONCE check could meet a pending CLEAN.
+The access that waited for the fill finds the line E, or M with ``tx_write``, so it never
+needs a clean, every later access to the line waited for the check, and a way whose CLEAN
+waits gets no fill. ``ONCE_WAITS_FOR_CLEAN`` turned off then gave no counterexample, and
+the run explored the same 1,442,008 states as with it on (make model, run of 09e0cef).
+An added invariant, not kept, that no way with ``once`` set has a CLEAN in the castout
+buffer held at both sizes with the rule off. The model's checks were not the gap, since
+its L2 already refuses a castout from an L1 that it does not count as owner. The model
+also kept a line written back by its check in M until the castout buffer was free, and a
+snoop in that time cancelled the writeback, so the double delivery of F-32 had no state
+to occur in. With the released access and the line dropped at the check, the rule turned
+off gives the counterexample listed under Findings.
+
+The steps below are from the one-thread run with the rule off. It stops after 14 steps at
+both sizes. L1 A is granted ONCE, L1 B is the other L1, and X is line 0.
+
+#. B loads word 0 of X in a transaction. A's plain store to word 1 of X sends OWN, whose
+   WRITE passes at B and leaves B's X invalid with its tracking, so the L2 grants A ONCE.
+#. B's plain load of word 1 of X sends a READ to A, which waits behind A's fill.
+#. The fill serves the plain store, and X is M. A begins, and its transactional store to
+   word 1 of X, released by the grant, finds X M without ``tx_write`` and starts a CLEAN.
+#. The ONCE check drops X while the CLEAN waits and leaves its ONCE_WRITEBACK due.
+#. The READ is answered data 1. The L2 takes the CLEAN as the answer's data and counts A
+   as a sharer.
+#. The ONCE_WRITEBACK leaves after the CLEAN and reaches the L2 as a castout from an L1
+   that does not own the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - run, rule off
+     - result
+     - states
+     - time
+   * - messages
+     - castout from a non-owner, 14 steps
+     - 507,811
+     - 38 s
+   * - messages-one-line
+     - castout from a non-owner, 14 steps
+     - 140,006
+     - 7 s
+
+These two runs were started at 13:17 and 13:18 UTC on 2026-12-23 (machine clock), one
+thread each, on the model of 2892ae8 with the rule made ``false`` and, for the second,
+the sizes that ``make -C model`` sets for ``messages-one-line``. With the rule on both
+sizes pass (see Runs).
+
 Runs
 ----
 
-The results below are from ``make -C model`` started at 01:06 UTC and ``make -C model -j2
-cases`` started at 01:12 UTC on 2026-12-22 (machine clock), with Rumur 2025.02.02 and 4
-threads a run, at most two runs at a time, on a machine shared with other work (load
-average 4 to 7). Times are those the verifier reports. Generating and compiling each
-verifier takes about a minute more. The earlier figures are from the model before the
-commit rounds and the ONCE check step, run with ``make -C model messages
-messages-one-line`` at 00:49 and 00:55 UTC on the same day under the same conditions.
-The pipeline model did not change.
+The results below are from make model, run of 728a0d2: ``make -C model`` started at 13:18
+UTC and the message rules of ``make -C model cases``, one after the other, started at
+13:21 UTC on 2026-12-23 (machine clock), with Rumur 2025.02.02 and 4 threads a run, one
+run at a time, on a machine shared with other work (load average 9 to 11). Times are
+those the verifier reports. Generating and compiling a verifier takes about 20 seconds
+more. The earlier figures are from make model, run of 09e0cef, before the released
+access and the line dropped at the check, started at 12:15 UTC on the same day with a
+load average below 1. Its state counts equal those of the model of 2026-12-22. The
+pipeline model did not change.
 
 .. list-table::
    :header-rows: 1
@@ -550,83 +620,100 @@ The pipeline model did not change.
      - time before, after
      - result
    * - messages
-     - 570,924
      - 1,442,008
-     - 4,667,744
-     - 33 s, 93 s
+     - 1,506,149
+     - 4,904,004
+     - 64 s, 72 s
      - no error
    * - messages-one-line
-     - 281,965
      - 784,395
-     - 3,527,099
-     - 17 s, 50 s
+     - 1,242,571
+     - 5,743,100
+     - 35 s, 59 s
      - no error
    * - pipeline
      - 6,257,350
      - 6,257,350
      - 15,614,010
-     - 99 s
+     - 62 s, 65 s
      - no error
 
-The message model grows about 2.5 times at both sizes, mostly because the ONCE check now
-falls at any point after its fill and because a commit takes three or four steps a
-round. Both runs stay well inside the limit of 300 seconds, which is unchanged.
+The released access and the line dropped at the check add 4 % to the states at two
+lines, where the access limit leaves room for only one released access, and 58 % at one
+line. Part of the longer times comes from the higher load. Both runs stay inside the
+limit of 300 seconds, which is unchanged.
 
-Each rule turned off gave a counterexample within seconds. The state counts are those
-explored when it was found, which vary from run to run with 4 threads. With the ONCE
-check as a step of its own, ONCE_GRANTS and SNOOP_CHECKS_PENDING_WAY now stop first at
-"one writer a word", on a state that breaks the tracking property as well, and
-ASCENDING_SECURE stops at the REGAIN order assertion before its deadlock. Among the
-pipeline rules, whose model is unchanged, READ_CYCLE_BYPASS and COMMIT_SEES_SNOOP stopped
-on another property than in the earlier run, because the threads reach a different
-failing state first.
+Each message rule turned off gave a counterexample within 10 seconds. The state counts
+are those explored when it was found, and they and the property that fails first vary
+from run to run with 4 threads. ONCE_GRANTS and SNOOP_CHECKS_PENDING_WAY, which stopped
+at "one writer a word" on 2026-12-22, stopped at "no tracking on a line another L1 can
+write" in this run, on a state that breaks both. ONCE_DROPS_TRACKED stopped there too in
+an earlier run of the same model file and at "single owner" in this one.
+ASCENDING_SECURE stops at the REGAIN order assertion before its deadlock.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 48 20
 
-   * - rule off
+   * - message rule off
      - property that failed
      - states
    * - ONCE_GRANTS
-     - one writer a word
-     - 4,539
+     - no tracking on a line another L1 can write
+     - 3,775
    * - ONCE_DROPS_TRACKED
      - single owner
-     - 24,386
+     - 30,824
    * - NO_DATA_FROM_TX_WRITE
      - L2 holds the committed value unless a line is dirty
-     - 276
+     - 2,467
    * - SECURE_AT_COMMIT
      - commit regained more lines than it wrote
-     - 43,674
+     - 42,305
    * - ASCENDING_SECURE
      - REGAIN below a line the commit has secured
-     - 181,854
+     - 182,850
    * - CLEAN_HOLDS
      - data in flight is the committed value
-     - 9,764
+     - 1,971
    * - SNOOP_CHECKS_PENDING_WAY
-     - one writer a word
-     - 31,566
+     - no tracking on a line another L1 can write
+     - 46,828
    * - L2_DROPS_REUSED_WAY
      - snoop applied to another line in its way
-     - 54,512
+     - 49,205
    * - ONCE_MARKS_TRACKED
      - no tracking on a line another L1 can write
-     - 286,244
+     - 59,096
    * - L2_SNOOPS_REFETCH
      - deadlock
-     - 60,339
+     - 71,144
    * - PLAIN_STORE_ABORTS
      - L2 holds the committed value unless a line is dirty
-     - 746
+     - 1,217
    * - ONCE_HELD_WHILE_SECURING
      - REGAIN below a line the commit has secured
-     - 350,302
+     - 270,543
    * - REJECT_WHILE_SCANNING
      - REGAIN below a line the commit has secured
-     - 291,312
+     - 430,429
+   * - ONCE_WAITS_FOR_CLEAN
+     - castout from an L1 that does not own the line
+     - 295,203
+
+The pipeline rules were not run again, because the pipeline model did not change. The
+figures below are from ``make -C model -j2 cases`` started at 01:12 UTC on 2026-12-22,
+with at most two runs at a time and a load average of 4 to 7. READ_CYCLE_BYPASS and
+COMMIT_SEES_SNOOP stopped on another property than in the run before it, because the
+threads reach a different failing state first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - pipeline rule off
+     - property that failed
+     - states
    * - LIVE_STATE_IN_S3
      - load returned a value other than the last store in order
      - 16,549
