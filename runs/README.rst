@@ -361,6 +361,33 @@ something is listed below the table.
      - 0
      - 0
      - 24,918
+   * - r13-1 A
+     - ``d3cf513``, release 1.2 with the fixes of F-32 to F-34
+     - GDS and views of A: the timing model's read-back failed on one port, no sign-off
+     - +43
+     - 0
+     - +10
+     - 0
+     - 0
+     - not recorded
+   * - r13-2 A
+     - ``0542ddd``, as r13-1 with port buffers of their own
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +41
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,174
+   * - r13-2 B
+     - the ECO on r13-2 A
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +14
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,267
 
 Records
 -------
@@ -418,8 +445,16 @@ Records
 - ``release-5.rst``: the release run, ``make signoff`` at the release bars from a clean
   clone of ``c5f0879`` (tag ``v1.2``): SIGNOFF PASS at both levels, every own check passed,
   the layouts of r12-1 byte for byte.
+- ``r13-1.rst``: the first layout of the fixes of F-32 to F-34, stopped by the read-back
+  of the timing model, whose data port shared a buffer with a scan port, and the change of
+  the clock tree stage that gives each port a buffer of its own.
+- ``r13-2.rst``: the fixes of F-32 to F-34 with their directed cases on release 1.2's RTL
+  and on the fixed one, the random runs, the layout, its views against 1.2's, and its
+  whole sign-off runs with ``--record`` (SIGNOFF PASS at both levels, every own check
+  passed).
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
-the two whole runs of r12-1 wrote, 14 figures a level. Release 1.1's file, written by the
+the two whole runs of r13-2 wrote, 14 figures a level. Release 1.2's file, written by the
+runs of r12-1 and matched by release-5, stays in the history at ``c5f0879``. Release 1.1's file, written by the
 runs of r11-2, stays in the history at ``5da8562``. Release 1.0's file, written by the
 runs of release-1 and matched by release-2, stays in the history at ``4759e3f``.

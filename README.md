@@ -14,7 +14,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 <img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-Revision A of run r12-1, the layout of release 1.2, without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
+Revision A of run r13-2, the layout of this repository (release 1.2 with the fixes of F-32 to F-34), without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
 drawn in white and the pins drawn. The data macros stand in four bank rows of way pairs in
 the south and east, with the way select and the store buffer's merge in the channels
 between the pairs and the tag column at the west end. The core pins are on the west edge,
@@ -25,6 +25,74 @@ mask macro stands in the north-east corner. Revision B is drawn in
 [layout_rev_a_routed.png](doc/images/layout_rev_a_routed.png) and
 [layout_rev_b_routed.png](doc/images/layout_rev_b_routed.png). The pictures are generated
 by `make finish` and `make revb` and copied into `doc/images/` by `make pictures`.
+
+## After release 1.2
+
+The repository after release 1.2 has three more RTL fixes, each with a directed case in
+the testbench's cases run that fails on the RTL of `v1.2` and passes here (`make
+fixed-cases`, which also plays the 19 cases of 1.2's fixes on `v1.1`):
+
+- F-32 (serious): a ONCE check leaves a line whose clean is pending or under way as it
+  is, and its miss entry checks the line again once the clean is done. Before, the check
+  dropped the M line and wrote it back after the CLEAN, so one answer with data 1 was
+  followed by two castouts of the line (`f32_once_check_clean_pending`). The interface
+  (ONCE grants, Snoop and castout) and the specification state the rule, and the
+  protocol message model has it as a switch, without which it finds the fault.
+- F-33: a transactional request that meets a tag parity error in S3 is answered
+  TX_ABORTED in its line's order (`f33_parity_abort_line_order`).
+- F-34: a ONCE check judges its way's own state and does not write it while a later miss
+  of the line fills the way (`f34_once_check_refetch_way`).
+
+The interface also states two rules of aborts that it left open: a transactional request
+that met the ABORTED state in S3 behind an older request of its line is answered
+TX_ABORTED in line order, also after the ACK, and how a request's own abort and a core
+ABORT beside it are ordered.
+
+The clock tree stage now gives an output port a buffer of its own unless a buffer or
+inverter drives that port alone. The first layout of the fixes (run r13-1,
+[runs/r13-1.rst](runs/r13-1.rst)) stopped in the hand-off read-back, because a scan
+output shared a buffer with `lsu_rsp_rdata[188]` and the timing model tied that port's
+arc to the scan port's load.
+
+Run r13-2 ([runs/r13-2.rst](runs/r13-2.rst)) is `make signoff SIGNOFF_RECORD=--record`
+from `0542ddd`, which rebuilt both revisions to GDS with the ECO and the views, signed
+off both levels side by side and ran the own checks, in 3,954 s (1 h 6 min) at a summed
+resident peak of 42.4 GB. Both levels gave **SIGNOFF PASS** with nothing pending, every
+own check passed, and `runs/signoff.csv` is its record:
+
+```
+SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+| target | limit | measured in r13-2 |
+|---|---|---|
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.0 ps (A), +34.7 ps (B) |
+| hold | slack at least 0 | +6.7 ps (A), +6.6 ps (B) |
+| clock insertion and skew | 380 ps, 60 ps | 293.8 ps and 39.9 ps at SS (B: 295.1, 41.4) |
+| SLVT share | at most 32% of cells | 9.3% (B: 10.8%) |
+| scan chains | at most 320 flops | 66 chains of 256 and 257 flops (16,932); every chain shifts |
+| cells | about 72,000 | 81,146 logic cells placed, 720 of them spare (0.98%); 65,870 at synthesis |
+| routing, DRC, LVS, IR drop | no violation, 2% | 0 markers, 0 DRC, lvs passes; 0.92% on VDD, 0.85% on VSS |
+| power | no total limit | 197.89 mW (A), 198.31 mW (B), workload at TT |
+| coverage, mutants | sign-off's bars | lines 98.8%, branches 98.3%; 30 of 30 mutants, control 18 of 20 |
+| revision B | 4% of cells, frozen | 2.03% (1,646 of 81,146); frozen 0 changes |
+| views against 1.2 | same outline, pins and layers | equal for both revisions; port timing moved by up to 107 ps |
+
+Figures of paths through the SRAM macros, and the macros' power, rest on their typical-only
+views and are estimates (integration notes, Typical-only SRAM views).
+
+No ECO or metal-only change was made for the fixes, so no such script or patch stands in
+the tree for them: revision A is laid out anew from the RTL and revision B is its ECO as
+before. This state is not tagged as a release, and the integration notes keep release
+1.2's figures.
+
+Open beside the list of release 1.2 below, in the design review: no random run reaches
+the wait of F-32, and a check in the cycle after the last CLEAN beat still sends the line
+twice with the same data (reasoned, not simulated); random runs never turn on the parity
+test mode, and F-33's case reaches its fault through a sweep of offsets; a ONCE check
+that comes after a later miss installed judges the new line, which costs a miss. The
+random runs of r13-2 (seeds 131 to 170) passed at both way counts.
 
 ## Release 1.2
 
