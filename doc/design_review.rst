@@ -947,7 +947,8 @@ The fixes of F-32 to F-34 leave the following open:
   but the L2 receives the same line twice.
   The message model reached the fault of F-32 by a second route as well, a rollback at
   the reject limit whose ONCE check dropped the line while its CLEAN waited. The RTL's
-  check goes through the same wait, but no directed case plays that route.
+  fix sits in the snoop checker's decision, which such a check is expected to take too,
+  but the route was not traced in the RTL and no directed case plays it.
 * Random runs never turn the parity test mode on, so the parity branch of S3 is played
   only by the aborts run and the cases of F-24 and F-33. ``f33_parity_abort_line_order``
   reaches its fault through a sweep of offsets, like ``f31_clean_way_victim``. Found by

@@ -89,10 +89,15 @@ before. This state is not tagged as a release, and the integration notes keep re
 
 Open beside the list of release 1.2 below, in the design review: no random run reaches
 the wait of F-32, and a check in the cycle after the last CLEAN beat still sends the line
-twice with the same data (reasoned, not simulated); random runs never turn on the parity
-test mode, and F-33's case reaches its fault through a sweep of offsets; a ONCE check
-that comes after a later miss installed judges the new line, which costs a miss. The
-random runs of r13-2 (seeds 131 to 170) passed at both way counts.
+twice with the same data (reasoned, not simulated), and F-32's rollback route that the
+message model found is played by no case; random runs never turn on the parity test
+mode, and F-33's case reaches its fault through a sweep of offsets; a ONCE check that
+comes after a later miss installed judges the new line, which costs a miss. The random
+runs of r13-2 (seeds 131 to 170) passed at both way counts.
+
+CI (`.ci/run`, from a fresh clone of `bb065d4` with an empty HOME) passed in 1,166 s
+(19 min) at a summed resident peak of 19.8 GB, after r13-2 had ended. Later commits
+change documents and records only.
 
 ## Release 1.2
 
