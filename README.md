@@ -492,7 +492,7 @@ tools named in [tools/](tools/README.rst), which also says which tool runs each 
 | `make leakage` | leakage of the routed layout at the slow and the fast corner, by threshold voltage and for the macros, one corner a session (a measurement without a limit; `CHECK_DB=` names another database) |
 | `make ways4-bench` | the bench's runs with the block at 4 ways, which the release does not ship, against the listed misses in `tests/listed_misses_ways4.txt` (outside CI) |
 | `make review-cases` | the directed cases of the findings F-8 to F-15 of the design review, and of a held ONCE line taken by a snoop, in the simulator, against the listed misses in `tests/listed_misses.txt`; it passes while exactly the listed cases fail |
-| `make fixed-cases` | the directed cases of the findings fixed since release 1.1 on the RTL of tag `v1.1`, where each must fail, and on the working tree's RTL, where each must pass (outside CI) |
+| `make fixed-cases` | the directed cases of the findings fixed since release 1.1 on the RTL of tag `v1.1`, and of those fixed since release 1.2 on the RTL of tag `v1.2`, where each must fail, and on the working tree's RTL, where each must pass (outside CI) |
 | `make compare-views OLD_VIEWS=DIR` | compares a level's hand-off views with an earlier release's: outline, pins and obstructions of the abstract, failing on any change that a top level can't take, and the models' port timing at both corners; `NEW_VIEWS` defaults to revision A's `handoff/` folder |
 | `make signoff` | the release run: both revisions from a clean build, their hand-off views, the whole sign-off run of each side by side (4 jobs each, with wall time and peak memory), and the own checks; add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv` (outside CI) |
 | `make model` | the two protocol models (outside CI) |
