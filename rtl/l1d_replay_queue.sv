@@ -63,8 +63,8 @@ module l1d_replay_queue
   logic         [SLOTS-1:0][3:0]           wait_id_q;
   logic         [SLOTS-1:0]                pred_valid_q;
   logic         [SLOTS-1:0][SLOT_BITS-1:0] pred_slot_q;
-  logic         [SLOTS-1:0]                release_valid_q;
-  logic         [SLOTS-1:0][3:0]           release_id_q;
+  logic         [SLOTS-1:0][15:0]          released_by_q;
+  logic         [SLOTS-1:0][15:0]          released_by_d;
   logic         [SLOTS-1:0]                killed_q;
   logic         [SLOTS-1:0]                partial_q;
   lsu_request_t [SLOTS-1:0]                request_q;
@@ -78,7 +78,6 @@ module l1d_replay_queue
   logic                                    candidate_partial_q;
 
   logic [SLOTS-1:0] occupied;
-  logic [SLOTS-1:0] release_held;
   logic [SLOTS-1:0] line_match;
   logic [SLOTS-1:0] s2_match;
   logic [SLOTS-1:0] s3_match_q;
@@ -102,13 +101,8 @@ module l1d_replay_queue
   logic [SLOT_BITS-1:0] candidate_next;
   logic             candidate_next_partial;
 
-  // a request keeps the first fill that released it while that entry is busy (a ONCE line must
-  // stay until its waiting requests are done, also those that go through a clean first)
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      occupied[i] = slot_state_q[i] != SLOT_FREE;
-      release_held[i] = release_valid_q[i] && entry_busy[release_id_q[i]];
-    end
+    for (int i = 0; i < SLOTS; i++) occupied[i] = slot_state_q[i] != SLOT_FREE;
   end
 
   // same line, older requests, and the youngest of them
@@ -221,11 +215,44 @@ module l1d_replay_queue
     tx_store_waiting = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_state_q[i] == SLOT_WAIT && wait_kind_q[i] == WAIT_DONE) replay_pending[wait_id_q[i]] = 1'b1;
-      if (occupied[i] && release_valid_q[i]) begin
-        replay_pending[release_id_q[i]] = 1'b1;
-        release_pending[release_id_q[i]] = 1'b1;
+      if (occupied[i]) begin
+        replay_pending = replay_pending | released_by_q[i];
+        release_pending = release_pending | released_by_q[i];
       end
       if (occupied[i] && request_q[i].tx && request_q[i].store) tx_store_waiting = 1'b1;
+    end
+  end
+
+  // entries whose fills released a request. A request counts for every busy entry that released it, the
+  // first and each later fill of its line, so that no ONCE check of the line decides before the request
+  // has passed S3 (a ONCE line must stay until its waiting requests are done, also those that go through a
+  // clean or miss again because a snoop made the line S). A new release drops those of free entries.
+  logic [15:0] released;
+
+  always_comb begin
+    released = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      released = released_by_q[i];
+      if (slot_state_q[i] == SLOT_WAIT && wait_kind_q[i] == WAIT_DONE && entry_done[wait_id_q[i]]) begin
+        released = (released & entry_busy) | 16'(1) << wait_id_q[i];
+      end
+
+      // a release lapses when its entry is taken again, or when a request of the line that waited
+      // has to wait again, because the fill can then no longer be used
+      released = released & ~(entry_busy & ~busy_q);
+      if (revoke && line_match[i]) released = '0;
+
+      // a fill releases every request of its line, whatever it waits for
+      if (done_any && done_match[i]) released = (released & entry_busy) | 16'(1) << done_id;
+
+      if (s3_valid && s3_from_slot && s3_slot == SLOT_BITS'(i)) begin
+        if (!s3_wait) released = '0;
+        else if (s3_release_valid) released = (released & entry_busy) | 16'(1) << s3_release_id;
+        else if (s3_wait_kind != WAIT_NONE && !s3_keep_release) released = '0;
+      end
+
+      if (insert && insert_slot[i]) released = s3_release_valid ? 16'(1) << s3_release_id : '0;
+      released_by_d[i] = released;
     end
   end
 
@@ -237,8 +264,7 @@ module l1d_replay_queue
       wait_id_q <= '0;
       pred_valid_q <= '0;
       pred_slot_q <= '0;
-      release_valid_q <= '0;
-      release_id_q <= '0;
+      released_by_q <= '0;
       killed_q <= '0;
       busy_q <= '0;
       pending_q <= '0;
@@ -247,6 +273,7 @@ module l1d_replay_queue
     end else begin
       busy_q <= entry_busy;
       pending_q <= release_pending;
+      released_by_q <= released_by_d;
 
       for (int i = 0; i < SLOTS; i++) begin
         // release of waiting slots
@@ -255,10 +282,6 @@ module l1d_replay_queue
             WAIT_DONE: begin
               if (entry_done[wait_id_q[i]]) begin
                 slot_state_q[i] <= SLOT_READY;
-                if (!release_held[i]) begin
-                  release_valid_q[i] <= 1'b1;
-                  release_id_q[i] <= wait_id_q[i];
-                end
               end else if (!entry_busy[wait_id_q[i]]) begin
                 slot_state_q[i] <= SLOT_READY;
               end
@@ -271,19 +294,7 @@ module l1d_replay_queue
 
         if (issue_take && candidate_slot_q == SLOT_BITS'(i)) slot_state_q[i] <= SLOT_INFLIGHT;
 
-        // a release lapses when its entry is taken again, or when a request of the line that waited
-        // has to wait again, because the fill can then no longer be used
-        if (release_valid_q[i] && entry_busy[release_id_q[i]] && !busy_q[release_id_q[i]]) release_valid_q[i] <= 1'b0;
-        if (revoke && line_match[i]) release_valid_q[i] <= 1'b0;
-
-        // a fill releases every request of its line, whatever it waits for
-        if (done_any && done_match[i]) begin
-          if (slot_state_q[i] == SLOT_WAIT) slot_state_q[i] <= SLOT_READY;
-          if (!release_held[i]) begin
-            release_valid_q[i] <= 1'b1;
-            release_id_q[i] <= done_id;
-          end
-        end
+        if (done_any && done_match[i] && slot_state_q[i] == SLOT_WAIT) slot_state_q[i] <= SLOT_READY;
 
         // a slot that leaves passes its place in the line order on
         if (s3_valid && s3_from_slot && !s3_wait && pred_valid_q[i] && pred_slot_q[i] == s3_slot) begin
@@ -296,18 +307,11 @@ module l1d_replay_queue
           if (!s3_wait) begin
             slot_state_q[i] <= SLOT_FREE;
             pred_valid_q[i] <= 1'b0;
-            release_valid_q[i] <= 1'b0;
             killed_q[i] <= 1'b0;
           end else begin
             slot_state_q[i] <= s3_wait_kind == WAIT_NONE ? SLOT_READY : SLOT_WAIT;
             wait_kind_q[i] <= s3_wait_kind;
             wait_id_q[i] <= s3_wait_id;
-            if (s3_release_valid && !release_held[i]) begin
-              release_valid_q[i] <= 1'b1;
-              release_id_q[i] <= s3_release_id;
-            end else if (s3_wait_kind != WAIT_NONE && !s3_keep_release) begin
-              release_valid_q[i] <= 1'b0;
-            end
             killed_q[i] <= killed_q[i] | s3_killed;
           end
         end
@@ -318,8 +322,6 @@ module l1d_replay_queue
           wait_id_q[i] <= s3_wait_id;
           pred_valid_q[i] <= |line_match;
           pred_slot_q[i] <= s3_tail_slot;
-          release_valid_q[i] <= s3_release_valid;
-          release_id_q[i] <= s3_release_id;
           killed_q[i] <= s3_killed;
         end
 
