@@ -72,6 +72,7 @@ module l1d_miss_entries
   input  logic [WAY_BITS-1:0]               probe_way,
   output logic                              entry_given_up,
   output logic                              entry_clean_pending,
+  output logic                              entry_once_clean_pending,
   output logic                              entry_fill_pending,
   output logic [1:0]                        entry_fill_state,
   input  logic                              fill_override_valid,
@@ -256,6 +257,15 @@ module l1d_miss_entries
       if ((state[i] == ENTRY_CLEAN) | (state[i] == ENTRY_CLEAN_SEND)) begin
         entry_clean_pending = entry_clean_pending | probe_match[i];
       end
+    end
+  end
+
+  // a once check also leaves the line in the clean-done cycle, in which it is M until the next edge. A snoop
+  // then comes after the last CLEAN beat and needs its own data, so it uses entry_clean_pending alone.
+  always_comb begin
+    entry_once_clean_pending = entry_clean_pending;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (state[i] == ENTRY_CLEAN_DONE) entry_once_clean_pending = entry_once_clean_pending | probe_match[i];
     end
   end
 
@@ -521,7 +531,7 @@ module l1d_miss_entries
         clean_wait[i] <= 1'b0;
       end else if (clean_done_valid & (clean_done_set == line_q[SET_BITS-1:0]) & (clean_done_way == way_q)) begin
         clean_wait[i] <= 1'b0;
-      end else if (once_check_done & entry_clean_pending & (state[i] == ENTRY_ONCE_CHECK)) begin
+      end else if (once_check_done & entry_once_clean_pending & (state[i] == ENTRY_ONCE_CHECK)) begin
         clean_wait[i] <= 1'b1;
       end
     end
@@ -687,7 +697,7 @@ module l1d_miss_entries
             end
           end
           ENTRY_ONCE_CHECK: begin
-            if (once_check_held | (once_check_done & entry_clean_pending)) begin
+            if (once_check_held | (once_check_done & entry_once_clean_pending)) begin
               state_next = ENTRY_ONCE_WAIT;
             end else if (once_check_done) begin
               state_next = once_check_writeback ? ENTRY_ONCE_WB : ENTRY_FREE;

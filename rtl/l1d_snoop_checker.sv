@@ -101,6 +101,7 @@ module l1d_snoop_checker
   input  logic [2:0]                       job_count,
   input  logic                             snoop_given_up,
   input  logic                             snoop_clean_pending,
+  input  logic                             once_clean_pending,
   input  logic                             snoop_fill_pending,
   input  logic [1:0]                       snoop_fill_state,
   output logic                             fill_override_valid,
@@ -397,10 +398,11 @@ module l1d_snoop_checker
   assign is_once    = b_valid & (b_op == OP_ONCE);
   assign once_keep  = tracked_write | (tracked_read & (state_now != MESI_M));
 
-  // a line whose clean is pending stays M until the last CLEAN beat, which carries its data. The check
-  // writes the line's own state back, and its entry checks the line again once the clean is done.
-  assign once_clean_wait = is_once & snoop_clean_pending;
-  assign once_state      = once_clean_wait ? state_now : ((once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I);
+  // a line whose clean is pending stays M until the edge after the last CLEAN beat, which carries its data.
+  // The check leaves the state alone, so that the clean's change to E still takes effect, and its entry
+  // checks the line again once the clean is done.
+  assign once_clean_wait = is_once & once_clean_pending;
+  assign once_state      = (once_keep & (state_now != MESI_I)) ? MESI_S : MESI_I;
 
   // while the commit secures, an owned written line is left as it is and its entry checks it again after the
   // commit or abort. Kept in S it would be regained after lines above it that are already secured, out of the
@@ -412,7 +414,8 @@ module l1d_snoop_checker
   assign snoop_compare_set   = b_set;
   assign snoop_compare_way   = b_way;
 
-  assign snoop_update_valid         = ((is_snoop & ~reject) | (is_once & ~once_held)) & ~snoop_fill_pending;
+  assign snoop_update_valid         = ((is_snoop & ~reject) | (is_once & ~once_held & ~once_clean_wait))
+                                      & ~snoop_fill_pending;
   assign snoop_update_set           = b_set;
   assign snoop_update_way           = b_way;
   assign snoop_update_state         = is_once ? once_state : served_state;

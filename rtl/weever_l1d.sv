@@ -277,6 +277,7 @@ module weever_l1d
   logic [SET_BITS-1:0]              job_push_set;
   logic [WAY_BITS-1:0]              job_push_way;
   logic                             snoop_clean_pending;
+  logic                             once_clean_pending;
   logic                             once_check_writeback;
   logic                             snoop_fill_pending;
   logic [1:0]                       snoop_fill_state;
@@ -568,6 +569,7 @@ module weever_l1d
     .snoop_capture_way         (snoop_capture_way),
     .snoop_given_up            (snoop_given_up),
     .snoop_clean_pending       (snoop_clean_pending),
+    .once_clean_pending        (once_clean_pending),
     .snoop_fill_pending        (snoop_fill_pending),
     .snoop_fill_state          (snoop_fill_state),
     .fill_override_valid       (fill_override_valid),
@@ -681,6 +683,7 @@ module weever_l1d
     .job_count                 (job_count),
     .snoop_given_up            (snoop_given_up),
     .snoop_clean_pending       (snoop_clean_pending),
+    .once_clean_pending        (once_clean_pending),
     .snoop_fill_pending        (snoop_fill_pending),
     .snoop_fill_state          (snoop_fill_state),
     .fill_override_valid       (fill_override_valid),
