@@ -7138,6 +7138,112 @@ module weever_l1d_tb;
     end
   endtask
 
+  // Another L1 tracks word 0 of X, so the L2 grants every fill of X ONCE. A transactional store to
+  // words 8 and 9 leaves X in S with tx_write, and the OWN of a second one, T, to words 12 to 15 is
+  // granted ONCE again. A READ of word 0 accepted 0 to 12 edges after that fill's last beat makes X S
+  // before T has passed S3, so T sends one more OWN. The check of that entry must wait for T, so T
+  // is answered from that fill while the other L1 still tracks X and no third OWN follows.
+  task automatic case_f35_once_store_snooped_to_s();
+    localparam int OFFSETS = 13;
+    localparam int TRACK_EDGES = 160;
+
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      line_addr_t x;
+      bit [255:0] first_data, t_data;
+      longint first_serial, t_serial, since, last_beat_edge, accept_edge, drop_edge, t_answer_edge;
+      int id, misses, owns_after, others_after;
+      string what, miss_list;
+
+      what = $sformatf("READ %0d edges after the last beat", offset);
+      start_case("f35_once_store_snooped_to_s");
+      x = fresh_line();
+      l2.remote_tracked[x] = 1;
+      first_data = random256();
+      t_data = random256();
+
+      // words 8 and 9 written under a ONCE grant, X kept in S
+      do_command(OP_BEGIN);
+      first_serial = store(line_base(x) + 52'd64, 32'h0000ffff, first_data, 1'b1);
+      wait_request(first_serial);
+      check_case(answered_ok(first_serial), {what, ": the store to words 8 and 9 not answered OK"});
+      check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h0300,
+                 $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected one OWN 0300", what,
+                           misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      quiesce();
+      wait_edges(32);
+
+      // T's OWN keeps the written words, and the READ follows the last beat of its fill
+      since = now_edge;
+      t_serial = store(line_base(x) + 52'd96, 32'hffffffff, t_data, 1'b1);
+      wait_beat(x, 2, since);
+      check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'hf300,
+                 $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected a second OWN f300",
+                           what, misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      last_beat_edge = beat_edge(x, 2, since) + 1;
+      misses = misses_of(x);
+      l2.snoop_at_last_beat = offset == 0;
+      id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE, last_beat_edge + offset);
+      wait_beat(x, 3, since);
+      check_case(beat_edge(x, 3, since) == last_beat_edge,
+                 $sformatf("bench: %s: the last beat of T's fill at edge %0d, planned %0d", what,
+                           beat_edge(x, 3, since), last_beat_edge));
+
+      // misses of X while the other L1 still tracks it
+      miss_list = "";
+      owns_after = 0;
+      others_after = 0;
+      drop_edge = last_beat_edge + offset + TRACK_EDGES;
+      while (now_edge < drop_edge) begin
+        @(negedge clk);
+        if (misses_of(x) > misses) begin
+          misses = misses_of(x);
+          if (l2.last_miss_type[x] == MISS_OWN)
+            owns_after++;
+          else
+            others_after++;
+          miss_list = {miss_list, $sformatf(" %0d", l2.last_miss_edge[x] - 1)};
+        end
+      end
+      l2.remote_tracked.delete(x);
+      l2.snoop_at_last_beat = 0;
+      wait_request(t_serial, 600);
+      t_answer_edge = lsu.results[t_serial].done ? lsu.results[t_serial].answer_edge : -1;
+      accept_edge = l2.answered.exists(id) ? l2.answered[id].accept_edge : -1;
+      $display("%s: %s: last beat at edge %0d, READ accepted at edge %0d and answered tracked %0d data %0d, %0d OWN of X after it in cycles%s, T answered at edge %0d, other L1 tracked X until edge %0d",
+               case_name, what, last_beat_edge, accept_edge, l2.answered.exists(id) ? l2.answered[id].tracked : -1,
+               l2.answered.exists(id) ? l2.answered[id].data : -1, owns_after,
+               miss_list == "" ? " none" : miss_list, t_answer_edge, drop_edge);
+
+      check_accept_edge(accept_edge, last_beat_edge + offset, {what, ": READ"});
+      check_answer(id, RESULT_ACCEPT, 1, 0, {what, ": READ of word 0"});
+      check_case(answered_ok(t_serial), {what, ": T not answered OK"});
+      check_case(owns_after <= 1 && others_after == 0,
+                 $sformatf("%s: T sent %0d OWN misses of X after the READ while another L1 tracked X (cycles%s), expected at most one",
+                           what, owns_after + others_after, miss_list));
+      check_case(t_answer_edge >= 0 && t_answer_edge <= drop_edge,
+                 $sformatf("%s: T answered at edge %0d, only after the other L1 stopped tracking X at edge %0d",
+                           what, t_answer_edge, drop_edge));
+
+      // the committed words reach the L2
+      do_command(OP_COMMIT);
+      quiesce();
+      if (l2.holds(x)) begin
+        id = snoop_line(SNOOP_EVICT, x, 16'hffff, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 0, -1, {what, ": EVICT after the COMMIT"});
+        quiesce();
+      end
+      for (int word = 0; word < 2; word++)
+        check_case(l2_word(x, 8 + word) == first_data[64 * word +: 64],
+                   $sformatf("%s: word %0d of X in the L2 image is %h, the transaction stored %h", what, 8 + word,
+                             l2_word(x, 8 + word), first_data[64 * word +: 64]));
+      for (int word = 0; word < 4; word++)
+        check_case(l2_word(x, 12 + word) == t_data[64 * word +: 64],
+                   $sformatf("%s: word %0d of X in the L2 image is %h, T stored %h", what, 12 + word,
+                             l2_word(x, 12 + word), t_data[64 * word +: 64]));
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -7207,6 +7313,7 @@ module weever_l1d_tb;
       "f32_once_check_clean_pending": case_f32_once_check_clean_pending();
       "f34_once_check_refetch_way": case_f34_once_check_refetch_way();
       "f33_parity_abort_line_order": case_f33_parity_abort_line_order();
+      "f35_once_store_snooped_to_s": case_f35_once_store_snooped_to_s();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7289,7 +7396,7 @@ module weever_l1d_tb;
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
                         "f28_held_way_victim", "f31_clean_way_victim", "f32_once_check_clean_pending",
                         "f34_once_check_refetch_way",
-                        "f33_parity_abort_line_order"};
+                        "f33_parity_abort_line_order", "f35_once_store_snooped_to_s"};
     string only;
 
     only = "";
