@@ -7138,6 +7138,92 @@ module weever_l1d_tb;
     end
   endtask
 
+  // A plain store P to beat 1 of the tracked line X, whose OWN the L2 grants ONCE, and a transactional
+  // store T1 to words 4 and 5 behind it. T1 finds X M without tx_write and keeps its release while it
+  // waits for the CLEAN, which is held for castout credits. A core ABORT answers T1 TX_ABORTED, after
+  // which the check of X decides. The credits are released from 4 edges before the ABORT to 15 after
+  // it, which moves the last CLEAN beat across the check's decision cycle one cycle at a time. X must
+  // leave once, as CLEAN, and the check that meets the clean-done cycle must find X E and drop it.
+  task automatic case_f36_once_check_clean_done();
+    localparam int ABORT_DELAY = 10;
+    localparam int FIRST_OFFSET = -4;
+    localparam int OFFSETS = 20;
+    localparam int SETTLE = 40;
+
+    for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+      line_addr_t x;
+      bit [255:0] p_data, t1_data;
+      longint base, p_serial, t1_serial, abort_serial, abort_edge, release_edge;
+      int cleans, writebacks, castouts, snoop_data;
+      string what, beat_list;
+
+      what = $sformatf("credits released at ABORT %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      start_case("f36_once_check_clean_done", 1'b1);
+      x = fresh_line();
+      l2.remote_tracked[x] = 1;
+      cleans = l2.castouts_by_kind[CO_CLEAN];
+      writebacks = l2.castouts_by_kind[CO_ONCE_WRITEBACK];
+      castouts = l2.castouts_by_kind[CO_CASTOUT];
+      snoop_data = l2.castouts_by_kind[CO_SNOOP_DATA];
+      p_data = {random64(), random64(), random64(), random64()};
+      t1_data = {random64(), random64(), random64(), random64()};
+
+      do_command(OP_BEGIN);
+      base = now_edge + 8;
+      p_serial = store(line_base(x) + 52'd32, 32'hffffffff, p_data, 1'b0, 0, base);
+      t1_serial = store(line_base(x) + 52'd32, 32'h0000ffff, t1_data, 1'b1, 0, base + 3);
+      wait_request(p_serial);
+      check_accept_edge(lsu.results[p_serial].accept_edge, base, {what, ": P"});
+      check_accept_edge(lsu.results[t1_serial].accept_edge, base + 3, {what, ": T1"});
+      check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00f0,
+                 $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected one OWN 00f0", what,
+                           misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      check_case(answered_ok(p_serial), {what, ": P not answered OK"});
+
+      // the ABORT while T1 waits for the CLEAN, and the credits at the planned edge
+      abort_edge = lsu.results[p_serial].answer_edge + ABORT_DELAY;
+      release_edge = abort_edge + offset;
+      abort_serial = command(OP_ABORT, abort_edge);
+      while (now_edge < release_edge - 1)
+        @(negedge clk);
+      check_case(!castout_of(x, CO_CLEAN) && (offset > 0 || !lsu.results[t1_serial].done),
+                 {"bench: ", what, ": T1 answered or the CLEAN left before the credits"});
+      l2.hold_co_credits = 0;
+      wait_command(abort_serial);
+      wait_request(t1_serial);
+      check_accept_edge(cmt.results[abort_serial].accept_edge, abort_edge, {what, ": ABORT"});
+      check_case(cmt.results[abort_serial].done && cmt.results[abort_serial].reason == 0,
+                 {what, ": the ABORT not answered 0"});
+      check_case(lsu.results[t1_serial].done && lsu.results[t1_serial].status == STATUS_TX_ABORTED,
+                 {what, ": T1 not answered TX_ABORTED"});
+
+      // a writeback after the CLEAN would follow within a few cycles, unseen by the L2's idle
+      wait_castout(x, CO_CLEAN);
+      wait_edges(SETTLE);
+      quiesce();
+
+      beat_list = "";
+      foreach (co_beats[i])
+        if (co_beats[i].line == x && co_beats[i].at_edge > base)
+          beat_list = {beat_list, $sformatf(" %0d", co_beats[i].at_edge - 1)};
+      $display("%s: %s: ABORT at edge %0d, credits from edge %0d, T1 answered at edge %0d, beats of X in cycles%s, X left as CLEAN %0d, ONCE_WRITEBACK %0d, CASTOUT %0d, SNOOP_DATA %0d times",
+               case_name, what, abort_edge, release_edge, lsu.results[t1_serial].answer_edge, beat_list,
+               l2.castouts_by_kind[CO_CLEAN] - cleans, l2.castouts_by_kind[CO_ONCE_WRITEBACK] - writebacks,
+               l2.castouts_by_kind[CO_CASTOUT] - castouts, l2.castouts_by_kind[CO_SNOOP_DATA] - snoop_data);
+      check_case(l2.castouts_by_kind[CO_CLEAN] == cleans + 1,
+                 $sformatf("%s: X left as CLEAN %0d times, expected once", what, l2.castouts_by_kind[CO_CLEAN] - cleans));
+      check_case(l2.castouts_by_kind[CO_ONCE_WRITEBACK] == writebacks && l2.castouts_by_kind[CO_CASTOUT] == castouts &&
+                 l2.castouts_by_kind[CO_SNOOP_DATA] == snoop_data,
+                 $sformatf("%s: X left again after its CLEAN, as ONCE_WRITEBACK %0d, CASTOUT %0d, SNOOP_DATA %0d times, while the check should find X E and drop it",
+                           what, l2.castouts_by_kind[CO_ONCE_WRITEBACK] - writebacks,
+                           l2.castouts_by_kind[CO_CASTOUT] - castouts, l2.castouts_by_kind[CO_SNOOP_DATA] - snoop_data));
+      for (int word = 0; word < 4; word++)
+        check_case(l2_word(x, 4 + word) == p_data[64*word +: 64],
+                   $sformatf("%s: word %0d of X in the L2 image is %h, P stored %h", what, 4 + word,
+                             l2_word(x, 4 + word), p_data[64*word +: 64]));
+    end
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -7207,6 +7293,7 @@ module weever_l1d_tb;
       "f32_once_check_clean_pending": case_f32_once_check_clean_pending();
       "f34_once_check_refetch_way": case_f34_once_check_refetch_way();
       "f33_parity_abort_line_order": case_f33_parity_abort_line_order();
+      "f36_once_check_clean_done": case_f36_once_check_clean_done();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7289,7 +7376,7 @@ module weever_l1d_tb;
                         "f25_plain_kill_mark", "f27_aborted_answer_order", "f28_victim_wait",
                         "f28_held_way_victim", "f31_clean_way_victim", "f32_once_check_clean_pending",
                         "f34_once_check_refetch_way",
-                        "f33_parity_abort_line_order"};
+                        "f33_parity_abort_line_order", "f36_once_check_clean_done"};
     string only;
 
     only = "";
