@@ -977,9 +977,10 @@ module l1d_lookup_pipe
       end else if (present && (!s3_request.store || way_state == MESI_S
                    || (way_state == MESI_M && tx_mode && !line_write))) begin
         // upgrade, regain of a line that lost ownership (for a load or a store), or clean before the
-        // first transactional store
+        // first transactional store. Without a free entry the request gives up its releases, because each
+        // later fill that released it holds its entry in the ONCE check until the request has passed S3.
         queue_wait = 1'b1;
-        queue_keep_release = 1'b1;
+        queue_keep_release = id_found;
         if (!id_found) begin
           queue_wait_kind = WAIT_ANY;
         end else begin
