@@ -62,6 +62,12 @@ package l1d_ref_model_pkg;
   } resolution_t;
 
   typedef struct {
+    line_addr_t line;
+    bit [127:0] bytes;
+    line_t      old_data;
+  } plain_wait_t;
+
+  typedef struct {
     longint     at_edge;
     line_addr_t line;
     bit         read_conflict;
@@ -76,6 +82,7 @@ package l1d_ref_model_pkg;
     line_t undo[line_addr_t];
     bit [127:0] tx_bytes[line_addr_t];
     bit [127:0] plain_bytes[line_addr_t];
+    plain_wait_t plain_waits[longint];
 
     // transaction state after the last answer or notice
     int depth = 0;
@@ -193,6 +200,15 @@ package l1d_ref_model_pkg;
           candidate.serial = serial;
           candidates.push_back(candidate);
         end
+        if (!request.tx) begin
+          plain_wait_t plain_wait;
+          plain_wait.line = line;
+          plain_wait.bytes = '0;
+          for (int i = 0; i < 32; i++)
+            plain_wait.bytes[32 * request.addr[6:5] + i] = request.be[i];
+          plain_wait.old_data = data;
+          plain_waits[serial] = plain_wait;
+        end
         image[line] = merge_store(data, request.addr, request.be, request.wdata);
       end
 
@@ -223,6 +239,8 @@ package l1d_ref_model_pkg;
       what = $sformatf("%s %s %0d at %h (accepted edge %0d)", expect_record.request.tx ? "transactional" : "plain",
                        expect_record.request.store ? "store" : "load", expect_record.serial,
                        expect_record.request.addr, expect_record.accept_edge);
+
+      plain_waits.delete(expect_record.serial);
 
       // a dropped request may have allocated a miss entry whose request still leaves
       if (status != STATUS_TX_ABORTED) begin
@@ -731,12 +749,21 @@ package l1d_ref_model_pkg;
     function void check_castout(bit [1:0] kind, line_addr_t line, line_t data);
       if (!undo.exists(line) || !in_transaction() || committing())
         return;
-      // a byte of a plain store still waiting behind the transaction may hold its older value
+      // a byte of a plain store still waiting behind the transaction may hold its older value, and so may
+      // a byte of an earlier plain store that has not been answered, which holds its value from before it
       for (int i = 0; i < 128; i++)
         if (tx_bytes[line][i] && !(plain_bytes.exists(line) && plain_bytes[line][i])
             && data[8*i +: 8] != undo[line][8*i +: 8]) begin
-          tb_error($sformatf("castout kind %0d of line %h carries uncommitted byte %0d", kind, line_base(line), i));
-          return;
+          bit unanswered;
+          unanswered = 1'b0;
+          foreach (plain_waits[serial])
+            if (plain_waits[serial].line == line && plain_waits[serial].bytes[i]
+                && plain_waits[serial].old_data[8*i +: 8] == data[8*i +: 8])
+              unanswered = 1'b1;
+          if (!unanswered) begin
+            tb_error($sformatf("castout kind %0d of line %h carries uncommitted byte %0d", kind, line_base(line), i));
+            return;
+          end
         end
     endfunction
 
@@ -775,6 +802,7 @@ package l1d_ref_model_pkg;
 
     function void block_reset(ref line_t l2_memory[line_addr_t]);
       waiting.delete();
+      plain_waits.delete();
       written_before.delete();
       once_words.delete();
       image.delete();
