@@ -7330,6 +7330,190 @@ module weever_l1d_tb;
     end
   endtask
 
+  // miss entry whose fill of the line is outstanding in the L2 model, -1 if none
+  function automatic int fill_entry_of(line_addr_t line);
+    foreach (l2.entries[i])
+      if (l2.entries[i].valid && l2.entries[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int held_fill_count();
+    int count;
+    count = 0;
+    foreach (l2.entries[i])
+      if (l2.entries[i].valid && l2.held_lines.exists(l2.entries[i].line))
+        count++;
+    return count;
+  endfunction
+
+  // Fills of 15 loads of other lines are held, so the OWN of the transactional store T to the tracked
+  // line X takes the last free entry and is granted ONCE. In variant 0 a plain store P to X comes first,
+  // so T finds X M without tx_write and needs a CLEAN. In the others X keeps words 8 and 9 written in S,
+  // and a READ follows the last beat of T's OWN by d edges, which leaves X S for T when it comes first.
+  // T finds no free entry and must give up its release, so the check of X frees the entry and T misses
+  // again in it while the 15 fills are still held. A release kept here would hold the entry until they end.
+  task automatic case_f35_full_entries_give_up();
+    localparam int BLOCKERS = 15;
+    localparam int OFFSETS = 10;
+    localparam int HELD_EDGES = 400;
+
+    int refetch_needed;
+
+    refetch_needed = 0;
+    for (int variant = 0; variant <= OFFSETS; variant++) begin
+      line_addr_t x;
+      bit clean;
+      bit [255:0] p_data, first_data, t_data;
+      longint base, p_serial, first_serial, t_serial, since, last_beat_edge, read_edge, held_until, t_answer_edge;
+      int id, first_entry, misses, first_misses, other_misses, busy_at_miss, held_at_own, held_at_answer;
+      int refetch_entries[$];
+      string what, miss_list, read_text;
+
+      clean = variant == 0;
+      what = clean ? "CLEAN behind a plain store" : $sformatf("READ %0d edges after the last beat", variant - 1);
+      start_case("f35_full_entries_give_up");
+      x = fresh_line();
+      occupy_entries(BLOCKERS, set_of_line(x));
+      l2.remote_tracked[x] = 1;
+      p_data = random256();
+      first_data = random256();
+      t_data = random256();
+      id = -1;
+      read_edge = -1;
+      last_beat_edge = -1;
+
+      do_command(OP_BEGIN);
+      if (clean) begin
+        // P and T wait for the same ONCE fill, P is served first and makes X M
+        base = now_edge + 8;
+        p_serial = store(line_base(x) + 52'd32, 32'hffffffff, p_data, 1'b0, 0, base);
+        t_serial = store(line_base(x) + 52'd32, 32'h0000ffff, t_data, 1'b1, 0, base + 3);
+        wait_misses(x, 1);
+        held_at_own = held_fill_count();
+        first_entry = fill_entry_of(x);
+        check_case(misses_of(x) == 1 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'h00f0,
+                   $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected one OWN 00f0", what,
+                             misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+      end else begin
+        // words 8 and 9 written under a ONCE grant, X kept in S
+        first_serial = store(line_base(x) + 52'd64, 32'h0000ffff, first_data, 1'b1);
+        wait_request(first_serial);
+        check_case(answered_ok(first_serial), {what, ": the store to words 8 and 9 not answered OK"});
+        quiesce();
+        wait_edges(32);
+
+        // T's OWN keeps the written words, and the READ follows the last beat of its fill
+        since = now_edge;
+        t_serial = store(line_base(x) + 52'd96, 32'hffffffff, t_data, 1'b1);
+        wait_misses(x, 2);
+        held_at_own = held_fill_count();
+        first_entry = fill_entry_of(x);
+        wait_beat(x, 2, since);
+        check_case(misses_of(x) == 2 && l2.last_miss_type[x] == MISS_OWN && l2.last_miss_mask[x] == 16'hf300,
+                   $sformatf("bench: %s: %0d misses of X, the last of type %0d mask %h, expected a second OWN f300",
+                             what, misses_of(x), l2.last_miss_type[x], l2.last_miss_mask[x]));
+        last_beat_edge = beat_edge(x, 2, since) + 1;
+        l2.snoop_at_last_beat = variant == 1;
+        id = snoop_line(SNOOP_READ, x, 16'h0001, CHECK_LOOSE, last_beat_edge + variant - 1);
+      end
+      check_case(held_at_own == BLOCKERS && first_entry >= 0,
+                 $sformatf("bench: %s: %0d held fills beside T's OWN in entry %0d, expected %0d", what, held_at_own,
+                           first_entry, BLOCKERS));
+
+      // T must be answered while the other fills are still held
+      first_misses = misses_of(x);
+      misses = first_misses;
+      other_misses = 0;
+      busy_at_miss = BLOCKERS;
+      miss_list = "";
+      held_until = now_edge + HELD_EDGES;
+      while (!lsu.results[t_serial].done && now_edge < held_until) begin
+        @(negedge clk);
+        if (misses_of(x) > misses) begin
+          misses = misses_of(x);
+          refetch_entries.push_back(fill_entry_of(x));
+          if (l2.last_miss_type[x] != MISS_OWN)
+            other_misses++;
+          if (held_fill_count() < busy_at_miss)
+            busy_at_miss = held_fill_count();
+          miss_list = {miss_list, $sformatf(" %0d (type %0d entry %0d)", l2.last_miss_edge[x] - 1,
+                                            l2.last_miss_type[x], fill_entry_of(x))};
+        end
+      end
+      t_answer_edge = lsu.results[t_serial].done ? lsu.results[t_serial].answer_edge : -1;
+      held_at_answer = held_fill_count();
+      release_entries();
+      wait_request(t_serial);
+      if (!clean) begin
+        wait_snoop(id);
+        read_edge = l2.answered.exists(id) ? l2.answered[id].accept_edge : -1;
+      end
+      read_text = clean ? "" : $sformatf(", last beat at edge %0d, READ accepted at edge %0d", last_beat_edge, read_edge);
+      $display("%s: %s: T's OWN in entry %0d beside %0d held fills%s, misses of X after it in cycles%s, T answered at edge %0d with %0d fills still held (bound edge %0d)",
+               case_name, what, first_entry, held_at_own, read_text, miss_list == "" ? " none" : miss_list,
+               t_answer_edge, held_at_answer, held_until);
+
+      check_case(t_answer_edge >= 0 && held_at_answer == BLOCKERS,
+                 $sformatf("%s: T not answered within %0d edges while %0d other entries waited for held fills, so the entry of X's ONCE fill was not freed for it",
+                           what, HELD_EDGES, held_at_answer));
+      check_case(busy_at_miss == BLOCKERS,
+                 $sformatf("%s: T's new miss of X went out with only %0d held fills", what, busy_at_miss));
+      check_case(other_misses == 0,
+                 $sformatf("%s: %0d of T's new misses of X were not OWN (cycles%s)", what, other_misses, miss_list));
+      foreach (refetch_entries[i])
+        check_case(refetch_entries[i] == first_entry,
+                   $sformatf("%s: T's new miss of X in entry %0d, while only entry %0d could be free", what,
+                             refetch_entries[i], first_entry));
+      if (clean) begin
+        check_case(misses == first_misses + 1 && l2.last_miss_type[x] == MISS_OWN,
+                   $sformatf("%s: %0d misses of X after the first, the last of type %0d, expected one OWN after the ONCE_WRITEBACK",
+                             what, misses - first_misses, l2.last_miss_type[x]));
+        check_case(castout_of(x, CO_ONCE_WRITEBACK), {what, ": X did not leave as ONCE_WRITEBACK after P's store"});
+      end else begin
+        check_case(misses <= first_misses + 1,
+                   $sformatf("%s: T sent %0d misses of X after the READ, expected at most one", what,
+                             misses - first_misses));
+        if (misses > first_misses || t_answer_edge < 0)
+          refetch_needed++;
+      end
+
+      // the committed words reach the L2
+      check_case(answered_ok(t_serial), {what, ": T not answered OK"});
+      if (clean) begin
+        wait_request(p_serial);
+        check_case(answered_ok(p_serial), {what, ": P not answered OK"});
+      end else
+        check_answer(id, RESULT_ACCEPT, -1, -1, {what, ": READ of word 0"});
+      l2.remote_tracked.delete(x);
+      l2.snoop_at_last_beat = 0;
+      do_command(OP_COMMIT);
+      quiesce();
+      if (l2.holds(x)) begin
+        id = snoop_line(SNOOP_EVICT, x, 16'hffff, CHECK_LOOSE);
+        wait_snoop(id);
+        check_answer(id, RESULT_ACCEPT, 0, -1, {what, ": EVICT after the COMMIT"});
+        quiesce();
+      end
+      if (clean) begin
+        for (int word = 0; word < 4; word++)
+          check_case(l2_word(x, 4 + word) == (word < 2 ? t_data[64 * word +: 64] : p_data[64 * word +: 64]),
+                     $sformatf("%s: word %0d of X in the L2 image is %h, expected %h", what, 4 + word,
+                               l2_word(x, 4 + word), word < 2 ? t_data[64 * word +: 64] : p_data[64 * word +: 64]));
+      end else begin
+        for (int word = 0; word < 2; word++)
+          check_case(l2_word(x, 8 + word) == first_data[64 * word +: 64],
+                     $sformatf("%s: word %0d of X in the L2 image is %h, the transaction stored %h", what, 8 + word,
+                               l2_word(x, 8 + word), first_data[64 * word +: 64]));
+        for (int word = 0; word < 4; word++)
+          check_case(l2_word(x, 12 + word) == t_data[64 * word +: 64],
+                     $sformatf("%s: word %0d of X in the L2 image is %h, T stored %h", what, 12 + word,
+                               l2_word(x, 12 + word), t_data[64 * word +: 64]));
+      end
+    end
+    check_case(refetch_needed > 0, "bench: no READ left X S before T passed S3, so no variant needed a second OWN");
+  endtask
+
   task automatic play_case(string name);
     case (name)
       "dr01_no_data_from_tx_write": case_dr01();
@@ -7401,6 +7585,7 @@ module weever_l1d_tb;
       "f33_parity_abort_line_order": case_f33_parity_abort_line_order();
       "f35_once_store_snooped_to_s": case_f35_once_store_snooped_to_s();
       "f36_once_check_clean_done": case_f36_once_check_clean_done();
+      "f35_full_entries_give_up": case_f35_full_entries_give_up();
       default: tb_error($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -7484,7 +7669,7 @@ module weever_l1d_tb;
                         "f28_held_way_victim", "f31_clean_way_victim", "f32_once_check_clean_pending",
                         "f34_once_check_refetch_way",
                         "f33_parity_abort_line_order", "f35_once_store_snooped_to_s",
-                        "f36_once_check_clean_done"};
+                        "f36_once_check_clean_done", "f35_full_entries_give_up"};
     string only;
 
     only = "";
