@@ -74,7 +74,7 @@ FIXED_SINCE_1_1 = f11_lost_line_loads f20_rollback_install f20_rollback_waiting 
   f26_castout_job_order f26_castout_turn_order f27_aborted_answer_order f28_victim_wait f29_clean_done_victim \
   f30_castout_snoop_hold f31_clean_way_victim
 FIXED_SINCE_1_2 = f32_once_check_clean_pending f33_parity_abort_line_order f34_once_check_refetch_way \
-  f35_once_store_snooped_to_s f36_once_check_clean_done
+  f35_once_store_snooped_to_s f35_full_entries_give_up f36_once_check_clean_done
 
 fixed-cases:
 	SIMULATE_TEST=$(SIMULATE_TEST) SIMULATE_LOGS=$(SIMULATE_LOGS) scripts/fixed_cases.sh v1.1 $(FIXED_SINCE_1_1); \
