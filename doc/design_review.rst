@@ -885,6 +885,38 @@ cases below.
        is pending on the way. Directed case ``f34_once_check_refetch_way``: the WRITE,
        2 to 4 edges after the second OWN, was rejected before the fix and is now accepted
        with tracked 1, at 8 and 4 ways.
+   * - F-35
+     - serious
+     - A transactional store whose ONCE-granted line a READ snoop made S before the store
+       passed S3 kept its release by the first entry and sent OWN again. The second fill
+       released it too, but the replay queue kept only the first release while that entry
+       was busy, so the second entry's check decided before the store's replay, kept the
+       line in S, and the store missed again every 18 to 23 cycles for as long as another
+       L1 tracked the line. The store, and the COMMIT behind it, waited until the L2
+       stopped granting ONCE.
+     - Fixed in the RTL (replay queue, lookup pipe). Each slot holds a mask of the busy
+       entries whose fills released its request, so the request counts for every such
+       entry and no check of the line decides before it has passed S3. A request that
+       finds no free entry for its clean or miss gives up the releases of its line, so
+       that the entries held for it can be freed. Directed case
+       ``f35_once_store_snooped_to_s``: with the READ 0 to 7 edges after the second fill's
+       last beat the store sent 9 more OWN misses and was answered only after the other L1
+       stopped tracking, at 8 and 4 ways, and now sends one and is answered while the
+       other L1 still tracks the line. Directed case ``f35_full_entries_give_up``: with the
+       other 15 entries waiting for held fills, the store that needs a CLEAN or a second
+       OWN now frees the ONCE entry by its check and is answered while the fills are still
+       held, which it was not when it kept its release.
+   * - F-36
+     - minor
+     - A ONCE check that decided in the clean-done cycle, the cycle after the last CLEAN beat
+       was sent, in which the line is still M, saw no pending clean and dropped the line
+       with a ONCE_WRITEBACK that carried the CLEAN's data again.
+     - Fixed in the RTL (miss entries, snoop checker). The ONCE check counts the clean-done
+       cycle as a pending clean and then writes no state, so the clean makes the line E and
+       the check, made again, drops it without a message. Snoops keep the clean-pending
+       flag that ends a cycle earlier. Directed case ``f36_once_check_clean_done``: with
+       castout credits released 3 edges after the core ABORT the line left as CLEAN and
+       again as ONCE_WRITEBACK before the fix, at 8 and 4 ways, and leaves once now.
 
 The directed cases of F-8, F-9, F-11, F-13, F-14 and F-15, and ``sr5_held_once_snooped`` (a ONCE
 line held by the commit and then taken by a passing snoop, so that two entries cover one
@@ -898,12 +930,12 @@ any other failure, on a listed case that passes and on a row that names no case 
 run. Release 1.0 was signed off before these cases were written, and its RTL has the
 faults F-8, F-9 and F-13.
 
-The directed cases of F-17 and F-20 to F-34 are cases of the testbench's cases run, which
+The directed cases of F-17 and F-20 to F-36 are cases of the testbench's cases run, which
 sign-off plays on the RTL and the netlists. ``make fixed-cases`` plays those of F-17 to F-31
-on the RTL of release 1.1 (tag ``v1.1``) and those of F-32 to F-34 on the RTL of release
+on the RTL of release 1.1 (tag ``v1.1``) and those of F-32 to F-36 on the RTL of release
 1.2 (tag ``v1.2``), where each must fail, and all of them on the working tree's RTL, where
 each must pass. A failed assertion of the RTL counts as a failed case. Release 1.1 has the
-faults up to F-31, and release 1.2 has F-32 to F-34. The second case of F-28,
+faults up to F-31, and release 1.2 has F-32 to F-36. The second case of F-28,
 ``f28_held_way_victim``, answers a mutant that sign-off left alive and is not played there,
 because release 1.1 passes it.
 
@@ -936,15 +968,15 @@ These fixes leave the following open, each found by reading the RTL and not simu
   carried it, which the interface allows. The model expects one delivery per answer. The
   runs of the fixed RTL do not reach this, and the model is unchanged.
 
-The fixes of F-32 to F-34 leave the following open:
+The fixes of F-32 to F-36 leave the following open:
 
-* No random run reaches the wait of F-32. Random seeds 1 to 150 at 4 ways and 131 to 150 at
-  8 ways pass on the RTL of release 1.2 as after the fix, so the rule rests on
-  ``f32_once_check_clean_pending`` alone. Found by reading the RTL and not simulated: a
-  check that decides in the cycle after the last CLEAN beat has left, while the line is
-  still M until the next edge, sees no pending clean and still writes the line back after
-  the CLEAN. No snoop can be answered between the two, so no answer's data arrives twice,
-  but the L2 receives the same line twice.
+* Random runs rarely reach the ONCE check's rules. With a probe in a copy of the RTL,
+  seeds 1 to 48 of the random, misses and reset runs at 8 and at 4 ways (288 runs)
+  reached the wait of F-32 once (misses, seed 23, 8 ways), and never the clean-done cycle
+  of F-36, a request released by two entries (F-35) or a request that gives up its
+  releases for want of a free entry. These rest on ``f32_once_check_clean_pending``,
+  ``f35_once_store_snooped_to_s``, ``f35_full_entries_give_up`` and
+  ``f36_once_check_clean_done``.
   The message model reached the fault of F-32 by a second route as well, a rollback at
   the reject limit whose ONCE check dropped the line while its CLEAN waited. The RTL's
   fix sits in the snoop checker's decision, which such a check is expected to take too,
@@ -955,8 +987,13 @@ The fixes of F-32 to F-34 leave the following open:
   reading the RTL: a younger request of a line still raises the parity abort ahead of the
   line's older requests, so the NOTICE can name the younger request's line. The answers
   keep their line's order.
-* Since F-34 a check whose released store keeps its release and misses again can come
-  after that miss has installed and then judges the new line, as the outcome table in
-  the interface (ONCE grants) prescribes. A line granted E and written by the
-  transaction then goes to S and is fetched once more. This costs a miss or a REGAIN and
-  is not a fault.
+* Found by reading the RTL: since F-35 a store whose line a snoop makes S again after each
+  fill holds one more miss entry in the ONCE check for each such snoop, until it has
+  passed S3 or finds no free entry and gives its releases up. Each snoop must come from
+  another L1 that misses on the line again within the few cycles between a fill and the
+  store's replay. A check that comes after a later miss of its line installed, because
+  another request of the line withdrew the releases, still judges the new line as the
+  outcome table prescribes, which costs a miss or a REGAIN each time. Whether two
+  requests of one line whose grants do not cover each other's words can withdraw each
+  other's releases without end while another L1 tracks the line was not worked out, and
+  no run plays it.

@@ -1161,13 +1161,17 @@ only if the grant covers its words (see Loads and stores). A request whose first
 through S3 comes after the install waits until the entry is free, which is after the
 check below and any writeback. A released request that the grant covers but that needs a clean of the line, or an
 OWN miss because a snoop has made the line S, keeps its release, and the check waits
-until it has passed S3. This holds only while no other request of the line has to wait
-again. A request of the line that is replayed and waits once more (for the entry of that
-clean, for example) withdraws the releases of every request of the line, and the check
-can then come first. So a transactional store that waited alone behind a plain store to
-the line cleans the line, writes it, and leaves it tracked. With a second request of the
-line behind it, the check can come first and drop the line, and the store then misses and
-fetches the line again.
+until it has passed S3. The fill of that miss releases the request again, and the check
+of the miss's entry waits for it as well, so the request writes the line of the later
+grant and is answered after that fill. This holds only while no other request of the
+line has to wait again. A request of the line that is replayed and waits once more (for
+the entry of that clean, for example) withdraws the releases of every request of the
+line, and the check can then come first. So a transactional store that waited alone
+behind a plain store to the line cleans the line, writes it, and leaves it tracked. With a
+second request of the line behind it, the check can come first and drop the line, and the
+store then misses and fetches the line again. A request that finds no free miss entry for
+the clean or the miss withdraws the releases of its line in the same way, so that the
+entries whose checks wait for it can be freed.
 
 When every released request has passed S3, the block checks the line in a decision
 cycle of the snoop checker, like a snoop, and that cycle cancels accesses as a snoop's

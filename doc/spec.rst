@@ -142,7 +142,9 @@ including those of an aborted transaction that still wait in their line's order.
 A request that misses, or meets a line with a busy miss entry or waiting requests, is
 kept whole in the replay queue (16 requests). The fill of the line releases every
 waiting request of the line, and each stays counted for the entry until it has passed
-S3. Meanwhile the filled way is left out of victim searches, so that a fill is used by
+S3. Each slot of the queue holds a mask of the busy entries whose fills released its
+request, so a request that misses again and is released by a second fill of its line
+counts for both entries. Meanwhile the filled way is left out of victim searches, so that a fill is used by
 its requests before another miss of the set can evict it, and a set with more missing
 lines than ways cannot livelock. Replays are chosen round robin over the slots, in
 acceptance order for each line. Requests to other lines pass them. A request that
@@ -212,7 +214,12 @@ a snoop to its way is decided against the way's state flops.
 
 A ONCE entry stays busy after its fill until every request released by it has passed S3.
 A released request that its grant covers and that needs a clean or an OWN miss on the way keeps its release, so
-the check waits for it, as long as no other request of the line has to wait again. A
+the check waits for it, as long as no other request of the line has to wait again. The
+fill of that OWN releases the request again, and the new entry's check waits for it too,
+so neither check decides before the request has written the line of the later grant.
+Without a free entry for the clean or the miss the request waits for any release and
+gives up the releases of its line, so that the entries held for it can check and be
+freed. A
 request of the line that is replayed from the queue and waits once more (for the entry
 of that clean, for example) withdraws the releases of every request of the line, so the
 check can come before the clean or the miss is done. The transactional store that waited
@@ -226,11 +233,15 @@ REGAIN granted ONCE (below). Kept in S, such a line could land after the scan fo
 lines had passed it and before the securing scan reached it, and the commit would regain
 it after lines above it. A line with only ``tx_read`` goes to S. A line that a plain
 store made M is dropped and read out by the entry itself as ONCE_WRITEBACK, and the entry
-is free after the last beat has left. While a clean of the line is pending or under way
-(``snoop_clean_pending`` in the decision cycle), the check leaves the line as it is and
-asks for no writeback, so that the CLEAN alone carries the data. The entry goes back to
-wait, under its own flag, until ``clean_done_valid`` names its set and way, and the line
-is then checked again, in E or as a snoop left it.
+is free after the last beat has left. While a clean of the line is pending or under way,
+up to and including the clean-done cycle in which the line is still M
+(``once_clean_pending`` in the decision cycle), the check leaves the line as it is,
+writes no state and asks for no writeback, so that the CLEAN alone carries the data. A
+snoop uses ``snoop_clean_pending``, which ends a cycle earlier, because a snoop in the
+clean-done cycle comes after the last beat and needs its own SNOOP_DATA. The entry goes
+back to wait, under its own flag, until ``clean_done_valid`` names its set and way, and
+the line is then checked again, in E or as a snoop left it. A check in the clean-done
+cycle sets no flag and is made again at once.
 Any other line is dropped. A dropped line keeps its flags in the invalid way, so a
 request of the line that misses while the entry is still busy waits until it is free and
 then fetches the line into that way again. A REGAIN of the commit that is granted ONCE
