@@ -20,7 +20,7 @@ same run, and both have the fixed outline (``SIZE 256.284 BY 161.73`` in the LEF
 figure that was not measured on release 1.2 keeps the name of its earlier run (rev-a-3
 for revision A, rev-b-1 for revision B, spare-1 for the first layout with spares) and is
 marked as not remeasured. The repository after release 1.2, with the fixes of F-32 to
-F-34, was laid out and signed off in run r13-2. Its views keep 1.2's outline, pins and
+F-36, was laid out and signed off in run r13-3. Its views keep 1.2's outline, pins and
 obstructions at both revisions, and its port timing, netlists, GDS and SPEF are new. Its
 figures are in the run's record in ``runs/``, and those below stay release 1.2's until a
 release takes the new layout. The section Release 1.2 below gives what changed against

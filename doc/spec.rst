@@ -662,7 +662,7 @@ global placement, in chains of at most 320 flops. The number of chains N is the 
 count divided by 256, rounded up, which leaves 25% for growth before a chain passes 320.
 The first synthesis had 15,504 flops, which gave N = 61. The RTL at freeze has 16,859
 flops, so N = 66 (``SCAN_CHAINS``) and the chains hold 255 or 256 flops, and with the fixes up
-to F-34 the 16,932 scan flops give chains of 256 or 257 (run r13-2). The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
+to F-36 the 17,108 scan flops give chains of 259 or 260 (run r13-3). The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` low.
 The flow connects every scan flop's enable to ``scan_en``, stitches the chains and
 removes the ties. No register has an asynchronous reset, since such a flop has no scan
 version in the kit. The spare flops are plain flops and stay off the chains. A scan shift
@@ -778,9 +778,10 @@ The changes after freeze are the fixes of findings of the Weever-L1D design revi
        is pending on the way.
 
 With the changes up to F-6 the synthesis gives 64,279 cells and 16,875 flops (run rev-a-6), and with
-those up to F-31 64,400 cells and 16,916 flops (run r12-1), and with those up to F-34 65,870
-cells and 16,932 flops (run r13-2). The outline stays that of the freeze,
-at 56.1% starting utilization.
+those up to F-31 64,400 cells and 16,916 flops (run r12-1), with those up to F-34 65,870
+cells and 16,932 flops (run r13-2), and with those up to F-36 66,169 cells and 17,108
+flops (run r13-3). The outline stays that of the freeze, and the starting utilization is
+then 56.8%.
 
 Levels and sign-off
 -------------------

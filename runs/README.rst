@@ -388,6 +388,24 @@ something is listed below the table.
      - 0
      - 0
      - 25,267
+   * - r13-3 A
+     - ``d7a242d``, r13-2 with the fixes of F-35 and F-36
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +32
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,274
+   * - r13-3 B
+     - the ECO on r13-3 A
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +12
+     - 0
+     - +10
+     - 0
+     - 0
+     - 25,375
 
 Records
 -------
@@ -452,9 +470,15 @@ Records
   and on the fixed one, the random runs, the layout, its views against 1.2's, and its
   whole sign-off runs with ``--record`` (SIGNOFF PASS at both levels, every own check
   passed).
+- ``r13-3.rst``: the fixes of F-35 and F-36 with their directed cases on release 1.2's RTL
+  and on the fixed one, the random runs at both way counts and the reference model's
+  castout check that one of them corrected, the layout, its views against 1.2's, and its
+  whole sign-off runs with ``--record`` (SIGNOFF PASS at both levels, every own check
+  passed), after a first start stopped for the list of ungated registers.
 
 ``signoff.csv`` is written by ``signoff run --record``. The committed file is the one that
-the two whole runs of r13-2 wrote, 14 figures a level. Release 1.2's file, written by the
+the two whole runs of r13-3 wrote, 14 figures a level. That of r13-2 stays in the history
+at ``bb065d4``. Release 1.2's file, written by the
 runs of r12-1 and matched by release-5, stays in the history at ``c5f0879``. Release 1.1's file, written by the
 runs of r11-2, stays in the history at ``5da8562``. Release 1.0's file, written by the
 runs of release-1 and matched by release-2, stays in the history at ``4759e3f``.

@@ -14,7 +14,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 <img src="doc/images/layout_rev_a.png" alt="Revision A layout, cells coloured by unit" width="480">
 
-Revision A of run r13-2, the layout of this repository (release 1.2 with the fixes of F-32 to F-34), without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
+Revision A of run r13-3, the layout of this repository (release 1.2 with the fixes of F-32 to F-36), without its wiring: the SRAM macros are outlined, the standard cells coloured by unit, the spare cells
 drawn in white and the pins drawn. The data macros stand in four bank rows of way pairs in
 the south and east, with the way select and the store buffer's merge in the channels
 between the pairs and the tag column at the west end. The core pins are on the west edge,
@@ -28,8 +28,8 @@ by `make finish` and `make revb` and copied into `doc/images/` by `make pictures
 
 ## After release 1.2
 
-The repository after release 1.2 has three more RTL fixes, each with a directed case in
-the testbench's cases run that fails on the RTL of `v1.2` and passes here (`make
+The repository after release 1.2 has five more RTL fixes, each with directed cases in
+the testbench's cases run that fail on the RTL of `v1.2` and pass here (`make
 fixed-cases`, which also plays the 19 cases of 1.2's fixes on `v1.1`):
 
 - F-32 (serious): a ONCE check leaves a line whose clean is pending or under way as it
@@ -42,11 +42,27 @@ fixed-cases`, which also plays the 19 cases of 1.2's fixes on `v1.1`):
   TX_ABORTED in its line's order (`f33_parity_abort_line_order`).
 - F-34: a ONCE check judges its way's own state and does not write it while a later miss
   of the line fills the way (`f34_once_check_refetch_way`).
+- F-35 (serious): a waiting request counts for every busy miss entry whose fill released
+  it. Before, a transactional store whose ONCE-granted line a snoop made S before it
+  passed S3 was counted only for the first entry, the second entry's check came first,
+  and the store missed again every 18 to 23 cycles for as long as another L1 tracked the
+  line (`f35_once_store_snooped_to_s`). A request that finds no free entry for its clean
+  or miss gives up the releases of its line, so that the entries held for it are freed
+  (`f35_full_entries_give_up`).
+- F-36: a ONCE check in the clean-done cycle, when the line is still M, leaves the line
+  to the clean and checks it again, so no ONCE_WRITEBACK follows the CLEAN
+  (`f36_once_check_clean_done`).
 
 The interface also states two rules of aborts that it left open: a transactional request
 that met the ABORTED state in S3 behind an older request of its line is answered
 TX_ABORTED in line order, also after the ACK, and how a request's own abort and a core
-ABORT beside it are ordered.
+ABORT beside it are ordered. Under ONCE grants it states that the fill of a released
+store's second miss releases it again and that both checks wait for it.
+
+The testbench's reference model accepts, in a castout, the old value of a byte whose
+plain store has not been answered yet. Before, the misses run with seed 50 at 4 ways
+failed on such a castout, on the RTL before and after F-35 and F-36 alike (see
+[runs/r13-3.rst](runs/r13-3.rst)).
 
 The clock tree stage now gives an output port a buffer of its own unless a buffer or
 inverter drives that port alone. The first layout of the fixes (run r13-1,
@@ -54,9 +70,9 @@ inverter drives that port alone. The first layout of the fixes (run r13-1,
 output shared a buffer with `lsu_rsp_rdata[188]` and the timing model tied that port's
 arc to the scan port's load.
 
-Run r13-2 ([runs/r13-2.rst](runs/r13-2.rst)) is `make signoff SIGNOFF_RECORD=--record`
-from `0542ddd`, which rebuilt both revisions to GDS with the ECO and the views, signed
-off both levels side by side and ran the own checks, in 3,954 s (1 h 6 min) at a summed
+Run r13-3 ([runs/r13-3.rst](runs/r13-3.rst)) is `make signoff SIGNOFF_RECORD=--record`
+from `d7a242d`, which rebuilt both revisions to GDS with the ECO and the views, signed
+off both levels side by side and ran the own checks, in 8,457 s (2 h 21 min) at a summed
 resident peak of 42.4 GB. Both levels gave **SIGNOFF PASS** with nothing pending, every
 own check passed, and `runs/signoff.csv` is its record:
 
@@ -65,19 +81,22 @@ SIGNOFF PASS weever_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS weever_l1d_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-| target | limit | measured in r13-2 |
+| target | limit | measured in r13-3 |
 |---|---|---|
-| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +53.0 ps (A), +34.7 ps (B) |
-| hold | slack at least 0 | +6.7 ps (A), +6.6 ps (B) |
-| clock insertion and skew | 380 ps, 60 ps | 293.8 ps and 39.9 ps at SS (B: 295.1, 41.4) |
-| SLVT share | at most 32% of cells | 9.3% (B: 10.8%) |
-| scan chains | at most 320 flops | 66 chains of 256 and 257 flops (16,932); every chain shifts |
-| cells | about 72,000 | 81,146 logic cells placed, 720 of them spare (0.98%); 65,870 at synthesis |
+| clock, setup at the slow corner | 0.952 ns, slack at least 0 | +48.2 ps (A), +23.6 ps (B) |
+| hold | slack at least 0 | +9.6 ps (A), +8.8 ps (B) |
+| clock insertion and skew | 380 ps, 60 ps | 285.5 ps and 41.1 ps at SS (B: 285.9, 40.7) |
+| SLVT share | at most 32% of cells | 5.9% (B: 7.6%) |
+| scan chains | at most 320 flops | 66 chains of 259 and 260 flops (17,108); every chain shifts |
+| cells | about 72,000 | 81,280 logic cells placed, 720 of them spare (0.98%); 66,169 at synthesis |
 | routing, DRC, LVS, IR drop | no violation, 2% | 0 markers, 0 DRC, lvs passes; 0.92% on VDD, 0.85% on VSS |
-| power | no total limit | 197.89 mW (A), 198.31 mW (B), workload at TT |
-| coverage, mutants | sign-off's bars | lines 98.8%, branches 98.3%; 30 of 30 mutants, control 18 of 20 |
-| revision B | 4% of cells, frozen | 2.03% (1,646 of 81,146); frozen 0 changes |
-| views against 1.2 | same outline, pins and layers | equal for both revisions; port timing moved by up to 107 ps |
+| power | no total limit | 197.78 mW (A), 198.19 mW (B), workload at TT |
+| coverage, mutants | sign-off's bars | lines 99.2%, branches 98.6%; 30 of 30 mutants, control 18 of 20 |
+| revision B | 4% of cells, frozen | 2.38% (1,938 of 81,280); frozen 0 changes |
+| views against 1.2 | same outline, pins and layers | equal for both revisions; port timing moved by up to 105.5 ps |
+
+Run r13-2 ([runs/r13-2.rst](runs/r13-2.rst)) had signed off the fixes of F-32 to F-34 the
+same way before.
 
 Figures of paths through the SRAM macros, and the macros' power, rest on their typical-only
 views and are estimates (integration notes, Typical-only SRAM views).
@@ -87,17 +106,17 @@ the tree for them: revision A is laid out anew from the RTL and revision B is it
 before. This state is not tagged as a release, and the integration notes keep release
 1.2's figures.
 
-Open beside the list of release 1.2 below, in the design review: no random run reaches
-the wait of F-32, and a check in the cycle after the last CLEAN beat still sends the line
-twice with the same data (reasoned, not simulated), and F-32's rollback route that the
-message model found is played by no case; random runs never turn on the parity test
-mode, and F-33's case reaches its fault through a sweep of offsets; a ONCE check that
-comes after a later miss installed judges the new line, which costs a miss. The random
-runs of r13-2 (seeds 131 to 170) passed at both way counts.
-
-CI (`.ci/run`, from a fresh clone of `bb065d4` with an empty HOME) passed in 1,166 s
-(19 min) at a summed resident peak of 19.8 GB, after r13-2 had ended. Later commits
-change documents and records only.
+Open beside the list of release 1.2 below, in the design review: random runs rarely reach
+the ONCE check's rules (a probe saw the wait of F-32 once in 288 runs, and never the
+cases of F-35 and F-36), so these rest on their directed cases, and F-32's rollback
+route that the message model found is played by no case; random runs never turn on the
+parity test mode, and F-33's case reaches its fault through a sweep of offsets; since
+F-35 a store can hold one miss entry for each snoop that makes its line S again before
+its replay, until it passes S3 or finds no entry free; a check after a later miss of its
+line installed, when another request withdrew the releases, costs a miss each time, and
+whether two requests of one line can withdraw each other's releases without end while
+another L1 tracks the line was not worked out. The random, misses and reset runs with
+seeds 1 to 200 passed at both way counts on the RTL of r13-3 (1,200 runs).
 
 ## Release 1.2
 
