@@ -118,6 +118,10 @@ whether two requests of one line can withdraw each other's releases without end 
 another L1 tracks the line was not worked out. The random, misses and reset runs with
 seeds 1 to 200 passed at both way counts on the RTL of r13-3 (1,200 runs).
 
+CI (`.ci/run`, from a fresh clone of `ce4e3f1` with an empty HOME) passed in 2,209 s
+(37 min) at a summed resident peak of 18.4 GB, after r13-3 had ended. Later commits
+change documents and records only.
+
 ## Release 1.2
 
 Release 1.2 is commit `c5f0879`, tagged `v1.2`: the RTL fixes of faults that release 1.1
